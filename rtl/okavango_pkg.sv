@@ -1,0 +1,41 @@
+// =============================================================================
+// okavango_pkg.sv : shared sizes of the merge buffer
+// =============================================================================
+
+package okavango_pkg;
+
+  // Ports and beats
+  localparam int NUM_PORTS      = 4;
+  localparam int BEAT_BITS      = 128;
+  localparam int EGRESS_BITS    = 256;
+  localparam int TS_BITS        = 64;
+  localparam int BYTES_BITS     = 11;
+  localparam int PORT_BITS      = 2;
+
+  // Packet limits
+  localparam int MIN_BYTES      = 64;
+  localparam int MAX_BYTES      = 1536;
+  localparam int MAX_BEATS      = 96;
+
+  // Port FIFO
+  localparam int FIFO_BEATS     = 128;
+  localparam int FIFO_ADDR_BITS = 7;
+  localparam int DESC_ENTRIES   = 32;
+  localparam int DESC_ADDR_BITS = 5;
+
+  // Spill buffer
+  localparam int SPILL_BANKS    = 4;
+  localparam int BANK_ROWS      = 256;
+  localparam int SPILL_ADDR_BITS = 10;
+  localparam int PAGE_BEATS     = 16;
+  localparam int NUM_PAGES      = 64;
+  localparam int PAGE_BITS      = 6;
+  localparam int PAGE_RESERVE   = 6;
+
+  // Prefetch
+  localparam int PREFETCH_DEPTH = 4;
+
+  // Registers
+  localparam logic [31:0] ID_VALUE = 32'h4F4B_4D42;
+
+endpackage
