@@ -35,6 +35,10 @@ package okavango_pkg;
   // Prefetch
   localparam int PREFETCH_DEPTH = 4;
 
+  // Core descriptor {first_page, port, bytes, ts} and run index
+  localparam int DESC_BITS      = PAGE_BITS + PORT_BITS + BYTES_BITS + TS_BITS;
+  localparam int RUN_BITS       = 4;
+
   // Registers
   localparam logic [31:0] ID_VALUE = 32'h4F4B_4D42;
 

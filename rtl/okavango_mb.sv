@@ -1,0 +1,615 @@
+// =============================================================================
+// okavango_mb.sv : two-level timestamp merge buffer, top level
+// =============================================================================
+
+module okavango_mb
+  import okavango_pkg::*;
+#(
+  parameter int NUM_RUNS = 8
+) (
+  // Ingress, rx_clk
+  input  logic           rx_clk,
+  input  logic           rx_rst_n,
+  input  logic           rx0_tvalid,
+  input  logic [127:0]   rx0_tdata,
+  input  logic [15:0]    rx0_tkeep,
+  input  logic           rx0_tlast,
+  input  logic [63:0]    rx0_tuser,
+  input  logic           rx1_tvalid,
+  input  logic [127:0]   rx1_tdata,
+  input  logic [15:0]    rx1_tkeep,
+  input  logic           rx1_tlast,
+  input  logic [63:0]    rx1_tuser,
+  input  logic           rx2_tvalid,
+  input  logic [127:0]   rx2_tdata,
+  input  logic [15:0]    rx2_tkeep,
+  input  logic           rx2_tlast,
+  input  logic [63:0]    rx2_tuser,
+  input  logic           rx3_tvalid,
+  input  logic [127:0]   rx3_tdata,
+  input  logic [15:0]    rx3_tkeep,
+  input  logic           rx3_tlast,
+  input  logic [63:0]    rx3_tuser,
+
+  // Egress, core_clk
+  input  logic           core_clk,
+  input  logic           core_rst_n,
+  output logic           tx_tvalid,
+  input  logic           tx_tready,
+  output logic [255:0]   tx_tdata,
+  output logic [31:0]    tx_tkeep,
+  output logic           tx_tlast,
+  output logic [65:0]    tx_tuser,
+
+  // AHB-Lite slave, hclk
+  input  logic           hclk,
+  input  logic           hresetn,
+  input  logic           ahb_hsel,
+  input  logic [11:0]    ahb_haddr,
+  input  logic [1:0]     ahb_htrans,
+  input  logic           ahb_hwrite,
+  input  logic [2:0]     ahb_hsize,
+  input  logic [2:0]     ahb_hburst,
+  input  logic [3:0]     ahb_hprot,
+  input  logic [31:0]    ahb_hwdata,
+  input  logic           ahb_hready,
+  output logic           ahb_hreadyout,
+  output logic [31:0]    ahb_hrdata,
+  output logic           ahb_hresp,
+
+  // Test
+  input  logic           scan_en,
+  input  logic           test_mode,
+  input  logic [15:0]    scan_in,
+  output logic [15:0]    scan_out
+);
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  logic core_rst;
+  logic rx_rst;
+
+  reset_sync u_core_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_out   (core_rst)
+  );
+
+  reset_sync u_rx_reset_sync (
+    .clk       (rx_clk),
+    .rst_n_in  (rx_rst_n),
+    .rst_out   (rx_rst)
+  );
+
+  // Scan chains are stitched after placement
+  assign scan_out = '0;
+
+  // ---------------------------------------------------------------------------
+  // Ingress ports and port FIFOs
+  // ---------------------------------------------------------------------------
+
+  logic [NUM_PORTS-1:0]              rx_tvalid;
+  logic [NUM_PORTS*BEAT_BITS-1:0]    rx_tdata;
+  logic [NUM_PORTS*16-1:0]           rx_tkeep;
+  logic [NUM_PORTS-1:0]              rx_tlast;
+  logic [NUM_PORTS*TS_BITS-1:0]      rx_tuser;
+
+  assign rx_tvalid = {rx3_tvalid, rx2_tvalid, rx1_tvalid, rx0_tvalid};
+  assign rx_tdata  = {rx3_tdata,  rx2_tdata,  rx1_tdata,  rx0_tdata};
+  assign rx_tkeep  = {rx3_tkeep,  rx2_tkeep,  rx1_tkeep,  rx0_tkeep};
+  assign rx_tlast  = {rx3_tlast,  rx2_tlast,  rx1_tlast,  rx0_tlast};
+  assign rx_tuser  = {rx3_tuser,  rx2_tuser,  rx1_tuser,  rx0_tuser};
+
+  // rx side of each FIFO
+  logic [NUM_PORTS-1:0]              fifo_beat_write;
+  logic [NUM_PORTS*BEAT_BITS-1:0]    fifo_beat_data;
+  logic [NUM_PORTS-1:0]              fifo_commit;
+  logic [NUM_PORTS*TS_BITS-1:0]      fifo_commit_ts;
+  logic [NUM_PORTS*BYTES_BITS-1:0]   fifo_commit_bytes;
+  logic [NUM_PORTS-1:0]              fifo_rollback;
+  logic [NUM_PORTS*8-1:0]            fifo_free_beats;
+  logic [NUM_PORTS-1:0]              fifo_desc_full;
+  logic [NUM_PORTS-1:0]              fifo_flush;
+
+  // Counters, rx_clk
+  logic [NUM_PORTS*32-1:0]           count_packets;
+  logic [NUM_PORTS*32-1:0]           count_drops;
+  logic [NUM_PORTS*32-1:0]           count_runts;
+
+  // core side of each FIFO
+  logic [NUM_PORTS-1:0]              head_valid;
+  logic [NUM_PORTS*TS_BITS-1:0]      head_ts;
+  logic [NUM_PORTS*BYTES_BITS-1:0]   head_bytes;
+  logic [NUM_PORTS-1:0]              head_pop;
+  logic [NUM_PORTS-1:0]              beat_pop;
+  logic [NUM_PORTS*BEAT_BITS-1:0]    beat_data;
+  logic [NUM_PORTS*8-1:0]            fifo_level;
+
+  ingress_port u_ingress [NUM_PORTS-1:0] (
+    .clk           (rx_clk),
+    .rst           (rx_rst),
+    .test_mode     (test_mode),
+    .s_tvalid      (rx_tvalid),
+    .s_tdata       (rx_tdata),
+    .s_tkeep       (rx_tkeep),
+    .s_tlast       (rx_tlast),
+    .s_tuser       (rx_tuser),
+    .flush         (fifo_flush),
+    .beat_write    (fifo_beat_write),
+    .beat_data     (fifo_beat_data),
+    .commit        (fifo_commit),
+    .commit_ts     (fifo_commit_ts),
+    .commit_bytes  (fifo_commit_bytes),
+    .rollback      (fifo_rollback),
+    .free_beats    (fifo_free_beats),
+    .desc_full     (fifo_desc_full),
+    .count_packets (count_packets),
+    .count_drops   (count_drops),
+    .count_runts   (count_runts)
+  );
+
+  port_fifo u_port_fifo [NUM_PORTS-1:0] (
+    .rx_clk        (rx_clk),
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .test_mode     (test_mode),
+    .beat_write    (fifo_beat_write),
+    .beat_wdata    (fifo_beat_data),
+    .commit        (fifo_commit),
+    .commit_ts     (fifo_commit_ts),
+    .commit_bytes  (fifo_commit_bytes),
+    .rollback      (fifo_rollback),
+    .free_beats    (fifo_free_beats),
+    .desc_full     (fifo_desc_full),
+    .flush         (fifo_flush),
+    .head_valid    (head_valid),
+    .head_ts       (head_ts),
+    .head_bytes    (head_bytes),
+    .head_pop      (head_pop),
+    .beat_pop      (beat_pop),
+    .beat_rdata    (beat_data),
+    .level         (fifo_level)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Registers and crossings
+  // ---------------------------------------------------------------------------
+
+  // Configuration, hclk and its copy in core_clk
+  logic [7:0]   cfg_watermark;
+  logic [15:0]  cfg_stall_cycles;
+  logic         cfg_send;
+  logic [23:0]  core_cfg;
+
+  // Core status and counters, captured in core_clk
+  logic [31:0]  core_egress_packets;
+  logic [27:0]  core_status;
+  logic         snap_request;
+  logic         snap_core_done;
+  logic         snap_rx_done;
+  logic [59:0]  snap_core_data;
+  logic [383:0] snap_rx_data;
+
+  ahb_registers u_registers (
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .test_mode      (test_mode),
+    .hsel           (ahb_hsel),
+    .haddr          (ahb_haddr),
+    .htrans         (ahb_htrans),
+    .hwrite         (ahb_hwrite),
+    .hsize          (ahb_hsize),
+    .hburst         (ahb_hburst),
+    .hprot          (ahb_hprot),
+    .hwdata         (ahb_hwdata),
+    .hready         (ahb_hready),
+    .hreadyout      (ahb_hreadyout),
+    .hrdata         (ahb_hrdata),
+    .hresp          (ahb_hresp),
+    .cfg_watermark  (cfg_watermark),
+    .cfg_stall_cycles (cfg_stall_cycles),
+    .cfg_send       (cfg_send),
+    .snap_request   (snap_request),
+    .snap_core_done (snap_core_done),
+    .snap_core_data (snap_core_data),
+    .snap_rx_done   (snap_rx_done),
+    .snap_rx_data   (snap_rx_data)
+  );
+
+  config_crossing #(
+    .WIDTH (24)
+  ) u_config_core (
+    .src_clk    (hclk),
+    .src_rst    (~hresetn),
+    .src_data   ({cfg_stall_cycles, cfg_watermark}),
+    .src_send   (cfg_send),
+    .dst_clk    (core_clk),
+    .dst_rst    (core_rst),
+    .dst_data   (core_cfg),
+    .test_mode  (test_mode)
+  );
+
+  snapshot_crossing #(
+    .WIDTH (60)
+  ) u_snapshot_core (
+    .req_clk    (hclk),
+    .req_rst    (~hresetn),
+    .request    (snap_request),
+    .done       (snap_core_done),
+    .cap_clk    (core_clk),
+    .cap_rst    (core_rst),
+    .cap_data   ({core_status, core_egress_packets}),
+    .held_data  (snap_core_data),
+    .test_mode  (test_mode)
+  );
+
+  snapshot_crossing #(
+    .WIDTH (384)
+  ) u_snapshot_rx (
+    .req_clk    (hclk),
+    .req_rst    (~hresetn),
+    .request    (snap_request),
+    .done       (snap_rx_done),
+    .cap_clk    (rx_clk),
+    .cap_rst    (rx_rst),
+    .cap_data   ({count_runts, count_drops, count_packets}),
+    .held_data  (snap_rx_data),
+    .test_mode  (test_mode)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Core: merges, spill buffer and egress
+  // ---------------------------------------------------------------------------
+
+  // First merge and spill mode
+  logic                                  spill_mode;
+  logic [NUM_PORTS-1:0]                  head_taken;
+  logic                                  place_valid;
+  logic [RUN_BITS-1:0]                   place_run;
+  logic                                  place_direct;
+  logic [PORT_BITS-1:0]                  place_port;
+  logic [2:0]                            place_pages;
+  logic [DESC_BITS-1:0]                  place_desc;
+  logic [NUM_RUNS-1:0]                   place_tail_lt;
+  logic [NUM_RUNS-1:0]                   place_tail_le;
+  logic                                  insert_valid;
+  logic [RUN_BITS-1:0]                   insert_run;
+  logic [DESC_BITS-1:0]                  insert_desc;
+  logic [NUM_PORTS-1:0]                  order_valid;
+  logic [6:0]                            order_beats;
+
+  // Run manager
+  logic [NUM_RUNS-1:0]                   run_open;
+  logic [NUM_RUNS*TS_BITS-1:0]           run_tail;
+  logic [NUM_RUNS*NUM_RUNS-1:0]          run_newer;
+  logic [NUM_RUNS-1:0]                   chain_empty;
+  logic [NUM_RUNS-1:0]                   chain_needs_page;
+  logic [NUM_RUNS-1:0]                   chain_ready;
+  logic [NUM_RUNS*PAGE_BITS-1:0]         chain_rd_page;
+  logic [NUM_RUNS*4-1:0]                 chain_rd_index;
+  logic [6:0]                            free_pages;
+  logic [NUM_PORTS-1:0]                  first_page_valid;
+  logic [NUM_PORTS*PAGE_BITS-1:0]        first_page;
+  logic [NUM_PORTS-1:0]                  next_page_valid;
+  logic [NUM_PORTS*PAGE_BITS-1:0]        next_page;
+  logic                                  desc_page_valid;
+  logic                                  desc_write_room;
+  logic [3:0]                            open_runs;
+  logic [3:0]                            max_open_runs;
+
+  // Copy engines
+  logic [NUM_PORTS-1:0]                  order_room;
+  logic [NUM_PORTS-1:0]                  direct_order;
+  logic [NUM_PORTS-1:0]                  copy_req;
+  logic [NUM_PORTS*2-1:0]                copy_bank;
+  logic [NUM_PORTS*8-1:0]                copy_row;
+  logic [NUM_PORTS*BEAT_BITS-1:0]        copy_data;
+  logic [NUM_PORTS-1:0]                  copy_grant;
+  logic [NUM_PORTS-1:0]                  copy_write;
+  logic [NUM_PORTS*PAGE_BITS-1:0]        copy_page;
+  logic [NUM_PORTS-1:0]                  copy_cross;
+
+  // Spill buffer
+  logic                                  desc_req;
+  logic [1:0]                            desc_bank;
+  logic [7:0]                            desc_row;
+  logic [BEAT_BITS-1:0]                  desc_data;
+  logic                                  desc_grant;
+  logic                                  fetch_req;
+  logic [1:0]                            fetch_bank;
+  logic [7:0]                            fetch_row;
+  logic                                  fetch_grant;
+  logic                                  stream_req;
+  logic                                  stream_pair;
+  logic                                  stream_single;
+  logic [7:0]                            stream_row;
+  logic [SPILL_BANKS*BEAT_BITS-1:0]      bank_rdata;
+
+  // Prefetcher
+  logic                                  read_issue;
+  logic [RUN_BITS-1:0]                   read_run;
+  logic [NUM_RUNS-1:0]                   slots_full;
+  logic [NUM_RUNS-1:0]                   slots_three;
+  logic [NUM_RUNS-1:0]                   insert_head;
+  logic [NUM_RUNS-1:0]                   run_head_valid;
+  logic [NUM_RUNS*DESC_BITS-1:0]         run_head_desc;
+  logic [NUM_RUNS-1:0]                   run_next_valid;
+  logic [NUM_RUNS*DESC_BITS-1:0]         run_next_desc;
+  logic [3:0]                            max_refill;
+
+  // Second merge
+  logic [NUM_RUNS-1:0]                   cand_run_valid;
+  logic                                  winner_take;
+  logic                                  winner_wanted;
+  logic                                  winner_valid;
+  logic                                  winner_fresh;
+  logic                                  winner_fifo;
+  logic [RUN_BITS-1:0]                   winner_index;
+  logic [DESC_BITS-1:0]                  winner_desc;
+  logic                                  pop_valid;
+  logic [RUN_BITS-1:0]                   pop_run;
+  logic                                  direct_valid;
+  logic [PORT_BITS-1:0]                  direct_port;
+  logic [6:0]                            direct_beats;
+  logic [2:0]                            direct_pages;
+
+  // Streamer
+  logic [PAGE_BITS-1:0]                  stream_page;
+  logic [PAGE_BITS-1:0]                  stream_link;
+  logic [4:0]                            stream_fill;
+  logic                                  stream_free;
+  logic [PAGE_BITS-1:0]                  stream_free_page;
+
+  first_merge #(
+    .NUM_RUNS (NUM_RUNS)
+  ) u_merge1 (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .head_valid       (head_valid),
+    .head_ts          (head_ts),
+    .head_bytes       (head_bytes),
+    .fifo_level       (fifo_level),
+    .head_pop         (head_pop),
+    .head_taken       (head_taken),
+    .cfg_watermark    (core_cfg[7:0]),
+    .cfg_stall_cycles (core_cfg[23:8]),
+    .tx_tready        (tx_tready),
+    .spill_mode       (spill_mode),
+    .winner_fresh     (winner_fresh),
+    .winner_fifo      (winner_fifo),
+    .winner_port      (winner_index[PORT_BITS-1:0]),
+    .run_open         (run_open),
+    .run_tail         (run_tail),
+    .run_newer        (run_newer),
+    .chain_empty      (chain_empty),
+    .chain_needs_page (chain_needs_page),
+    .free_pages       (free_pages),
+    .first_page_valid (first_page_valid),
+    .first_page       (first_page),
+    .desc_page_valid  (desc_page_valid),
+    .desc_write_room  (desc_write_room),
+    .place_valid      (place_valid),
+    .place_run        (place_run),
+    .place_direct     (place_direct),
+    .place_port       (place_port),
+    .place_pages      (place_pages),
+    .place_desc       (place_desc),
+    .place_tail_lt    (place_tail_lt),
+    .place_tail_le    (place_tail_le),
+    .slots_full       (slots_full),
+    .slots_three      (slots_three),
+    .insert_valid     (insert_valid),
+    .insert_run       (insert_run),
+    .insert_desc      (insert_desc),
+    .order_room       (order_room),
+    .order_valid      (order_valid),
+    .order_beats      (order_beats)
+  );
+
+  assign direct_order = direct_valid ? NUM_PORTS'(1) << direct_port : '0;
+
+  copy_engine u_copy [NUM_PORTS-1:0] (
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .test_mode       (test_mode),
+    .place_order     (order_valid),
+    .place_beats     (order_beats),
+    .direct_order    (direct_order),
+    .direct_beats    (direct_beats),
+    .first_page      (first_page),
+    .order_room      (order_room),
+    .beat_pop        (beat_pop),
+    .beat_rdata      (beat_data),
+    .write_req       (copy_req),
+    .write_bank      (copy_bank),
+    .write_row       (copy_row),
+    .write_data      (copy_data),
+    .write_grant     (copy_grant),
+    .next_page_valid (next_page_valid),
+    .next_page       (next_page),
+    .write_done      (copy_write),
+    .write_page      (copy_page),
+    .page_cross      (copy_cross)
+  );
+
+  run_manager #(
+    .NUM_RUNS (NUM_RUNS)
+  ) u_run_manager (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .test_mode        (test_mode),
+    .place_valid      (place_valid),
+    .place_run        (place_run),
+    .place_direct     (place_direct),
+    .place_port       (place_port),
+    .place_pages      (place_pages),
+    .place_desc       (place_desc),
+    .place_tail_lt    (place_tail_lt),
+    .place_tail_le    (place_tail_le),
+    .direct_valid     (direct_valid),
+    .direct_port      (direct_port),
+    .direct_pages     (direct_pages),
+    .pop_valid        (pop_valid),
+    .pop_run          (pop_run),
+    .run_open         (run_open),
+    .run_tail         (run_tail),
+    .run_newer        (run_newer),
+    .chain_empty      (chain_empty),
+    .chain_needs_page (chain_needs_page),
+    .chain_ready      (chain_ready),
+    .chain_rd_page    (chain_rd_page),
+    .chain_rd_index   (chain_rd_index),
+    .read_issue       (read_issue),
+    .read_run         (read_run),
+    .free_pages       (free_pages),
+    .first_page_valid (first_page_valid),
+    .first_page       (first_page),
+    .next_page_valid  (next_page_valid),
+    .next_page        (next_page),
+    .desc_page_valid  (desc_page_valid),
+    .copy_write       (copy_write),
+    .copy_page        (copy_page),
+    .copy_cross       (copy_cross),
+    .stream_free      (stream_free),
+    .stream_free_page (stream_free_page),
+    .stream_page      (stream_page),
+    .stream_link      (stream_link),
+    .stream_fill      (stream_fill),
+    .desc_write_room  (desc_write_room),
+    .desc_req         (desc_req),
+    .desc_bank        (desc_bank),
+    .desc_row         (desc_row),
+    .desc_data        (desc_data),
+    .desc_grant       (desc_grant),
+    .open_runs        (open_runs),
+    .max_open_runs    (max_open_runs)
+  );
+
+  spill_buffer u_spill (
+    .clk           (core_clk),
+    .rst           (core_rst),
+    .test_mode     (test_mode),
+    .stream_req    (stream_req),
+    .stream_pair   (stream_pair),
+    .stream_single (stream_single),
+    .stream_row    (stream_row),
+    .fetch_req     (fetch_req),
+    .fetch_bank    (fetch_bank),
+    .fetch_row     (fetch_row),
+    .fetch_grant   (fetch_grant),
+    .desc_req      (desc_req),
+    .desc_bank     (desc_bank),
+    .desc_row      (desc_row),
+    .desc_data     (desc_data),
+    .desc_grant    (desc_grant),
+    .copy_req      (copy_req),
+    .copy_bank     (copy_bank),
+    .copy_row      (copy_row),
+    .copy_data     (copy_data),
+    .copy_grant    (copy_grant),
+    .bank_rdata    (bank_rdata)
+  );
+
+  prefetcher #(
+    .NUM_RUNS (NUM_RUNS)
+  ) u_prefetch (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .test_mode      (test_mode),
+    .chain_ready    (chain_ready),
+    .chain_empty    (chain_empty),
+    .chain_rd_page  (chain_rd_page),
+    .chain_rd_index (chain_rd_index),
+    .read_issue     (read_issue),
+    .read_run       (read_run),
+    .read_req       (fetch_req),
+    .read_bank      (fetch_bank),
+    .read_row       (fetch_row),
+    .read_grant     (fetch_grant),
+    .bank_rdata     (bank_rdata),
+    .insert_valid   (insert_valid),
+    .insert_run     (insert_run),
+    .insert_desc    (insert_desc),
+    .slots_full     (slots_full),
+    .slots_three    (slots_three),
+    .insert_head    (insert_head),
+    .pop_valid      (pop_valid),
+    .pop_run        (pop_run),
+    .cand_run_valid (cand_run_valid),
+    .head_valid     (run_head_valid),
+    .head_desc      (run_head_desc),
+    .next_valid     (run_next_valid),
+    .next_desc      (run_next_desc),
+    .max_refill     (max_refill)
+  );
+
+  second_merge #(
+    .NUM_RUNS (NUM_RUNS)
+  ) u_merge2 (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .head_valid       (run_head_valid),
+    .head_desc        (run_head_desc),
+    .next_valid       (run_next_valid),
+    .next_desc        (run_next_desc),
+    .run_open         (run_open),
+    .insert_head      (insert_head),
+    .insert_desc      (insert_desc),
+    .cand_run_valid   (cand_run_valid),
+    .fifo_valid       (head_valid),
+    .fifo_ts          (head_ts),
+    .fifo_bytes       (head_bytes),
+    .fifo_pop         (head_pop),
+    .fifo_taken       (head_taken),
+    .free_pages       (free_pages),
+    .first_page_valid (first_page_valid),
+    .first_page       (first_page),
+    .order_room       (order_room),
+    .winner_wanted    (winner_wanted),
+    .winner_take      (winner_take),
+    .winner_valid     (winner_valid),
+    .winner_fresh     (winner_fresh),
+    .winner_fifo      (winner_fifo),
+    .winner_index     (winner_index),
+    .winner_desc      (winner_desc),
+    .pop_valid        (pop_valid),
+    .pop_run          (pop_run),
+    .direct_valid     (direct_valid),
+    .direct_port      (direct_port),
+    .direct_beats     (direct_beats),
+    .direct_pages     (direct_pages)
+  );
+
+  egress_streamer u_streamer (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .test_mode      (test_mode),
+    .winner_valid   (winner_valid),
+    .winner_desc    (winner_desc),
+    .winner_take    (winner_take),
+    .winner_wanted  (winner_wanted),
+    .stream_req     (stream_req),
+    .stream_pair    (stream_pair),
+    .stream_single  (stream_single),
+    .stream_row     (stream_row),
+    .bank_rdata     (bank_rdata),
+    .stream_page    (stream_page),
+    .stream_link    (stream_link),
+    .stream_fill    (stream_fill),
+    .page_free      (stream_free),
+    .free_page      (stream_free_page),
+    .tx_tvalid      (tx_tvalid),
+    .tx_tready      (tx_tready),
+    .tx_tdata       (tx_tdata),
+    .tx_tkeep       (tx_tkeep),
+    .tx_tlast       (tx_tlast),
+    .tx_tuser       (tx_tuser),
+    .egress_packets (core_egress_packets)
+  );
+
+  // Status word as the STATUS register lays it out
+  assign core_status = {max_refill, 4'b0, max_open_runs, 1'b0, free_pages, open_runs, 3'b0, spill_mode};
+
+endmodule

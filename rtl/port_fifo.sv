@@ -1,0 +1,353 @@
+// =============================================================================
+// port_fifo.sv : two-clock port FIFO with descriptor queue
+// =============================================================================
+
+module port_fifo
+  import okavango_pkg::*;
+(
+  input  logic                  rx_clk,
+  input  logic                  core_clk,
+  input  logic                  core_rst,
+  input  logic                  test_mode,
+
+  // rx side
+  input  logic                  beat_write,
+  input  logic [BEAT_BITS-1:0]  beat_wdata,
+  input  logic                  commit,
+  input  logic [TS_BITS-1:0]    commit_ts,
+  input  logic [BYTES_BITS-1:0] commit_bytes,
+  input  logic                  rollback,
+  output logic [7:0]            free_beats,
+  output logic                  desc_full,
+  output logic                  flush,
+
+  // core side
+  output logic                  head_valid,
+  output logic [TS_BITS-1:0]    head_ts,
+  output logic [BYTES_BITS-1:0] head_bytes,
+  input  logic                  head_pop,
+  input  logic                  beat_pop,
+  output logic [BEAT_BITS-1:0]  beat_rdata,
+  output logic [7:0]            level
+);
+
+  localparam int DATA_PTR_BITS = FIFO_ADDR_BITS + 1;
+  localparam int DESC_PTR_BITS = DESC_ADDR_BITS + 1;
+
+  function automatic logic [DATA_PTR_BITS-1:0] data_to_gray(input logic [DATA_PTR_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [DATA_PTR_BITS-1:0] data_from_gray(input logic [DATA_PTR_BITS-1:0] gray);
+    logic [DATA_PTR_BITS-1:0] value;
+    value[DATA_PTR_BITS-1] = gray[DATA_PTR_BITS-1];
+    for (int i = DATA_PTR_BITS - 2; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [DESC_PTR_BITS-1:0] desc_to_gray(input logic [DESC_PTR_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [DESC_PTR_BITS-1:0] desc_from_gray(input logic [DESC_PTR_BITS-1:0] gray);
+    logic [DESC_PTR_BITS-1:0] value;
+    value[DESC_PTR_BITS-1] = gray[DESC_PTR_BITS-1];
+    for (int i = DESC_PTR_BITS - 2; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  // ===========================================================================
+  // rx_clk side
+  // ===========================================================================
+
+  // Core reset seen in rx_clk
+  // The rx reset must not clear this chain, so that a flush is never missed.
+  logic flush_ack;
+
+  sync_bits #(
+    .WIDTH (1)
+  ) u_flush_sync (
+    .clk (rx_clk),
+    .rst (1'b0),
+    .d   (core_rst),
+    .q   (flush)
+  );
+
+  always_ff @(posedge rx_clk) begin
+    flush_ack <= flush;
+  end
+
+  // Data pointers
+  logic [DATA_PTR_BITS-1:0] write_pointer;
+  logic [DATA_PTR_BITS-1:0] write_next;
+  logic [DATA_PTR_BITS-1:0] commit_pointer;
+  logic [DATA_PTR_BITS-1:0] commit_gray;
+
+  assign write_next = write_pointer + DATA_PTR_BITS'(beat_write);
+
+  always_ff @(posedge rx_clk) begin
+    if (flush) begin
+      write_pointer  <= '0;
+      commit_pointer <= '0;
+      commit_gray    <= '0;
+    end else begin
+      if (rollback) begin
+        write_pointer <= commit_pointer;
+      end else begin
+        write_pointer <= write_next;
+      end
+      if (commit) begin
+        commit_pointer <= write_next;
+        commit_gray    <= data_to_gray(write_next);
+      end
+    end
+  end
+
+  // Descriptor write pointer
+  logic [DESC_PTR_BITS-1:0] desc_write;
+  logic [DESC_PTR_BITS-1:0] desc_write_next;
+  logic [DESC_PTR_BITS-1:0] desc_write_gray;
+
+  assign desc_write_next = desc_write + 1'b1;
+
+  always_ff @(posedge rx_clk) begin
+    if (flush) begin
+      desc_write      <= '0;
+      desc_write_gray <= '0;
+    end else if (commit) begin
+      desc_write      <= desc_write_next;
+      desc_write_gray <= desc_to_gray(desc_write_next);
+    end
+  end
+
+  // Descriptor entries
+  // Entries hold no state of their own: the pointers qualify them, so they
+  // take no reset and each bank is clocked only when it is written.
+  logic [DESC_ENTRIES-1:0] entry_write;
+  logic [DESC_ENTRIES-1:0] entry_clk;
+  logic [TS_BITS-1:0]      entry_ts    [DESC_ENTRIES];
+  logic [BYTES_BITS-1:0]   entry_bytes [DESC_ENTRIES];
+
+  for (genvar e = 0; e < DESC_ENTRIES; e++) begin : g_entry
+    assign entry_write[e] = commit & (desc_write[DESC_ADDR_BITS-1:0] == DESC_ADDR_BITS'(e));
+
+    clock_gate u_gate (
+      .clk         (rx_clk),
+      .enable      (entry_write[e]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk[e])
+    );
+
+    logic [TS_BITS-1:0]    ts;
+    logic [BYTES_BITS-1:0] bytes;
+
+    always_ff @(posedge entry_clk[e]) begin
+      ts    <= commit_ts;
+      bytes <= commit_bytes;
+    end
+
+    assign entry_ts[e]    = ts;
+    assign entry_bytes[e] = bytes;
+  end
+
+  // Read pointers from core_clk
+  // No reset is needed here: the core holds its pointers at zero for the whole
+  // flush, and the room is not used while the flush lasts.
+  logic [DATA_PTR_BITS-1:0] data_read_gray;
+  logic [DATA_PTR_BITS-1:0] data_read_gray_rx;
+  logic [DATA_PTR_BITS-1:0] data_read_rx;
+  logic [DESC_PTR_BITS-1:0] desc_read_gray;
+  logic [DESC_PTR_BITS-1:0] desc_read_gray_rx;
+  logic [DESC_PTR_BITS-1:0] desc_read_rx;
+
+  sync_bits #(
+    .WIDTH (DATA_PTR_BITS)
+  ) u_data_read_sync (
+    .clk (rx_clk),
+    .rst (1'b0),
+    .d   (data_read_gray),
+    .q   (data_read_gray_rx)
+  );
+
+  sync_bits #(
+    .WIDTH (DESC_PTR_BITS)
+  ) u_desc_read_sync (
+    .clk (rx_clk),
+    .rst (1'b0),
+    .d   (desc_read_gray),
+    .q   (desc_read_gray_rx)
+  );
+
+  always_ff @(posedge rx_clk) begin
+    data_read_rx <= data_from_gray(data_read_gray_rx);
+    desc_read_rx <= desc_from_gray(desc_read_gray_rx);
+  end
+
+  // Room
+  logic [DATA_PTR_BITS-1:0] used_beats;
+
+  assign used_beats = write_pointer - data_read_rx;
+  assign free_beats = 8'(FIFO_BEATS) - 8'(used_beats);
+  assign desc_full  = (desc_write ^ desc_read_rx) == {1'b1, {DESC_ADDR_BITS{1'b0}}};
+
+  // Data RAMs, low and high half of each beat
+  logic [FIFO_ADDR_BITS-1:0] read_address;
+
+  fifo_ram u_ram_low (
+    .wclk  (rx_clk),
+    .write (beat_write),
+    .waddr (write_pointer[FIFO_ADDR_BITS-1:0]),
+    .wdata (beat_wdata[63:0]),
+    .rclk  (core_clk),
+    .read  (beat_pop),
+    .raddr (read_address),
+    .rdata (beat_rdata[63:0])
+  );
+
+  fifo_ram u_ram_high (
+    .wclk  (rx_clk),
+    .write (beat_write),
+    .waddr (write_pointer[FIFO_ADDR_BITS-1:0]),
+    .wdata (beat_wdata[127:64]),
+    .rclk  (core_clk),
+    .read  (beat_pop),
+    .raddr (read_address),
+    .rdata (beat_rdata[127:64])
+  );
+
+  // ===========================================================================
+  // core_clk side
+  // ===========================================================================
+
+  // Flush handshake
+  // After a core reset the FIFO counts as empty until the acknowledge has been
+  // seen high and then low, so no pointer from before the flush is used.
+  logic flush_ack_core;
+  logic ack_seen;
+  logic ready;
+
+  sync_bits #(
+    .WIDTH (1)
+  ) u_ack_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (flush_ack),
+    .q   (flush_ack_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      ack_seen <= 1'b0;
+      ready    <= 1'b0;
+    end else begin
+      if (flush_ack_core) begin
+        ack_seen <= 1'b1;
+      end
+      if (ack_seen & ~flush_ack_core) begin
+        ready <= 1'b1;
+      end
+    end
+  end
+
+  // Committed pointers from rx_clk
+  // Not used before the flush acknowledge has fallen, by which time the rx
+  // pointers have been zero for the whole flush.
+  logic [DESC_PTR_BITS-1:0] desc_write_gray_core;
+  logic [DESC_PTR_BITS-1:0] desc_visible;
+  logic [DATA_PTR_BITS-1:0] commit_gray_core;
+  logic [DATA_PTR_BITS-1:0] data_visible;
+
+  sync_bits #(
+    .WIDTH (DESC_PTR_BITS)
+  ) u_desc_write_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (desc_write_gray),
+    .q   (desc_write_gray_core)
+  );
+
+  sync_bits #(
+    .WIDTH (DATA_PTR_BITS)
+  ) u_data_write_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (commit_gray),
+    .q   (commit_gray_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    desc_visible <= desc_from_gray(desc_write_gray_core);
+    data_visible <= data_from_gray(commit_gray_core);
+  end
+
+  // Head descriptor
+  logic [DESC_PTR_BITS-1:0] desc_read;
+  logic                     head_load;
+
+  assign head_load = ready & ~head_valid & (desc_read != desc_visible);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      head_valid <= 1'b0;
+      desc_read  <= '0;
+    end else if (head_pop) begin
+      head_valid <= 1'b0;
+      desc_read  <= desc_read + 1'b1;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end
+  end
+
+  // The head register follows the entry at the read pointer while it is empty,
+  // so the pointer compare drives only head_valid. An entry that is not yet
+  // visible may be loaded in passing, but never with head_valid set.
+  always_ff @(posedge core_clk) begin
+    if (!head_valid) begin
+      head_ts    <= entry_ts[desc_read[DESC_ADDR_BITS-1:0]];
+      head_bytes <= entry_bytes[desc_read[DESC_ADDR_BITS-1:0]];
+    end
+  end
+
+  // Data read pointer
+  logic [DATA_PTR_BITS-1:0] data_read;
+
+  assign read_address = data_read[FIFO_ADDR_BITS-1:0];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      data_read <= '0;
+    end else if (beat_pop) begin
+      data_read <= data_read + 1'b1;
+    end
+  end
+
+  // Read pointers to rx_clk
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      data_read_gray <= '0;
+      desc_read_gray <= '0;
+    end else begin
+      data_read_gray <= data_to_gray(data_read);
+      desc_read_gray <= desc_to_gray(desc_read);
+    end
+  end
+
+  // Level
+  always_ff @(posedge core_clk) begin
+    if (core_rst | ~ready) begin
+      level <= '0;
+    end else begin
+      level <= 8'(data_visible - data_read);
+    end
+  end
+
+  // Core-side use of the FIFO
+  head_pop_when_valid : assert property (@(posedge core_clk) disable iff (core_rst) head_pop |-> head_valid);
+  beat_pop_when_committed : assert property (@(posedge core_clk) disable iff (core_rst) beat_pop |-> ready && data_read != data_visible);
+  level_in_range : assert property (@(posedge core_clk) disable iff (core_rst) level <= 8'(FIFO_BEATS));
+
+endmodule

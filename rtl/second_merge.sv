@@ -1,0 +1,251 @@
+// =============================================================================
+// second_merge.sv : final compare of run and FIFO heads
+// =============================================================================
+
+module second_merge
+  import okavango_pkg::*;
+#(
+  parameter int NUM_RUNS = 8
+) (
+  input  logic                                  clk,
+  input  logic                                  rst,
+
+  // Run heads from the prefetcher
+  input  logic [NUM_RUNS-1:0]                   head_valid,
+  input  logic [NUM_RUNS-1:0][DESC_BITS-1:0]    head_desc,
+  input  logic [NUM_RUNS-1:0]                   next_valid,
+  input  logic [NUM_RUNS-1:0][DESC_BITS-1:0]    next_desc,
+  input  logic [NUM_RUNS-1:0]                   run_open,
+  input  logic [NUM_RUNS-1:0]                   insert_head,
+  input  logic [DESC_BITS-1:0]                  insert_desc,
+  output logic [NUM_RUNS-1:0]                   cand_run_valid,
+
+  // FIFO heads
+  input  logic [NUM_PORTS-1:0]                  fifo_valid,
+  input  logic [NUM_PORTS-1:0][TS_BITS-1:0]     fifo_ts,
+  input  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]  fifo_bytes,
+  input  logic [NUM_PORTS-1:0]                  fifo_pop,
+  input  logic [NUM_PORTS-1:0]                  fifo_taken,
+
+  // Room for a FIFO head winner
+  input  logic [6:0]                            free_pages,
+  input  logic [NUM_PORTS-1:0]                  first_page_valid,
+  input  logic [NUM_PORTS-1:0][PAGE_BITS-1:0]   first_page,
+  input  logic [NUM_PORTS-1:0]                  order_room,
+
+  // Winner register
+  input  logic                                  winner_wanted,
+  input  logic                                  winner_take,
+  output logic                                  winner_valid,
+  output logic                                  winner_fresh,
+  output logic                                  winner_fifo,
+  output logic [RUN_BITS-1:0]                   winner_index,
+  output logic [DESC_BITS-1:0]                  winner_desc,
+
+  // Effects of a fresh winner
+  output logic                                  pop_valid,
+  output logic [RUN_BITS-1:0]                   pop_run,
+  output logic                                  direct_valid,
+  output logic [PORT_BITS-1:0]                  direct_port,
+  output logic [6:0]                            direct_beats,
+  output logic [2:0]                            direct_pages
+);
+
+  localparam int NUM_CANDS = NUM_RUNS + NUM_PORTS;
+
+  // ---------------------------------------------------------------------------
+  // Candidate registers, reloaded every cycle
+  // ---------------------------------------------------------------------------
+
+  logic [NUM_RUNS-1:0][DESC_BITS-1:0]    cand_run_desc;
+  logic [NUM_PORTS-1:0]                  cand_fifo_valid;
+  logic [NUM_PORTS-1:0][TS_BITS-1:0]     cand_fifo_ts;
+  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]  cand_fifo_bytes;
+  logic [NUM_PORTS-1:0][2:0]             cand_fifo_pages;
+  logic [DESC_BITS-1:0]                  winner_held;
+
+  // The winner's run shows its second slot in the cycle after the win, and an
+  // empty run takes the descriptor inserted into it without waiting for the slot
+  for (genvar r = 0; r < NUM_RUNS; r++) begin : g_run_cand
+    logic popped;
+
+    assign popped = winner_fresh & ~winner_fifo & (winner_index == RUN_BITS'(r));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cand_run_valid[r] <= 1'b0;
+      end else begin
+        cand_run_valid[r] <= popped ? next_valid[r] : (head_valid[r] | insert_head[r]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (popped) begin
+        cand_run_desc[r] <= next_desc[r];
+      end else if (insert_head[r]) begin
+        cand_run_desc[r] <= insert_desc;
+      end else begin
+        cand_run_desc[r] <= head_desc[r];
+      end
+    end
+  end
+
+  // A popped head stays in the compare as stale until the next head shows, because
+  // its timestamp bounds that of the next packet on the port. The port FIFO shows no
+  // head in the cycle after a pop, so that cycle is stale too.
+  logic [NUM_PORTS-1:0] cand_fifo_stale;
+  logic [NUM_PORTS-1:0] pop_before;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fifo_cand
+    logic popped;
+    logic [6:0] beats;
+
+    assign popped = fifo_pop[p] | (winner_fresh & winner_fifo & (winner_index == RUN_BITS'(p)));
+    assign beats  = 7'((fifo_bytes[p] + 11'd15) >> 4);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cand_fifo_valid[p] <= 1'b0;
+        cand_fifo_stale[p] <= 1'b0;
+        pop_before[p]      <= 1'b0;
+      end else begin
+        cand_fifo_valid[p] <= fifo_valid[p] | popped | pop_before[p];
+        cand_fifo_stale[p] <= popped | pop_before[p];
+        pop_before[p]      <= fifo_pop[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      cand_fifo_ts[p]    <= fifo_ts[p];
+      cand_fifo_bytes[p] <= fifo_bytes[p];
+      cand_fifo_pages[p] <= 3'((beats + 7'd15) >> 4);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Final compare: oldest timestamp, ties to the lower index, runs first
+  // ---------------------------------------------------------------------------
+
+  logic [NUM_CANDS-1:0]                cand_valid;
+  logic [NUM_CANDS-1:0][TS_BITS-1:0]   cand_ts;
+  logic [NUM_CANDS-1:0][NUM_CANDS-1:0] not_newer;
+  logic [NUM_CANDS-1:0]                win;
+
+  for (genvar i = 0; i < NUM_CANDS; i++) begin : g_cand
+    if (i < NUM_RUNS) begin : g_run
+      assign cand_valid[i] = cand_run_valid[i];
+      assign cand_ts[i]    = cand_run_desc[i][TS_BITS-1:0];
+    end else begin : g_fifo
+      assign cand_valid[i] = cand_fifo_valid[i-NUM_RUNS];
+      assign cand_ts[i]    = cand_fifo_ts[i-NUM_RUNS];
+    end
+  end
+
+  // One comparator per pair
+  for (genvar i = 0; i < NUM_CANDS; i++) begin : g_row
+    for (genvar j = 0; j < NUM_CANDS; j++) begin : g_col
+      if (i < j) begin : g_upper
+        assign not_newer[i][j] = cand_ts[i] <= cand_ts[j];
+      end else if (i > j) begin : g_lower
+        assign not_newer[i][j] = ~not_newer[j][i];
+      end else begin : g_diagonal
+        assign not_newer[i][j] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < NUM_CANDS; i++) begin
+      win[i] = cand_valid[i];
+      for (int j = 0; j < NUM_CANDS; j++) begin
+        if (j != i && cand_valid[j] && !not_newer[i][j]) begin
+          win[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // No winner while a run head is missing, the oldest head is in transit or has no room,
+  // the winner register is full, or the streamer is not yet near the end of its packet.
+  // A run whose only descriptor is being inserted is not missing its head, because that
+  // packet still stands among the FIFO heads, marked as taken.
+  logic                 run_missing;
+  logic [NUM_PORTS-1:0] fifo_blocked;
+  logic                 decide;
+
+  assign run_missing = |(run_open & ~cand_run_valid & ~insert_head);
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_room
+    assign fifo_blocked[p] = fifo_taken[p] | cand_fifo_stale[p] | ~first_page_valid[p] | ~order_room[p]
+                           | (free_pages < 7'(cand_fifo_pages[p]));
+  end
+
+  assign decide = (|win) & ~run_missing & ~winner_valid & winner_wanted
+                & ~(|(win[NUM_CANDS-1:NUM_RUNS] & fifo_blocked));
+
+  // One-hot select of the winner
+  logic [DESC_BITS-1:0] select_desc;
+  logic [RUN_BITS-1:0]  select_index;
+
+  always_comb begin
+    select_desc  = '0;
+    select_index = '0;
+    for (int i = 0; i < NUM_RUNS; i++) begin
+      if (win[i]) begin
+        select_desc  = select_desc | cand_run_desc[i];
+        select_index = select_index | RUN_BITS'(i);
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (win[NUM_RUNS+p]) begin
+        select_desc  = select_desc | {{PAGE_BITS{1'b0}}, PORT_BITS'(p), cand_fifo_bytes[p], cand_fifo_ts[p]};
+        select_index = select_index | RUN_BITS'(p);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Winner register
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      winner_valid <= 1'b0;
+      winner_fresh <= 1'b0;
+      winner_fifo  <= 1'b0;
+      winner_index <= '0;
+    end else begin
+      winner_fresh <= decide;
+      if (decide) begin
+        winner_valid <= 1'b1;
+        winner_fifo  <= |win[NUM_CANDS-1:NUM_RUNS];
+        winner_index <= select_index;
+      end else if (winner_take) begin
+        winner_valid <= 1'b0;
+      end
+    end
+  end
+
+  // The data follow the select while the register is empty, so the decision drives
+  // only the valid bit. A FIFO winner's first page is the port's spare, fixed in the
+  // cycle after the win.
+  always_ff @(posedge clk) begin
+    if (!winner_valid) begin
+      winner_held <= select_desc;
+    end else if (winner_fresh && winner_fifo) begin
+      winner_held[DESC_BITS-1 -: PAGE_BITS] <= first_page[winner_index[PORT_BITS-1:0]];
+    end
+  end
+
+  assign winner_desc = (winner_fresh & winner_fifo)
+                     ? {first_page[winner_index[PORT_BITS-1:0]], winner_held[DESC_BITS-PAGE_BITS-1:0]}
+                     : winner_held;
+
+  assign pop_valid    = winner_fresh & ~winner_fifo;
+  assign pop_run      = winner_index;
+  assign direct_valid = winner_fresh & winner_fifo;
+  assign direct_port  = winner_index[PORT_BITS-1:0];
+  assign direct_beats = 7'((winner_held[TS_BITS +: BYTES_BITS] + 11'd15) >> 4);
+  assign direct_pages = 3'((direct_beats + 7'd15) >> 4);
+
+endmodule
