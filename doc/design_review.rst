@@ -1,0 +1,206 @@
+=========================
+Okavango-MB design review
+=========================
+
+1 Findings on the plan
+======================
+
+The plan of Okavango-MB was reviewed against the requirements before design work began. Each case
+below was worked step by step through the plan and failed. The plan now carries the fix, and the
+last column names the testbench run (``test=``) or the flow run that covers the case. All
+findings are rated serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``tx_tready`` registered before the egress output register, the register loads the
+       next beat at an edge where the capture writer has just refused the current one, so beats
+       are lost or repeated.
+     - serious
+     - ``tx_tready`` drives the output register's hold enable through a buffer tree, and a
+       two-entry skid buffer decouples the stages behind it.
+     - test=order with ``tx_tready`` random every cycle, the egress stability assertion and the
+       scoreboard
+   * - R2
+     - When each descriptor's address follows from the previous descriptor's length, every refill
+       waits 3 to 4 cycles for the read before it, and a run of 64 B packets falls to 0.5 to 0.67
+       egress beats a cycle.
+     - serious
+     - Each run keeps its descriptors in a page chain of their own at consecutive addresses, so
+       reads issue one a cycle.
+     - test=back_to_back, a drain of 64 B packets from one run with the refill assertion (6
+       cycles at most) and no egress gap
+   * - R3
+     - A packet streamed straight from its FIFO holds the FIFO when the egress stalls in its
+       middle, and the port fills and drops within 60 cycles while the spill stands empty.
+     - serious
+     - The copy engines are the only FIFO readers and every packet leaves its FIFO through a copy
+       into spill pages. A winner still being copied streams behind its copy.
+     - test=long_stall, a stall in the middle of a long packet won from a FIFO head, with no drop
+       while the spill has free pages
+   * - R4
+     - When a run head whose copy is incomplete may not compete, a long packet with the oldest
+       timestamp is overtaken by many newer packets.
+     - serious
+     - Run heads compete on their descriptor's timestamp whether or not their copy is complete, and
+       an incomplete winner streams behind its copy.
+     - test=late_commit, checked by the scoreboard's ordering rule
+   * - R5
+     - When a packet may join only the newest run, each late commit opens a run, about 14 in one
+       stall against 8 runs.
+     - serious
+     - A packet joins the open run whose tail is the newest one not newer than it, so one burst
+       opens at most four runs.
+     - test=bursts, reading ``MAX_OPEN_RUNS`` and asserting at most four for one burst
+   * - R6
+     - A core reset alone clears the core-side FIFO pointers while the rx side keeps its own, so old
+       packets leave again and a Gray pointer jumps by several bits at one edge.
+     - serious
+     - Each port FIFO is emptied on both sides by a handshake, ingress resumes at a packet start
+       after both sides are out of reset, and the capture writer shares ``core_rst_n``.
+     - test=reset_core in mid-traffic, with no packet repeated or corrupted and the first packet
+       after the reset intact
+   * - R7
+     - An rx reset alone lets new beats overwrite a packet still being read, and a release in the
+       middle of a packet turns a middle beat into a first beat with no timestamp.
+     - serious
+     - Committed pointers survive an rx reset, the packet in progress is rolled back, and after
+       release beats up to the first ``tlast`` are discarded and counted as one drop.
+     - test=reset_rx in mid-packet and in each cycle of a pointer crossing
+   * - R8
+     - A register behind a clock gate enabled only by its write strobe keeps its value through the
+       reset and stays unknown after power-up.
+     - serious
+     - Each domain's reset forces every gate enable on, the minimum reset length covers it, and
+       the flow leaves ``test_mode`` free so that shift paths behind gates are timed.
+     - the four-state reset simulation, and test=reset_ahb with read-back after the reset
+   * - R9
+     - With ``hresetn`` through a two-flop synchronizer, the first AHB transfer after the release
+       is acknowledged while the slave is still in reset, and is lost.
+     - serious
+     - The AHB slave takes ``hresetn`` directly as a synchronous reset, timed as an input.
+     - test=reset_ahb, a write and a read in the first cycle after the release
+   * - R10
+     - Toggle handshakes that keep their state across a reset of one end load defaults, load
+       nothing, or leave the next request unanswered, depending on history.
+     - serious
+     - Both ends of each handshake are reset by either domain's reset, and the configuration is
+       sent again after any reset.
+     - test=reset_ahb and test=reset_core, between configuration writes and during a snapshot,
+       with read-back and effect checks
+   * - R11
+     - With every beat written and read once, four bank slots limit the egress to 1 - h/2 beats a
+       cycle (0.8 for 64 B packets) in steady overload, below the one-beat goal.
+     - serious
+     - The limit is stated, and the throughput figure is measured while the spill drains a stall
+       backlog, with the steady rate reported for information.
+     - test=workload, ``egress_beats_per_cycle`` against 1
+   * - R12
+     - Packets under 64 B need a second-merge decision every cycle and 5.8 bank slots a cycle in a
+       stall.
+     - serious
+     - Packets under 64 B are dropped and counted as runts, and the stall budget becomes 3.64 of 4
+       slots.
+     - test=drops (runts counted, not sent), test=back_to_back (a stall of 64 B packets with no
+       drop until the spill is full)
+   * - R13
+     - Skew offsets of 80 and 40 ps built from buffers at SS come out near 40 and 20 ps at FF,
+       outside the 15 ps window, and the 80 ps allowed among unscheduled sinks exceeds the 30 ps
+       allowed for port registers.
+     - serious
+     - Every group target is written for SS and FF from the same tree, and the port registers form
+       a group within 30 ps of their mean.
+     - the clock tree run, with the schedule report at SS and FF and the sign-off clocks check
+   * - R14
+     - A grid that ends on M6 gives about 7% static drop with feed points 50 um apart, and 3.8% at
+       an estimated 50 mW.
+     - serious
+     - M7 straps and M8 and M9 straps carrying the supply pins are added, with the pitch derived
+       from the 3% budget.
+     - the sign-off IR check at the first full run
+
+2 Later changes
+===============
+
+The following changes to the plan were made during design, each for the case given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 38 24
+
+   * - ID
+     - Change
+     - Case that motivated it
+     - Covered by
+   * - C1
+     - Every packet starts on a page boundary and its pages hold no other packet.
+     - A page shared by the end of one packet and the start of the next can be freed only when
+       both have left, and its fill count mixes two copies. The change simplifies freeing and copy
+       progress, at the cost of capacity for short packets.
+     - test=bursts, test=workload
+   * - C2
+     - The second merge picks no winner while a non-empty run has no descriptor in slot 0, while
+       the oldest candidate is a FIFO head being placed, while it is a FIFO head without enough
+       free pages, or while the winner register is full.
+     - Case S2 below.
+     - test=late_commit, test=order
+   * - C3
+     - The core and rx resets are synchronized on assertion as well as release, and no flop has an
+       asynchronous reset.
+     - Case S4 below.
+     - test=reset_rx, test=reset_min
+   * - C4
+     - A placement into a run needs a reserve of 6 free pages beyond its own.
+     - When placed packets take every free page and the oldest candidate is a FIFO head whose copy
+       needs pages, no decision can be made and no page is freed, so the block deadlocks.
+     - test=bursts, test=long_stall
+
+3 Second reading of the plan
+============================
+
+A second reading of the plan found the cases below. Their status will be set once the runs named
+have been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 22 10
+
+   * - ID
+     - Case
+     - Answer
+     - Covered by
+     - Status
+   * - S1
+     - Sending every packet through the spill limits the sustained egress to 0.8 beats a cycle in
+       steady overload. Four ports of back-to-back 64 B packets with ``tx_tready`` high need 10
+       bank slots a packet against 4 slots a cycle.
+     - The limit is stated in the specification, and the goal of one beat a cycle is measured
+       while a backlog drains.
+     - test=workload
+     - open
+   * - S2
+     - A packet moving from a FIFO head into a run is for a few cycles neither a FIFO head nor a
+       standing run head, so a newer packet can win in that gap.
+     - C2
+     - test=late_commit
+     - open
+   * - S3
+     - Timing shift mode with ``test_mode`` held at 1 leaves the flops behind clock gates with no
+       clock in OpenSTA-based analysis.
+     - The flow's constraints leave ``test_mode`` and ``scan_en`` free, so shift paths behind
+       gates are timed and repaired, and only sign-off's shift mode holds them at 1.
+     - the flow run through global placement, and sign-off timing in shift mode
+     - open
+   * - S4
+     - An asynchronous assertion of ``rx_rst_n`` close to a commit edge can corrupt pointers that
+       must survive the reset.
+     - C3
+     - test=reset_rx, test=reset_min
+     - open

@@ -1,0 +1,149 @@
+===========================
+Okavango-MB integration
+===========================
+
+1 Block
+=======
+
+Okavango-MB is the timestamp merge buffer for one group of four 100G ports. It is delivered as one
+flat hard block, ``okavango_mb``, of about 220 x 147 um in ASAP7 (an estimate until the first
+synthesis), with 12 SRAM macros inside. The recorder uses four of them. Ports, registers and the
+ordering rule are given in the Okavango-MB interface specification, and the design in the
+Okavango-MB specification.
+
+2 Clocks
+========
+
+The block needs three clocks, asynchronous to one another, with the sources listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 18 20
+
+   * - Clock
+     - Source and pin edge
+     - Functional
+     - Shift mode
+     - Insertion inside the block
+   * - ``core_clk``
+     - chip clock generator, south edge at the southwest corner
+     - 1.1 GHz
+     - 100 MHz
+     - 350 ps at most
+   * - ``rx_clk``
+     - MAC, west edge
+     - 800 MHz
+     - 100 MHz
+     - 300 ps at most
+   * - ``hclk``
+     - AHB fabric, north edge
+     - 400 MHz
+     - 100 MHz
+     - 300 ps at most
+
+The setup uncertainties assumed are 27 ps on core_clk, 35 ps on rx_clk and 75 ps on hclk, and 8 ps
+for hold on all three. The capture writer on the egress must be clocked by the same core_clk.
+
+3 Resets
+========
+
+The three resets are active low. ``core_rst_n`` and ``rx_rst_n`` may be asserted and released at
+any time, because the block synchronizes both edges. ``hresetn`` must be released on an hclk edge,
+as the AHB fabric does, because the block uses it directly and times it as an AHB input.
+
+Each reset must stay low for at least 40 ns with all three clocks running. The resets need no
+sequence among themselves and may overlap. The capture writer must share ``core_rst_n``, since a
+core reset drops ``tx_tvalid`` and discards every packet held in the block. After an rx reset the
+first packet on each port is discarded and counted as one drop. After a core reset, packets that
+start within 10 ns of the release may be dropped.
+
+4 Port budgets
+==============
+
+Port budgets count from the mean clock arrival at the block's port registers, which lie within
+30 ps of their mean for each clock. Every input is assumed driven by ``BUFx4_ASAP7_75t_R`` and
+every output to drive 10 fF. The budgets are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Edge
+   * - ``rx0_*`` to ``rx3_*``
+     - rx_clk
+     - 0 to 500 ps
+     -
+     - west, MAC pin order, port 0 north
+   * - ``tx_*`` outputs
+     - core_clk
+     -
+     - 0 to 410 ps
+     - east
+   * - ``tx_tready``
+     - core_clk
+     - 0 to 455 ps
+     -
+     - east
+   * - ``ahb_*``, ``hresetn``
+     - hclk
+     - 0 to 1,250 ps
+     - 0 to 1,375 ps
+     - north
+   * - scan and test ports (shift mode)
+     - all
+     - 0 to 3,000 ps
+     - 0 to 3,000 ps
+     - south, west half
+
+5 Physical view
+===============
+
+Signals route on M1 to M7 inside the block. The supply is carried on M8 and M9 straps, and the
+block's supply pins are its M9 straps, which a chip grid should feed at points no more than 50 um
+apart along each strap. The block's own static drop is budgeted at 3% of the supply per rail. In
+the chip hierarchy the drop of the chip grid adds to it, so the two levels share the chip's drop
+limit.
+
+Scan has 16 chains, each in one clock domain, between ``scan_in[i]`` and ``scan_out[i]``. In
+functional mode ``scan_en`` and ``test_mode`` must be held at 0.
+
+6 Hand-off
+==========
+
+The views listed below are built from the repository by its Makefile. None has been produced yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - View
+     - Content
+     - Status
+   * - GDS
+     - final layout
+     - not yet produced
+   * - LEF
+     - abstract with pins and obstructions
+     - not yet produced
+   * - Liberty, SS and FF
+     - timing models at both sign-off corners, one written per corner
+     - not yet produced
+   * - netlist
+     - routed Verilog netlist with scan
+     - not yet produced
+   * - SPEF
+     - extracted parasitics
+     - not yet produced
+   * - SDC
+     - constraints for the ``func`` and ``shift`` modes
+     - not yet produced
+   * - clock schedule
+     - core_clk group targets with measured latencies at SS and FF
+     - not yet produced
+
+The clock schedule will give, for each group of the Okavango-MB specification, section 7.2, its SS
+and FF targets with the latencies measured on the routed block.

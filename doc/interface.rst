@@ -1,0 +1,628 @@
+=====================================
+Okavango-MB interface specification
+=====================================
+
+1 Design
+========
+
+Okavango-MB takes packets from four 100G ingress ports and sends them on one egress stream in the
+order of their timestamps. Each ingress port is a 128-bit AXI4-Stream slave on rx_clk without
+TREADY, so the block cannot stall the MAC and drops whole packets when a port's FIFO has no room.
+The egress is a 256-bit AXI4-Stream master on core_clk. An AHB-Lite slave on hclk holds the
+configuration, a status word and the counters, which are read through snapshots.
+
+This document gives what is seen at the ports and registers. The Okavango-MB specification
+describes how the block is built.
+
+2 Ports
+=======
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Input and output
+delays count from the mean clock arrival at the port registers of the clock named.
+
+2.1 Ingress
+-----------
+
+The four ingress ports share rx_clk and are listed once with p = 0 to 3. They sit on the west edge
+in the MAC's pin order, port 0 to the north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Bits
+     - Function
+   * - ``rxp_tvalid``
+     - in
+     - 1
+     - a beat is present, sampled at every rx_clk edge
+   * - ``rxp_tdata``
+     - in
+     - 128
+     - packet bytes, byte i of the beat in bits 8i+7 to 8i
+   * - ``rxp_tkeep``
+     - in
+     - 16
+     - byte enables, read on the last beat only
+   * - ``rxp_tlast``
+     - in
+     - 1
+     - last beat of a packet
+   * - ``rxp_tuser``
+     - in
+     - 64
+     - timestamp, read on the first beat only
+
+All ``rxp_*`` inputs have an input delay of 0 to 500 ps against rx_clk.
+
+2.2 Egress
+----------
+
+The egress sits on the east edge and runs on core_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Bits
+     - Function
+   * - ``tx_tvalid``
+     - out
+     - 1
+     - a beat is offered
+   * - ``tx_tready``
+     - in
+     - 1
+     - the capture writer takes the beat
+   * - ``tx_tdata``
+     - out
+     - 256
+     - two ingress beats, see section 4.2
+   * - ``tx_tkeep``
+     - out
+     - 32
+     - byte enables
+   * - ``tx_tlast``
+     - out
+     - 1
+     - last beat of a packet
+   * - ``tx_tuser``
+     - out
+     - 66
+     - timestamp in bits 63:0 and source port in bits 65:64, on the first beat
+
+The outputs have an output delay of 0 to 410 ps and ``tx_tready`` an input delay of 0 to 455 ps,
+both against core_clk. Every output comes straight from a register.
+
+2.3 AHB-Lite
+------------
+
+The AHB-Lite slave sits on the north edge and runs on hclk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Bits
+     - Function
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - byte address, bits 1:0 ignored
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - transfer type, a transfer is taken when bit 1 is set
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ignored, every access acts on the whole word
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - ignored, each beat is a single transfer
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - previous transfer complete on the bus
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - always 1 (no wait states)
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - read data, defined in the data phase of a read
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - always 0 (OKAY)
+
+The inputs have an input delay of 0 to 1,250 ps and the outputs an output delay of 0 to 1,375 ps,
+both against hclk.
+
+2.4 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed below. ``rx_clk`` and ``rx_rst_n`` sit on the west edge,
+``hclk`` and ``hresetn`` on the north edge, and the others on the west half of the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Bits
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - 1.1 GHz (909 ps), 10 ns in shift mode
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, active low, may be asserted and released at any time
+   * - ``rx_clk``
+     - in
+     - 1
+     - 800 MHz (1,250 ps), 10 ns in shift mode
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - ingress reset, active low, may be asserted and released at any time
+   * - ``hclk``
+     - in
+     - 1
+     - 400 MHz (2,500 ps), 10 ns in shift mode
+   * - ``hresetn``
+     - in
+     - 1
+     - AHB reset, active low, released on an hclk edge, timed as an AHB input
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - clock-gate test enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - one input per scan chain
+   * - ``scan_out``
+     - out
+     - 16
+     - one output per scan chain, unspecified in functional mode
+
+The three clocks are asynchronous to one another. In shift mode ``scan_en`` and ``test_mode`` are
+1, every clock runs at 10 ns and the scan ports have 0 to 3,000 ps of input and output delay.
+
+3 Ingress packets
+=================
+
+3.1 Format
+----------
+
+A packet is a sequence of beats with ``rxp_tvalid`` high, ending with a beat that has
+``rxp_tlast`` high. Cycles with ``rxp_tvalid`` low may fall between beats and are ignored. The beat
+after a last beat is the first beat of the next packet, and its ``rxp_tuser`` is the packet's
+timestamp.
+
+Every beat but the last carries 16 bytes. The last beat carries 1 to 16 bytes, and its
+``rxp_tkeep`` must have that many ones, contiguous from bit 0. The byte length of a packet of n
+beats is L = 16 (n - 1) + (number of ones in the last ``rxp_tkeep``). Other ``rxp_tkeep``
+patterns are outside this specification.
+
+The timestamps of each port must rise strictly from packet to packet. A MAC that stamps at 1 ns or
+finer meets this, because a 64-byte packet takes 6.72 ns on a 100G line. Packets of one port with
+equal timestamps may leave in either order, and a port whose timestamps fall has no ordering
+guarantee.
+
+3.2 Admission
+-------------
+
+Each packet that a port samples, while neither its rx domain nor the core is in reset, gets one of
+the outcomes in the following table. A dropped packet is dropped whole and never appears on the
+egress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Condition
+     - Outcome
+     - Counter
+   * - 64 <= L <= 1,536 and room in the FIFO
+     - committed at its last beat
+     - ``PORTp_PACKETS``
+   * - L < 64
+     - dropped as a runt
+     - ``PORTp_RUNTS``
+   * - a 97th beat arrives without ``rxp_tlast`` (L > 1,536)
+     - dropped, beats discarded up to and including ``rxp_tlast``
+     - ``PORTp_DROPS``
+   * - the descriptor FIFO (32 packets) is full at the first beat, or the data FIFO (128 beats)
+       is full at any beat
+     - dropped, beats discarded up to and including ``rxp_tlast``
+     - ``PORTp_DROPS``
+
+A packet shorter than 64 bytes counts as a runt even when it also found no room. Whether a FIFO has
+room depends on how far the core has read it, which the rx side sees through a synchronizer, so a
+testbench cannot predict each drop. It can check that every packet is counted once (section 3.3),
+that no committed packet is lost outside a core reset, and that during a stall of four ports of
+back-to-back 64-byte packets no port drops until the spill is full.
+
+3.3 Counting
+------------
+
+Each last beat that a port samples while its rx domain is out of reset adds one to exactly one of
+``PORTp_PACKETS``, ``PORTp_DROPS`` and ``PORTp_RUNTS``. The counter changes at the rx_clk edge after
+that last beat is sampled. This includes the beats discarded after an rx reset (section 7), which
+count as one drop at their last beat whatever their length. ``EGRESS_PACKETS`` adds one at each
+core_clk edge at which a last egress beat is taken (``tx_tvalid``, ``tx_tready`` and ``tx_tlast``
+high). Counters are 32 bits and wrap.
+
+4 Egress
+========
+
+4.1 Handshake
+-------------
+
+Once ``tx_tvalid`` is high it stays high until ``tx_tready`` is high at a core_clk edge, and
+``tx_tdata``, ``tx_tkeep``, ``tx_tlast`` and ``tx_tuser`` stay unchanged while ``tx_tvalid`` is
+high and ``tx_tready`` low. The only exception is a core reset, which drops ``tx_tvalid`` (section
+7). ``tx_tvalid`` may be low between packets and between beats of a packet that is still being
+copied into the spill.
+
+4.2 Beats
+---------
+
+Egress beat k of a packet carries ingress beats 2k in ``tx_tdata[127:0]`` and 2k+1 in
+``tx_tdata[255:128]``, so packet byte b lies in egress beat b/32 (rounded down), byte lane b mod 32.
+A packet of L bytes has m = ceil(L/32) egress beats. The egress fields are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Field
+     - First and middle beats
+     - Last beat
+   * - ``tx_tkeep``
+     - all 32 ones
+     - L - 32 (m - 1) ones, contiguous from bit 0
+   * - ``tx_tlast``
+     - 0
+     - 1
+   * - ``tx_tuser[63:0]``
+     - timestamp on the first beat, 0 on the others
+     - 0
+   * - ``tx_tuser[65:64]``
+     - source port p on the first beat, 0 on the others
+     - 0
+
+Bytes whose ``tx_tkeep`` bit is 0 are unspecified. Every packet has at least 2 egress beats, since
+L >= 64.
+
+4.3 Rate
+--------
+
+The egress carries one beat a cycle while ``tx_tready`` is high and the packets it sends have been
+copied completely into the spill. A packet that wins while it is still being copied leaves at about
+one beat every second cycle. A new packet can start every second cycle, so back-to-back 64-byte
+packets leave without a gap. While the spill drains a backlog with ``tx_tready`` high, the egress
+holds one beat a cycle. With four ports at line rate and no backlog, it is limited to 1 - h/2
+beats a cycle for h packets a cycle (0.8 for 64-byte packets), as derived in the Okavango-MB
+specification, section 4.2.
+
+5 Ordering
+==========
+
+5.1 Rules
+---------
+
+Packets of one port leave in the order in which they arrived, given the rising timestamps of
+section 3.1. Packets of different ports with equal timestamps may leave in either order.
+
+Between ports the order follows the timestamps, once a packet has had time to reach the second
+merge. Let A and B be committed packets of different ports with ts(A) < ts(B), and let
+``core_rst_n`` stay high from A's last ingress beat to B's first egress beat. Let x be the number of
+egress beats of the packet that leaves immediately before B, and let R be the egress beat that
+leaves x + 8 beats ahead of B's first beat. If A's last beat was sampled at its port at least D = 24
+core_clk periods (21.8 ns) before R is taken, A leaves before B. When fewer than x + 8 beats have
+left since the last core reset, the rule makes no statement.
+
+With ``tx_tready`` held high and every copy complete, one beat leaves each cycle, R leaves x + 8
+cycles before B's first beat, and the rule asks for D + x + 8 cycles between A's last ingress beat
+and B's first egress beat (34 cycles when the packet before B has 64 bytes).
+
+5.2 Derivation of D
+-------------------
+
+The rule combines two bounds. The first is the time from A's last ingress beat until A takes part
+in every decision of the second merge. Its parts are given in the following table, in core_clk
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Step
+     - Cycles
+     - Basis
+   * - commit and pointer register on the rx side
+     - 3
+     - two rx_clk cycles (2.5 ns) from the sampling edge, 2.75 core_clk cycles
+   * - pointer synchronizer in the core
+     - 3
+     - one edge to sample the Gray pointer (which may resolve an edge late) and two flops
+   * - descriptor head register
+     - 2
+     - pointer compare and load of the head
+   * - first-merge placement
+     - 2
+     - counted although a packet stays a candidate while it moves into a run
+   * - second-merge decision
+     - 2
+     - one decision every two cycles
+   * - total
+     - 12
+     -
+
+While A waits at a FIFO head or in a run, the second merge either sees it or, by its blocking rules,
+decides nothing. A packet older than A that stands ahead of it blocks B in the same way. Once this
+latency has passed, B can therefore win only after A.
+
+The second bound is how long B waits after its decision. The streamer takes a winner only when it
+issues the winner's first bank read, so when B is decided the packet before it (x beats) has been
+taken, and at most seven beats of earlier packets stand in the streamer. At most x + 7 beats
+therefore leave between B's decision and B's first beat, and beat R, x + 8 beats ahead, had left by
+the time B was decided. A plain count of cycles before B's first beat cannot replace R, because B
+waits behind the packet before it and, while ``tx_tready`` is low, without limit.
+
+D = 24 is an upper bound. The derivation gives 12 cycles, and D doubles it to leave room for
+registers that the implementation may add on these paths. Packets closer than D may still leave in
+timestamp order, and a testbench must not require it.
+
+6 Registers
+===========
+
+6.1 Access
+----------
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high in its address
+phase. There are no wait states and no error responses. Every access acts on the whole 32-bit word,
+so a narrow write writes all 32 bits of ``ahb_hwdata``. Unmapped addresses read 0 and ignore
+writes, and writes to read-only registers are ignored. A read in the transfer right after a write
+to the same register returns the written value.
+
+6.2 Register map
+----------------
+
+The registers are listed below at their byte offsets, with p = 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 16 36
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4F4B_4D42
+     - constant
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - 0x0000_2060
+     - spill-mode thresholds, see below
+   * - 0x008
+     - ``SNAPSHOT``
+     - RW
+     - 0
+     - a write with any data requests a snapshot, bit 0 reads as BUSY
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - core status at the last snapshot, see below
+   * - 0x010
+     - ``EGRESS_PACKETS``
+     - RO
+     - 0
+     - packets sent, at the last snapshot
+   * - 0x020 + 0x10 p
+     - ``PORTp_PACKETS``
+     - RO
+     - 0
+     - packets committed to FIFO p, at the last snapshot
+   * - 0x024 + 0x10 p
+     - ``PORTp_DROPS``
+     - RO
+     - 0
+     - packets dropped on port p, at the last snapshot
+   * - 0x028 + 0x10 p
+     - ``PORTp_RUNTS``
+     - RO
+     - 0
+     - runts on port p, at the last snapshot
+
+The fields of ``CONFIG`` are given in the following table. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 54
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 7:0
+     - ``WATERMARK``
+     - 96
+     - spill mode starts when a port FIFO holds more than this many committed beats
+   * - 23:8
+     - ``STALL_CYCLES``
+     - 32
+     - spill mode starts when ``tx_tready`` has been low for at least this many consecutive
+       core_clk cycles (0 keeps spill mode on)
+
+The fields of ``STATUS`` are given in the following table. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Bits
+     - Field
+     - Meaning at the capture
+   * - 0
+     - ``SPILL_MODE``
+     - 1 while spill mode lasts (until the spill holds no packet)
+   * - 7:4
+     - ``OPEN_RUNS``
+     - runs open
+   * - 14:8
+     - ``FREE_PAGES``
+     - free spill pages, 0 to 64
+   * - 19:16
+     - ``MAX_OPEN_RUNS``
+     - most runs open at once since the previous capture or the core reset
+   * - 27:24
+     - ``MAX_REFILL_CYCLES``
+     - longest refill (win to next descriptor in the compare) since the previous capture or the
+       core reset, saturating at 15
+
+At each capture ``MAX_OPEN_RUNS`` restarts from the runs then open and ``MAX_REFILL_CYCLES`` from 0.
+
+6.3 Snapshots and configuration
+-------------------------------
+
+A write to ``SNAPSHOT`` sets BUSY and sends a request to the core and rx domains by toggle
+handshakes. Each domain copies its counters (and the core its status) at one of its own edges, and
+the hclk copies are loaded when each answer arrives. BUSY reads 1 from the transfer after the write
+and clears when both domains have answered, within 10 hclk cycles while all clocks run and no domain
+is in reset. A snapshot includes every event counted at or before the capturing edge of its domain.
+A testbench can rely on each captured counter lying between its value when the ``SNAPSHOT`` write
+completed and its value when BUSY was first read as 0, when no reset falls in between. The copies of
+the two domains are not taken at the same instant.
+
+A write to ``CONFIG`` takes effect in the hclk register at once and is sent to the core by a toggle
+handshake. It applies in the core within 8 hclk cycles, including the wait for a transfer already
+in flight.
+
+7 Resets
+========
+
+Each reset must stay low for at least 40 ns with all three clocks running (16 hclk, 32 rx_clk and
+44 core_clk cycles). The resets may be asserted and released in any order and may overlap. What
+each reset of one domain alone does at the ports is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rx_rst_n``
+     - Beats on all four ingress ports are ignored. A packet in progress is lost. Committed packets
+       leave on the egress as usual. The rx-domain counters behind the ``PORTp`` registers are
+       cleared and held at 0.
+     - The rx domain leaves reset two or three rx_clk edges after the pin rises. Each port then
+       discards beats up to and including the first one with ``rxp_tlast`` and counts them as one
+       drop. The next beat starts the first packet that can be accepted.
+   * - ``core_rst_n``
+     - ``tx_tvalid`` is low from the fourth core_clk edge after the pin falls at the latest.
+       Packets committed and not yet sent are lost, and stay counted in ``PORTp_PACKETS``. Every
+       packet whose last beat is sampled from 10 ns after the pin falls until the pin rises is
+       dropped and counted as a drop (as a runt when under 64 bytes). A packet that ends within
+       the first 10 ns is either dropped or committed and lost. ``EGRESS_PACKETS`` in the core is
+       cleared.
+     - A packet whose first beat is sampled 10 ns or more after the pin rises is accepted when it
+       finds room. A packet in progress within the first 10 ns is either accepted or dropped, and
+       is counted either way. The configuration held in the hclk registers is applied again.
+   * - ``hresetn``
+     - AHB transfers are ignored and ``ahb_hreadyout`` stays 1. Ingress, egress and the counters
+       in the core and rx domains go on.
+     - The registers hold their reset values (snapshot copies 0, BUSY 0) and the default
+       configuration is applied in the core. A transfer in the first hclk cycle after the release
+       is served.
+
+A snapshot copy in the hclk domain is not changed by a core or rx reset, and reads its previous
+value until the next snapshot.
+
+8 Requests that meet
+====================
+
+The outcome wherever two requests meet on one resource is given in the following table. Where the
+table says the order is free, either outcome is correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - packets of different ports with equal timestamps
+     - order free
+   * - packets of one port with equal timestamps
+     - order free (outside the input requirement of section 3.1)
+   * - an AHB read of a counter register in the cycle in which the counter counts
+     - the read returns the snapshot copy, which counting does not change, and the event appears in
+       the first snapshot captured at or after its counting edge
+   * - a snapshot capture at the edge at which a counter counts
+     - the event is included
+   * - a ``CONFIG`` write and a snapshot in flight together
+     - the two handshakes are independent, and ``STATUS`` may reflect the old or the new
+       configuration (order free)
+   * - a ``SNAPSHOT`` write while BUSY reads 1
+     - ignored, and the snapshot in flight completes
+   * - a ``CONFIG`` write while the previous one is in flight
+     - sent when the previous one is acknowledged, with the value then held, so the last value
+       written always applies and an intermediate value may not
+   * - a read of a snapshot register while BUSY reads 1
+     - the previous or the new value of that register (order free)
+   * - a read right after a write to the same register
+     - the written value, and BUSY reads 1 after a ``SNAPSHOT`` write
+   * - ``hresetn`` while a snapshot is in flight
+     - BUSY clears, the snapshot copies read 0 and late answers are ignored
+   * - ``core_rst_n`` or ``rx_rst_n`` while a snapshot is in flight
+     - that domain's part completes without new values, its copies keep their previous values, and
+       BUSY clears once the other domain has answered
+   * - a snapshot while the core or rx domain is in reset
+     - that domain's part completes at once without new values
+   * - a ``CONFIG`` write while the core is in reset
+     - held in the hclk register and applied when the core leaves reset
+   * - a last ingress beat in the cycle in which ``rx_rst_n`` falls
+     - committed or lost, depending on whether the rx domain had entered reset (two or three
+       edges later), and the counter is then cleared by the reset either way

@@ -1,0 +1,871 @@
+=========================
+Okavango-MB specification
+=========================
+
+1 Design
+========
+
+Okavango-MB is the two-level timestamp merge buffer for one group of four 100G ports of the packet
+recorder. Four ingress ports (128-bit AXI4-Stream at 800 MHz, without TREADY) write four port FIFOs.
+A second-level merge sends the oldest packet held in the block, judged by the 64-bit timestamp that
+each packet carries on its first beat, to one 256-bit AXI4-Stream master at 1.1 GHz. When the
+capture writer behind that master stalls, or the ports outrun it, a first-level merge sorts the
+FIFO contents into runs in a 16 KiB spill buffer, and the second-level merge then picks from the
+run heads and the FIFO heads together. An AHB-Lite slave holds the configuration, status and
+counters.
+
+The block is built in ASAP7 for 1.1 GHz at SS (0.63 V, 100 C) as one flat level, ``okavango_mb``,
+of about 50,000 cells and 12 SRAM macros. At that size a flat run takes minutes, and the core_clk
+skew schedule spans the spill, prefetch and merge groups without a boundary, so no partition is
+needed. Timing, the schedule and IR drop are signed off on the flat layout, and flat timing across
+a hierarchy does not apply.
+
+The sizing parameter ``NUM_RUNS`` is the number of open runs. It is 8, and it may be set between 6
+and 12 after the first synthesis to bring the cell count nearest 50,000. It bounds how many bursts
+the spill holds, not the rate.
+
+Ports, registers, packet rules and the ordering guarantee are given in the Okavango-MB interface
+specification and are not repeated here.
+
+2 Function and pipeline
+=======================
+
+2.1 Data flow
+-------------
+
+Each ingress port writes the beats of a packet into its FIFO as they arrive and commits the packet
+at its last beat, or rolls the FIFO back to the packet's first beat when the packet is dropped.
+The committed packet's descriptor (timestamp and byte length) goes into a 32-entry descriptor FIFO
+beside the data. Each port FIFO is read only by its copy engine, which copies every packet into
+pages of the spill buffer at one beat a cycle. A stall of the egress therefore never stops a FIFO
+from draining, as long as the spill has room.
+
+Spill mode starts when ``tx_tready`` has been low for ``STALL_CYCLES`` consecutive cycles or when
+the level of any port FIFO exceeds ``WATERMARK`` (both fields of the CONFIG register). It lasts
+while the spill holds a packet. In spill mode the first merge assigns each FIFO head to a sorted
+run, and its copy goes to that run's pages. Out of spill mode, a FIFO head that wins the second
+merge is copied into pages allocated at the win and streams behind its copy.
+
+The units below are one module each. The floorplan, schedule and sign-off scripts find them by
+these instance names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 50
+
+   * - Instance
+     - Module
+     - Clock
+     - Function
+   * - ``u_ingress[0..3]``
+     - ``ingress_port``
+     - rx_clk
+     - input register, admission and whole-packet drop, FIFO and descriptor writes, packet, drop
+       and runt counters
+   * - ``u_port_fifo[0..3]``
+     - ``port_fifo``
+     - rx_clk, core_clk
+     - two ``fakeregfile_128x64`` macros (128 beats of 128 bits), 32-entry descriptor FIFO in
+       flops, Gray pointers, flush handshake
+   * - ``u_merge1``
+     - ``first_merge``
+     - core_clk
+     - in spill mode, places the oldest FIFO head into a run and writes its descriptor
+   * - ``u_copy[0..3]``
+     - ``copy_engine``
+     - core_clk
+     - sole reader of its port FIFO, copies each packet into spill pages
+   * - ``u_run_manager``
+     - ``run_manager``
+     - core_clk
+     - run table, 64-entry link table, free-page list, page fill counts
+   * - ``u_spill``
+     - ``spill_buffer``
+     - core_clk
+     - four ``fakeram_256x128`` banks ``u_bank[0..3]``, bank arbiter, read data registers
+   * - ``u_prefetch``
+     - ``prefetcher``
+     - core_clk
+     - four descriptor slots per run, refilled from the run's descriptor pages
+   * - ``u_merge2``
+     - ``second_merge``
+     - core_clk
+     - final compare of run heads and FIFO heads, winner register
+   * - ``u_streamer``
+     - ``egress_streamer``
+     - core_clk
+     - reads the winner two beats a cycle, packs 256-bit beats, output register and skid buffer
+   * - ``u_registers``
+     - ``ahb_registers``
+     - hclk
+     - AHB-Lite slave, configuration, status and counter snapshots
+
+The configuration and snapshot handshakes between hclk and the other domains are the modules
+``config_crossing`` and ``snapshot_crossing``.
+
+2.2 Spill buffer and pages
+--------------------------
+
+The spill address is a beat index A[9:0]. A[1:0] selects the bank, A[9:2] the row and A[9:4] the
+page, so a page is 16 beats (four rows in each bank) and two consecutive beats always lie in
+different banks. The spill holds 64 pages.
+
+Every packet starts on a page boundary and its pages hold no other packet. A packet of n beats
+takes ceil(n/16) pages, linked through the link table. Each egress beat is therefore an aligned
+pair of ingress beats (2k, 2k+1), which lies in banks 0 and 1 or in banks 2 and 3. This costs
+capacity for short packets. After descriptor pages and the reserve of section 2.3, the spill holds
+about 54 packets of 64 bytes or 9 of 1,518 bytes, against 1,024 beats of raw capacity.
+
+Each run owns two page chains, one of data and one of descriptors. Descriptors of a run lie at
+consecutive addresses, 16 to a page, so the prefetcher can issue one descriptor read a cycle
+without waiting for the one before. A descriptor in the core is 83 bits: timestamp (64), byte
+length (11), port (2) and first page (6).
+
+Each bank serves one access a cycle. Its arbiter grants, in order of priority, the streamer, the
+prefetcher, descriptor writes and the copy engines.
+
+2.3 First merge
+---------------
+
+In spill mode the first merge takes the oldest FIFO head, at most one a cycle, and appends it to
+the open run whose tail timestamp is the newest one not newer than the packet's. If no run fits, it
+opens a free run, and if no run is free it waits. Because the timestamps of each port rise, one
+burst opens at most four runs.
+
+A placement reserves the packet's data pages, and a descriptor page when the run's chain needs
+one. It happens only while the free pages number at least the pages needed plus a reserve of
+6 pages, which is the most that one packet needs (96 beats). The reserve keeps room for a FIFO head
+that wins the second merge directly. Without it, placed packets could take every free page while
+the oldest candidate is a FIFO head that needs pages, and no decision could be made to free any.
+
+The descriptor is written straight into the run's prefetch slots when the run has no descriptor in
+its chain, none is being read, and a slot is free. Otherwise it is written to the run's descriptor
+chain. A run becomes free again when it is empty and no placement into it is pending.
+
+2.4 Second merge
+----------------
+
+The candidates are the head of every non-empty run (its prefetch slot 0) and the head of every
+port FIFO, in both modes. The final compare and the winner register form a one-cycle loop. The
+candidate heads are registered, every pair is compared on its 64-bit timestamp, a one-hot select
+picks the oldest, and the winner register loads it at the next edge. The winner's head is replaced
+in the following cycle, so the merge makes one decision every two cycles. A FIFO head popped at
+one edge is replaced by the port's next descriptor at the next edge, when that descriptor has
+crossed, so the next decision sees it.
+
+Ties go to the lower index, with runs indexed before FIFO heads. A packet of one port that stands
+in a run thus leaves before the same port's later packet at the FIFO head. Two packets of one port
+with equal timestamps that stand in two different runs are not ordered by this rule, which is why
+the interface requires the timestamps of each port to rise strictly.
+
+The merge picks no winner in a cycle in which any of these holds:
+
+a. a non-empty run has no descriptor in its slot 0,
+b. the oldest candidate is a FIFO head that the first merge has taken but not yet placed,
+c. the oldest candidate is a FIFO head and the free pages are fewer than it needs,
+d. the winner register is still full.
+
+Rules (a) and (b) keep every committed packet visible while it moves from a FIFO to a run or waits
+for a refill, so a newer packet cannot win in that gap. A FIFO head that wins is copied into pages
+allocated at the win.
+
+2.5 Copy engines and run manager
+--------------------------------
+
+Copy engine p takes placement orders for port p (from the first merge, or from a direct win) in
+FIFO order. It pops ceil(bytes/16) beats of the packet and writes them into the packet's pages at
+the lowest bank priority, taking the next reserved page from the allocator at each page crossing.
+
+The run manager keeps the run table (open, count, tail timestamp, descriptor chain pointers), the
+link table, the free-page list and a fill count for every page. The streamer reads a beat only
+after it has been written, so run heads can compete on their descriptor's timestamp whether or not
+their copy has finished. A winner whose copy is complete streams at one egress beat a cycle, and
+one still being copied streams behind its copy at about one egress beat every second cycle.
+
+2.6 Prefetcher
+--------------
+
+The prefetcher holds four descriptor slots per run. It issues at most one descriptor read a cycle
+over all runs, and reads for a run while its filled slots plus reads in flight number fewer than
+four. A refill, from a run's win to its next descriptor standing in slot 0, takes at most 6 cycles
+when its bank is idle. A descriptor page is freed once every descriptor in it has been read.
+
+2.7 Streamer
+------------
+
+The streamer takes a winner from the winner register in the cycle in which it issues that packet's
+first bank read, and not earlier. It reads two beats a cycle from a bank pair, follows the link
+table at page crossings, frees each page as it leaves it, and packs two ingress beats into each
+256-bit egress beat. At most seven egress beats stand between its bank reads and the port (read
+issued and not yet accepted). The interface specification's ordering rule depends on both bounds.
+
+The output register holds ``tx_tvalid``, ``tx_tdata``, ``tx_tkeep``, ``tx_tlast`` and ``tx_tuser``.
+``tx_tready`` drives its hold enable through a buffer tree, because a registered copy would load a
+new beat in the cycle in which the previous one was refused. A two-entry skid buffer sits behind
+the output register, and the stages behind it see a registered copy of ``tx_tready``. Back-to-back
+packets whose copies are complete leave without a bubble.
+
+3 Memories
+==========
+
+The block holds 12 macros from the kit's abstract memories. Their figures are given in the
+following table (sizes from the kit's abstracts, typical timing views only).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 16 14 24
+
+   * - Macro
+     - Count
+     - Words x bits
+     - Size (um)
+     - Clocks
+     - Use
+   * - ``fakeregfile_128x64``
+     - 8
+     - 128 x 64
+     - 8.36 x 33.60
+     - write rx_clk, read core_clk
+     - two per port FIFO, low and high half of each 128-bit beat
+   * - ``fakeram_256x128``
+     - 4
+     - 256 x 128
+     - 16.72 x 84.00
+     - core_clk
+     - spill banks, 1,024 beats in 64 pages
+
+The macros are instantiated only through the wrappers ``fifo_ram`` and ``spill_ram``. Their read
+takes 218 ps from the clock at the typical corner. Because only a typical view exists, sign-off
+derates them by 10% instead of 5%, and the budgets use 240 ps.
+
+The larger arrays in flops are the descriptor FIFOs (4 x 32 entries of 75 bits), the prefetch
+slots (``NUM_RUNS`` x 4 descriptors of 83 bits), the link table (64 x 6 bits) and the run table.
+
+4 Bandwidth and latency budgets
+===============================
+
+4.1 Rates
+---------
+
+A port delivers one 128-bit beat per rx_clk cycle, which is 800/1,100 = 0.727 beats per core
+cycle (102.4 Gb/s). A FIFO drains at one beat a cycle, so it empties faster than its port fills
+it. The four ports deliver 4 x 0.727 = 2.91 beats per core cycle (409.6 Gb/s), while the egress
+carries one 256-bit beat, two ingress beats, per cycle (281.6 Gb/s). Sustained overload on all
+four ports must therefore end in drops.
+
+4.2 Bank slots
+--------------
+
+The four banks give 4 slots a cycle. The budgets below count ingress beats and descriptors, one
+slot each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Case
+     - Slots a cycle
+     - Consequence
+   * - stall, four ports of back-to-back 64 B packets
+     - 2.91 data writes + 2.91/4 = 0.73 descriptor writes = 3.64 of 4
+     - the spill absorbs four ports at line rate until it is full, provided copy-engine bank
+       conflicts cost under 9% of the slots
+   * - drain of a backlog, ports at line rate, n-beat packets
+     - streamer 2, prefetcher 2/n (0.5 at 64 B), copies and descriptor writes 2 - 2/n
+     - the spill shrinks by 4/(n+1) beats a cycle (0.8 at 4 beats, 0.04 at 96 beats)
+   * - steady overload, no backlog, h descriptors a cycle
+     - 4r data slots + 2h descriptor slots for r egress beats a cycle
+     - egress at most r = 1 - h/2 beats a cycle (0.8 for 64 B packets)
+
+The drain figure follows from the copies getting 2 - 2/n slots and spending n + 1 of them per
+packet, so the spill gains 2(n-1)/(n+1) beats a cycle while the streamer removes 2. In steady
+overload every beat is written and read once, and every descriptor is written and read once. With
+64 B packets that is 10 slots a packet, so 4 slots a cycle carry 0.4 packets, or 0.8 egress beats.
+
+One egress beat a cycle is therefore held while the spill drains a backlog, not in steady
+overload. The testbench's sustained workload drives all four ports at line rate with packets of 64
+to 1,518 bytes, stalls the capture writer until the spill is nearly full, then holds ``tx_tready``
+high. It reports ``egress_beats_per_cycle``, the egress beats divided by the cycles in which
+``tx_tready`` is high and the spill holds a complete packet, over that drain. The target is 1. The
+steady overload rate after the drain is reported for information.
+
+4.3 Decision rates and refill
+-----------------------------
+
+Four ports of back-to-back 64 B packets commit 2.91/4 = 0.73 packets a cycle. The first merge
+places one packet a cycle, which covers them.
+
+The second merge decides once every two cycles. At one egress beat a cycle a 64 B packet (two
+egress beats) also takes two cycles, so the minimum packet can follow any packet without a bubble.
+Packets under 64 bytes are dropped as runts because a one-beat packet would need a decision every
+cycle, and 5.8 bank slots a cycle in a stall.
+
+A refill takes at most 6 cycles from a run's win to its next descriptor in the compare, with the
+bank idle, and one read a cycle follows. When a run wins, slot 1 moves to slot 0 at once and three
+descriptors remain. They cover three decisions of two cycles each, 6 cycles, which is the refill
+time. A run of back-to-back 64 B packets therefore streams from one run without a gap.
+
+4.4 Clock budgets
+-----------------
+
+A core_clk path has 909 - 27 = 882 ps after setup uncertainty, and 882/1.05 = 840 ps of logic
+after 5% OCV. That is about 25 to 30 levels of simple gates. The second merge's final compare (a
+64-bit magnitude compare of every candidate pair, about 8 to 10 levels) and the one-hot select
+must fit in it with no skew borrowed, because the compare is a one-cycle loop.
+
+The spill read stage starts with 240 ps of SRAM read (218 ps plus 10%). With the banks clocked
+80 ps early (section 7), (882 + 80 - 240)/1.05 = 688 ps remain for the bank select and the capture
+register, against (882 - 240)/1.05 = 611 ps without the offset.
+
+5 Clocks, modes and resets
+==========================
+
+5.1 Clocks and modes
+--------------------
+
+The three clocks are asynchronous to one another in functional mode. Their sources and limits are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 18 18 12 12
+
+   * - Clock
+     - Source edge
+     - Functional period
+     - Setup / hold uncertainty
+     - Insertion limit
+     - Shift period
+   * - core_clk
+     - south edge, southwest corner
+     - 909 ps (1.1 GHz)
+     - 27 / 8 ps
+     - 350 ps
+     - 10 ns
+   * - rx_clk
+     - west edge, middle
+     - 1,250 ps (800 MHz)
+     - 35 / 8 ps
+     - 300 ps
+     - 10 ns
+   * - hclk
+     - north edge, middle
+     - 2,500 ps (400 MHz)
+     - 75 / 8 ps
+     - 300 ps
+     - 10 ns
+
+Two modes are signed off. ``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both
+at 1 and runs every clock at 10 ns with the same uncertainties. Setup is signed off at SS with 5%
+OCV, and hold at SS and at FF (0.77 V, 0 C), in both modes.
+
+5.2 Resets
+----------
+
+Each clock has its own active-low reset, and no flop has an asynchronous reset because no ASAP7
+scan flop has one. ``core_rst_n`` and ``rx_rst_n`` each pass through a two-flop reset synchronizer
+in their own domain, which applies assertion as well as release two edges after the pin changes.
+No flop except the synchronizer's first stage sees the raw pin, so an assertion close to a commit
+edge cannot corrupt the pointers that must survive an rx reset. ``hresetn`` is released on an hclk
+edge by the AHB fabric, and every hclk flop takes it directly as a synchronous reset, timed as an
+input. The AHB slave can therefore serve a transfer in the first cycle after it. Every clock-gate
+enable is ORed with its domain's reset, so gated registers take the reset too.
+
+Each reset must stay low for at least 40 ns with all three clocks running, which is 16 hclk,
+32 rx_clk and 44 core_clk cycles. The longest chain that a reset must clear is a core reset
+reaching the rx side of each port FIFO and the flush acknowledge returning, about
+3 x 0.909 + 3 x 1.25 + 3 x 0.909 = 9.2 ns, or a reset seen through the foreign-reset synchronizer
+of a toggle handshake, about 2.7 + 3 x 2.5 = 10.2 ns. The 40 ns minimum covers these about four
+times over.
+
+The internal effect of each reset alone is given in the following table. The interface
+specification gives what is seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect inside the block
+   * - ``rx_rst_n``
+     - Each ingress port moves its working write pointer back to the committed one and, after
+       release, discards beats up to and including the first ``tlast``. The committed FIFO pointers
+       survive, because only the core flush handshake clears them, so committed packets leave
+       normally. The rx counters are cleared.
+   * - ``core_rst_n``
+     - Spill, run manager, merges, prefetcher and streamer are cleared and ``tx_tvalid`` falls. The
+       rx side of each port FIFO sees the core reset through a synchronizer, rolls back any packet
+       in progress, empties the FIFO (write pointers to 0, descriptor FIFO empty) and takes no new
+       packet until it has seen the release. The core side treats the FIFO as empty until it has
+       seen the rx acknowledge fall after release. The egress counter is cleared. The capture
+       writer shares this reset.
+   * - ``hresetn``
+     - The registers return to their defaults, the snapshot copies read 0 and the default
+       configuration is sent to the core again. Traffic and the core and rx counters go on.
+
+Both ends of every toggle handshake are reset by either domain's reset, the foreign one seen
+through a synchronizer, and the configuration is sent again after a reset of either end. No port
+accepts a transfer while the logic behind it is in reset.
+
+6 Clock-domain crossings
+========================
+
+Crossings pass only through the port FIFOs and through synchronized handshakes. Every crossing path
+is bounded by ``set_max_delay`` of 0.9 ns without clock latency, with ``set_false_path -hold``. The
+bound is just under the shortest period (909 ps). It keeps the bits of a Gray pointer within one
+destination period of one another, so the synchronized value is always the old or the new pointer,
+and a held data word settles before its qualifier, which passes two synchronizer flops. Hold has
+no meaning between asynchronous clocks, and the synchronizers deal with metastability.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Crossing
+     - Direction
+     - Method
+   * - FIFO data beats
+     - rx_clk to core_clk
+     - two-clock macros, read only below the synchronized committed pointer
+   * - descriptor words
+     - rx_clk to core_clk
+     - flop FIFO, read only when qualified by the synchronized descriptor write pointer
+   * - committed descriptor write pointer
+     - rx_clk to core_clk
+     - 6-bit Gray code, two-flop synchronizer per bit
+   * - data read pointer
+     - core_clk to rx_clk
+     - 8-bit Gray code, two-flop synchronizer per bit
+   * - descriptor read pointer
+     - core_clk to rx_clk
+     - 6-bit Gray code, two-flop synchronizer per bit
+   * - FIFO flush and acknowledge
+     - core_clk and rx_clk
+     - level handshake, two-flop synchronizers
+   * - configuration (24 bits)
+     - hclk to core_clk
+     - toggle handshake, word held stable until acknowledged
+   * - snapshot request and answer
+     - hclk to core_clk and rx_clk, and back
+     - toggle handshakes, captured words (60 bits core, 384 bits rx) held stable until loaded
+   * - foreign resets
+     - every domain pair of a handshake
+     - two-flop synchronizer
+   * - ``core_rst_n``, ``rx_rst_n``
+     - pins to their domains
+     - reset synchronizer, first stage only
+
+The rx domain uses no configuration field (the watermark is compared with the core-side FIFO
+level), so the configuration crosses to core_clk only.
+
+7 Clock tree schedule
+=====================
+
+7.1 Skew relations
+------------------
+
+Consider a path launched by a register whose clock arrives at time a and captured by one whose clock
+arrives at b, with s = b - a. The capture edge comes s later, so the longest path may take the
+period plus s, less setup time and uncertainty. The shortest path must take longer than the hold
+time plus s. A later capture clock (positive s) lends time to the stage it ends and takes the same
+time from that stage's hold margin. An earlier capture clock (negative s) takes time from the stage
+and adds hold margin. These are the two cases that the lecture *VLSI Digital Circuits, Lecture 15:
+Timing Issues* treats in its sections *Positive Clock Skew* and *Negative Clock Skew*. Delaying a
+register's clock lends time to the paths into it and takes the same time from the paths out of
+it, so around a loop the offsets sum to zero and nothing is gained.
+
+7.2 Schedule
+------------
+
+The core_clk tree is built to written latency targets. Unscheduled sinks, the FIFO macros' read
+clocks included, share one target L0, set from the first tree at no more than about 270 ps at SS,
+and stay within 80 ps of one another. The scheduled groups are found by instance name. Offsets are
+built from buffer delay, which at FF is about half its SS value, so every target is written for
+both corners from the same tree. The FF offsets are the SS offsets scaled by k, the measured ratio
+of FF to SS buffer delay (about 0.5). Each group must measure within 15 ps of its target at both
+corners.
+
+The targets are given in the following table, with the measured latencies left open until the
+first clock tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 16 16 14 14
+
+   * - Group
+     - Sinks
+     - SS target
+     - FF target
+     - SS measured
+     - FF measured
+   * - spill macros
+     - ``u_spill/u_bank*`` clock pins
+     - L0 - 80 ps
+     - L0(FF) - 80k ps
+     - to be measured
+     - to be measured
+   * - prefetch registers
+     - ``u_prefetch`` flops
+     - L0 - 40 ps
+     - L0(FF) - 40k ps
+     - to be measured
+     - to be measured
+   * - merge registers
+     - ``u_merge2`` flops
+     - L0
+     - L0(FF)
+     - to be measured
+     - to be measured
+   * - port registers
+     - flops on core_clk port paths
+     - L0, within 30 ps of their mean
+     - L0(FF), within 30 ps of their mean
+     - to be measured
+     - to be measured
+   * - unscheduled
+     - all other core_clk sinks
+     - L0, within 80 ps
+     - L0(FF), within 80 ps
+     - to be measured
+     - to be measured
+
+The rx_clk and hclk port registers are also held within 30 ps of their mean, with insertion delay
+at most 300 ps.
+
+7.3 Paths served
+----------------
+
+Each offset is set for the path it serves, and its cost is paid by the paths on the other side of
+the group. The relations of section 7.1 give the effect of each offset, listed below for SS. At FF
+each figure is scaled by k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Group
+     - Setup
+     - Hold
+   * - spill macros
+     - Bank reads gain 80 ps into the read data registers at L0 and 40 ps into the prefetch
+       registers. Addresses, write data and enables into the banks lose 80 ps, so they start at
+       registers placed in the bank pair's channel, beside the pins.
+     - Bank outputs need 80 ps more minimum delay into L0 registers at SS, and about 40 ps at FF.
+       Inputs into the banks gain the same hold margin, which helps the macros' input hold
+       requirement.
+   * - prefetch registers
+     - Descriptor capture from the banks gains 40 ps, and paths from the slots to the merge compare
+       gain 40 ps. Paths into the slots from L0 registers, such as the slot shift after a win, lose
+       40 ps and are kept short.
+     - Prefetch-to-merge paths and scan hops out of the prefetch flops need 40 ps more minimum
+       delay at SS and about 20 ps at FF. The buffers this takes count against the 8% hold-buffer
+       area limit.
+   * - merge registers
+     - The final compare and winner register form a one-cycle loop, which gains nothing from skew.
+       The compare is timed to fit 840 ps with no offset, because the FIFO head registers that feed
+       it sit at L0.
+     - No change.
+   * - port registers
+     - The egress output budget (410 ps) and the ``tx_tready`` input budget (455 ps) count from the
+       mean arrival at these registers, so any spread comes straight out of them.
+     - No change.
+
+The FIFO macros' read clocks stay with the unscheduled sinks at L0, so their output paths do not
+become hold work at FF. With L0 at about 270 ps the earliest group sits near 190 ps at SS, inside
+the 350 ps insertion limit.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The core is a 3:2 rectangle, long side east-west, sized at the first synthesis for 53% starting
+utilization (standard-cell area with scan flops plus macro area, over the core area). The height is
+sqrt(A/1.5) and the width 1.5 times that, where A is the occupied area divided by 0.53. At 50,000
+cells the core is about 220 x 147 um (32,340 um2). The macros take
+4 x 1,404.5 + 8 x 280.9 = 7,865 um2 of it, and 0.53 x 32,340 - 7,865 = 9,275 um2 remain for
+standard cells, about 0.19 um2 a cell. These are estimates until the first synthesis gives the cell
+area. Data flows west to east.
+
+8.2 Placement
+-------------
+
+The placement of each unit and macro is given in the following table. Only M5 and the layers above
+cross a macro, and every macro keeps orientation R0 or MY. The kit's macros have all their pins on
+the west edge in R0, so each pair is mirrored (MY on the west, R0 on the east) around a channel of
+at least 14 um that both pin edges face.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Object
+     - Place
+     - Orientation
+   * - FIFO macros of ports 0 and 1
+     - west third, in a row flush with the north core edge, one mirrored pair per port
+     - MY and R0
+   * - FIFO macros of ports 2 and 3
+     - west third, in a row flush with the south core edge, one mirrored pair per port
+     - MY and R0
+   * - spill banks 0 and 1
+     - first mirrored pair, flush with the south edge
+     - bank 0 MY, bank 1 R0
+   * - spill banks 2 and 3
+     - second mirrored pair, east of the first
+     - bank 2 MY, bank 3 R0
+   * - ingress ports
+     - west column between the two FIFO rows
+     - cells
+   * - first merge, copy engines, run manager
+     - middle, between the FIFO macros and the banks
+     - cells
+   * - AHB registers
+     - middle, near the north edge
+     - cells
+   * - prefetcher and second merge
+     - above the banks
+     - cells
+   * - streamer
+     - strip along the east edge
+     - cells
+
+Each channel holds the registers that drive and capture the pins around it, so that the macro
+paths stay short. A FIFO row is 4 x 8.36 + 2 x 14 = 61 um wide, inside the 73 um of the west
+third. A bank pair is 16.72 + 14 + 16.72 = 47.4 um wide and 84 um tall, so the two pairs take about
+95 um of the south edge and leave 63 um above them for the prefetcher and the second merge. Rows
+narrower than 14 um beside a macro would get no tap cells, which sets the channel width.
+
+8.3 Pins
+--------
+
+The pins are placed by interface on the edges listed below. The core_clk pin lies at the west end
+of the south edge, and the spill banks, merges and egress, which carry most of its load, lie east
+of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 54 10 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge length
+   * - west
+     - ``rx0_*`` to ``rx3_*`` in the MAC's pin order, port 0 to the north, ``rx_clk``, ``rx_rst_n``
+     - 842
+     - 147 um
+   * - east
+     - ``tx_*``
+     - 357
+     - 147 um
+   * - north
+     - ``ahb_*``, ``hclk``, ``hresetn``
+     - 95
+     - 220 um
+   * - south, west half
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - 36
+     - 110 um
+
+At a pitch of three M4 tracks (0.144 um) the 842 west pins need 121 um of the 147 um edge.
+
+9 Power grid
+============
+
+9.1 Structure
+-------------
+
+The grid is built from the layers listed below. Signals route on M1 to M7, so the M7 straps share
+that layer with signal wires, and M8 and M9 carry supply only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 16 40
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps as in the kit
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps as in the kit
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - straps, about 10% of the M7 tracks
+   * - M8
+     - horizontal
+     - 2.0
+     - 21.6
+     - straps
+   * - M9
+     - vertical
+     - 4.0
+     - 21.6
+     - straps that carry the block's supply pins
+   * - M5 over macros
+     - vertical
+     - 0.12
+     - 2.16
+     - macro grid on each macro's M4 supply rails
+
+A grid that ends on M6 gives about 7% of drop on this kit with feed points 50 um apart, as the
+design review found, which is why the M7 to M9 levels exist. Their pitch is derived from the 3%
+budget below.
+
+9.2 Static drop estimate
+------------------------
+
+The limit is 3% per rail, 21 mV of the 0.70 V typical supply. The load is 4 x 3.0 mW for the spill
+banks and 8 x 1.5 mW for the FIFO macros, 24 mW in all, plus about 26 mW for the standard cells, so
+about 50 mW or 71 mA per rail. Over 32,340 um2 that is a mean of 2.2 uA/um2. The banks draw
+3.0 mW over 1,404 um2, 1.4 times the mean, so the straps are sized for 1.5 times the mean. The
+cell power and the macro figures are estimates, and the cell figure will be replaced by the power
+of the sustained workload.
+
+Each strap is treated as a uniformly loaded line fed at both ends by the layer above. A strap of
+width w and sheet resistance rho, at pitch p, carries current j p per unit length, and its drop
+midway between feeds L apart is j p (rho/w) L^2/8. M9 is fed at points 50 um apart along each
+strap, as a chip grid's bumps would feed it. The sheet resistances are the platform's, about
+0.4 ohm per square on M5 to M9. The drops of the levels add, and are estimated in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 20 38
+
+   * - Level
+     - Span between feeds (um)
+     - Estimated drop (mV)
+     - Fed by
+   * - M9
+     - 50
+     - 2.24
+     - feed points
+   * - M8
+     - 21.6
+     - 0.71
+     - M9
+   * - M7
+     - 21.6
+     - 1.53
+     - M8
+   * - M6
+     - 10.8
+     - 0.34
+     - M7
+   * - M5
+     - 5.4
+     - 0.25
+     - M6
+   * - M1, M2 rails
+     - 5.4
+     - 0.18
+     - M5
+   * - total of the straps
+     -
+     - 5.25
+     -
+
+The straps take about 5 mV of the 21 mV budget. The remaining 16 mV is left for the via stacks,
+for current crowding around the feed points and for the FIFO macros, whose 1.5 mW over 281 um2 is
+3.5 times the mean density and is fed through their own M5 grids. The measured drop is to be taken
+from sign-off. These figures are estimates from a line model and rest on abstract macro views. In
+a chip hierarchy the 3% is this level's share, and the drop of the chip grid adds to it.
+
+10 Scan and clock gating
+========================
+
+The design has full scan with 16 chains. Each chain lies within one clock domain, most of them in
+core_clk, with the rest in rx_clk and hclk in proportion to their flops. The chains are stitched by
+location after the first global placement, with ``scan_in[i]`` and ``scan_out[i]`` for chain i. No
+chain ends on the first stage of a synchronizer, because that flop must drive nothing but the
+second stage. The RTL declares the scan ports and ties ``scan_out`` low until the chains are
+stitched.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with the test enable on
+``test_mode`` and the enable ORed with the domain's reset. The descriptor FIFO entries, prefetch
+slots, configuration and snapshot registers and counters are gated. The second-merge registers and
+the port registers are not, because they belong to scheduled groups or port budgets.
+
+The timer passes no clock edge through a gate whose test enable is held at 1, which would leave the
+gated flops untimed in shift mode. The flow's constraints therefore leave ``test_mode`` and
+``scan_en`` free, so that shift paths behind the gates are timed and repaired for hold, and only
+sign-off's shift mode holds them at 1. SRAMs, clock gates and synchronizers are instantiated only
+through their wrappers (``fifo_ram``, ``spill_ram``, ``clock_gate``, ``sync_bits``,
+``reset_sync``).
+
+11 Sign-off
+===========
+
+The level is signed off flat by the sign-off command with the configuration in ``signoff/``, whose
+limits are locked. The project's own scripts measure utilization and outline, insertion delay,
+skew, each scheduled group's latency, hold-buffer area, SLVT share, scan shift through every chain
+and a four-state reset simulation. Each miss stands in ``signoff/pending`` with its figure.
+
+The targets and their measured values are given in the following table. No flow, testbench or
+sign-off run has been made yet, so every measured value is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 26 24
+
+   * - Target
+     - Limit
+     - Measured
+   * - setup, both modes, SS with 5% OCV
+     - slack of 0 or more
+     - to be measured
+   * - hold, both modes, SS and FF
+     - slack of 0 or more
+     - to be measured
+   * - core_clk insertion delay
+     - 350 ps at most
+     - to be measured
+   * - rx_clk and hclk insertion delay
+     - 300 ps at most
+     - to be measured
+   * - skew among unscheduled core_clk sinks
+     - 80 ps at most
+     - to be measured
+   * - each scheduled group against its target, SS and FF
+     - within 15 ps
+     - to be measured
+   * - port registers of each clock against their mean
+     - within 30 ps
+     - to be measured
+   * - hold-buffer area
+     - under 8% of cell area
+     - to be measured
+   * - SLVT cells
+     - 25% at most
+     - to be measured
+   * - starting utilization and outline
+     - 53%, 3:2, long side east-west
+     - to be measured
+   * - signal routing layers
+     - M1 to M7
+     - to be measured
+   * - static IR drop per rail
+     - 3% at most
+     - to be measured
+   * - ``egress_beats_per_cycle`` in the sustained workload
+     - 1
+     - to be measured
