@@ -26,6 +26,10 @@ module egress_streamer
   output logic [PAGE_BITS-1:0]                   stream_page,
   input  logic [PAGE_BITS-1:0]                   stream_link,
   input  logic [4:0]                             stream_fill,
+  output logic [PAGE_BITS-1:0]                   link_page,
+  input  logic [4:0]                             link_fill,
+  output logic [PAGE_BITS-1:0]                   start_page,
+  input  logic                                   start_ready,
   output logic                                   page_free,
   output logic [PAGE_BITS-1:0]                   free_page,
 
@@ -51,7 +55,6 @@ module egress_streamer
   logic                  cur_first;
   logic [PAGE_BITS-1:0]  cur_page;
   logic [6:0]            cur_beat;
-  logic [6:0]            cur_beats;
   logic [5:0]            cur_last_bytes;
   logic [USER_BITS-1:0]  cur_user;
   logic [2:0]            alive;
@@ -60,16 +63,17 @@ module egress_streamer
   logic                  single;
   logic                  last_pair;
   logic                  page_end;
-  logic [4:0]            needed;
   logic                  issue;
+  logic                  ready_q;
 
-  // A pair is read only once both beats have been copied
-  assign remaining = cur_beats - cur_beat;
+  // Beats of the packet not yet read are counted down in remaining. A pair is read
+  // only once both beats have been copied. Whether they have is
+  // registered a cycle ahead from the fill counts of the cycle before, so a read
+  // behind a copy trails it by one more cycle.
   assign single    = remaining == 7'd1;
   assign last_pair = remaining <= 7'd2;
   assign page_end  = cur_beat[3:0] == 4'd14;
-  assign needed    = {1'b0, cur_beat[3:0]} + (single ? 5'd1 : 5'd2);
-  assign issue     = cur_valid & (stream_fill >= needed) & (alive < 3'(MAX_ALIVE));
+  assign issue     = cur_valid & ready_q & (alive < 3'(MAX_ALIVE));
 
   assign stream_page   = cur_page;
   assign stream_req    = issue;
@@ -85,9 +89,58 @@ module egress_streamer
   // The next packet is chosen only for the last two pairs, so that it is chosen late
   assign winner_wanted = ~cur_valid | (remaining <= 7'd4);
 
+  // The link of the current page is registered. It is needed only at the page end,
+  // which comes at least one cycle after the last beat of the page and its link were
+  // written.
+  logic [PAGE_BITS-1:0] link_q;
+
+  always_ff @(posedge clk) begin
+    link_q <= stream_link;
+  end
+
+  assign link_page = link_q;
+
   logic [BYTES_BITS-1:0] winner_bytes;
 
   assign winner_bytes = winner_desc[TS_BITS +: BYTES_BITS];
+  assign start_page   = winner_desc[DESC_BITS-1 -: PAGE_BITS];
+
+  // Readiness of the next pair: on the same page with or without a read now, on the
+  // linked page after a page end, or at the start of the next packet
+  logic [4:0] needed_stay;
+  logic [4:0] needed_next;
+  logic [4:0] needed_link;
+  logic       ready_stay;
+  logic       ready_next;
+  logic       ready_link;
+  logic       ready_d;
+
+  assign needed_stay = {1'b0, cur_beat[3:0]} + (single ? 5'd1 : 5'd2);
+  assign needed_next = {1'b0, cur_beat[3:0]} + ((remaining == 7'd3) ? 5'd3 : 5'd4);
+  assign needed_link = (remaining == 7'd3) ? 5'd1 : 5'd2;
+  assign ready_stay  = stream_fill >= needed_stay;
+  assign ready_next  = stream_fill >= needed_next;
+  assign ready_link  = link_fill >= needed_link;
+
+  always_comb begin
+    if (winner_take) begin
+      ready_d = start_ready;
+    end else if (issue && page_end) begin
+      ready_d = ready_link;
+    end else if (issue) begin
+      ready_d = ready_next;
+    end else begin
+      ready_d = ready_stay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_d;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -95,19 +148,20 @@ module egress_streamer
       cur_first <= 1'b0;
       cur_page  <= '0;
       cur_beat  <= '0;
-      cur_beats <= '0;
+      remaining <= '0;
     end else if (winner_take) begin
       cur_valid <= 1'b1;
       cur_first <= 1'b1;
       cur_page  <= winner_desc[DESC_BITS-1 -: PAGE_BITS];
       cur_beat  <= '0;
-      cur_beats <= 7'((winner_bytes + 11'd15) >> 4);
+      remaining <= 7'(winner_bytes[BYTES_BITS-1:4]) + 7'(|winner_bytes[3:0]);
     end else if (issue) begin
       cur_valid <= ~last_pair;
       cur_first <= 1'b0;
       cur_beat  <= cur_beat + 7'd2;
+      remaining <= remaining - 7'd2;
       if (page_end) begin
-        cur_page <= stream_link;
+        cur_page <= link_q;
       end
     end
   end
@@ -184,25 +238,41 @@ module egress_streamer
   logic [ENTRY_BITS-1:0]                 in_entry;
   logic [ENTRY_BITS-1:0]                 out_entry;
 
+  // Every skid update is worked out for both values of tx_tready, which then selects,
+  // because tx_tready arrives late in the cycle
+  logic       skid_any;
+  logic       push_load;
+  logic [2:0] count_load;
+  logic [2:0] count_hold;
+  logic [1:0] tail_load;
+  logic [1:0] tail_hold;
+  logic [1:0] head_load;
+
+  assign skid_any   = skid_count != '0;
+  assign push_load  = stage_valid[2] & skid_any;
+  assign count_load = skid_count + 3'(push_load) - 3'(skid_any);
+  assign count_hold = skid_count + 3'(stage_valid[2]);
+  assign tail_load  = skid_tail + 2'(push_load);
+  assign tail_hold  = skid_tail + 2'(stage_valid[2]);
+  assign head_load  = skid_head + 2'(skid_any);
+
   assign in_entry  = {stage_user[2], stage_last[2], in_keep, in_data};
   assign out_load  = ~tx_tvalid | tx_tready;
-  assign skid_pop  = out_load & (skid_count != '0);
-  assign skid_push = stage_valid[2] & ~(out_load & (skid_count == '0));
-  assign out_entry = (skid_count != '0) ? skid[skid_head] : in_entry;
+  assign skid_push = out_load ? push_load : stage_valid[2];
+  assign out_entry = skid_any ? skid[skid_head] : in_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_head  <= '0;
       skid_tail  <= '0;
       skid_count <= '0;
+    end else if (out_load) begin
+      skid_count <= count_load;
+      skid_tail  <= tail_load;
+      skid_head  <= head_load;
     end else begin
-      skid_count <= skid_count + 3'(skid_push) - 3'(skid_pop);
-      if (skid_push) begin
-        skid_tail <= skid_tail + 2'd1;
-      end
-      if (skid_pop) begin
-        skid_head <= skid_head + 2'd1;
-      end
+      skid_count <= count_hold;
+      skid_tail  <= tail_hold;
     end
   end
 
@@ -231,7 +301,7 @@ module egress_streamer
       tx_tlast  <= 1'b0;
       tx_tkeep  <= '0;
     end else if (out_load) begin
-      tx_tvalid <= (skid_count != '0) | stage_valid[2];
+      tx_tvalid <= skid_any | stage_valid[2];
       tx_tlast  <= out_entry[EGRESS_BITS + EGRESS_BITS/8];
       tx_tkeep  <= out_entry[EGRESS_BITS +: EGRESS_BITS/8];
     end

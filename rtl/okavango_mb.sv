@@ -188,6 +188,7 @@ module okavango_mb
   logic [27:0]  core_status;
   logic         snap_request;
   logic         snap_core_done;
+  logic         core_captured;
   logic         snap_rx_done;
   logic [59:0]  snap_core_data;
   logic [383:0] snap_rx_data;
@@ -242,6 +243,7 @@ module okavango_mb
     .cap_rst    (core_rst),
     .cap_data   ({core_status, core_egress_packets}),
     .held_data  (snap_core_data),
+    .captured   (core_captured),
     .test_mode  (test_mode)
   );
 
@@ -256,6 +258,7 @@ module okavango_mb
     .cap_rst    (rx_rst),
     .cap_data   ({count_runts, count_drops, count_packets}),
     .held_data  (snap_rx_data),
+    .captured   (),
     .test_mode  (test_mode)
   );
 
@@ -268,6 +271,7 @@ module okavango_mb
   logic [NUM_PORTS-1:0]                  head_taken;
   logic                                  place_valid;
   logic [RUN_BITS-1:0]                   place_run;
+  logic [NUM_RUNS-1:0]                   place_select;
   logic                                  place_direct;
   logic [PORT_BITS-1:0]                  place_port;
   logic [2:0]                            place_pages;
@@ -275,7 +279,7 @@ module okavango_mb
   logic [NUM_RUNS-1:0]                   place_tail_lt;
   logic [NUM_RUNS-1:0]                   place_tail_le;
   logic                                  insert_valid;
-  logic [RUN_BITS-1:0]                   insert_run;
+  logic [NUM_RUNS-1:0]                   insert_select;
   logic [DESC_BITS-1:0]                  insert_desc;
   logic [NUM_PORTS-1:0]                  order_valid;
   logic [6:0]                            order_beats;
@@ -287,6 +291,8 @@ module okavango_mb
   logic [NUM_RUNS-1:0]                   chain_empty;
   logic [NUM_RUNS-1:0]                   chain_needs_page;
   logic [NUM_RUNS-1:0]                   chain_ready;
+  logic [NUM_RUNS-1:0]                   chain_more;
+  logic [PAGE_BITS-1:0]                  chain_next_page;
   logic [NUM_RUNS*PAGE_BITS-1:0]         chain_rd_page;
   logic [NUM_RUNS*4-1:0]                 chain_rd_index;
   logic [6:0]                            free_pages;
@@ -333,10 +339,9 @@ module okavango_mb
   logic [NUM_RUNS-1:0]                   slots_full;
   logic [NUM_RUNS-1:0]                   slots_three;
   logic [NUM_RUNS-1:0]                   insert_head;
-  logic [NUM_RUNS-1:0]                   run_head_valid;
-  logic [NUM_RUNS*DESC_BITS-1:0]         run_head_desc;
-  logic [NUM_RUNS-1:0]                   run_next_valid;
-  logic [NUM_RUNS*DESC_BITS-1:0]         run_next_desc;
+  logic [NUM_RUNS-1:0]                   fetch_busy;
+  logic [NUM_RUNS-1:0]                   run_show_valid;
+  logic [NUM_RUNS*DESC_BITS-1:0]         run_show_desc;
   logic [3:0]                            max_refill;
 
   // Second merge
@@ -359,6 +364,10 @@ module okavango_mb
   logic [PAGE_BITS-1:0]                  stream_page;
   logic [PAGE_BITS-1:0]                  stream_link;
   logic [4:0]                            stream_fill;
+  logic [PAGE_BITS-1:0]                  link_page;
+  logic [4:0]                            link_fill;
+  logic [PAGE_BITS-1:0]                  start_page;
+  logic                                  start_ready;
   logic                                  stream_free;
   logic [PAGE_BITS-1:0]                  stream_free_page;
 
@@ -392,6 +401,7 @@ module okavango_mb
     .desc_write_room  (desc_write_room),
     .place_valid      (place_valid),
     .place_run        (place_run),
+    .place_select     (place_select),
     .place_direct     (place_direct),
     .place_port       (place_port),
     .place_pages      (place_pages),
@@ -400,8 +410,9 @@ module okavango_mb
     .place_tail_le    (place_tail_le),
     .slots_full       (slots_full),
     .slots_three      (slots_three),
+    .fetch_busy       (fetch_busy),
     .insert_valid     (insert_valid),
-    .insert_run       (insert_run),
+    .insert_select    (insert_select),
     .insert_desc      (insert_desc),
     .order_room       (order_room),
     .order_valid      (order_valid),
@@ -442,6 +453,7 @@ module okavango_mb
     .test_mode        (test_mode),
     .place_valid      (place_valid),
     .place_run        (place_run),
+    .place_select     (place_select),
     .place_direct     (place_direct),
     .place_port       (place_port),
     .place_pages      (place_pages),
@@ -459,6 +471,8 @@ module okavango_mb
     .chain_empty      (chain_empty),
     .chain_needs_page (chain_needs_page),
     .chain_ready      (chain_ready),
+    .chain_more       (chain_more),
+    .chain_next_page  (chain_next_page),
     .chain_rd_page    (chain_rd_page),
     .chain_rd_index   (chain_rd_index),
     .read_issue       (read_issue),
@@ -477,12 +491,17 @@ module okavango_mb
     .stream_page      (stream_page),
     .stream_link      (stream_link),
     .stream_fill      (stream_fill),
+    .link_page        (link_page),
+    .link_fill        (link_fill),
+    .start_page       (start_page),
+    .start_ready      (start_ready),
     .desc_write_room  (desc_write_room),
     .desc_req         (desc_req),
     .desc_bank        (desc_bank),
     .desc_row         (desc_row),
     .desc_data        (desc_data),
     .desc_grant       (desc_grant),
+    .captured         (core_captured),
     .open_runs        (open_runs),
     .max_open_runs    (max_open_runs)
   );
@@ -519,6 +538,8 @@ module okavango_mb
     .rst            (core_rst),
     .test_mode      (test_mode),
     .chain_ready    (chain_ready),
+    .chain_more     (chain_more),
+    .chain_next_page (chain_next_page),
     .chain_empty    (chain_empty),
     .chain_rd_page  (chain_rd_page),
     .chain_rd_index (chain_rd_index),
@@ -530,18 +551,18 @@ module okavango_mb
     .read_grant     (fetch_grant),
     .bank_rdata     (bank_rdata),
     .insert_valid   (insert_valid),
-    .insert_run     (insert_run),
+    .insert_select  (insert_select),
     .insert_desc    (insert_desc),
     .slots_full     (slots_full),
     .slots_three    (slots_three),
     .insert_head    (insert_head),
+    .fetch_busy     (fetch_busy),
     .pop_valid      (pop_valid),
     .pop_run        (pop_run),
     .cand_run_valid (cand_run_valid),
-    .head_valid     (run_head_valid),
-    .head_desc      (run_head_desc),
-    .next_valid     (run_next_valid),
-    .next_desc      (run_next_desc),
+    .show_valid     (run_show_valid),
+    .show_desc      (run_show_desc),
+    .captured       (core_captured),
     .max_refill     (max_refill)
   );
 
@@ -550,13 +571,10 @@ module okavango_mb
   ) u_merge2 (
     .clk              (core_clk),
     .rst              (core_rst),
-    .head_valid       (run_head_valid),
-    .head_desc        (run_head_desc),
-    .next_valid       (run_next_valid),
-    .next_desc        (run_next_desc),
+    .show_valid       (run_show_valid),
+    .show_desc        (run_show_desc),
     .run_open         (run_open),
     .insert_head      (insert_head),
-    .insert_desc      (insert_desc),
     .cand_run_valid   (cand_run_valid),
     .fifo_valid       (head_valid),
     .fifo_ts          (head_ts),
@@ -598,6 +616,10 @@ module okavango_mb
     .stream_page    (stream_page),
     .stream_link    (stream_link),
     .stream_fill    (stream_fill),
+    .link_page      (link_page),
+    .link_fill      (link_fill),
+    .start_page     (start_page),
+    .start_ready    (start_ready),
     .page_free      (stream_free),
     .free_page      (stream_free_page),
     .tx_tvalid      (tx_tvalid),

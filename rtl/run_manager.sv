@@ -14,6 +14,7 @@ module run_manager
   // Placement by the first merge
   input  logic                                  place_valid,
   input  logic [RUN_BITS-1:0]                   place_run,
+  input  logic [NUM_RUNS-1:0]                   place_select,
   input  logic                                  place_direct,
   input  logic [PORT_BITS-1:0]                  place_port,
   input  logic [2:0]                            place_pages,
@@ -35,6 +36,8 @@ module run_manager
   output logic [NUM_RUNS-1:0]                   chain_empty,
   output logic [NUM_RUNS-1:0]                   chain_needs_page,
   output logic [NUM_RUNS-1:0]                   chain_ready,
+  output logic [NUM_RUNS-1:0]                   chain_more,
+  output logic [PAGE_BITS-1:0]                  chain_next_page,
   output logic [NUM_RUNS-1:0][PAGE_BITS-1:0]    chain_rd_page,
   output logic [NUM_RUNS-1:0][3:0]              chain_rd_index,
   input  logic                                  read_issue,
@@ -59,6 +62,10 @@ module run_manager
   input  logic [PAGE_BITS-1:0]                  stream_page,
   output logic [PAGE_BITS-1:0]                  stream_link,
   output logic [4:0]                            stream_fill,
+  input  logic [PAGE_BITS-1:0]                  link_page,
+  output logic [4:0]                            link_fill,
+  input  logic [PAGE_BITS-1:0]                  start_page,
+  output logic                                  start_ready,
 
   // Descriptor writes into the spill
   output logic                                  desc_write_room,
@@ -68,7 +75,8 @@ module run_manager
   output logic [BEAT_BITS-1:0]                  desc_data,
   input  logic                                  desc_grant,
 
-  // Statistics
+  // Statistics, restarted at each snapshot capture
+  input  logic                                  captured,
   output logic [3:0]                            open_runs,
   output logic [3:0]                            max_open_runs
 );
@@ -87,17 +95,22 @@ module run_manager
   logic [NUM_RUNS-1:0]               tail_clk;
 
   for (genvar r = 0; r < NUM_RUNS; r++) begin : g_run
-    assign run_place[r] = place_valid & (place_run == RUN_BITS'(r));
+    assign run_place[r] = place_valid & place_select[r];
     assign run_pop[r]   = pop_valid & (pop_run == RUN_BITS'(r));
-    assign run_open[r]  = (run_count[r] != '0);
+    // The open flag is kept beside the count, because the placement reads it early
+    logic open_flag;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         run_count[r] <= '0;
+        open_flag    <= 1'b0;
       end else if (run_place[r] != run_pop[r]) begin
         run_count[r] <= run_place[r] ? run_count[r] + 7'd1 : run_count[r] - 7'd1;
+        open_flag    <= run_place[r] | (run_count[r] != 7'd1);
       end
     end
+
+    assign run_open[r] = open_flag;
 
     logic [TS_BITS-1:0] tail;
 
@@ -134,18 +147,28 @@ module run_manager
     end
   end
 
-  // Run table statistics
+  // Run table statistics, counted a cycle late
+  logic [3:0] open_count;
+
   always_comb begin
-    open_runs = '0;
+    open_count = '0;
     for (int r = 0; r < NUM_RUNS; r++) begin
-      open_runs = open_runs + {3'b0, run_open[r]};
+      open_count = open_count + {3'b0, run_open[r]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_runs <= '0;
+    end else begin
+      open_runs <= open_count;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       max_open_runs <= '0;
-    end else if (open_runs > max_open_runs) begin
+    end else if (captured || open_runs > max_open_runs) begin
       max_open_runs <= open_runs;
     end
   end
@@ -175,27 +198,44 @@ module run_manager
   end
   assign spare_take[DESC_SLOT] = desc_page_take;
 
-  // Lowest and highest free page
+  // Lowest and highest free page, one-hot, so that the free map is cleared without
+  // decoding the page number again
+  logic [NUM_PAGES-1:0] below;
+  logic [NUM_PAGES-1:0] above;
+  logic [NUM_PAGES-1:0] low_pick;
+  logic [NUM_PAGES-1:0] high_pick;
   logic [PAGE_BITS-1:0] low_page;
   logic [PAGE_BITS-1:0] high_page;
   logic                 any_free;
+  logic                 two_free;
+
+  always_comb begin
+    below[0]             = 1'b0;
+    above[NUM_PAGES-1]   = 1'b0;
+    for (int i = 1; i < NUM_PAGES; i++) begin
+      below[i]               = below[i-1] | free_map[i-1];
+      above[NUM_PAGES-1-i]   = above[NUM_PAGES-i] | free_map[NUM_PAGES-i];
+    end
+  end
+
+  assign low_pick  = free_map & ~below;
+  assign high_pick = free_map & ~above;
 
   always_comb begin
     low_page  = '0;
     high_page = '0;
-    for (int i = NUM_PAGES - 1; i >= 0; i--) begin
-      if (free_map[i]) begin
-        low_page = PAGE_BITS'(i);
-      end
-    end
     for (int i = 0; i < NUM_PAGES; i++) begin
-      if (free_map[i]) begin
-        high_page = PAGE_BITS'(i);
+      if (low_pick[i]) begin
+        low_page = low_page | PAGE_BITS'(i);
+      end
+      if (high_pick[i]) begin
+        high_page = high_page | PAGE_BITS'(i);
       end
     end
   end
 
   assign any_free = |free_map;
+  assign two_free = |(free_map & ~low_pick);
 
   // Empty slots filled from both ends
   logic [3:0] low_slot;
@@ -226,7 +266,7 @@ module run_manager
   logic high_fill;
 
   assign low_fill  = low_found & any_free;
-  assign high_fill = high_found & any_free & (high_slot != low_slot) & (high_page != low_page);
+  assign high_fill = high_found & two_free & (high_slot != low_slot);
 
   for (genvar i = 0; i < SPARE_SLOTS; i++) begin : g_spare
     always_ff @(posedge clk) begin
@@ -256,8 +296,7 @@ module run_manager
       end else if ((stream_free && stream_free_page == PAGE_BITS'(i))
                 || (chain_free && chain_free_page == PAGE_BITS'(i))) begin
         free_map[i] <= 1'b1;
-      end else if ((low_fill && low_page == PAGE_BITS'(i))
-                || (high_fill && high_page == PAGE_BITS'(i))) begin
+      end else if ((low_fill && low_pick[i]) || (high_fill && high_pick[i])) begin
         free_map[i] <= 1'b0;
       end
     end
@@ -288,6 +327,50 @@ module run_manager
   logic [NUM_PAGES-1:0][4:0]           fill;
   logic                                desc_link_write;
   logic [PAGE_BITS-1:0]                desc_link_page;
+  logic                                link_pending;
+  logic [PAGE_BITS-1:0]                link_pending_page;
+  logic [PAGE_BITS-1:0]                link_pending_next;
+
+  // A descriptor page's link is written one cycle after the placement that needs it,
+  // to keep the placement decision off the link table's write decode. The chain reader
+  // takes the pending link in that cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_pending <= 1'b0;
+    end else begin
+      link_pending <= desc_link_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_pending_page <= desc_link_page;
+    link_pending_next <= desc_spare_page;
+  end
+
+  // Copy writes reach the fill counts and links one cycle after their grant, to keep the
+  // bank arbiter off the page decode. The streamer reads a page only by its fill count,
+  // which shows a page's last beat and its link in the same cycle.
+  logic [NUM_PORTS-1:0]                 written_q;
+  logic [NUM_PORTS-1:0]                 crossed_q;
+  logic [NUM_PORTS-1:0][PAGE_BITS-1:0]  written_page_q;
+  logic [NUM_PORTS-1:0][PAGE_BITS-1:0]  crossed_next_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_q <= '0;
+      crossed_q <= '0;
+    end else begin
+      written_q <= copy_write;
+      crossed_q <= copy_cross;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_page_q <= copy_page;
+    crossed_next_q <= next_page;
+  end
+
+  logic [NUM_PAGES-1:0] page_started;
 
   for (genvar i = 0; i < NUM_PAGES; i++) begin : g_page
     logic [NUM_PORTS-1:0] copy_hit;
@@ -295,9 +378,12 @@ module run_manager
     logic                 freed;
 
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_hit
-      assign copy_hit[p]  = copy_write[p] & (copy_page[p] == PAGE_BITS'(i));
-      assign cross_hit[p] = copy_cross[p] & (copy_page[p] == PAGE_BITS'(i));
+      assign copy_hit[p]  = written_q[p] & (written_page_q[p] == PAGE_BITS'(i));
+      assign cross_hit[p] = crossed_q[p] & (written_page_q[p] == PAGE_BITS'(i));
     end
+
+    // Two beats written, counting the write on its way
+    assign page_started[i] = (fill[i] >= 5'd2) | ((fill[i] == 5'd1) & (|copy_hit));
 
     assign freed = (stream_free && stream_free_page == PAGE_BITS'(i))
                  | (chain_free && chain_free_page == PAGE_BITS'(i));
@@ -315,20 +401,43 @@ module run_manager
     always_ff @(posedge clk) begin
       if (rst) begin
         link[i] <= '0;
-      end else if (desc_link_write && desc_link_page == PAGE_BITS'(i)) begin
-        link[i] <= desc_spare_page;
+      end else if (link_pending && link_pending_page == PAGE_BITS'(i)) begin
+        link[i] <= link_pending_next;
       end else begin
         for (int p = 0; p < NUM_PORTS; p++) begin
           if (cross_hit[p]) begin
-            link[i] <= next_page[p];
+            link[i] <= crossed_next_q[p];
           end
         end
       end
     end
   end
 
-  assign stream_link = link[stream_page];
-  assign stream_fill = fill[stream_page];
+  // Streamer lookups see the copy writes and links that are still on their way to the
+  // tables, so the streamer trails a copy by no more than the one registered cycle. A
+  // page is written by one copy engine at a time.
+  logic [NUM_PORTS-1:0] stream_hit;
+  logic [NUM_PORTS-1:0] link_hit;
+  logic [NUM_PORTS-1:0] cross_here;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_ahead
+    assign stream_hit[p] = written_q[p] & (written_page_q[p] == stream_page);
+    assign link_hit[p]   = written_q[p] & (written_page_q[p] == link_page);
+    assign cross_here[p] = crossed_q[p] & (written_page_q[p] == stream_page);
+  end
+
+  always_comb begin
+    stream_link = link[stream_page];
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (cross_here[p]) begin
+        stream_link = crossed_next_q[p];
+      end
+    end
+  end
+
+  assign stream_fill = fill[stream_page] + 5'(|stream_hit);
+  assign link_fill   = fill[link_page] + 5'(|link_hit);
+  assign start_ready = page_started[start_page];
 
   // ---------------------------------------------------------------------------
   // Descriptor chains
@@ -347,13 +456,31 @@ module run_manager
   logic [PAGE_BITS-1:0] writer_page;
   logic [3:0]           writer_index;
 
+  // The chosen run comes one-hot, so its fields are selected by AND-OR
+  logic [PAGE_BITS-1:0] chosen_wr_page;
+  logic [3:0]           chosen_wr_index;
+  logic                 chosen_chain_busy;
+
+  always_comb begin
+    chosen_wr_page    = '0;
+    chosen_wr_index   = '0;
+    chosen_chain_busy = 1'b0;
+    for (int r = 0; r < NUM_RUNS; r++) begin
+      if (place_select[r]) begin
+        chosen_wr_page    = chosen_wr_page | wr_page[r];
+        chosen_wr_index   = chosen_wr_index | wr_index[r];
+        chosen_chain_busy = chosen_chain_busy | (chain_total[r] != '0);
+      end
+    end
+  end
+
   assign writer          = place_valid & ~place_direct;
-  assign writer_new_page = wr_index[place_run] == 4'd0;
-  assign writer_page     = writer_new_page ? desc_spare_page : wr_page[place_run];
-  assign writer_index    = writer_new_page ? 4'd0 : wr_index[place_run];
+  assign writer_new_page = chosen_wr_index == 4'd0;
+  assign writer_page     = writer_new_page ? desc_spare_page : chosen_wr_page;
+  assign writer_index    = writer_new_page ? 4'd0 : chosen_wr_index;
   assign desc_page_take  = writer & writer_new_page;
-  assign desc_link_write = desc_page_take & (chain_total[place_run] != '0);
-  assign desc_link_page  = wr_page[place_run];
+  assign desc_link_write = desc_page_take & chosen_chain_busy;
+  assign desc_link_page  = chosen_wr_page;
 
   // Reader: the page is freed after its last slot, or when the chain runs empty
   logic                 reader_last;
@@ -363,11 +490,35 @@ module run_manager
 
   assign reader_page      = rd_page[read_run];
   assign reader_page_end  = rd_index[read_run] == 4'd15;
-  assign reader_last      = (chain_total[read_run] == 7'd1) & ~(writer & (place_run == read_run));
+  assign reader_last      = (chain_total[read_run] == 7'd1) & ~(writer & place_select[read_run]);
   assign chain_free       = read_issue & (reader_page_end | reader_last);
   assign chain_free_page  = reader_page;
-  assign reader_next_page = (desc_link_write && desc_link_page == reader_page) ? desc_spare_page
-                                                                                : link[reader_page];
+  assign chain_next_page  = reader_next_page;
+  assign reader_next_page = (link_pending && link_pending_page == reader_page) ? link_pending_next
+                                                                              : link[reader_page];
+
+  // A reader that left a page in the cycle in which that page got its link took the old
+  // link; it is corrected in the next cycle, before the new page's first descriptor can
+  // have been written
+  logic                 advance_q;
+  logic [RUN_BITS-1:0]  advance_run_q;
+  logic [PAGE_BITS-1:0] advance_page_q;
+  logic                 advance_fix;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      advance_q <= 1'b0;
+    end else begin
+      advance_q <= read_issue & reader_page_end & ~reader_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    advance_run_q  <= read_run;
+    advance_page_q <= reader_page;
+  end
+
+  assign advance_fix = advance_q & link_pending & (link_pending_page == advance_page_q);
 
   // Queue of descriptor writes
   logic [1:0][RUN_BITS-1:0]  queue_run;
@@ -375,16 +526,15 @@ module run_manager
   logic [1:0][7:0]           queue_row;
   logic [1:0][DESC_BITS-1:0] queue_desc;
   logic [1:0]                queue_count;
-  logic                      queue_head;
 
   for (genvar r = 0; r < NUM_RUNS; r++) begin : g_chain
     logic write_here;
     logic read_here;
     logic ready_here;
 
-    assign write_here = writer & (place_run == RUN_BITS'(r));
+    assign write_here = writer & place_select[r];
     assign read_here  = read_issue & (read_run == RUN_BITS'(r));
-    assign ready_here = desc_grant & (queue_run[queue_head] == RUN_BITS'(r));
+    assign ready_here = desc_grant & (queue_run[0] == RUN_BITS'(r));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -418,6 +568,8 @@ module run_manager
       if (rst) begin
         rd_page[r]  <= '0;
         rd_index[r] <= '0;
+      end else if (advance_fix && advance_run_q == RUN_BITS'(r)) begin
+        rd_page[r]  <= link_pending_next;
       end else if (read_here) begin
         if (reader_last) begin
           rd_index[r] <= '0;
@@ -436,47 +588,58 @@ module run_manager
     assign chain_empty[r]      = chain_total[r] == '0;
     assign chain_needs_page[r] = wr_index[r] == 4'd0;
     assign chain_ready[r]      = chain_written[r] != '0;
+    assign chain_more[r]       = chain_written[r] > 7'd1;
     assign chain_rd_page[r]    = rd_page[r];
     assign chain_rd_index[r]   = rd_index[r];
   end
 
-  // Two-entry queue, written in placement order
-  logic queue_tail;
+  // Two-entry queue, written in placement order. Entry 0 is the head and drives the
+  // bank request straight from its flops.
   logic queue_push;
   logic queue_pop;
+  logic load_first;
+  logic load_second;
 
-  assign queue_push = writer;
-  assign queue_pop  = desc_grant;
+  assign queue_push  = writer;
+  assign queue_pop   = desc_grant;
+  assign load_first  = queue_push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & queue_pop));
+  assign load_second = queue_push & ~load_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count <= '0;
-      queue_head  <= 1'b0;
-      queue_tail  <= 1'b0;
     end else begin
       queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
-      if (queue_push) begin
-        queue_tail <= ~queue_tail;
-      end
-      if (queue_pop) begin
-        queue_head <= ~queue_head;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_run[queue_tail]  <= place_run;
-      queue_bank[queue_tail] <= writer_index[1:0];
-      queue_row[queue_tail]  <= {writer_page, writer_index[3:2]};
-      queue_desc[queue_tail] <= place_desc;
+    if (load_first) begin
+      queue_run[0]  <= place_run;
+      queue_bank[0] <= writer_index[1:0];
+      queue_row[0]  <= {writer_page, writer_index[3:2]};
+      queue_desc[0] <= place_desc;
+    end else if (queue_pop) begin
+      queue_run[0]  <= queue_run[1];
+      queue_bank[0] <= queue_bank[1];
+      queue_row[0]  <= queue_row[1];
+      queue_desc[0] <= queue_desc[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_second) begin
+      queue_run[1]  <= place_run;
+      queue_bank[1] <= writer_index[1:0];
+      queue_row[1]  <= {writer_page, writer_index[3:2]};
+      queue_desc[1] <= place_desc;
     end
   end
 
   assign desc_write_room = queue_count != 2'd2;
   assign desc_req        = queue_count != 2'd0;
-  assign desc_bank       = queue_bank[queue_head];
-  assign desc_row        = queue_row[queue_head];
-  assign desc_data       = {{(BEAT_BITS-DESC_BITS){1'b0}}, queue_desc[queue_head]};
+  assign desc_bank       = queue_bank[0];
+  assign desc_row        = queue_row[0];
+  assign desc_data       = {{(BEAT_BITS-DESC_BITS){1'b0}}, queue_desc[0]};
 
 endmodule

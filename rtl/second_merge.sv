@@ -11,13 +11,10 @@ module second_merge
   input  logic                                  rst,
 
   // Run heads from the prefetcher
-  input  logic [NUM_RUNS-1:0]                   head_valid,
-  input  logic [NUM_RUNS-1:0][DESC_BITS-1:0]    head_desc,
-  input  logic [NUM_RUNS-1:0]                   next_valid,
-  input  logic [NUM_RUNS-1:0][DESC_BITS-1:0]    next_desc,
+  input  logic [NUM_RUNS-1:0]                   show_valid,
+  input  logic [NUM_RUNS-1:0][DESC_BITS-1:0]    show_desc,
   input  logic [NUM_RUNS-1:0]                   run_open,
   input  logic [NUM_RUNS-1:0]                   insert_head,
-  input  logic [DESC_BITS-1:0]                  insert_desc,
   output logic [NUM_RUNS-1:0]                   cand_run_valid,
 
   // FIFO heads
@@ -51,6 +48,24 @@ module second_merge
   output logic [2:0]                            direct_pages
 );
 
+  // Timestamp compare as 4-bit slices joined in a tree, because a rippled 64-bit
+  // compare does not fit the cycle. Bit 1 is a < b, bit 0 is a == b.
+  function automatic logic [1:0] ts_order(input logic [TS_BITS-1:0] a, input logic [TS_BITS-1:0] b);
+    logic [TS_BITS/4-1:0] less;
+    logic [TS_BITS/4-1:0] same;
+    for (int g = 0; g < TS_BITS / 4; g++) begin
+      less[g] = a[4*g +: 4] < b[4*g +: 4];
+      same[g] = a[4*g +: 4] == b[4*g +: 4];
+    end
+    for (int width = 1; width < TS_BITS / 4; width = width * 2) begin
+      for (int g = 0; g < TS_BITS / 4; g = g + 2 * width) begin
+        less[g] = less[g+width] | (same[g+width] & less[g]);
+        same[g] = same[g+width] & same[g];
+      end
+    end
+    return {less[0], same[0]};
+  endfunction
+
   localparam int NUM_CANDS = NUM_RUNS + NUM_PORTS;
 
   // ---------------------------------------------------------------------------
@@ -61,33 +76,21 @@ module second_merge
   logic [NUM_PORTS-1:0]                  cand_fifo_valid;
   logic [NUM_PORTS-1:0][TS_BITS-1:0]     cand_fifo_ts;
   logic [NUM_PORTS-1:0][BYTES_BITS-1:0]  cand_fifo_bytes;
+  logic [NUM_PORTS-1:0][6:0]             cand_fifo_beats;
   logic [NUM_PORTS-1:0][2:0]             cand_fifo_pages;
   logic [DESC_BITS-1:0]                  winner_held;
 
-  // The winner's run shows its second slot in the cycle after the win, and an
-  // empty run takes the descriptor inserted into it without waiting for the slot
-  for (genvar r = 0; r < NUM_RUNS; r++) begin : g_run_cand
-    logic popped;
-
-    assign popped = winner_fresh & ~winner_fifo & (winner_index == RUN_BITS'(r));
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        cand_run_valid[r] <= 1'b0;
-      end else begin
-        cand_run_valid[r] <= popped ? next_valid[r] : (head_valid[r] | insert_head[r]);
-      end
+  // The prefetcher shows each run's head for the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cand_run_valid <= '0;
+    end else begin
+      cand_run_valid <= show_valid;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (popped) begin
-        cand_run_desc[r] <= next_desc[r];
-      end else if (insert_head[r]) begin
-        cand_run_desc[r] <= insert_desc;
-      end else begin
-        cand_run_desc[r] <= head_desc[r];
-      end
-    end
+  always_ff @(posedge clk) begin
+    cand_run_desc <= show_desc;
   end
 
   // A popped head stays in the compare as stale until the next head shows, because
@@ -101,7 +104,7 @@ module second_merge
     logic [6:0] beats;
 
     assign popped = fifo_pop[p] | (winner_fresh & winner_fifo & (winner_index == RUN_BITS'(p)));
-    assign beats  = 7'((fifo_bytes[p] + 11'd15) >> 4);
+    assign beats  = 7'(fifo_bytes[p][BYTES_BITS-1:4]) + 7'(|fifo_bytes[p][3:0]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -118,7 +121,8 @@ module second_merge
     always_ff @(posedge clk) begin
       cand_fifo_ts[p]    <= fifo_ts[p];
       cand_fifo_bytes[p] <= fifo_bytes[p];
-      cand_fifo_pages[p] <= 3'((beats + 7'd15) >> 4);
+      cand_fifo_beats[p] <= beats;
+      cand_fifo_pages[p] <= 3'(beats[6:4]) + 3'(|beats[3:0]);
     end
   end
 
@@ -145,7 +149,9 @@ module second_merge
   for (genvar i = 0; i < NUM_CANDS; i++) begin : g_row
     for (genvar j = 0; j < NUM_CANDS; j++) begin : g_col
       if (i < j) begin : g_upper
-        assign not_newer[i][j] = cand_ts[i] <= cand_ts[j];
+        logic [1:0] order;
+        assign order           = ts_order(cand_ts[i], cand_ts[j]);
+        assign not_newer[i][j] = |order;
       end else if (i > j) begin : g_lower
         assign not_newer[i][j] = ~not_newer[j][i];
       end else begin : g_diagonal
@@ -183,69 +189,94 @@ module second_merge
   assign decide = (|win) & ~run_missing & ~winner_valid & winner_wanted
                 & ~(|(win[NUM_CANDS-1:NUM_RUNS] & fifo_blocked));
 
-  // One-hot select of the winner
-  logic [DESC_BITS-1:0] select_desc;
+  // ---------------------------------------------------------------------------
+  // Winner register
+  // ---------------------------------------------------------------------------
+
+  // The loop ends in the one-hot winner. The descriptor is selected from the candidate
+  // registers in the next cycle, in which they still hold it, and kept after that.
+  logic [NUM_CANDS-1:0] win_q;
   logic [RUN_BITS-1:0]  select_index;
 
   always_comb begin
-    select_desc  = '0;
     select_index = '0;
     for (int i = 0; i < NUM_RUNS; i++) begin
       if (win[i]) begin
-        select_desc  = select_desc | cand_run_desc[i];
         select_index = select_index | RUN_BITS'(i);
       end
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (win[NUM_RUNS+p]) begin
-        select_desc  = select_desc | {{PAGE_BITS{1'b0}}, PORT_BITS'(p), cand_fifo_bytes[p], cand_fifo_ts[p]};
         select_index = select_index | RUN_BITS'(p);
       end
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Winner register
-  // ---------------------------------------------------------------------------
-
+  // The fields follow the compare while the register is empty, so the decision drives
+  // only the valid bits. Every use of them is qualified by winner_fresh.
   always_ff @(posedge clk) begin
     if (rst) begin
       winner_valid <= 1'b0;
       winner_fresh <= 1'b0;
-      winner_fifo  <= 1'b0;
-      winner_index <= '0;
     end else begin
       winner_fresh <= decide;
       if (decide) begin
         winner_valid <= 1'b1;
-        winner_fifo  <= |win[NUM_CANDS-1:NUM_RUNS];
-        winner_index <= select_index;
       end else if (winner_take) begin
         winner_valid <= 1'b0;
       end
     end
   end
 
-  // The data follow the select while the register is empty, so the decision drives
-  // only the valid bit. A FIFO winner's first page is the port's spare, fixed in the
-  // cycle after the win.
   always_ff @(posedge clk) begin
-    if (!winner_valid) begin
-      winner_held <= select_desc;
-    end else if (winner_fresh && winner_fifo) begin
-      winner_held[DESC_BITS-1 -: PAGE_BITS] <= first_page[winner_index[PORT_BITS-1:0]];
+    if (rst) begin
+      winner_fifo  <= 1'b0;
+      winner_index <= '0;
+      win_q        <= '0;
+    end else if (!winner_valid) begin
+      winner_fifo  <= |win[NUM_CANDS-1:NUM_RUNS];
+      winner_index <= select_index;
+      win_q        <= win;
     end
   end
 
-  assign winner_desc = (winner_fresh & winner_fifo)
-                     ? {first_page[winner_index[PORT_BITS-1:0]], winner_held[DESC_BITS-PAGE_BITS-1:0]}
-                     : winner_held;
+  // Descriptor of a fresh winner; a FIFO winner's first page is the port's spare
+  logic [DESC_BITS-1:0] select_desc;
+  logic [6:0]           select_fifo_beats;
+  logic [2:0]           select_fifo_pages;
+
+  always_comb begin
+    select_desc       = '0;
+    select_fifo_beats = '0;
+    select_fifo_pages = '0;
+    for (int i = 0; i < NUM_RUNS; i++) begin
+      if (win_q[i]) begin
+        select_desc = select_desc | cand_run_desc[i];
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (win_q[NUM_RUNS+p]) begin
+        select_desc       = select_desc
+                          | {first_page[p], PORT_BITS'(p), cand_fifo_bytes[p], cand_fifo_ts[p]};
+        select_fifo_beats = select_fifo_beats | cand_fifo_beats[p];
+        select_fifo_pages = select_fifo_pages | cand_fifo_pages[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (winner_fresh) begin
+      winner_held <= select_desc;
+    end
+  end
+
+  assign winner_desc = winner_fresh ? select_desc : winner_held;
 
   assign pop_valid    = winner_fresh & ~winner_fifo;
   assign pop_run      = winner_index;
   assign direct_valid = winner_fresh & winner_fifo;
   assign direct_port  = winner_index[PORT_BITS-1:0];
-  assign direct_beats = 7'((winner_held[TS_BITS +: BYTES_BITS] + 11'd15) >> 4);
-  assign direct_pages = 3'((direct_beats + 7'd15) >> 4);
+  assign direct_beats = select_fifo_beats;
+  assign direct_pages = select_fifo_pages;
 
 endmodule

@@ -13,6 +13,7 @@ module snapshot_crossing #(
   input  logic             cap_rst,
   input  logic [WIDTH-1:0] cap_data,
   output logic [WIDTH-1:0] held_data,
+  output logic             captured,
   input  logic             test_mode
 );
 
@@ -68,7 +69,8 @@ module snapshot_crossing #(
     .q    (request_seen)
   );
 
-  assign capture = request_seen & ~acknowledge;
+  assign capture  = request_seen & ~acknowledge;
+  assign captured = capture;
 
   always_ff @(posedge cap_clk) begin
     if (cap_rst) begin
