@@ -1,0 +1,390 @@
+// =============================================================================
+// okavango_mb_resets.svh : reset runs of the top-level testbench
+// =============================================================================
+
+  // ===========================================================================
+  // Reset pulses
+  // ===========================================================================
+
+  // tx_tvalid is low from the fourth core_clk edge after core_rst_n falls
+  localparam int TX_STOP_EDGES = 4;
+
+  bit tx_quiet_check;
+
+  always @(core_sample) begin
+    if (tx_quiet_check && tx_tvalid)
+      fail("tx_tvalid high from the fourth core_clk edge after core_rst_n fell");
+  end
+
+  // Random delay within `span`, so that asynchronous resets meet every phase
+  task automatic random_delay(input real span);
+    #($urandom_range(999) * span / 1000.0);
+  endtask
+
+  task automatic assert_rx_reset();
+    rx_fall_edge[rx_reset_count] = rx_cycle;
+    rx_rise_edge[rx_reset_count] = NEVER_EDGE;
+    rx_reset_count++;
+    busy_bound = 1'b0;
+    rx_rst_n = 1'b0;
+    if (trace)
+      $display("%0.3f rx_rst_n falls at edge %0d", $realtime, rx_cycle);
+  endtask
+
+  // Counting restarts once the domain has left reset, and every port first
+  // discards up to its next last beat
+  task automatic release_rx_reset();
+    rx_rst_n = 1'b1;
+    rx_rise_edge[rx_reset_count - 1] = rx_cycle;
+    if (trace)
+      $display("%0.3f rx_rst_n rises at edge %0d", $realtime, rx_cycle);
+    rx_epoch_start = $realtime;
+    for (int p = 0; p < 4; p++) begin
+      discard_pending[p] = 1'b1;
+      discard_maybe[p]   = 1'b0;
+      extra_drops[p]     = 0;
+    end
+  endtask
+
+  task automatic assert_core_reset();
+    core_fall_time[core_reset_count] = $realtime;
+    core_rise_time[core_reset_count] = 1.0e12;
+    core_reset_count++;
+    busy_bound = 1'b0;
+    core_rst_n = 1'b0;
+    if (trace)
+      $display("%0.3f core_rst_n falls", $realtime);
+    lose_committed();
+    fork
+      begin
+        repeat (TX_STOP_EDGES) @(posedge core_clk);
+        #(DRIVE_DELAY);
+        cut_egress();
+        tx_quiet_check = !core_rst_n ? 1'b1 : 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic release_core_reset();
+    core_rst_n = 1'b1;
+    if (trace)
+      $display("%0.3f core_rst_n rises", $realtime);
+    core_rise_time[core_reset_count - 1] = $realtime;
+    tx_quiet_check = 1'b0;
+    cut_egress();
+    egress_left    = 0;
+    beat_index     = 0;
+    previous_beats = 0;
+  endtask
+
+  // Sets `phase` so that its first beat is sampled at the first rx_clk edge
+  // at or after `target`
+  task automatic phase_at_time(input int phase, input realtime target);
+    forever begin
+      @(negedge rx_clk);
+      if ($realtime + 1.5 * RX_PERIOD >= target)
+        break;
+    end
+    bench_phase = phase;
+  endtask
+
+  // Sets `phase` so that its first beat is sampled at rx_clk edge `edge_number`
+  // after the edge counted in `base`
+  task automatic phase_at_edge(input int phase, input int base, input int edge_number);
+    while (rx_cycle < base + edge_number - 1) begin
+      @(negedge rx_clk);
+      if (rx_cycle == base + edge_number - 2)
+        break;
+    end
+    bench_phase = phase;
+  endtask
+
+  // hresetn, asserted and released on hclk edges, with the first transfer's
+  // address phase in the first cycle after the release
+  task automatic pulse_ahb_reset(input int cycles, input bit first_write, input logic [31:0] write_data,
+                                 input logic [31:0] expected_read);
+    logic [31:0] data;
+    bus_edge();
+    hresetn = 1'b0;
+    ahb_no_address();
+    repeat (cycles) bus_edge();
+    hresetn = 1'b1;
+    if (first_write) begin
+      ahb_address(REG_CONFIG, 1'b1);
+      bus_edge();
+      ahb_address(REG_CONFIG, 1'b0);
+      ahb_hwdata = write_data;
+      bus_edge();
+      ahb_no_address();
+      ahb_data_phase(data);
+      if (data !== write_data)
+        fail($sformatf("CONFIG read %h after a write of %h in the first cycle after hresetn", data, write_data));
+    end else begin
+      ahb_address(REG_CONFIG, 1'b0);
+      bus_edge();
+      ahb_address(REG_ID, 1'b0);
+      ahb_data_phase(data);
+      ahb_no_address();
+      if (data !== expected_read)
+        fail($sformatf("CONFIG read %h in the first cycle after hresetn, expected %h", data, expected_read));
+      ahb_data_phase(data);
+      if (data !== ID_VALUE)
+        fail($sformatf("ID read %h in the second cycle after hresetn", data));
+    end
+  endtask
+
+  task automatic wait_sent(input int id, input int limit_cycles);
+    int waited;
+    waited = 0;
+    #(DRIVE_DELAY);
+    while (pk_expect[id] == EXPECT_NONE && waited < limit_cycles) begin
+      @(posedge rx_clk);
+      #(DRIVE_DELAY);
+      waited++;
+    end
+    if (pk_expect[id] == EXPECT_NONE)
+      fail($sformatf("%s was not sent", describe(id)));
+  endtask
+
+  // ===========================================================================
+  // reset_rx
+  // ===========================================================================
+
+  task automatic test_reset_rx();
+    int first;
+    load_case("reset_rx");
+    set_ready(2, 70);
+    set_phase(0);
+    while (port_pending(3, 0))
+      @(posedge rx_clk);
+    rx_cycles(40);
+
+    // Mid-traffic on ports 0 to 2. Port 3 sends one beat with tlast at the
+    // fourth edge after the release, which ends its discard, and its first
+    // accepted packet from the next edge on.
+    random_delay(RX_PERIOD);
+    assert_rx_reset();
+    #(RESET_MIN_NS + 20.0 + $urandom_range(999) / 1000.0);
+    release_rx_reset();
+    phase_at_edge(1, rx_rise_edge[rx_reset_count - 1], 4);
+    first = port_records[3][port_record_count[3] - 1];
+    for (int i = 0; i < port_record_count[3]; i++) begin
+      if (pk_phase[port_records[3][i]] == 1) begin
+        first = port_records[3][i + 1];
+        break;
+      end
+    end
+    wait_ports_idle(1, 20000);
+    if (pk_expect[first] != EXPECT_MUST || pk_first_edge[first] != rx_rise_edge[rx_reset_count - 1] + 5)
+      fail($sformatf("%s was not sent from the fifth edge after the release as planned", describe(first)));
+    drain(20000);
+    busy_bound = 1'b1;
+    check_counters("after the rx reset");
+
+    // Once more at the minimum length in fresh traffic
+    set_phase(2);
+    rx_cycles(100);
+    random_delay(RX_PERIOD);
+    assert_rx_reset();
+    #(RESET_MIN_NS);
+    release_rx_reset();
+    wait_ports_idle(2, 20000);
+    set_phase(3);
+    wait_ports_idle(3, 20000);
+    drain(20000);
+    check_counters("after the second rx reset");
+  endtask
+
+  // ===========================================================================
+  // reset_core
+  // ===========================================================================
+
+  task automatic test_reset_core();
+    int first;
+    load_case("reset_core");
+    set_ready(2, 70);
+    set_phase(0);
+    while (port_pending(3, 0))
+      @(posedge rx_clk);
+    rx_cycles(40);
+
+    // Mid-traffic, with packets inside and one on its way out. Port 3 sends
+    // its first packet from the first edge 10 ns after the release.
+    random_delay(core_period);
+    assert_core_reset();
+    #(RESET_MIN_NS + 20.0 + $urandom_range(999) / 1000.0);
+    release_core_reset();
+    phase_at_time(1, core_rise_time[core_reset_count - 1] + CORE_RESET_WINDOW);
+    first = -1;
+    for (int i = 0; i < port_record_count[3]; i++)
+      if (first < 0 && pk_phase[port_records[3][i]] == 1)
+        first = port_records[3][i];
+    wait_ports_idle(1, 20000);
+    if (pk_expect[first] != EXPECT_MUST || pk_start_time[first] >= core_rise_time[core_reset_count - 1] + CORE_RESET_WINDOW + RX_PERIOD)
+      fail($sformatf("%s was not sent from the first edge 10 ns after the release as planned", describe(first)));
+    drain(20000);
+    busy_bound = 1'b1;
+    check_counters("after the core reset");
+
+    // Again at the minimum length while the egress is stalled and the spill full
+    set_ready(0);
+    set_phase(2);
+    rx_cycles(300);
+    random_delay(core_period);
+    assert_core_reset();
+    #(RESET_MIN_NS);
+    release_core_reset();
+    wait_ports_idle(2, 20000);
+    drain(20000);
+    set_phase(3);
+    wait_ports_idle(3, 20000);
+    drain(20000);
+    check_counters("after the second core reset");
+  endtask
+
+  // ===========================================================================
+  // reset_ahb
+  // ===========================================================================
+
+  task automatic test_reset_ahb();
+    load_case("reset_ahb");
+    ahb_write(REG_CONFIG, CONFIG_NEVER);
+    set_ready(2, 70);
+    set_phase(0);
+    rx_cycles(300);
+
+    // Defaults readable in the first cycle, and applied again in the core
+    pulse_ahb_reset(20, 1'b0, 32'h0, CONFIG_DEFAULT);
+    expect_read(REG_EGRESS, 32'h0, "EGRESS_PACKETS after hresetn");
+    expect_read(port_register(1, 0), 32'h0, "PORT1_PACKETS after hresetn");
+    wait_ports_idle(0, 20000);
+    drain(20000);
+    stall_probe(1'b1, "defaults after hresetn");
+
+    // A write in the first cycle, which the core must apply
+    pulse_ahb_reset(16, 1'b1, CONFIG_NEVER, 32'h0);
+    stall_probe(1'b0, "CONFIG written in the first cycle after hresetn");
+
+    // hresetn while a snapshot is in flight
+    ahb_write(REG_SNAPSHOT, 32'h1);
+    pulse_ahb_reset(16, 1'b0, 32'h0, CONFIG_DEFAULT);
+    expect_read(REG_SNAPSHOT, 32'h0, "SNAPSHOT after hresetn during a request");
+    expect_read(REG_STATUS, 32'h0, "STATUS after hresetn during a request");
+
+    // hresetn while a CONFIG write is crossing
+    ahb_write(REG_CONFIG, CONFIG_NEVER);
+    pulse_ahb_reset(16, 1'b0, 32'h0, CONFIG_DEFAULT);
+    stall_probe(1'b1, "defaults after hresetn during a CONFIG transfer");
+
+    // Counters went on through every AHB reset
+    check_counters("after the AHB resets");
+  endtask
+
+  // ===========================================================================
+  // reset_min
+  // ===========================================================================
+
+  task automatic test_reset_min();
+    int id;
+    logic [31:0] value;
+
+    // The start-up reset was all three at the minimum length from a random state
+    load_case("reset_min");
+    expect_read(REG_ID, ID_VALUE, "ID after the start-up reset");
+    expect_read(REG_CONFIG, CONFIG_DEFAULT, "CONFIG after the start-up reset");
+    set_ready(1);
+    set_phase(0);
+    wait_ports_idle(0, 5000);
+    drain(5000);
+    check_counters("after start-up");
+
+    // rx reset at each edge of a commit and its pointer crossing: a packet
+    // whose last beat came before the pin fell is committed and must leave
+    for (int j = 0; j < 6; j++) begin
+      set_phase(bench_phase + 1);
+      id = port_records[0][bench_phase];
+      wait_sent(id, 500);
+      rx_cycles(j);
+      random_delay(RX_PERIOD);
+      assert_rx_reset();
+      #(RESET_MIN_NS);
+      release_rx_reset();
+      rx_cycles(4);
+      set_phase(bench_phase + 1);
+      wait_ports_idle(bench_phase, 2000);
+      set_phase(bench_phase + 1);
+      wait_ports_idle(bench_phase, 2000);
+      drain(5000);
+    end
+    check_counters("after the rx reset sweep");
+
+    // Core reset at each cycle of the same crossing
+    for (int j = 0; j < 8; j++) begin
+      set_phase(bench_phase + 1);
+      id = port_records[0][bench_phase];
+      wait_sent(id, 500);
+      #(j * core_period);
+      random_delay(core_period);
+      assert_core_reset();
+      #(RESET_MIN_NS);
+      release_core_reset();
+      phase_at_time(bench_phase + 1, core_rise_time[core_reset_count - 1] + CORE_RESET_WINDOW);
+      wait_ports_idle(bench_phase, 2000);
+      drain(5000);
+    end
+    check_counters("after the core reset sweep");
+
+    // Core reset at each cycle of a CONFIG transfer: the value written must
+    // still apply, because the configuration is sent again after the reset
+    for (int j = 0; j < 24; j += 3) begin
+      value = (j % 2 == 0) ? CONFIG_NEVER : CONFIG_DEFAULT;
+      ahb_write(REG_CONFIG, value);
+      core_cycles(j);
+      random_delay(core_period);
+      assert_core_reset();
+      #(RESET_MIN_NS);
+      release_core_reset();
+      core_cycles(40);
+      stall_probe(value == CONFIG_DEFAULT, $sformatf("CONFIG %h, core reset %0d cycles after the write", value, j));
+    end
+
+    // hresetn at each hclk cycle of a CONFIG transfer: the default applies
+    for (int j = 0; j < 9; j += 2) begin
+      ahb_write(REG_CONFIG, CONFIG_NEVER);
+      hclk_cycles(j);
+      pulse_ahb_reset(16, 1'b0, 32'h0, CONFIG_DEFAULT);
+      stall_probe(1'b1, $sformatf("defaults, hresetn %0d hclk cycles after a CONFIG write", j));
+    end
+
+    // All three together at the minimum length, in mid-traffic
+    set_ready(2, 70);
+    set_phase(bench_phase + 1);
+    rx_cycles(6);
+    random_delay(RX_PERIOD);
+    fork
+      begin
+        bus_edge();
+        hresetn = 1'b0;
+        repeat (16) bus_edge();
+        hresetn = 1'b1;
+      end
+      begin
+        assert_rx_reset();
+        random_delay(core_period);
+        assert_core_reset();
+        #(RESET_MIN_NS);
+        release_core_reset();
+        random_delay(RX_PERIOD);
+        release_rx_reset();
+      end
+    join
+    expect_read(REG_CONFIG, CONFIG_DEFAULT, "CONFIG after all three resets");
+    core_cycles(20);
+    set_phase(bench_phase + 1);
+    wait_ports_idle(bench_phase, 2000);
+    set_phase(bench_phase + 1);
+    wait_ports_idle(bench_phase, 2000);
+    drain(5000);
+    busy_bound = 1'b1;
+    check_counters("after all three resets");
+  endtask

@@ -1,0 +1,442 @@
+// =============================================================================
+// okavango_mb_tests.svh : test sequences of the top-level testbench
+// =============================================================================
+
+  // ===========================================================================
+  // Helpers
+  // ===========================================================================
+
+  function automatic int first_ready_cycle(input int from_cycle);
+    for (int c = from_cycle; c < MAX_CYCLES; c++)
+      if (ready_at_cycle[c])
+        return c;
+    return MAX_CYCLES - 1;
+  endfunction
+
+  function automatic int last_departure_cycle(input int phase, input int port_mask = 15);
+    int last;
+    last = -1;
+    for (int id = 0; id < record_count; id++)
+      if (pk_phase[id] == phase && (port_mask >> pk_port[id] & 1) && pk_fate[id] == FATE_LEFT && pk_last_cycle[id] > last)
+        last = pk_last_cycle[id];
+    return last;
+  endfunction
+
+  // Cycles without a beat between two cycles, with tx_tready high
+  task automatic check_no_gap(input int from_cycle, input int to_cycle, input string what);
+    int gaps;
+    int first_gap;
+    gaps = 0;
+    first_gap = -1;
+    for (int c = from_cycle; c <= to_cycle && c < MAX_CYCLES; c++) begin
+      if (ready_at_cycle[c] && !beat_at_cycle[c]) begin
+        gaps++;
+        if (first_gap < 0)
+          first_gap = c;
+      end
+    end
+    $display("%s: %0d beats in %0d cycles from cycle %0d", what, to_cycle - from_cycle + 1 - gaps, to_cycle - from_cycle + 1, from_cycle);
+    if (gaps > 0)
+      fail($sformatf("%s: %0d cycles without an egress beat while draining, the first at core cycle %0d", what, gaps, first_gap));
+  endtask
+
+  task automatic wait_core_cycle(input int cycle);
+    while (core_cycle < cycle)
+      @(posedge core_clk);
+  endtask
+
+  // ===========================================================================
+  // workload: sustained load, stall until the spill is nearly full, drain
+  // ===========================================================================
+
+  task automatic test_workload();
+    realtime complete_before;
+    int      polls;
+    int      free;
+    int      stall_end;
+    int      drain_start;
+    int      drain_end;
+    int      traffic_end;
+    int      window_beats;
+    int      steady_beats;
+    int      steady_cycles;
+    int      backlog;
+
+    load_case("workload");
+    set_ready(0);
+    set_phase(0);
+
+    // Stall until a snapshot shows the spill nearly full. Pages only fill while
+    // tx_tready is low, so while a snapshot still shows room for the largest
+    // packet and the reserve (12 pages), every packet committed a little
+    // before that request had been given its pages.
+    complete_before = 0;
+    polls = 0;
+    free  = 64;
+    while (free > 28) begin
+      core_cycles(16);
+      snapshot(1'b0);
+      free = free_pages();
+      if (free >= 12)
+        complete_before = snap_request_time - 20 * core_period;
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("the spill never filled under a stall: FREE_PAGES still %0d", free));
+        break;
+      end
+    end
+    $display("workload: FREE_PAGES %0d at the snapshot of %0.3f ns", free, snap_request_time);
+
+    // Copies of the packets that had pages by then finish within a packet time
+    core_cycles(150);
+    stall_end = core_cycle;
+    set_ready(1);
+
+    wait_ports_idle(0, 20000);
+    traffic_end = core_cycle;
+    drain(40000);
+    check_counters("workload");
+    drain_start = first_ready_cycle(stall_end + 1);
+
+    // The spill holds a complete packet from the start of the drain until the
+    // last packet committed before complete_before has left: every such
+    // packet had pages and a finished copy when tx_tready rose.
+    drain_end = -1;
+    backlog   = 0;
+    for (int id = 0; id < record_count; id++) begin
+      if (pk_expect[id] != EXPECT_NONE && pk_commit_time[id] <= complete_before && pk_fate[id] == FATE_LEFT) begin
+        backlog++;
+        if (pk_last_cycle[id] > drain_end)
+          drain_end = pk_last_cycle[id];
+      end
+    end
+    if (backlog == 0 || drain_end < drain_start) begin
+      fail("workload: no packet was complete in the spill when the drain began");
+      drain_end = drain_start;
+    end
+    window_beats = 0;
+    for (int c = drain_start; c <= drain_end; c++)
+      window_beats += beat_at_cycle[c];
+    steady_beats  = 0;
+    steady_cycles = 0;
+    for (int c = drain_end + 1; c <= traffic_end && c < MAX_CYCLES; c++) begin
+      if (ready_at_cycle[c]) begin
+        steady_cycles++;
+        steady_beats += beat_at_cycle[c];
+      end
+    end
+    $display("workload: drain of %0d packets from cycle %0d to %0d, %0d beats; steady %0d beats in %0d cycles",
+             backlog, drain_start, drain_end, window_beats, steady_beats, steady_cycles);
+    $display("FIGURE egress_beats_per_cycle %0.4f", real'(window_beats) / real'(drain_end - drain_start + 1));
+    $display("FIGURE steady_egress_beats_per_cycle %0.4f", steady_cycles > 0 ? real'(steady_beats) / real'(steady_cycles) : 0.0);
+    $display("FIGURE drain_cycles %0d", drain_end - drain_start + 1);
+  endtask
+
+  // ===========================================================================
+  // order: random traffic and random tx_tready
+  // ===========================================================================
+
+  task automatic test_order();
+    int percents [6] = '{0, 30, 50, 70, 90, 100};
+    load_case("order");
+    set_ready(2, 50);
+    set_phase(0);
+    while (!ports_idle(0)) begin
+      int count_before;
+      ready_percent = percents[$urandom_range(5)];
+      ready_mode    = 2;
+      core_cycles($urandom_range(300, 50));
+
+      // A snapshot in traffic captures a count between those at the request
+      // and at the first read of BUSY as 0
+      ahb_write(REG_SNAPSHOT, 32'h1);
+      count_before = egress_left;
+      begin
+        logic [31:0] data;
+        int polls;
+        polls = 0;
+        do begin
+          ahb_read(REG_SNAPSHOT, data);
+          polls++;
+        end while (data[0] !== 1'b0 && polls < 100);
+        ahb_read(REG_EGRESS, snap_egress);
+        if (snap_egress < count_before || snap_egress > egress_left)
+          fail($sformatf("EGRESS_PACKETS %0d in traffic, outside %0d to %0d", snap_egress, count_before, egress_left));
+      end
+    end
+    drain(40000);
+    check_counters("order");
+  endtask
+
+  // ===========================================================================
+  // drops: runts, oversize packets and full FIFOs
+  // ===========================================================================
+
+  task automatic test_drops();
+    load_case("drops");
+    set_ready(1);
+    set_phase(0);
+    wait_ports_idle(0, 20000);
+    drain(20000);
+    check_counters("directed lengths");
+
+    set_ready(0);
+    set_phase(1);
+    wait_ports_idle(1, 20000);
+    core_cycles(100);
+    drain(40000);
+    for (int p = 0; p < 4; p++)
+      if (no_room_drops(p) == 0)
+        fail($sformatf("port %0d lost no packet for want of room under a stalled overload", p));
+    check_counters("overload");
+  endtask
+
+  // ===========================================================================
+  // back_to_back: 64 B packets drained with no gap
+  // ===========================================================================
+
+  task automatic back_to_back_phase(input int phase, input int port_mask, input string what);
+    int start;
+    int finish;
+    set_ready(0);
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    core_cycles(300);
+    snapshot(1'b0);
+    start = core_cycle;
+    drain(20000);
+    finish = last_departure_cycle(phase, port_mask);
+    check_no_gap(first_ready_cycle(start), finish, what);
+    snapshot(1'b0);
+    $display("FIGURE max_refill_cycles %0d", snap_status[27:24]);
+    if (snap_status[27:24] > 6)
+      fail($sformatf("%s: MAX_REFILL_CYCLES %0d, more than 6", what, snap_status[27:24]));
+  endtask
+
+  task automatic test_back_to_back();
+    load_case("back_to_back");
+    back_to_back_phase(0, 4'b0010, "one run of 64 B packets");
+    back_to_back_phase(1, 4'b1111, "four ports of 64 B packets");
+    check_counters("back to back");
+  endtask
+
+  // ===========================================================================
+  // bursts: runs opened by one IMIX burst
+  // ===========================================================================
+
+  task automatic test_bursts();
+    int most;
+    load_case("bursts");
+    most = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      snapshot(1'b0);
+      set_ready(0);
+      set_phase(phase);
+      wait_ports_idle(phase, 20000);
+      core_cycles(100);
+      drain(20000);
+      snapshot(1'b0);
+      $display("burst %0d: MAX_OPEN_RUNS %0d", phase, snap_status[19:16]);
+      if (snap_status[19:16] > most)
+        most = snap_status[19:16];
+      if (snap_status[19:16] > 4)
+        fail($sformatf("burst %0d opened %0d runs, more than four", phase, snap_status[19:16]));
+      if (snap_status[19:16] == 0)
+        fail($sformatf("burst %0d opened no run although tx_tready was low", phase));
+    end
+    $display("FIGURE max_open_runs %0d", most);
+    check_counters("bursts");
+  endtask
+
+  // ===========================================================================
+  // long_stall: stall inside a long packet won from a FIFO head
+  // ===========================================================================
+
+  task automatic test_long_stall();
+    int first;
+    int waited;
+    load_case("long_stall");
+    first = port_records[0][0];
+    set_ready(1);
+    set_phase(0);
+    waited = 0;
+    while (!(in_packet && out_id == first && out_beat >= 5)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 5000) begin
+        fail("the first long packet did not start to leave");
+        break;
+      end
+    end
+    set_ready(0);
+    core_cycles(1100);
+    snapshot(1'b0);
+    $display("long_stall: FREE_PAGES %0d at the end of the stall", free_pages());
+    if (free_pages() < 6)
+      fail("long_stall: the spill filled during the stall, so the run no longer tests draining behind a stall");
+    drain(20000);
+    check_counters("long stall");
+  endtask
+
+  // ===========================================================================
+  // late_commit: long packets stamped older commit during a drain
+  // ===========================================================================
+
+  task automatic test_late_commit();
+    int early;
+    load_case("late_commit");
+    set_ready(0);
+    set_phase(0);
+    wait_ports_idle(0, 20000);
+    core_cycles(50);
+    fork
+      set_ready(1);
+      set_phase(1);
+    join
+    wait_ports_idle(1, 20000);
+    drain(20000);
+
+    // Short packets that left ahead of an older long one, as the rule allows
+    early = 0;
+    for (int id = 0; id < record_count; id++) begin
+      if (pk_phase[id] != 1 || pk_port[id] != 0 || pk_fate[id] != FATE_LEFT)
+        continue;
+      for (int other = 0; other < record_count; other++)
+        if (pk_phase[other] == 1 && pk_port[other] != 0 && pk_fate[other] == FATE_LEFT
+            && pk_timestamp[other] > pk_timestamp[id] && pk_depart_time[other] < pk_depart_time[id])
+          early++;
+    end
+    $display("late_commit: %0d newer short packets left ahead of an older long one", early);
+    check_counters("late commit");
+  endtask
+
+  // ===========================================================================
+  // registers: map, defaults, snapshots and bus corner cases
+  // ===========================================================================
+
+  task automatic stall_probe(input logic expected_spill, input string what);
+    set_phase(bench_phase + 1);
+    set_ready(0);
+    core_cycles(150);
+    snapshot(1'b0);
+    if (snap_status[0] !== expected_spill)
+      fail($sformatf("%s: SPILL_MODE %b during a 150-cycle stall, expected %b", what, snap_status[0], expected_spill));
+    drain(20000);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [11:0] unmapped [8] = '{12'h014, 12'h018, 12'h01C, 12'h02C, 12'h060, 12'h100, 12'h800, 12'hFFC};
+
+    load_case("registers");
+
+    // Reset values
+    expect_read(REG_ID, ID_VALUE, "ID");
+    expect_read(REG_CONFIG, CONFIG_DEFAULT, "CONFIG after reset");
+    expect_read(REG_SNAPSHOT, 32'h0, "SNAPSHOT after reset");
+    expect_read(REG_STATUS, 32'h0, "STATUS before any snapshot");
+    expect_read(REG_EGRESS, 32'h0, "EGRESS_PACKETS before any snapshot");
+    for (int p = 0; p < 4; p++)
+      for (int which = 0; which < 3; which++)
+        expect_read(port_register(p, which), 32'h0, "port counter before any snapshot");
+
+    // An idle block has every spill page free
+    set_ready(1);
+    core_cycles(10);
+    snapshot();
+    if (snap_status !== 32'h0000_4000)
+      fail($sformatf("STATUS %h after start-up with tx_tready high: expected no spill mode, no open run and 64 free pages", snap_status));
+
+    // A read in the transfer right after a write to the same register
+    ahb_write_read(REG_CONFIG, 32'h0055_AA33, data);
+    if (data !== 32'h0055_AA33)
+      fail($sformatf("CONFIG read %h in the transfer right after a write of 0055aa33", data));
+
+    // CONFIG holds 24 bits; any size and byte offset writes the whole word
+    ahb_write(REG_CONFIG, 32'hFFFF_FFFF);
+    expect_read(REG_CONFIG, CONFIG_MASK, "CONFIG after writing ones");
+    ahb_write(REG_CONFIG | 12'h2, 32'h0012_3456, 3'b000);
+    expect_read(REG_CONFIG, 32'h0012_3456, "CONFIG after a byte write at offset 2");
+    ahb_write(REG_CONFIG, CONFIG_DEFAULT, 3'b001);
+    expect_read(REG_CONFIG | 12'h3, CONFIG_DEFAULT, "CONFIG read at offset 3");
+
+    // Read-only and unmapped addresses
+    ahb_write(REG_ID, 32'h0);
+    expect_read(REG_ID, ID_VALUE, "ID after a write");
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_read(REG_STATUS, snap_status, "STATUS after a write");
+    ahb_write(port_register(2, 0), 32'h1234);
+    expect_read(port_register(2, 0), snap_packets[2], "PORT2_PACKETS after a write");
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], 32'hA5A5_A5A5);
+      expect_read(unmapped[i], 32'h0, "unmapped address");
+    end
+    expect_read(REG_CONFIG, CONFIG_DEFAULT, "CONFIG after writes elsewhere");
+
+    // Transfers that must not be taken: IDLE, BUSY, HSEL low, HREADY low
+    bus_edge();
+    ahb_address(REG_CONFIG, 1'b1, 2'b00);
+    bus_edge();
+    ahb_address(REG_CONFIG, 1'b1, 2'b01);
+    ahb_hwdata = 32'h0000_1111;
+    bus_edge();
+    ahb_address(REG_CONFIG, 1'b1, 2'b10);
+    ahb_hsel   = 1'b0;
+    ahb_hwdata = 32'h0000_2222;
+    bus_edge();
+    ahb_address(REG_CONFIG, 1'b1, 2'b10);
+    hready_low = 1'b1;
+    ahb_hwdata = 32'h0000_3333;
+    bus_edge();
+    ahb_no_address();
+    ahb_hwdata = 32'h0000_4444;
+    bus_edge();
+    hready_low = 1'b0;
+    bus_edge();
+    bus_edge();
+    expect_read(REG_CONFIG, CONFIG_DEFAULT, "CONFIG after transfers that are not taken");
+
+    // Counters through a snapshot
+    set_ready(2, 60);
+    set_phase(0);
+    wait_ports_idle(0, 20000);
+    drain(20000);
+    check_counters("registers");
+    if (snap_status[0] !== 1'b0 || snap_status[7:4] !== 4'd0 || snap_status[14:8] !== 7'd64)
+      fail($sformatf("STATUS %h when idle: expected no spill mode, no open run and 64 free pages", snap_status));
+
+    // A request while BUSY is ignored, so BUSY stays clear after the first
+    ahb_write(REG_SNAPSHOT, 32'h1);
+    ahb_write(REG_SNAPSHOT, 32'h1);
+    for (int i = 0; i < 100; i++) begin
+      ahb_read(REG_SNAPSHOT, data);
+      if (data[0] === 1'b0)
+        break;
+    end
+    if (data[0] !== 1'b0)
+      fail("BUSY stuck after two snapshot requests");
+    for (int i = 0; i < 30; i++) begin
+      ahb_read(REG_SNAPSHOT, data);
+      if (data[0] !== 1'b0) begin
+        fail("BUSY set again: a request written while BUSY was not ignored");
+        break;
+      end
+    end
+
+    // The last of two quick CONFIG writes takes effect
+    ahb_write(REG_CONFIG, CONFIG_FAST);
+    ahb_write(REG_CONFIG, CONFIG_NEVER);
+    hclk_cycles(20);
+    stall_probe(1'b0, "CONFIG never after fast");
+    ahb_write(REG_CONFIG, CONFIG_NEVER);
+    ahb_write(REG_CONFIG, CONFIG_FAST);
+    hclk_cycles(20);
+    stall_probe(1'b1, "CONFIG fast after never");
+    check_counters("registers after the probes");
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  `include "okavango_mb_resets.svh"

@@ -1,0 +1,232 @@
+# =============================================================================
+# test_model.py : checks of the packet-level reference model
+# =============================================================================
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import okavango_model as model  # noqa: E402
+import generate_cases  # noqa: E402
+
+D_PS = model.ORDER_DISTANCE_CYCLES * model.CORE_PERIOD_PS
+
+
+def packet(port, timestamp, length=64, sequence=0, commit=0):
+    return model.Packet(port=port, timestamp=timestamp, length=length, seed=timestamp + 7,
+                        sequence=sequence, commit_time=commit)
+
+
+# -----------------------------------------------------------------------------
+# Admission
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("length, fate", [
+    (1, "runt"), (48, "runt"), (49, "runt"), (63, "runt"), (64, "accept"),
+    (1518, "accept"), (1536, "accept"), (1537, "oversize"), (1552, "oversize"),
+])
+def test_classify(length, fate):
+    assert model.classify(length) == fate
+
+
+def test_four_beat_runt():
+    assert model.ingress_beat_count(63) == 4
+    assert model.classify(63) == "runt"
+
+
+def test_port_counters_and_room():
+    port = model.IngressPort(0)
+    assert port.offer(packet(0, 1, 60)) == "runt"
+    assert port.offer(packet(0, 2, 1537)) == "oversize"
+    for index in range(8):
+        assert port.offer(packet(0, 10 + index, 256)) == "accept"
+    assert port.used_beats == 128
+    assert port.offer(packet(0, 30, 64)) == "full"
+    port.release()
+    assert port.offer(packet(0, 31, 256)) == "accept"
+    assert (port.packets, port.drops, port.runts) == (9, 2, 1)
+    port.reset()
+    assert (port.packets, port.drops, port.runts) == (0, 0, 0)
+    assert len(port.committed) == 8
+
+
+def test_descriptor_entries_bound_short_packets():
+    port = model.IngressPort(1)
+    fates = [port.offer(packet(1, index, 64)) for index in range(33)]
+    assert fates.count("accept") == 32
+    assert fates[-1] == "full"
+
+
+# -----------------------------------------------------------------------------
+# Beat formatting
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("length", [64, 65, 80, 96, 100, 1518, 1536])
+def test_egress_beats(length):
+    item = packet(2, 0x1234_5678_9ABC_DEF0, length)
+    beats = model.egress_beats(item)
+    assert len(beats) == (length + 31) // 32
+    data = b"".join(d.to_bytes(32, "little") for d, _, _, _ in beats)
+    assert data[:length] == model.payload_bytes(item.seed, length)
+    for index, (_, keep, last, user) in enumerate(beats):
+        assert last == (index == len(beats) - 1)
+        if last:
+            assert keep == (1 << (length - 32 * index)) - 1
+        else:
+            assert keep == (1 << 32) - 1
+        assert user == ((2 << 64) | item.timestamp if index == 0 else 0)
+
+
+def test_ingress_and_egress_carry_the_same_bytes():
+    item = packet(3, 99, 1000)
+    ingress = model.ingress_beats(item)
+    egress = model.egress_beats(item)
+    assert len(ingress) == 63
+    assert ingress[-1][1] == (1 << 8) - 1
+    assert ingress[0][3] == 99 and all(beat[3] == 0 for beat in ingress[1:])
+    for index, (data, keep, _, _) in enumerate(egress):
+        low = ingress[2 * index][0]
+        high = ingress[2 * index + 1][0] if 2 * index + 1 < len(ingress) else 0
+        mask = sum(0xFF << (8 * byte) for byte in range(32) if keep >> byte & 1)
+        assert data == ((high << 128) | low) & mask
+
+
+def test_payload_word_is_32_bit():
+    assert all(0 <= model.payload_word(seed, word) < 1 << 32
+               for seed in (0, 1, 0xFFFF_FFFF) for word in (0, 383))
+    assert model.payload_word(1, 0) != model.payload_word(2, 0)
+
+
+# -----------------------------------------------------------------------------
+# Ordering rule
+# -----------------------------------------------------------------------------
+
+def beats(start, count=2):
+    return [start + beat * model.CORE_PERIOD_PS for beat in range(count)]
+
+
+def stream(items):
+    """Back-to-back departures from `start`, each packet's beats in a row."""
+    result = []
+    time = 0
+    for item in items:
+        count = model.egress_beat_count(item.length)
+        result.append((item, beats(time, count)))
+        time += count * model.CORE_PERIOD_PS
+    return result
+
+
+FILLER = [packet(2, 10 + index, sequence=index) for index in range(5)]
+
+
+def test_rule_is_silent_before_enough_beats():
+    newer = packet(1, 200)
+    older = packet(0, 100)
+    assert model.rule_marks(stream([newer, older])) == [None, None]
+
+
+def test_older_committed_packet_must_lead():
+    older = packet(0, 100, commit=-D_PS)
+    newer = packet(1, 200, commit=-D_PS)
+    assert model.order_violations(stream(FILLER + [older, newer])) == []
+    found = model.order_violations(stream(FILLER + [newer, older]))
+    assert [reason for _, _, reason in found] == ["older packet left later"]
+
+
+def test_late_commit_within_distance_is_free():
+    departures = stream(FILLER + [packet(1, 200), packet(0, 100)])
+    mark = model.rule_marks(departures)[5]
+    assert mark == 0
+    late = packet(0, 100, commit=mark - D_PS + 1)
+    assert model.order_violations(stream(FILLER + [packet(1, 200), late])) == []
+    early = packet(0, 100, commit=mark - D_PS)
+    assert model.order_violations(stream(FILLER + [packet(1, 200), early]))
+
+
+def test_equal_timestamps_are_free():
+    first = packet(0, 100, commit=-D_PS)
+    second = packet(1, 100, commit=-D_PS)
+    assert model.order_violations(stream(FILLER + [second, first])) == []
+
+
+def test_port_order():
+    first = packet(3, 100, sequence=0)
+    second = packet(3, 300, sequence=1)
+    found = model.order_violations(stream([second, first]))
+    assert [reason for _, _, reason in found] == ["port order"]
+
+
+def test_merge_order_obeys_the_rule():
+    items = []
+    for port in range(4):
+        for index in range(10):
+            items.append(packet(port, 1000 * index + 37 * port, 64 + 97 * index,
+                                sequence=index, commit=5000 * index + 300 * port))
+    order = model.merge_order(items, decision_ps=2 * model.CORE_PERIOD_PS)
+    assert len(order) == len(items)
+    assert model.order_violations(order) == []
+
+
+# -----------------------------------------------------------------------------
+# Registers
+# -----------------------------------------------------------------------------
+
+def test_registers():
+    registers = model.Registers()
+    assert registers.read(model.REG_ID) == model.ID_VALUE
+    assert registers.read(model.REG_CONFIG) == model.CONFIG_DEFAULT
+    assert model.config_word(96, 32) == model.CONFIG_DEFAULT
+    registers.write(model.REG_CONFIG + 2, 0xFFFF_FFFF)
+    assert registers.read(model.REG_CONFIG) == model.CONFIG_MASK
+    registers.write(model.REG_ID, 0)
+    assert registers.read(model.REG_ID) == model.ID_VALUE
+    assert registers.read(0x014) == 0
+    port = model.IngressPort(2)
+    port.offer(packet(2, 1, 64))
+    registers.capture([port], egress_packets=1, status=0x0401_3A11)
+    assert registers.read(model.port_register(2, "packets")) == 1
+    fields = model.status_fields(registers.read(model.REG_STATUS))
+    assert fields == {"spill_mode": 1, "open_runs": 1, "free_pages": 0x3A,
+                      "max_open_runs": 1, "max_refill_cycles": 4}
+    registers.reset()
+    assert registers.read(model.REG_CONFIG) == model.CONFIG_DEFAULT
+    assert registers.read(model.REG_EGRESS_PACKETS) == 0
+
+
+# -----------------------------------------------------------------------------
+# Generated cases
+# -----------------------------------------------------------------------------
+
+def test_generator_is_deterministic(tmp_path):
+    for folder in ("first", "second"):
+        subprocess.run([sys.executable, str(ROOT / "model" / "generate_cases.py"),
+                        "--out", str(tmp_path / folder)], check=True, capture_output=True)
+    names = sorted(path.name for path in (tmp_path / "first").iterdir())
+    assert len(names) == len(generate_cases.CASES)
+    for name in names:
+        text = (tmp_path / "first" / name).read_text()
+        assert text == (tmp_path / "second" / name).read_text()
+        assert text.startswith("// generated by python3 model/generate_cases.py")
+        assert text.rstrip().endswith(generate_cases.END_RECORD)
+
+
+def test_committed_cases_are_current(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "model" / "generate_cases.py"),
+                    "--out", str(tmp_path)], check=True, capture_output=True)
+    for path in tmp_path.iterdir():
+        assert (ROOT / "tests" / "cases" / path.name).read_text() == path.read_text()
+
+
+def test_case_records_decode():
+    for line in (ROOT / "tests" / "cases" / "drops.hex").read_text().splitlines():
+        if line.startswith("//") or line == generate_cases.END_RECORD:
+            continue
+        word = int(line, 16)
+        port = word >> 120
+        length = (word >> 92) & 0xFFF
+        assert port < 4 and 1 <= length < 4096
