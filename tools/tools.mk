@@ -1,0 +1,115 @@
+# =============================================================================
+# tools.mk : how synthesis, layout, simulation and equivalence are run
+# =============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+THREADS    ?= 8
+
+GATESYN    ?= gatesyn
+LAYPNR     ?= $(shell command -v laypnr)
+EQCHECK    ?= eqcheck
+POPPY      ?= poppy
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# $(1) source list, $(2) output folder
+define run-synthesis
+	mkdir -p $(2)
+	SYNTH_SOURCES=$(abspath $(1)) SYNTH_OUT=$(abspath $(2)) SYNTH_SDC=$(abspath flow/constraints/flow.sdc) \
+	  SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS="$(RTL_PARAMETERS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
+	grep -E "FLOW-040|^cells|^worst slack" $(2)/synth.log
+	printf 'source %s\n' $(abspath flow/constraints/flow.sdc) > $(2)/okavango_mb.sdc
+endef
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# The router takes the stock flow's scripts with its own executable. Stages
+# are run by their do- targets, since this Makefile decides what to redo.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD))/orfs \
+  OPENROAD_EXE=$(LAYPNR) $(FLOW_ARGS)
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/okavango_mb/base
+ORFS_LOGS    = $(FLOW_BUILD)/orfs/logs/asap7/okavango_mb/base
+ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/okavango_mb/base
+
+define run-floorplan
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_DIR)/okavango_mb.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_DIR)/okavango_mb.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	mkdir -p $(FLOW_BUILD)/floorplan
+	LAYOUT_DB=$(abspath $(ORFS_RESULTS))/2_floorplan.odb LAYOUT_DEF=$(abspath $(FLOW_BUILD))/floorplan/okavango_mb.def \
+	  $(LAYPNR) -no_init -exit tools/write_def.tcl > $(FLOW_BUILD)/floorplan/write_def.log 2>&1
+endef
+
+define run-place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	PLACED_DB=$(abspath $(ORFS_RESULTS))/3_3_place_gp.odb PLACED_OUT=$(abspath $(FLOW_BUILD))/placed \
+	  FLOW_SDC=$(abspath flow/constraints/flow.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit tools/placed.tcl > $(FLOW_BUILD)/placed.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/placed.log; exit 1; }
+	sed -n '/^== summary/,$$p' $(FLOW_BUILD)/placed.log
+endef
+
+# Clock tree, routing and the final views; the GDS is merged by the stock flow
+define run-final
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-route do-finish do-gds
+	mkdir -p $(FLOW_BUILD)/final
+	LAYOUT_DB=$(abspath $(ORFS_RESULTS))/6_final.odb LAYOUT_DEF=$(abspath $(FLOW_BUILD))/final/okavango_mb.def \
+	  $(LAYPNR) -no_init -exit tools/write_def.tcl > $(FLOW_BUILD)/final/write_def.log 2>&1
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final/okavango_mb.gds
+endef
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real folder with its inputs one level below. The reference
+# is read from the same source list as synthesis, and an x that the RTL leaves
+# (an unread default, a don't-care index) may take any value in the netlist.
+EQ_DIR = $(FLOW_BUILD)/eqcheck
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+EQ_LIBS = $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
+
+# $(1) netlist
+define run-eqcheck
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top okavango_mb $(foreach lib,$(EQ_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
+	  $(foreach p,$(RTL_PARAMETERS),-G $(p)) -o $(EQ_DIR)/in/ref.v -f $(FLOW_BUILD)/sources.f > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/drop_port.py scan_out $(1) $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'okavango_mb'"; \
+	  echo "verilog_design2_top: 'okavango_mb'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQ_LIBS) $(MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, rx_clk, hclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 2400"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+endef
+comma := ,
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+# Four-state runs of the testbench and the reset check
+SIMULATE = $(POPPY) sim
