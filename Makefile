@@ -1,0 +1,120 @@
+# =============================================================================
+# Makefile : synthesis, layout and sign-off of okavango_mb
+# =============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD      := build
+FLOW_BUILD := $(BUILD)/flow
+SYNTH_DIR  := $(FLOW_BUILD)/synth
+PLACED     := $(FLOW_BUILD)/placed
+SIGNOFF    := signoff/okavango_mb.toml
+
+RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_PARAMETERS ?=
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place final eqcheck early check-floorplan check-flow bench signoff ci FORCE
+all: place
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stamp holds the hashes of its inputs and is rewritten only when they
+# differ.
+define stamp
+	mkdir -p $(@D)
+	sha256sum $(sort $(1)) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_SCRIPTS = flow/config.mk $(wildcard flow/constraints/*.sdc flow/scripts/*.tcl flow/scripts/*.py)
+
+$(FLOW_BUILD)/synth.inputs: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard flow/constraints/*.sdc) tools/synth.tcl tools/tools.mk)
+
+$(FLOW_BUILD)/floorplan.inputs: $(SYNTH_DIR)/okavango_mb.v FORCE
+	$(call stamp,$(SYNTH_DIR)/okavango_mb.v $(FLOW_SCRIPTS))
+
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/floorplan.done FORCE
+	$(call stamp,$(ORFS_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS) tools/placed.tcl)
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/okavango_mb.v
+$(SYNTH_DIR)/okavango_mb.v: $(FLOW_BUILD)/synth.inputs
+	@test -n "$(strip $(RTL_FILES))" || { echo "design.json lists no RTL files"; exit 1; }
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/sources.f
+	$(call run-synthesis,$(FLOW_BUILD)/sources.f,$(SYNTH_DIR))
+
+floorplan: $(FLOW_BUILD)/floorplan.done
+$(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.inputs
+	$(run-floorplan)
+	touch $@
+
+# Through global placement, with the scan chains stitched
+place: $(PLACED)/okavango_mb.def
+$(PLACED)/okavango_mb.def: $(FLOW_BUILD)/place.inputs
+	$(run-place)
+
+eqcheck: $(PLACED)/okavango_mb.def
+	$(call run-eqcheck,$(PLACED)/okavango_mb.v)
+
+early: $(PLACED)/okavango_mb.def
+	signoff run $(SIGNOFF) --early $(PLACED)/okavango_mb.def
+
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+check-floorplan: $(PLACED)/okavango_mb.def
+	python3 scripts/check_floorplan.py --def $(PLACED)/okavango_mb.def \
+	  --floorplan-def $(FLOW_BUILD)/floorplan/okavango_mb.def --config flow/config.mk \
+	  --lef $(LAYOUT_LEFS) --chains
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench
+
+# -----------------------------------------------------------------------------
+# Flow log checks
+# -----------------------------------------------------------------------------
+
+# Fails on an unconstrained end, a constraint that matches nothing, an illegal
+# macro or an unconnected supply, as the flow's logs report them.
+FLOW_FAULTS = unconstrained endpoint|not found|nothing is named|names nothing|illegal macro|unconnected supply
+
+check-flow: $(PLACED)/okavango_mb.def
+	if grep -iE '$(FLOW_FAULTS)' $(SYNTH_DIR)/synth.log $(FLOW_BUILD)/placed.log $(ORFS_LOGS)/*.log; then \
+	  echo "check-flow: the flow reported the faults above"; exit 1; fi
+	grep -E '^(macro|supply) faults: +0$$' $(FLOW_BUILD)/placed.log | wc -l | grep -qx 2
+	echo "check-flow: no fault reported"
+
+# -----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# -----------------------------------------------------------------------------
+
+# Every step runs, also after a failed one, and the run ends on a count.
+CI_STEPS = bench check-flow eqcheck early check-floorplan
+
+ci:
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Full layout to GDS, then every sign-off check
+final: $(FLOW_BUILD)/final/okavango_mb.def
+$(FLOW_BUILD)/final/okavango_mb.def: $(PLACED)/okavango_mb.def
+	$(run-final)
+
+signoff: final
+	signoff run $(SIGNOFF)

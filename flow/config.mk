@@ -1,0 +1,75 @@
+# =============================================================================
+# config.mk : flow settings of okavango_mb, ASAP7
+# =============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+MACRO_NAMES := fakeregfile_128x64 fakeram_256x128
+
+export PLATFORM    = asap7
+export DESIGN_NAME = okavango_mb
+export NUM_CORES   = 8
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform file sets this list after the design's; DFFHQx4 has no scan
+# twin, so it must stay out of every repair.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The register file ships no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/okavango_mb.v
+export SDC_FILE            = $(PROJECT_DIR)/build/flow/synth/okavango_mb.sdc
+export FLOW_SDC            = $(FLOW_DIR)/constraints/flow.sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# 3:2 with the long side east-west
+export CORE_UTILIZATION  = 53
+export CORE_ASPECT_RATIO = 0.667
+export CORE_MARGIN       = 2
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/pre_floorplan.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the built tree, so timing is repaired only after the
+# constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10

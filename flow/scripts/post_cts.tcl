@@ -1,0 +1,13 @@
+# =============================================================================
+# post_cts.tcl : port budgets against the built tree, then repair
+# =============================================================================
+
+# The port delays count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the constraints are read again here.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

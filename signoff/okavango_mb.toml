@@ -1,0 +1,88 @@
+# =============================================================================
+# okavango_mb.toml : sign-off configuration of okavango_mb
+# =============================================================================
+
+include = "signoff/okavango_mb.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/okavango_mb.v"
+def   = "build/flow/final/okavango_mb.def"
+gds   = "build/flow/final/okavango_mb.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each sampled only by its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_port_fifo[*].commit_gray", "u_port_fifo[*].desc_write_gray", "u_port_fifo[*].data_read_gray", "u_port_fifo[*].desc_read_gray"]
+reason = "Gray pointers of the port FIFOs, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_core.request", "u_config_core.acknowledge", "u_snapshot_core.capture_request", "u_snapshot_core.acknowledge", "u_snapshot_rx.capture_request", "u_snapshot_rx.acknowledge"]
+reason = "toggle handshake levels of the configuration and snapshot crossings"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2", "u_port_fifo[*].flush_ack"]
+reason = "the core reset seen in the rx domain and the FIFO flush acknowledge seen in the core domain, each through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_port_fifo[*].g_entry[*].ts", "u_port_fifo[*].g_entry[*].bytes"]
+to     = ["u_port_fifo[*].head_ts", "u_port_fifo[*].head_bytes"]
+reason = "descriptor words, read only behind the synchronized committed pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_core.launch_data"]
+to     = ["u_config_core.dst_data"]
+reason = "configuration word, held while its request level crosses and loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_snapshot_core.held_data", "u_snapshot_rx.held_data"]
+to     = ["u_registers.core_snapshot", "u_registers.rx_snapshot"]
+reason = "snapshot words, held until the AHB side loads them on the synchronized acknowledge"
