@@ -24,8 +24,9 @@ findings are rated serious.
        next beat at an edge where the capture writer has just refused the current one, so beats
        are lost or repeated.
      - serious
-     - ``tx_tready`` drives the output register's hold enable through a buffer tree, and a
-       two-entry skid buffer decouples the stages behind it.
+     - ``tx_tready`` drives the output register's hold enable through a buffer tree. The stages
+       behind it see no ``tx_tready``, because reads are issued against a credit count of 5 and a
+       skid buffer of 4 beats takes what is in flight.
      - test=order with ``tx_tready`` random every cycle, the egress stability assertion and the
        scoreboard
    * - R2
@@ -91,8 +92,8 @@ findings are rated serious.
      - Toggle handshakes that keep their state across a reset of one end load defaults, load
        nothing, or leave the next request unanswered, depending on history.
      - serious
-     - Both ends of each handshake are reset by either domain's reset, and the configuration is
-       sent again after any reset.
+     - Replaced by C5: four-phase handshakes, each end reset by its own domain, and the
+       configuration is sent again after a reset of either end.
      - test=reset_ahb and test=reset_core, between configuration writes and during a snapshot,
        with read-back and effect checks
    * - R11
@@ -146,9 +147,11 @@ The following changes to the plan were made during design, each for the case giv
        progress, at the cost of capacity for short packets.
      - test=bursts, test=workload
    * - C2
-     - The second merge picks no winner while a non-empty run has no descriptor in slot 0, while
-       the oldest candidate is a FIFO head being placed, while it is a FIFO head without enough
-       free pages, or while the winner register is full.
+     - The second merge picks no winner while an open run has no descriptor in slot 0, while the
+       oldest candidate is a FIFO head being placed or a popped head, while it is a FIFO head
+       without enough free pages, while the winner register is full, or before the streamer is
+       within its last two reads. A popped FIFO head stays in the compare as a blocking candidate
+       until the port's next head can show.
      - Case S2 below.
      - test=late_commit, test=order
    * - C3
@@ -161,16 +164,26 @@ The following changes to the plan were made during design, each for the case giv
      - When placed packets take every free page and the oldest candidate is a FIFO head whose copy
        needs pages, no decision can be made and no page is freed, so the block deadlocks.
      - test=bursts, test=long_stall
+   * - C5
+     - The configuration and snapshot crossings use four-phase (return-to-zero) request and
+       acknowledge handshakes instead of toggle pairs. Each end is reset by its own domain and
+       drives its line to the idle level, and the core reset is carried into hclk so that the
+       configuration is sent again after it.
+     - With toggles reset by either domain, snapshot 2 sets the request toggle to 0 while the
+       core's acknowledge toggle is still 1 from snapshot 1. A core reset then clears the
+       acknowledge to 0, and the hclk side, which has not yet seen the reset, takes that as the
+       answer and loads the values of snapshot 1 as new ones.
+     - test=reset_core, test=reset_ahb, test=reset_rx, test=reset_min
 
 3 Second reading of the plan
 ============================
 
-A second reading of the plan found the cases below. Their status will be set once the runs named
-have been made.
+A second reading of the plan found the cases below. Their status is given as of the first
+testbench run and the flow run through global placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 30 22 10
+   :widths: 5 30 30 20 15
 
    * - ID
      - Case
@@ -182,25 +195,46 @@ have been made.
        steady overload. Four ports of back-to-back 64 B packets with ``tx_tready`` high need 10
        bank slots a packet against 4 slots a cycle.
      - The limit is stated in the specification, and the goal of one beat a cycle is measured
-       while a backlog drains.
-     - test=workload
-     - open
+       while a backlog drains. Every beat passes the spill, so steady overload stays under one
+       beat a cycle. Streaming live packets from the FIFOs would remove the limit, but that is a
+       change of the architecture and has not been made.
+     - test=workload, which prints ``steady_egress_beats_per_cycle``
+     - open, 0.92 under continuing IMIX overload in the first testbench run
    * - S2
      - A packet moving from a FIFO head into a run is for a few cycles neither a FIFO head nor a
        standing run head, so a newer packet can win in that gap.
-     - C2
-     - test=late_commit
-     - open
+     - C2, with the popped head kept in the compare as a blocking candidate
+     - test=order, test=late_commit
+     - fixed, both runs pass
    * - S3
      - Timing shift mode with ``test_mode`` held at 1 leaves the flops behind clock gates with no
        clock in OpenSTA-based analysis.
-     - The flow's constraints leave ``test_mode`` and ``scan_en`` free, so shift paths behind
-       gates are timed and repaired, and only sign-off's shift mode holds them at 1.
-     - the flow run through global placement, and sign-off timing in shift mode
-     - open
+     - The flow's constraints leave ``test_mode`` free, so shift paths behind gates are timed and
+       repaired, and only sign-off's shift mode holds it at 1.
+     - sign-off timing in shift mode at SS and FF
+     - not run yet, due at the first full sign-off
    * - S4
      - An asynchronous assertion of ``rx_rst_n`` close to a commit edge can corrupt pointers that
        must survive the reset.
-     - C3
-     - test=reset_rx, test=reset_min
-     - open
+     - C3. No flop has an asynchronous reset, so every reset is sampled by its synchronizer on
+       assertion too.
+     - test=reset_min, test=reset_rx
+     - handled by C3
+
+4 Known misses
+==============
+
+The testbench runs listed below fail at present.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Reason
+   * - test=drops
+     - Runt counting when a packet finds no room. It is expected to pass once the testbench
+       follows the rule of the interface specification, section 3.2.
+   * - test=registers
+     - The expected value of ``FREE_PAGES``. It is expected to pass once the testbench follows
+       the interface specification, section 6.2.

@@ -6,10 +6,10 @@ Okavango-MB integration
 =======
 
 Okavango-MB is the timestamp merge buffer for one group of four 100G ports. It is delivered as one
-flat hard block, ``okavango_mb``, of about 220 x 147 um in ASAP7 (an estimate until the first
-synthesis), with 12 SRAM macros inside. The recorder uses four of them. Ports, registers and the
-ordering rule are given in the Okavango-MB interface specification, and the design in the
-Okavango-MB specification.
+flat hard block, ``okavango_mb``, in ASAP7, with 12 SRAM macros inside. The die is sized from the
+synthesized netlist, and its first floorplan gives 252.72 x 168.48 um. The recorder uses four of
+them. Ports, registers and the ordering rule are given in the Okavango-MB interface specification,
+and the design in the Okavango-MB specification.
 
 2 Clocks
 ========
@@ -53,9 +53,11 @@ as the AHB fabric does, because the block uses it directly and times it as an AH
 
 Each reset must stay low for at least 40 ns with all three clocks running. The resets need no
 sequence among themselves and may overlap. The capture writer must share ``core_rst_n``, since a
-core reset drops ``tx_tvalid`` and discards every packet held in the block. After an rx reset the
-first packet on each port is discarded and counted as one drop. After a core reset, packets that
-start within 10 ns of the release may be dropped.
+core reset drops ``tx_tvalid`` and discards every packet held in the block. After every rx reset,
+power-up included, the beats up to and including the first ``tlast`` on each port are discarded and
+counted as one drop. After a core reset, packets that start within 10 ns of the release may be
+dropped, and the block runs on the default configuration for about 15 ns until the configuration
+held in its registers has been sent again.
 
 4 Port budgets
 ==============
@@ -102,11 +104,11 @@ every output to drive 10 fF. The budgets are given in the following table.
 5 Physical view
 ===============
 
-Signals route on M1 to M7 inside the block. The supply is carried on M8 and M9 straps, and the
-block's supply pins are its M9 straps, which a chip grid should feed at points no more than 50 um
-apart along each strap. The block's own static drop is budgeted at 3% of the supply per rail. In
-the chip hierarchy the drop of the chip grid adds to it, so the two levels share the chip's drop
-limit.
+Signals route on M1 to M7 inside the block. The supply is carried on straps of 1.6 um every 8 um
+on M8 and M9, which are the block's supply pins. The block's static drop estimate assumes that the
+chip grid feeds each rail at points 50 um apart, as its bumps would, and the drop is budgeted at 3%
+of the supply per rail. In the chip hierarchy the drop of the chip grid adds to it, so the two
+levels share the chip's drop limit.
 
 Scan has 16 chains, each in one clock domain, between ``scan_in[i]`` and ``scan_out[i]``. In
 functional mode ``scan_en`` and ``test_mode`` must be held at 0.

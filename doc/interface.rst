@@ -247,44 +247,65 @@ guarantee.
 
 Each packet that a port samples, while neither its rx domain nor the core is in reset, gets one of
 the outcomes in the following table. A dropped packet is dropped whole and never appears on the
-egress.
+egress. The data FIFO holds 128 beats and the descriptor FIFO 32 packets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 46 28 26
 
    * - Condition
      - Outcome
      - Counter
-   * - 64 <= L <= 1,536 and room in the FIFO
+   * - a 97th beat arrives, with or without ``rxp_tlast`` (L > 1,536)
+     - dropped at beat 97, later beats discarded up to and including ``rxp_tlast``
+     - ``PORTp_DROPS``
+   * - at a beat other than the last, the descriptor FIFO is full (first beat only) or the data
+       FIFO is full
+     - dropped at that beat, later beats discarded up to and including ``rxp_tlast``
+     - ``PORTp_DROPS``
+   * - the packet found room at every beat before its last and ends at beat 1 to 3, or at beat 4
+       with fewer than 16 ones in ``rxp_tkeep`` (L < 64)
+     - dropped at its last beat as a runt
+     - ``PORTp_RUNTS``
+   * - 64 <= L <= 1,536, and the data FIFO has room at the last beat too
      - committed at its last beat
      - ``PORTp_PACKETS``
-   * - L < 64
-     - dropped as a runt
-     - ``PORTp_RUNTS``
-   * - a 97th beat arrives without ``rxp_tlast`` (L > 1,536)
-     - dropped, beats discarded up to and including ``rxp_tlast``
-     - ``PORTp_DROPS``
-   * - the descriptor FIFO (32 packets) is full at the first beat, or the data FIFO (128 beats)
-       is full at any beat
-     - dropped, beats discarded up to and including ``rxp_tlast``
+   * - 64 <= L <= 1,536, and the data FIFO is full at the last beat
+     - dropped at its last beat
      - ``PORTp_DROPS``
 
-A packet shorter than 64 bytes counts as a runt even when it also found no room. Whether a FIFO has
-room depends on how far the core has read it, which the rx side sees through a synchronizer, so a
-testbench cannot predict each drop. It can check that every packet is counted once (section 3.3),
-that no committed packet is lost outside a core reset, and that during a stall of four ports of
-back-to-back 64-byte packets no port drops until the spill is full.
+The rows are checked beat by beat, and the first that applies decides. A packet dropped for lack of
+room therefore counts as a drop whatever its length, and only a packet that found room up to its
+last beat is classified by length. At the last beat the runt test comes before the room test, and a
+one-beat packet is always a runt. The descriptor FIFO is checked at the first beat only, because
+only the core frees its entries.
+
+Whether a FIFO has room depends on how far the core has read it, which the rx side sees through a
+synchronizer 1 core_clk edge and 3 or 4 rx_clk edges late, so a testbench cannot predict each drop.
+It can check that every packet is counted once as section 3.3 states, that no committed packet is
+lost outside a core reset, and that during a stall of four ports of back-to-back 64-byte packets no
+port drops until the spill is full.
 
 3.3 Counting
 ------------
 
-Each last beat that a port samples while its rx domain is out of reset adds one to exactly one of
-``PORTp_PACKETS``, ``PORTp_DROPS`` and ``PORTp_RUNTS``. The counter changes at the rx_clk edge after
-that last beat is sampled. This includes the beats discarded after an rx reset (section 7), which
-count as one drop at their last beat whatever their length. ``EGRESS_PACKETS`` adds one at each
-core_clk edge at which a last egress beat is taken (``tx_tvalid``, ``tx_tready`` and ``tx_tlast``
-high). Counters are 32 bits and wrap.
+A port counts each packet at most once, in ``PORTp_PACKETS``, ``PORTp_DROPS`` or ``PORTp_RUNTS``,
+at the rx_clk edge after the beat that decides it is sampled. For the outcomes of section 3.2 that
+is the beat named in the table. The core reset and the rx reset add the cases below.
+
+- After every release of ``rx_rst_n``, power-up included, the port discards beats up to and
+  including the first one with ``rxp_tlast`` and counts them as one drop at that beat, whatever
+  their length. If the release falls between packets, the next whole packet is discarded.
+- While the rx side of a port FIFO is flushed by a core reset (section 7), a packet in progress
+  when the flush begins is rolled back and counted as one drop when the flush begins. Its later
+  beats are discarded.
+- A packet that starts and ends while the flush lasts is ignored and not counted.
+- A packet that starts while the flush lasts and is still in progress when it ends is counted as
+  one drop when the flush ends, and its later beats are discarded.
+- Beats sampled while the rx domain is in reset are ignored, and the counters stay at 0.
+
+``EGRESS_PACKETS`` adds one at the core_clk edge after each edge at which a last egress beat is
+taken (``tx_tvalid``, ``tx_tready`` and ``tx_tlast`` high). Counters are 32 bits and wrap.
 
 4 Egress
 ========
@@ -375,37 +396,42 @@ cycles.
    * - Step
      - Cycles
      - Basis
-   * - commit and pointer register on the rx side
-     - 3
-     - two rx_clk cycles (2.5 ns) from the sampling edge, 2.75 core_clk cycles
+   * - commit on the rx side
+     - 2
+     - the Gray pointers change one rx_clk edge (1.25 ns) after the sampling edge
    * - pointer synchronizer in the core
      - 3
      - one edge to sample the Gray pointer (which may resolve an edge late) and two flops
    * - descriptor head register
      - 2
-     - pointer compare and load of the head
+     - pointer register and load of the head
+   * - second-merge candidate register
+     - 1
+     - the head is copied into the compare
    * - first-merge placement
-     - 2
-     - counted although a packet stays a candidate while it moves into a run
+     - 3
+     - pick, compare and place, counted although a packet stays a blocking candidate while it
+       moves into a run
    * - second-merge decision
      - 2
      - one decision every two cycles
    * - total
-     - 12
+     - 13
      -
 
 While A waits at a FIFO head or in a run, the second merge either sees it or, by its blocking rules,
 decides nothing. A packet older than A that stands ahead of it blocks B in the same way. Once this
 latency has passed, B can therefore win only after A.
 
-The second bound is how long B waits after its decision. The streamer takes a winner only when it
-issues the winner's first bank read, so when B is decided the packet before it (x beats) has been
-taken, and at most seven beats of earlier packets stand in the streamer. At most x + 7 beats
-therefore leave between B's decision and B's first beat, and beat R, x + 8 beats ahead, had left by
-the time B was decided. A plain count of cycles before B's first beat cannot replace R, because B
-waits behind the packet before it and, while ``tx_tready`` is low, without limit.
+The second bound is how long B waits after its decision. The merge decides only while its winner
+register is empty, so the packet before B has already been taken by the streamer, and only while
+the streamer has at most two egress beats of that packet left to read. At most five further beats
+have been read and not yet accepted, so at most seven beats leave between B's decision and B's
+first beat, and beat R, x + 8 beats ahead, had left by the time B was decided. A plain count of
+cycles before B's first beat cannot replace R, because B waits behind the packet before it and,
+while ``tx_tready`` is low, without limit.
 
-D = 24 is an upper bound. The derivation gives 12 cycles, and D doubles it to leave room for
+D = 24 is an upper bound. The derivation gives 13 cycles, and D leaves nearly as much again for
 registers that the implementation may add on these paths. Packets closer than D may still leave in
 timestamp order, and a testbench must not require it.
 
@@ -493,10 +519,11 @@ The fields of ``CONFIG`` are given in the following table. Bits not listed read 
    * - 23:8
      - ``STALL_CYCLES``
      - 32
-     - spill mode starts when ``tx_tready`` has been low for at least this many consecutive
-       core_clk cycles (0 keeps spill mode on)
+     - spill mode starts when ``tx_tready`` has been low for more than this many consecutive
+       core_clk cycles, as stated below
 
-The fields of ``STATUS`` are given in the following table. Bits not listed read 0.
+The fields of ``STATUS`` are given in the following table. Bits not listed read 0. Each field is
+the core's value at the capturing edge of the snapshot.
 
 .. list-table::
    :header-rows: 1
@@ -507,45 +534,69 @@ The fields of ``STATUS`` are given in the following table. Bits not listed read 
      - Meaning at the capture
    * - 0
      - ``SPILL_MODE``
-     - 1 while spill mode lasts (until the spill holds no packet)
+     - 1 while spill mode lasts, as stated below
    * - 7:4
      - ``OPEN_RUNS``
-     - runs open
+     - runs that hold a packet which the second merge has not yet won, one cycle late
    * - 14:8
      - ``FREE_PAGES``
-     - free spill pages, 0 to 64
+     - unreserved spill pages, 0 to 55, and 55 when the spill is empty
    * - 19:16
      - ``MAX_OPEN_RUNS``
      - most runs open at once since the previous capture or the core reset
    * - 27:24
      - ``MAX_REFILL_CYCLES``
-     - longest refill (win to next descriptor in the compare) since the previous capture or the
-       core reset, saturating at 15
+     - longest refill since the previous capture or the core reset, saturating at 15
 
-At each capture ``MAX_OPEN_RUNS`` restarts from the runs then open and ``MAX_REFILL_CYCLES`` from 0.
+Spill mode is set at the core_clk edge that follows ``STALL_CYCLES`` + 1 consecutive edges at which
+``tx_tready`` was sampled low, or the edge after a cycle in which the level of a port FIFO
+(committed beats not yet read by the core) exceeds ``WATERMARK``. It is cleared at the first edge
+after a cycle in which neither condition holds, no run is open and no packet is placed into a run.
+It therefore reads 1 with an empty spill for as long as ``tx_tready`` stays low past
+``STALL_CYCLES`` or a FIFO stays above ``WATERMARK``. With ``STALL_CYCLES`` at 0 a single cycle of
+``tx_tready`` low starts spill mode. The count of low cycles saturates at 65,535.
+
+``FREE_PAGES`` counts the spill pages that are neither set aside nor reserved. The core keeps 9 of
+the 64 pages set aside (a first page and a crossing page for each port, and one descriptor page),
+and a page is reserved from the placement or win of its packet until the streamer or the
+prefetcher has read past it. ``OPEN_RUNS`` lags the run table by one cycle. A refill is measured for
+a run that has a further descriptor when it wins, from the cycle in which the win is decided to the
+first cycle in which its next descriptor stands in the compare, and counts whatever the bank
+conflicts.
+
+At each capture ``MAX_OPEN_RUNS`` restarts from the ``OPEN_RUNS`` value captured, and
+``MAX_REFILL_CYCLES`` restarts from 0. A refill that ends in the cycle of the capture counts in the
+next snapshot.
 
 6.3 Snapshots and configuration
 -------------------------------
 
-A write to ``SNAPSHOT`` sets BUSY and sends a request to the core and rx domains by toggle
+A write to ``SNAPSHOT`` sets BUSY and sends a request to the core and rx domains by four-phase
 handshakes. Each domain copies its counters (and the core its status) at one of its own edges, and
-the hclk copies are loaded when each answer arrives. BUSY reads 1 from the transfer after the write
-and clears when both domains have answered, within 10 hclk cycles while all clocks run and no domain
-is in reset. A snapshot includes every event counted at or before the capturing edge of its domain.
-A testbench can rely on each captured counter lying between its value when the ``SNAPSHOT`` write
-completed and its value when BUSY was first read as 0, when no reset falls in between. The copies of
-the two domains are not taken at the same instant.
+the hclk copies of each domain are loaded when its answer arrives. BUSY reads 1 from the transfer
+after the write and clears when both domains have answered. With the handshakes idle this takes
+4 hclk cycles from the end of the write's data phase, or 5 when a synchronizer resolves late. A
+write that comes while the lines of the previous snapshot still return to idle waits for them, and
+BUSY then lasts up to about 8 cycles. While all clocks run and no domain is in reset, BUSY clears
+within 10 hclk cycles. A snapshot includes every event counted at or before the capturing edge of
+its domain. A testbench can rely on each captured counter lying between its value when the
+``SNAPSHOT`` write completed and its value when BUSY was first read as 0, when no reset falls in
+between. The copies of the two domains are not taken at the same instant.
 
-A write to ``CONFIG`` takes effect in the hclk register at once and is sent to the core by a toggle
-handshake. It applies in the core within 8 hclk cycles, including the wait for a transfer already
-in flight.
+A write to ``CONFIG`` takes effect in the hclk register at once and is sent to the core by a
+four-phase handshake. When no earlier write is in flight it applies in the core 1 hclk cycle and
+3 core_clk edges after the end of the write's data phase, or 4 edges when a synchronizer resolves
+late, which is at most 6.2 ns. A write that comes while an
+earlier one is in flight is sent once the handshake has returned to idle, with the value then held,
+and applies in the core within about 28 ns of the end of its data phase.
 
 7 Resets
 ========
 
 Each reset must stay low for at least 40 ns with all three clocks running (16 hclk, 32 rx_clk and
-44 core_clk cycles). The resets may be asserted and released in any order and may overlap. What
-each reset of one domain alone does at the ports is given in the following table.
+44 core_clk cycles), which covers the shorter lengths that the Okavango-MB specification, section
+5.2, derives for each domain. The resets may be asserted and released in any order and may overlap.
+What each reset of one domain alone does at the ports is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -560,23 +611,25 @@ each reset of one domain alone does at the ports is given in the following table
        cleared and held at 0.
      - The rx domain leaves reset two or three rx_clk edges after the pin rises. Each port then
        discards beats up to and including the first one with ``rxp_tlast`` and counts them as one
-       drop. The next beat starts the first packet that can be accepted.
+       drop (section 3.3), after power-up as after any other rx reset. The next beat starts the
+       first packet that can be accepted.
    * - ``core_rst_n``
      - ``tx_tvalid`` is low from the fourth core_clk edge after the pin falls at the latest.
-       Packets committed and not yet sent are lost, and stay counted in ``PORTp_PACKETS``. Every
-       packet whose last beat is sampled from 10 ns after the pin falls until the pin rises is
-       dropped and counted as a drop (as a runt when under 64 bytes). A packet that ends within
-       the first 10 ns is either dropped or committed and lost. ``EGRESS_PACKETS`` in the core is
-       cleared.
+       Packets committed and not yet sent are lost, and stay counted in ``PORTp_PACKETS``. Within
+       10 ns of the pin falling the rx side of each port starts its flush, and counts its packets
+       from then on as section 3.3 states. A packet that ends before the flush starts is counted
+       as section 3.2 states, and lost if it was committed. ``EGRESS_PACKETS`` in the core is cleared, and the core uses the default
+       configuration.
      - A packet whose first beat is sampled 10 ns or more after the pin rises is accepted when it
-       finds room. A packet in progress within the first 10 ns is either accepted or dropped, and
-       is counted either way. The configuration held in the hclk registers is applied again.
+       finds room. A packet that starts earlier is accepted, dropped or ignored as section 3.3
+       states. The configuration held in the hclk registers is applied in the core again, about
+       15 ns after the pin rises, and the defaults apply until then.
    * - ``hresetn``
      - AHB transfers are ignored and ``ahb_hreadyout`` stays 1. Ingress, egress and the counters
        in the core and rx domains go on.
      - The registers hold their reset values (snapshot copies 0, BUSY 0) and the default
-       configuration is applied in the core. A transfer in the first hclk cycle after the release
-       is served.
+       configuration is sent to the core in the first cycle after the release. A transfer in that
+       cycle is served.
 
 A snapshot copy in the hclk domain is not changed by a core or rx reset, and reads its previous
 value until the next snapshot.
@@ -605,22 +658,28 @@ table says the order is free, either outcome is correct.
    * - a ``CONFIG`` write and a snapshot in flight together
      - the two handshakes are independent, and ``STATUS`` may reflect the old or the new
        configuration (order free)
-   * - a ``SNAPSHOT`` write while BUSY reads 1
+   * - a ``SNAPSHOT`` write while BUSY reads 1, including the cycle in which BUSY clears
      - ignored, and the snapshot in flight completes
    * - a ``CONFIG`` write while the previous one is in flight
-     - sent when the previous one is acknowledged, with the value then held, so the last value
-       written always applies and an intermediate value may not
+     - sent when the previous handshake has returned to idle, with the value then held, so the
+       values arrive in the order written, the last one always applies and an intermediate one may
+       be skipped
    * - a read of a snapshot register while BUSY reads 1
      - the previous or the new value of that register (order free)
+   * - a read whose address phase ends at the edge at which the hclk copies are loaded
+     - the previous values, with BUSY read as 1
    * - a read right after a write to the same register
      - the written value, and BUSY reads 1 after a ``SNAPSHOT`` write
+   * - an AHB write while ``hresetn`` is low
+     - lost
    * - ``hresetn`` while a snapshot is in flight
      - BUSY clears, the snapshot copies read 0 and late answers are ignored
    * - ``core_rst_n`` or ``rx_rst_n`` while a snapshot is in flight
-     - that domain's part completes without new values, its copies keep their previous values, and
-       BUSY clears once the other domain has answered
+     - that domain answers with values from before or after its reset, and BUSY clears once both
+       domains have answered
    * - a snapshot while the core or rx domain is in reset
-     - that domain's part completes at once without new values
+     - that domain captures when it leaves reset, so BUSY stays 1 until then and its copies take
+       the values counted after the reset
    * - a ``CONFIG`` write while the core is in reset
      - held in the hclk register and applied when the core leaves reset
    * - a last ingress beat in the cycle in which ``rx_rst_n`` falls

@@ -15,14 +15,17 @@ run heads and the FIFO heads together. An AHB-Lite slave holds the configuration
 counters.
 
 The block is built in ASAP7 for 1.1 GHz at SS (0.63 V, 100 C) as one flat level, ``okavango_mb``,
-of about 50,000 cells and 12 SRAM macros. At that size a flat run takes minutes, and the core_clk
-skew schedule spans the spill, prefetch and merge groups without a boundary, so no partition is
-needed. Timing, the schedule and IR drop are signed off on the flat layout, and flat timing across
-a hierarchy does not apply.
+with 12 SRAM macros. The core_clk skew schedule spans the spill, prefetch and merge groups without a
+boundary, so no partition is needed. Timing, the schedule and IR drop are signed off on the flat
+layout, and flat timing across a hierarchy does not apply.
 
-The sizing parameter ``NUM_RUNS`` is the number of open runs. It is 8, and it may be set between 6
-and 12 after the first synthesis to bring the cell count nearest 50,000. It bounds how many bursts
-the spill holds, not the rate.
+The sizing parameter ``NUM_RUNS`` is the number of open runs. It bounds how many bursts the spill
+holds, not the rate. It may be set between 6 and 12 after the first synthesis, to bring the cell
+count nearest the 50,000 cells that the requirements give for the placed block. With
+``NUM_RUNS`` = 8 the trial synthesis gives about 70,000 cells, and the first placement of that
+netlist holds about 81,000 standard cells, tap cells and repair buffers included. Most of the
+excess lies in the descriptor FIFOs, which are kept in flops (4 x 32 entries of 75 bits), and in
+the second merge's compare of every candidate pair. These are trial figures.
 
 Ports, registers, packet rules and the ordering guarantee are given in the Okavango-MB interface
 specification and are not repeated here.
@@ -40,11 +43,12 @@ beside the data. Each port FIFO is read only by its copy engine, which copies ev
 pages of the spill buffer at one beat a cycle. A stall of the egress therefore never stops a FIFO
 from draining, as long as the spill has room.
 
-Spill mode starts when ``tx_tready`` has been low for ``STALL_CYCLES`` consecutive cycles or when
-the level of any port FIFO exceeds ``WATERMARK`` (both fields of the CONFIG register). It lasts
-while the spill holds a packet. In spill mode the first merge assigns each FIFO head to a sorted
-run, and its copy goes to that run's pages. Out of spill mode, a FIFO head that wins the second
-merge is copied into pages allocated at the win and streams behind its copy.
+Spill mode starts when ``tx_tready`` has stayed low for ``STALL_CYCLES`` cycles or when the level
+of a port FIFO exceeds ``WATERMARK`` (both fields of the CONFIG register), and lasts while either
+condition holds or a run still holds a packet. The exact rule is given with the ``SPILL_MODE`` bit
+in the interface specification, section 6.2. In spill mode the first merge assigns each FIFO head
+to a sorted run, and its copy goes to that run's pages. Out of spill mode, a FIFO head that wins
+the second merge is copied into pages reserved at the win and streams behind its copy.
 
 The units below are one module each. The floorplan, schedule and sign-off scripts find them by
 these instance names.
@@ -113,8 +117,15 @@ different banks. The spill holds 64 pages.
 Every packet starts on a page boundary and its pages hold no other packet. A packet of n beats
 takes ceil(n/16) pages, linked through the link table. Each egress beat is therefore an aligned
 pair of ingress beats (2k, 2k+1), which lies in banks 0 and 1 or in banks 2 and 3. This costs
-capacity for short packets. After descriptor pages and the reserve of section 2.3, the spill holds
-about 54 packets of 64 bytes or 9 of 1,518 bytes, against 1,024 beats of raw capacity.
+capacity for short packets.
+
+The run manager sets 9 pages aside in advance: for each port a first page, from which the next copy
+of that port starts, and a crossing page, which its copy takes at the next page crossing, and one
+page for the next descriptor page that a chain needs. A page taken from these slots is replaced from the free pages
+in the following cycles, up to two a cycle. The unreserved pages, which the ``FREE_PAGES`` field
+reports, are the pages that are neither set aside nor reserved by a placement or a win, so they
+number 55 when the spill is empty. With the reserve of section 2.3 a single run therefore holds at
+most 46 packets of 64 bytes or 8 of 1,518 bytes, against 1,024 beats of raw capacity.
 
 Each run owns two page chains, one of data and one of descriptors. Descriptors of a run lie at
 consecutive addresses, 16 to a page, so the prefetcher can issue one descriptor read a cycle
@@ -122,52 +133,71 @@ without waiting for the one before. A descriptor in the core is 83 bits: timesta
 length (11), port (2) and first page (6).
 
 Each bank serves one access a cycle. Its arbiter grants, in order of priority, the streamer, the
-prefetcher, descriptor writes and the copy engines.
+prefetcher, descriptor writes and the copy engines, which it serves in turn.
 
 2.3 First merge
 ---------------
 
-In spill mode the first merge takes the oldest FIFO head, at most one a cycle, and appends it to
-the open run whose tail timestamp is the newest one not newer than the packet's. If no run fits, it
-opens a free run, and if no run is free it waits. Because the timestamps of each port rise, one
-burst opens at most four runs.
+In spill mode the first merge takes the oldest FIFO head and appends it to the open run whose tail
+timestamp is the newest one not newer than the packet's. Equal tails go to the lower run. If no run
+fits, it opens the lowest free run, and if no run is free it waits. Because the timestamps of each
+port rise, one burst opens at most four runs.
 
-A placement reserves the packet's data pages, and a descriptor page when the run's chain needs
-one. It happens only while the free pages number at least the pages needed plus a reserve of
-6 pages, which is the most that one packet needs (96 beats). The reserve keeps room for a FIFO head
-that wins the second merge directly. Without it, placed packets could take every free page while
-the oldest candidate is a FIFO head that needs pages, and no decision could be made to free any.
+The first merge is a three-stage pipeline. It picks the oldest usable head in one cycle, compares
+the pick with every run tail in the next, and places it in the third, while the next pick is
+already under way, so it still makes one placement a cycle. A head is not usable while it is
+picked, held for placement or being popped, so one port is picked at most every fifth cycle. Four
+beats at 0.727 beats a cycle take 5.5 cycles, so a port of back-to-back 64-byte packets is served
+at line rate.
 
-The descriptor is written straight into the run's prefetch slots when the run has no descriptor in
-its chain, none is being read, and a slot is free. Otherwise it is written to the run's descriptor
-chain. A run becomes free again when it is empty and no placement into it is pending.
+A placement reserves the packet's data pages, and a descriptor page when the run's chain needs a
+new one. It happens only while the unreserved pages number at least the pages needed plus a reserve
+of 6 pages, which is the most that one packet needs (96 beats). The reserve keeps room for a FIFO
+head that wins the second merge directly. Without it, placed packets could take every free page
+while the oldest candidate is a FIFO head that needs pages, and no decision could be made to free
+any. A placement also waits for the port's first page, a free entry in the port's copy order queue
+and, for a chain write, a free entry in the two-entry descriptor write queue and the set-aside
+descriptor page.
+
+The descriptor is written straight into the run's prefetch slots when the run's chain is empty, no
+chain read for that run is in flight (issued and not yet returned) and a slot is free. Otherwise it
+is written to the run's descriptor chain. A run is open from its first placement until the second
+merge has won every packet placed in it. The pop of the placed head reaches the port FIFO from a
+register, in the cycle after the placement, and so does the pop of a head that wins directly.
 
 2.4 Second merge
 ----------------
 
-The candidates are the head of every non-empty run (its prefetch slot 0) and the head of every
-port FIFO, in both modes. The final compare and the winner register form a one-cycle loop. The
-candidate heads are registered, every pair is compared on its 64-bit timestamp, a one-hot select
-picks the oldest, and the winner register loads it at the next edge. The winner's head is replaced
-in the following cycle, so the merge makes one decision every two cycles. A FIFO head popped at
-one edge is replaced by the port's next descriptor at the next edge, when that descriptor has
-crossed, so the next decision sees it.
+The candidates are the head of every open run (its prefetch slot 0) and the head of every port
+FIFO, in both modes, copied into candidate registers every cycle. The final compare and the winner
+register form a one-cycle loop. Every pair of candidates is compared on its 64-bit timestamp, a
+one-hot select picks the oldest, and the winner register loads it at the next edge. In the cycle
+after a win the winner's run shows its next descriptor, or the winner's FIFO head is popped, so the
+merge makes one decision every two cycles.
 
 Ties go to the lower index, with runs indexed before FIFO heads. A packet of one port that stands
 in a run thus leaves before the same port's later packet at the FIFO head. Two packets of one port
 with equal timestamps that stand in two different runs are not ordered by this rule, which is why
 the interface requires the timestamps of each port to rise strictly.
 
-The merge picks no winner in a cycle in which any of these holds:
+A popped FIFO head stays in the compare, as a blocking candidate with its old timestamp, for the
+two cycles after its pop. That is the earliest that the port's next head can show, and the old
+timestamp bounds that of every later packet of the port. The merge picks no winner in a cycle in
+which any of these holds:
 
-a. a non-empty run has no descriptor in its slot 0,
-b. the oldest candidate is a FIFO head that the first merge has taken but not yet placed,
-c. the oldest candidate is a FIFO head and the free pages are fewer than it needs,
-d. the winner register is still full.
+a. an open run has no descriptor in its slot 0, unless its only descriptor is being written
+   straight into the slots, in which case that packet still stands among the FIFO heads,
+b. the oldest candidate is a FIFO head that the first merge has picked, holds for placement or is
+   popping, or a popped head kept as a blocking candidate,
+c. the oldest candidate is a FIFO head and the unreserved pages are fewer than it needs, or its
+   port has no first page or no free copy order entry,
+d. the winner register is still full,
+e. the streamer has more than two reads left of the packet it is sending.
 
 Rules (a) and (b) keep every committed packet visible while it moves from a FIFO to a run or waits
-for a refill, so a newer packet cannot win in that gap. A FIFO head that wins is copied into pages
-allocated at the win.
+for a refill, so a newer packet cannot win in that gap. Rule (e) makes the decision as late as the
+streamer allows, so that a packet that arrives meanwhile can still win. A FIFO head that wins is
+copied into pages reserved at the win, without the reserve of section 2.3.
 
 2.5 Copy engines and run manager
 --------------------------------
@@ -177,33 +207,49 @@ FIFO order. It pops ceil(bytes/16) beats of the packet and writes them into the 
 the lowest bank priority, taking the next reserved page from the allocator at each page crossing.
 
 The run manager keeps the run table (open, count, tail timestamp, descriptor chain pointers), the
-link table, the free-page list and a fill count for every page. The streamer reads a beat only
-after it has been written, so run heads can compete on their descriptor's timestamp whether or not
+link table, the free-page map, the set-aside pages and a fill count for every page. Copy writes
+reach the fill counts one cycle after their grant. The streamer reads a pair of beats only after
+both have been written, so run heads can compete on their descriptor's timestamp whether or not
 their copy has finished. A winner whose copy is complete streams at one egress beat a cycle, and
-one still being copied streams behind its copy at about one egress beat every second cycle.
+one still being copied streams about one egress beat every second cycle, trailing its copy by one
+cycle more than the fill count alone would need, because its readiness is registered a cycle ahead.
 
 2.6 Prefetcher
 --------------
 
 The prefetcher holds four descriptor slots per run. It issues at most one descriptor read a cycle
-over all runs, and reads for a run while its filled slots plus reads in flight number fewer than
-four. A refill, from a run's win to its next descriptor standing in slot 0, takes at most 6 cycles
-when its bank is idle. A descriptor page is freed once every descriptor in it has been read.
+over all runs, chosen a cycle ahead and offered to the bank from a register. A run is read while
+its chain holds a written descriptor and fewer than four of its slots are filled or awaiting a
+read. Runs with at most one such slot are served first, and among equals the lowest run. A read returns into its slot three cycles after its grant.
+A refill, from the cycle in which a run's win is decided to the first cycle in which its next
+descriptor stands in the compare, takes at most 6 cycles when its bank is idle, which an assertion
+checks. A descriptor page is freed once every descriptor in it has been read, or when the chain
+runs empty.
 
 2.7 Streamer
 ------------
 
-The streamer takes a winner from the winner register in the cycle in which it issues that packet's
-first bank read, and not earlier. It reads two beats a cycle from a bank pair, follows the link
-table at page crossings, frees each page as it leaves it, and packs two ingress beats into each
-256-bit egress beat. At most seven egress beats stand between its bank reads and the port (read
-issued and not yet accepted). The interface specification's ordering rule depends on both bounds.
+The streamer takes the next winner from the winner register when it issues the last read of the
+packet it is sending, or at once when it is idle. It asks the second merge for a decision only
+while at most two reads of the current packet remain (rule (e) of section 2.4). Each read fetches
+two beats from a bank pair, one egress beat. The streamer follows the link table at page crossings,
+frees each page as it leaves it, and packs two ingress beats into each 256-bit egress beat.
 
 The output register holds ``tx_tvalid``, ``tx_tdata``, ``tx_tkeep``, ``tx_tlast`` and ``tx_tuser``.
 ``tx_tready`` drives its hold enable through a buffer tree, because a registered copy would load a
-new beat in the cycle in which the previous one was refused. A two-entry skid buffer sits behind
-the output register, and the stages behind it see a registered copy of ``tx_tready``. Back-to-back
-packets whose copies are complete leave without a bubble.
+new beat in the cycle in which the previous one was refused. A skid buffer of 4 beats sits behind
+the output register, and its pointers are computed for both values of ``tx_tready``, which selects
+between them late in the cycle. The stages behind the output register see no ``tx_tready``. Reads
+are issued against a credit count of 5 beats issued and not yet accepted, which the output register
+and the skid buffer hold together. A read reaches the output register four cycles after it is
+issued and its credit returns at the edge after acceptance, so five credits cover the round trip
+and hold one beat a cycle while ``tx_tready`` is high. Back-to-back packets whose copies are
+complete leave without a bubble.
+
+When a win is decided, at most two reads of the packet before it remain and at most five beats wait
+for acceptance, so at most seven egress beats leave between a decision and the first beat of its
+winner. The interface specification's ordering rule depends on this bound. The egress packet count
+is updated one cycle after the last beat is accepted.
 
 3 Memories
 ==========
@@ -293,7 +339,8 @@ steady overload rate after the drain is reported for information.
 -----------------------------
 
 Four ports of back-to-back 64 B packets commit 2.91/4 = 0.73 packets a cycle. The first merge
-places one packet a cycle, which covers them.
+places one packet a cycle, which covers them, and serves each port at most every fifth cycle,
+against the 5.5 cycles in which a port delivers a 64 B packet (section 2.3).
 
 The second merge decides once every two cycles. At one egress beat a cycle a 64 B packet (two
 egress beats) also takes two cycles, so the minimum packet can follow any packet without a bubble.
@@ -371,12 +418,32 @@ edge by the AHB fabric, and every hclk flop takes it directly as a synchronous r
 input. The AHB slave can therefore serve a transfer in the first cycle after it. Every clock-gate
 enable is ORed with its domain's reset, so gated registers take the reset too.
 
-Each reset must stay low for at least 40 ns with all three clocks running, which is 16 hclk,
-32 rx_clk and 44 core_clk cycles. The longest chain that a reset must clear is a core reset
-reaching the rx side of each port FIFO and the flush acknowledge returning, about
-3 x 0.909 + 3 x 1.25 + 3 x 0.909 = 9.2 ns, or a reset seen through the foreign-reset synchronizer
-of a toggle handshake, about 2.7 + 3 x 2.5 = 10.2 ns. The 40 ns minimum covers these about four
-times over.
+The interface specification requires every reset to stay low for at least 40 ns with all three
+clocks running, which is 16 hclk, 32 rx_clk and 44 core_clk cycles. The logic needs less. The
+shortest length that clears every synchronizer, pipeline and handshake behind each reset is given
+in the following table, and each lies within the 40 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum length
+     - Set by
+   * - ``hresetn``
+     - 3 hclk cycles (7.5 ns)
+     - The request lines of the configuration and snapshot handshakes fall at the first reset
+       edge. The core and rx sides see them low and drop their acknowledges within 5 ns, so the
+       hclk side leaves reset with every handshake idle.
+   * - ``core_rst_n``
+     - 14 core_clk cycles (12.7 ns)
+     - The reset synchronizer (two edges), the flush handshake of the port FIFOs (about 9.5 ns from
+       the pin to the acknowledge seen in the core), and the synchronizer that shows the core reset
+       in hclk, so that the configuration is sent again.
+   * - ``rx_rst_n``
+     - 12 rx_clk cycles (15 ns)
+     - The reset synchronizer (two edges), then the ingress ports, the rx counters and the rx side
+       of the snapshot handshake.
 
 The internal effect of each reset alone is given in the following table. The interface
 specification gives what is seen at the ports.
@@ -388,23 +455,29 @@ specification gives what is seen at the ports.
    * - Reset
      - Effect inside the block
    * - ``rx_rst_n``
-     - Each ingress port moves its working write pointer back to the committed one and, after
-       release, discards beats up to and including the first ``tlast``. The committed FIFO pointers
-       survive, because only the core flush handshake clears them, so committed packets leave
-       normally. The rx counters are cleared.
+     - Each ingress port moves its working write pointer back to the committed one. After every
+       release, power-up included, it discards beats up to and including the first ``tlast`` and
+       counts them as one drop. The committed FIFO pointers survive, because only the flush
+       handshake of a core reset clears them, so committed packets leave normally. The rx counters
+       are cleared, and the rx side of the snapshot handshake drops its acknowledge.
    * - ``core_rst_n``
      - Spill, run manager, merges, prefetcher and streamer are cleared and ``tx_tvalid`` falls. The
        rx side of each port FIFO sees the core reset through a synchronizer, rolls back any packet
        in progress, empties the FIFO (write pointers to 0, descriptor FIFO empty) and takes no new
        packet until it has seen the release. The core side treats the FIFO as empty until it has
-       seen the rx acknowledge fall after release. The egress counter is cleared. The capture
-       writer shares this reset.
+       seen the rx acknowledge rise and then fall. The core holds the default configuration during
+       the reset, and the hclk side, which sees the core reset through a synchronizer, sends the
+       current configuration again after it. The egress counter is cleared. The capture writer
+       shares this reset.
    * - ``hresetn``
-     - The registers return to their defaults, the snapshot copies read 0 and the default
+     - The registers return to their defaults, the snapshot copies and BUSY read 0, and the default
        configuration is sent to the core again. Traffic and the core and rx counters go on.
 
-Both ends of every toggle handshake are reset by either domain's reset, the foreign one seen
-through a synchronizer, and the configuration is sent again after a reset of either end. No port
+The configuration and snapshot crossings use four-phase (return-to-zero) request and acknowledge
+handshakes, and each end is reset by its own domain only. A reset drives its end's line to the idle
+level, 0, and a new word or capture starts only when both lines are low, so no reset can be taken
+for a request or an answer. The core reset is carried into hclk by a synchronizer, so that the
+configuration is sent again after it, and a reset of the hclk end sends the defaults. No port
 accepts a transfer while the logic behind it is in reset.
 
 6 Clock-domain crossings
@@ -433,6 +506,9 @@ no meaning between asynchronous clocks, and the synchronizers deal with metastab
    * - committed descriptor write pointer
      - rx_clk to core_clk
      - 6-bit Gray code, two-flop synchronizer per bit
+   * - committed data write pointer
+     - rx_clk to core_clk
+     - 8-bit Gray code, two-flop synchronizer per bit, for the FIFO level
    * - data read pointer
      - core_clk to rx_clk
      - 8-bit Gray code, two-flop synchronizer per bit
@@ -444,19 +520,49 @@ no meaning between asynchronous clocks, and the synchronizers deal with metastab
      - level handshake, two-flop synchronizers
    * - configuration (24 bits)
      - hclk to core_clk
-     - toggle handshake, word held stable until acknowledged
+     - four-phase handshake, word held stable from the request until the next word starts
    * - snapshot request and answer
      - hclk to core_clk and rx_clk, and back
-     - toggle handshakes, captured words (60 bits core, 384 bits rx) held stable until loaded
-   * - foreign resets
-     - every domain pair of a handshake
-     - two-flop synchronizer
+     - four-phase handshakes, captured words (60 bits core, 384 bits rx) held stable until the
+       next capture
+   * - core reset
+     - core_clk to hclk
+     - two-flop synchronizer without reset, so that the configuration is sent again
    * - ``core_rst_n``, ``rx_rst_n``
      - pins to their domains
      - reset synchronizer, first stage only
 
-The rx domain uses no configuration field (the watermark is compared with the core-side FIFO
-level), so the configuration crosses to core_clk only.
+The synchronizers of the port FIFO have no reset. In particular an rx reset does not clear the
+chain that shows a core reset in rx_clk, so a flush is never missed. Descriptor entries, the head
+register's fields and the held words of the handshakes have no reset either, because a pointer or a
+request qualifies every use of them. The rx domain uses no configuration field (the watermark is
+compared with the core-side FIFO level), so the configuration crosses to core_clk only.
+
+The latencies of the port FIFO crossings are given in the following table. Figures in parentheses
+apply when a synchronizer resolves one edge late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Latency
+   * - last beat to head
+     - The last beat is sampled at rx_clk edge 0, the Gray pointers change at edge 1, and
+       ``head_valid`` rises 4 (5) core_clk edges later. The FIFO level follows the commit with the
+       same delay, and a pop lowers it one edge later.
+   * - read to room
+     - Space freed by a read is seen as room 1 core_clk edge and 3 (4) rx_clk edges later.
+   * - core reset, assertion
+     - The core reset follows the pin by 2 core_clk edges and reaches the rx side as the flush
+       2 (3) rx_clk edges later. The rx pointers are cleared at the next edge and the acknowledge
+       rises one edge after that. The core sees it 2 (3) core_clk edges later, about 9.5 ns after
+       the pin falls.
+   * - core reset, release
+     - The flush ends 2 (3) rx_clk edges after the core reset, and a packet whose first beat is
+       sampled at that edge is accepted. The acknowledge falls one edge later, the core sees it
+       2 (3) core_clk edges later, marks the FIFO ready at the next edge and shows its first head
+       one edge after that, 4.5 to 6.4 ns after the core reset ends.
 
 7 Clock tree schedule
 =====================
@@ -580,21 +686,44 @@ the 350 ps insertion limit.
 8.1 Outline
 -----------
 
-The core is a 3:2 rectangle, long side east-west, sized at the first synthesis for 53% starting
-utilization (standard-cell area with scan flops plus macro area, over the core area). The height is
-sqrt(A/1.5) and the width 1.5 times that, where A is the occupied area divided by 0.53. At 50,000
-cells the core is about 220 x 147 um (32,340 um2). The macros take
-4 x 1,404.5 + 8 x 280.9 = 7,865 um2 of it, and 0.53 x 32,340 - 7,865 = 9,275 um2 remain for
-standard cells, about 0.19 um2 a cell. These are estimates until the first synthesis gives the cell
-area. Data flows west to east.
+The die is a 3:2 rectangle, long side east-west, sized from the synthesized netlist at each
+floorplan run for 53% starting utilization. The occupied area A is the standard-cell area, plus the
+area that the scan flops add over the plain flops they replace, plus the macro area. The core keeps
+a margin of 2.16 um on every side, so the die height h solves (1.5 h - 4.32)(h - 4.32) = A/0.53. The
+height is rounded up to a multiple of 2.16 um and the width to the 0.432 um placement grid. The
+macros take 4 x 1,404.5 + 8 x 280.9 = 7,865 um2.
+
+The first floorplan of the synthesized netlist gives the figures in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - standard cells, as synthesized
+     - 11,854 um2
+   * - added by scan flops
+     - 1,786 um2
+   * - macros
+     - 7,865 um2
+   * - die
+     - 252.72 x 168.48 um
+   * - core
+     - 248.40 x 164.16 um
+   * - starting utilization
+     - 52.7%
+
+Data flows west to east.
 
 8.2 Placement
 -------------
 
-The placement of each unit and macro is given in the following table. Only M5 and the layers above
-cross a macro, and every macro keeps orientation R0 or MY. The kit's macros have all their pins on
-the west edge in R0, so each pair is mirrored (MY on the west, R0 on the east) around a channel of
-at least 14 um that both pin edges face.
+The floorplan places the macros, their halos and blockages, and the pins. The standard cells have
+no regions and are spread by the global placer. Only M5 and the layers above cross a macro, and
+every macro keeps orientation R0 or MY. The kit's macros have all their pins on the west edge in
+R0, so each pair faces a shared channel, MY on its west side and R0 on its east side. The macros
+are placed as given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -604,73 +733,78 @@ at least 14 um that both pin edges face.
      - Place
      - Orientation
    * - FIFO macros of ports 0 and 1
-     - west third, in a row flush with the north core edge, one mirrored pair per port
-     - MY and R0
+     - flush with the north core edge, port 0 west of port 1, each port one facing pair
+     - low half MY, high half R0
    * - FIFO macros of ports 2 and 3
-     - west third, in a row flush with the south core edge, one mirrored pair per port
-     - MY and R0
+     - flush with the south core edge, port 2 below port 0 and port 3 below port 1, each port one
+       facing pair
+     - low half MY, high half R0
    * - spill banks 0 and 1
-     - first mirrored pair, flush with the south edge
+     - first facing pair, flush with the south edge
      - bank 0 MY, bank 1 R0
    * - spill banks 2 and 3
-     - second mirrored pair, east of the first
+     - second facing pair, back to back with the first, flush with the south and east edges
      - bank 2 MY, bank 3 R0
-   * - ingress ports
-     - west column between the two FIFO rows
-     - cells
-   * - first merge, copy engines, run manager
-     - middle, between the FIFO macros and the banks
-     - cells
-   * - AHB registers
-     - middle, near the north edge
-     - cells
-   * - prefetcher and second merge
-     - above the banks
-     - cells
-   * - streamer
-     - strip along the east edge
-     - cells
 
-Each channel holds the registers that drive and capture the pins around it, so that the macro
-paths stay short. A FIFO row is 4 x 8.36 + 2 x 14 = 61 um wide, inside the 73 um of the west
-third. A bank pair is 16.72 + 14 + 16.72 = 47.4 um wide and 84 um tall, so the two pairs take about
-95 um of the south edge and leave 63 um above them for the prefetcher and the second merge. Rows
-narrower than 14 um beside a macro would get no tap cells, which sets the channel width.
+Every macro has a halo of 1 um. A channel is the 14 um that a row needs to get a tap cell, plus
+0.5 um and a halo on each side, rounded up to whole sites, which gives 16.5 um. Each channel holds
+the registers that drive and capture the pins around it, so the macro paths stay short. A gap
+narrower than 14 um between a macro's halo and its neighbour or the core edge would get rows
+without tap cells, so it is closed by a placement blockage.
+
+A channel-wide column at the west edge is left for the ingress ports. A FIFO pair is
+8.36 + 16.5 + 8.36 = 33.2 um wide, and the two columns of pairs stand back to back behind the
+ingress column, so the FIFO region ends 16.5 + 2 x 33.2 = 83.0 um from the core's west edge. The
+north and south rows are 33.6 um tall. The spill banks form a block of
+4 x 16.72 + 2 x 16.5 = 99.9 um by 84 um at the southeast corner. The floorplan script stops when
+this block reaches west of the core's middle or leaves less than 14 um between it and the FIFO
+region. The prefetcher, second merge and streamer are expected above and beside the banks, where
+their pins are.
 
 8.3 Pins
 --------
 
-The pins are placed by interface on the edges listed below. The core_clk pin lies at the west end
-of the south edge, and the spill banks, merges and egress, which carry most of its load, lie east
-of it.
+The pins are placed by interface, spread evenly over a span of one edge and centred on a routing
+track. West and east pins are on M4, north and south pins on M5. The spans are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 54 10 24
+   :widths: 14 50 10 26
 
    * - Edge
-     - Ports
+     - Ports, in order
      - Pins
-     - Edge length
+     - Span
    * - west
-     - ``rx0_*`` to ``rx3_*`` in the MAC's pin order, port 0 to the north, ``rx_clk``, ``rx_rst_n``
+     - ``rx0_*`` to ``rx3_*`` from north to south, each port in a quarter of the span in the order
+       ``tvalid``, ``tdata[0..127]``, ``tkeep[0..15]``, ``tlast``, ``tuser[0..63]``, with
+       ``rx_clk`` and ``rx_rst_n`` at the middle, between ports 1 and 2
      - 842
-     - 147 um
+     - full core height
    * - east
-     - ``tx_*``
+     - ``tx_tvalid``, ``tx_tlast``, ``tx_tkeep``, ``tx_tdata``, ``tx_tuser`` from north to south,
+       with ``tx_tready`` in the middle of the list
      - 357
-     - 147 um
+     - from 1 um above the spill banks to the top of the core
    * - north
-     - ``ahb_*``, ``hclk``, ``hresetn``
+     - AHB inputs (``hresetn``, ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+       ``ahb_hburst``, ``ahb_hprot``, ``ahb_hready``, ``ahb_haddr``, ``ahb_hwdata``) west of
+       ``hclk``, which sits at the middle of the die, and the outputs (``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hrdata``) east of it
      - 95
-     - 220 um
-   * - south, west half
-     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
-       ``scan_out[15:0]``
+     - centred on the die, from 1 um east of the FIFO region to the same distance from the east
+       end
+   * - south
+     - ``core_clk`` and ``core_rst_n`` at the southwest corner, below the ingress column, and
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` from 1 um east of the FIFO region to
+       the middle of the core
      - 36
-     - 110 um
+     - west half
 
-At a pitch of three M4 tracks (0.144 um) the 842 west pins need 121 um of the 147 um edge.
+In the first floorplan the west pins stand about 0.195 um apart, and the east pins about 0.22 um.
+The core_clk pin lies at the west end of the south edge, and the spill banks, merges and egress,
+which carry most of its load, lie east of it.
 
 9 Power grid
 ============
@@ -679,7 +813,8 @@ At a pitch of three M4 tracks (0.144 um) the 842 west pins need 121 um of the 14
 -------------
 
 The grid is built from the layers listed below. Signals route on M1 to M7, so the M7 straps share
-that layer with signal wires, and M8 and M9 carry supply only.
+that layer with signal wires, and M8 and M9 carry supply only. The block's supply pins are its M8
+and M9 straps. The pitch is that of one net, and the other net's strap stands beside it.
 
 .. list-table::
    :header-rows: 1
@@ -709,108 +844,102 @@ that layer with signal wires, and M8 and M9 carry supply only.
      - vertical
      - 0.544
      - 10.8
-     - straps, about 10% of the M7 tracks
+     - straps
    * - M8
      - horizontal
-     - 2.0
-     - 21.6
-     - straps
+     - 1.6
+     - 8.0
+     - straps and supply pins
    * - M9
      - vertical
-     - 4.0
-     - 21.6
-     - straps that carry the block's supply pins
+     - 1.6
+     - 8.0
+     - straps and supply pins
    * - M5 over macros
      - vertical
      - 0.12
-     - 2.16
-     - macro grid on each macro's M4 supply rails
+     - 2.7
+     - macro grid on each macro's M4 supply pins, joined to M6, with a 0.5 um halo
 
-A grid that ends on M6 gives about 7% of drop on this kit with feed points 50 um apart, as the
-design review found, which is why the M7 to M9 levels exist. Their pitch is derived from the 3%
-budget below.
+The via arrays between M6 and M7 and between M8 and M9 use cut pitches of 0.08 and 0.114 um,
+because the default arrays place their cuts closer than the design rules allow. A grid that ends
+on M6 gives about 7% of drop on this kit with feed points 50 um apart, as the design review found,
+which is why the M7 to M9 levels exist. Their widths and pitches are derived from the 3% budget
+below.
 
 9.2 Static drop estimate
 ------------------------
 
-The limit is 3% per rail, 21 mV of the 0.70 V typical supply. The load is 4 x 3.0 mW for the spill
-banks and 8 x 1.5 mW for the FIFO macros, 24 mW in all, plus about 26 mW for the standard cells, so
-about 50 mW or 71 mA per rail. Over 32,340 um2 that is a mean of 2.2 uA/um2. The banks draw
-3.0 mW over 1,404 um2, 1.4 times the mean, so the straps are sized for 1.5 times the mean. The
-cell power and the macro figures are estimates, and the cell figure will be replaced by the power
-of the sustained workload.
+The limit is 3% per rail, 18.9 mV of the 0.63 V SS supply. The load is taken as about 50 mW,
+12 mW of it in the spill banks (3.0 mW each), 12 mW in the FIFO macros (1.5 mW each) and the rest
+in the standard cells, which is 79 mA per rail. The banks draw 3.4 uA/um2, and this density J is
+assumed over the whole core. The chip grid is assumed to feed each rail at points 50 um apart, one
+for each bump.
 
-Each strap is treated as a uniformly loaded line fed at both ends by the layer above. A strap of
-width w and sheet resistance rho, at pitch p, carries current j p per unit length, and its drop
-midway between feeds L apart is j p (rho/w) L^2/8. M9 is fed at points 50 um apart along each
-strap, as a chip grid's bumps would feed it. The sheet resistances are the platform's, about
-0.4 ohm per square on M5 to M9. The drops of the levels add, and are estimated in the following
-table.
+M8 and M9 spread the current of each feed point like a sheet. Straps of width w at pitch p on a
+layer of 0.4 ohm per square form a sheet of 0.4 p/w, which is 2 ohm per square for 1.6 um straps
+every 8 um. Around a feed point of radius r, in a cell of radius R = 50/sqrt(pi) = 28 um, a
+uniformly loaded sheet of resistance Rs drops Rs J R^2/2 (ln(R/r) - 1/2). The lower straps are
+treated as lines fed by the straps above them. The drops of the levels add, and are estimated in
+the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 20 38
+   :widths: 18 60 22
 
    * - Level
-     - Span between feeds (um)
-     - Estimated drop (mV)
-     - Fed by
-   * - M9
-     - 50
-     - 2.24
-     - feed points
-   * - M8
-     - 21.6
-     - 0.71
-     - M9
+     - Model
+     - Drop (mV)
+   * - M8 and M9
+     - sheet of 2 ohm per square, r = 0.8 um, R = 28 um
+     - 8.3
    * - M7
-     - 21.6
-     - 1.53
-     - M8
+     - 0.544 um straps every 10.8 um, fed by M8 straps 8 um apart
+     - 0.2
    * - M6
-     - 10.8
-     - 0.34
-     - M7
-   * - M5
-     - 5.4
-     - 0.25
-     - M6
-   * - M1, M2 rails
-     - 5.4
-     - 0.18
-     - M5
-   * - total of the straps
+     - kit straps, fed by M7 straps 10.8 um apart
+     - 0.4
+   * - M5 and rails
+     - kit straps and rails
+     - 0.4
+   * - vias
+     - stacks from M9 to the rails
+     - about 1
+   * - total
      -
-     - 5.25
-     -
+     - about 10.3 (1.6%)
 
-The straps take about 5 mV of the 21 mV budget. The remaining 16 mV is left for the via stacks,
-for current crowding around the feed points and for the FIFO macros, whose 1.5 mW over 281 um2 is
-3.5 times the mean density and is fed through their own M5 grids. The measured drop is to be taken
-from sign-off. These figures are estimates from a line model and rest on abstract macro views. In
-a chip hierarchy the 3% is this level's share, and the drop of the chip grid adds to it.
+The estimate leaves 1.8 times its figure for local crowding, such as the FIFO macros, whose 1.5 mW
+over 281 um2 is 2.5 times the bank density and is fed through their own M5 grids. These figures
+are estimates. They rest on estimated power, the requirements' figures for the macros and an
+assumed cell power until the sustained workload gives the activity, and on abstract macro views.
+The measured drop is to be taken from sign-off. In a chip hierarchy the 3% is this level's share,
+and the drop of the chip grid adds to it.
 
 10 Scan and clock gating
 ========================
 
-The design has full scan with 16 chains. Each chain lies within one clock domain, most of them in
-core_clk, with the rest in rx_clk and hclk in proportion to their flops. The chains are stitched by
-location after the first global placement, with ``scan_in[i]`` and ``scan_out[i]`` for chain i. No
-chain ends on the first stage of a synchronizer, because that flop must drive nothing but the
-second stage. The RTL declares the scan ports and ties ``scan_out`` low until the chains are
-stitched.
+The design has full scan with 16 chains. Each chain lies within one clock domain. The chains are
+shared out among the domains by flop count, at least one each, which gave 8 chains in core_clk,
+7 in rx_clk and 1 in hclk in the first placement. The chains are stitched by location after the
+first global placement, with ``scan_in[i]`` and ``scan_out[i]`` for chain i. No chain ends on the
+first stage of a synchronizer, because that flop must drive nothing but the second stage. The RTL
+declares the scan ports and ties ``scan_out`` low until the chains are stitched.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``clock_gate``, with the test enable on
-``test_mode`` and the enable ORed with the domain's reset. The descriptor FIFO entries, prefetch
-slots, configuration and snapshot registers and counters are gated. The second-merge registers and
-the port registers are not, because they belong to scheduled groups or port budgets.
+``test_mode``. The descriptor FIFO entries, prefetch slots, skid buffer entries, configuration and
+snapshot registers and counters are gated. A gate in front of registers with a reset has its enable
+ORed with the domain's reset, so that they take the reset. Registers that hold data without a
+reset, such as descriptor entries and the held words of the handshakes, are clocked only by their
+load. The second-merge registers and the port registers are not gated, because they belong to
+scheduled groups or port budgets.
 
 The timer passes no clock edge through a gate whose test enable is held at 1, which would leave the
-gated flops untimed in shift mode. The flow's constraints therefore leave ``test_mode`` and
-``scan_en`` free, so that shift paths behind the gates are timed and repaired for hold, and only
-sign-off's shift mode holds them at 1. SRAMs, clock gates and synchronizers are instantiated only
-through their wrappers (``fifo_ram``, ``spill_ram``, ``clock_gate``, ``sync_bits``,
-``reset_sync``).
+gated flops untimed in shift mode. The flow's shift constraints therefore hold ``scan_en`` at 1 and
+leave ``test_mode`` free, so that shift paths behind the gates are timed and repaired for hold, and
+only sign-off's shift mode holds ``test_mode`` at 1. SRAMs, clock gates and synchronizers are
+instantiated only through their wrappers (``fifo_ram``, ``spill_ram``, ``clock_gate``,
+``sync_bits``, ``reset_sync``).
 
 11 Sign-off
 ===========
@@ -820,8 +949,9 @@ limits are locked. The project's own scripts measure utilization and outline, in
 skew, each scheduled group's latency, hold-buffer area, SLVT share, scan shift through every chain
 and a four-state reset simulation. Each miss stands in ``signoff/pending`` with its figure.
 
-The targets and their measured values are given in the following table. No flow, testbench or
-sign-off run has been made yet, so every measured value is open.
+The targets and their measured values are given in the following table. The testbench and the
+flow through global placement have been run, and no sign-off run has been made yet, so every value
+but the starting utilization is open.
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +989,7 @@ sign-off run has been made yet, so every measured value is open.
      - to be measured
    * - starting utilization and outline
      - 53%, 3:2, long side east-west
-     - to be measured
+     - 52.7%, die 252.72 x 168.48 um (first floorplan)
    * - signal routing layers
      - M1 to M7
      - to be measured
