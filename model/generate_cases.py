@@ -165,6 +165,9 @@ def case_back_to_back():
     for port in range(4):
         for index in range(12):
             traffic.add(port, 64, phase=1 if index == 0 else None)
+    for port in range(4):
+        for index in range(300):
+            traffic.add(port, 64, phase=2 if index == 0 else None, flags=MAY_DROP)
     return traffic
 
 

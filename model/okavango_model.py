@@ -170,8 +170,15 @@ class IngressPort:
     """Admission of one port against the room in its FIFO.
 
     `used_beats` and `used_descriptors` hold what is committed and not yet
-    taken by the core; the caller frees them with `release`. A packet needs
-    room for every beat and one descriptor entry, else it is dropped whole.
+    taken by the core; the caller frees them with `release`. The rules are
+    checked beat by beat: beat 97 drops an oversize packet, a beat other than
+    the last drops the packet when the data FIFO is full (or, at the first
+    beat, the descriptor FIFO), and at the last beat the runt test comes
+    before the room test. A packet dropped for lack of room therefore counts
+    as a drop whatever its length, and a one-beat packet is always a runt.
+
+    A port leaves every rx reset, power-up included, discarding beats up to
+    and including the first last beat, which count as one drop.
     """
     port: int
     used_beats: int = 0
@@ -179,9 +186,25 @@ class IngressPort:
     packets: int = 0
     drops: int = 0
     runts: int = 0
+    discarding: bool = True
     committed: list = field(default_factory=list)
 
+    def room_before_last(self, packet):
+        """Room at every beat that comes before the deciding one."""
+        beats = min(packet.beats, MAX_BEATS + 1) - 1
+        if beats == 0:
+            return True
+        return (self.used_descriptors < DESC_ENTRIES
+                and self.used_beats + beats <= FIFO_BEATS)
+
     def offer(self, packet):
+        if self.discarding:
+            self.discarding = False
+            self.drops = (self.drops + 1) & COUNTER_MASK
+            return "discard"
+        if not self.room_before_last(packet):
+            self.drops = (self.drops + 1) & COUNTER_MASK
+            return "full"
         fate = classify(packet.length)
         if fate == "runt":
             self.runts = (self.runts + 1) & COUNTER_MASK
@@ -189,8 +212,7 @@ class IngressPort:
         if fate == "oversize":
             self.drops = (self.drops + 1) & COUNTER_MASK
             return "oversize"
-        if (self.used_beats + packet.beats > FIFO_BEATS
-                or self.used_descriptors >= DESC_ENTRIES):
+        if self.used_beats + packet.beats > FIFO_BEATS:
             self.drops = (self.drops + 1) & COUNTER_MASK
             return "full"
         self.used_beats += packet.beats
@@ -206,10 +228,12 @@ class IngressPort:
         return packet
 
     def reset(self):
-        """rx reset: counters clear, committed packets stay."""
+        """rx reset: counters clear, committed packets stay, and the port
+        discards up to the next last beat."""
         self.packets = 0
         self.drops = 0
         self.runts = 0
+        self.discarding = True
 
 
 # -----------------------------------------------------------------------------

@@ -36,6 +36,10 @@ module okavango_mb_tb;
   localparam logic [31:0] CONFIG_NEVER   = 32'h00FF_FFFF;
   localparam logic [31:0] CONFIG_FAST    = 32'h0000_0860;
 
+  // Nine pages stay set aside, so an empty spill reads 55
+  localparam int          FREE_PAGES_EMPTY = 55;
+  localparam logic [31:0] STATUS_IDLE      = 32'(FREE_PAGES_EMPTY) << 8;
+
   localparam int EXPECT_NONE  = 0;
   localparam int EXPECT_MUST  = 1;
   localparam int EXPECT_MAY   = 2;
@@ -54,6 +58,9 @@ module okavango_mb_tb;
   localparam int COUNT_DROP    = 3;
   localparam int COUNT_EITHER  = 4;    // PACKETS or DROPS, the interface leaves it open
   localparam int COUNT_UNKNOWN = 5;    // its port's counters are not compared
+  localparam int COUNT_SHORT   = 6;    // RUNTS if it found room, DROPS if not
+  localparam int COUNT_ANY     = 7;    // any one counter, or none
+  localparam int COUNT_GONE    = 8;    // DROPS, or none
 
   string test_name;
   bit    trace;
@@ -103,6 +110,10 @@ module okavango_mb_tb;
   logic           test_mode;
   logic [15:0]    scan_in;
   logic [15:0]    scan_out;
+
+  // The synchronized resets hold random values until two edges after the pins
+  // fall, so assertions stay off until every domain has been through reset
+  initial $assertoff;
 
   okavango_mb dut (
     .rx_clk        (rx_clk),
@@ -415,17 +426,22 @@ module okavango_mb_tb;
     int      count;
     int      first_edge;
     int      last_edge;
+    bit      discarded;
     realtime first_time;
     realtime last_time;
+    realtime fall;
+    realtime rise;
     port       = pk_port[id];
     first_edge = pk_first_edge[id];
     last_edge  = pk_last_edge[id];
     first_time = pk_start_time[id];
     last_time  = pk_commit_time[id];
 
+    // Only a packet that found room up to its last beat is a runt; one
+    // that may have found its FIFO full may be counted as a drop instead
     if (pk_length[id] < 64) begin
       expectation = EXPECT_NEVER;
-      count       = COUNT_RUNT;
+      count       = pk_flags[id][0] ? COUNT_SHORT : COUNT_RUNT;
     end else if (pk_length[id] > 1536) begin
       expectation = EXPECT_NEVER;
       count       = COUNT_DROP;
@@ -446,8 +462,10 @@ module okavango_mb_tb;
         count = COUNT_NONE;
       end
     end
+    discarded = 1'b0;
     if (rx_reset_count > 0 && last_edge > rx_rise_edge[rx_reset_count - 1] + 1) begin
       if (discard_pending[port]) begin
+        discarded = 1'b1;
         discard_pending[port] = 1'b0;
         expectation = EXPECT_NEVER;
         if (last_edge - rx_rise_edge[rx_reset_count - 1] <= 3) begin
@@ -457,6 +475,7 @@ module okavango_mb_tb;
           count = COUNT_DROP;
         end
       end else if (discard_maybe[port]) begin
+        discarded = 1'b1;
         discard_maybe[port] = 1'b0;
         if (expectation != EXPECT_NEVER)
           expectation = EXPECT_MAY;
@@ -464,24 +483,30 @@ module okavango_mb_tb;
       end
     end
 
-    // Core reset: last beats in the first 10 ns are dropped or committed and
-    // lost, later ones until the release are dropped, and a packet in
-    // progress in the first 10 ns after the release may go either way
+    // Core reset: the rx side of each FIFO is flushed from a point within
+    // 10 ns of the pin falling until one within 10 ns of it rising. A packet
+    // in progress when the flush begins counts one drop, one inside it none,
+    // and one still in progress when it ends one drop. Only a packet that
+    // starts 10 ns after the release is sure to be admitted as usual.
     for (int k = 0; k < core_reset_count; k++) begin
-      if (last_time >= core_fall_time[k] && last_time < core_fall_time[k] + CORE_RESET_WINDOW) begin
+      fall = core_fall_time[k];
+      rise = core_rise_time[k];
+      if (last_time < fall || first_time >= rise + CORE_RESET_WINDOW)
+        continue;
+      if (first_time < rise)
         expectation = EXPECT_NEVER;
-        if (count == COUNT_FATE)
-          count = COUNT_EITHER;
-      end else if (last_time >= core_fall_time[k] && last_time < core_rise_time[k]) begin
-        expectation = EXPECT_NEVER;
-        if (count == COUNT_FATE)
-          count = COUNT_DROP;
-      end else if (last_time >= core_rise_time[k] && first_time < core_rise_time[k] + CORE_RESET_WINDOW) begin
-        if (expectation != EXPECT_NEVER)
-          expectation = EXPECT_MAY;
-        if (count == COUNT_FATE)
-          count = COUNT_EITHER;
-      end
+      else if (expectation != EXPECT_NEVER)
+        expectation = EXPECT_MAY;
+      if (discarded || count == COUNT_NONE || count == COUNT_UNKNOWN)
+        continue;
+      if (last_time < fall + CORE_RESET_WINDOW || first_time >= rise)
+        count = COUNT_ANY;
+      else if (first_time < fall || last_time >= rise + CORE_RESET_WINDOW)
+        count = COUNT_DROP;
+      else if (first_time < fall + CORE_RESET_WINDOW || last_time >= rise)
+        count = COUNT_GONE;
+      else
+        count = COUNT_NONE;
     end
 
     pk_expect[id] = expectation;
@@ -1011,6 +1036,8 @@ module okavango_mb_tb;
     if (hclk_cycle - request_cycle > 10 + 4 && busy_bound)
       fail($sformatf("SNAPSHOT BUSY cleared %0d hclk cycles after the request", hclk_cycle - request_cycle));
     ahb_read(REG_STATUS, snap_status);
+    if (snap_status[14:8] > 7'(FREE_PAGES_EMPTY))
+      fail($sformatf("STATUS %h: FREE_PAGES %0d, more than %0d", snap_status, snap_status[14:8], FREE_PAGES_EMPTY));
     if (counters) begin
       ahb_read(REG_EGRESS, snap_egress);
       for (int p = 0; p < 4; p++) begin
@@ -1026,23 +1053,32 @@ module okavango_mb_tb;
   endfunction
 
   // Counters against the bench's own count, after a drain. Each last beat
-  // since the rx domain left reset counts once; where the interface leaves
-  // PACKETS or DROPS open, only their sum and bounds are compared.
+  // since the rx domain left reset counts at most once. Where the interface
+  // leaves the counter open, each counter is held between bounds and so is
+  // their sum.
   task automatic check_counters(input string what);
     int packets;
     int drops;
     int runts;
     int either;
+    int maybe_runts;
+    int any;
+    int gone;
     int unknown;
+    int total;
+    int counted;
     snapshot();
     if (snap_egress !== 32'(egress_left))
       fail($sformatf("%s: EGRESS_PACKETS %0d, expected %0d", what, snap_egress, egress_left));
     for (int p = 0; p < 4; p++) begin
-      packets = 0;
-      drops   = 0;
-      runts   = 0;
-      either  = 0;
-      unknown = 0;
+      packets     = 0;
+      drops       = 0;
+      runts       = 0;
+      either      = 0;
+      maybe_runts = 0;
+      any         = 0;
+      gone        = 0;
+      unknown     = 0;
       for (int id = 0; id < record_count; id++) begin
         if (pk_port[id] != p || pk_expect[id] == EXPECT_NONE || pk_commit_time[id] < rx_epoch_start)
           continue;
@@ -1050,6 +1086,9 @@ module okavango_mb_tb;
           COUNT_RUNT:    runts++;
           COUNT_DROP:    drops++;
           COUNT_EITHER:  either++;
+          COUNT_SHORT:   maybe_runts++;
+          COUNT_ANY:     any++;
+          COUNT_GONE:    gone++;
           COUNT_UNKNOWN: unknown++;
           COUNT_FATE: begin
             if (pk_fate[id] == FATE_DROPPED)
@@ -1066,17 +1105,22 @@ module okavango_mb_tb;
         $display("%s: port %0d counters not compared (%0d packets with an open count)", what, p, unknown);
         continue;
       end
-      if (snap_runts[p] !== 32'(runts))
-        fail($sformatf("%s: PORT%0d_RUNTS %0d, expected %0d", what, p, snap_runts[p], runts));
       drops += extra_drops[p];
-      if (either == 0) begin
+      total   = packets + drops + runts + either + maybe_runts;
+      counted = snap_packets[p] + snap_drops[p] + snap_runts[p];
+      if (either == 0 && maybe_runts == 0 && any == 0 && gone == 0) begin
         if (snap_packets[p] !== 32'(packets))
           fail($sformatf("%s: PORT%0d_PACKETS %0d, expected %0d", what, p, snap_packets[p], packets));
         if (snap_drops[p] !== 32'(drops))
           fail($sformatf("%s: PORT%0d_DROPS %0d, expected %0d", what, p, snap_drops[p], drops));
-      end else if (snap_packets[p] + snap_drops[p] !== 32'(packets + drops + either) || snap_packets[p] < packets || snap_drops[p] < drops) begin
-        fail($sformatf("%s: PORT%0d_PACKETS %0d and DROPS %0d, expected %0d and %0d with %0d more in either", what, p,
-                       snap_packets[p], snap_drops[p], packets, drops, either));
+        if (snap_runts[p] !== 32'(runts))
+          fail($sformatf("%s: PORT%0d_RUNTS %0d, expected %0d", what, p, snap_runts[p], runts));
+      end else if (counted < total || counted > total + any + gone
+                   || snap_packets[p] < packets || snap_packets[p] > packets + either + any
+                   || snap_runts[p] < runts || snap_runts[p] > runts + maybe_runts + any
+                   || snap_drops[p] < drops || snap_drops[p] > drops + either + maybe_runts + any + gone) begin
+        fail($sformatf("%s: PORT%0d_PACKETS %0d, DROPS %0d and RUNTS %0d, expected %0d, %0d and %0d, with %0d more in PACKETS or DROPS, %0d in RUNTS or DROPS, %0d in any or none and %0d in DROPS or none",
+                       what, p, snap_packets[p], snap_drops[p], snap_runts[p], packets, drops, runts, either, maybe_runts, any, gone));
       end
     end
     $display("%s: egress %0d, packets %0d %0d %0d %0d, drops %0d %0d %0d %0d, runts %0d %0d %0d %0d, status %h", what,
@@ -1178,6 +1222,7 @@ module okavango_mb_tb;
       #($urandom_range(999) / 100.0);
       core_rst_n = 1'b1;
     end
+    $asserton;
     bus_checks_on = 1'b1;
     core_cycles(60);
     checks_on = 1'b1;

@@ -3,7 +3,7 @@
 // =============================================================================
 
   // ===========================================================================
-  // Helpers
+  // Common tasks
   // ===========================================================================
 
   function automatic int first_ready_cycle(input int from_cycle);
@@ -66,14 +66,14 @@
     set_ready(0);
     set_phase(0);
 
-    // Stall until a snapshot shows the spill nearly full. Pages only fill while
-    // tx_tready is low, so while a snapshot still shows room for the largest
-    // packet and the reserve (12 pages), every packet committed a little
-    // before that request had been given its pages.
+    // Stall until a snapshot shows the spill nearly full (36 pages taken).
+    // Pages only fill while tx_tready is low, so while a snapshot still shows
+    // room for the largest packet and the reserve (12 pages), every packet
+    // committed a little before that request had been given its pages.
     complete_before = 0;
     polls = 0;
-    free  = 64;
-    while (free > 28) begin
+    free  = FREE_PAGES_EMPTY;
+    while (free > FREE_PAGES_EMPTY - 36) begin
       core_cycles(16);
       snapshot(1'b0);
       free = free_pages();
@@ -213,10 +213,44 @@
       fail($sformatf("%s: MAX_REFILL_CYCLES %0d, more than 6", what, snap_status[27:24]));
   endtask
 
+  // Four ports at line rate with tx_tready high throughout, started once the
+  // spill has drained so that no stall backlog is left. The rate is printed
+  // for information.
+  task automatic steady_overload_phase(input int phase);
+    int start;
+    int first;
+    int traffic_end;
+    int beats;
+    int cycles;
+    set_ready(1);
+    start = core_cycle;
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    traffic_end = core_cycle;
+    drain(20000);
+    first = start;
+    while (first < traffic_end && first < MAX_CYCLES && !beat_at_cycle[first])
+      first++;
+    beats  = 0;
+    cycles = 0;
+    for (int c = first; c <= traffic_end && c < MAX_CYCLES; c++) begin
+      if (ready_at_cycle[c]) begin
+        cycles++;
+        beats += beat_at_cycle[c];
+      end
+    end
+    $display("steady overload of 64 B packets: %0d beats in %0d cycles with tx_tready high, cycles %0d to %0d",
+             beats, cycles, first, traffic_end);
+    if (cycles == 0)
+      fail("steady overload: no egress beat while the ports were sending");
+    $display("FIGURE steady_64b_egress_beats_per_cycle %0.4f", cycles > 0 ? real'(beats) / real'(cycles) : 0.0);
+  endtask
+
   task automatic test_back_to_back();
     load_case("back_to_back");
     back_to_back_phase(0, 4'b0010, "one run of 64 B packets");
     back_to_back_phase(1, 4'b1111, "four ports of 64 B packets");
+    steady_overload_phase(2);
     check_counters("back to back");
   endtask
 
@@ -340,12 +374,26 @@
       for (int which = 0; which < 3; which++)
         expect_read(port_register(p, which), 32'h0, "port counter before any snapshot");
 
-    // An idle block has every spill page free
+    // An idle block has every spill page free but those set aside
     set_ready(1);
     core_cycles(10);
     snapshot();
-    if (snap_status !== 32'h0000_4000)
-      fail($sformatf("STATUS %h after start-up with tx_tready high: expected no spill mode, no open run and 64 free pages", snap_status));
+    if (snap_status !== STATUS_IDLE)
+      fail($sformatf("STATUS %h after start-up with tx_tready high: expected no spill mode, no open run and %0d free pages",
+                     snap_status, FREE_PAGES_EMPTY));
+
+    // A stall alone starts spill mode, with nothing in the spill
+    set_ready(0);
+    core_cycles(100);
+    snapshot(1'b0);
+    if (snap_status !== (STATUS_IDLE | 32'h1))
+      fail($sformatf("STATUS %h after 100 cycles of tx_tready low with an empty spill: expected spill mode, no open run and %0d free pages",
+                     snap_status, FREE_PAGES_EMPTY));
+    set_ready(1);
+    core_cycles(10);
+    snapshot(1'b0);
+    if (snap_status !== STATUS_IDLE)
+      fail($sformatf("STATUS %h with tx_tready high again and an empty spill: expected no spill mode", snap_status));
 
     // A read in the transfer right after a write to the same register
     ahb_write_read(REG_CONFIG, 32'h0055_AA33, data);
@@ -402,8 +450,8 @@
     wait_ports_idle(0, 20000);
     drain(20000);
     check_counters("registers");
-    if (snap_status[0] !== 1'b0 || snap_status[7:4] !== 4'd0 || snap_status[14:8] !== 7'd64)
-      fail($sformatf("STATUS %h when idle: expected no spill mode, no open run and 64 free pages", snap_status));
+    if (snap_status[0] !== 1'b0 || snap_status[7:4] !== 4'd0 || snap_status[14:8] !== 7'(FREE_PAGES_EMPTY))
+      fail($sformatf("STATUS %h when idle: expected no spill mode, no open run and %0d free pages", snap_status, FREE_PAGES_EMPTY));
 
     // A request while BUSY is ignored, so BUSY stays clear after the first
     ahb_write(REG_SNAPSHOT, 32'h1);

@@ -40,7 +40,7 @@ def test_four_beat_runt():
 
 
 def test_port_counters_and_room():
-    port = model.IngressPort(0)
+    port = model.IngressPort(0, discarding=False)
     assert port.offer(packet(0, 1, 60)) == "runt"
     assert port.offer(packet(0, 2, 1537)) == "oversize"
     for index in range(8):
@@ -56,10 +56,54 @@ def test_port_counters_and_room():
 
 
 def test_descriptor_entries_bound_short_packets():
-    port = model.IngressPort(1)
+    port = model.IngressPort(1, discarding=False)
     fates = [port.offer(packet(1, index, 64)) for index in range(33)]
     assert fates.count("accept") == 32
     assert fates[-1] == "full"
+
+
+def test_runt_without_room_is_a_drop():
+    port = model.IngressPort(2, discarding=False)
+    for index in range(8):
+        assert port.offer(packet(2, index, 256)) == "accept"
+    assert port.offer(packet(2, 20, 40)) == "full"
+    assert port.offer(packet(2, 21, 1)) == "runt"
+    assert (port.packets, port.drops, port.runts) == (8, 1, 1)
+    port.release()
+    assert port.offer(packet(2, 22, 40)) == "runt"
+    assert (port.packets, port.drops, port.runts) == (8, 1, 2)
+
+
+def test_runt_test_comes_before_room_at_the_last_beat():
+    port = model.IngressPort(2, discarding=False)
+    for index in range(7):
+        assert port.offer(packet(2, index, 256)) == "accept"
+    assert port.offer(packet(2, 10, 13 * 16)) == "accept"
+    assert port.used_beats == 125
+    assert port.offer(packet(2, 11, 63)) == "runt"
+    assert port.offer(packet(2, 12, 64)) == "full"
+    assert port.offer(packet(2, 13, 48)) == "runt"
+
+
+def test_descriptor_full_drops_a_runt():
+    port = model.IngressPort(3, discarding=False)
+    for index in range(32):
+        port.offer(packet(3, index, 64))
+    assert port.offer(packet(3, 40, 40)) == "full"
+    assert port.offer(packet(3, 41, 16)) == "runt"
+    assert (port.runts, port.drops) == (1, 1)
+
+
+def test_discard_after_power_up_and_rx_reset():
+    port = model.IngressPort(0)
+    assert port.offer(packet(0, 1, 256)) == "discard"
+    assert port.offer(packet(0, 2, 256)) == "accept"
+    assert (port.packets, port.drops, port.runts) == (1, 1, 0)
+    port.reset()
+    assert port.offer(packet(0, 3, 16)) == "discard"
+    assert port.offer(packet(0, 4, 16)) == "runt"
+    assert (port.packets, port.drops, port.runts) == (0, 1, 1)
+    assert len(port.committed) == 1
 
 
 # -----------------------------------------------------------------------------
@@ -186,7 +230,7 @@ def test_registers():
     registers.write(model.REG_ID, 0)
     assert registers.read(model.REG_ID) == model.ID_VALUE
     assert registers.read(0x014) == 0
-    port = model.IngressPort(2)
+    port = model.IngressPort(2, discarding=False)
     port.offer(packet(2, 1, 64))
     registers.capture([port], egress_packets=1, status=0x0401_3A11)
     assert registers.read(model.port_register(2, "packets")) == 1
