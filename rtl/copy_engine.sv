@@ -52,8 +52,9 @@ module copy_engine
   logic                             order_pop;
   logic [6:0]                       push_beats;
 
+  // Selected by the direct order, because the placement decides late in the cycle
   assign order_push = place_order | direct_order;
-  assign push_beats = place_order ? place_beats : direct_beats;
+  assign push_beats = direct_order ? direct_beats : place_beats;
   assign order_room = order_count != 3'(ORDERS);
 
   always_ff @(posedge clk) begin
@@ -62,7 +63,9 @@ module copy_engine
       order_tail  <= '0;
       order_count <= '0;
     end else begin
-      order_count <= order_count + 3'(order_push) - 3'(order_pop);
+      if (order_push != order_pop) begin
+        order_count <= order_push ? order_count + 3'd1 : order_count - 3'd1;
+      end
       if (order_push) begin
         order_tail <= order_tail + 2'd1;
       end
@@ -84,21 +87,27 @@ module copy_engine
   // ---------------------------------------------------------------------------
 
   logic [8:0] owed;
+  logic [6:0] owed_new;
   logic       pop_q;
   logic [1:0] buffer_count;
   logic [1:0] buffer_head;
   logic [1:0] buffer_tail;
   logic       buffer_pop;
 
-  assign beat_pop = (owed != '0) & ({1'b0, buffer_count} + 3'(pop_q) < 3'(BUFFER_BEATS));
+  // An order's beats join the owed count a cycle after the order, but count at once
+  // through owed_new, because the placement decides late in the cycle
+  assign beat_pop = ((owed != '0) | (owed_new != '0))
+                  & ({1'b0, buffer_count} + 3'(pop_q) < 3'(BUFFER_BEATS));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      owed  <= '0;
-      pop_q <= 1'b0;
+      owed     <= '0;
+      owed_new <= '0;
+      pop_q    <= 1'b0;
     end else begin
-      owed  <= owed + (order_push ? 9'(push_beats) : 9'd0) - 9'(beat_pop);
-      pop_q <= beat_pop;
+      owed     <= owed + 9'(owed_new) - 9'(beat_pop);
+      owed_new <= order_push ? push_beats : 7'd0;
+      pop_q    <= beat_pop;
     end
   end
 
@@ -148,13 +157,9 @@ module copy_engine
   logic [PAGE_BITS-1:0] page_now;
   logic                 last_beat;
   logic                 crossing;
-  logic                 order_start;
 
-  // Page, beat and last flag of the beat to write are held in registers, so that
-  // the grant only advances them
-  assign crossing  = (write_beat[3:0] == 4'd15) & ~last_beat;
-  assign last_beat = remaining == 7'd1;
-
+  // The last-beat and page-crossing flags of the beat to write are registers, so
+  // that the request leaves from flops and the grant only selects the next state
   assign write_req  = active & (buffer_count != '0) & (~crossing | next_page_valid);
   assign write_bank = write_beat[1:0];
   assign write_row  = {page_now, write_beat[3:2]};
@@ -162,16 +167,49 @@ module copy_engine
 
   assign buffer_pop  = write_grant;
   assign order_pop   = write_grant & last_beat;
-  assign order_start = (order_count != '0) & (~active | order_pop)
-                     & ~(order_pop & (order_count == 3'd1));
   assign write_done  = write_grant;
   assign write_page  = page_now;
   assign page_cross  = write_grant & crossing;
 
-  // The next order is fetched from the queue one entry past the head when the head leaves
-  logic [1:0] start_entry;
+  // The next order is the queue head when idle, and the entry behind it while the
+  // head is being copied
+  logic [1:0]           start_entry;
+  logic [6:0]           start_beats;
+  logic [PAGE_BITS-1:0] start_page;
 
-  assign start_entry = order_pop ? order_head + 2'd1 : order_head;
+  assign start_entry = active ? order_head + 2'd1 : order_head;
+  assign start_beats = order_beats[start_entry];
+  assign start_page  = order_page[start_entry];
+
+  // State after a granted write, formed from registers alone, so that the grant
+  // arriving late from the bank arbiter only selects it
+  logic                 step_start;
+  logic                 step_active;
+  logic [6:0]           step_beat;
+  logic [6:0]           step_remaining;
+  logic [PAGE_BITS-1:0] step_page;
+  logic                 step_last;
+  logic                 step_crossing;
+
+  assign step_start = last_beat & (order_count > 3'd1);
+
+  always_comb begin
+    if (step_start) begin
+      step_active    = 1'b1;
+      step_beat      = '0;
+      step_remaining = start_beats;
+      step_page      = start_page;
+      step_last      = start_beats == 7'd1;
+      step_crossing  = 1'b0;
+    end else begin
+      step_active    = ~last_beat;
+      step_beat      = write_beat + 7'd1;
+      step_remaining = remaining - 7'd1;
+      step_page      = crossing ? next_page : page_now;
+      step_last      = remaining == 7'd2;
+      step_crossing  = (write_beat[3:0] == 4'd14) & (remaining != 7'd2);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -179,19 +217,26 @@ module copy_engine
       write_beat <= '0;
       remaining  <= '0;
       page_now   <= '0;
-    end else if (order_start) begin
+      last_beat  <= 1'b0;
+      crossing   <= 1'b0;
+    end else if (write_grant) begin
+      active     <= step_active;
+      write_beat <= step_beat;
+      remaining  <= step_remaining;
+      page_now   <= step_page;
+      last_beat  <= step_last;
+      crossing   <= step_crossing;
+    end else if (!active && order_count != '0) begin
       active     <= 1'b1;
       write_beat <= '0;
-      remaining  <= order_beats[start_entry];
-      page_now   <= order_page[start_entry];
-    end else if (write_grant) begin
-      active     <= ~last_beat;
-      write_beat <= write_beat + 7'd1;
-      remaining  <= remaining - 7'd1;
-      if (crossing) begin
-        page_now <= next_page;
-      end
+      remaining  <= start_beats;
+      page_now   <= start_page;
+      last_beat  <= start_beats == 7'd1;
+      crossing   <= 1'b0;
     end
   end
+
+  one_order_source : assert property (@(posedge clk) disable iff (rst) !(place_order && direct_order));
+  grant_when_asked : assert property (@(posedge clk) disable iff (rst) write_grant |-> write_req);
 
 endmodule

@@ -125,116 +125,162 @@ module first_merge
   end
 
   // ---------------------------------------------------------------------------
-  // Pick: the oldest usable FIFO head, two cycles ahead of its placement
+  // Head copies, one cycle behind the port FIFOs
   // ---------------------------------------------------------------------------
 
-  logic                     pick_valid;
-  logic [NUM_PORTS-1:0]     pick_select;
-  logic [PORT_BITS-1:0]     pick_port;
-  logic [TS_BITS-1:0]       pick_ts;
-  logic [BYTES_BITS-1:0]    pick_bytes;
-  logic [6:0]               pick_beats;
-  logic [2:0]               pick_pages;
-  logic                     hold_valid;
-  logic [PORT_BITS-1:0]     hold_port;
-  logic [TS_BITS-1:0]       hold_ts;
-  logic [NUM_PORTS-1:0]     pop_q;
-  logic [NUM_PORTS-1:0]     usable;
-  logic [NUM_PORTS-1:0]     oldest;
-  logic [NUM_PORTS-1:0]     direct_take;
-  logic [NUM_PORTS-1:0][6:0] port_beats;
-  logic [NUM_PORTS-1:0][2:0] port_pages;
+  // The FIFO head registers sit far from this unit, so each head and the order of
+  // every pair of heads are registered here before the pick uses them. A head is
+  // stable until popped, so the copies are stale only in the cycle after a pop.
+  logic [NUM_PORTS-1:0]                  seen_valid;
+  logic [NUM_PORTS-1:0][TS_BITS-1:0]     seen_ts;
+  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]  seen_bytes;
+  logic [NUM_PORTS-1:0][6:0]             seen_beats;
+  logic [NUM_PORTS-1:0][2:0]             seen_pages;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   seen_lt;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   seen_le;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   seen_first;
 
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_usable
-    assign direct_take[p] = winner_fresh & winner_fifo & (winner_port == PORT_BITS'(p));
-    assign usable[p]      = spill_mode & head_valid[p] & ~pop_q[p] & ~direct_take[p]
-                          & ~(pick_valid & (pick_port == PORT_BITS'(p)))
-                          & ~(hold_valid & (hold_port == PORT_BITS'(p)));
-    assign head_taken[p]  = pop_q[p] | (pick_valid & (pick_port == PORT_BITS'(p)))
-                          | (hold_valid & (hold_port == PORT_BITS'(p)));
-
-    // Sizes of every head in parallel with the compare
-    assign port_beats[p] = 7'(head_bytes[p][BYTES_BITS-1:4]) + 7'(|head_bytes[p][3:0]);
-    assign port_pages[p] = 3'(port_beats[p][6:4]) + 3'(|port_beats[p][3:0]);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen_valid <= '0;
+    end else begin
+      seen_valid <= head_valid;
+    end
   end
 
-  // One compare per pair of ports; ties go to the lower port
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] head_first;
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_seen
+    logic [6:0] beats;
 
+    assign beats = 7'(head_bytes[p][BYTES_BITS-1:4]) + 7'(|head_bytes[p][3:0]);
+
+    always_ff @(posedge clk) begin
+      seen_ts[p]    <= head_ts[p];
+      seen_bytes[p] <= head_bytes[p];
+      seen_beats[p] <= beats;
+      seen_pages[p] <= 3'(beats[6:4]) + 3'(|beats[3:0]);
+    end
+  end
+
+  // One compare per pair of ports, kept as older and not newer; ties go to the lower port
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_head_row
     for (genvar j = 0; j < NUM_PORTS; j++) begin : g_head_col
       if (i < j) begin : g_upper
         logic [1:0] order;
-        assign order            = ts_order(head_ts[i], head_ts[j]);
-        assign head_first[i][j] = |order;
+        logic [1:0] order_q;
+        assign order = ts_order(head_ts[i], head_ts[j]);
+        always_ff @(posedge clk) begin
+          order_q <= order;
+        end
+        assign seen_lt[i][j]    = order_q[1];
+        assign seen_le[i][j]    = |order_q;
+        assign seen_first[i][j] = seen_le[i][j];
       end else if (i > j) begin : g_lower
-        assign head_first[i][j] = ~head_first[j][i];
+        assign seen_lt[i][j]    = ~seen_le[j][i];
+        assign seen_le[i][j]    = ~seen_lt[j][i];
+        assign seen_first[i][j] = seen_lt[i][j];
       end else begin : g_diagonal
-        assign head_first[i][j] = 1'b1;
+        assign seen_lt[i][j]    = 1'b0;
+        assign seen_le[i][j]    = 1'b1;
+        assign seen_first[i][j] = 1'b1;
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pick of the oldest usable head, and its compare with every run tail
+  // ---------------------------------------------------------------------------
+
+  logic                     hold_valid;
+  logic [NUM_PORTS-1:0]     hold_select;
+  logic [PORT_BITS-1:0]     hold_port;
+  logic [TS_BITS-1:0]       hold_ts;
+  logic [NUM_PORTS-1:0]     pop_q;
+  logic [NUM_PORTS-1:0]     pop_last;
+  logic [NUM_PORTS-1:0]     usable;
+  logic [NUM_PORTS-1:0]     oldest;
+  logic [NUM_PORTS-1:0]     direct_take;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_usable
+    assign direct_take[p] = winner_fresh & winner_fifo & (winner_port == PORT_BITS'(p));
+    assign usable[p]      = spill_mode & seen_valid[p] & ~pop_q[p] & ~pop_last[p] & ~direct_take[p]
+                          & ~(hold_valid & hold_select[p]);
+    assign head_taken[p]  = pop_q[p] | (hold_valid & hold_select[p]);
   end
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       oldest[i] = usable[i];
       for (int j = 0; j < NUM_PORTS; j++) begin
-        if (j != i && usable[j] && !head_first[i][j]) begin
+        if (j != i && usable[j] && !seen_first[i][j]) begin
           oldest[i] = 1'b0;
         end
       end
     end
   end
 
-  logic [PORT_BITS-1:0]  oldest_port;
-  logic [TS_BITS-1:0]    oldest_ts;
+  // Every head is compared with every run tail while the pick is made, so the pick
+  // only selects the results
+  logic [NUM_PORTS-1:0][NUM_RUNS-1:0][1:0] head_tail_order;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_head_tail
+    for (genvar r = 0; r < NUM_RUNS; r++) begin : g_run
+      assign head_tail_order[p][r] = ts_order(run_tail[r], seen_ts[p]);
+    end
+  end
+
+  // The placement in progress is compared too, because its tail reaches the run table
+  // only at the edge that ends it. Its head is still a seen head, so the pair order
+  // serves.
+  logic [NUM_PORTS-1:0] prior_lt;
+  logic [NUM_PORTS-1:0] prior_le;
 
   always_comb begin
-    oldest_port = '0;
-    oldest_ts   = '0;
+    prior_lt = '0;
+    prior_le = '0;
+    for (int q = 0; q < NUM_PORTS; q++) begin
+      if (hold_select[q]) begin
+        prior_lt = prior_lt | seen_lt[q];
+        prior_le = prior_le | seen_le[q];
+      end
+    end
+  end
+
+  logic [PORT_BITS-1:0]   pick_port;
+  logic [TS_BITS-1:0]     pick_ts;
+  logic [BYTES_BITS-1:0]  pick_bytes;
+  logic [NUM_RUNS-1:0]    pick_tail_lt;
+  logic [NUM_RUNS-1:0]    pick_tail_le;
+  logic                   pick_prior_lt;
+  logic                   pick_prior_le;
+  logic [6:0]             pick_beats;
+  logic [2:0]             pick_pages;
+
+  always_comb begin
+    pick_port     = '0;
+    pick_ts       = '0;
+    pick_bytes    = '0;
+    pick_beats    = '0;
+    pick_pages    = '0;
+    pick_tail_lt  = '0;
+    pick_tail_le  = '0;
+    pick_prior_lt = 1'b0;
+    pick_prior_le = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (oldest[p]) begin
-        oldest_port = oldest_port | PORT_BITS'(p);
-        oldest_ts   = oldest_ts | head_ts[p];
+        pick_port     = pick_port | PORT_BITS'(p);
+        pick_ts       = pick_ts | seen_ts[p];
+        pick_bytes    = pick_bytes | seen_bytes[p];
+        pick_beats    = pick_beats | seen_beats[p];
+        pick_pages    = pick_pages | seen_pages[p];
+        pick_prior_lt = pick_prior_lt | prior_lt[p];
+        pick_prior_le = pick_prior_le | prior_le[p];
+        for (int r = 0; r < NUM_RUNS; r++) begin
+          pick_tail_lt[r] = pick_tail_lt[r] | head_tail_order[p][r][1];
+          pick_tail_le[r] = pick_tail_le[r] | (|head_tail_order[p][r]);
+        end
       end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pick_valid <= 1'b0;
-    end else begin
-      pick_valid <= |usable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pick_select <= oldest;
-    pick_port   <= oldest_port;
-    pick_ts     <= oldest_ts;
-  end
-
-  // The picked head cannot be popped before its own placement, so its size is read
-  // from the FIFO again in the next cycle
-  always_comb begin
-    pick_bytes = '0;
-    pick_beats = '0;
-    pick_pages = '0;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      if (pick_select[p]) begin
-        pick_bytes = pick_bytes | head_bytes[p];
-        pick_beats = pick_beats | port_beats[p];
-        pick_pages = pick_pages | port_pages[p];
-      end
-    end
-  end
-
-  pick_kept : assert property (@(posedge clk) disable iff (rst)
-    pick_valid |-> head_valid[pick_port] && !head_pop[pick_port]);
-
-  // ---------------------------------------------------------------------------
-  // Tail compares, one cycle ahead of the placement
-  // ---------------------------------------------------------------------------
 
   logic [BYTES_BITS-1:0]    hold_bytes;
   logic [6:0]               hold_beats;
@@ -252,36 +298,28 @@ module first_merge
       hold_valid <= 1'b0;
       placed_q   <= 1'b0;
     end else begin
-      hold_valid <= pick_valid & ~direct_take[pick_port];
+      hold_valid <= |usable;
       placed_q   <= place_valid;
     end
   end
 
-  // The placement in progress is compared too, because its tail reaches the run table
-  // only at the edge that ends it
-  logic [1:0]               prior_order;
-  logic [NUM_RUNS-1:0][1:0] tail_order;
-
-  assign prior_order = ts_order(hold_ts, pick_ts);
-
-  for (genvar r = 0; r < NUM_RUNS; r++) begin : g_tail_order
-    assign tail_order[r] = ts_order(run_tail[r], pick_ts);
-  end
-
   always_ff @(posedge clk) begin
+    hold_select   <= oldest;
     hold_port     <= pick_port;
     hold_ts       <= pick_ts;
     hold_bytes    <= pick_bytes;
     hold_beats    <= pick_beats;
     hold_pages    <= pick_pages;
-    hold_prior_lt <= prior_order[1];
-    hold_prior_le <= |prior_order;
+    hold_tail_lt  <= pick_tail_lt;
+    hold_tail_le  <= pick_tail_le;
+    hold_prior_lt <= pick_prior_lt;
+    hold_prior_le <= pick_prior_le;
     placed_run_q  <= chosen;
-    for (int r = 0; r < NUM_RUNS; r++) begin
-      hold_tail_lt[r] <= tail_order[r][1];
-      hold_tail_le[r] <= |tail_order[r];
-    end
   end
+
+  hold_kept : assert property (@(posedge clk) disable iff (rst)
+    hold_valid |-> head_valid[hold_port] && !head_pop[hold_port] && head_ts[hold_port] == hold_ts
+                && seen_ts[hold_port] == hold_ts);
 
   // ---------------------------------------------------------------------------
   // Placement: the open run with the newest tail not newer than the pick
@@ -357,11 +395,11 @@ module first_merge
 
   assign place_direct   = |(chosen & slot_free);
   assign desc_page_need = ~place_direct & |(chosen & chain_needs_page);
-  assign cancel         = direct_take[hold_port];
+  assign cancel         = |(direct_take & hold_select);
   assign pages_ok_plain = free_pages >= 7'(hold_pages) + 7'(PAGE_RESERVE);
   assign pages_ok_page  = free_pages >= 7'(hold_pages) + 7'(PAGE_RESERVE + 1);
   assign pages_ok       = desc_page_need ? pages_ok_page : pages_ok_plain;
-  assign room_ok        = first_page_valid[hold_port] & order_room[hold_port]
+  assign room_ok        = |(first_page_valid & order_room & hold_select)
                         & (place_direct | (desc_write_room & (~desc_page_need | desc_page_valid)));
   assign place_valid    = hold_valid & spill_mode & ~cancel & (any_fit | any_free) & pages_ok & room_ok;
 
@@ -371,7 +409,7 @@ module first_merge
 
   // Copy order to the port's engine
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_order
-    assign order_valid[p] = place_valid & (hold_port == PORT_BITS'(p));
+    assign order_valid[p] = place_valid & hold_select[p];
   end
   assign order_beats = hold_beats;
 
@@ -382,9 +420,11 @@ module first_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       pop_q        <= '0;
+      pop_last     <= '0;
       insert_valid <= 1'b0;
     end else begin
       pop_q        <= order_valid | direct_take;
+      pop_last     <= pop_q;
       insert_valid <= place_valid & place_direct;
     end
   end

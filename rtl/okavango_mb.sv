@@ -5,7 +5,7 @@
 module okavango_mb
   import okavango_pkg::*;
 #(
-  parameter int NUM_RUNS = 8
+  parameter int NUM_RUNS = 6
 ) (
   // Ingress, rx_clk
   input  logic           rx_clk,
