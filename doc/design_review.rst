@@ -174,6 +174,14 @@ The following changes to the plan were made during design, each for the case giv
        acknowledge to 0, and the hclk side, which has not yet seen the reset, takes that as the
        answer and loads the values of snapshot 1 as new ones.
      - test=reset_core, test=reset_ahb, test=reset_rx, test=reset_min
+   * - C6
+     - The egress keeps a skid buffer of four beats behind the output register, and the streamer
+       issues bank reads against a credit count of five, so no stage behind the output register
+       sees ``tx_tready``, registered or not.
+     - A spill read takes three cycles from the bank's input register to the read data register.
+       With two entries and a registered ``tx_tready``, reads already in flight when
+       ``tx_tready`` falls have nowhere to go, and a beat is lost or the issue rate halves.
+     - test=order (``tx_tready`` random every cycle), test=back_to_back
 
 3 Second reading of the plan
 ============================
@@ -198,8 +206,10 @@ testbench run and the flow run through global placement.
        while a backlog drains. Every beat passes the spill, so steady overload stays under one
        beat a cycle. Streaming live packets from the FIFOs would remove the limit, but that is a
        change of the architecture and has not been made.
-     - test=workload, which prints ``steady_egress_beats_per_cycle``
-     - open, 0.92 under continuing IMIX overload in the first testbench run
+     - test=workload, which prints ``steady_egress_beats_per_cycle``, and test=back_to_back,
+       which prints ``steady_64b_egress_beats_per_cycle``
+     - open and listed: 0.93 under continuing IMIX overload and 0.72 with 64 B packets, against
+       one beat a cycle (bench on commit 6decded)
    * - S2
      - A packet moving from a FIFO head into a run is for a few cycles neither a FIFO head nor a
        standing run head, so a newer packet can win in that gap.
@@ -209,10 +219,12 @@ testbench run and the flow run through global placement.
    * - S3
      - Timing shift mode with ``test_mode`` held at 1 leaves the flops behind clock gates with no
        clock in OpenSTA-based analysis.
-     - The flow's constraints leave ``test_mode`` free, so shift paths behind gates are timed and
-       repaired, and only sign-off's shift mode holds it at 1.
+     - The shift mode's constraints hold ``scan_en`` at 1 and leave ``test_mode`` free, so every
+       register behind a gate keeps its clock in the analysis. An open gate delays the clock as
+       an enabled one does, so nothing is lost by leaving it free. The flow's constraints leave
+       both free, so shift paths get hold repair.
      - sign-off timing in shift mode at SS and FF
-     - not run yet, due at the first full sign-off
+     - fixed in the constraints; the shift-mode sign-off at both corners is not run yet
    * - S4
      - An asynchronous assertion of ``rx_rst_n`` close to a commit edge can corrupt pointers that
        must survive the reset.
@@ -224,17 +236,18 @@ testbench run and the flow run through global placement.
 4 Known misses
 ==============
 
-The testbench runs listed below fail at present.
+Every testbench run passes on commit 6decded. The misses below stand in the sign-off's list of
+open items with their figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 25 75
 
-   * - Run
+   * - Item
      - Reason
-   * - test=drops
-     - Runt counting when a packet finds no room. It is expected to pass once the testbench
-       follows the rule of the interface specification, section 3.2.
-   * - test=registers
-     - The expected value of ``FREE_PAGES``. It is expected to pass once the testbench follows
-       the interface specification, section 6.2.
+   * - steady overload rate
+     - Case S1: 0.72 egress beats a cycle with 64 B packets and 0.93 with IMIX while the ports
+       keep sending, against one beat a cycle. The drain figure of the sustained workload is 1.
+   * - cell count
+     - About 63,000 cells at synthesis with ``NUM_RUNS`` = 6, against about 50,000 planned. The
+       descriptor FIFOs in flops and the all-pairs compare of the second merge account for it.

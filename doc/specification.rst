@@ -21,11 +21,11 @@ layout, and flat timing across a hierarchy does not apply.
 
 The sizing parameter ``NUM_RUNS`` is the number of open runs. It bounds how many bursts the spill
 holds, not the rate. It may be set between 6 and 12 after the first synthesis, to bring the cell
-count nearest the 50,000 cells that the requirements give for the placed block. With
-``NUM_RUNS`` = 8 the trial synthesis gives about 70,000 cells, and the first placement of that
-netlist holds about 81,000 standard cells, tap cells and repair buffers included. Most of the
-excess lies in the descriptor FIFOs, which are kept in flops (4 x 32 entries of 75 bits), and in
-the second merge's compare of every candidate pair. These are trial figures.
+count nearest the 50,000 cells that the requirements give for the placed block. Each run costs
+about 3,500 cells, and the trial synthesis gave 62,762 cells at 6, 69,793 at 8 and 83,846 at 12,
+so ``NUM_RUNS`` is 6. Most of the excess over 50,000 lies in the descriptor FIFOs, which are kept
+in flops (4 x 32 entries of 75 bits), and in the second merge's compare of every candidate pair.
+These are trial figures, and the miss against the planned size is an open item.
 
 Ports, registers, packet rules and the ordering guarantee are given in the Okavango-MB interface
 specification and are not repeated here.
@@ -143,12 +143,16 @@ timestamp is the newest one not newer than the packet's. Equal tails go to the l
 fits, it opens the lowest free run, and if no run is free it waits. Because the timestamps of each
 port rise, one burst opens at most four runs.
 
-The first merge is a three-stage pipeline. It picks the oldest usable head in one cycle, compares
-the pick with every run tail in the next, and places it in the third, while the next pick is
-already under way, so it still makes one placement a cycle. A head is not usable while it is
-picked, held for placement or being popped, so one port is picked at most every fifth cycle. Four
-beats at 0.727 beats a cycle take 5.5 cycles, so a port of back-to-back 64-byte packets is served
-at line rate.
+The first merge is a three-stage pipeline. The first stage copies every FIFO head into a register
+of its own, with the order of every pair of heads. The second picks the oldest usable head and, in
+the same cycle, selects its compare against every run tail, since every head is compared with every
+tail in parallel. The third places the pick while the next pick is already under way, so the first
+merge still makes one placement a cycle. From a head showing to its placement takes two cycles, and
+its pop reaches the FIFO three cycles after it shows. A head is not usable while it is held for
+placement, being popped, or in the cycle after its pop, so one port is picked at most every fifth
+cycle. Four beats at 0.727 beats a cycle take 5.5 cycles, so a port of back-to-back 64-byte packets
+is served at line rate. A FIFO head can win the second merge directly in the cycle in which the
+first merge picks it; that pick is then cancelled at placement.
 
 A placement reserves the packet's data pages, and a descriptor page when the run's chain needs a
 new one. It happens only while the unreserved pages number at least the pages needed plus a reserve
@@ -187,8 +191,8 @@ which any of these holds:
 
 a. an open run has no descriptor in its slot 0, unless its only descriptor is being written
    straight into the slots, in which case that packet still stands among the FIFO heads,
-b. the oldest candidate is a FIFO head that the first merge has picked, holds for placement or is
-   popping, or a popped head kept as a blocking candidate,
+b. the oldest candidate is a FIFO head that the first merge holds for placement or is popping, or
+   a popped head kept as a blocking candidate,
 c. the oldest candidate is a FIFO head and the unreserved pages are fewer than it needs, or its
    port has no first page or no free copy order entry,
 d. the winner register is still full,
