@@ -48,21 +48,36 @@ define run-floorplan
 	  $(LAYPNR) -no_init -exit tools/write_def.tcl > $(FLOW_BUILD)/floorplan/write_def.log 2>&1
 endef
 
+# Global placement with the chains stitched, then the flow's repair and
+# legalization, so that keep-outs and port paths are judged where they apply
 define run-place
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	PLACED_DB=$(abspath $(ORFS_RESULTS))/3_3_place_gp.odb PLACED_OUT=$(abspath $(FLOW_BUILD))/placed \
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
+	PLACED_DB=$(abspath $(ORFS_RESULTS))/3_5_place_dp.odb PLACED_OUT=$(abspath $(FLOW_BUILD))/placed \
 	  FLOW_SDC=$(abspath flow/constraints/flow.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYPNR) -no_init -threads $(THREADS) -exit tools/placed.tcl > $(FLOW_BUILD)/placed.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/placed.log; exit 1; }
 	sed -n '/^== summary/,$$p' $(FLOW_BUILD)/placed.log
 endef
 
-# Clock tree, routing and the final views; the GDS is merged by the stock flow
+# Clock tree and routing. Extraction refuses a layout with router violations,
+# so the stage fails on any that remain.
+define run-route
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-route
+	grep -E '^\[INFO CTS-0901\]|^\[INFO RSZ-0032\]' $(ORFS_LOGS)/4_1_cts.log || true
+	grep -E '^\[INFO GRT-9038\]|^\[INFO GRT-9010\]' $(ORFS_LOGS)/5_1_grt.log | tail -2 || true
+	violations=$$(grep -c '^violation type' $(ORFS_REPORTS)/5_route_drc.rpt || true); \
+	  echo "router violations: $$violations"; test "$$violations" -eq 0
+	touch $@
+endef
+
+# Final report, DEF and GDS. The final report writes the DEF before it
+# extracts parasitics, and without the routing obstructions of the routing
+# stage. The stock flow merges the GDS from that DEF, with the macros left
+# empty, and its pin shapes already stand on the kit's pin datatype.
 define run-final
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-route do-finish do-gds
+	$(ORFS) do-finish do-gds
 	mkdir -p $(FLOW_BUILD)/final
-	LAYOUT_DB=$(abspath $(ORFS_RESULTS))/6_final.odb LAYOUT_DEF=$(abspath $(FLOW_BUILD))/final/okavango_mb.def \
-	  $(LAYPNR) -no_init -exit tools/write_def.tcl > $(FLOW_BUILD)/final/write_def.log 2>&1
+	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD)/final/okavango_mb.def
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final/okavango_mb.gds
 endef
 
