@@ -17,7 +17,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final eqcheck early check-floorplan check-flow bench signoff ci FORCE
+.PHONY: all synth floorplan place final eqcheck early check-floorplan check-flow bench test signoff ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -59,7 +59,7 @@ $(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.inputs
 	$(run-floorplan)
 	touch $@
 
-# Through global placement, with the scan chains stitched
+# Through detailed placement, with the scan chains stitched
 place: $(PLACED)/okavango_mb.def
 $(PLACED)/okavango_mb.def: $(FLOW_BUILD)/place.inputs
 	$(run-place)
@@ -82,16 +82,25 @@ check-floorplan: $(PLACED)/okavango_mb.def
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench
 
+# Model and check-script tests
+test:
+	python3 -m pytest -q tests
+
 # -----------------------------------------------------------------------------
 # Flow log checks
 # -----------------------------------------------------------------------------
 
 # Fails on an unconstrained end, a constraint that matches nothing, an illegal
-# macro or an unconnected supply, as the flow's logs report them.
+# macro or an unconnected supply, as the logs of the floorplan and placement
+# stages report them.
 FLOW_FAULTS = unconstrained endpoint|not found|nothing is named|names nothing|illegal macro|unconnected supply
+FLOW_LOGS   = $(SYNTH_DIR)/synth.log $(FLOW_BUILD)/placed.log \
+  $(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+    3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp,$(ORFS_LOGS)/$(stage).log)
 
 check-flow: $(PLACED)/okavango_mb.def
-	if grep -iE '$(FLOW_FAULTS)' $(SYNTH_DIR)/synth.log $(FLOW_BUILD)/placed.log $(ORFS_LOGS)/*.log; then \
+	for log in $(FLOW_LOGS); do test -s $$log || { echo "check-flow: $$log is missing"; exit 1; }; done
+	if grep -iE '$(FLOW_FAULTS)' $(FLOW_LOGS); then \
 	  echo "check-flow: the flow reported the faults above"; exit 1; fi
 	grep -E '^(macro|supply) faults: +0$$' $(FLOW_BUILD)/placed.log | wc -l | grep -qx 2
 	echo "check-flow: no fault reported"
@@ -101,7 +110,7 @@ check-flow: $(PLACED)/okavango_mb.def
 # -----------------------------------------------------------------------------
 
 # Every step runs, also after a failed one, and the run ends on a count.
-CI_STEPS = bench check-flow eqcheck early check-floorplan
+CI_STEPS = test bench check-flow eqcheck early check-floorplan
 
 ci:
 	passed=0; failed=0; \
@@ -118,3 +127,18 @@ $(FLOW_BUILD)/final/okavango_mb.def: $(PLACED)/okavango_mb.def
 
 signoff: final
 	signoff run $(SIGNOFF)
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# -----------------------------------------------------------------------------
+
+.PHONY: route gds
+route: $(FLOW_BUILD)/route.done
+$(FLOW_BUILD)/route.done: $(PLACED)/okavango_mb.def
+	$(run-route)
+
+# The final views start from the routed layout.
+$(FLOW_BUILD)/final/okavango_mb.def: $(FLOW_BUILD)/route.done
+
+gds: $(FLOW_BUILD)/final/okavango_mb.gds
+$(FLOW_BUILD)/final/okavango_mb.gds: $(FLOW_BUILD)/final/okavango_mb.def

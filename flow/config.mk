@@ -54,6 +54,10 @@ export IO_CONSTRAINTS      = $(FLOW_DIR)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
 export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
 
+# Keep-out of 1 um beside each macro, which sets the 16.5 um channels
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -73,3 +77,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
+# Clock tree and routing stages
+# -----------------------------------------------------------------------------
+
+# Clock tree: LVT buffers, macro clock pins on the register tree
+export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Skew schedule: L0 as first measured at SS, and the early groups' offsets
+export CLOCK_SCHEDULE_L0       = 203
+export CLOCK_SCHEDULE_SPILL    = 80
+export CLOCK_SCHEDULE_PREFETCH = 40
+
+# Routing: register file pins leave on M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
+
+# Final report and GDS
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/okavango_mb.v"
-def   = "build/flow/final/okavango_mb.def"
-gds   = "build/flow/final/okavango_mb.gds"
+def   = "build/route/final/okavango_mb.def"
+gds   = "build/route/final/okavango_mb.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -11,6 +11,30 @@ if {[info exists ::env(FLOORPLAN_PLAN)] && $::env(FLOORPLAN_PLAN) ne ""} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Pin edges on an M5 track
+# The register file's M4 obstruction leaves a 0.1 um gap behind its pins, in
+# which its M4 supply pins begin. With an M5 track inside that gap, the router
+# drops pin vias there and shorts them to the supply pins. Each macro with
+# such a gap is shifted by less than one pitch to put an M5 track on its pin
+# edge. Macros whose obstruction covers their pins stay on their slots, since
+# the spill banks abut.
+set m5_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_tracks [$m5_grid getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch  [expr {[lindex $m5_tracks 1] - $m5_origin}]
+proc on_m5_track {edge} {
+  upvar 1 m5_origin origin m5_pitch pitch
+  return [expr {$origin + round(double($edge - $origin) / $pitch) * $pitch}]
+}
+
+proc gap_behind_pins {master} {
+  set nearest [$master getWidth]
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M4"} { set nearest [expr {min($nearest, [$box xMin])}] }
+  }
+  return [expr {$nearest > 0}]
+}
+
 # Slots by instance name
 set placed {}
 foreach inst [$block getInsts] {
@@ -40,6 +64,16 @@ foreach inst [$block getInsts] {
     error "macros.tcl: slot $slot is unknown or taken, for $name"
   }
   lassign [dict get $fp_macro_slots $slot] x y orient
+  if {[gap_behind_pins [$inst getMaster]]} {
+    set x_dbu [expr {round($x * $dbu)}]
+    if {$orient eq "MY"} {
+      set width [[$inst getMaster] getWidth]
+      set x_dbu [expr {[on_m5_track [expr {$x_dbu + $width}]] - $width}]
+    } else {
+      set x_dbu [on_m5_track $x_dbu]
+    }
+    set x [expr {double($x_dbu) / $dbu}]
+  }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   dict set placed $slot $name

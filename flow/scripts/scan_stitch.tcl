@@ -71,6 +71,12 @@ while {$given > $chain_count} {
   incr given -1
 }
 
+# Centre of an instance or pin
+proc centre {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # Order within a domain
 # The domain is cut into horizontal bands of equal flop count, one per chain.
 # Each band is walked in strips of 5 um, alternately west to east and back.
@@ -78,8 +84,8 @@ proc location_order {flops bands} {
   upvar 1 dbu dbu
   set points {}
   foreach inst $flops {
-    set box [$inst getBBox]
-    lappend points [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [centre $inst] x y
+    lappend points [list $inst $x $y]
   }
   set points [lsort -integer -index 2 $points]
   set chains {}
@@ -106,23 +112,27 @@ proc location_order {flops bands} {
   return $chains
 }
 
-# A first stage found at an end changes places with the nearest other flop.
-proc clear_chain_ends {chain pattern} {
-  foreach end {0 end} {
-    set last_index [expr {[llength $chain] - 1}]
-    set index [expr {$end eq "0" ? 0 : $last_index}]
-    set step [expr {$end eq "0" ? 1 : -1}]
-    if {![regexp $pattern [[lindex $chain $index] getName]]} { continue }
-    for {set other [expr {$index + $step}]} {$other >= 0 && $other <= $last_index} {incr other $step} {
-      if {![regexp $pattern [[lindex $chain $other] getName]]} {
-        set moved [lindex $chain $other]
-        set chain [lreplace $chain $other $other [lindex $chain $index]]
-        set chain [lreplace $chain $index $index $moved]
-        break
-      }
+# Chain ends beside the scan pins
+# The first and last flop of each chain are the free flops of its domain
+# nearest to its scan_in and scan_out pins, so that the port paths stay short.
+# A synchronizer's first stage is never taken.
+proc nearest_flop {flops taken bterm pattern} {
+  lassign [centre $bterm] px py
+  set best ""
+  set best_distance 0
+  foreach inst $flops {
+    if {[dict exists $taken $inst] || [regexp $pattern [$inst getName]]} { continue }
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
     }
   }
-  return $chain
+  if {$best eq ""} {
+    error "scan_stitch.tcl: no flop left to end a chain at [$bterm getName]"
+  }
+  return $best
 }
 
 # Port nets, past any port buffer
@@ -138,8 +148,19 @@ proc scan_in_net {bterm} {
   return $net
 }
 
-proc drive_scan_out {bterm net} {
+# The last flop drives its scan_out pin through a buffer of its own beside it,
+# so that the wire to the pin stays off the flop's functional net.
+proc drive_scan_out {bterm net flop index} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  if {$master eq "NULL"} { error "scan_stitch.tcl: BUFx2_ASAP7_75t_R is not loaded" }
+  set buffer [odb::dbInst_create $block $master scan_out_buffer_$index]
+  set buffered [odb::dbNet_create $block scan_out_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $buffer setLocation {*}[$flop getLocation]
+  $buffer setPlacementStatus PLACED
+
   set port_net [$bterm getNet]
   set driver ""
   foreach term [$port_net getITerms] {
@@ -149,12 +170,13 @@ proc drive_scan_out {bterm net} {
     set input [[$driver getInst] findITerm A]
     set old [$input getNet]
     $input disconnect
-    $input connect $net
+    $input connect $buffered
   } else {
     set old $port_net
     $bterm disconnect
-    $bterm connect $net
+    $bterm connect $buffered
   }
+
   # Tie cells left without a load go.
   if {$old ne "NULL"} {
     foreach term [$old getITerms] {
@@ -173,13 +195,31 @@ set report {}
 set chain_index 0
 set new_nets 0
 foreach clock [lsort [dict keys $domains]] {
-  foreach chain [location_order [dict get $domains $clock] [dict get $shares $clock]] {
-    set chain [clear_chain_ends $chain $first_stage_pattern]
+  set flops [dict get $domains $clock]
+  set chain_total [dict get $shares $clock]
+  set ends [dict create]
+  set taken [dict create]
+  for {set k 0} {$k < $chain_total} {incr k} {
+    set index [expr {$chain_index + $k}]
+    foreach side {in out} {
+      set bterm [$block findBTerm "scan_${side}\[$index\]"]
+      if {$bterm eq "NULL"} {
+        error "scan_stitch.tcl: scan_${side}\[$index\] is missing"
+      }
+      set inst [nearest_flop $flops $taken $bterm $first_stage_pattern]
+      dict set taken $inst 1
+      dict set ends $index,$side $inst
+    }
+  }
+  set rest {}
+  foreach inst $flops {
+    if {![dict exists $taken $inst]} { lappend rest $inst }
+  }
+
+  foreach middle [location_order $rest $chain_total] {
+    set chain [concat [list [dict get $ends $chain_index,in]] $middle [list [dict get $ends $chain_index,out]]]
     set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
     set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-      error "scan_stitch.tcl: scan ports of chain $chain_index are missing"
-    }
     set previous [scan_in_net $scan_in]
     foreach inst $chain {
       set si [$inst findITerm SI]
@@ -192,12 +232,22 @@ foreach clock [lsort [dict keys $domains]] {
         $qn connect $previous
       }
     }
-    drive_scan_out $scan_out $previous
-    lappend report [format "chain %2d  %-9s %5d flops  %s .. %s" $chain_index $clock [llength $chain] \
-      [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    drive_scan_out $scan_out $previous [lindex $chain end] $chain_index
+
+    lassign [centre $scan_in] ix iy
+    lassign [centre [lindex $chain 0]] fx fy
+    lassign [centre $scan_out] ox oy
+    lassign [centre [lindex $chain end]] lx ly
+    set in_distance [expr {(abs($fx - $ix) + abs($fy - $iy)) / double($dbu)}]
+    set out_distance [expr {(abs($lx - $ox) + abs($ly - $oy)) / double($dbu)}]
+    lappend report [format "chain %2d  %-9s %5d flops  %s (%.1f um) .. %s (%.1f um)" $chain_index $clock \
+      [llength $chain] [[lindex $chain 0] getName] $in_distance [[lindex $chain end] getName] $out_distance]
     incr chain_index
   }
 }
+
+# Supplies of the new buffers
+global_connect
 
 set file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $file [join $report \n]
