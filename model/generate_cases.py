@@ -158,6 +158,10 @@ def case_drops():
     return traffic
 
 
+# Packets of 16k + 1 beats end with one beat on a page of their own
+PAGE_END_LENGTHS = [272, 528, 257, 1040, 264]
+
+
 def case_back_to_back():
     traffic = Traffic("back_to_back", 404)
     for index in range(40):
@@ -168,13 +172,61 @@ def case_back_to_back():
     for port in range(4):
         for index in range(300):
             traffic.add(port, 64, phase=2 if index == 0 else None, flags=MAY_DROP)
+    for port in range(4):
+        lengths = PAGE_END_LENGTHS[port:] + PAGE_END_LENGTHS[:port]
+        for index, length in enumerate(lengths[:3]):
+            traffic.add(port, length, gap=port, phase=3 if index == 0 else None)
     return traffic
+
+
+# Port offsets of the timestamps within a phase, newest first, so that
+# older packets arrive behind newer runs. They differ in every 4-bit slice
+# from bit 12 up to bit 39.
+WIDE_OFFSETS = [0xE7_B3D1_9000, 0xA4_6F2C_5000, 0x5B_9E07_A000, 0x12_C5A8_3000]
+WIDE_ORDERS = [(0, 1, 2, 3), (3, 1, 0, 2), (2, 0, 3, 1)]
+
+
+def phase_timestamp(phase, offset, start):
+    return TIMESTAMP_BASE + PHASE_STEP * (phase + 1) + offset + 4 * start
+
+
+def wide_burst(traffic, phase, order, count=12):
+    """Every port at line rate with short packets, each port's timestamps
+    offset so that `order` lists the ports from newest to oldest."""
+    for rank, port in enumerate(order):
+        offset = WIDE_OFFSETS[rank]
+        start = port
+        for index in range(count):
+            length = traffic.random.choice([64, 64, 72, 80])
+            traffic.add(port, length, gap=port if index == 0 else 0, phase=phase if index == 0 else None,
+                        flags=MAY_DROP, timestamp=phase_timestamp(phase, offset, start))
+            start = traffic.clock[port]
+
+
+def refill_probe(traffic, phase, plug_port, long_port, count):
+    """One run per port, opened in port order: a long packet from `plug_port`
+    first fills the streamer, then ports 0 to 3 each open a run with an
+    older timestamp than the last. Every port but `long_port` sends one
+    packet, and `long_port` sends `count` back to back."""
+    traffic.add(plug_port, 1536, phase=phase, timestamp=phase_timestamp(phase, 0x100, 0))
+    for port in range(4):
+        start = 150 + 20 * port
+        gap = start - traffic.clock[port] if traffic.phase[port] == phase else start
+        for index in range(count if port == long_port else 1):
+            traffic.add(port, 64, gap=gap, phase=phase,
+                        timestamp=phase_timestamp(phase, WIDE_OFFSETS[port], start))
+            gap = 0
+            start = traffic.clock[port]
 
 
 def case_bursts():
     traffic = Traffic("bursts", 505)
     line_rate(traffic, range(4), 150, phase=0, flags=MAY_DROP)
     line_rate(traffic, range(4), 150, phase=1, flags=MAY_DROP)
+    for index, order in enumerate(WIDE_ORDERS):
+        wide_burst(traffic, 2 + index, order)
+    refill_probe(traffic, 5, plug_port=3, long_port=2, count=10)
+    refill_probe(traffic, 6, plug_port=2, long_port=3, count=16)
     return traffic
 
 

@@ -310,6 +310,46 @@ def merge_order(packets, decision_ps, distance_ps=ORDER_DISTANCE_CYCLES * CORE_P
 
 
 # -----------------------------------------------------------------------------
+# Runs of the first merge
+# -----------------------------------------------------------------------------
+
+class RunTable:
+    """Placement of packets into sorted runs, at packet level.
+
+    A packet joins the open run whose tail is the newest one not newer than
+    its timestamp, equal tails going to the lower run, or opens the lowest
+    free run. A win takes the oldest run head, and a run closes when its
+    last packet is won.
+    """
+
+    def __init__(self, size):
+        self.runs = [None] * size
+        self.most = 0
+
+    def open_count(self):
+        return sum(run is not None for run in self.runs)
+
+    def place(self, timestamp):
+        fitting = [index for index, run in enumerate(self.runs) if run is not None and run[-1] <= timestamp]
+        if fitting:
+            index = max(fitting, key=lambda i: (self.runs[i][-1], -i))
+            self.runs[index].append(timestamp)
+        else:
+            index = self.runs.index(None)
+            self.runs[index] = [timestamp]
+        self.most = max(self.most, self.open_count())
+        return index
+
+    def win(self):
+        heads = [(run[0], index) for index, run in enumerate(self.runs) if run is not None]
+        _, index = min(heads)
+        self.runs[index].pop(0)
+        if not self.runs[index]:
+            self.runs[index] = None
+        return index
+
+
+# -----------------------------------------------------------------------------
 # Registers
 # -----------------------------------------------------------------------------
 

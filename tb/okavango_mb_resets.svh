@@ -199,6 +199,37 @@
   // reset_core
   // ===========================================================================
 
+  // The core captures a snapshot only once it leaves reset, so BUSY reads 1
+  // until then, and the captured egress count is one made after the reset
+  task automatic snapshot_in_core_reset();
+    logic [31:0] data;
+    int          polls;
+    int          in_reset;
+    #(10.0);
+    ahb_write(REG_SNAPSHOT, 32'h1);
+    polls    = 0;
+    in_reset = 0;
+    do begin
+      ahb_read(REG_SNAPSHOT, data);
+      polls++;
+      if (!core_rst_n) begin
+        in_reset++;
+        if (data[0] !== 1'b1) begin
+          fail($sformatf("SNAPSHOT read %h while core_rst_n was low: BUSY cleared before the core answered", data));
+          break;
+        end
+      end
+    end while (data[0] !== 1'b0 && polls < 100);
+    if (data[0] !== 1'b0)
+      fail("SNAPSHOT BUSY still set 100 reads after a request made during a core reset");
+    if (in_reset < 2)
+      fail($sformatf("only %0d reads of BUSY fell within the core reset", in_reset));
+    ahb_read(REG_EGRESS, data);
+    if (data > 32'(egress_left))
+      fail($sformatf("EGRESS_PACKETS %0d in a snapshot requested during a core reset, but only %0d packets left after it",
+                     data, egress_left));
+  endtask
+
   task automatic test_reset_core();
     int first;
     load_case("reset_core");
@@ -226,14 +257,20 @@
     busy_bound = 1'b1;
     check_counters("after the core reset");
 
-    // Again at the minimum length while the egress is stalled and the spill full
+    // Again at the minimum length while the egress is stalled and the spill
+    // full, with a snapshot requested while the core is in reset
     set_ready(0);
     set_phase(2);
     rx_cycles(300);
     random_delay(core_period);
-    assert_core_reset();
-    #(RESET_MIN_NS);
-    release_core_reset();
+    fork
+      begin
+        assert_core_reset();
+        #(RESET_MIN_NS);
+        release_core_reset();
+      end
+      snapshot_in_core_reset();
+    join
     wait_ports_idle(2, 20000);
     drain(20000);
     set_phase(3);

@@ -128,6 +128,9 @@
     $display("workload: drain of %0d packets from cycle %0d to %0d, %0d beats; steady %0d beats in %0d cycles",
              backlog, drain_start, drain_end, window_beats, steady_beats, steady_cycles);
     $display("FIGURE egress_beats_per_cycle %0.4f", real'(window_beats) / real'(drain_end - drain_start + 1));
+    if (window_beats != drain_end - drain_start + 1)
+      fail($sformatf("workload: %0d beats in the %0d cycles of the drain of complete packets, not one a cycle",
+                     window_beats, drain_end - drain_start + 1));
     $display("FIGURE steady_egress_beats_per_cycle %0.4f", steady_cycles > 0 ? real'(steady_beats) / real'(steady_cycles) : 0.0);
     $display("FIGURE drain_cycles %0d", drain_end - drain_start + 1);
   endtask
@@ -211,6 +214,10 @@
     $display("FIGURE max_refill_cycles %0d", snap_status[27:24]);
     if (snap_status[27:24] > 6)
       fail($sformatf("%s: MAX_REFILL_CYCLES %0d, more than 6", what, snap_status[27:24]));
+
+    // A run held more than one packet, so a refill of at least one cycle ended
+    if (snap_status[27:24] == 0)
+      fail($sformatf("%s: MAX_REFILL_CYCLES 0, although runs of several packets were won", what));
   endtask
 
   // Four ports at line rate with tx_tready high throughout, started once the
@@ -251,34 +258,80 @@
     back_to_back_phase(0, 4'b0010, "one run of 64 B packets");
     back_to_back_phase(1, 4'b1111, "four ports of 64 B packets");
     steady_overload_phase(2);
+    back_to_back_phase(3, 4'b1111, "packets ending one beat into a page");
     check_counters("back to back");
   endtask
 
   // ===========================================================================
-  // bursts: runs opened by one IMIX burst
+  // bursts: runs opened by bursts, and refills measured in one run
   // ===========================================================================
+
+  // Runs opened by one burst during a stall, then drained
+  task automatic burst_phase(input int phase, inout int most);
+    snapshot(1'b0);
+    set_ready(0);
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    core_cycles(100);
+    drain(20000);
+    snapshot(1'b0);
+    $display("burst %0d: MAX_OPEN_RUNS %0d", phase, snap_status[19:16]);
+    if (snap_status[19:16] > most)
+      most = snap_status[19:16];
+    if (snap_status[19:16] > 4)
+      fail($sformatf("burst %0d opened %0d runs, more than four", phase, snap_status[19:16]));
+    if (snap_status[19:16] == 0)
+      fail($sformatf("burst %0d opened no run although tx_tready was low", phase));
+  endtask
+
+  // A long packet fills the streamer during a stall, so that every later
+  // packet is placed, and ports 0 to 3 then open runs 0 to 3 in turn
+  task automatic refill_probe_start(input int phase);
+    set_ready(0);
+    core_cycles(100);
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    core_cycles(100);
+    snapshot(1'b0);
+    if (snap_status[7:4] !== 4'd4)
+      fail($sformatf("refill probe %0d: OPEN_RUNS %0d, expected one run for each port", phase, snap_status[7:4]));
+  endtask
 
   task automatic test_bursts();
     int most;
     load_case("bursts");
     most = 0;
-    for (int phase = 0; phase < 2; phase++) begin
-      snapshot(1'b0);
-      set_ready(0);
-      set_phase(phase);
-      wait_ports_idle(phase, 20000);
-      core_cycles(100);
-      drain(20000);
-      snapshot(1'b0);
-      $display("burst %0d: MAX_OPEN_RUNS %0d", phase, snap_status[19:16]);
-      if (snap_status[19:16] > most)
-        most = snap_status[19:16];
-      if (snap_status[19:16] > 4)
-        fail($sformatf("burst %0d opened %0d runs, more than four", phase, snap_status[19:16]));
-      if (snap_status[19:16] == 0)
-        fail($sformatf("burst %0d opened no run although tx_tready was low", phase));
-    end
+
+    // Two IMIX bursts, then three whose ports are far apart in time
+    for (int phase = 0; phase < 5; phase++)
+      burst_phase(phase, most);
     $display("FIGURE max_open_runs %0d", most);
+
+    // Only the run of port 2 holds more than one packet, so only it refills
+    refill_probe_start(5);
+    drain(20000);
+    snapshot(1'b0);
+    if (snap_status[19:16] !== 4'd4)
+      fail($sformatf("refill probe 5: MAX_OPEN_RUNS %0d, expected 4", snap_status[19:16]));
+    if (snap_status[27:24] == 0)
+      fail("refill probe 5: MAX_REFILL_CYCLES 0, although the run of port 2 refilled");
+
+    // Run 3 refills and stops with its head standing. A capture restarts the
+    // longest refill, so the next snapshot, with no win in between, reads 0.
+    refill_probe_start(6);
+    set_ready(1);
+    core_cycles(55);
+    set_ready(0);
+    core_cycles(150);
+    snapshot(1'b0);
+    if (snap_status[7:4] !== 4'd4)
+      fail($sformatf("refill probe 6: OPEN_RUNS %0d after a short drain, so run 3 no longer holds a packet", snap_status[7:4]));
+    if (snap_status[27:24] == 0)
+      fail("refill probe 6: MAX_REFILL_CYCLES 0, although the run of port 3 refilled");
+    snapshot(1'b0);
+    if (snap_status[27:24] !== 4'd0)
+      fail($sformatf("refill probe 6: MAX_REFILL_CYCLES %0d at a snapshot after a stall with no win since the previous one", snap_status[27:24]));
+    drain(20000);
     check_counters("bursts");
   endtask
 

@@ -2,6 +2,7 @@
 # test_model.py : checks of the packet-level reference model
 # =============================================================================
 
+import random
 import subprocess
 import sys
 from pathlib import Path
@@ -274,3 +275,38 @@ def test_case_records_decode():
         port = word >> 120
         length = (word >> 92) & 0xFFF
         assert port < 4 and 1 <= length < 4096
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+def test_runs_open_in_order_of_falling_timestamps():
+    table = model.RunTable(6)
+    assert [table.place(ts) for ts in (400, 300, 200, 100)] == [0, 1, 2, 3]
+    assert table.place(150) == 3
+    assert table.place(450) == 0
+    assert table.win() == 3
+
+
+def test_rising_ports_never_hold_more_than_four_runs():
+    for seed in range(300):
+        rng = random.Random(seed)
+        table = model.RunTable(8)
+        last = [rng.randrange(1 << 20) for _ in range(model.NUM_PORTS)]
+        for _ in range(200):
+            if table.open_count() and rng.random() < 0.4:
+                table.win()
+                continue
+            port = rng.randrange(model.NUM_PORTS)
+            last[port] += rng.choice([1, 4, rng.randrange(1, 1 << 16)])
+            table.place(last[port])
+        assert table.most <= 4, seed
+
+
+def test_a_falling_port_can_open_a_fifth_run():
+    table = model.RunTable(6)
+    for ts in (400, 300, 200, 100, 50):
+        table.place(ts)
+    assert table.most == 5
+
