@@ -233,6 +233,15 @@ testbench run and the flow run through global placement.
      - test=reset_min, test=reset_rx
      - handled by C3
 
+   * - S5
+     - With the timestamps of every port rising, the placement rule never opens more than four
+       runs at once, so runs 4 and 5 of ``NUM_RUNS`` = 6 never open and the open runs do not
+       bound the bursts held, as the requirements assume.
+     - Stated in the specification, section 2.3. The extra runs serve a port whose timestamps
+       fall (a stepped time counter). ``NUM_RUNS`` stays within the allowed 6 to 12.
+     - test=bursts, with a phase of falling timestamps
+     - stated; the requirements' reading is listed as a difference
+
 4 Known misses
 ==============
 

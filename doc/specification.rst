@@ -19,8 +19,8 @@ with 12 SRAM macros. The core_clk skew schedule spans the spill, prefetch and me
 boundary, so no partition is needed. Timing, the schedule and IR drop are signed off on the flat
 layout, and flat timing across a hierarchy does not apply.
 
-The sizing parameter ``NUM_RUNS`` is the number of open runs. It bounds how many bursts the spill
-holds, not the rate. It may be set between 6 and 12 after the first synthesis, to bring the cell
+The sizing parameter ``NUM_RUNS`` is the number of open runs. It bounds how far the timestamps
+of the ports may fall out of step, not the rate (section 2.3). It may be set between 6 and 12 after the first synthesis, to bring the cell
 count nearest the 50,000 cells that the requirements give for the placed block. Each run costs
 about 3,500 cells, and the trial synthesis gave 62,762 cells at 6, 69,793 at 8 and 83,846 at 12,
 so ``NUM_RUNS`` is 6. Most of the excess over 50,000 lies in the descriptor FIFOs, which are kept
@@ -140,8 +140,15 @@ prefetcher, descriptor writes and the copy engines, which it serves in turn.
 
 In spill mode the first merge takes the oldest FIFO head and appends it to the open run whose tail
 timestamp is the newest one not newer than the packet's. Equal tails go to the lower run. If no run
-fits, it opens the lowest free run, and if no run is free it waits. Because the timestamps of each
-port rise, one burst opens at most four runs.
+fits, it opens the lowest free run, and if no run is free it waits.
+
+A new run opens only for a packet older than every open tail. While the timestamps of every port
+rise, a strictly falling sequence of placed packets takes at most one packet from each port, so
+no more than four runs are open at any time, however many bursts the spill holds. Runs beyond
+four open only when a port's timestamps fall, for example when the MAC steps its time counter
+back, and ``NUM_RUNS`` bounds how many such steps the spill can hold before the first merge waits
+for a run to empty. The requirements' reading that the open runs bound the bursts held does not
+hold for this placement rule.
 
 The first merge is a three-stage pipeline. The first stage copies every FIFO head into a register
 of its own, with the order of every pair of heads. The second picks the oldest usable head and, in
