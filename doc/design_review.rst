@@ -187,7 +187,7 @@ The following changes to the plan were made during design, each for the case giv
 ============================
 
 A second reading of the plan found the cases below. Their status is given as of the first
-testbench run and the flow run through global placement.
+testbench run and the flow run through detailed placement.
 
 .. list-table::
    :header-rows: 1

@@ -817,6 +817,12 @@ In the first floorplan the west pins stand about 0.195 um apart, and the east pi
 The core_clk pin lies at the west end of the south edge, and the spill banks, merges and egress,
 which carry most of its load, lie east of it.
 
+The registers behind each 10 um stretch of port pins are placed in a box beside those pins, so
+that every port path is one short wire. In the first legalized placement the egress output
+registers stood 7.8 um from their pins on average (15.5 um at most), and the ingress input
+registers 7.7 um (16.5 um at most). The AHB inputs reach their registers only through the address
+decode, so they have no box.
+
 9 Power grid
 ============
 
@@ -933,7 +939,9 @@ and the drop of the chip grid adds to it.
 The design has full scan with 16 chains. Each chain lies within one clock domain. The chains are
 shared out among the domains by flop count, at least one each, which gave 8 chains in core_clk,
 7 in rx_clk and 1 in hclk in the first placement. The chains are stitched by location after the
-first global placement, with ``scan_in[i]`` and ``scan_out[i]`` for chain i. No chain ends on the
+first global placement, with ``scan_in[i]`` and ``scan_out[i]`` for chain i. Each chain starts
+and ends on the flop of its domain nearest its scan pins, and its last flop drives the pin through
+a buffer placed beside it, so the pin's wire loads no functional output. No chain ends on the
 first stage of a synchronizer, because that flop must drive nothing but the second stage. The RTL
 declares the scan ports and ties ``scan_out`` low until the chains are stitched.
 
@@ -946,9 +954,10 @@ load. The second-merge registers and the port registers are not gated, because t
 scheduled groups or port budgets.
 
 The timer passes no clock edge through a gate whose test enable is held at 1, which would leave the
-gated flops untimed in shift mode. The flow's shift constraints therefore hold ``scan_en`` at 1 and
-leave ``test_mode`` free, so that shift paths behind the gates are timed and repaired for hold, and
-only sign-off's shift mode holds ``test_mode`` at 1. SRAMs, clock gates and synchronizers are
+gated flops untimed in shift mode. The shift mode's constraints therefore hold ``scan_en`` at 1 and
+leave ``test_mode`` free, in sign-off as in the flow. An open gate delays the clock as an enabled
+one does, so the shift paths behind the gates are timed alike. The flow's own constraints leave
+both controls free, so that shift paths are repaired for hold. SRAMs, clock gates and synchronizers are
 instantiated only through their wrappers (``fifo_ram``, ``spill_ram``, ``clock_gate``,
 ``sync_bits``, ``reset_sync``).
 
@@ -961,8 +970,8 @@ skew, each scheduled group's latency, hold-buffer area, SLVT share, scan shift t
 and a four-state reset simulation. Each miss stands in ``signoff/pending`` with its figure.
 
 The targets and their measured values are given in the following table. The testbench and the
-flow through global placement have been run, and no sign-off run has been made yet, so every value
-but the starting utilization is open.
+flow through detailed placement have been run, and no full sign-off run has been made yet, so every
+value but the starting utilization is open.
 
 .. list-table::
    :header-rows: 1
