@@ -79,8 +79,9 @@ check-floorplan: $(PLACED)/okavango_mb.def
 	  --floorplan-def $(FLOW_BUILD)/floorplan/okavango_mb.def --config flow/config.mk \
 	  --lef $(LAYOUT_LEFS) --chains
 
+# Lock, design and testbench, with the mutants since the first passing bench
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS)
 
 # Model and check-script tests
 test:

@@ -10,7 +10,8 @@ Each file holds one packet a line as 32 hex digits, read by $readmemh:
     bits 119:104  idle rx_clk cycles before the first beat
     bits 103:92   length in bytes
     bits  79:72   phase: the port waits until the testbench reaches it
-    bits  71:64   flags: bit 0 marks a packet that may find its FIFO full
+    bits  71:64   flags: bit 0 marks a packet that may find its FIFO full,
+                  bit 1 one from a port whose timestamps fall in its phase
     bits  63:0    timestamp of the first beat
 
 The payload of the packet on line n (from 0) uses seed n + 1.
@@ -30,6 +31,7 @@ TIMESTAMP_BASE = 0x5A00_0000_0000_0000
 PHASE_STEP = 1 << 40
 END_RECORD = "ff" + "0" * 30
 MAY_DROP = 1
+UNORDERED = 2
 
 # Classic IMIX sizes and weights, with a share of uniform lengths
 IMIX = [(64, 7), (594, 4), (1518, 1)]
@@ -66,9 +68,12 @@ class Traffic:
 
     def check(self):
         last = {}
-        for port, _, length, phase, _, timestamp, _ in self.records:
+        seen = set()
+        for port, _, length, phase, flags, timestamp, _ in self.records:
             assert 1 <= length < 4096, length
-            assert last.get(port, -1) < timestamp, "timestamps must rise per port"
+            assert flags & UNORDERED or last.get(port, -1) < timestamp, "timestamps must rise per port"
+            assert (port, timestamp) not in seen, "the testbench matches packets by port and timestamp"
+            seen.add((port, timestamp))
             last[port] = timestamp
 
     def ordered(self):
@@ -219,6 +224,39 @@ def refill_probe(traffic, phase, plug_port, long_port, count):
             start = traffic.clock[port]
 
 
+# Placements of the step-back phase as (port, timestamp offset), one every
+# STEP_BACK_SPACING rx_clk cycles behind a long packet of port 1. Port 2 steps
+# back five times and opens runs 0 to 5. Port 3 then fills run 5 past half a
+# descriptor page, port 1 joins run 4, and the heads of ports 0 and 3 come
+# last, older than every tail with all runs open, so they wait in their FIFOs
+# and meet heads of runs 4 and 5 in the second merge that are newer by less
+# than 256 ticks.
+STEP_BACK_PLUG = (1, 0x100)
+STEP_BACK_PLACEMENTS = (
+    [(2, 0x5000), (2, 0x4000), (2, 0x3000), (2, 0x2000), (2, 0x1000), (2, 0x0800)]
+    + [(3, 0x0810 + 0x10 * index) for index in range(16)]
+    + [(1, 0x1010), (1, 0x1020), (1, 0x1030), (1, 0x1040)]
+    + [(0, 0x1038), (3, 0x103A), (2, 0x10F0), (1, 0x1050)]
+    + [(0, 0x1039), (3, 0x103C)]
+)
+STEP_BACK_PORT = 2
+STEP_BACK_START = 150
+STEP_BACK_SPACING = 24
+
+
+def step_back(traffic, phase):
+    """A stall in which one port's timestamps fall, so that more than four
+    runs open. Packets of the falling port are marked UNORDERED."""
+    plug_port, plug_offset = STEP_BACK_PLUG
+    traffic.add(plug_port, 1536, phase=phase, timestamp=phase_timestamp(phase, plug_offset, 0))
+    for index, (port, offset) in enumerate(STEP_BACK_PLACEMENTS):
+        start = STEP_BACK_START + STEP_BACK_SPACING * index
+        gap = start - traffic.clock[port] if traffic.phase[port] == phase else start
+        flags = UNORDERED if port == STEP_BACK_PORT else 0
+        traffic.add(port, 64, gap=gap, phase=phase, flags=flags,
+                    timestamp=phase_timestamp(phase, offset, 0))
+
+
 def case_bursts():
     traffic = Traffic("bursts", 505)
     line_rate(traffic, range(4), 150, phase=0, flags=MAY_DROP)
@@ -227,6 +265,7 @@ def case_bursts():
         wide_burst(traffic, 2 + index, order)
     refill_probe(traffic, 5, plug_port=3, long_port=2, count=10)
     refill_probe(traffic, 6, plug_port=2, long_port=3, count=16)
+    step_back(traffic, 7)
     return traffic
 
 

@@ -88,6 +88,7 @@ class Packet:
     gap: int = 0
     sequence: int = 0
     commit_time: int = None
+    ordered: bool = True
 
     @property
     def beats(self):
@@ -268,18 +269,24 @@ def order_violations(departures, distance_ps=ORDER_DISTANCE_CYCLES * CORE_PERIOD
     B of another port when A's timestamp is older and A's last ingress beat
     (its commit_time) came at least `distance_ps` before B's beat R. Equal
     timestamps may leave in either order, and one port's packets leave in
-    arrival order. Returns (earlier, later, reason) for each violation.
+    arrival order. A packet whose `ordered` is false comes from a port whose
+    timestamps fell, which has no ordering guarantee: it is left out of both
+    rules, as the earlier and as the later packet, and only its delivery and
+    content remain to check. Returns (earlier, later, reason) for each
+    violation.
     """
     violations = []
     marks = rule_marks(departures)
     last_of_port = {}
     for position, (packet, _) in enumerate(departures):
+        if not packet.ordered:
+            continue
         previous = last_of_port.get(packet.port)
         if previous is not None and previous.sequence > packet.sequence:
             violations.append((previous, packet, "port order"))
         last_of_port[packet.port] = packet
         for (earlier, _), mark in zip(departures[:position], marks[:position]):
-            if earlier.port == packet.port or mark is None:
+            if earlier.port == packet.port or not earlier.ordered or mark is None:
                 continue
             if packet.timestamp < earlier.timestamp and packet.commit_time + distance_ps <= mark:
                 violations.append((earlier, packet, "older packet left later"))
@@ -318,8 +325,9 @@ class RunTable:
 
     A packet joins the open run whose tail is the newest one not newer than
     its timestamp, equal tails going to the lower run, or opens the lowest
-    free run. A win takes the oldest run head, and a run closes when its
-    last packet is won.
+    free run. With every run open and none fitting, the packet waits at its
+    FIFO head and takes part in the second merge from there. A win takes the
+    oldest run head, and a run closes when its last packet is won.
     """
 
     def __init__(self, size):
@@ -330,19 +338,31 @@ class RunTable:
         return sum(run is not None for run in self.runs)
 
     def place(self, timestamp):
+        """Index of the run that takes `timestamp`, or None when it waits."""
         fitting = [index for index, run in enumerate(self.runs) if run is not None and run[-1] <= timestamp]
         if fitting:
             index = max(fitting, key=lambda i: (self.runs[i][-1], -i))
             self.runs[index].append(timestamp)
-        else:
+        elif None in self.runs:
             index = self.runs.index(None)
             self.runs[index] = [timestamp]
+        else:
+            return None
         self.most = max(self.most, self.open_count())
         return index
 
-    def win(self):
-        heads = [(run[0], index) for index, run in enumerate(self.runs) if run is not None]
-        _, index = min(heads)
+    def win(self, waiting=()):
+        """Takes the oldest of the run heads and of the `waiting` FIFO heads.
+
+        Returns the index of the run won, or None when a waiting FIFO head is
+        the oldest, which the caller then removes. Ties go to the lower run,
+        and runs come before FIFO heads.
+        """
+        heads = [(run[0], 0, index) for index, run in enumerate(self.runs) if run is not None]
+        heads += [(timestamp, 1, 0) for timestamp in waiting]
+        _, kind, index = min(heads)
+        if kind == 1:
+            return None
         self.runs[index].pop(0)
         if not self.runs[index]:
             self.runs[index] = None

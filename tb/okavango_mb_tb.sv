@@ -290,6 +290,7 @@ module okavango_mb_tb;
   int           pk_count      [MAX_RECORDS];
   int           pk_fate       [MAX_RECORDS];
   bit           pk_lost       [MAX_RECORDS];
+  bit           pk_matched    [MAX_RECORDS];
   int           pk_first_edge [MAX_RECORDS];
   int           pk_last_edge  [MAX_RECORDS];
   realtime      pk_start_time [MAX_RECORDS];
@@ -334,6 +335,7 @@ module okavango_mb_tb;
       pk_count[id]     = COUNT_NONE;
       pk_fate[id]      = FATE_OPEN;
       pk_lost[id]      = 1'b0;
+      pk_matched[id]   = 1'b0;
       port_records[pk_port[id]][port_record_count[pk_port[id]]] = id;
       port_record_count[pk_port[id]]++;
       record_count++;
@@ -668,32 +670,45 @@ module okavango_mb_tb;
     return $sformatf("packet %0d (port %0d, ts %h, %0d B)", id, pk_port[id], pk_timestamp[id], pk_length[id]);
   endfunction
 
+  // A packet from a port whose timestamps fall has no ordering guarantee
+  function automatic bit unordered(input int id);
+    return pk_flags[id][1];
+  endfunction
+
   // Finds the sent packet of `port` with timestamp `ts`. Packets queued ahead
-  // of it can no longer leave, because one port's packets keep their order.
+  // of it can no longer leave, because one port's packets keep their order,
+  // unless they or the packet found come from a port whose timestamps fell.
   function automatic int match_packet(input int port, input logic [63:0] ts);
     int found;
+    int id;
     found = -1;
     for (int i = queue_head[port]; i < queue_tail[port]; i++) begin
-      if (pk_timestamp[port_queue[port][i]] == ts) begin
+      if (!pk_matched[port_queue[port][i]] && pk_timestamp[port_queue[port][i]] == ts) begin
         found = i;
         break;
       end
     end
     if (found < 0)
       return -1;
-    for (int i = queue_head[port]; i < found; i++) begin
-      int skipped;
-      skipped = port_queue[port][i];
-      if (pk_fate[skipped] != FATE_OPEN)
-        continue;
-      if (pk_expect[skipped] == EXPECT_MUST) begin
-        fail($sformatf("%s never left, and a later packet of its port did", describe(skipped)));
-        must_outstanding--;
+    id = port_queue[port][found];
+    if (!unordered(id)) begin
+      for (int i = queue_head[port]; i < found; i++) begin
+        int skipped;
+        skipped = port_queue[port][i];
+        if (pk_fate[skipped] != FATE_OPEN || pk_matched[skipped] || unordered(skipped))
+          continue;
+        if (pk_expect[skipped] == EXPECT_MUST) begin
+          fail($sformatf("%s never left, and a later packet of its port did", describe(skipped)));
+          must_outstanding--;
+        end
+        pk_fate[skipped] = FATE_DROPPED;
       end
-      pk_fate[skipped] = FATE_DROPPED;
     end
-    queue_head[port] = found + 1;
-    return port_queue[port][found];
+    pk_matched[id] = 1'b1;
+    while (queue_head[port] < queue_tail[port]
+           && (pk_matched[port_queue[port][queue_head[port]]] || pk_fate[port_queue[port][queue_head[port]]] != FATE_OPEN))
+      queue_head[port]++;
+    return id;
   endfunction
 
   // Ordering rule of the interface specification, section Rules. Packet A,
@@ -705,9 +720,12 @@ module okavango_mb_tb;
   // is 0 where the rule makes no statement.
   function automatic void check_order(input int id);
     realtime limit;
+    if (unordered(id))
+      return;
     limit = pk_commit_time[id] + order_distance_ns;
     for (int j = departure_count - 1; j >= 0 && departure_time[j] >= limit; j--) begin
-      if (departure_port[j] != pk_port[id] && departure_ts[j] > pk_timestamp[id] && departure_mark[j] >= limit) begin
+      if (departure_port[j] != pk_port[id] && departure_ts[j] > pk_timestamp[id] && departure_mark[j] >= limit
+          && !unordered(departure_id[j])) begin
         fail($sformatf("order: %s, last beat at %0.3f ns, left at %0.3f ns after %s, which is newer and whose beat R left at %0.3f ns, %0.1f core_clk periods after that last beat",
                        describe(id), pk_commit_time[id], $realtime, describe(departure_id[j]), departure_mark[j],
                        (departure_mark[j] - pk_commit_time[id]) / core_period));
@@ -832,7 +850,7 @@ module okavango_mb_tb;
       for (int i = queue_head[p]; i < queue_tail[p]; i++) begin
         int id;
         id = port_queue[p][i];
-        if (pk_fate[id] != FATE_OPEN)
+        if (pk_fate[id] != FATE_OPEN || pk_matched[id])
           continue;
         if (pk_expect[id] == EXPECT_MUST)
           must_outstanding--;

@@ -297,6 +297,26 @@
       fail($sformatf("refill probe %0d: OPEN_RUNS %0d, expected one run for each port", phase, snap_status[7:4]));
   endtask
 
+  // Port 2 steps back five times during a stall and opens all six runs
+  // (NUM_RUNS is 6 in the specification). The last heads of ports 0 and 3
+  // are older than every tail then, so they wait in their FIFOs and meet runs
+  // 4 and 5 in the second merge when the stall ends. Port 2 loses its
+  // ordering guarantee, and the other ports keep theirs.
+  task automatic step_back_phase(input int phase);
+    set_ready(0);
+    core_cycles(100);
+    snapshot(1'b0);
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    core_cycles(100);
+    snapshot(1'b0);
+    $display("step back %0d: OPEN_RUNS %0d, MAX_OPEN_RUNS %0d", phase, snap_status[7:4], snap_status[19:16]);
+    if (snap_status[7:4] !== 4'd6 || snap_status[19:16] !== 4'd6)
+      fail($sformatf("step back %0d: OPEN_RUNS %0d and MAX_OPEN_RUNS %0d, expected all six runs open", phase,
+                     snap_status[7:4], snap_status[19:16]));
+    drain(20000);
+  endtask
+
   task automatic test_bursts();
     int most;
     load_case("bursts");
@@ -332,6 +352,8 @@
     if (snap_status[27:24] !== 4'd0)
       fail($sformatf("refill probe 6: MAX_REFILL_CYCLES %0d at a snapshot after a stall with no win since the previous one", snap_status[27:24]));
     drain(20000);
+
+    step_back_phase(7);
     check_counters("bursts");
   endtask
 

@@ -310,3 +310,98 @@ def test_a_falling_port_can_open_a_fifth_run():
         table.place(ts)
     assert table.most == 5
 
+
+# -----------------------------------------------------------------------------
+# Falling timestamps
+# -----------------------------------------------------------------------------
+
+def test_unordered_packets_are_left_out_of_the_rules():
+    rising = packet(0, 150, sequence=0, commit=-D_PS)
+    first = packet(2, 300, sequence=0, commit=-D_PS)
+    fallen = packet(2, 100, sequence=1, commit=-D_PS)
+    departures = stream(FILLER + [first, rising, fallen])
+    reasons = sorted(reason for _, _, reason in model.order_violations(departures))
+    assert reasons == ["older packet left later", "older packet left later", "port order"]
+    for item in (first, fallen):
+        item.ordered = False
+    assert model.order_violations(departures) == []
+    late = packet(1, 120, sequence=0, commit=-D_PS)
+    found = model.order_violations(stream(FILLER + [first, rising, fallen, late]))
+    assert [(earlier.port, later.port) for earlier, later, _ in found] == [(0, 1)]
+
+
+def step_back_packets():
+    """Packets of the bursts case's step-back phase in commit order, with
+    their commit times in picoseconds."""
+    traffic = generate_cases.case_bursts()
+    phase = 7
+    items = []
+    for port, _, length, record_phase, flags, timestamp, start in traffic.records:
+        if record_phase != phase:
+            continue
+        item = model.Packet(port=port, timestamp=timestamp, length=length, seed=0,
+                            commit_time=(start + model.ingress_beat_count(length)) * 1250,
+                            ordered=not flags & generate_cases.UNORDERED)
+        items.append(item)
+    items.sort(key=lambda item: item.commit_time)
+    return items
+
+
+def test_step_back_phase_opens_every_run():
+    items = step_back_packets()
+    plug, placed = items[0], items[1:]
+    assert plug.length == 1536 and all(item.timestamp > plug.timestamp for item in placed if item.ordered)
+
+    # Ports 0, 1 and 3 rise, port 2 falls
+    for port in range(model.NUM_PORTS):
+        stamps = [item.timestamp for item in placed if item.port == port]
+        assert (stamps == sorted(stamps)) == (port != generate_cases.STEP_BACK_PORT)
+    assert {item.port for item in items if not item.ordered} == {generate_cases.STEP_BACK_PORT}
+
+    # Six runs open and the last two heads wait, as NUM_RUNS is 6
+    table = model.RunTable(6)
+    runs = [table.place(item.timestamp) for item in placed]
+    assert table.most == 6 and table.open_count() == 6
+    assert runs[:6] == [0, 1, 2, 3, 4, 5]
+    assert runs[-2:] == [None, None] and None not in runs[:-2]
+    members = {index: [item for item, run in zip(placed, runs) if run == index] for index in range(6)}
+    assert {item.port for item in members[4] if item.ordered} == {1}
+    assert {item.port for item in members[5] if item.ordered} == {0, 1, 3}
+
+    # Run 5 holds four slots and more than half a descriptor page behind them
+    assert len(members[5]) - 4 > 8
+
+    # Drain: each waiting head is the oldest when it wins, and the next head
+    # of run 4 or 5 beside it is newer and agrees with it above the lowest byte
+    waiting = [item for item, run in zip(placed, runs) if run is None]
+    assert [item.port for item in waiting] == [0, 3]
+    by_stamp = {item.timestamp: item for item in items}
+    order = [plug]
+    beside = {0: 4, 3: 5}
+    left = [item.timestamp for item in waiting]
+    while table.open_count() or left:
+        heads = [run[0] if run else None for run in table.runs]
+        index = table.win(left)
+        if index is None:
+            head = min(left)
+            newer = table.runs[beside[by_stamp[head].port]][0]
+            assert 0 < newer - head < 256 and newer >> 8 == head >> 8
+            left.remove(head)
+            order.append(by_stamp[head])
+        else:
+            order.append(by_stamp[heads[index]])
+    assert len(order) == len(items)
+
+    # The ordering rule holds among the rising ports, and port 2 breaks it
+    for position, item in enumerate(items):
+        item.sequence = sum(1 for other in items[:position] if other.port == item.port)
+    time = max(item.commit_time for item in items) + D_PS
+    departures = []
+    for item in order:
+        count = model.egress_beat_count(item.length)
+        departures.append((item, beats(time, count)))
+        time += count * model.CORE_PERIOD_PS
+    assert model.order_violations(departures) == []
+    for item in items:
+        item.ordered = True
+    assert model.order_violations(departures)
