@@ -239,8 +239,14 @@ patterns are outside this specification.
 
 The timestamps of each port must rise strictly from packet to packet. A MAC that stamps at 1 ns or
 finer meets this, because a 64-byte packet takes 6.72 ns on a 100G line. Packets of one port with
-equal timestamps may leave in either order, and a port whose timestamps fall has no ordering
-guarantee.
+equal timestamps may leave in either order.
+
+A port whose timestamps fall (a MAC that steps its time counter back) loses the ordering guarantee
+of section 5 for its own packets, against every port, from the first packet whose timestamp is
+lower than the one before it until the block has sent every packet that it had received by then.
+Its packets are still delivered once and intact, and counted. The other ports keep the ordering
+rule among themselves. Each fall can open a run in the spill, and when ``NUM_RUNS`` (6) runs are
+open a packet older than every run's tail waits at its FIFO head until a run empties.
 
 3.2 Admission
 -------------
