@@ -62,7 +62,7 @@ endef
 # Clock tree and routing. Extraction refuses a layout with router violations,
 # so the stage fails on any that remain.
 define run-route
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts do-route
+	$(ORFS) do-3_place do-3_place.sdc do-cts do-route
 	grep -E '^\[INFO CTS-0901\]|^\[INFO RSZ-0032\]' $(ORFS_LOGS)/4_1_cts.log || true
 	grep -E '^\[INFO GRT-9038\]|^\[INFO GRT-9010\]' $(ORFS_LOGS)/5_1_grt.log | tail -2 || true
 	violations=$$(grep -c '^violation type' $(ORFS_REPORTS)/5_route_drc.rpt || true); \
@@ -94,7 +94,7 @@ MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib
 EQ_LIBS = $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 
 # $(1) netlist
-define run-eqcheck
+define run-equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top okavango_mb $(foreach lib,$(EQ_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  $(foreach p,$(RTL_PARAMETERS),-G $(p)) -o $(EQ_DIR)/in/ref.v -f $(FLOW_BUILD)/sources.f > $(EQ_DIR)/ref.log 2>&1 \
