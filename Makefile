@@ -17,7 +17,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final eqcheck early check-floorplan check-flow bench test signoff ci FORCE
+.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow bench test signoff ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -64,8 +64,8 @@ place: $(PLACED)/okavango_mb.def
 $(PLACED)/okavango_mb.def: $(FLOW_BUILD)/place.inputs
 	$(run-place)
 
-eqcheck: $(PLACED)/okavango_mb.def
-	$(call run-eqcheck,$(PLACED)/okavango_mb.v)
+equivalence: $(PLACED)/okavango_mb.def
+	$(call run-equivalence,$(PLACED)/okavango_mb.v)
 
 early: $(PLACED)/okavango_mb.def
 	signoff run $(SIGNOFF) --early $(PLACED)/okavango_mb.def
@@ -111,7 +111,7 @@ check-flow: $(PLACED)/okavango_mb.def
 # -----------------------------------------------------------------------------
 
 # Every step runs, also after a failed one, and the run ends on a count.
-CI_STEPS = test bench check-flow eqcheck early check-floorplan
+CI_STEPS = test bench check-flow equivalence early check-floorplan
 
 ci:
 	passed=0; failed=0; \

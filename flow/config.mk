@@ -87,7 +87,7 @@ export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
 # Skew schedule: L0 as first measured at SS, and the early groups' offsets
-export CLOCK_SCHEDULE_L0       = 203
+export CLOCK_SCHEDULE_L0       = 231
 export CLOCK_SCHEDULE_SPILL    = 80
 export CLOCK_SCHEDULE_PREFETCH = 40
 

@@ -1,9 +1,253 @@
 # =============================================================================
-# post_cts.tcl : port budgets against the built tree, then repair
+# post_cts.tcl : macro clocks, skew schedule, then timing repair
 # =============================================================================
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Register tree
+# -----------------------------------------------------------------------------
+
+# A tree stage is a buffer or an inverter.
+proc tree_stage {inst} {
+  set cell [[sta::db_inst_to_sta $inst] liberty_cell]
+  return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+
+proc input_term {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# Leaf stages of one clock's tree: stages that drive at least one sink that is
+# not a stage. The walk stops at clock gates.
+proc leaf_stages {clock} {
+  set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+  set leaves {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![tree_stage [$iterm getInst]]} { continue }
+        set inst [$iterm getInst]
+        set out [output_net $inst]
+        if {$out eq "NULL"} { continue }
+        lappend next $out
+        foreach sink [$out getITerms] {
+          if {[$sink isInputSignal] && ![tree_stage [$sink getInst]]} {
+            lappend leaves $inst
+            break
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+# The net that feeds a leaf stage, or one further up the tree's buffers whose
+# arrival is nearest to the leaf's input arrival less the offset (estimated ps)
+proc feed_net {leaf offset} {
+  set term [input_term $leaf]
+  set start [arrival $term]
+  set best [$term getNet]
+  set best_error [expr {abs($offset)}]
+  set stage $leaf
+  while {1} {
+    set parent [driver_inst [[input_term $stage] getNet]]
+    if {$parent eq "NULL" || ![tree_stage $parent]} { break }
+    set cell [[sta::db_inst_to_sta $parent] liberty_cell]
+    if {[$cell is_inverter]} { break }
+    set term [input_term $parent]
+    set error [expr {abs($start - [arrival $term] - $offset)}]
+    if {$error < $best_error} { set best [$term getNet]; set best_error $error }
+    set stage $parent
+  }
+  return $best
+}
+
+# The net that feeds a leaf stage and those further up that a buffer of the
+# tree drives; the port's own net is left out.
+proc feed_nets {leaf} {
+  set nets [list [[input_term $leaf] getNet]]
+  set stage $leaf
+  while {1} {
+    set parent [driver_inst [[input_term $stage] getNet]]
+    if {$parent eq "NULL" || ![tree_stage $parent]} { break }
+    if {[[[sta::db_inst_to_sta $parent] liberty_cell] is_inverter]} { break }
+    set net [[input_term $parent] getNet]
+    if {[driver_inst $net] eq "NULL"} { break }
+    lappend nets $net
+    set stage $parent
+  }
+  return $nets
+}
+
+# Buffer sizes that a spill bank's stage may take
+set stage_masters {}
+foreach size {2 3 4 5 6f 8 10 12} {
+  set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+  if {$master ne "NULL"} { lappend stage_masters $master }
+}
+
+# A copy of a leaf stage, fed from a net of the tree, driving the given sinks
+proc hang_sinks {leaf feed sinks name} {
+  set block [ord::get_db_block]
+  set stage [odb::dbInst_create $block [$leaf getMaster] ${name}_stage]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [input_term $stage] connect $feed
+  foreach iterm [$stage getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+    set box [$sink getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  $stage setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $stage setPlacementStatus PLACED
+  return $stage
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Skew schedule
+# -----------------------------------------------------------------------------
+
+# Offsets are written in ps at SS after extraction. The estimate of this
+# stage reads the tree slower, so each offset is scaled by the ratio of the
+# estimated to the measured L0 before a feed net is chosen.
+set core_pins [all_registers -clock [get_clocks core_clk] -clock_pins -edge_triggered]
+set estimated_level 0.0
+foreach pin $core_pins {
+  set estimated_level [expr {$estimated_level + [get_property $pin arrival_max_rise]}]
+}
+set estimated_level [expr {$estimated_level / [llength $core_pins]}]
+set scale [expr {$estimated_level / $::env(CLOCK_SCHEDULE_L0)}]
+set spill_offset    [expr {$::env(CLOCK_SCHEDULE_SPILL) * $scale}]
+set prefetch_offset [expr {$::env(CLOCK_SCHEDULE_PREFETCH) * $scale}]
+puts [format "post_cts: estimated L0 %.1f ps, offsets %.1f and %.1f ps in the estimate" \
+  $estimated_level $spill_offset $prefetch_offset]
+
+# -----------------------------------------------------------------------------
+# Macro clock pins
+# -----------------------------------------------------------------------------
+
+# Each macro clock pin gets a stage of its own beside it, a copy of the
+# nearest leaf stage. The FIFO macros are fed from the net of that leaf, at
+# L0. The spill banks are fed from higher up, by the spill offset.
+set count 0
+foreach clock [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 1}]] {
+  set leaves [leaf_stages $clock]
+  foreach entry $::macro_clock_pins {
+    lassign $entry pin_name pin_clock
+    if {$pin_clock ne $clock} { continue }
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set nearest ""
+    set best 1e30
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance < $best} { set best $distance; set nearest $leaf }
+    }
+
+    if {![string match u_spill.u_bank* $pin_name]} {
+      set feed [[input_term $nearest] getNet]
+      hang_sinks $nearest $feed [list $iterm] macro_clock_[incr count]
+      puts "post_cts: $pin_name beside [$nearest getName], fed from [$feed getName]"
+      continue
+    }
+
+    # A spill bank's stage is tried on the feed nets up the tree and in each
+    # buffer size, since one tree level is as long as the 15 ps window. The
+    # wires are estimated again for each feed net. The lowest net that comes
+    # within 10 ps is taken, because the estimate reads the long trunks near
+    # the root too fast (a bank fed from there measured 65 ps early).
+    set stage [hang_sinks $nearest [[input_term $nearest] getNet] [list $iterm] macro_clock_[incr count]]
+    set target [expr {$estimated_level - $spill_offset}]
+    set best_error 1e30
+    foreach feed [feed_nets $nearest] {
+      [input_term $stage] disconnect
+      [input_term $stage] connect $feed
+      estimate_parasitics -placement
+      foreach master $stage_masters {
+        $stage swapMaster $master
+        set error [expr {abs([arrival $iterm] - $target)}]
+        if {$error < $best_error} { set best_error $error; set best [list $feed $master] }
+      }
+      if {$best_error <= 10.0} { break }
+    }
+    lassign $best feed master
+    [input_term $stage] disconnect
+    [input_term $stage] connect $feed
+    $stage swapMaster $master
+    puts [format "post_cts: %s beside %s, fed from %s by %s, %.1f ps from its estimated target" \
+      $pin_name [$nearest getName] [$feed getName] [$master getName] $best_error]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Prefetch registers
+# -----------------------------------------------------------------------------
+
+# The sinks of u_prefetch on each leaf net, registers and clock gates, move to
+# a copy of that leaf fed from higher up, by the prefetch offset.
+set moved 0
+foreach leaf [leaf_stages core_clk] {
+  set sinks {}
+  foreach iterm [[output_net $leaf] getITerms] {
+    if {[$iterm isInputSignal] && [string match u_prefetch.* [[$iterm getInst] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} { continue }
+  set feed [feed_net $leaf $prefetch_offset]
+  if {$feed eq [[input_term $leaf] getNet]} { continue }
+  hang_sinks $leaf $feed $sinks prefetch_clock_[incr count]
+  incr moved [llength $sinks]
+}
+puts "post_cts: $moved prefetch clock sinks moved up the tree"
+global_connect
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
 
 # The port delays count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the constraints are read again here.
+detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
