@@ -4,3 +4,9 @@ place_1,b2ec182,global placement,-230.4,-55913,not run,not run,not run,14522,814
 place_2,629b372,global placement,-307.3,-4965,not run,not run,not run,14280,78142,first_placement.rst
 route_trial,629b372,detailed route,+18 (after global route repair),0,+10,0,805,not recorded,not recorded,first_placement.rst
 place_3,bef56df,detailed placement,+3.9,0,not run,not run,not run,13624,73249,port_placement.rst
+place_4,2aa066c,detailed placement,+35.8,0,not run,not run,not run,13607,73012,port_placement.rst
+route_1,629b372,detailed route,+18.5 (after global route repair),0,+10.8,0,47,not recorded,not recorded,first_full_pass.rst
+route_2,629b372,final,+27.2,0,+0.1,0,0,15581,90609,first_full_pass.rst
+route_3,629b372,final,+17.4,0,+0.6,0,0,15769,92854,first_full_pass.rst
+route_4,bef56df,final,+6.9,0,+7.5,0,0,15120,88078,first_full_pass.rst
+route_7,bef56df,sign-off,+24.2 (sign-off SS),0,+6.4 (sign-off FF),0,0,14989,86549,first_full_pass.rst

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/okavango_mb.v"
-def   = "build/route/final/okavango_mb.def"
-gds   = "build/route/final/okavango_mb.gds"
+def   = "build/flow/final/okavango_mb.def"
+gds   = "build/flow/final/okavango_mb.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -86,3 +86,19 @@ scheme = "qualified"
 from   = ["u_snapshot_core.held_data", "u_snapshot_rx.held_data"]
 to     = ["u_registers.core_snapshot", "u_registers.rx_snapshot"]
 reason = "snapshot words, held until the AHB side loads them on the synchronized acknowledge"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register slave has no wait states and never answers with an error, so HREADYOUT is 1 and HRESP is OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_hsize", "ahb_htrans[0]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access acts on a whole 32-bit word whatever its size, burst or protection; HTRANS[0] only tells SEQ from NONSEQ; no register holds bits 31:24"
