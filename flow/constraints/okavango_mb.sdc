@@ -105,7 +105,20 @@ if {$::constraint_mode eq "flow"} {
 } else {
   set test_control_budget 500
 }
-port_budget input core_clk $test_control_budget [get_ports {scan_en test_mode}]
+if {$::constraint_mode eq "shift"} {
+  port_budget input core_clk $test_control_budget [get_ports scan_en]
+
+  # test_mode is static while the chains shift and reaches the clock gates of
+  # all three domains, so a budget against one clock would fall under the
+  # crossing bounds. It is bounded like the reset pins instead, with an input
+  # delay of 0 that only gives it a launching clock. Bound its wire:
+  set_input_delay 0 -clock core_clk [get_ports test_mode]
+  set_max_delay 900 -ignore_clock_latency -from [get_ports test_mode]
+  # test_mode does not change during a shift, so it has no hold relation:
+  set_false_path -hold -from [get_ports test_mode]
+} else {
+  port_budget input core_clk $test_control_budget [get_ports {scan_en test_mode}]
+}
 
 # Each chain stays in one clock domain, found from the registers it reaches.
 # A chain that is not stitched yet counts as a core_clk chain.
