@@ -224,7 +224,8 @@ testbench run and the flow run through detailed placement.
        an enabled one does, so nothing is lost by leaving it free. The flow's constraints leave
        both free, so shift paths get hold repair.
      - sign-off timing in shift mode at SS and FF
-     - fixed in the constraints; the shift-mode sign-off at both corners is not run yet
+     - fixed in the constraints; shift-mode setup and hold pass at SS, TT and FF on the first
+       routed layout, with ``test_mode`` bounded by its wire
    * - S4
      - An asynchronous assertion of ``rx_rst_n`` close to a commit edge can corrupt pointers that
        must survive the reset.

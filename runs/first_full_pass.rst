@@ -117,19 +117,19 @@ need an ``[[allow]]`` entry with a reason. The record item needs a run with
 The runs are compared in the following table. Slack is the flow's own final
 report, except for route_7, which also has sign-off's figures.
 
-==========  =============================  ==========  =========  ========  ==========  ==========
-Run         Change                         Violations  Setup ps   Hold ps   Hold area   Spill SS
-==========  =============================  ==========  =========  ========  ==========  ==========
-trial       stock tree, trial netlist      805         +18 (GR)   +10 (GR)  not known   not built
-route_1     pin edges on M5 tracks         47          +18.5 (GR) +10.8     not known   not built
-route_2     banks abut, M5 strips          0           +27.2      +0.1      5.5%        210.7
-route_3     schedule, trial netlist        0           +17.4      +0.6      6.7%        120.1
-route_4     netlist of bef56df             0           +6.9       +7.5      7.1%        109.6
-route_5     banks sized, any feed net      0           not taken  not taken not taken   67.1
-route_6     wires estimated per feed       0           not taken  not taken not taken   127.2
-route_7     lowest feed within 10 ps       0           +13.8      +6.7      6.6%        144.2
-route_7     sign-off, func mode            0           +24.2 SS   +6.4 FF   6.6%        144.2
-==========  =============================  ==========  =========  ========  ==========  ==========
+=======  =========================  ==========  ==========  =========  =========  =========
+Run      Change                     Violations  Setup ps    Hold ps    Hold area  Spill SS
+=======  =========================  ==========  ==========  =========  =========  =========
+trial    stock tree, trial netlist  805         +18 (GR)    +10 (GR)   not known  not built
+route_1  pin edges on M5 tracks     47          +18.5 (GR)  +10.8      not known  not built
+route_2  banks abut, M5 strips      0           +27.2       +0.1       5.5%       210.7
+route_3  schedule, trial netlist    0           +17.4       +0.6       6.7%       120.1
+route_4  netlist of bef56df         0           +6.9        +7.5       7.1%       109.6
+route_5  banks sized, any feed net  0           not taken   not taken  not taken  67.1
+route_6  wires estimated per feed   0           not taken   not taken  not taken  127.2
+route_7  lowest feed within 10 ps   0           +13.8       +6.7       6.6%       144.2
+route_7  sign-off, func mode        0           +24.2 SS    +6.4 FF    6.6%       144.2
+=======  =========================  ==========  ==========  =========  =========  =========
 
 Route_7 has 86,549 standard cells (14,989 um2), 12,333 hold buffers
 (985 um2, 6.6% of the cell area), SLVT cells at 4.3% of the cells, 771 mm of
@@ -147,3 +147,17 @@ flow settings was measured on route_4's tree; it must be measured again when
 the netlist changes. Global routing left 69 gcell edges above the adjusted
 capacity, all with free tracks. No antenna rule exists for the kit, and the
 macros have no GDS, so drc and lvs took them as their LEF pins.
+
+7. Follow-up on the same layout
+-------------------------------
+
+The AHB slave's two constant outputs and 21 unread inputs were listed under
+``[[allow]]`` with their reason, and ``--only structure`` on route_7 then
+passed 7 of 7 items. ``test_mode`` was bounded in shift mode by a
+``set_max_delay`` of 900 ps from the pin, like the reset pins, in place of a
+3,000 ps budget against core_clk (commit 49c47a9). ``--only
+sdc,constrained,exceptions,slack`` on route_7 then passed slack with 36 of 36
+items, both modes at SS, TT and FF, where setup in shift mode had failed by
+2.80 ns at SS. The early sign-off on the placed DEF passed sdc, constrained
+and exceptions with the new constraints. The whole sign-off has not been
+run again, so the record of its figures stays open.
