@@ -126,8 +126,11 @@ final: $(FLOW_BUILD)/final/okavango_mb.def
 $(FLOW_BUILD)/final/okavango_mb.def: $(PLACED)/okavango_mb.def
 	$(run-final)
 
+# Every check in both modes; the figures go to runs/signoff.csv. Four cores
+# keep the run within the machine's memory.
+SIGNOFF_JOBS ?= 4
 signoff: final
-	signoff run $(SIGNOFF)
+	signoff run $(SIGNOFF) --record -j $(SIGNOFF_JOBS)
 
 # -----------------------------------------------------------------------------
 # Clock tree, routing and GDS
