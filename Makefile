@@ -17,7 +17,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow bench test signoff ci FORCE
+.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks bench test signoff ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -78,6 +78,19 @@ check-floorplan: $(PLACED)/okavango_mb.def
 	python3 scripts/check_floorplan.py --def $(PLACED)/okavango_mb.def \
 	  --floorplan-def $(FLOW_BUILD)/floorplan/okavango_mb.def --config flow/config.mk \
 	  --lef $(LAYOUT_LEFS) --chains
+
+# Hold-buffer area, SLVT share and the clock schedule of the final layout. The
+# schedule reads the parasitics of the last sign-off run where they exist.
+FINAL_DEF    = $(FLOW_BUILD)/final/okavango_mb.def
+SIGNOFF_OUT  = $(BUILD)/signoff/okavango_mb
+SIGNOFF_SPEF = $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef)
+
+check-cells: $(FINAL_DEF)
+	python3 scripts/cell_mix.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS)
+
+check-clocks: $(FINAL_DEF)
+	python3 scripts/clock_schedule.py --def $(FINAL_DEF) --out $(BUILD)/clock_schedule --threads $(THREADS) \
+	  $(if $(SIGNOFF_SPEF),--spef $(foreach spef,$(SIGNOFF_SPEF),$(basename $(notdir $(spef)))=$(spef)))
 
 # Lock, design and testbench, with the mutants since the first passing bench
 bench:
