@@ -128,3 +128,34 @@ comma := ,
 
 # Four-state runs of the testbench and the reset check
 SIMULATE = $(POPPY) sim
+
+# Reset check from an unknown start. $(1) design and bench files, $(2) cell
+# models, read as libraries, $(3) output folder. It passes only on exit 0 with
+# the bench's pass line last, so an elaboration error or a time-out fails.
+RESET_SIM_SEED ?= 1
+define run-reset-sim
+	test -n "$(strip $(2))" || { echo "reset-sim: no cell models found"; exit 1; }
+	mkdir -p $(3)
+	printf '%s\n' $(1) > $(3)/sources.f
+	printf -- '-v %s\n' $(2) >> $(3)/sources.f
+	timeout 600 $(SIMULATE) -f $(3)/sources.f --top reset_x_tb --timescale 1ns/1ps -nospecify \
+	  --threads 4 --build-threads 4 --seed $(RESET_SIM_SEED) > $(3)/sim.log 2>&1 \
+	  || { tail -40 $(3)/sim.log; echo "reset-sim: failed, see $(3)/sim.log"; exit 1; }
+	sed -n '/^output /,$$p' $(3)/sim.log
+	tail -1 $(3)/sim.log | grep -qx 'RESET SIM PASS' || { echo "reset-sim: no pass line in $(3)/sim.log"; exit 1; }
+endef
+
+# Scan shift through every chain. $(1) netlist and bench files, $(2) cell
+# models, read as libraries, $(3) output folder, which holds the chain table.
+# It passes only on exit 0 with the bench's pass line last.
+define run-scan-sim
+	test -n "$(strip $(2))" || { echo "scan-sim: no cell models found"; exit 1; }
+	test -s $(3)/scan_chain_table.svh || { echo "scan-sim: no chain table in $(3)"; exit 1; }
+	printf '%s\n' $(1) > $(3)/sources.f
+	printf -- '-v %s\n' $(2) >> $(3)/sources.f
+	timeout 600 $(SIMULATE) -f $(3)/sources.f +incdir+$(3) --top scan_shift_tb --timescale 1ns/1ps -nospecify \
+	  --threads 4 --build-threads 4 > $(3)/sim.log 2>&1 \
+	  || { tail -25 $(3)/sim.log; echo "scan-sim: failed, see $(3)/sim.log"; exit 1; }
+	grep -E '^chain ' $(3)/sim.log
+	tail -1 $(3)/sim.log | grep -qx 'SCAN SHIFT PASS' || { echo "scan-sim: no pass line in $(3)/sim.log"; exit 1; }
+endef
