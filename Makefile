@@ -17,7 +17,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks bench test signoff ci FORCE
+.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks checks bench test signoff ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -101,6 +101,61 @@ test:
 	python3 -m pytest -q tests
 
 # -----------------------------------------------------------------------------
+# Four-state reset simulation
+# -----------------------------------------------------------------------------
+
+# From an unknown start, every control output must be known once the three
+# resets have acted. It runs on the RTL, or on NETLIST when that is given
+# (make reset-sim NETLIST=build/flow/synth/okavango_mb.v). Netlist cells take
+# the kit's RVT models, since the LVT and SLVT cells share their functions.
+RESET_SIM       = $(BUILD)/reset_sim
+RESET_SIM_RTL  ?= $(RTL_FILES)
+RESET_SIM_OUT  ?= $(RESET_SIM)/$(if $(NETLIST),gate,rtl)
+RESET_SIM_BENCH = tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv tb/reset/reset_x_tb.sv
+CELL_MODELS     = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v)
+NETLIST        ?=
+
+.PHONY: reset-sim
+reset-sim:
+ifeq ($(NETLIST),)
+	$(call run-reset-sim,$(RESET_SIM_RTL) $(RESET_SIM_BENCH),$(CELL_MODELS),$(RESET_SIM_OUT))
+else
+	test -s $(NETLIST) || { echo "reset-sim: $(NETLIST) is missing"; exit 1; }
+	mkdir -p $(RESET_SIM_OUT)
+	sed -E 's/(_ASAP7_75t)_(L|SL)\b/\1_R/g' $(NETLIST) > $(RESET_SIM_OUT)/okavango_mb.v
+	$(call run-reset-sim,$(RESET_SIM_OUT)/okavango_mb.v $(RESET_SIM_BENCH),$(CELL_MODELS),$(RESET_SIM_OUT))
+endif
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation
+# -----------------------------------------------------------------------------
+
+# Every chain is traced from the netlist, then shifted through in the
+# simulator against the traced length and inversion. It runs on the final
+# netlist, or on NETLIST when that is given
+# (make scan-sim NETLIST=build/flow/placed/okavango_mb.v).
+SCAN_SIM         = $(BUILD)/scan_sim
+SCAN_NETLIST     = $(or $(NETLIST),$(ORFS_RESULTS)/6_final.v)
+SCAN_SIM_BENCH   = tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv tb/scan/scan_shift_tb.sv
+
+.PHONY: scan-sim
+scan-sim:
+	test -s $(SCAN_NETLIST) || { echo "scan-sim: $(SCAN_NETLIST) is missing"; exit 1; }
+	mkdir -p $(SCAN_SIM)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --table $(SCAN_SIM)/scan_chain_table.svh \
+	  --report $(SCAN_SIM)/chains.rpt
+	sed -E 's/(_ASAP7_75t)_(L|SL)\b/\1_R/g' $(SCAN_NETLIST) > $(SCAN_SIM)/okavango_mb.v
+	$(call run-scan-sim,$(SCAN_SIM)/okavango_mb.v $(SCAN_SIM_BENCH),$(CELL_MODELS),$(SCAN_SIM))
+
+# Netlist runs of both simulations, for continuous integration
+.PHONY: reset-sim-synth scan-sim-placed
+reset-sim-synth: $(SYNTH_DIR)/okavango_mb.v
+	$(MAKE) --no-print-directory reset-sim NETLIST=$(SYNTH_DIR)/okavango_mb.v
+
+scan-sim-placed: $(PLACED)/okavango_mb.def
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(PLACED)/okavango_mb.v SCAN_SIM=$(BUILD)/scan_sim/placed
+
+# -----------------------------------------------------------------------------
 # Flow log checks
 # -----------------------------------------------------------------------------
 
@@ -124,12 +179,23 @@ check-flow: $(PLACED)/okavango_mb.def
 # -----------------------------------------------------------------------------
 
 # Every step runs, also after a failed one, and the run ends on a count.
-CI_STEPS = test bench check-flow equivalence early check-floorplan
+CI_STEPS = test bench reset-sim reset-sim-synth check-flow equivalence early check-floorplan scan-sim-placed
 
 ci:
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The project's own checks of the final layout, counted as in CI
+LAYOUT_CHECKS = check-cells check-clocks scan-sim reset-sim reset-sim-synth
+
+checks: final
+	passed=0; failed=0; \
+	for step in $(LAYOUT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "checks: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
