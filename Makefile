@@ -92,9 +92,9 @@ check-clocks: $(FINAL_DEF)
 	python3 scripts/clock_schedule.py --def $(FINAL_DEF) --out $(BUILD)/clock_schedule --threads $(THREADS) \
 	  $(if $(SIGNOFF_SPEF),--spef $(foreach spef,$(SIGNOFF_SPEF),$(basename $(notdir $(spef)))=$(spef)))
 
-# Lock, design and testbench, with the mutants since the first passing bench
+# Lock, design, testbench and mutants, with coverage since the RTL freeze
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 # Model and check-script tests
 test:

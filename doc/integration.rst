@@ -7,7 +7,7 @@ Okavango-MB integration
 
 Okavango-MB is the timestamp merge buffer for one group of four 100G ports. It is delivered as one
 flat hard block, ``okavango_mb``, in ASAP7, with 12 SRAM macros inside. The die is sized from the
-synthesized netlist, and its first floorplan gives 252.72 x 168.48 um. The recorder uses four of
+synthesized netlist and measures 249.696 x 166.32 um. The recorder uses four of
 them. Ports, registers and the ordering rule are given in the Okavango-MB interface specification,
 and the design in the Okavango-MB specification.
 
@@ -58,6 +58,11 @@ power-up included, the beats up to and including the first ``tlast`` on each por
 counted as one drop. After a core reset, packets that start within 10 ns of the release may be
 dropped, and the block runs on the default configuration for about 15 ns until the configuration
 held in its registers has been sent again.
+
+From the fourth core_clk edge of a core reset, ``tx_tvalid``, ``ahb_hreadyout`` and ``ahb_hresp``
+are known even where every register started unknown. ``tx_tkeep`` and ``tx_tdata`` can stay
+unknown while ``tx_tvalid`` is low until the first packet leaves, as the interface allows, so a
+capture writer must not sample them without ``tx_tvalid``.
 
 4 Port budgets
 ==============

@@ -937,8 +937,8 @@ and the drop of the chip grid adds to it.
 ========================
 
 The design has full scan with 16 chains. Each chain lies within one clock domain. The chains are
-shared out among the domains by flop count, at least one each, which gave 8 chains in core_clk,
-7 in rx_clk and 1 in hclk in the first placement. The chains are stitched by location after the
+shared out among the domains by flop count, at least one each, which gives 7 chains of 1,621
+flops in core_clk, 8 of 1,479 or 1,480 in rx_clk and 1 of 543 in hclk (23,723 flops). The chains are stitched by location after the
 first global placement, with ``scan_in[i]`` and ``scan_out[i]`` for chain i. Each chain starts
 and ends on the flop of its domain nearest its scan pins, and its last flop drives the pin through
 a buffer placed beside it, so the pin's wire loads no functional output. No chain ends on the
