@@ -109,7 +109,7 @@ every output to drive 10 fF. The budgets are given in the following table.
 5 Physical view
 ===============
 
-Signals route on M1 to M7 inside the block. The supply is carried on straps of 1.6 um every 8 um
+Signals route on M1 to M7 inside the block. The supply is carried on straps of 1.8 um every 5.6 um
 on M8 and M9, which are the block's supply pins. The block's static drop estimate assumes that the
 chip grid feeds each rail at points 50 um apart, as its bumps would, and the drop is budgeted at 3%
 of the supply per rail. In the chip hierarchy the drop of the chip grid adds to it, so the two

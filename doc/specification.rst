@@ -704,7 +704,7 @@ a margin of 2.16 um on every side, so the die height h solves (1.5 h - 4.32)(h -
 height is rounded up to a multiple of 2.16 um and the width to the 0.432 um placement grid. The
 macros take 4 x 1,404.5 + 8 x 280.9 = 7,865 um2.
 
-The first floorplan of the synthesized netlist gives the figures in the following table.
+The floorplan of the synthesized netlist (65,449 cells) gives the figures in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -713,17 +713,17 @@ The first floorplan of the synthesized netlist gives the figures in the followin
    * - Quantity
      - Value
    * - standard cells, as synthesized
-     - 11,854 um2
+     - 11,291 um2
    * - added by scan flops
-     - 1,786 um2
+     - 1,729 um2
    * - macros
      - 7,865 um2
    * - die
-     - 252.72 x 168.48 um
+     - 249.696 x 166.32 um
    * - core
-     - 248.40 x 164.16 um
+     - 245.376 x 162.00 um
    * - starting utilization
-     - 52.7%
+     - 52.5% (53.1% with the tap cells)
 
 Data flows west to east.
 
@@ -860,17 +860,17 @@ and M9 straps. The pitch is that of one net, and the other net's strap stands be
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 5.4
      - straps
    * - M8
      - horizontal
-     - 1.6
-     - 8.0
+     - 1.8
+     - 5.6
      - straps and supply pins
    * - M9
      - vertical
-     - 1.6
-     - 8.0
+     - 1.8
+     - 5.6
      - straps and supply pins
    * - M5 over macros
      - vertical
@@ -882,7 +882,8 @@ The via arrays between M6 and M7 and between M8 and M9 use cut pitches of 0.08 a
 because the default arrays place their cuts closer than the design rules allow. A grid that ends
 on M6 gives about 7% of drop on this kit with feed points 50 um apart, as the design review found,
 which is why the M7 to M9 levels exist. Their widths and pitches are derived from the 3% budget
-below.
+below. M8 and M9 straps stay under 1.805 um, above which a via needs two cuts, and stand 1.0 um
+apart, the spacing that the rules ask of wires wider than 1 um.
 
 9.2 Static drop estimate
 ------------------------
@@ -894,8 +895,8 @@ assumed over the whole core. The chip grid is assumed to feed each rail at point
 for each bump.
 
 M8 and M9 spread the current of each feed point like a sheet. Straps of width w at pitch p on a
-layer of 0.4 ohm per square form a sheet of 0.4 p/w, which is 2 ohm per square for 1.6 um straps
-every 8 um. Around a feed point of radius r, in a cell of radius R = 50/sqrt(pi) = 28 um, a
+layer of 0.4 ohm per square form a sheet of 0.4 p/w, which is 1.24 ohm per square for 1.8 um straps
+every 5.6 um. Around a feed point of radius r, in a cell of radius R = 50/sqrt(pi) = 28 um, a
 uniformly loaded sheet of resistance Rs drops Rs J R^2/2 (ln(R/r) - 1/2). The lower straps are
 treated as lines fed by the straps above them. The drops of the levels add, and are estimated in
 the following table.
@@ -908,14 +909,14 @@ the following table.
      - Model
      - Drop (mV)
    * - M8 and M9
-     - sheet of 2 ohm per square, r = 0.8 um, R = 28 um
-     - 8.3
+     - sheet of 1.24 ohm per square, r = 0.9 um, R = 28 um
+     - 5.1
    * - M7
-     - 0.544 um straps every 10.8 um, fed by M8 straps 8 um apart
-     - 0.2
+     - 0.544 um straps every 5.4 um, fed by M8 straps 5.6 um apart
+     - 0.1
    * - M6
-     - kit straps, fed by M7 straps 10.8 um apart
-     - 0.4
+     - kit straps, fed by M7 straps 5.4 um apart
+     - 0.1
    * - M5 and rails
      - kit straps and rails
      - 0.4
@@ -924,14 +925,20 @@ the following table.
      - about 1
    * - total
      -
-     - about 10.3 (1.6%)
+     - about 6.7 (1.1%)
 
 The estimate leaves 1.8 times its figure for local crowding, such as the FIFO macros, whose 1.5 mW
 over 281 um2 is 2.5 times the bank density and is fed through their own M5 grids. These figures
 are estimates. They rest on estimated power, the requirements' figures for the macros and an
 assumed cell power until the sustained workload gives the activity, and on abstract macro views.
-The measured drop is to be taken from sign-off. In a chip hierarchy the 3% is this level's share,
-and the drop of the chip grid adds to it.
+
+Sign-off measures the drop at its own workload (103.3 mW at TT, 0.7 V), with the chip grid's feed
+points given as 15 points on the M9 straps of each rail at the bumps' places. The macros' timing
+views give them 55 mW, where the requirements estimate 24 mW, and the register files alone draw
+5.3 mW each. A first grid of 1.6 um straps every 8 um on M8 and M9 and M7 every 10.8 um measured
+3.30% on VDD and 3.46% on VSS, peaking at the west FIFO columns, above the limit. The grid above
+measured 1.90% and 1.98%. In a chip hierarchy the 3% is this level's share, and the drop of the chip
+grid adds to it.
 
 10 Scan and clock gating
 ========================

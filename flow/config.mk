@@ -86,8 +86,9 @@ export HOLD_SLACK_MARGIN      = 10
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
-# Skew schedule: L0 as first measured at SS, and the early groups' offsets
-export CLOCK_SCHEDULE_L0       = 231
+# Skew schedule: L0 as measured at SS on the sign-off parasitics, which give
+# the vias their resistance, and the early groups' offsets
+export CLOCK_SCHEDULE_L0       = 352
 export CLOCK_SCHEDULE_SPILL    = 80
 export CLOCK_SCHEDULE_PREFETCH = 40
 

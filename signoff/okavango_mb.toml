@@ -102,3 +102,18 @@ names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_hsize"
           "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
           "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "every access acts on a whole 32-bit word whatever its size, burst or protection; HTRANS[0] only tells SEQ from NONSEQ; no register holds bits 31:24"
+
+# -----------------------------------------------------------------------------
+# Supply feed points
+# -----------------------------------------------------------------------------
+
+# One point per bump of the chip grid, 50 um apart on each rail, the VSS array
+# 25 um east of the VDD array. Each point lies on the M9 strap of its rail
+# nearest to the bump, at most 2 um away.
+[power]
+sources.VDD = [["M9",  12.56,  33.2], ["M9",  62.96,  33.2], ["M9", 113.36,  33.2], ["M9", 163.76,  33.2], ["M9", 214.16,  33.2],
+               ["M9",  12.56,  83.2], ["M9",  62.96,  83.2], ["M9", 113.36,  83.2], ["M9", 163.76,  83.2], ["M9", 214.16,  83.2],
+               ["M9",  12.56, 133.2], ["M9",  62.96, 133.2], ["M9", 113.36, 133.2], ["M9", 163.76, 133.2], ["M9", 214.16, 133.2]]
+sources.VSS = [["M9",  37.76,  33.2], ["M9",  88.16,  33.2], ["M9", 138.56,  33.2], ["M9", 188.96,  33.2], ["M9", 239.36,  33.2],
+               ["M9",  37.76,  83.2], ["M9",  88.16,  83.2], ["M9", 138.56,  83.2], ["M9", 188.96,  83.2], ["M9", 239.36,  83.2],
+               ["M9",  37.76, 133.2], ["M9",  88.16, 133.2], ["M9", 138.56, 133.2], ["M9", 188.96, 133.2], ["M9", 239.36, 133.2]]

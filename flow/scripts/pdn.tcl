@@ -3,19 +3,18 @@
 # =============================================================================
 
 # Strap pitch from the static drop budget
-#   Budget 3 % of 0.63 V = 18.9 mV per rail. About 50 mW in all, 12 mW of it
-#   in the spill banks (3.0 mW each) and 12 mW in the port FIFOs (1.5 mW each),
-#   gives 79 mA over about 30,000 um2 of core; the banks, 3.4 uA/um2, set the
-#   density J. Feed points stand where the chip grid's bumps would, 50 um apart
-#   on each rail, one point per bump.
+#   Budget 3 % of the supply per rail. Feed points stand where the chip grid's
+#   bumps would, 50 um apart on each rail, one point per bump.
 #   M8 and M9 spread each bump's current as a sheet of Rs = 0.4 ohm/sq times
 #   pitch over width. Around a feed point of radius r in a cell of radius
 #   R = 50 um / sqrt(pi) = 28 um the drop is Rs J R^2 / 2 (ln(R/r) - 1/2).
-#   At 1.6 um straps on an 8 um pitch (2 ohm/sq) and r = 0.8 um: 8.3 mV.
-#   M7 at 0.544 um every 10.8 um between M8 straps 8 um apart: 0.2 mV.
-#   M6 of the kit between M7 straps 10.8 um apart: 0.4 mV. M5 and the rails
-#   of the kit: 0.4 mV. Vias: about 1 mV. Total about 10.3 mV (1.6 %), which
-#   leaves 1.8 times for local hot spots. A grid that ends on M6 measured 7 %.
+#   The first grid (1.6 um straps every 8 um, M7 every 10.8 um) was sized for
+#   about 50 mW and measured 3.3 % at sign-off's workload of 103 mW, where the
+#   macros' views give 5.3 mW for each register file; the drop peaked at the
+#   west FIFO columns. The straps are now 1.8 um every 5.6 um (1.24 ohm/sq,
+#   0.62 of the first sheet) and M7 stands every 5.4 um, which measured 1.9 %.
+#   1.8 um stays below the width at which a via needs two cuts, and M8 and M9
+#   strap pairs need 1.0 um of spacing at that width.
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -40,9 +39,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 
 # Upper straps
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch 8.0  -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch 8.0  -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.800 -spacing 1.000 -pitch 5.6  -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.800 -spacing 1.000 -pitch 5.6  -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
