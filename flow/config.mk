@@ -82,13 +82,15 @@ export HOLD_SLACK_MARGIN      = 10
 # Clock tree and routing stages
 # -----------------------------------------------------------------------------
 
-# Clock tree: LVT buffers, macro clock pins on the register tree
+# Clock tree: SLVT buffers, macro clock pins on the register tree. An LVT
+# tree reached the latest core_clk sink at 388 ps at SS on the sign-off
+# parasitics, over the 350 ps limit; the SLVT tree measured 308 ps.
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 
 # Skew schedule: L0 as measured at SS on the sign-off parasitics, which give
 # the vias their resistance, and the early groups' offsets
-export CLOCK_SCHEDULE_L0       = 352
+export CLOCK_SCHEDULE_L0       = 291
 export CLOCK_SCHEDULE_SPILL    = 80
 export CLOCK_SCHEDULE_PREFETCH = 40
 
