@@ -17,7 +17,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks checks bench test signoff ci FORCE
+.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks checks picture bench test signoff ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -91,6 +91,12 @@ check-cells: $(FINAL_DEF)
 check-clocks: $(FINAL_DEF)
 	python3 scripts/clock_schedule.py --def $(FINAL_DEF) --out $(BUILD)/clock_schedule --threads $(THREADS) \
 	  $(if $(SIGNOFF_SPEF),--spef $(foreach spef,$(SIGNOFF_SPEF),$(basename $(notdir $(spef)))=$(spef)))
+
+# Picture of the final layout, as the README shows it
+picture: $(FINAL_DEF)
+	mkdir -p $(BUILD)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(FINAL_DEF)) PICTURE=$(abspath doc/layout.png) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
 # Lock, design, testbench and mutants, with coverage since the RTL freeze
 bench:

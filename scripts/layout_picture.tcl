@@ -31,5 +31,5 @@ set area [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / 
                [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 set full $::env(PICTURE).full.png
 save_image -area $area -resolution 0.1 $full
-exec convert $full -resize ${width}x $::env(PICTURE)
+exec convert $full -resize ${width}x -colors 64 -strip $::env(PICTURE)
 file delete $full
