@@ -121,7 +121,8 @@ functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 6 Hand-off
 ==========
 
-The views listed below are built from the repository by its Makefile. None has been produced yet.
+The views listed below are built from the repository by its Makefile. The status names the whole
+sign-off run signoff_3 (commit c81b510).
 
 .. list-table::
    :header-rows: 1
@@ -131,26 +132,28 @@ The views listed below are built from the repository by its Makefile. None has b
      - Content
      - Status
    * - GDS
-     - final layout
-     - not yet produced
+     - final layout, with the macros as their abstracts (``make gds``)
+     - built, drc and lvs pass
    * - LEF
      - abstract with pins and obstructions
-     - not yet produced
+     - not built
    * - Liberty, SS and FF
      - timing models at both sign-off corners, one written per corner
-     - not yet produced
+     - not built
    * - netlist
-     - routed Verilog netlist with scan
-     - not yet produced
+     - routed Verilog netlist with scan, from the flow's final stage
+     - built
    * - SPEF
-     - extracted parasitics
-     - not yet produced
+     - extracted parasitics, from the sign-off run
+     - built
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-     - not yet produced
+     - constraints for the ``func`` and ``shift`` modes (``flow/constraints``)
+     - in the repository
    * - clock schedule
-     - core_clk group targets with measured latencies at SS and FF
-     - not yet produced
+     - core_clk group targets with measured latencies at SS and FF (``make check-clocks``)
+     - built, 0 misses
 
-The clock schedule will give, for each group of the Okavango-MB specification, section 7.2, its SS
-and FF targets with the latencies measured on the routed block.
+The clock schedule gives, for each group of the Okavango-MB specification, section 7.2, its SS and
+FF targets with the latencies measured on the routed block. On signoff_3 the core_clk port
+registers arrive at 300.9 ps at SS and 200.7 ps at FF (means). The port budgets of section 4
+count from these arrivals.

@@ -594,16 +594,18 @@ it, so around a loop the offsets sum to zero and nothing is gained.
 7.2 Schedule
 ------------
 
-The core_clk tree is built to written latency targets. Unscheduled sinks, the FIFO macros' read
-clocks included, share one target L0, set from the first tree at no more than about 270 ps at SS,
-and stay within 80 ps of one another. The scheduled groups are found by instance name. Offsets are
-built from buffer delay, which at FF is about half its SS value, so every target is written for
-both corners from the same tree. The FF offsets are the SS offsets scaled by k, the measured ratio
-of FF to SS buffer delay (about 0.5). Each group must measure within 15 ps of its target at both
-corners.
+The core_clk tree is built from SLVT BUFx12 buffers to written latency targets. Unscheduled sinks,
+the FIFO macros' read clocks included, share one target L0 and stay within 80 ps of one another.
+L0 is measured at SS on the routed layout with the sign-off parasitics, which give the vias their
+resistance, and is given back to the flow (291 ps). An extraction without via resistance reads the
+same tree about a third faster, and an LVT tree exceeded the insertion limit by 38 ps. The
+scheduled groups are found by instance name. Offsets are built from buffer delay, which at FF is
+about two thirds of its SS value, so every target is written for both corners from the same tree.
+The FF offsets are the SS offsets scaled by k, the measured ratio of L0 at FF to L0 at SS. Each
+group must measure within 15 ps of its target at both corners.
 
-The targets are given in the following table, with the measured latencies left open until the
-first clock tree is built.
+The targets are given in the following table with the group means measured on run route_13, whose
+layout is that of the whole sign-off run signoff_3 (ps, k = 0.645).
 
 .. list-table::
    :header-rows: 1
@@ -619,32 +621,32 @@ first clock tree is built.
      - ``u_spill/u_bank*`` clock pins
      - L0 - 80 ps
      - L0(FF) - 80k ps
-     - to be measured
-     - to be measured
+     - 213.2 (target 214.0)
+     - 139.1 (target 138.1)
    * - prefetch registers
      - ``u_prefetch`` flops
      - L0 - 40 ps
      - L0(FF) - 40k ps
-     - to be measured
-     - to be measured
+     - 265.7 (target 254.0)
+     - 171.6 (target 163.9)
    * - merge registers
      - ``u_merge2`` flops
      - L0
      - L0(FF)
-     - to be measured
-     - to be measured
+     - 300.0 (target 294.0)
+     - 195.6 (target 189.7)
    * - port registers
      - flops on core_clk port paths
      - L0, within 30 ps of their mean
      - L0(FF), within 30 ps of their mean
-     - to be measured
-     - to be measured
+     - 300.9, within 12.6 of their mean
+     - 200.7, within 13.8 of their mean
    * - unscheduled
      - all other core_clk sinks
      - L0, within 80 ps
      - L0(FF), within 80 ps
-     - to be measured
-     - to be measured
+     - 294.0 (L0), spread 31.9
+     - 189.7 (L0(FF)), spread 30.2
 
 The rx_clk and hclk port registers are also held within 30 ps of their mean, with insertion delay
 at most 300 ps.
@@ -688,7 +690,7 @@ each figure is scaled by k.
      - No change.
 
 The FIFO macros' read clocks stay with the unscheduled sinks at L0, so their output paths do not
-become hold work at FF. With L0 at about 270 ps the earliest group sits near 190 ps at SS, inside
+become hold work at FF. With L0 at 294 ps the latest core_clk sink arrives at 309.7 ps at SS, inside
 the 350 ps insertion limit.
 
 8 Floorplan
@@ -932,12 +934,12 @@ over 281 um2 is 2.5 times the bank density and is fed through their own M5 grids
 are estimates. They rest on estimated power, the requirements' figures for the macros and an
 assumed cell power until the sustained workload gives the activity, and on abstract macro views.
 
-Sign-off measures the drop at its own workload (103.3 mW at TT, 0.7 V), with the chip grid's feed
-points given as 15 points on the M9 straps of each rail at the bumps' places. The macros' timing
-views give them 55 mW, where the requirements estimate 24 mW, and the register files alone draw
-5.3 mW each. A first grid of 1.6 um straps every 8 um on M8 and M9 and M7 every 10.8 um measured
-3.30% on VDD and 3.46% on VSS, peaking at the west FIFO columns, above the limit. The grid above
-measured 1.90% and 1.98%. In a chip hierarchy the 3% is this level's share, and the drop of the chip
+Sign-off measures the drop at its own workload (103.7 mW at TT, 0.7 V, on signoff_3), with the
+chip grid's feed points given as 15 points on the M9 straps of each rail at the bumps' places. The
+macros' views give each register file 5.3 mW and each spill bank 3.2 mW, where the requirements
+estimate 1.5 and 3.0 mW. A first grid of 1.6 um straps every 8 um on M8 and M9 and M7 every
+10.8 um measured 3.30% on VDD and 3.46% on VSS, peaking at the west FIFO columns, above the limit.
+The grid above measured 1.90% and 2.03% on signoff_3. In a chip hierarchy the 3% is this level's share, and the drop of the chip
 grid adds to it.
 
 10 Scan and clock gating
@@ -972,13 +974,31 @@ instantiated only through their wrappers (``fifo_ram``, ``spill_ram``, ``clock_g
 ===========
 
 The level is signed off flat by the sign-off command with the configuration in ``signoff/``, whose
-limits are locked. The project's own scripts measure utilization and outline, insertion delay,
-skew, each scheduled group's latency, hold-buffer area, SLVT share, scan shift through every chain
-and a four-state reset simulation. Each miss stands in ``signoff/pending`` with its figure.
+limits are locked. The level has no partition, so flat timing across a hierarchy does not apply.
+The project's own scripts measure what the command does not, and each is run by a make target, as
+listed below. Each miss stands in ``signoff/pending`` with its figure.
 
-The targets and their measured values are given in the following table. The testbench and the
-flow through detailed placement have been run, and no full sign-off run has been made yet, so every
-value but the starting utilization is open.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - Measures
+   * - ``check-floorplan``
+     - outline, starting utilization, macro slots and keep-outs, pin sides, routing layers, chains
+   * - ``check-clocks``
+     - insertion delay of each clock, skew among unscheduled core_clk sinks, each scheduled group
+       against its SS and FF target, port-register spread, on the sign-off run's parasitics
+   * - ``check-cells``
+     - hold-buffer area against 8% of the standard-cell area, SLVT share against 25% of the cells
+   * - ``scan-sim``
+     - traces the 16 chains of a netlist and shifts a marker and random bits through each
+   * - ``reset-sim``
+     - four-state simulation from an unknown start in which no control output is unknown after
+       reset, on the RTL or a netlist
+
+The targets and their measured values are given in the following table. Timing and drop come from
+the whole sign-off run signoff_3, the clock figures from ``check-clocks`` on its layout.
 
 .. list-table::
    :header-rows: 1
@@ -989,40 +1009,40 @@ value but the starting utilization is open.
      - Measured
    * - setup, both modes, SS with 5% OCV
      - slack of 0 or more
-     - to be measured
+     - +34.8 ps (func), +335.5 ps (shift)
    * - hold, both modes, SS and FF
      - slack of 0 or more
-     - to be measured
+     - +7.3 ps (FF), +28.6 ps (SS)
    * - core_clk insertion delay
      - 350 ps at most
-     - to be measured
+     - 309.7 ps (SS)
    * - rx_clk and hclk insertion delay
      - 300 ps at most
-     - to be measured
+     - 230.7 and 135.3 ps (SS)
    * - skew among unscheduled core_clk sinks
      - 80 ps at most
-     - to be measured
+     - 31.9 ps (SS), 30.2 ps (FF)
    * - each scheduled group against its target, SS and FF
      - within 15 ps
-     - to be measured
+     - 11.7 ps at most (prefetch, SS)
    * - port registers of each clock against their mean
      - within 30 ps
-     - to be measured
+     - 13.8 ps at most (core_clk, FF)
    * - hold-buffer area
      - under 8% of cell area
-     - to be measured
+     - 5.03%
    * - SLVT cells
      - 25% at most
-     - to be measured
+     - 4.54%
    * - starting utilization and outline
      - 53%, 3:2, long side east-west
-     - 52.7%, die 252.72 x 168.48 um (first floorplan)
+     - 52.5%, die 249.696 x 166.32 um
    * - signal routing layers
      - M1 to M7
-     - to be measured
+     - M2 to M7 used, 0 router violations
    * - static IR drop per rail
      - 3% at most
-     - to be measured
+     - 1.90% (VDD), 2.03% (VSS)
    * - ``egress_beats_per_cycle`` in the sustained workload
      - 1
-     - to be measured
+     - 1.000

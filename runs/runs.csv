@@ -10,3 +10,12 @@ route_2,629b372,final,+27.2,0,+0.1,0,0,15581,90609,first_full_pass.rst
 route_3,629b372,final,+17.4,0,+0.6,0,0,15769,92854,first_full_pass.rst
 route_4,bef56df,final,+6.9,0,+7.5,0,0,15120,88078,first_full_pass.rst
 route_7,bef56df,sign-off,+24.2 (sign-off SS),0,+6.4 (sign-off FF),0,0,14989,86549,first_full_pass.rst
+signoff_1,54fab5f,sign-off,+24.2 (sign-off SS),0,+6.4 (sign-off FF),0,0,14989,86549,whole_signoff.rst
+route_8,4ab6a9f with L0 = 352,sign-off slack only,+27.4 (sign-off SS),0,+7.2 (sign-off FF),0,0,not recorded,not recorded,whole_signoff.rst
+route_9,route_8 with the egress move,final,not taken,not taken,not taken,0,0,not recorded,not recorded,whole_signoff.rst
+route_10,4ab6a9f with the wider grid,sign-off ir only,+18.5 (flow),0,not taken,0,0,15002,86680,whole_signoff.rst
+route_11,e723296,final,+31.8 (flow),0,not taken,0,0,15036,86889,whole_signoff.rst
+route_12,c81b510 with L0 = 352 (four threads),sign-off slack only,+25.2 (sign-off SS),0,+7.3 (sign-off FF),0,0,14765,83697,whole_signoff.rst
+route_13,c81b510,sign-off slack only,+34.8 (sign-off SS),0,+7.3 (sign-off FF),0,0,14696,83224,whole_signoff.rst
+signoff_2,e723296,sign-off,+33.5 (sign-off SS),0,+7.7 (sign-off FF),0,0,15035,86889,whole_signoff.rst
+signoff_3,c81b510,sign-off,+34.8 (sign-off SS),0,+7.3 (sign-off FF),0,0,14696,83224,whole_signoff.rst
