@@ -208,8 +208,8 @@ testbench run and the flow run through detailed placement.
        change of the architecture and has not been made.
      - test=workload, which prints ``steady_egress_beats_per_cycle``, and test=back_to_back,
        which prints ``steady_64b_egress_beats_per_cycle``
-     - open and listed: 0.93 under continuing IMIX overload and 0.72 with 64 B packets, against
-       one beat a cycle (bench on commit 6decded)
+     - the architecture was changed to the two-source path of section 4; the rate is still open
+       (M1)
    * - S2
      - A packet moving from a FIFO head into a run is for a few cycles neither a FIFO head nor a
        standing run head, so a newer packet can win in that gap.
@@ -243,11 +243,137 @@ testbench run and the flow run through detailed placement.
      - test=bursts, with a phase of falling timestamps
      - stated; the requirements' reading is listed as a difference
 
-4 Known misses
+4 Review of the two-source egress path
+======================================
+
+The egress path was changed so that a packet still in its FIFO when it wins is read from two
+sources, one beat of each pair from a half copy made ahead in the spill and the other live from the
+FIFO. The plan's change was reviewed before its RTL, and the specification as changed was reviewed
+again by a reviewer who had no part in it and got only the requirements and the specification. The
+cycle model of the core and the unit testbenches of the new RTL found further cases. All findings
+below are rated serious unless marked minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 20 15
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - A FIFO-head winner stays in the compare as a blocking candidate for two cycles after its
+       pop, so 64 B winners from FIFO heads leave at 0.5 beats a cycle.
+     - Each port FIFO holds its next descriptor in a second register. The win pops the head from
+       a register loaded by the decision, and the candidate takes the next descriptor at that
+       edge.
+     - test=back_to_back (one fast port, longest run of wins), the merge unit testbench (198 wins
+       in 400 cycles, every gap 2 cycles)
+     - fixed; the one-port window still misses for the reasons of M1
+   * - E2
+     - With ``tx_tready`` high, four ports start a 1,518 B packet together followed by 64 B
+       packets. A placement that waits for the half copy, and a whole copy at the lowest priority,
+       let ports drop while the spill has 33 free pages.
+     - An urgent port (level above ``WATERMARK``) places its head at once, and its whole copy
+       takes the read port ahead of the half copies.
+     - test=bursts (burst of long packets with ``tx_tready`` high, no drop)
+     - fixed
+   * - E3
+     - A stall at the first read of a long live winner fills its FIFO before ``STALL_CYCLES``, and
+       a winner still in the winner register is not covered.
+     - The rest of the current live packet and of a FIFO-head winner in the winner register is
+       copied whole into new pages (a conversion) once credit has been out for 8 cycles, at once
+       for an urgent port, and in any stall.
+     - test=long_stall (six stall points from 7 beats before the winner to its first read)
+     - fixed
+   * - E4
+     - A long packet that is the oldest at its commit wins before its half copy exists and leaves
+       at half rate.
+     - Stated and budgeted in the specification, section 4.5. A half copy made while the packet
+       arrives was not built.
+     - test=late_commit, which prints ``oldest_long_egress_beats_per_cycle`` (0.52)
+     - stated; also seen under overload (M1)
+   * - V1
+     - One refused beat takes the credit, the live packet is converted, and its 32 remaining
+       egress beats leave at the copy rate with ``tx_tready`` high.
+     - A conversion needs a stall, 8 cycles without credit, or an urgent port.
+     - test=order (``tx_tready`` random every cycle)
+     - fixed
+   * - V2
+     - In continuing overload every port is urgent, its heads are placed without half copies, and
+       every packet passes through the runs at 5 to 6 bank slots per egress beat, so the rate is
+       at most 0.86.
+     - Only urgent or stalled heads are placed. The rest of the case is M1.
+     - test=back_to_back, test=workload (overload windows)
+     - open, listed (M1)
+   * - V3
+     - A stall can need two conversions, the rest of the current packet and a FIFO-head winner, but
+       the reserve covers one packet.
+     - The placement reserve is 8 pages: 2 for the rest of the current packet, of which at most two
+       reads remain once the next winner is decided, and 6 for the winner.
+     - test=long_stall
+     - fixed
+   * - V4
+     - Six runs are open, a port's time steps back and its head is older than every run tail. The
+       first merge holds it for a placement that cannot happen, and rule (b) stops every decision.
+     - A pick blocks the second merge only in the cycle in which it is placed. A pick with no run or
+       too few pages leaves the head free to win from its FIFO.
+     - test=bursts (falling timestamps)
+     - fixed
+   * - V5
+     - (minor) The specification kept the old spill-mode paragraph, ``FREE_PAGES`` 0 to 55 and the
+       old rate text in the interface.
+     - Corrected.
+     - test=registers (``FREE_PAGES`` 39 when empty)
+     - fixed
+   * - M1
+     - In continuing overload no drop while the spill has room forces an urgent head into the spill
+       whenever a run packet leaves. A placed packet is older than every FIFO head, so it leaves
+       next and the spill never empties. About nine departures in ten pass through runs, the whole
+       copies fall behind the bank slots left to them, and run heads win with their copies
+       unfinished.
+     - Three policies were tried in the cycle model and the RTL: the plan's rules, a set that
+       releases a pair only when its whole copy is written and answers a takeover at the first
+       pair not written, and placement of urgent or stalled heads only. Placing nothing while
+       ``tx_tready`` is high comes near one beat a cycle, but drops while the spill has room, which
+       the plan ranks higher.
+     - test=back_to_back, test=workload (three overload windows)
+     - open, listed with its figures
+   * - M2
+     - Read literally, a popped head without a next descriptor blocks until its port's head shows.
+       When the port goes quiet, every decision stops.
+     - A popped head blocks only while a further visible descriptor is on its way to the head.
+     - the merge unit testbench, test=order
+     - fixed
+   * - U1
+     - The 7-bit FIFO start address repeats every 128 beats, so a takeover tag matched an older,
+       finished packet and the streamer got the wrong beats.
+     - The taken packet is the oldest placed packet not yet won. Finished copies are counted.
+     - the copy engine unit testbench (wrong data on 3 of 3 seeds without the fix)
+     - fixed
+   * - U2
+     - The release pointer steps by two beats, which changes two bits of its Gray code at one edge.
+     - Only the pair count crosses to rx_clk.
+     - the copy engine unit testbench, sign-off crossings check
+     - fixed
+   * - U3
+     - Two engines converting in one cycle both check the same free-page count and overdraw it.
+     - Engines convert in turn, one port a cycle.
+     - the copy engine unit testbench, the run manager's page assertions
+     - fixed
+   * - U4
+     - ``half_done`` stopped during a stall while whole copies moved the release pointer more than
+       128 beats on, so the distance wrapped and showed half copies that did not exist.
+     - The walker skips consumed pairs in a stall too, and ``half_done`` follows it.
+     - the copy engine unit testbench (assertion ``half_done_behind_walker``)
+     - fixed
+
+5 Known misses
 ==============
 
-Every testbench run passes on commit 6decded. The misses below stand in the sign-off's list of
-open items with their figures.
+Every testbench run passes on the RTL of the two-source path. The misses below stand in the
+sign-off's list of open items with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +381,7 @@ open items with their figures.
 
    * - Item
      - Reason
-   * - steady overload rate
-     - Case S1: 0.72 egress beats a cycle with 64 B packets and 0.93 with IMIX while the ports
-       keep sending, against one beat a cycle. The drain figure of the sustained workload is 1.
-   * - cell count
-     - About 63,000 cells at synthesis with ``NUM_RUNS`` = 6, against about 50,000 planned. The
-       descriptor FIFOs in flops and the all-pairs compare of the second merge account for it.
+   * - egress rate under continuing overload
+     - Case M1. The testbench measures 0.730 beats a cycle with 64 B packets, 0.908 with the mix
+       after the drain and 0.855 with one fast port, against one beat a cycle. The drain of a
+       stall backlog holds 1.000.

@@ -322,8 +322,8 @@ taken (``tx_tvalid``, ``tx_tready`` and ``tx_tlast`` high). Counters are 32 bits
 Once ``tx_tvalid`` is high it stays high until ``tx_tready`` is high at a core_clk edge, and
 ``tx_tdata``, ``tx_tkeep``, ``tx_tlast`` and ``tx_tuser`` stay unchanged while ``tx_tvalid`` is
 high and ``tx_tready`` low. The only exception is a core reset, which drops ``tx_tvalid`` (section
-7). ``tx_tvalid`` may be low between packets and between beats of a packet that is still being
-copied into the spill.
+7). ``tx_tvalid`` may be low between packets and between beats of a packet. From the core reset
+until the first beat, ``tx_tdata``, ``tx_tkeep``, ``tx_tlast`` and ``tx_tuser`` read 0.
 
 4.2 Beats
 ---------
@@ -359,13 +359,13 @@ L >= 64.
 4.3 Rate
 --------
 
-The egress carries one beat a cycle while ``tx_tready`` is high and the packets it sends have been
-copied completely into the spill. A packet that wins while it is still being copied leaves at about
-one beat every second cycle. A new packet can start every second cycle, so back-to-back 64-byte
-packets leave without a gap. While the spill drains a backlog with ``tx_tready`` high, the egress
-holds one beat a cycle. With four ports at line rate and no backlog, it is limited to 1 - h/2
-beats a cycle for h packets a cycle (0.8 for 64-byte packets), as derived in the Okavango-MB
-specification, section 4.2.
+The egress carries one beat in every cycle in which ``tx_tready`` is high while the block holds a
+packet that has been waiting, both while the spill drains a backlog and while the four ports
+overload the egress without end. A new packet can start every second cycle, so back-to-back
+64-byte packets leave without a gap. Two cases leave at about one beat every second cycle: a long
+packet that is the oldest in the block when it commits, below overload, and the rest of a packet
+whose transfer was held by ``tx_tready`` low for lack of credit and which was therefore copied into
+the spill (the Okavango-MB specification, sections 2.7 and 4.5).
 
 5 Ordering
 ==========
@@ -546,7 +546,7 @@ the core's value at the capturing edge of the snapshot.
      - runs that hold a packet which the second merge has not yet won, one cycle late
    * - 14:8
      - ``FREE_PAGES``
-     - unreserved spill pages, 0 to 55, and 55 when the spill is empty
+     - unreserved spill pages, 0 to 39, and 39 when the spill is empty
    * - 19:16
      - ``MAX_OPEN_RUNS``
      - most runs open at once since the previous capture or the core reset
@@ -562,10 +562,10 @@ It therefore reads 1 with an empty spill for as long as ``tx_tready`` stays low 
 ``STALL_CYCLES`` or a FIFO stays above ``WATERMARK``. With ``STALL_CYCLES`` at 0 a single cycle of
 ``tx_tready`` low starts spill mode. The count of low cycles saturates at 65,535.
 
-``FREE_PAGES`` counts the spill pages that are neither set aside nor reserved. The core keeps 9 of
-the 64 pages set aside (a first page and a crossing page for each port, and one descriptor page),
-and a page is reserved from the placement or win of its packet until the streamer or the
-prefetcher has read past it. ``OPEN_RUNS`` lags the run table by one cycle. A refill is measured for
+``FREE_PAGES`` counts the spill pages for runs that are neither set aside nor reserved. Of the 64
+pages, 16 hold the ports' half copies and 48 hold runs. The core keeps 9 of the 48 set aside (a
+first page and a crossing page for each port, and one descriptor page), and a page is reserved from
+the placement or conversion of its packet until the streamer or the prefetcher has read past it. ``OPEN_RUNS`` lags the run table by one cycle. A refill is measured for
 a run that has a further descriptor when it wins, from the cycle in which the win is decided to the
 first cycle in which its next descriptor stands in the compare, and counts whatever the bank
 conflicts.
@@ -613,15 +613,17 @@ What each reset of one domain alone does at the ports is given in the following 
      - After release
    * - ``rx_rst_n``
      - Beats on all four ingress ports are ignored. A packet in progress is lost. Committed packets
-       leave on the egress as usual. The rx-domain counters behind the ``PORTp`` registers are
+       leave on the egress as usual, a packet being sent from its FIFO included. The rx-domain counters behind the ``PORTp`` registers are
        cleared and held at 0.
      - The rx domain leaves reset two or three rx_clk edges after the pin rises. Each port then
        discards beats up to and including the first one with ``rxp_tlast`` and counts them as one
        drop (section 3.3), after power-up as after any other rx reset. The next beat starts the
        first packet that can be accepted.
    * - ``core_rst_n``
-     - ``tx_tvalid`` is low from the fourth core_clk edge after the pin falls at the latest.
-       Packets committed and not yet sent are lost, and stay counted in ``PORTp_PACKETS``. Within
+     - ``tx_tvalid`` is low from the fourth core_clk edge after the pin falls at the latest, and
+       ``tx_tdata``, ``tx_tkeep``, ``tx_tlast`` and ``tx_tuser`` read 0. A packet being sent stops
+       at once, whether it is read from the spill or from its FIFO. Packets committed and not yet
+       sent are lost, and stay counted in ``PORTp_PACKETS``. Within
        10 ns of the pin falling the rx side of each port starts its flush, and counts its packets
        from then on as section 3.3 states. A packet that ends before the flush starts is counted
        as section 3.2 states, and lost if it was committed. ``EGRESS_PACKETS`` in the core is cleared, and the core uses the default

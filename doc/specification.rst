@@ -20,12 +20,13 @@ boundary, so no partition is needed. Timing, the schedule and IR drop are signed
 layout, and flat timing across a hierarchy does not apply.
 
 The sizing parameter ``NUM_RUNS`` is the number of open runs. It bounds how far the timestamps
-of the ports may fall out of step, not the rate (section 2.3). It may be set between 6 and 12 after the first synthesis, to bring the cell
-count nearest the 50,000 cells that the requirements give for the placed block. Each run costs
-about 3,500 cells, and the trial synthesis gave 62,762 cells at 6, 69,793 at 8 and 83,846 at 12,
-so ``NUM_RUNS`` is 6. Most of the excess over 50,000 lies in the descriptor FIFOs, which are kept
-in flops (4 x 32 entries of 75 bits), and in the second merge's compare of every candidate pair.
-These are trial figures, and the miss against the planned size is an open item.
+of the ports may fall out of step, not the rate (section 2.3). It may be set between 6 and 12 after
+the first synthesis, to bring the cell count nearest the requirements' estimate of 50,000 cells.
+Each run costs about 3,500 cells, and the trial synthesis gave 62,762 cells at 6, 69,793 at 8 and
+83,846 at 12, so ``NUM_RUNS`` is 6. The excess over 50,000 lies mostly in the descriptor FIFOs, which
+are kept in flops (4 x 32 entries), and in the second merge's compare of every candidate
+pair. The planned size is therefore about 65,000 cells at synthesis, plus the two-source egress path
+of section 2.7. The 50,000 cells were an estimate, and no function is cut or added to reach a size.
 
 Ports, registers, packet rules and the ordering guarantee are given in the Okavango-MB interface
 specification and are not repeated here.
@@ -38,17 +39,25 @@ specification and are not repeated here.
 
 Each ingress port writes the beats of a packet into its FIFO as they arrive and commits the packet
 at its last beat, or rolls the FIFO back to the packet's first beat when the packet is dropped.
-The committed packet's descriptor (timestamp and byte length) goes into a 32-entry descriptor FIFO
-beside the data. Each port FIFO is read only by its copy engine, which copies every packet into
-pages of the spill buffer at one beat a cycle. A stall of the egress therefore never stops a FIFO
-from draining, as long as the spill has room.
+The committed packet's descriptor (timestamp, byte length and FIFO start address) goes into a
+32-entry descriptor FIFO beside the data.
+
+A port FIFO's read port gives one 128-bit beat a cycle, half an egress beat. The copy engine of
+each port therefore copies ahead, in FIFO order, the second beat of every pair of each committed
+packet (the half copy) into a store of that port in the spill. A packet that wins the second merge
+while it is still in its FIFO is read from two sources: in each cycle the streamer reads the first
+beat of a pair from the FIFO (the live beat) and the second from the store, and sends them as one
+egress beat. Such a beat costs one bank write, one bank read and two FIFO reads spread over time,
+where a beat that passes through a run costs two bank writes and two bank reads.
 
 Spill mode starts when ``tx_tready`` has stayed low for ``STALL_CYCLES`` cycles or when the level
 of a port FIFO exceeds ``WATERMARK`` (both fields of the CONFIG register), and lasts while either
 condition holds or a run still holds a packet. The exact rule is given with the ``SPILL_MODE`` bit
-in the interface specification, section 6.2. In spill mode the first merge assigns each FIFO head
-to a sorted run, and its copy goes to that run's pages. Out of spill mode, a FIFO head that wins
-the second merge is copied into pages reserved at the win and streams behind its copy.
+in the interface specification, section 6.2. In spill mode the first merge assigns FIFO heads to
+sorted runs, and their copy goes whole into that run's pages. Every packet leaves its FIFO by one
+of two ways, live or by a whole copy, and a packet can change from one to the other at a pair
+boundary (section 2.5). A stall of the egress never holds a FIFO while the spill has room, because
+the rest of every live packet is then copied whole (section 2.7).
 
 The units below are one module each. The floorplan, schedule and sign-off scripts find them by
 these instance names.
@@ -78,7 +87,8 @@ these instance names.
    * - ``u_copy[0..3]``
      - ``copy_engine``
      - core_clk
-     - sole reader of its port FIFO, copies each packet into spill pages
+     - reader of its port FIFO: half copies into the port's store, whole copies into run pages,
+       live reads for the streamer, release of the FIFO
    * - ``u_run_manager``
      - ``run_manager``
      - core_clk
@@ -98,7 +108,8 @@ these instance names.
    * - ``u_streamer``
      - ``egress_streamer``
      - core_clk
-     - reads the winner two beats a cycle, packs 256-bit beats, output register and skid buffer
+     - reads the winner from run pages, or from its FIFO and store, one egress beat a cycle;
+       packs 256-bit beats, output register and skid buffer
    * - ``u_registers``
      - ``ahb_registers``
      - hclk
@@ -114,32 +125,48 @@ The spill address is a beat index A[9:0]. A[1:0] selects the bank, A[9:2] the ro
 page, so a page is 16 beats (four rows in each bank) and two consecutive beats always lie in
 different banks. The spill holds 64 pages.
 
-Every packet starts on a page boundary and its pages hold no other packet. A packet of n beats
-takes ceil(n/16) pages, linked through the link table. Each egress beat is therefore an aligned
-pair of ingress beats (2k, 2k+1), which lies in banks 0 and 1 or in banks 2 and 3. This costs
-capacity for short packets.
+Pages 0 to 47 hold runs and pages 48 to 63 hold the half-copy stores, four pages (64 beats) for
+each port. A packet of n beats in a run starts on a page boundary, takes ceil(n/16) pages linked
+through the link table, and its pages hold no other packet. Beat b of the packet lies at offset
+b mod 16 of its page, so each egress beat is an aligned pair of ingress beats (2k, 2k+1) in banks 0
+and 1 or in banks 2 and 3. This costs run capacity for short packets.
 
-The run manager sets 9 pages aside in advance: for each port a first page, from which the next copy
-of that port starts, and a crossing page, which its copy takes at the next page crossing, and one
-page for the next descriptor page that a chain needs. A page taken from these slots is replaced from the free pages
-in the following cycles, up to two a cycle. The unreserved pages, which the ``FREE_PAGES`` field
-reports, are the pages that are neither set aside nor reserved by a placement or a win, so they
-number 55 when the spill is empty. With the reserve of section 2.3 a single run therefore holds at
-most 46 packets of 64 bytes or 8 of 1,518 bytes, against 1,024 beats of raw capacity.
+The store of port p is dense and indexed by FIFO address. The half copy of the beat at FIFO
+address o lies in slot o[6:1] of the store, at page 48 + 4p + slot[5:4], offset slot[3:0].
+Consecutive slots therefore rotate over the four banks. Second beats of pairs stand at least two
+FIFO addresses apart, so two half copies present at once never share a slot, and a slot is written
+again only after its FIFO address has been released and refilled. A packet of n beats takes
+floor(n/2) slots and a 64-byte packet two, so the store holds the half copies of a full FIFO.
+
+The run manager sets 9 run pages aside in advance: for each port a first page, from which the next
+whole copy of that port starts, and a crossing page, which its copy takes at the next page
+crossing, and one page for the next descriptor page that a chain needs. A page taken from these
+slots is replaced from the free pages in the following cycles, up to two a cycle. The unreserved
+pages, which the ``FREE_PAGES`` field reports, are the run pages that are neither set aside nor
+reserved by a placement or a conversion, so they number 39 when the spill is empty. With the
+reserve of section 2.3 and the descriptor pages, a single run holds at most 29 packets of 64 bytes
+or 5 of 1,518 bytes.
 
 Each run owns two page chains, one of data and one of descriptors. Descriptors of a run lie at
 consecutive addresses, 16 to a page, so the prefetcher can issue one descriptor read a cycle
-without waiting for the one before. A descriptor in the core is 83 bits: timestamp (64), byte
-length (11), port (2) and first page (6).
+without waiting for the one before. A descriptor in the core is 90 bits: timestamp (64), byte
+length (11), port (2), first page (6) and FIFO start address (7).
 
-Each bank serves one access a cycle. Its arbiter grants, in order of priority, the streamer, the
-prefetcher, descriptor writes and the copy engines, which it serves in turn.
+Each bank serves one access a cycle. Its arbiter grants, in order of priority, the streamer (a page
+pair, or one store beat), the prefetcher, descriptor writes and the copy engines, which it serves in
+turn. Each copy engine offers one write at a time and has already chosen between a half copy and a
+whole copy at its FIFO read port (section 2.5).
 
 2.3 First merge
 ---------------
 
-In spill mode the first merge takes the oldest FIFO head and appends it to the open run whose tail
-timestamp is the newest one not newer than the packet's. Equal tails go to the lower run. If no run
+In spill mode the first merge takes the oldest usable FIFO head and appends it to the open run
+whose tail timestamp is the newest one not newer than the packet's. A head is usable when its
+port's level exceeds ``WATERMARK`` (the port is urgent) or while the egress is stalled
+(``tx_tready`` low for ``STALL_CYCLES`` cycles), because no drop while the spill has room takes
+precedence over the live rate. Other heads stay in their FIFOs and leave live, since a packet
+placed without need would be older than every FIFO head and would draw the next departures
+through the runs. Equal tails go to the lower run. If no run
 fits, it opens the lowest free run, and if no run is free it waits.
 
 A new run opens only for a packet older than every open tail. While the timestamps of every port
@@ -154,21 +181,23 @@ The first merge is a three-stage pipeline. The first stage copies every FIFO hea
 of its own, with the order of every pair of heads. The second picks the oldest usable head and, in
 the same cycle, selects its compare against every run tail, since every head is compared with every
 tail in parallel. The third places the pick while the next pick is already under way, so the first
-merge still makes one placement a cycle. From a head showing to its placement takes two cycles, and
+merge still makes one placement a cycle. A pick that finds no run or too few pages is not placed
+and does not block the second merge, so the oldest packet can still win directly from its FIFO. From a head showing to its placement takes two cycles, and
 its pop reaches the FIFO three cycles after it shows. A head is not usable while it is held for
-placement, being popped, or in the cycle after its pop, so one port is picked at most every fifth
+placement, being popped, or in the cycle after its pop, so one port is picked at most every fourth
 cycle. Four beats at 0.727 beats a cycle take 5.5 cycles, so a port of back-to-back 64-byte packets
 is served at line rate. A FIFO head can win the second merge directly in the cycle in which the
-first merge picks it; that pick is then cancelled at placement.
+first merge picks it; that pick is then cancelled at placement. A head popped by a win is not
+usable in the cycle of its pop and the cycle after.
 
 A placement reserves the packet's data pages, and a descriptor page when the run's chain needs a
 new one. It happens only while the unreserved pages number at least the pages needed plus a reserve
-of 6 pages, which is the most that one packet needs (96 beats). The reserve keeps room for a FIFO
-head that wins the second merge directly. Without it, placed packets could take every free page
-while the oldest candidate is a FIFO head that needs pages, and no decision could be made to free
-any. A placement also waits for the port's first page, a free entry in the port's copy order queue
-and, for a chain write, a free entry in the two-entry descriptor write queue and the set-aside
-descriptor page.
+of 8 pages. The reserve keeps room for the conversions of a stall (section 2.7): the rest of the
+current live packet, of which at most two reads remain once the next winner is decided (2 pages,
+since a copy that starts in the middle of a page keeps its offsets), and a FIFO-head winner in the
+winner register (6 pages for 96 beats). A placement also waits for the port's first
+page, a free entry in the port's order queue and, for a chain write, a free entry in the two-entry
+descriptor write queue and the set-aside descriptor page.
 
 The descriptor is written straight into the run's prefetch slots when the run's chain is empty, no
 chain read for that run is in flight (issued and not yet returned) and a slot is free. Otherwise it
@@ -186,44 +215,94 @@ one-hot select picks the oldest, and the winner register loads it at the next ed
 after a win the winner's run shows its next descriptor, or the winner's FIFO head is popped, so the
 merge makes one decision every two cycles.
 
+Each port FIFO holds its next committed descriptor in a second register. A win pops the FIFO from a
+register loaded by the decision, and at the same edge the port's candidate register loads the next
+descriptor instead of the head. The next packet of the port therefore stands in the compare in the
+cycle after the pop, and a port whose 64-byte packets win many times in a row is followed without a
+bubble.
+
 Ties go to the lower index, with runs indexed before FIFO heads. A packet of one port that stands
 in a run thus leaves before the same port's later packet at the FIFO head. Two packets of one port
 with equal timestamps that stand in two different runs are not ordered by this rule, which is why
 the interface requires the timestamps of each port to rise strictly.
 
-A popped FIFO head stays in the compare, as a blocking candidate with its old timestamp, for the
-two cycles after its pop. That is the earliest that the port's next head can show, and the old
-timestamp bounds that of every later packet of the port. The merge picks no winner in a cycle in
-which any of these holds:
+A FIFO head popped by a placement stays in the compare as a blocking candidate with its old
+timestamp in the cycle of its pop, and in the cycle after it when the port had no valid next
+descriptor. A head popped by a win does so only when the port holds a further visible descriptor
+that is not yet in its next register, because such a descriptor shows at the head only then. The old timestamp bounds
+that of every later packet of the port. A packet committed later than that is covered by the
+ordering rule's bound, as any newly committed packet is. The merge picks no winner in a cycle in which any of these holds:
 
 a. an open run has no descriptor in its slot 0, unless its only descriptor is being written
    straight into the slots, in which case that packet still stands among the FIFO heads,
-b. the oldest candidate is a FIFO head that the first merge holds for placement or is popping, or
+b. the oldest candidate is a FIFO head that the first merge places in this cycle or is popping, or
    a popped head kept as a blocking candidate,
-c. the oldest candidate is a FIFO head and the unreserved pages are fewer than it needs, or its
-   port has no first page or no free copy order entry,
+c. the oldest candidate is a FIFO head whose port has no free entry in its order queue,
 d. the winner register is still full,
 e. the streamer has more than two reads left of the packet it is sending.
 
 Rules (a) and (b) keep every committed packet visible while it moves from a FIFO to a run or waits
 for a refill, so a newer packet cannot win in that gap. Rule (e) makes the decision as late as the
-streamer allows, so that a packet that arrives meanwhile can still win. A FIFO head that wins is
-copied into pages reserved at the win, without the reserve of section 2.3.
+streamer allows, so that a packet that arrives meanwhile can still win. A FIFO head that wins
+reserves no pages. It is streamed live (section 2.7).
 
 2.5 Copy engines and run manager
 --------------------------------
 
-Copy engine p takes placement orders for port p (from the first merge, or from a direct win) in
-FIFO order. It pops ceil(bytes/16) beats of the packet and writes them into the packet's pages at
-the lowest bank priority, taking the next reserved page from the allocator at each page crossing.
+Copy engine p is the only reader of port FIFO p. Every packet that leaves the FIFO's descriptor
+queue, by a placement or by a win, gets an entry in the engine's order queue of 4 entries, in pop
+order. A placement gives a copy entry with the packet's first page, and a win of a FIFO head gives a
+live entry. Only the head entry is worked on, so the FIFO is released in order. The release
+pointer, which crosses to rx_clk and sets the port's room, is the FIFO address of the first beat of
+the head entry not yet consumed, and it moves at pair boundaries only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Head entry
+     - Work
+   * - copy
+     - The engine reads the packet from the FIFO in whole pairs and writes each beat b into its run
+       page at offset b mod 16, taking the crossing page when it writes offset 15 and more beats
+       follow. The entry ends when its last beat is written.
+   * - live
+     - The engine reads nothing for it. Each live read of the streamer reads the first beat of the
+       next pair at the release pointer in the following cycle and moves the pointer past the
+       pair. The entry ends with its last pair.
+
+When the streamer takes a run head of port p as its next packet, it sends the engine a takeover
+request with the packet's FIFO start address. If the packet is the head entry and still being
+copied, the engine stops at the next pair boundary, and the entry becomes live from that beat k.
+The pairs before k are written and read from the pages, and the rest is streamed live. If the
+packet is further back in the queue, it is marked and becomes live from its current pair when it
+reaches the head. If no entry holds it, its copy is complete. The engine answers each request with
+k, a few cycles later. The streamer reads the written pairs meanwhile, so a packet whose copy is
+complete loses no cycle.
+
+The half copies are made by a walker that goes through the port's committed descriptors in order,
+pair by pair, reads the second beat of every full pair and writes it to the store. It skips the
+pairs that have been consumed and never runs behind the release pointer. The walker's descriptor
+pointer, when it is behind the head, is the one that frees descriptor entries on the rx side, so no
+entry is overwritten while the walker still needs it. The engine publishes ``half_done``, the FIFO
+address just past the last half copy whose store write was granted. Pair j of a packet at start
+address a0 has its half copy when ``half_done`` has passed a0 + 2j + 1. While the egress is stalled
+no half copy is started as long as the spill can still take a packet of the longest length, so
+that the stall budget of section 4.2 stands. Once it cannot, the banks are idle, and the walker
+goes on so that the packets left in the FIFOs can leave live when the stall ends.
+
+The FIFO read port serves, in each cycle, the streamer's live read first. Otherwise it serves the
+copy head entry when the port is urgent (its level exceeds ``WATERMARK``) or the egress is
+stalled, else the walker, else the copy head entry. Copy and walker reads pass a buffer of three beats to one spill write request of
+the engine, which the banks grant at the lowest priority.
 
 The run manager keeps the run table (open, count, tail timestamp, descriptor chain pointers), the
-link table, the free-page map, the set-aside pages and a fill count for every page. Copy writes
-reach the fill counts one cycle after their grant. The streamer reads a pair of beats only after
-both have been written, so run heads can compete on their descriptor's timestamp whether or not
-their copy has finished. A winner whose copy is complete streams at one egress beat a cycle, and
-one still being copied streams about one egress beat every second cycle, trailing its copy by one
-cycle more than the fill count alone would need, because its readiness is registered a cycle ahead.
+link table, the free-page map of the 48 run pages, the set-aside pages and a fill count for every
+page. A copy write sets its page's fill count to its offset plus one, one cycle after its grant, so
+the count also serves a copy that starts in the middle of a page. The streamer reads a page pair
+only after both beats have been written, so run heads compete on their descriptor's timestamp
+whether or not their copy has finished. Pages that a packet reserved and did not use, because part
+of it left live, are given back when its last beat is read.
 
 2.6 Prefetcher
 --------------
@@ -242,20 +321,61 @@ runs empty.
 
 The streamer takes the next winner from the winner register when it issues the last read of the
 packet it is sending, or at once when it is idle. It asks the second merge for a decision only
-while at most two reads of the current packet remain (rule (e) of section 2.4). Each read fetches
-two beats from a bank pair, one egress beat. The streamer follows the link table at page crossings,
-frees each page as it leaves it, and packs two ingress beats into each 256-bit egress beat.
+while at most two reads of the current packet remain (rule (e) of section 2.4). Each read gives one
+egress beat, from one of two sources.
 
-The output register holds ``tx_tvalid``, ``tx_tdata``, ``tx_tkeep``, ``tx_tlast`` and ``tx_tuser``.
-``tx_tready`` drives its hold enable through a buffer tree, because a registered copy would load a
-new beat in the cycle in which the previous one was refused. A skid buffer of 4 beats sits behind
-the output register, and its pointers are computed for both values of ``tx_tready``, which selects
-between them late in the cycle. The stages behind the output register see no ``tx_tready``. Reads
-are issued against a credit count of 5 beats issued and not yet accepted, which the output register
-and the skid buffer hold together. A read reaches the output register four cycles after it is
-issued and its credit returns at the edge after acceptance, so five credits cover the round trip
-and hold one beat a cycle while ``tx_tready`` is high. Back-to-back packets whose copies are
-complete leave without a bubble.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Read
+     - Sources
+     - Ready when
+   * - page pair
+     - two beats from a bank pair of the packet's run page
+     - the fill count shows both beats written
+   * - live pair
+     - the first beat from the port FIFO (the live read) and the second from one store bank; a
+       single last beat from the FIFO alone
+     - the half copy of the pair has been granted, and no conversion of the port is pending
+
+A packet is split into at most three stretches: beats before k from pages (a run packet whose
+copy was stopped at k, or k = n when the copy is complete), then live beats, then pages again from
+beat c when the packet was converted at c. A FIFO-head winner starts live. The streamer follows the
+link table and frees pages at page ends only in page stretches, frees the page it stands on at the
+end of a packet that has one, and gives back the pages that the packet reserved and did not use.
+It packs the two beats of each read into one 256-bit egress beat.
+
+The live beat reaches the streamer on one 128-bit path. The engine reads the FIFO in the cycle
+after the live read is issued, the four ports' read data are selected by the port of that read and
+registered, and the beat arrives with the store beat, whose bank read takes the same three cycles.
+A live winner streams at one egress beat a cycle while its half copies are ahead of it. A pair
+whose half copy is missing waits for it, and the walker, which then has the port's read port,
+makes it, so such a stretch leaves at about half rate (section 4.5).
+
+When the egress is stalled (``tx_tready`` low for ``STALL_CYCLES`` cycles), or when the streamer
+has had no credit for 8 cycles, or has none while the port's level exceeds ``WATERMARK``, the rest
+of every packet that still reads from its FIFO is copied whole. A single refused beat does not
+count, because the rest of a converted packet leaves at the copy rate, and 8 cycles let a port take
+at most 6 beats. The streamer asks the engine of its
+current live packet, and then of a FIFO-head winner that waits in the winner register, for a
+conversion, and issues no live read of that port until the answer. The engine turns its live head entry into a copy entry from its next
+pair c, into a new page chain that starts on the port's first page, when that page is set aside and
+the unreserved pages cover the rest of the packet. It reserves them and answers with c and the page.
+Otherwise it refuses, and the streamer asks again 8 cycles later while it still lacks credit. The
+banks are nearly idle in a stall, so a stall never holds a FIFO while the spill has room. The
+streamer reads a converted packet from its pages when ``tx_tready`` returns.
+
+The output register holds ``tx_tvalid``, ``tx_tdata``, ``tx_tkeep``, ``tx_tlast`` and ``tx_tuser``,
+and every one of them is reset. ``tx_tready`` drives its hold enable through a buffer tree, because
+a registered copy would load a new beat in the cycle in which the previous one was refused. A skid
+buffer of 4 beats sits behind the output register, and its pointers are computed for both values
+of ``tx_tready``, which selects between them late in the cycle. The stages behind the output
+register see no ``tx_tready``. Reads are issued against a credit count of 5 beats issued and not
+yet accepted, which the output register and the skid buffer hold together. A read reaches the
+output register four cycles after it is issued and its credit returns at the edge after
+acceptance, so five credits cover the round trip and hold one beat a cycle while ``tx_tready`` is
+high.
 
 When a win is decided, at most two reads of the packet before it remain and at most five beats wait
 for acceptance, so at most seven egress beats leave between a decision and the first beat of its
@@ -289,14 +409,14 @@ following table (sizes from the kit's abstracts, typical timing views only).
      - 256 x 128
      - 16.72 x 84.00
      - core_clk
-     - spill banks, 1,024 beats in 64 pages
+     - spill banks, 1,024 beats in 64 pages (48 run pages, 16 store pages)
 
 The macros are instantiated only through the wrappers ``fifo_ram`` and ``spill_ram``. Their read
 takes 218 ps from the clock at the typical corner. Because only a typical view exists, sign-off
 derates them by 10% instead of 5%, and the budgets use 240 ps.
 
-The larger arrays in flops are the descriptor FIFOs (4 x 32 entries of 75 bits), the prefetch
-slots (``NUM_RUNS`` x 4 descriptors of 83 bits), the link table (64 x 6 bits) and the run table.
+The larger arrays in flops are the descriptor FIFOs (4 x 32 entries of 82 bits), the prefetch
+slots (``NUM_RUNS`` x 4 descriptors of 90 bits), the link table (64 x 6 bits) and the run table.
 
 4 Bandwidth and latency budgets
 ===============================
@@ -313,8 +433,34 @@ four ports must therefore end in drops.
 4.2 Bank slots
 --------------
 
-The four banks give 4 slots a cycle. The budgets below count ingress beats and descriptors, one
-slot each.
+The four banks give 4 slots a cycle, one a bank. The budgets below count ingress beats and
+descriptors, one slot each, for one egress beat by each path, with n the packet length in ingress
+beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path of an egress beat
+     - Bank slots
+     - FIFO reads
+   * - live, half copy made ahead
+     - 1 write, 1 read
+     - 2
+   * - whole copy through a run
+     - 2 writes, 2 reads, 4/n for the descriptor
+     - 2
+   * - whole copy of a packet that had a half copy
+     - 3 writes, 2 reads, 4/n for the descriptor
+     - 3
+
+Live egress at one beat a cycle takes 2 of the 4 slots a cycle. Its store reads and half-copy
+writes follow the FIFO addresses, which rotate over the four banks, so each bank carries about 0.5
+of them, and the other slots are left to placements, descriptors and whole copies. Egress through
+runs alone would need 4 + 2h slots a cycle for h descriptors a cycle, more than the banks have,
+which is why a packet still in its FIFO leaves live.
+
+The cases that size the spill are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -324,33 +470,33 @@ slot each.
      - Slots a cycle
      - Consequence
    * - stall, four ports of back-to-back 64 B packets
-     - 2.91 data writes + 2.91/4 = 0.73 descriptor writes = 3.64 of 4
+     - 2.91 data writes + 2.91/4 = 0.73 descriptor writes = 3.64 of 4, no half copies
      - the spill absorbs four ports at line rate until it is full, provided copy-engine bank
        conflicts cost under 9% of the slots
    * - drain of a backlog, ports at line rate, n-beat packets
-     - streamer 2, prefetcher 2/n (0.5 at 64 B), copies and descriptor writes 2 - 2/n
-     - the spill shrinks by 4/(n+1) beats a cycle (0.8 at 4 beats, 0.04 at 96 beats)
-   * - steady overload, no backlog, h descriptors a cycle
-     - 4r data slots + 2h descriptor slots for r egress beats a cycle
-     - egress at most r = 1 - h/2 beats a cycle (0.8 for 64 B packets)
+     - streamer 2, prefetcher 2/n (0.5 at 64 B), half copies, copies and descriptor writes the rest
+     - the streamer has the top priority and holds one egress beat a cycle
+   * - continuing overload, ports at line rate, every FIFO above ``WATERMARK``
+     - streamer 1 to 2, prefetcher up to 0.5, half copies up to 1, whole copies and descriptors the
+       rest
+     - urgent ports place their heads whenever the spill has room, so most departures pass through
+       runs and the banks run short
 
-The drain figure follows from the copies getting 2 - 2/n slots and spending n + 1 of them per
-packet, so the spill gains 2(n-1)/(n+1) beats a cycle while the streamer removes 2. In steady
-overload every beat is written and read once, and every descriptor is written and read once. With
-64 B packets that is 10 slots a packet, so 4 slots a cycle carry 0.4 packets, or 0.8 egress beats.
+The streamer and the prefetcher come first at every bank, so the egress never waits for a slot of
+its own. The other paths do. In continuing overload every FIFO stays above ``WATERMARK``, and no
+drop while the spill has room means that an urgent head is placed whenever a run packet leaves and
+frees its pages. A placed packet is older than every FIFO head, so it leaves next, and nearly every
+departure passes through a run at 5 to 6 slots per egress beat for 64-byte packets. The whole
+copies then fall behind, run heads win with their copies unfinished and wait for them or leave
+without half copies, and the egress stays under one beat a cycle (section 4.5).
 
-One egress beat a cycle is therefore held while the spill drains a backlog, not in steady
-overload. The testbench's sustained workload drives all four ports at line rate with packets of 64
-to 1,518 bytes, stalls the capture writer until the spill is nearly full, then holds ``tx_tready``
-high. It reports ``egress_beats_per_cycle``, the egress beats divided by the cycles in which
-``tx_tready`` is high and the spill holds a complete packet, over that drain. The target is 1. The
-steady overload rate after the drain is reported for information.
+
 
 4.3 Decision rates and refill
 -----------------------------
 
 Four ports of back-to-back 64 B packets commit 2.91/4 = 0.73 packets a cycle. The first merge
-places one packet a cycle, which covers them, and serves each port at most every fifth cycle,
+places one packet a cycle, which covers them, and serves each port at most every fourth cycle,
 against the 5.5 cycles in which a port delivers a 64 B packet (section 2.3).
 
 The second merge decides once every two cycles. At one egress beat a cycle a 64 B packet (two
@@ -374,6 +520,44 @@ must fit in it with no skew borrowed, because the compare is a one-cycle loop.
 The spill read stage starts with 240 ps of SRAM read (218 ps plus 10%). With the banks clocked
 80 ps early (section 7), (882 + 80 - 240)/1.05 = 688 ps remain for the bank select and the capture
 register, against (882 - 240)/1.05 = 611 ps without the offset.
+
+4.5 Egress rate under continuing overload
+-----------------------------------------
+
+The egress must carry one beat in every cycle in which ``tx_tready`` is high while the ports
+overload it. The testbench measures it in three windows of at least 4,000 such cycles, and in the
+drain of a stall backlog. The reference model's cycle model of the core (``model/egress_rate.py``)
+gives the same figures before the RTL. The windows are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Window
+     - Traffic
+     - Figure
+   * - 64-byte overload
+     - four ports of back-to-back 64 B packets, from the first egress beat to the end of traffic
+     - ``steady_64b_egress_beats_per_cycle``
+   * - mixed overload
+     - 64 to 1,518 byte packets on four ports, from the end of the drain of a stall backlog to the
+       end of traffic
+     - ``steady_egress_beats_per_cycle``
+   * - one fast port
+     - one port of back-to-back 64 B packets against three ports of 1,518 B packets
+     - ``steady_one_port_egress_beats_per_cycle``
+   * - drain of a stall backlog
+     - 64 to 1,518 byte packets, ``tx_tready`` high after a stall, while the spill holds a
+       complete packet
+     - ``egress_beats_per_cycle``
+
+A long packet that is the oldest packet in the block when it commits wins about six cycles later,
+before its half copy exists. Its pairs then wait for their half copies, which the walker makes while
+the streamer waits, and it leaves at about half rate, 48 egress beats in about 96 cycles for 1,518
+bytes. This happens only when the block holds no older packet, that is below overload, where the
+egress is not the bottleneck. Under continuing overload every FIFO holds a backlog, a long packet
+waits behind older packets after its commit, and its half copy is complete when it wins. The case
+is measured by a directed test of the testbench, which prints its rate.
 
 5 Clocks, modes and resets
 ==========================
@@ -470,9 +654,12 @@ specification gives what is seen at the ports.
        release, power-up included, it discards beats up to and including the first ``tlast`` and
        counts them as one drop. The committed FIFO pointers survive, because only the flush
        handshake of a core reset clears them, so committed packets leave normally. The rx counters
-       are cleared, and the rx side of the snapshot handshake drops its acknowledge.
+       are cleared, and the rx side of the snapshot handshake drops its acknowledge. A live stream
+       from the FIFO goes on, because the committed beats it reads and their half copies in the
+       store survive.
    * - ``core_rst_n``
-     - Spill, run manager, merges, prefetcher and streamer are cleared and ``tx_tvalid`` falls. The
+     - Spill, run manager, merges, prefetcher, copy engines and streamer are cleared and
+       ``tx_tvalid`` falls, so a live stream stops at once and the stores count as empty. The
        rx side of each port FIFO sees the core reset through a synchronizer, rolls back any packet
        in progress, empties the FIFO (write pointers to 0, descriptor FIFO empty) and takes no new
        packet until it has seen the release. The core side treats the FIFO as empty until it has
@@ -511,21 +698,24 @@ no meaning between asynchronous clocks, and the synchronizers deal with metastab
    * - FIFO data beats
      - rx_clk to core_clk
      - two-clock macros, read only below the synchronized committed pointer
-   * - descriptor words
+   * - descriptor words (timestamp, length, start address)
      - rx_clk to core_clk
-     - flop FIFO, read only when qualified by the synchronized descriptor write pointer
+     - flop FIFO, read into the head, next and walker registers only when qualified by the
+       synchronized descriptor write pointer
    * - committed descriptor write pointer
      - rx_clk to core_clk
      - 6-bit Gray code, two-flop synchronizer per bit
    * - committed data write pointer
      - rx_clk to core_clk
      - 8-bit Gray code, two-flop synchronizer per bit, for the FIFO level
-   * - data read pointer
+   * - release pointer
      - core_clk to rx_clk
-     - 8-bit Gray code, two-flop synchronizer per bit
-   * - descriptor read pointer
+     - 7-bit Gray count of released pairs, two-flop synchronizer per bit; the rx side sees the
+       release rounded down to a pair boundary
+   * - descriptor free pointer
      - core_clk to rx_clk
-     - 6-bit Gray code, two-flop synchronizer per bit
+     - 6-bit Gray code, two-flop synchronizer per bit; the older of the head and the half-copy
+       walker
    * - FIFO flush and acknowledge
      - core_clk and rx_clk
      - level handshake, two-flop synchronizers

@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                       # ceiling: twice the planned 50,000
+cells = 100000                       # ceiling: twice the estimate of 50,000
 
 [limits]
 ir_drop_pct = 3.0
@@ -102,6 +102,17 @@ macro_mw.fakeram_256x128    = 3.0    # estimate per spill bank
 macro_mw.fakeregfile_128x64 = 1.5    # estimate per FIFO macro
 
 # sustained workload: one egress beat per cycle while tx_tready is high
+# drain of a stall backlog
 [[goal]]
 figure = "bench_egress_beats_per_cycle"
+min    = 1.0
+
+# continuing overload, 64 to 1,518 byte mix, after the backlog has drained
+[[goal]]
+figure = "bench_steady_egress_beats_per_cycle"
+min    = 1.0
+
+# continuing overload, back-to-back 64 B packets on all four ports
+[[goal]]
+figure = "bench_steady_64b_egress_beats_per_cycle"
 min    = 1.0

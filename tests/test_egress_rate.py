@@ -1,0 +1,149 @@
+# =============================================================================
+# test_egress_rate.py : checks of the egress path rate model
+# =============================================================================
+
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import egress_rate as rate  # noqa: E402
+
+WINDOW_CYCLES = 4000
+_runs = {}
+
+
+def run(name, seed=1, policy=None):
+    policy = policy or rate.BUILT_POLICY
+    key = (name, seed, policy)
+    if key not in _runs:
+        _runs[key] = rate.run_case(name, policy, seed=seed)
+    return _runs[key]
+
+
+def window(result, label):
+    for name, figure, _ in result["windows"]:
+        if name == label:
+            return figure
+    raise KeyError(label)
+
+
+def missed(reason):
+    return pytest.mark.xfail(strict=True, reason=reason)
+
+
+# -----------------------------------------------------------------------------
+# Overload windows and drain
+# -----------------------------------------------------------------------------
+
+OVERLOAD_WINDOWS = [
+    ("steady_64b", "steady_64b_egress_beats_per_cycle"),
+    ("imix", "steady_egress_beats_per_cycle"),
+    ("mixed", "steady_one_port_egress_beats_per_cycle"),
+]
+
+
+@pytest.mark.parametrize("case, label", OVERLOAD_WINDOWS)
+def test_overload_window_is_long_enough(case, label):
+    assert window(run(case), label)["ready"] >= WINDOW_CYCLES
+
+
+@pytest.mark.parametrize("case, label", [
+    pytest.param(*OVERLOAD_WINDOWS[0], marks=missed(
+        "64 B overload below one beat a cycle: nearly every packet passes through a run, and its "
+        "winner waits for page writes at the lowest bank priority")),
+    pytest.param(*OVERLOAD_WINDOWS[1], marks=missed(
+        "mixed-length overload below one beat a cycle: takeover answers, half copies not yet made "
+        "and page writes")),
+    pytest.param(*OVERLOAD_WINDOWS[2], marks=missed(
+        "one fast port below one beat a cycle: long packets win from their FIFO head before their "
+        "half copy is complete")),
+])
+def test_overload_window_holds_one_beat_a_cycle(case, label):
+    figure = window(run(case), label)
+    assert figure["beats"] == figure["ready"], (
+        f"{label}: {figure['beats']} beats in {figure['ready']} cycles, "
+        f"gaps by cause {dict(figure['bubbles'])}")
+
+
+DRAIN_MISS = ("a packet committed in the stall without pages is placed only after tx_tready rises, "
+              "wins with its copy running and is taken over inside the drain")
+
+
+@pytest.mark.parametrize("seed", [
+    1, 2, pytest.param(3, marks=missed(DRAIN_MISS)), pytest.param(4, marks=missed(DRAIN_MISS)), 5, 6,
+])
+def test_drain_holds_one_beat_a_cycle(seed):
+    result = run("imix", seed)
+    figure = window(result, "egress_beats_per_cycle")
+    assert result["extra"]["backlog packets"] > 0
+    assert figure["beats"] == figure["ready"], (
+        f"drain: {figure['beats']} beats in {figure['ready']} cycles, gaps by cause {dict(figure['bubbles'])}")
+
+
+# -----------------------------------------------------------------------------
+# Drops, long packets and order
+# -----------------------------------------------------------------------------
+
+OVERLOAD_DROPS = ("overload drops while the spill has room: the whole copies that move packets into "
+                  "the spill drain a FIFO more slowly than it fills")
+
+
+@pytest.mark.parametrize("case", [
+    "long_burst",
+    pytest.param("imix", marks=missed(OVERLOAD_DROPS)),
+    pytest.param("steady_64b", marks=missed(OVERLOAD_DROPS)),
+    pytest.param("mixed", marks=missed(OVERLOAD_DROPS)),
+])
+def test_no_drop_while_the_spill_has_room(case):
+    result = run(case)
+    first = result["first_drop_with_room"]
+    assert result["drops_with_room"] == 0, (
+        f"{result['drops_with_room']} of {result['drops']} drops with spill room, "
+        f"the first {first} at cycle {first.drop_cycle if first else None}")
+
+
+def test_long_packet_oldest_at_commit():
+    half_rate = run("long_oldest")["core"].ingress[0].packets[-1]
+    assert half_rate.won_from == "fifo" and half_rate.decided - half_rate.commit_cycle < 10
+    assert half_rate.last_accept - half_rate.first_accept + 1 > 1.8 * half_rate.egress_beats
+
+    # Half copies made while it arrives let it leave at one beat a cycle
+    early = rate.replace(rate.BUILT_POLICY, early_half=True)
+    packet = run("long_oldest", policy=early)["core"].ingress[0].packets[-1]
+    assert packet.last_accept - packet.first_accept + 1 == packet.egress_beats
+
+
+@pytest.mark.parametrize("case", sorted(rate.CASES))
+def test_order_and_store(case):
+    result = run(case)
+    assert result["violations"] == 0
+    assert result["over_distance"] == 0
+    findings = result["core"].findings
+    assert findings["store_mismatch"] == 0
+    assert findings["store_overwrite"] == 0
+    assert findings["half_done_wrap"] == 0
+
+
+# -----------------------------------------------------------------------------
+# Popped heads
+# -----------------------------------------------------------------------------
+
+def idle_port_traffic():
+    traffic = [rate.port_schedule([64])]
+    traffic += [rate.port_schedule([64] * 40, [30] * 40) for _ in range(3)]
+    return traffic
+
+
+def test_idle_port_does_not_block_the_merge():
+    core = rate.Core(idle_port_traffic(), rate.always_ready).run(tail=2000)
+    assert len(core.departures) == 121
+
+
+def test_head_blocking_until_it_shows_stops_the_merge():
+    policy = rate.replace(rate.BUILT_POLICY, stale_until_head=True)
+    core = rate.Core(idle_port_traffic(), rate.always_ready, policy).run(tail=2000)
+    assert len(core.departures) < 121
