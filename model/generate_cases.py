@@ -137,7 +137,7 @@ def light_random(traffic, ports, cycles, phase, load, flags=0, lengths=(64, 1536
 
 def case_workload():
     traffic = Traffic("workload", 101)
-    line_rate(traffic, range(4), 3600, phase=0, flags=MAY_DROP)
+    line_rate(traffic, range(4), 4000, phase=0, flags=MAY_DROP)
     return traffic
 
 
@@ -166,6 +166,16 @@ def case_drops():
 # Packets of 16k + 1 beats end with one beat on a page of their own
 PAGE_END_LENGTHS = [272, 528, 257, 1040, 264]
 
+# The overload windows need 4,000 core_clk cycles with tx_tready high, which
+# is 2,910 rx_clk cycles; the traffic runs longer to cover the first commits.
+OVERLOAD_CYCLES = 3100
+
+
+def back_to_back(traffic, port, length, cycles, phase, flags=0):
+    traffic.add(port, length, phase=phase, flags=flags)
+    while traffic.clock[port] < cycles:
+        traffic.add(port, length, flags=flags)
+
 
 def case_back_to_back():
     traffic = Traffic("back_to_back", 404)
@@ -175,12 +185,17 @@ def case_back_to_back():
         for index in range(12):
             traffic.add(port, 64, phase=1 if index == 0 else None)
     for port in range(4):
-        for index in range(300):
-            traffic.add(port, 64, phase=2 if index == 0 else None, flags=MAY_DROP)
+        back_to_back(traffic, port, 64, OVERLOAD_CYCLES, phase=2, flags=MAY_DROP)
     for port in range(4):
         lengths = PAGE_END_LENGTHS[port:] + PAGE_END_LENGTHS[:port]
         for index, length in enumerate(lengths[:3]):
             traffic.add(port, length, gap=port, phase=3 if index == 0 else None)
+
+    # Port 0 sends 64 B packets against three ports of 1,518 B packets that
+    # start together, so it wins about 24 times between two groups of long ones
+    back_to_back(traffic, 0, 64, OVERLOAD_CYCLES, phase=4, flags=MAY_DROP)
+    for port in (1, 2, 3):
+        back_to_back(traffic, port, 1518, OVERLOAD_CYCLES, phase=4, flags=MAY_DROP)
     return traffic
 
 
@@ -257,6 +272,17 @@ def step_back(traffic, phase):
                     timestamp=phase_timestamp(phase, offset, 0))
 
 
+def long_burst(traffic, phase, short_count=16):
+    """Every port starts a 1,518 B packet at the same edge and follows it
+    with 64 B packets back to back. A FIFO cannot hold a port's share, and
+    the spill can: 3 long packets take 18 pages and the short ones wait in
+    their FIFOs once the reserve is reached, so no packet may be dropped."""
+    for port in range(4):
+        traffic.add(port, 1518, phase=phase)
+        for _ in range(short_count):
+            traffic.add(port, 64)
+
+
 def case_bursts():
     traffic = Traffic("bursts", 505)
     line_rate(traffic, range(4), 150, phase=0, flags=MAY_DROP)
@@ -266,6 +292,7 @@ def case_bursts():
     refill_probe(traffic, 5, plug_port=3, long_port=2, count=10)
     refill_probe(traffic, 6, plug_port=2, long_port=3, count=16)
     step_back(traffic, 7)
+    long_burst(traffic, 8)
     return traffic
 
 
@@ -280,13 +307,36 @@ def case_late_commit():
         traffic.add(port, 64, gap=1, phase=1)
         while traffic.clock[port] < 3 * 96:
             traffic.add(port, 64, gap=4)
+
+    # A 1,518 B packet alone in the block, the oldest when it commits
+    traffic.add(0, 1518, phase=2)
     return traffic
+
+
+# One pair of phases for each stall point of the bench's live stall run
+LIVE_STALL_COUNT = 6
+
+
+def live_stall(traffic, phase):
+    """Packet P of port 1 leaves ahead of W of port 0, both 1,518 B, and
+    three more 1,518 B packets follow W in the next phase, which the bench
+    starts shortly before the stall. An older packet of port 2 leaves first,
+    so that P and W find their half copies made when they win."""
+    traffic.add(2, 1518, phase=phase)
+    traffic.add(1, 1518, gap=20, phase=phase)
+    traffic.add(0, 1518, gap=40, phase=phase)
+    for index in range(3):
+        traffic.add(0, 1518, phase=phase + 1 if index == 0 else None)
 
 
 def case_long_stall():
     traffic = Traffic("long_stall", 707)
-    for index in range(8):
+    # Six packets fit one stall: the rest of the first, converted, four placed
+    # above the reserve, and one in the FIFO
+    for index in range(6):
         traffic.add(0, 1536, phase=0 if index == 0 else None)
+    for index in range(LIVE_STALL_COUNT):
+        live_stall(traffic, 1 + 2 * index)
     return traffic
 
 
@@ -308,9 +358,22 @@ def probe_packets(traffic, first_phase, count):
         traffic.add(0, 256, phase=phase)
 
 
+def live_reset(traffic, phase):
+    """A 1,518 B packet W of port 0 that leaves live while the reset comes.
+    Port 1 commits a long packet just after W, port 2 is in the middle of
+    one at the reset, and port 3 sends short packets throughout."""
+    traffic.add(0, 1518, phase=phase)
+    traffic.add(1, 1518, gap=4, phase=phase)
+    traffic.add(2, 1518, gap=60, phase=phase)
+    traffic.add(3, 64, gap=10, phase=phase)
+    while traffic.clock[3] < 300:
+        traffic.add(3, 64, gap=25)
+
+
 def case_reset_rx():
     """Port 3 ends its discard with one beat and then sends its first
-    accepted packet back to back."""
+    accepted packet back to back, and port 0 does the same after the reset
+    during a live stream."""
     traffic = Traffic("reset_rx", 808)
     mid_traffic(traffic)
     traffic.add(3, 16, phase=1)
@@ -321,10 +384,16 @@ def case_reset_rx():
         traffic.add(port, 128, phase=1)
     light_random(traffic, range(4), 600, phase=2, load=0.3)
     tail_traffic(traffic, 3, 6)
+    live_reset(traffic, 4)
+    traffic.add(0, 16, phase=5)
+    traffic.add(0, 64)
+    tail_traffic(traffic, 6, 3)
     return traffic
 
 
 def case_reset_core():
+    """After the reset during a live stream, port 0 sends the first packet
+    and the other ports follow 40 rx_clk cycles later."""
     traffic = Traffic("reset_core", 818)
     mid_traffic(traffic)
     traffic.add(3, 80, phase=1)
@@ -334,13 +403,26 @@ def case_reset_core():
         traffic.add(port, 128, phase=1)
     line_rate(traffic, range(4), 700, phase=2, flags=MAY_DROP)
     tail_traffic(traffic, 3, 6)
+    live_reset(traffic, 4)
+    traffic.add(0, 128, phase=5)
+    for port in range(4):
+        for index in range(3):
+            traffic.add(port, 64 + 64 * index, gap=40 if index == 0 and port > 0 else 0, phase=5)
     return traffic
 
 
 def case_reset_ahb():
+    """Phases 7 and 9 each send a live 1,518 B packet during which hresetn
+    is pulsed, and phases 8 and 10 are the stall probes after them."""
     traffic = Traffic("reset_ahb", 828)
     light_random(traffic, range(4), 2000, phase=0, load=0.3)
     probe_packets(traffic, 1, 6)
+    for phase in (7, 9):
+        traffic.add(0, 1518, phase=phase)
+        for port in (1, 2, 3):
+            traffic.add(port, 64, gap=30 + 10 * port, phase=phase)
+            traffic.add(port, 64, gap=20)
+        traffic.add(0, 256, phase=phase + 1)
     return traffic
 
 

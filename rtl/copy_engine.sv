@@ -1,115 +1,635 @@
 // =============================================================================
-// copy_engine.sv : copies one port's packets into spill pages
+// copy_engine.sv : port FIFO reader, whole copies and half copies
 // =============================================================================
 
 module copy_engine
   import okavango_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst,
-  input  logic                   test_mode,
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       test_mode,
+  input  logic [PORT_BITS-1:0]       port_id,
+  input  logic                       stalled,
+  input  logic [7:0]                 cfg_watermark,
 
-  // Copy orders, in FIFO order
-  input  logic                   place_order,
-  input  logic [6:0]             place_beats,
-  input  logic                   direct_order,
-  input  logic [6:0]             direct_beats,
-  input  logic [PAGE_BITS-1:0]   first_page,
-  output logic                   order_room,
+  // Orders, in FIFO pop order
+  input  logic                       place_order,
+  input  logic [6:0]                 place_beats,
+  input  logic [FIFO_ADDR_BITS-1:0]  place_start,
+  input  logic                       live_order,
+  input  logic [6:0]                 live_beats,
+  input  logic [FIFO_ADDR_BITS-1:0]  live_start,
+  input  logic                       first_page_valid,
+  input  logic [PAGE_BITS-1:0]       first_page,
+  output logic                       order_room,
 
-  // Port FIFO data
-  output logic                   beat_pop,
-  input  logic [BEAT_BITS-1:0]   beat_rdata,
+  // Streamer
+  input  logic                       live_read,
+  input  logic                       takeover_req,
+  input  logic [FIFO_ADDR_BITS-1:0]  takeover_tag,
+  input  logic                       convert_req,
+  output logic                       ans_valid,
+  output logic [1:0]                 ans_kind,
+  output logic [FIFO_ADDR_BITS-1:0]  ans_tag,
+  output logic [6:0]                 ans_beat,
+  output logic [PAGE_BITS-1:0]       ans_page,
+  output logic [2:0]                 ans_pages,
+  output logic [FIFO_ADDR_BITS:0]    half_done,
+
+  // Port FIFO
+  output logic [DESC_ADDR_BITS:0]    walk_index,
+  input  logic                       walk_valid,
+  input  logic [BYTES_BITS-1:0]      walk_bytes,
+  input  logic [FIFO_ADDR_BITS-1:0]  walk_start,
+  input  logic [7:0]                 fifo_level,
+  output logic                       read_enable,
+  output logic [FIFO_ADDR_BITS-1:0]  read_address,
+  input  logic [BEAT_BITS-1:0]       beat_rdata,
+  output logic [FIFO_ADDR_BITS:0]    release_pointer,
 
   // Spill writes
-  output logic                   write_req,
-  output logic [1:0]             write_bank,
-  output logic [7:0]             write_row,
-  output logic [BEAT_BITS-1:0]   write_data,
-  input  logic                   write_grant,
+  output logic                       write_req,
+  output logic [1:0]                 write_bank,
+  output logic [7:0]                 write_row,
+  output logic [BEAT_BITS-1:0]       write_data,
+  input  logic                       write_grant,
 
   // Pages
-  input  logic                   next_page_valid,
-  input  logic [PAGE_BITS-1:0]   next_page,
-  output logic                   write_done,
-  output logic [PAGE_BITS-1:0]   write_page,
-  output logic                   page_cross
+  input  logic [6:0]                 free_pages,
+  input  logic                       next_page_valid,
+  input  logic [PAGE_BITS-1:0]       next_page,
+  output logic                       conv_take,
+  output logic [2:0]                 conv_pages,
+  output logic                       write_done,
+  output logic [PAGE_BITS-1:0]       write_page,
+  output logic [3:0]                 write_offset,
+  output logic                       page_cross
 );
 
-  localparam int ORDERS      = 4;
+  localparam int ORDERS       = 4;
   localparam int BUFFER_BEATS = 3;
+  localparam int PTR_BITS     = FIFO_ADDR_BITS + 1;
+  localparam int DONE_BITS    = PAGE_BITS + 1;
 
-  // ---------------------------------------------------------------------------
-  // Order queue
-  // ---------------------------------------------------------------------------
+  // Answer beat of a packet whose copy has left the queue, which has no live
+  // stretch
+  localparam logic [6:0] WHOLE_PACKET = 7'(MAX_BEATS);
 
-  logic [ORDERS-1:0][6:0]           order_beats;
-  logic [ORDERS-1:0][PAGE_BITS-1:0] order_page;
-  logic [1:0]                       order_head;
-  logic [1:0]                       order_tail;
-  logic [2:0]                       order_count;
-  logic                             order_push;
-  logic                             order_pop;
-  logic [6:0]                       push_beats;
+  // ===========================================================================
+  // Consumption queue
+  // ===========================================================================
 
-  // Selected by the direct order, because the placement decides late in the cycle
-  assign order_push = place_order | direct_order;
-  assign push_beats = direct_order ? direct_beats : place_beats;
-  assign order_room = order_count != 3'(ORDERS);
+  // Entry 0 is the head, and only the head is worked on
+  logic [ORDERS-1:0]                      entry_valid;
+  logic [ORDERS-1:0]                      entry_live;
+  logic [ORDERS-1:0]                      entry_converted;
+  logic [ORDERS-1:0][6:0]                 entry_beats;
+  logic [ORDERS-1:0][FIFO_ADDR_BITS-1:0]  entry_start;
+  logic [ORDERS-1:0][PAGE_BITS-1:0]       entry_page;
+
+  // Orders
+  logic                      order_push;
+  logic [6:0]                push_beats;
+  logic [FIFO_ADDR_BITS-1:0] push_start;
+
+  // Selected by the live order, because the placement decides late in the cycle
+  assign order_push = place_order | live_order;
+  assign push_beats = live_order ? live_beats : place_beats;
+  assign push_start = live_order ? live_start : place_start;
+  assign order_room = ~entry_valid[ORDERS-1];
+
+  // Head state
+  logic [PTR_BITS-1:0]       pos;
+  logic [FIFO_ADDR_BITS-1:0] beat_address;
+  logic [6:0]                head_beat;
+  logic [6:0]                head_left;
+  logic                      head_started;
+  logic                      stop_pending;
+  logic                      head_copy;
+  logic                      head_live;
+  logic                      head_mid;
+  logic                      copy_last;
+  logic                      live_last;
+
+  assign head_copy = entry_valid[0] & ~entry_live[0];
+  assign head_live = entry_valid[0] & entry_live[0];
+  assign head_mid  = head_beat[0];
+  assign copy_last = head_left == 7'd1;
+  assign live_last = head_left <= 7'd2;
+
+  assign release_pointer = pos;
+
+  // Live strobe, registered because it arrives late from the east
+  logic live_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_head  <= '0;
-      order_tail  <= '0;
-      order_count <= '0;
+      live_pending <= 1'b0;
     end else begin
-      if (order_push != order_pop) begin
-        order_count <= order_push ? order_count + 3'd1 : order_count - 3'd1;
+      live_pending <= live_read;
+    end
+  end
+
+  // Urgency, a cycle late
+  logic urgent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      urgent <= 1'b0;
+    end else begin
+      urgent <= fifo_level > cfg_watermark;
+    end
+  end
+
+  // ===========================================================================
+  // Takeover
+  // ===========================================================================
+
+  // Packets of one port win in FIFO order, so a run packet that is taken is the
+  // oldest placed packet not yet won. Those whose copies have left the queue
+  // are counted, and the tag is checked against the oldest one still queued.
+  // The count keeps a queued packet whose start address equals that of an
+  // older, finished packet from being taken in its place.
+  logic [ORDERS-1:0]          waiting;
+  logic [ORDERS-1:0]          waiting_first;
+  logic [ORDERS-1:0]          tag_match;
+  logic [DONE_BITS-1:0]       done_count;
+  logic                       converted_valid;
+  logic [FIFO_ADDR_BITS-1:0]  converted_tag;
+  logic [PAGE_BITS-1:0]       converted_page;
+  logic                       converted_head;
+  logic                       converted_gone;
+  logic                       take_converted;
+  logic                       take_gone;
+  logic                       take_done;
+  logic                       take_entry;
+  logic                       take_head;
+  logic                       stop_set;
+  logic [6:0]                 take_beat;
+  logic [PAGE_BITS-1:0]       take_page;
+  logic [PAGE_BITS-1:0]       waiting_page;
+
+  for (genvar i = 0; i < ORDERS; i++) begin : g_waiting
+    assign tag_match[i] = entry_start[i] == takeover_tag;
+    if (i == 0) begin : g_head
+      assign waiting[i]       = head_copy & ~entry_converted[i] & ~stop_pending;
+      assign waiting_first[i] = waiting[i];
+    end else begin : g_behind
+      assign waiting[i]       = entry_valid[i] & ~entry_live[i] & ~entry_converted[i];
+      assign waiting_first[i] = waiting[i] & ~|waiting[i-1:0];
+    end
+  end
+
+  always_comb begin
+    waiting_page = '0;
+    for (int i = 0; i < ORDERS; i++) begin
+      if (waiting_first[i]) begin
+        waiting_page = waiting_page | entry_page[i];
       end
-      if (order_push) begin
-        order_tail <= order_tail + 2'd1;
+    end
+  end
+
+  assign converted_head = head_copy & entry_converted[0] & tag_match[0];
+  assign converted_gone = converted_valid & (converted_tag == takeover_tag);
+
+  assign take_converted = takeover_req & converted_head;
+  assign take_gone      = takeover_req & ~converted_head & converted_gone;
+  assign take_done      = takeover_req & ~converted_head & ~converted_gone & (done_count != '0);
+  assign take_entry     = takeover_req & ~converted_head & ~converted_gone & (done_count == '0)
+                        & |(waiting_first & tag_match);
+  assign take_head      = take_converted | (take_entry & waiting_first[0]);
+
+  // The head stops at its next pair boundary
+  assign stop_set = take_head & head_mid;
+
+  always_comb begin
+    if (take_head) begin
+      take_beat = head_beat + 7'(head_mid);
+      take_page = entry_page[0];
+    end else if (take_entry) begin
+      take_beat = '0;
+      take_page = waiting_page;
+    end else if (take_gone) begin
+      take_beat = WHOLE_PACKET;
+      take_page = converted_page;
+    end else begin
+      take_beat = WHOLE_PACKET;
+      take_page = '0;
+    end
+  end
+
+  // ===========================================================================
+  // Conversion
+  // ===========================================================================
+
+  // The first live entry in pop order is converted. The head is converted
+  // from its current pair and an entry behind it from its first beat.
+  logic [ORDERS-1:0]         live_entries;
+  logic [ORDERS-1:0]         live_first;
+  logic                      any_live;
+  logic [6:0]                target_beats;
+  logic [FIFO_ADDR_BITS-1:0] target_start;
+  logic [6:0]                target_beat;
+  logic [2:0]                pages_needed;
+
+  assign live_entries = entry_valid & entry_live;
+  assign any_live     = |live_entries;
+
+  for (genvar i = 0; i < ORDERS; i++) begin : g_live_first
+    if (i == 0) begin : g_head
+      assign live_first[i] = live_entries[i];
+    end else begin : g_behind
+      assign live_first[i] = live_entries[i] & ~|live_entries[i-1:0];
+    end
+  end
+
+  always_comb begin
+    target_beats = '0;
+    target_start = '0;
+    for (int i = 0; i < ORDERS; i++) begin
+      if (live_first[i]) begin
+        target_beats = target_beats | entry_beats[i];
+        target_start = target_start | entry_start[i];
       end
-      if (order_pop) begin
-        order_head <= order_head + 2'd1;
-      end
+    end
+  end
+
+  assign target_beat  = live_first[0] ? head_beat : 7'd0;
+  assign pages_needed = 3'((target_beats - 7'd1) >> 4) - 3'(target_beat >> 4) + 3'd1;
+
+  // Engines convert in turn, one port a cycle, because each one checks the
+  // same unreserved page count and two conversions in one cycle could
+  // overdraw it. Every engine's counter leaves reset in the same cycle.
+  logic [PORT_BITS-1:0] turn;
+  logic                 convert_answered;
+  logic                 convert_act;
+  logic                 convert_ok;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= '0;
+    end else begin
+      turn <= turn + 1'b1;
+    end
+  end
+
+  // The request is still high in the cycle that shows its answer. A request
+  // is not taken in a cycle with a placement, which takes the same first page.
+  assign convert_answered = ans_valid & (ans_kind != ANSWER_TAKEOVER);
+  assign convert_act      = convert_req & (turn == port_id) & ~live_pending & ~takeover_req
+                          & ~convert_answered & ~stop_pending & ~place_order;
+  assign convert_ok       = any_live & first_page_valid & (free_pages >= 7'(pages_needed));
+  assign conv_take        = convert_act & convert_ok;
+  assign conv_pages       = pages_needed;
+
+  // ===========================================================================
+  // Answers
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ans_valid <= 1'b0;
+    end else begin
+      ans_valid <= takeover_req | convert_act;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (order_push) begin
-      order_beats[order_tail] <= push_beats;
-      order_page[order_tail]  <= first_page;
+    if (takeover_req) begin
+      ans_kind  <= ANSWER_TAKEOVER;
+      ans_tag   <= takeover_tag;
+      ans_beat  <= take_beat;
+      ans_page  <= take_page;
+      ans_pages <= '0;
+    end else if (convert_act) begin
+      ans_kind  <= convert_ok ? ANSWER_CONVERT : ANSWER_REFUSED;
+      ans_tag   <= target_start;
+      ans_beat  <= target_beat;
+      ans_page  <= first_page;
+      ans_pages <= pages_needed;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // FIFO reads, at most three beats between the pop and the spill write
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
+  // Half-copy walker
+  // ===========================================================================
 
-  logic [8:0] owed;
-  logic [6:0] owed_new;
-  logic       pop_q;
+  // The walker loads one committed descriptor at a time, and walk_index is
+  // the next one to load. Pairs behind pos have been consumed and are skipped.
+  logic                  walk_loaded;
+  logic [PTR_BITS-1:0]   walk_address;
+  logic [PTR_BITS-1:0]   walk_end;
+  logic [PTR_BITS-1:0]   walk_lead;
+  logic [PTR_BITS-1:0]   walk_tail;
+  logic                  walk_behind;
+  logic                  walk_inside;
+  logic [PTR_BITS-1:0]   walk_point;
+  logic                  walk_pair;
+  logic                  walk_want;
+  logic [PTR_BITS-1:0]   walk_following;
+  logic [PTR_BITS-1:0]   walk_rest;
+  logic                  walk_done;
+  logic                  walk_load;
+  logic [6:0]            walk_beats;
+  logic                  walk_read;
+
+  assign walk_lead   = pos - walk_address;
+  assign walk_tail   = walk_end - pos;
+  assign walk_behind = (walk_lead != '0) & (walk_lead <= PTR_BITS'(FIFO_BEATS));
+  assign walk_inside = walk_tail <= PTR_BITS'(FIFO_BEATS);
+  assign walk_point  = ~walk_behind ? walk_address : (walk_inside ? pos : walk_end);
+  assign walk_pair   = walk_loaded & ~walk_behind & (PTR_BITS'(walk_end - walk_address) >= PTR_BITS'(2));
+  // In a stall the banks go to whole copies while the spill takes placements. Once
+  // it can take no packet of the longest length, the banks are idle and the walker
+  // goes on, so that the packets left in the FIFO can leave live afterwards.
+  logic spill_full;
+
+  assign spill_full  = free_pages < 7'(PAGE_RESERVE + 7);
+  assign walk_want   = walk_pair & (~stalled | spill_full);
+
+  assign walk_following = walk_read ? walk_address + PTR_BITS'(2) : walk_point;
+  assign walk_rest      = walk_end - walk_following;
+  assign walk_done      = walk_loaded & (walk_rest < PTR_BITS'(2));
+  assign walk_load      = walk_valid & (~walk_loaded | walk_done);
+  assign walk_beats     = 7'(walk_bytes[BYTES_BITS-1:4]) + 7'(|walk_bytes[3:0]);
+
+  // An unloaded walker keeps walk_address equal to walk_end, the start of the
+  // next packet
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_loaded  <= 1'b0;
+      walk_index   <= '0;
+      walk_address <= '0;
+      walk_end     <= '0;
+    end else if (walk_load) begin
+      walk_loaded  <= 1'b1;
+      walk_index   <= walk_index + 1'b1;
+      walk_address <= walk_end;
+      walk_end     <= walk_end + PTR_BITS'(walk_beats);
+    end else if (walk_done) begin
+      walk_loaded  <= 1'b0;
+      walk_address <= walk_end;
+    end else if (walk_loaded) begin
+      walk_address <= walk_following;
+    end
+  end
+
+  // Store address of the second beat of the pair
+  logic [FIFO_ADDR_BITS-1:0] walk_second;
+  logic [5:0]                store_slot;
+  logic [PAGE_BITS-1:0]      store_page;
+  logic [7:0]                store_row;
+
+  assign walk_second = walk_address[FIFO_ADDR_BITS-1:0] + FIFO_ADDR_BITS'(1);
+  assign store_slot  = walk_second[FIFO_ADDR_BITS-1:1];
+  assign store_page  = PAGE_BITS'(STORE_PAGE) + PAGE_BITS'({port_id, 2'b00}) + PAGE_BITS'(store_slot[5:4]);
+  assign store_row   = {store_page, store_slot[3:2]};
+
+  // ===========================================================================
+  // FIFO read port
+  // ===========================================================================
+
+  // Read order is the live strobe, the whole copy if urgent, the half copy,
+  // then the whole copy. A takeover holds the whole copy for its cycle, so
+  // that its answer sees the head between reads.
+  logic       inflight;
   logic [1:0] buffer_count;
+  logic       buffer_room;
+  logic       copy_want;
+  logic       copy_read;
+
+  assign buffer_room = ({1'b0, buffer_count} + 3'(inflight)) < 3'(BUFFER_BEATS);
+  assign copy_want   = head_copy & ~takeover_req & buffer_room;
+  assign copy_read   = ~live_pending & copy_want & (urgent | stalled | ~walk_want);
+  assign walk_read   = ~live_pending & walk_want & buffer_room & ~((urgent | stalled) & copy_want);
+
+  assign read_enable  = live_pending | copy_read | walk_read;
+  assign read_address = (live_pending | copy_read) ? beat_address : walk_second;
+
+  // ===========================================================================
+  // Queue and head updates
+  // ===========================================================================
+
+  logic       head_pop;
+  logic       live_single;
+  logic [6:0] beat_step;
+  logic [1:0] pos_step;
+  logic       stop_done;
+
+  assign head_pop    = (copy_read & copy_last) | (live_pending & live_last);
+  assign live_single = head_left == 7'd1;
+  assign stop_done   = copy_read & head_mid & stop_pending & ~copy_last;
+
+  always_comb begin
+    if (live_pending) begin
+      beat_step = live_single ? 7'd1 : 7'd2;
+      pos_step  = live_single ? 2'd1 : 2'd2;
+    end else if (copy_read) begin
+      beat_step = 7'd1;
+      pos_step  = head_mid ? 2'd2 : (copy_last ? 2'd1 : 2'd0);
+    end else begin
+      beat_step = 7'd0;
+      pos_step  = 2'd0;
+    end
+  end
+
+  // Takeover and conversion change the kind of an entry in place
+  logic [ORDERS-1:0]                 turn_live;
+  logic [ORDERS-1:0]                 turn_copy;
+  logic [ORDERS-1:0]                 live_updated;
+  logic [ORDERS-1:0]                 converted_updated;
+  logic [ORDERS-1:0][PAGE_BITS-1:0]  page_updated;
+
+  for (genvar i = 0; i < ORDERS; i++) begin : g_update
+    if (i == 0) begin : g_head
+      assign turn_live[i] = (take_head & ~head_mid) | stop_done;
+    end else begin : g_behind
+      assign turn_live[i] = take_entry & waiting_first[i];
+    end
+    assign turn_copy[i]         = conv_take & live_first[i];
+    assign live_updated[i]      = (entry_live[i] | turn_live[i]) & ~turn_copy[i];
+    assign converted_updated[i] = (entry_converted[i] & ~turn_live[i]) | turn_copy[i];
+    assign page_updated[i]      = turn_copy[i] ? first_page : entry_page[i];
+  end
+
+  // Pop shifts the queue down, and a push lands in the first free entry after it
+  logic [ORDERS-1:0] shifted_valid;
+  logic [ORDERS-1:0] land;
+
+  for (genvar i = 0; i < ORDERS; i++) begin : g_land
+    if (i == ORDERS - 1) begin : g_last
+      assign shifted_valid[i] = ~head_pop & entry_valid[i];
+    end else begin : g_inner
+      assign shifted_valid[i] = head_pop ? entry_valid[i+1] : entry_valid[i];
+    end
+    if (i == 0) begin : g_first
+      assign land[i] = order_push & ~shifted_valid[i];
+    end else begin : g_other
+      assign land[i] = order_push & ~shifted_valid[i] & shifted_valid[i-1];
+    end
+  end
+
+  for (genvar i = 0; i < ORDERS; i++) begin : g_entry
+    logic                      valid_shift;
+    logic                      live_shift;
+    logic                      converted_shift;
+    logic [6:0]                beats_shift;
+    logic [FIFO_ADDR_BITS-1:0] start_shift;
+    logic [PAGE_BITS-1:0]      page_shift;
+
+    if (i == ORDERS - 1) begin : g_last
+      assign valid_shift     = ~head_pop & entry_valid[i];
+      assign live_shift      = live_updated[i];
+      assign converted_shift = converted_updated[i];
+      assign beats_shift     = entry_beats[i];
+      assign start_shift     = entry_start[i];
+      assign page_shift      = page_updated[i];
+    end else begin : g_inner
+      assign valid_shift     = head_pop ? entry_valid[i+1] : entry_valid[i];
+      assign live_shift      = head_pop ? live_updated[i+1] : live_updated[i];
+      assign converted_shift = head_pop ? converted_updated[i+1] : converted_updated[i];
+      assign beats_shift     = head_pop ? entry_beats[i+1] : entry_beats[i];
+      assign start_shift     = head_pop ? entry_start[i+1] : entry_start[i];
+      assign page_shift      = head_pop ? page_updated[i+1] : page_updated[i];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_valid[i]     <= 1'b0;
+        entry_live[i]      <= 1'b0;
+        entry_converted[i] <= 1'b0;
+      end else if (land[i]) begin
+        entry_valid[i]     <= 1'b1;
+        entry_live[i]      <= live_order;
+        entry_converted[i] <= 1'b0;
+      end else begin
+        entry_valid[i]     <= valid_shift;
+        entry_live[i]      <= live_shift;
+        entry_converted[i] <= converted_shift;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (land[i]) begin
+        entry_beats[i] <= push_beats;
+        entry_start[i] <= push_start;
+        entry_page[i]  <= first_page;
+      end else begin
+        entry_beats[i] <= beats_shift;
+        entry_start[i] <= start_shift;
+        entry_page[i]  <= page_shift;
+      end
+    end
+  end
+
+  // Head progress
+  logic       head_new;
+  logic [6:0] new_beats;
+
+  assign head_new  = head_pop | land[0];
+  assign new_beats = land[0] ? push_beats : entry_beats[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pos          <= '0;
+      beat_address <= '0;
+      head_beat    <= '0;
+      head_left    <= '0;
+      head_started <= 1'b0;
+      stop_pending <= 1'b0;
+    end else begin
+      pos          <= pos + PTR_BITS'(pos_step);
+      beat_address <= beat_address + FIFO_ADDR_BITS'(beat_step);
+      if (head_new) begin
+        head_beat    <= '0;
+        head_left    <= new_beats;
+        head_started <= 1'b0;
+        stop_pending <= 1'b0;
+      end else begin
+        head_beat    <= head_beat + beat_step;
+        head_left    <= head_left - beat_step;
+        head_started <= (head_started | copy_read) & ~turn_copy[0];
+        stop_pending <= (stop_pending | stop_set) & ~stop_done;
+      end
+    end
+  end
+
+  // Finished copies that still wait for their win, and the last finished
+  // conversion, whose packet may still be taken back
+  logic done_add;
+  logic converted_pop;
+
+  assign done_add      = head_pop & head_copy & ~entry_converted[0] & ~stop_pending;
+  assign converted_pop = head_pop & head_copy & entry_converted[0] & ~stop_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_count <= '0;
+    end else begin
+      done_count <= done_count + DONE_BITS'(done_add) - DONE_BITS'(take_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      converted_valid <= 1'b0;
+    end else if (converted_pop) begin
+      converted_valid <= 1'b1;
+    end else if (takeover_req) begin
+      converted_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (converted_pop) begin
+      converted_tag  <= entry_start[0];
+      converted_page <= entry_page[0];
+    end
+  end
+
+  // ===========================================================================
+  // Write buffer, three beats with the one in flight
+  // ===========================================================================
+
+  // The read in flight and where its beat goes
+  logic                 inflight_store;
+  logic [1:0]           inflight_bank;
+  logic [7:0]           inflight_row;
+  logic                 inflight_follow;
+  logic                 inflight_cross;
+  logic [PTR_BITS-1:0]  inflight_half;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inflight <= 1'b0;
+    end else begin
+      inflight <= copy_read | walk_read;
+    end
+  end
+
+  // A page beat after the first of its stretch takes its page from
+  // current_page, which follows the crossings as they are granted
+  always_ff @(posedge clk) begin
+    if (copy_read) begin
+      inflight_store  <= 1'b0;
+      inflight_bank   <= head_beat[1:0];
+      inflight_row    <= {entry_page[0], head_beat[3:2]};
+      inflight_follow <= head_started;
+      inflight_cross  <= (head_beat[3:0] == 4'hF) & ~copy_last;
+      inflight_half   <= '0;
+    end else if (walk_read) begin
+      inflight_store  <= 1'b1;
+      inflight_bank   <= store_slot[1:0];
+      inflight_row    <= store_row;
+      inflight_follow <= 1'b0;
+      inflight_cross  <= 1'b0;
+      inflight_half   <= walk_address + PTR_BITS'(2);
+    end
+  end
+
+  // Buffer pointers
   logic [1:0] buffer_head;
   logic [1:0] buffer_tail;
-  logic       buffer_pop;
-
-  // An order's beats join the owed count a cycle after the order, but count at once
-  // through owed_new, because the placement decides late in the cycle
-  assign beat_pop = ((owed != '0) | (owed_new != '0))
-                  & ({1'b0, buffer_count} + 3'(pop_q) < 3'(BUFFER_BEATS));
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      owed     <= '0;
-      owed_new <= '0;
-      pop_q    <= 1'b0;
-    end else begin
-      owed     <= owed + 9'(owed_new) - 9'(beat_pop);
-      owed_new <= order_push ? push_beats : 7'd0;
-      pop_q    <= beat_pop;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -117,25 +637,35 @@ module copy_engine
       buffer_head  <= '0;
       buffer_tail  <= '0;
     end else begin
-      buffer_count <= buffer_count + 2'(pop_q) - 2'(buffer_pop);
-      if (pop_q) begin
+      buffer_count <= buffer_count + 2'(inflight) - 2'(write_grant);
+      if (inflight) begin
         buffer_tail <= (buffer_tail == 2'(BUFFER_BEATS - 1)) ? 2'd0 : buffer_tail + 2'd1;
       end
-      if (buffer_pop) begin
+      if (write_grant) begin
         buffer_head <= (buffer_head == 2'(BUFFER_BEATS - 1)) ? 2'd0 : buffer_head + 2'd1;
       end
     end
   end
 
-  logic [BUFFER_BEATS-1:0][BEAT_BITS-1:0] buffer;
+  // Buffer entries
+  logic [BUFFER_BEATS-1:0][BEAT_BITS-1:0] buffer_data;
+  logic [BUFFER_BEATS-1:0]                buffer_store;
+  logic [BUFFER_BEATS-1:0][1:0]           buffer_bank;
+  logic [BUFFER_BEATS-1:0][7:0]           buffer_row;
+  logic [BUFFER_BEATS-1:0]                buffer_follow;
+  logic [BUFFER_BEATS-1:0]                buffer_cross;
+  logic [BUFFER_BEATS-1:0][PTR_BITS-1:0]  buffer_half;
 
   for (genvar k = 0; k < BUFFER_BEATS; k++) begin : g_buffer
+    logic                 entry_load;
     logic                 entry_clk;
     logic [BEAT_BITS-1:0] entry;
 
+    assign entry_load = inflight & (buffer_tail == 2'(k));
+
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((pop_q & (buffer_tail == 2'(k))) | rst),
+      .enable      (entry_load | rst),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
@@ -144,99 +674,123 @@ module copy_engine
       entry <= beat_rdata;
     end
 
-    assign buffer[k] = entry;
+    assign buffer_data[k] = entry;
+
+    always_ff @(posedge clk) begin
+      if (entry_load) begin
+        buffer_store[k]  <= inflight_store;
+        buffer_bank[k]   <= inflight_bank;
+        buffer_row[k]    <= inflight_row;
+        buffer_follow[k] <= inflight_follow;
+        buffer_cross[k]  <= inflight_cross;
+        buffer_half[k]   <= inflight_half;
+      end
+    end
   end
 
-  // ---------------------------------------------------------------------------
-  // Spill writes, a new page from the spare at each page end
-  // ---------------------------------------------------------------------------
+  // ===========================================================================
+  // Spill write request
+  // ===========================================================================
 
-  logic                 active;
-  logic [6:0]           write_beat;
-  logic [6:0]           remaining;
-  logic [PAGE_BITS-1:0] page_now;
-  logic                 last_beat;
-  logic                 crossing;
+  logic                 first_store;
+  logic                 first_follow;
+  logic                 first_cross;
+  logic [7:0]           first_row;
+  logic [PAGE_BITS-1:0] current_page;
 
-  // The last-beat and page-crossing flags of the beat to write are registers, so
-  // that the request leaves from flops and the grant only selects the next state
-  assign write_req  = active & (buffer_count != '0) & (~crossing | next_page_valid);
-  assign write_bank = write_beat[1:0];
-  assign write_row  = {page_now, write_beat[3:2]};
-  assign write_data = buffer[buffer_head];
+  assign first_store  = buffer_store[buffer_head];
+  assign first_follow = buffer_follow[buffer_head];
+  assign first_cross  = buffer_cross[buffer_head];
+  assign first_row    = buffer_row[buffer_head];
 
-  assign buffer_pop  = write_grant;
-  assign order_pop   = write_grant & last_beat;
-  assign write_done  = write_grant;
-  assign write_page  = page_now;
-  assign page_cross  = write_grant & crossing;
+  assign write_req    = (buffer_count != '0) & (~first_cross | next_page_valid);
+  assign write_bank   = buffer_bank[buffer_head];
+  assign write_row    = first_follow ? {current_page, first_row[1:0]} : first_row;
+  assign write_data   = buffer_data[buffer_head];
 
-  // The next order is the queue head when idle, and the entry behind it while the
-  // head is being copied
-  logic [1:0]           start_entry;
-  logic [6:0]           start_beats;
-  logic [PAGE_BITS-1:0] start_page;
+  assign write_done   = write_grant & ~first_store;
+  assign write_page   = write_row[7:2];
+  assign write_offset = {write_row[1:0], write_bank};
+  assign page_cross   = write_grant & first_cross;
 
-  assign start_entry = active ? order_head + 2'd1 : order_head;
-  assign start_beats = order_beats[start_entry];
-  assign start_page  = order_page[start_entry];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_page <= '0;
+    end else if (write_grant && !first_store) begin
+      current_page <= first_cross ? next_page : write_row[7:2];
+    end
+  end
 
-  // State after a granted write, formed from registers alone, so that the grant
-  // arriving late from the bank arbiter only selects it
-  logic                 step_start;
-  logic                 step_active;
-  logic [6:0]           step_beat;
-  logic [6:0]           step_remaining;
-  logic [PAGE_BITS-1:0] step_page;
-  logic                 step_last;
-  logic                 step_crossing;
+  // Half copies are done up to each granted store write, and up to the
+  // walker whenever no store write is on its way, which covers skipped pairs.
+  // The walker keeps skipping while stalled, so that half_done never falls
+  // far enough behind to wrap.
+  logic [1:0] store_count;
 
-  assign step_start = last_beat & (order_count > 3'd1);
-
-  always_comb begin
-    if (step_start) begin
-      step_active    = 1'b1;
-      step_beat      = '0;
-      step_remaining = start_beats;
-      step_page      = start_page;
-      step_last      = start_beats == 7'd1;
-      step_crossing  = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_count <= '0;
     end else begin
-      step_active    = ~last_beat;
-      step_beat      = write_beat + 7'd1;
-      step_remaining = remaining - 7'd1;
-      step_page      = crossing ? next_page : page_now;
-      step_last      = remaining == 7'd2;
-      step_crossing  = (write_beat[3:0] == 4'd14) & (remaining != 7'd2);
+      store_count <= store_count + 2'(walk_read) - 2'(write_grant & first_store);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      active     <= 1'b0;
-      write_beat <= '0;
-      remaining  <= '0;
-      page_now   <= '0;
-      last_beat  <= 1'b0;
-      crossing   <= 1'b0;
-    end else if (write_grant) begin
-      active     <= step_active;
-      write_beat <= step_beat;
-      remaining  <= step_remaining;
-      page_now   <= step_page;
-      last_beat  <= step_last;
-      crossing   <= step_crossing;
-    end else if (!active && order_count != '0) begin
-      active     <= 1'b1;
-      write_beat <= '0;
-      remaining  <= start_beats;
-      page_now   <= start_page;
-      last_beat  <= start_beats == 7'd1;
-      crossing   <= 1'b0;
+      half_done <= '0;
+    end else if (write_grant && first_store) begin
+      half_done <= buffer_half[buffer_head];
+    end else if (store_count == '0) begin
+      half_done <= walk_address;
     end
   end
 
-  one_order_source : assert property (@(posedge clk) disable iff (rst) !(place_order && direct_order));
-  grant_when_asked : assert property (@(posedge clk) disable iff (rst) write_grant |-> write_req);
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+
+  logic [PTR_BITS-1:0] half_done_previous;
+
+  always_ff @(posedge clk) begin
+    half_done_previous <= half_done;
+  end
+
+  one_order_a_cycle : assert property (@(posedge clk) disable iff (rst)
+    !(place_order && live_order));
+  order_with_room : assert property (@(posedge clk) disable iff (rst)
+    order_push |-> order_room);
+  queue_packed : assert property (@(posedge clk) disable iff (rst)
+    entry_valid[ORDERS-1:1] == (entry_valid[ORDERS-1:1] & entry_valid[ORDERS-2:0]));
+  head_at_pos : assert property (@(posedge clk) disable iff (rst)
+    (entry_valid[0] && head_beat == '0) |-> entry_start[0] == beat_address);
+  pos_on_pair : assert property (@(posedge clk) disable iff (rst)
+    beat_address == pos[FIFO_ADDR_BITS-1:0] + FIFO_ADDR_BITS'(head_mid));
+  live_read_on_live_head : assert property (@(posedge clk) disable iff (rst)
+    live_pending |-> head_live && !head_mid);
+  live_read_not_converting : assert property (@(posedge clk) disable iff (rst)
+    live_read |-> !convert_req || convert_answered);
+  stop_only_in_pair : assert property (@(posedge clk) disable iff (rst)
+    stop_pending |-> head_copy && head_mid);
+  walker_not_behind : assert property (@(posedge clk) disable iff (rst)
+    walk_read |-> !walk_behind);
+  walker_contiguous : assert property (@(posedge clk) disable iff (rst)
+    walk_load |-> walk_start == walk_end[FIFO_ADDR_BITS-1:0]);
+  half_done_forward : assert property (@(posedge clk) disable iff (rst)
+    PTR_BITS'(half_done - half_done_previous) <= PTR_BITS'(FIFO_BEATS));
+  half_done_behind_walker : assert property (@(posedge clk) disable iff (rst)
+    PTR_BITS'(walk_address - half_done) <= PTR_BITS'(FIFO_BEATS));
+  half_done_near_pos : assert property (@(posedge clk) disable iff (rst)
+    PTR_BITS'(pos - half_done) <= PTR_BITS'(32) || PTR_BITS'(half_done - pos) <= PTR_BITS'(FIFO_BEATS));
+  grant_when_asked : assert property (@(posedge clk) disable iff (rst)
+    write_grant |-> write_req);
+  crossing_with_page : assert property (@(posedge clk) disable iff (rst)
+    page_cross |-> next_page_valid);
+  conversion_with_page : assert property (@(posedge clk) disable iff (rst)
+    conv_take |-> first_page_valid && any_live);
+  takeover_in_order : assert property (@(posedge clk) disable iff (rst)
+    (takeover_req && done_count == '0 && !converted_head && !converted_gone)
+    |-> !(|(waiting & ~waiting_first & tag_match)));
+  done_count_bounded : assert property (@(posedge clk) disable iff (rst)
+    !(done_add && done_count == '1) && !(take_done && done_count == '0));
 
 endmodule

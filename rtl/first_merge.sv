@@ -7,61 +7,65 @@ module first_merge
 #(
   parameter int NUM_RUNS = 8
 ) (
-  input  logic                                  clk,
-  input  logic                                  rst,
+  input  logic                                     clk,
+  input  logic                                     rst,
 
   // Port FIFO heads
-  input  logic [NUM_PORTS-1:0]                  head_valid,
-  input  logic [NUM_PORTS-1:0][TS_BITS-1:0]     head_ts,
-  input  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]  head_bytes,
-  input  logic [NUM_PORTS-1:0][7:0]             fifo_level,
-  output logic [NUM_PORTS-1:0]                  head_pop,
-  output logic [NUM_PORTS-1:0]                  head_taken,
+  input  logic [NUM_PORTS-1:0]                     head_valid,
+  input  logic [NUM_PORTS-1:0][TS_BITS-1:0]        head_ts,
+  input  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]     head_bytes,
+  input  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS-1:0] head_start,
+  input  logic [NUM_PORTS-1:0][7:0]                fifo_level,
+  output logic [NUM_PORTS-1:0]                     head_pop,
+  output logic [NUM_PORTS-1:0]                     head_taken,
+
+  // Half-copy progress of the copy engines
+  input  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS:0]   half_done,
 
   // Configuration and egress
-  input  logic [7:0]                            cfg_watermark,
-  input  logic [15:0]                           cfg_stall_cycles,
-  input  logic                                  tx_tready,
-  output logic                                  spill_mode,
+  input  logic [7:0]                               cfg_watermark,
+  input  logic [15:0]                              cfg_stall_cycles,
+  input  logic                                     tx_tready,
+  output logic                                     spill_mode,
+  output logic                                     stalled,
 
-  // Winner of the second merge
-  input  logic                                  winner_fresh,
-  input  logic                                  winner_fifo,
-  input  logic [PORT_BITS-1:0]                  winner_port,
+  // FIFO heads won by the second merge, popped in this cycle
+  input  logic [NUM_PORTS-1:0]                     fifo_win_pop,
 
   // Run manager
-  input  logic [NUM_RUNS-1:0]                   run_open,
-  input  logic [NUM_RUNS-1:0][TS_BITS-1:0]      run_tail,
-  input  logic [NUM_RUNS-1:0][NUM_RUNS-1:0]     run_newer,
-  input  logic [NUM_RUNS-1:0]                   chain_empty,
-  input  logic [NUM_RUNS-1:0]                   chain_needs_page,
-  input  logic [6:0]                            free_pages,
-  input  logic [NUM_PORTS-1:0]                  first_page_valid,
-  input  logic [NUM_PORTS-1:0][PAGE_BITS-1:0]   first_page,
-  input  logic                                  desc_page_valid,
-  input  logic                                  desc_write_room,
-  output logic                                  place_valid,
-  output logic [RUN_BITS-1:0]                   place_run,
-  output logic [NUM_RUNS-1:0]                   place_select,
-  output logic                                  place_direct,
-  output logic [PORT_BITS-1:0]                  place_port,
-  output logic [2:0]                            place_pages,
-  output logic [DESC_BITS-1:0]                  place_desc,
-  output logic [NUM_RUNS-1:0]                   place_tail_lt,
-  output logic [NUM_RUNS-1:0]                   place_tail_le,
+  input  logic [NUM_RUNS-1:0]                      run_open,
+  input  logic [NUM_RUNS-1:0][TS_BITS-1:0]         run_tail,
+  input  logic [NUM_RUNS-1:0][NUM_RUNS-1:0]        run_newer,
+  input  logic [NUM_RUNS-1:0]                      chain_empty,
+  input  logic [NUM_RUNS-1:0]                      chain_needs_page,
+  input  logic [6:0]                               free_pages,
+  input  logic [NUM_PORTS-1:0]                     first_page_valid,
+  input  logic [NUM_PORTS-1:0][PAGE_BITS-1:0]      first_page,
+  input  logic                                     desc_page_valid,
+  input  logic                                     desc_write_room,
+  output logic                                     place_valid,
+  output logic [RUN_BITS-1:0]                      place_run,
+  output logic [NUM_RUNS-1:0]                      place_select,
+  output logic                                     place_direct,
+  output logic [PORT_BITS-1:0]                     place_port,
+  output logic [2:0]                               place_pages,
+  output logic [DESC_BITS-1:0]                     place_desc,
+  output logic [NUM_RUNS-1:0]                      place_tail_lt,
+  output logic [NUM_RUNS-1:0]                      place_tail_le,
 
   // Prefetcher
-  input  logic [NUM_RUNS-1:0]                   slots_full,
-  input  logic [NUM_RUNS-1:0]                   slots_three,
-  input  logic [NUM_RUNS-1:0]                   fetch_busy,
-  output logic                                  insert_valid,
-  output logic [NUM_RUNS-1:0]                   insert_select,
-  output logic [DESC_BITS-1:0]                  insert_desc,
+  input  logic [NUM_RUNS-1:0]                      slots_full,
+  input  logic [NUM_RUNS-1:0]                      slots_three,
+  input  logic [NUM_RUNS-1:0]                      fetch_busy,
+  output logic                                     insert_valid,
+  output logic [NUM_RUNS-1:0]                      insert_select,
+  output logic [DESC_BITS-1:0]                     insert_desc,
 
   // Copy engines
-  input  logic [NUM_PORTS-1:0]                  order_room,
-  output logic [NUM_PORTS-1:0]                  order_valid,
-  output logic [6:0]                            order_beats
+  input  logic [NUM_PORTS-1:0]                     order_room,
+  output logic [NUM_PORTS-1:0]                     order_valid,
+  output logic [6:0]                               order_beats,
+  output logic [FIFO_ADDR_BITS-1:0]                order_start
 );
 
   // Timestamp compare as 4-bit slices joined in a tree, because a rippled 64-bit
@@ -86,10 +90,11 @@ module first_merge
   // Spill mode
   // ---------------------------------------------------------------------------
 
-  logic        tready_q;
-  logic [15:0] stall_low;
-  logic        over_watermark;
-  logic        enter_spill;
+  logic                 tready_q;
+  logic [15:0]          stall_low;
+  logic [NUM_PORTS-1:0] urgent;
+  logic                 stall_now;
+  logic                 enter_spill;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,22 +110,20 @@ module first_merge
     end
   end
 
-  always_comb begin
-    over_watermark = 1'b0;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      if (fifo_level[p] > cfg_watermark) begin
-        over_watermark = 1'b1;
-      end
-    end
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_urgent
+    assign urgent[p] = fifo_level[p] > cfg_watermark;
   end
 
-  assign enter_spill = over_watermark | (~tready_q & (stall_low >= cfg_stall_cycles));
+  assign stall_now   = ~tready_q & (stall_low >= cfg_stall_cycles);
+  assign enter_spill = (|urgent) | stall_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       spill_mode <= 1'b0;
+      stalled    <= 1'b0;
     end else begin
       spill_mode <= enter_spill | (spill_mode & ((|run_open) | place_valid));
+      stalled    <= stall_now;
     end
   end
 
@@ -131,14 +134,17 @@ module first_merge
   // The FIFO head registers sit far from this unit, so each head and the order of
   // every pair of heads are registered here before the pick uses them. A head is
   // stable until popped, so the copies are stale only in the cycle after a pop.
-  logic [NUM_PORTS-1:0]                  seen_valid;
-  logic [NUM_PORTS-1:0][TS_BITS-1:0]     seen_ts;
-  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]  seen_bytes;
-  logic [NUM_PORTS-1:0][6:0]             seen_beats;
-  logic [NUM_PORTS-1:0][2:0]             seen_pages;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   seen_lt;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   seen_le;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   seen_first;
+  logic [NUM_PORTS-1:0]                      seen_valid;
+  logic [NUM_PORTS-1:0][TS_BITS-1:0]         seen_ts;
+  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]      seen_bytes;
+  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS-1:0]  seen_start;
+  logic [NUM_PORTS-1:0][6:0]                 seen_beats;
+  logic [NUM_PORTS-1:0][2:0]                 seen_pages;
+  logic [NUM_PORTS-1:0]                      seen_half;
+  logic [NUM_PORTS-1:0]                      seen_urgent;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]       seen_lt;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]       seen_le;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]       seen_first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -149,16 +155,49 @@ module first_merge
   end
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_seen
-    logic [6:0] beats;
+    logic [6:0]                beats;
+    logic                      lap;
+    logic [FIFO_ADDR_BITS-1:0] lap_start;
+    logic                      wrapped;
+    logic [FIFO_ADDR_BITS:0]   start_pointer;
+    logic [FIFO_ADDR_BITS:0]   half_gap;
 
     assign beats = 7'(head_bytes[p][BYTES_BITS-1:4]) + 7'(|head_bytes[p][3:0]);
 
+    // The head carries a 7-bit FIFO address, but half_done is a pointer with a wrap
+    // bit. The wrap bit of each head is tracked here: every packet passes the head in
+    // FIFO order and moves the address on by 4 to 96 beats, so a smaller address than
+    // the last head's means the FIFO has wrapped.
+    assign wrapped       = head_start[p] < lap_start;
+    assign start_pointer = {lap ^ wrapped, head_start[p]};
+
     always_ff @(posedge clk) begin
-      seen_ts[p]    <= head_ts[p];
-      seen_bytes[p] <= head_bytes[p];
-      seen_beats[p] <= beats;
-      seen_pages[p] <= 3'(beats[6:4]) + 3'(|beats[3:0]);
+      if (rst) begin
+        lap       <= 1'b0;
+        lap_start <= '0;
+      end else if (head_valid[p]) begin
+        lap       <= lap ^ wrapped;
+        lap_start <= head_start[p];
+      end
     end
+
+    // Half copy complete: the last second beat, at start + 2*floor(beats/2) - 1, lies
+    // 1 to 128 beats behind half_done
+    assign half_gap = half_done[p] - start_pointer - {1'b0, beats[6:1], 1'b0};
+
+    always_ff @(posedge clk) begin
+      seen_ts[p]     <= head_ts[p];
+      seen_bytes[p]  <= head_bytes[p];
+      seen_start[p]  <= head_start[p];
+      seen_beats[p]  <= beats;
+      seen_pages[p]  <= 3'(beats[6:4]) + 3'(|beats[3:0]);
+      seen_half[p]   <= ~half_gap[FIFO_ADDR_BITS];
+      seen_urgent[p] <= urgent[p];
+    end
+
+    head_step : assert property (@(posedge clk) disable iff (rst)
+      (head_valid[p] && head_start[p] != lap_start)
+      |-> int'(FIFO_ADDR_BITS'(head_start[p] - lap_start)) inside {[MIN_BYTES/16:MAX_BEATS]});
   end
 
   // One compare per pair of ports, kept as older and not newer; ties go to the lower port
@@ -198,13 +237,16 @@ module first_merge
   logic [NUM_PORTS-1:0]     pop_last;
   logic [NUM_PORTS-1:0]     usable;
   logic [NUM_PORTS-1:0]     oldest;
-  logic [NUM_PORTS-1:0]     direct_take;
 
+  // A head waits for its half copy, so that it can still leave live if it wins before
+  // its whole copy ends, unless its port is urgent or the egress is stalled
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_usable
-    assign direct_take[p] = winner_fresh & winner_fifo & (winner_port == PORT_BITS'(p));
-    assign usable[p]      = spill_mode & seen_valid[p] & ~pop_q[p] & ~pop_last[p] & ~direct_take[p]
-                          & ~(hold_valid & hold_select[p]);
-    assign head_taken[p]  = pop_q[p] | (hold_valid & hold_select[p]);
+    assign usable[p]     = spill_mode & seen_valid[p] & (seen_urgent[p] | stalled)
+                         & ~head_pop[p] & ~pop_last[p] & ~(hold_valid & hold_select[p]);
+    // A held pick blocks the second merge only in the cycle in which it is placed. A pick
+    // that cannot be placed (no run, no pages) leaves the head free to win directly, since
+    // holding the oldest packet would stop every decision.
+    assign head_taken[p] = pop_q[p] | order_valid[p];
   end
 
   always_comb begin
@@ -245,20 +287,22 @@ module first_merge
     end
   end
 
-  logic [PORT_BITS-1:0]   pick_port;
-  logic [TS_BITS-1:0]     pick_ts;
-  logic [BYTES_BITS-1:0]  pick_bytes;
-  logic [NUM_RUNS-1:0]    pick_tail_lt;
-  logic [NUM_RUNS-1:0]    pick_tail_le;
-  logic                   pick_prior_lt;
-  logic                   pick_prior_le;
-  logic [6:0]             pick_beats;
-  logic [2:0]             pick_pages;
+  logic [PORT_BITS-1:0]       pick_port;
+  logic [TS_BITS-1:0]         pick_ts;
+  logic [BYTES_BITS-1:0]      pick_bytes;
+  logic [FIFO_ADDR_BITS-1:0]  pick_start;
+  logic [NUM_RUNS-1:0]        pick_tail_lt;
+  logic [NUM_RUNS-1:0]        pick_tail_le;
+  logic                       pick_prior_lt;
+  logic                       pick_prior_le;
+  logic [6:0]                 pick_beats;
+  logic [2:0]                 pick_pages;
 
   always_comb begin
     pick_port     = '0;
     pick_ts       = '0;
     pick_bytes    = '0;
+    pick_start    = '0;
     pick_beats    = '0;
     pick_pages    = '0;
     pick_tail_lt  = '0;
@@ -270,6 +314,7 @@ module first_merge
         pick_port     = pick_port | PORT_BITS'(p);
         pick_ts       = pick_ts | seen_ts[p];
         pick_bytes    = pick_bytes | seen_bytes[p];
+        pick_start    = pick_start | seen_start[p];
         pick_beats    = pick_beats | seen_beats[p];
         pick_pages    = pick_pages | seen_pages[p];
         pick_prior_lt = pick_prior_lt | prior_lt[p];
@@ -282,16 +327,17 @@ module first_merge
     end
   end
 
-  logic [BYTES_BITS-1:0]    hold_bytes;
-  logic [6:0]               hold_beats;
-  logic [2:0]               hold_pages;
-  logic [NUM_RUNS-1:0]      hold_tail_lt;
-  logic [NUM_RUNS-1:0]      hold_tail_le;
-  logic                     hold_prior_lt;
-  logic                     hold_prior_le;
-  logic                     placed_q;
-  logic [NUM_RUNS-1:0]      placed_run_q;
-  logic [NUM_RUNS-1:0]      chosen;
+  logic [BYTES_BITS-1:0]      hold_bytes;
+  logic [FIFO_ADDR_BITS-1:0]  hold_start;
+  logic [6:0]                 hold_beats;
+  logic [2:0]                 hold_pages;
+  logic [NUM_RUNS-1:0]        hold_tail_lt;
+  logic [NUM_RUNS-1:0]        hold_tail_le;
+  logic                       hold_prior_lt;
+  logic                       hold_prior_le;
+  logic                       placed_q;
+  logic [NUM_RUNS-1:0]        placed_run_q;
+  logic [NUM_RUNS-1:0]        chosen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -308,6 +354,7 @@ module first_merge
     hold_port     <= pick_port;
     hold_ts       <= pick_ts;
     hold_bytes    <= pick_bytes;
+    hold_start    <= pick_start;
     hold_beats    <= pick_beats;
     hold_pages    <= pick_pages;
     hold_tail_lt  <= pick_tail_lt;
@@ -316,10 +363,6 @@ module first_merge
     hold_prior_le <= pick_prior_le;
     placed_run_q  <= chosen;
   end
-
-  hold_kept : assert property (@(posedge clk) disable iff (rst)
-    hold_valid |-> head_valid[hold_port] && !head_pop[hold_port] && head_ts[hold_port] == hold_ts
-                && seen_ts[hold_port] == hold_ts);
 
   // ---------------------------------------------------------------------------
   // Placement: the open run with the newest tail not newer than the pick
@@ -395,7 +438,7 @@ module first_merge
 
   assign place_direct   = |(chosen & slot_free);
   assign desc_page_need = ~place_direct & |(chosen & chain_needs_page);
-  assign cancel         = |(direct_take & hold_select);
+  assign cancel         = |(fifo_win_pop & hold_select);
   assign pages_ok_plain = free_pages >= 7'(hold_pages) + 7'(PAGE_RESERVE);
   assign pages_ok_page  = free_pages >= 7'(hold_pages) + 7'(PAGE_RESERVE + 1);
   assign pages_ok       = desc_page_need ? pages_ok_page : pages_ok_plain;
@@ -405,16 +448,25 @@ module first_merge
 
   assign place_port  = hold_port;
   assign place_pages = hold_pages;
-  assign place_desc  = {first_page[hold_port], hold_port, hold_bytes, hold_ts};
+
+  always_comb begin
+    place_desc                               = '0;
+    place_desc[TS_BITS-1:0]                  = hold_ts;
+    place_desc[DESC_BYTES +: BYTES_BITS]     = hold_bytes;
+    place_desc[DESC_PORT +: PORT_BITS]       = hold_port;
+    place_desc[DESC_PAGE +: PAGE_BITS]       = first_page[hold_port];
+    place_desc[DESC_START +: FIFO_ADDR_BITS] = hold_start;
+  end
 
   // Copy order to the port's engine
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_order
     assign order_valid[p] = place_valid & hold_select[p];
   end
   assign order_beats = hold_beats;
+  assign order_start = hold_start;
 
   // ---------------------------------------------------------------------------
-  // Head pops and direct slot inserts, one cycle after the decision
+  // Head pops and direct slot inserts, one cycle after the placement
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -423,17 +475,31 @@ module first_merge
       pop_last     <= '0;
       insert_valid <= 1'b0;
     end else begin
-      pop_q        <= order_valid | direct_take;
-      pop_last     <= pop_q;
+      pop_q        <= order_valid;
+      pop_last     <= head_pop;
       insert_valid <= place_valid & place_direct;
     end
   end
 
   always_ff @(posedge clk) begin
     insert_select <= chosen;
-    insert_desc <= place_desc;
+    insert_desc   <= place_desc;
   end
 
-  assign head_pop = pop_q;
+  assign head_pop = pop_q | fifo_win_pop;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // A held head is popped in the cycle of its placement only by a win, which cancels it
+  hold_kept : assert property (@(posedge clk) disable iff (rst)
+    hold_valid |-> head_valid[hold_port] && (!head_pop[hold_port] || cancel) && head_ts[hold_port] == hold_ts
+                && head_start[hold_port] == hold_start && seen_ts[hold_port] == hold_ts);
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
+    one_pop_source : assert property (@(posedge clk) disable iff (rst) !(pop_q[p] && fifo_win_pop[p]));
+    one_order_source : assert property (@(posedge clk) disable iff (rst) !(order_valid[p] && fifo_win_pop[p]));
+  end
 
 endmodule

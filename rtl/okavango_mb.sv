@@ -119,13 +119,25 @@ module okavango_mb
   logic [NUM_PORTS*32-1:0]           count_runts;
 
   // core side of each FIFO
-  logic [NUM_PORTS-1:0]              head_valid;
-  logic [NUM_PORTS*TS_BITS-1:0]      head_ts;
-  logic [NUM_PORTS*BYTES_BITS-1:0]   head_bytes;
-  logic [NUM_PORTS-1:0]              head_pop;
-  logic [NUM_PORTS-1:0]              beat_pop;
-  logic [NUM_PORTS*BEAT_BITS-1:0]    beat_data;
-  logic [NUM_PORTS*8-1:0]            fifo_level;
+  logic [NUM_PORTS-1:0]                  head_valid;
+  logic [NUM_PORTS*TS_BITS-1:0]          head_ts;
+  logic [NUM_PORTS*BYTES_BITS-1:0]       head_bytes;
+  logic [NUM_PORTS*FIFO_ADDR_BITS-1:0]   head_start;
+  logic [NUM_PORTS-1:0]                  next_valid;
+  logic [NUM_PORTS*TS_BITS-1:0]          next_ts;
+  logic [NUM_PORTS*BYTES_BITS-1:0]       next_bytes;
+  logic [NUM_PORTS*FIFO_ADDR_BITS-1:0]   next_start;
+  logic [NUM_PORTS-1:0]                  head_pop;
+  logic [NUM_PORTS-1:0]                  more_visible;
+  logic [NUM_PORTS*(DESC_ADDR_BITS+1)-1:0] walk_index;
+  logic [NUM_PORTS-1:0]                  walk_valid;
+  logic [NUM_PORTS*BYTES_BITS-1:0]       walk_bytes;
+  logic [NUM_PORTS*FIFO_ADDR_BITS-1:0]   walk_start;
+  logic [NUM_PORTS-1:0]                  read_enable;
+  logic [NUM_PORTS*FIFO_ADDR_BITS-1:0]   read_address;
+  logic [NUM_PORTS*BEAT_BITS-1:0]        beat_data;
+  logic [NUM_PORTS*(FIFO_ADDR_BITS+1)-1:0] release_pointer;
+  logic [NUM_PORTS*8-1:0]                fifo_level;
 
   ingress_port u_ingress [NUM_PORTS-1:0] (
     .clk           (rx_clk),
@@ -167,9 +179,21 @@ module okavango_mb
     .head_valid    (head_valid),
     .head_ts       (head_ts),
     .head_bytes    (head_bytes),
+    .head_start    (head_start),
+    .next_valid    (next_valid),
+    .next_ts       (next_ts),
+    .next_bytes    (next_bytes),
+    .next_start    (next_start),
     .head_pop      (head_pop),
-    .beat_pop      (beat_pop),
+    .more_visible  (more_visible),
+    .walk_index    (walk_index),
+    .walk_valid    (walk_valid),
+    .walk_bytes    (walk_bytes),
+    .walk_start    (walk_start),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
     .beat_rdata    (beat_data),
+    .release_pointer (release_pointer),
     .level         (fifo_level)
   );
 
@@ -283,6 +307,8 @@ module okavango_mb
   logic [DESC_BITS-1:0]                  insert_desc;
   logic [NUM_PORTS-1:0]                  order_valid;
   logic [6:0]                            order_beats;
+  logic [FIFO_ADDR_BITS-1:0]             order_start;
+  logic                                  stalled;
 
   // Run manager
   logic [NUM_RUNS-1:0]                   run_open;
@@ -307,7 +333,17 @@ module okavango_mb
 
   // Copy engines
   logic [NUM_PORTS-1:0]                  order_room;
-  logic [NUM_PORTS-1:0]                  direct_order;
+  logic [NUM_PORTS-1:0]                  live_order;
+  logic [NUM_PORTS*(FIFO_ADDR_BITS+1)-1:0] half_done;
+  logic [NUM_PORTS-1:0]                  ans_valid;
+  logic [NUM_PORTS*2-1:0]                ans_kind;
+  logic [NUM_PORTS*FIFO_ADDR_BITS-1:0]   ans_tag;
+  logic [NUM_PORTS*7-1:0]                ans_beat;
+  logic [NUM_PORTS*PAGE_BITS-1:0]        ans_page;
+  logic [NUM_PORTS*3-1:0]                ans_pages;
+  logic [NUM_PORTS-1:0]                  conv_take;
+  logic [NUM_PORTS*3-1:0]                conv_pages;
+  logic [NUM_PORTS*4-1:0]                copy_offset;
   logic [NUM_PORTS-1:0]                  copy_req;
   logic [NUM_PORTS*2-1:0]                copy_bank;
   logic [NUM_PORTS*8-1:0]                copy_row;
@@ -331,6 +367,9 @@ module okavango_mb
   logic                                  stream_pair;
   logic                                  stream_single;
   logic [7:0]                            stream_row;
+  logic                                  store_req;
+  logic [1:0]                            store_bank;
+  logic [7:0]                            store_row;
   logic [SPILL_BANKS*BEAT_BITS-1:0]      bank_rdata;
 
   // Prefetcher
@@ -355,10 +394,11 @@ module okavango_mb
   logic [DESC_BITS-1:0]                  winner_desc;
   logic                                  pop_valid;
   logic [RUN_BITS-1:0]                   pop_run;
-  logic                                  direct_valid;
-  logic [PORT_BITS-1:0]                  direct_port;
-  logic [6:0]                            direct_beats;
-  logic [2:0]                            direct_pages;
+  logic                                  live_valid;
+  logic [PORT_BITS-1:0]                  live_port;
+  logic [6:0]                            live_beats;
+  logic [FIFO_ADDR_BITS-1:0]             live_start;
+  logic [NUM_PORTS-1:0]                  fifo_win_pop;
 
   // Streamer
   logic [PAGE_BITS-1:0]                  stream_page;
@@ -370,6 +410,12 @@ module okavango_mb
   logic                                  start_ready;
   logic                                  stream_free;
   logic [PAGE_BITS-1:0]                  stream_free_page;
+  logic [3:0]                            page_return;
+  logic [NUM_PORTS-1:0]                  live_read;
+  logic [NUM_PORTS-1:0]                  takeover_req;
+  logic [FIFO_ADDR_BITS-1:0]             takeover_tag;
+  logic [NUM_PORTS-1:0]                  convert_req;
+  logic [NUM_PORTS-1:0]                  urgent;
 
   first_merge #(
     .NUM_RUNS (NUM_RUNS)
@@ -379,6 +425,8 @@ module okavango_mb
     .head_valid       (head_valid),
     .head_ts          (head_ts),
     .head_bytes       (head_bytes),
+    .head_start       (head_start),
+    .half_done        (half_done),
     .fifo_level       (fifo_level),
     .head_pop         (head_pop),
     .head_taken       (head_taken),
@@ -386,9 +434,8 @@ module okavango_mb
     .cfg_stall_cycles (core_cfg[23:8]),
     .tx_tready        (tx_tready),
     .spill_mode       (spill_mode),
-    .winner_fresh     (winner_fresh),
-    .winner_fifo      (winner_fifo),
-    .winner_port      (winner_index[PORT_BITS-1:0]),
+    .stalled          (stalled),
+    .fifo_win_pop     (fifo_win_pop),
     .run_open         (run_open),
     .run_tail         (run_tail),
     .run_newer        (run_newer),
@@ -416,33 +463,74 @@ module okavango_mb
     .insert_desc      (insert_desc),
     .order_room       (order_room),
     .order_valid      (order_valid),
-    .order_beats      (order_beats)
+    .order_beats      (order_beats),
+    .order_start      (order_start)
   );
 
-  assign direct_order = direct_valid ? NUM_PORTS'(1) << direct_port : '0;
+  assign live_order = live_valid ? NUM_PORTS'(1) << live_port : '0;
+
+  // Ports short of room
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_urgent
+    assign urgent[p] = fifo_level[p*8 +: 8] > core_cfg[7:0];
+  end
+
+  // Port numbers of the engine array
+  logic [NUM_PORTS*PORT_BITS-1:0] port_ids;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_id
+    assign port_ids[p*PORT_BITS +: PORT_BITS] = PORT_BITS'(p);
+  end
 
   copy_engine u_copy [NUM_PORTS-1:0] (
-    .clk             (core_clk),
-    .rst             (core_rst),
-    .test_mode       (test_mode),
-    .place_order     (order_valid),
-    .place_beats     (order_beats),
-    .direct_order    (direct_order),
-    .direct_beats    (direct_beats),
-    .first_page      (first_page),
-    .order_room      (order_room),
-    .beat_pop        (beat_pop),
-    .beat_rdata      (beat_data),
-    .write_req       (copy_req),
-    .write_bank      (copy_bank),
-    .write_row       (copy_row),
-    .write_data      (copy_data),
-    .write_grant     (copy_grant),
-    .next_page_valid (next_page_valid),
-    .next_page       (next_page),
-    .write_done      (copy_write),
-    .write_page      (copy_page),
-    .page_cross      (copy_cross)
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .test_mode        (test_mode),
+    .port_id          (port_ids),
+    .stalled          (stalled),
+    .cfg_watermark    (core_cfg[7:0]),
+    .place_order      (order_valid),
+    .place_beats      (order_beats),
+    .place_start      (order_start),
+    .live_order       (live_order),
+    .live_beats       (live_beats),
+    .live_start       (live_start),
+    .first_page_valid (first_page_valid),
+    .first_page       (first_page),
+    .order_room       (order_room),
+    .live_read        (live_read),
+    .takeover_req     (takeover_req),
+    .takeover_tag     (takeover_tag),
+    .convert_req      (convert_req),
+    .ans_valid        (ans_valid),
+    .ans_kind         (ans_kind),
+    .ans_tag          (ans_tag),
+    .ans_beat         (ans_beat),
+    .ans_page         (ans_page),
+    .ans_pages        (ans_pages),
+    .half_done        (half_done),
+    .walk_index       (walk_index),
+    .walk_valid       (walk_valid),
+    .walk_bytes       (walk_bytes),
+    .walk_start       (walk_start),
+    .fifo_level       (fifo_level),
+    .read_enable      (read_enable),
+    .read_address     (read_address),
+    .beat_rdata       (beat_data),
+    .release_pointer  (release_pointer),
+    .write_req        (copy_req),
+    .write_bank       (copy_bank),
+    .write_row        (copy_row),
+    .write_data       (copy_data),
+    .write_grant      (copy_grant),
+    .free_pages       (free_pages),
+    .next_page_valid  (next_page_valid),
+    .next_page        (next_page),
+    .conv_take        (conv_take),
+    .conv_pages       (conv_pages),
+    .write_done       (copy_write),
+    .write_page       (copy_page),
+    .write_offset     (copy_offset),
+    .page_cross       (copy_cross)
   );
 
   run_manager #(
@@ -460,9 +548,6 @@ module okavango_mb
     .place_desc       (place_desc),
     .place_tail_lt    (place_tail_lt),
     .place_tail_le    (place_tail_le),
-    .direct_valid     (direct_valid),
-    .direct_port      (direct_port),
-    .direct_pages     (direct_pages),
     .pop_valid        (pop_valid),
     .pop_run          (pop_run),
     .run_open         (run_open),
@@ -485,7 +570,11 @@ module okavango_mb
     .desc_page_valid  (desc_page_valid),
     .copy_write       (copy_write),
     .copy_page        (copy_page),
+    .copy_offset      (copy_offset),
     .copy_cross       (copy_cross),
+    .conv_take        (conv_take),
+    .conv_pages       (conv_pages),
+    .page_return      (page_return),
     .stream_free      (stream_free),
     .stream_free_page (stream_free_page),
     .stream_page      (stream_page),
@@ -514,6 +603,9 @@ module okavango_mb
     .stream_pair   (stream_pair),
     .stream_single (stream_single),
     .stream_row    (stream_row),
+    .store_req     (store_req),
+    .store_bank    (store_bank),
+    .store_row     (store_row),
     .fetch_req     (fetch_req),
     .fetch_bank    (fetch_bank),
     .fetch_row     (fetch_row),
@@ -579,11 +671,14 @@ module okavango_mb
     .fifo_valid       (head_valid),
     .fifo_ts          (head_ts),
     .fifo_bytes       (head_bytes),
+    .fifo_start       (head_start),
+    .fifo_next_valid  (next_valid),
+    .fifo_next_ts     (next_ts),
+    .fifo_next_bytes  (next_bytes),
+    .fifo_next_start  (next_start),
     .fifo_pop         (head_pop),
     .fifo_taken       (head_taken),
-    .free_pages       (free_pages),
-    .first_page_valid (first_page_valid),
-    .first_page       (first_page),
+    .fifo_more        (more_visible),
     .order_room       (order_room),
     .winner_wanted    (winner_wanted),
     .winner_take      (winner_take),
@@ -594,41 +689,62 @@ module okavango_mb
     .winner_desc      (winner_desc),
     .pop_valid        (pop_valid),
     .pop_run          (pop_run),
-    .direct_valid     (direct_valid),
-    .direct_port      (direct_port),
-    .direct_beats     (direct_beats),
-    .direct_pages     (direct_pages)
+    .live_valid       (live_valid),
+    .live_port        (live_port),
+    .live_beats       (live_beats),
+    .live_start       (live_start),
+    .fifo_win_pop     (fifo_win_pop)
   );
 
   egress_streamer u_streamer (
-    .clk            (core_clk),
-    .rst            (core_rst),
-    .test_mode      (test_mode),
-    .winner_valid   (winner_valid),
-    .winner_desc    (winner_desc),
-    .winner_take    (winner_take),
-    .winner_wanted  (winner_wanted),
-    .stream_req     (stream_req),
-    .stream_pair    (stream_pair),
-    .stream_single  (stream_single),
-    .stream_row     (stream_row),
-    .bank_rdata     (bank_rdata),
-    .stream_page    (stream_page),
-    .stream_link    (stream_link),
-    .stream_fill    (stream_fill),
-    .link_page      (link_page),
-    .link_fill      (link_fill),
-    .start_page     (start_page),
-    .start_ready    (start_ready),
-    .page_free      (stream_free),
-    .free_page      (stream_free_page),
-    .tx_tvalid      (tx_tvalid),
-    .tx_tready      (tx_tready),
-    .tx_tdata       (tx_tdata),
-    .tx_tkeep       (tx_tkeep),
-    .tx_tlast       (tx_tlast),
-    .tx_tuser       (tx_tuser),
-    .egress_packets (core_egress_packets)
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .test_mode       (test_mode),
+    .winner_valid    (winner_valid),
+    .winner_fifo     (winner_fifo),
+    .winner_desc     (winner_desc),
+    .winner_take     (winner_take),
+    .winner_wanted   (winner_wanted),
+    .live_read       (live_read),
+    .takeover_req    (takeover_req),
+    .takeover_tag    (takeover_tag),
+    .convert_req     (convert_req),
+    .stalled         (stalled),
+    .urgent          (urgent),
+    .ans_valid       (ans_valid),
+    .ans_kind        (ans_kind),
+    .ans_tag         (ans_tag),
+    .ans_beat        (ans_beat),
+    .ans_page        (ans_page),
+    .ans_pages       (ans_pages),
+    .half_done       (half_done),
+    .release_pointer (release_pointer),
+    .fifo_rdata      (beat_data),
+    .stream_req      (stream_req),
+    .stream_pair     (stream_pair),
+    .stream_single   (stream_single),
+    .stream_row      (stream_row),
+    .store_req       (store_req),
+    .store_bank      (store_bank),
+    .store_row       (store_row),
+    .bank_rdata      (bank_rdata),
+    .stream_page     (stream_page),
+    .stream_link     (stream_link),
+    .stream_fill     (stream_fill),
+    .link_page       (link_page),
+    .link_fill       (link_fill),
+    .start_page      (start_page),
+    .start_ready     (start_ready),
+    .page_free       (stream_free),
+    .free_page       (stream_free_page),
+    .page_return     (page_return),
+    .tx_tvalid       (tx_tvalid),
+    .tx_tready       (tx_tready),
+    .tx_tdata        (tx_tdata),
+    .tx_tkeep        (tx_tkeep),
+    .tx_tlast        (tx_tlast),
+    .tx_tuser        (tx_tuser),
+    .egress_packets  (core_egress_packets)
   );
 
   // Status word as the STATUS register lays it out

@@ -30,14 +30,25 @@ package okavango_pkg;
   localparam int PAGE_BEATS     = 16;
   localparam int NUM_PAGES      = 64;
   localparam int PAGE_BITS      = 6;
-  localparam int PAGE_RESERVE   = 6;
+  localparam int PAGE_RESERVE   = 8;
+  localparam int RUN_PAGES      = 48;
+  localparam int STORE_PAGE     = 48;
 
   // Prefetch
   localparam int PREFETCH_DEPTH = 4;
 
-  // Core descriptor {first_page, port, bytes, ts} and run index
-  localparam int DESC_BITS      = PAGE_BITS + PORT_BITS + BYTES_BITS + TS_BITS;
+  // Core descriptor {fifo_start, first_page, port, bytes, ts} and run index
+  localparam int DESC_BYTES     = TS_BITS;
+  localparam int DESC_PORT      = DESC_BYTES + BYTES_BITS;
+  localparam int DESC_PAGE      = DESC_PORT + PORT_BITS;
+  localparam int DESC_START     = DESC_PAGE + PAGE_BITS;
+  localparam int DESC_BITS      = DESC_START + FIFO_ADDR_BITS;
   localparam int RUN_BITS       = 4;
+
+  // Answers of a copy engine to the streamer
+  localparam logic [1:0] ANSWER_TAKEOVER = 2'd0;
+  localparam logic [1:0] ANSWER_CONVERT  = 2'd1;
+  localparam logic [1:0] ANSWER_REFUSED  = 2'd2;
 
   // Registers
   localparam logic [31:0] ID_VALUE = 32'h4F4B_4D42;

@@ -5,33 +5,46 @@
 module port_fifo
   import okavango_pkg::*;
 (
-  input  logic                  rx_clk,
-  input  logic                  core_clk,
-  input  logic                  core_rst,
-  input  logic                  test_mode,
+  input  logic                       rx_clk,
+  input  logic                       core_clk,
+  input  logic                       core_rst,
+  input  logic                       test_mode,
 
   // rx side
-  input  logic                  beat_write,
-  input  logic [BEAT_BITS-1:0]  beat_wdata,
-  input  logic                  commit,
-  input  logic [TS_BITS-1:0]    commit_ts,
-  input  logic [BYTES_BITS-1:0] commit_bytes,
-  input  logic                  rollback,
-  output logic [7:0]            free_beats,
-  output logic                  desc_full,
-  output logic                  flush,
+  input  logic                       beat_write,
+  input  logic [BEAT_BITS-1:0]       beat_wdata,
+  input  logic                       commit,
+  input  logic [TS_BITS-1:0]         commit_ts,
+  input  logic [BYTES_BITS-1:0]      commit_bytes,
+  input  logic                       rollback,
+  output logic [7:0]                 free_beats,
+  output logic                       desc_full,
+  output logic                       flush,
 
   // core side
-  output logic                  head_valid,
-  output logic [TS_BITS-1:0]    head_ts,
-  output logic [BYTES_BITS-1:0] head_bytes,
-  input  logic                  head_pop,
-  input  logic                  beat_pop,
-  output logic [BEAT_BITS-1:0]  beat_rdata,
-  output logic [7:0]            level
+  output logic                       head_valid,
+  output logic [TS_BITS-1:0]         head_ts,
+  output logic [BYTES_BITS-1:0]      head_bytes,
+  output logic [FIFO_ADDR_BITS-1:0]  head_start,
+  output logic                       next_valid,
+  output logic [TS_BITS-1:0]         next_ts,
+  output logic [BYTES_BITS-1:0]      next_bytes,
+  output logic [FIFO_ADDR_BITS-1:0]  next_start,
+  input  logic                       head_pop,
+  output logic                       more_visible,
+  input  logic [DESC_ADDR_BITS:0]    walk_index,
+  output logic                       walk_valid,
+  output logic [BYTES_BITS-1:0]      walk_bytes,
+  output logic [FIFO_ADDR_BITS-1:0]  walk_start,
+  input  logic                       read_enable,
+  input  logic [FIFO_ADDR_BITS-1:0]  read_address,
+  output logic [BEAT_BITS-1:0]       beat_rdata,
+  input  logic [FIFO_ADDR_BITS:0]    release_pointer,
+  output logic [7:0]                 level
 );
 
   localparam int DATA_PTR_BITS = FIFO_ADDR_BITS + 1;
+  localparam int PAIR_PTR_BITS = FIFO_ADDR_BITS;
   localparam int DESC_PTR_BITS = DESC_ADDR_BITS + 1;
 
   function automatic logic [DATA_PTR_BITS-1:0] data_to_gray(input logic [DATA_PTR_BITS-1:0] value);
@@ -126,11 +139,13 @@ module port_fifo
 
   // Descriptor entries
   // Entries hold no state of their own: the pointers qualify them, so they
-  // take no reset and each bank is clocked only when it is written.
-  logic [DESC_ENTRIES-1:0] entry_write;
-  logic [DESC_ENTRIES-1:0] entry_clk;
-  logic [TS_BITS-1:0]      entry_ts    [DESC_ENTRIES];
-  logic [BYTES_BITS-1:0]   entry_bytes [DESC_ENTRIES];
+  // take no reset and each bank is clocked only when it is written. A packet
+  // starts at the commit pointer left by the packet before it.
+  logic [DESC_ENTRIES-1:0]   entry_write;
+  logic [DESC_ENTRIES-1:0]   entry_clk;
+  logic [TS_BITS-1:0]        entry_ts    [DESC_ENTRIES];
+  logic [BYTES_BITS-1:0]     entry_bytes [DESC_ENTRIES];
+  logic [FIFO_ADDR_BITS-1:0] entry_start [DESC_ENTRIES];
 
   for (genvar e = 0; e < DESC_ENTRIES; e++) begin : g_entry
     assign entry_write[e] = commit & (desc_write[DESC_ADDR_BITS-1:0] == DESC_ADDR_BITS'(e));
@@ -142,30 +157,34 @@ module port_fifo
       .gated_clk   (entry_clk[e])
     );
 
-    logic [TS_BITS-1:0]    ts;
-    logic [BYTES_BITS-1:0] bytes;
+    logic [TS_BITS-1:0]        ts;
+    logic [BYTES_BITS-1:0]     bytes;
+    logic [FIFO_ADDR_BITS-1:0] start;
 
     always_ff @(posedge entry_clk[e]) begin
       ts    <= commit_ts;
       bytes <= commit_bytes;
+      start <= commit_pointer[FIFO_ADDR_BITS-1:0];
     end
 
     assign entry_ts[e]    = ts;
     assign entry_bytes[e] = bytes;
+    assign entry_start[e] = start;
   end
 
   // Read pointers from core_clk
   // No reset is needed here: the core holds its pointers at zero for the whole
   // flush, and the room is not used while the flush lasts.
-  logic [DATA_PTR_BITS-1:0] data_read_gray;
-  logic [DATA_PTR_BITS-1:0] data_read_gray_rx;
+  logic [PAIR_PTR_BITS-1:0] data_read_gray;
+  logic [PAIR_PTR_BITS-1:0] data_read_gray_rx;
   logic [DATA_PTR_BITS-1:0] data_read_rx;
   logic [DESC_PTR_BITS-1:0] desc_read_gray;
   logic [DESC_PTR_BITS-1:0] desc_read_gray_rx;
   logic [DESC_PTR_BITS-1:0] desc_read_rx;
+  logic [PAIR_PTR_BITS-1:0] pair_read_rx;
 
   sync_bits #(
-    .WIDTH (DATA_PTR_BITS)
+    .WIDTH (PAIR_PTR_BITS)
   ) u_data_read_sync (
     .clk (rx_clk),
     .rst (1'b0),
@@ -182,8 +201,10 @@ module port_fifo
     .q   (desc_read_gray_rx)
   );
 
+  assign pair_read_rx = PAIR_PTR_BITS'(data_from_gray({1'b0, data_read_gray_rx}));
+
   always_ff @(posedge rx_clk) begin
-    data_read_rx <= data_from_gray(data_read_gray_rx);
+    data_read_rx <= {pair_read_rx, 1'b0};
     desc_read_rx <= desc_from_gray(desc_read_gray_rx);
   end
 
@@ -195,15 +216,13 @@ module port_fifo
   assign desc_full  = (desc_write ^ desc_read_rx) == {1'b1, {DESC_ADDR_BITS{1'b0}}};
 
   // Data RAMs, low and high half of each beat
-  logic [FIFO_ADDR_BITS-1:0] read_address;
-
   fifo_ram u_ram_low (
     .wclk  (rx_clk),
     .write (beat_write),
     .waddr (write_pointer[FIFO_ADDR_BITS-1:0]),
     .wdata (beat_wdata[63:0]),
     .rclk  (core_clk),
-    .read  (beat_pop),
+    .read  (read_enable),
     .raddr (read_address),
     .rdata (beat_rdata[63:0])
   );
@@ -214,7 +233,7 @@ module port_fifo
     .waddr (write_pointer[FIFO_ADDR_BITS-1:0]),
     .wdata (beat_wdata[127:64]),
     .rclk  (core_clk),
-    .read  (beat_pop),
+    .read  (read_enable),
     .raddr (read_address),
     .rdata (beat_rdata[127:64])
   );
@@ -284,70 +303,149 @@ module port_fifo
     data_visible <= data_from_gray(commit_gray_core);
   end
 
-  // Head descriptor
+  // Head and next descriptors
+  // At a pop the head takes the next register, so the port's next packet shows
+  // in the cycle after the pop. The next register is reloaded a cycle later.
   logic [DESC_PTR_BITS-1:0] desc_read;
+  logic [DESC_PTR_BITS-1:0] desc_after;
   logic                     head_load;
+  logic                     next_load;
 
-  assign head_load = ready & ~head_valid & (desc_read != desc_visible);
+  assign desc_after   = desc_read + 1'b1;
+  assign more_visible = desc_after != desc_visible;
+  assign head_load  = ready & ~head_valid & (desc_read != desc_visible);
+  assign next_load  = ready & head_valid & ~next_valid & (desc_after != desc_visible);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       head_valid <= 1'b0;
+      next_valid <= 1'b0;
       desc_read  <= '0;
     end else if (head_pop) begin
-      head_valid <= 1'b0;
-      desc_read  <= desc_read + 1'b1;
-    end else if (head_load) begin
-      head_valid <= 1'b1;
+      head_valid <= next_valid;
+      next_valid <= 1'b0;
+      desc_read  <= desc_after;
+    end else begin
+      if (head_load) begin
+        head_valid <= 1'b1;
+      end
+      if (next_load) begin
+        next_valid <= 1'b1;
+      end
     end
   end
 
-  // The head register follows the entry at the read pointer while it is empty,
-  // so the pointer compare drives only head_valid. An entry that is not yet
-  // visible may be loaded in passing, but never with head_valid set.
+  // Both registers follow their entry while empty, so the pointer compares
+  // drive only the valid bits. An entry that is not yet visible may be loaded
+  // in passing, but never with its valid bit set.
   always_ff @(posedge core_clk) begin
-    if (!head_valid) begin
+    if (head_pop) begin
+      head_ts    <= next_ts;
+      head_bytes <= next_bytes;
+      head_start <= next_start;
+    end else if (!head_valid) begin
       head_ts    <= entry_ts[desc_read[DESC_ADDR_BITS-1:0]];
       head_bytes <= entry_bytes[desc_read[DESC_ADDR_BITS-1:0]];
+      head_start <= entry_start[desc_read[DESC_ADDR_BITS-1:0]];
     end
   end
-
-  // Data read pointer
-  logic [DATA_PTR_BITS-1:0] data_read;
-
-  assign read_address = data_read[FIFO_ADDR_BITS-1:0];
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      data_read <= '0;
-    end else if (beat_pop) begin
-      data_read <= data_read + 1'b1;
+    if (!next_valid || head_pop) begin
+      next_ts    <= entry_ts[desc_after[DESC_ADDR_BITS-1:0]];
+      next_bytes <= entry_bytes[desc_after[DESC_ADDR_BITS-1:0]];
+      next_start <= entry_start[desc_after[DESC_ADDR_BITS-1:0]];
     end
   end
 
+  // Walk port of the half-copy walker
+  assign walk_valid = ready & (walk_index != desc_visible);
+
+  // The walker's length is looked up a cycle ahead, for its index and the one after,
+  // because the entry mux and the walker's adder do not fit one cycle. An entry is
+  // stable for more than a cycle before its pointer shows it visible.
+  logic [DESC_PTR_BITS-1:0] walk_index_q;
+  logic [DESC_PTR_BITS-1:0] walk_index_after;
+  logic [BYTES_BITS-1:0]    walk_bytes_here;
+  logic [BYTES_BITS-1:0]    walk_bytes_after;
+
+  assign walk_index_after = walk_index + 1'b1;
+
+  always_ff @(posedge core_clk) begin
+    walk_index_q     <= walk_index;
+    walk_bytes_here  <= entry_bytes[walk_index[DESC_ADDR_BITS-1:0]];
+    walk_bytes_after <= entry_bytes[walk_index_after[DESC_ADDR_BITS-1:0]];
+  end
+
+  assign walk_bytes = (walk_index == walk_index_q) ? walk_bytes_here : walk_bytes_after;
+  assign walk_start = entry_start[walk_index[DESC_ADDR_BITS-1:0]];
+
+  // Descriptor entries are freed behind the older of the head and the walker.
+  // The walker runs up to 32 entries ahead of the head, and falls behind it
+  // only by the few packets popped but not yet consumed.
+  logic [DESC_PTR_BITS-1:0] walk_ahead;
+  logic [DESC_PTR_BITS-1:0] desc_free;
+
+  assign walk_ahead = walk_index - desc_read;
+  assign desc_free  = (walk_ahead > DESC_PTR_BITS'(DESC_ENTRIES)) ? walk_index : desc_read;
+
   // Read pointers to rx_clk
+  // The release pointer steps by two beats at a pair, which would change two
+  // bits of its Gray code at one edge. Only the pair count crosses, so each
+  // edge changes one bit, and the rx side sees a release rounded down to a
+  // pair boundary.
+  logic [PAIR_PTR_BITS-1:0] pair_release_gray;
+
+  assign pair_release_gray = PAIR_PTR_BITS'(data_to_gray({1'b0, release_pointer[DATA_PTR_BITS-1:1]}));
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       data_read_gray <= '0;
       desc_read_gray <= '0;
     end else begin
-      data_read_gray <= data_to_gray(data_read);
-      desc_read_gray <= desc_to_gray(desc_read);
+      data_read_gray <= pair_release_gray;
+      desc_read_gray <= desc_to_gray(desc_free);
     end
   end
 
   // Level
+  logic [DATA_PTR_BITS-1:0] held_beats;
+
+  assign held_beats = data_visible - release_pointer;
+
   always_ff @(posedge core_clk) begin
     if (core_rst | ~ready) begin
       level <= '0;
     end else begin
-      level <= 8'(data_visible - data_read);
+      level <= 8'(held_beats);
     end
   end
 
-  // Core-side use of the FIFO
-  head_pop_when_valid : assert property (@(posedge core_clk) disable iff (core_rst) head_pop |-> head_valid);
-  beat_pop_when_committed : assert property (@(posedge core_clk) disable iff (core_rst) beat_pop |-> ready && data_read != data_visible);
-  level_in_range : assert property (@(posedge core_clk) disable iff (core_rst) level <= 8'(FIFO_BEATS));
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  logic [DATA_PTR_BITS-1:0] release_previous;
+
+  always_ff @(posedge core_clk) begin
+    release_previous <= release_pointer;
+  end
+
+  head_pop_when_valid : assert property (@(posedge core_clk) disable iff (core_rst)
+    head_pop |-> head_valid);
+  next_behind_head : assert property (@(posedge core_clk) disable iff (core_rst)
+    next_valid |-> head_valid);
+  read_when_ready : assert property (@(posedge core_clk) disable iff (core_rst)
+    read_enable |-> ready);
+  release_within_committed : assert property (@(posedge core_clk) disable iff (core_rst || !ready)
+    held_beats <= DATA_PTR_BITS'(FIFO_BEATS));
+  release_steps_by_pair : assert property (@(posedge core_clk) disable iff (core_rst)
+    DATA_PTR_BITS'(release_pointer - release_previous) <= DATA_PTR_BITS'(2));
+  walk_index_steps : assert property (@(posedge core_clk) disable iff (core_rst)
+    walk_index == walk_index_q || walk_index == DESC_PTR_BITS'(walk_index_q + 1'b1));
+  walker_near_head : assert property (@(posedge core_clk) disable iff (core_rst)
+    walk_ahead <= DESC_PTR_BITS'(DESC_ENTRIES) || walk_ahead >= DESC_PTR_BITS'(2 * DESC_ENTRIES - 16));
+  level_in_range : assert property (@(posedge core_clk) disable iff (core_rst)
+    level <= 8'(FIFO_BEATS));
 
 endmodule

@@ -22,10 +22,7 @@ module run_manager
   input  logic [NUM_RUNS-1:0]                   place_tail_lt,
   input  logic [NUM_RUNS-1:0]                   place_tail_le,
 
-  // Winners of the second merge
-  input  logic                                  direct_valid,
-  input  logic [PORT_BITS-1:0]                  direct_port,
-  input  logic [2:0]                            direct_pages,
+  // Run winners of the second merge
   input  logic                                  pop_valid,
   input  logic [RUN_BITS-1:0]                   pop_run,
 
@@ -54,11 +51,15 @@ module run_manager
   // Copy engines
   input  logic [NUM_PORTS-1:0]                  copy_write,
   input  logic [NUM_PORTS-1:0][PAGE_BITS-1:0]   copy_page,
+  input  logic [NUM_PORTS-1:0][3:0]             copy_offset,
   input  logic [NUM_PORTS-1:0]                  copy_cross,
+  input  logic [NUM_PORTS-1:0]                  conv_take,
+  input  logic [NUM_PORTS-1:0][2:0]             conv_pages,
 
   // Streamer
   input  logic                                  stream_free,
   input  logic [PAGE_BITS-1:0]                  stream_free_page,
+  input  logic [3:0]                            page_return,
   input  logic [PAGE_BITS-1:0]                  stream_page,
   output logic [PAGE_BITS-1:0]                  stream_link,
   output logic [4:0]                            stream_fill,
@@ -81,9 +82,10 @@ module run_manager
   output logic [3:0]                            max_open_runs
 );
 
-  localparam int SPARE_SLOTS = 2 * NUM_PORTS + 1;
-  localparam int DESC_SLOT   = NUM_PORTS;
-  localparam int INITIAL_FREE = NUM_PAGES - SPARE_SLOTS;
+  // Pages from STORE_PAGE on hold the half-copy stores and are never free
+  localparam int SPARE_SLOTS  = 2 * NUM_PORTS + 1;
+  localparam int DESC_SLOT    = NUM_PORTS;
+  localparam int INITIAL_FREE = RUN_PAGES - SPARE_SLOTS;
 
   // ---------------------------------------------------------------------------
   // Run table
@@ -177,7 +179,7 @@ module run_manager
   // Spare pages and free map
   // ---------------------------------------------------------------------------
 
-  logic [NUM_PAGES-1:0]                     free_map;
+  logic [RUN_PAGES-1:0]                     free_map;
   logic [SPARE_SLOTS-1:0]                   spare_valid;
   logic [SPARE_SLOTS-1:0][PAGE_BITS-1:0]    spare_page;
   logic [SPARE_SLOTS-1:0]                   spare_take;
@@ -192,18 +194,17 @@ module run_manager
     assign first_page[p]       = spare_page[p];
     assign next_page_valid[p]  = spare_valid[DESC_SLOT+1+p];
     assign next_page[p]        = spare_page[DESC_SLOT+1+p];
-    assign spare_take[p]       = (place_valid & (place_port == PORT_BITS'(p)))
-                               | (direct_valid & (direct_port == PORT_BITS'(p)));
+    assign spare_take[p]       = (place_valid & (place_port == PORT_BITS'(p))) | conv_take[p];
     assign spare_take[DESC_SLOT+1+p] = copy_cross[p];
   end
   assign spare_take[DESC_SLOT] = desc_page_take;
 
   // Lowest and highest free page, one-hot, so that the free map is cleared without
   // decoding the page number again
-  logic [NUM_PAGES-1:0] below;
-  logic [NUM_PAGES-1:0] above;
-  logic [NUM_PAGES-1:0] low_pick;
-  logic [NUM_PAGES-1:0] high_pick;
+  logic [RUN_PAGES-1:0] below;
+  logic [RUN_PAGES-1:0] above;
+  logic [RUN_PAGES-1:0] low_pick;
+  logic [RUN_PAGES-1:0] high_pick;
   logic [PAGE_BITS-1:0] low_page;
   logic [PAGE_BITS-1:0] high_page;
   logic                 any_free;
@@ -211,10 +212,10 @@ module run_manager
 
   always_comb begin
     below[0]             = 1'b0;
-    above[NUM_PAGES-1]   = 1'b0;
-    for (int i = 1; i < NUM_PAGES; i++) begin
+    above[RUN_PAGES-1]   = 1'b0;
+    for (int i = 1; i < RUN_PAGES; i++) begin
       below[i]               = below[i-1] | free_map[i-1];
-      above[NUM_PAGES-1-i]   = above[NUM_PAGES-i] | free_map[NUM_PAGES-i];
+      above[RUN_PAGES-1-i]   = above[RUN_PAGES-i] | free_map[RUN_PAGES-i];
     end
   end
 
@@ -224,7 +225,7 @@ module run_manager
   always_comb begin
     low_page  = '0;
     high_page = '0;
-    for (int i = 0; i < NUM_PAGES; i++) begin
+    for (int i = 0; i < RUN_PAGES; i++) begin
       if (low_pick[i]) begin
         low_page = low_page | PAGE_BITS'(i);
       end
@@ -289,7 +290,7 @@ module run_manager
   logic                 chain_free;
   logic [PAGE_BITS-1:0] chain_free_page;
 
-  for (genvar i = 0; i < NUM_PAGES; i++) begin : g_free_map
+  for (genvar i = 0; i < RUN_PAGES; i++) begin : g_free_map
     always_ff @(posedge clk) begin
       if (rst) begin
         free_map[i] <= 1'b1;
@@ -302,20 +303,31 @@ module run_manager
     end
   end
 
-  // Unreserved pages: free pages less reservations and empty spare slots
+  // Unreserved pages: free pages less reservations and empty spare slots. A conversion
+  // reserves the rest of its packet, first page included, and the streamer gives back
+  // what a packet reserved and did not use. The placement cost is taken last, because
+  // the placement decides late in the cycle.
   logic [6:0] place_cost;
-  logic [6:0] direct_cost;
+  logic [6:0] conv_cost;
   logic [6:0] free_gain;
 
-  assign place_cost  = place_valid ? 7'(place_pages) + 7'(desc_page_take) : 7'd0;
-  assign direct_cost = direct_valid ? 7'(direct_pages) : 7'd0;
-  assign free_gain   = 7'(stream_free) + 7'(chain_free);
+  always_comb begin
+    conv_cost = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (conv_take[p]) begin
+        conv_cost = conv_cost + 7'(conv_pages[p]);
+      end
+    end
+  end
+
+  assign place_cost = place_valid ? 7'(place_pages) + 7'(desc_page_take) : 7'd0;
+  assign free_gain  = 7'(stream_free) + 7'(chain_free) + 7'(page_return);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_pages <= 7'(INITIAL_FREE);
     end else begin
-      free_pages <= free_pages + free_gain - place_cost - direct_cost;
+      free_pages <= free_pages + free_gain - conv_cost - place_cost;
     end
   end
 
@@ -323,8 +335,8 @@ module run_manager
   // Link table and page fill counts
   // ---------------------------------------------------------------------------
 
-  logic [NUM_PAGES-1:0][PAGE_BITS-1:0] link;
-  logic [NUM_PAGES-1:0][4:0]           fill;
+  logic [RUN_PAGES-1:0][PAGE_BITS-1:0] link;
+  logic [RUN_PAGES-1:0][4:0]           fill;
   logic                                desc_link_write;
   logic [PAGE_BITS-1:0]                desc_link_page;
   logic                                link_pending;
@@ -349,10 +361,13 @@ module run_manager
 
   // Copy writes reach the fill counts and links one cycle after their grant, to keep the
   // bank arbiter off the page decode. The streamer reads a page only by its fill count,
-  // which shows a page's last beat and its link in the same cycle.
+  // which shows a page's last beat and its link in the same cycle. A fill count is the
+  // offset of the last beat written plus one, because a converted copy starts in the
+  // middle of a page. The beats of a page are written in order.
   logic [NUM_PORTS-1:0]                 written_q;
   logic [NUM_PORTS-1:0]                 crossed_q;
   logic [NUM_PORTS-1:0][PAGE_BITS-1:0]  written_page_q;
+  logic [NUM_PORTS-1:0][4:0]            written_fill_q;
   logic [NUM_PORTS-1:0][PAGE_BITS-1:0]  crossed_next_q;
 
   always_ff @(posedge clk) begin
@@ -366,15 +381,19 @@ module run_manager
   end
 
   always_ff @(posedge clk) begin
-    written_page_q <= copy_page;
-    crossed_next_q <= next_page;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      written_page_q[p] <= copy_page[p];
+      written_fill_q[p] <= 5'(copy_offset[p]) + 5'd1;
+      crossed_next_q[p] <= next_page[p];
+    end
   end
 
-  logic [NUM_PAGES-1:0] page_started;
+  logic [RUN_PAGES-1:0] page_started;
 
-  for (genvar i = 0; i < NUM_PAGES; i++) begin : g_page
+  for (genvar i = 0; i < RUN_PAGES; i++) begin : g_page
     logic [NUM_PORTS-1:0] copy_hit;
     logic [NUM_PORTS-1:0] cross_hit;
+    logic [4:0]           hit_fill;
     logic                 freed;
 
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_hit
@@ -382,8 +401,17 @@ module run_manager
       assign cross_hit[p] = crossed_q[p] & (written_page_q[p] == PAGE_BITS'(i));
     end
 
+    always_comb begin
+      hit_fill = '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (copy_hit[p]) begin
+          hit_fill = hit_fill | written_fill_q[p];
+        end
+      end
+    end
+
     // Two beats written, counting the write on its way
-    assign page_started[i] = (fill[i] >= 5'd2) | ((fill[i] == 5'd1) & (|copy_hit));
+    assign page_started[i] = (fill[i] >= 5'd2) | (hit_fill >= 5'd2);
 
     assign freed = (stream_free && stream_free_page == PAGE_BITS'(i))
                  | (chain_free && chain_free_page == PAGE_BITS'(i));
@@ -394,7 +422,7 @@ module run_manager
       end else if (freed) begin
         fill[i] <= '0;
       end else if (|copy_hit) begin
-        fill[i] <= fill[i] + 5'd1;
+        fill[i] <= hit_fill;
       end
     end
 
@@ -411,6 +439,9 @@ module run_manager
         end
       end
     end
+
+    page_written_once : assert property (@(posedge clk) disable iff (rst) $onehot0(copy_hit));
+    freed_when_used : assert property (@(posedge clk) disable iff (rst) freed |-> !free_map[i]);
   end
 
   // Streamer lookups see the copy writes and links that are still on their way to the
@@ -426,18 +457,46 @@ module run_manager
     assign cross_here[p] = crossed_q[p] & (written_page_q[p] == stream_page);
   end
 
+  // Table reads by AND-OR, so that a page number outside the run pages reads zero
+  logic [PAGE_BITS-1:0] stream_link_table;
+  logic [4:0]           stream_fill_table;
+  logic [4:0]           link_fill_table;
+
   always_comb begin
-    stream_link = link[stream_page];
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      if (cross_here[p]) begin
-        stream_link = crossed_next_q[p];
+    stream_link_table = '0;
+    stream_fill_table = '0;
+    link_fill_table   = '0;
+    start_ready       = 1'b0;
+    for (int i = 0; i < RUN_PAGES; i++) begin
+      if (stream_page == PAGE_BITS'(i)) begin
+        stream_link_table = stream_link_table | link[i];
+        stream_fill_table = stream_fill_table | fill[i];
+      end
+      if (link_page == PAGE_BITS'(i)) begin
+        link_fill_table = link_fill_table | fill[i];
+      end
+      if (start_page == PAGE_BITS'(i)) begin
+        start_ready = start_ready | page_started[i];
       end
     end
   end
 
-  assign stream_fill = fill[stream_page] + 5'(|stream_hit);
-  assign link_fill   = fill[link_page] + 5'(|link_hit);
-  assign start_ready = page_started[start_page];
+  always_comb begin
+    stream_link = stream_link_table;
+    stream_fill = stream_fill_table;
+    link_fill   = link_fill_table;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (cross_here[p]) begin
+        stream_link = crossed_next_q[p];
+      end
+      if (stream_hit[p]) begin
+        stream_fill = written_fill_q[p];
+      end
+      if (link_hit[p]) begin
+        link_fill = written_fill_q[p];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Descriptor chains
@@ -641,5 +700,25 @@ module run_manager
   assign desc_bank       = queue_bank[0];
   assign desc_row        = queue_row[0];
   assign desc_data       = {{(BEAT_BITS-DESC_BITS){1'b0}}, queue_desc[0]};
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  free_pages_bound : assert property (@(posedge clk) disable iff (rst) free_pages <= 7'(INITIAL_FREE));
+
+  stream_frees_run_page : assert property (@(posedge clk) disable iff (rst)
+    stream_free |-> stream_free_page < PAGE_BITS'(RUN_PAGES) && !(chain_free && chain_free_page == stream_free_page));
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
+    // The first-page spare goes to a placement or to a conversion, never to both
+    spare_taken_once : assert property (@(posedge clk) disable iff (rst)
+      !(place_valid && place_port == PORT_BITS'(p) && conv_take[p]));
+
+    conv_takes_spare : assert property (@(posedge clk) disable iff (rst) conv_take[p] |-> spare_valid[p]);
+
+    copy_writes_run_page : assert property (@(posedge clk) disable iff (rst)
+      copy_write[p] |-> copy_page[p] < PAGE_BITS'(RUN_PAGES));
+  end
 
 endmodule

@@ -7,45 +7,49 @@ module second_merge
 #(
   parameter int NUM_RUNS = 8
 ) (
-  input  logic                                  clk,
-  input  logic                                  rst,
+  input  logic                                     clk,
+  input  logic                                     rst,
 
   // Run heads from the prefetcher
-  input  logic [NUM_RUNS-1:0]                   show_valid,
-  input  logic [NUM_RUNS-1:0][DESC_BITS-1:0]    show_desc,
-  input  logic [NUM_RUNS-1:0]                   run_open,
-  input  logic [NUM_RUNS-1:0]                   insert_head,
-  output logic [NUM_RUNS-1:0]                   cand_run_valid,
+  input  logic [NUM_RUNS-1:0]                      show_valid,
+  input  logic [NUM_RUNS-1:0][DESC_BITS-1:0]       show_desc,
+  input  logic [NUM_RUNS-1:0]                      run_open,
+  input  logic [NUM_RUNS-1:0]                      insert_head,
+  output logic [NUM_RUNS-1:0]                      cand_run_valid,
 
-  // FIFO heads
-  input  logic [NUM_PORTS-1:0]                  fifo_valid,
-  input  logic [NUM_PORTS-1:0][TS_BITS-1:0]     fifo_ts,
-  input  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]  fifo_bytes,
-  input  logic [NUM_PORTS-1:0]                  fifo_pop,
-  input  logic [NUM_PORTS-1:0]                  fifo_taken,
+  // FIFO heads and the descriptors behind them
+  input  logic [NUM_PORTS-1:0]                     fifo_valid,
+  input  logic [NUM_PORTS-1:0][TS_BITS-1:0]        fifo_ts,
+  input  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]     fifo_bytes,
+  input  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS-1:0] fifo_start,
+  input  logic [NUM_PORTS-1:0]                     fifo_next_valid,
+  input  logic [NUM_PORTS-1:0][TS_BITS-1:0]        fifo_next_ts,
+  input  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]     fifo_next_bytes,
+  input  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS-1:0] fifo_next_start,
+  input  logic [NUM_PORTS-1:0]                     fifo_pop,
+  input  logic [NUM_PORTS-1:0]                     fifo_taken,
+  input  logic [NUM_PORTS-1:0]                     fifo_more,
 
-  // Room for a FIFO head winner
-  input  logic [6:0]                            free_pages,
-  input  logic [NUM_PORTS-1:0]                  first_page_valid,
-  input  logic [NUM_PORTS-1:0][PAGE_BITS-1:0]   first_page,
-  input  logic [NUM_PORTS-1:0]                  order_room,
+  // Room in the copy engines' order queues
+  input  logic [NUM_PORTS-1:0]                     order_room,
 
   // Winner register
-  input  logic                                  winner_wanted,
-  input  logic                                  winner_take,
-  output logic                                  winner_valid,
-  output logic                                  winner_fresh,
-  output logic                                  winner_fifo,
-  output logic [RUN_BITS-1:0]                   winner_index,
-  output logic [DESC_BITS-1:0]                  winner_desc,
+  input  logic                                     winner_wanted,
+  input  logic                                     winner_take,
+  output logic                                     winner_valid,
+  output logic                                     winner_fresh,
+  output logic                                     winner_fifo,
+  output logic [RUN_BITS-1:0]                      winner_index,
+  output logic [DESC_BITS-1:0]                     winner_desc,
 
   // Effects of a fresh winner
-  output logic                                  pop_valid,
-  output logic [RUN_BITS-1:0]                   pop_run,
-  output logic                                  direct_valid,
-  output logic [PORT_BITS-1:0]                  direct_port,
-  output logic [6:0]                            direct_beats,
-  output logic [2:0]                            direct_pages
+  output logic                                     pop_valid,
+  output logic [RUN_BITS-1:0]                      pop_run,
+  output logic                                     live_valid,
+  output logic [PORT_BITS-1:0]                     live_port,
+  output logic [6:0]                               live_beats,
+  output logic [FIFO_ADDR_BITS-1:0]                live_start,
+  output logic [NUM_PORTS-1:0]                     fifo_win_pop
 );
 
   // Timestamp compare as 4-bit slices joined in a tree, because a rippled 64-bit
@@ -72,13 +76,13 @@ module second_merge
   // Candidate registers, reloaded every cycle
   // ---------------------------------------------------------------------------
 
-  logic [NUM_RUNS-1:0][DESC_BITS-1:0]    cand_run_desc;
-  logic [NUM_PORTS-1:0]                  cand_fifo_valid;
-  logic [NUM_PORTS-1:0][TS_BITS-1:0]     cand_fifo_ts;
-  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]  cand_fifo_bytes;
-  logic [NUM_PORTS-1:0][6:0]             cand_fifo_beats;
-  logic [NUM_PORTS-1:0][2:0]             cand_fifo_pages;
-  logic [DESC_BITS-1:0]                  winner_held;
+  logic [NUM_RUNS-1:0][DESC_BITS-1:0]        cand_run_desc;
+  logic [NUM_PORTS-1:0]                      cand_fifo_valid;
+  logic [NUM_PORTS-1:0][TS_BITS-1:0]         cand_fifo_ts;
+  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]      cand_fifo_bytes;
+  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS-1:0]  cand_fifo_start;
+  logic [NUM_PORTS-1:0][6:0]                 cand_fifo_beats;
+  logic [DESC_BITS-1:0]                      winner_held;
 
   // The prefetcher shows each run's head for the next cycle
   always_ff @(posedge clk) begin
@@ -93,18 +97,31 @@ module second_merge
     cand_run_desc <= show_desc;
   end
 
-  // A popped head stays in the compare as stale until the next head shows, because
-  // its timestamp bounds that of the next packet on the port. The port FIFO shows no
-  // head in the cycle after a pop, so that cycle is stale too.
+  // At the edge that pops a won head, the candidate loads the port's next descriptor,
+  // which the FIFO head shows only from the next cycle on. Any other popped head stays
+  // in the compare as stale, because its timestamp bounds that of the next packet on
+  // the port. A pop that leaves the FIFO without a next descriptor keeps it stale for
+  // one more cycle with the old timestamp, since the head register is empty then.
   logic [NUM_PORTS-1:0] cand_fifo_stale;
   logic [NUM_PORTS-1:0] pop_before;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fifo_cand
-    logic popped;
-    logic [6:0] beats;
+    logic                      take_next;
+    logic                      pop_kept;
+    logic [TS_BITS-1:0]        load_ts;
+    logic [BYTES_BITS-1:0]     load_bytes;
+    logic [FIFO_ADDR_BITS-1:0] load_start;
+    logic [6:0]                load_beats;
 
-    assign popped = fifo_pop[p] | (winner_fresh & winner_fifo & (winner_index == RUN_BITS'(p)));
-    assign beats  = 7'(fifo_bytes[p][BYTES_BITS-1:4]) + 7'(|fifo_bytes[p][3:0]);
+    assign take_next = fifo_win_pop[p] & fifo_next_valid[p];
+    // A win that empties the port of visible descriptors leaves nothing to bound,
+    // since a packet committed later is covered by the ordering distance
+    assign pop_kept  = ((fifo_pop[p] & ~fifo_win_pop[p]) | (fifo_win_pop[p] & fifo_more[p])) & ~take_next;
+
+    assign load_ts    = take_next ? fifo_next_ts[p] : fifo_ts[p];
+    assign load_bytes = take_next ? fifo_next_bytes[p] : fifo_bytes[p];
+    assign load_start = take_next ? fifo_next_start[p] : fifo_start[p];
+    assign load_beats = 7'(load_bytes[BYTES_BITS-1:4]) + 7'(|load_bytes[3:0]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -112,17 +129,19 @@ module second_merge
         cand_fifo_stale[p] <= 1'b0;
         pop_before[p]      <= 1'b0;
       end else begin
-        cand_fifo_valid[p] <= fifo_valid[p] | popped | pop_before[p];
-        cand_fifo_stale[p] <= popped | pop_before[p];
-        pop_before[p]      <= fifo_pop[p];
+        cand_fifo_valid[p] <= (fifo_valid[p] & ~fifo_pop[p]) | take_next | pop_kept | pop_before[p];
+        cand_fifo_stale[p] <= pop_kept | pop_before[p];
+        pop_before[p]      <= pop_kept & ~fifo_next_valid[p];
       end
     end
 
     always_ff @(posedge clk) begin
-      cand_fifo_ts[p]    <= fifo_ts[p];
-      cand_fifo_bytes[p] <= fifo_bytes[p];
-      cand_fifo_beats[p] <= beats;
-      cand_fifo_pages[p] <= 3'(beats[6:4]) + 3'(|beats[3:0]);
+      if (!pop_before[p]) begin
+        cand_fifo_ts[p]    <= load_ts;
+        cand_fifo_bytes[p] <= load_bytes;
+        cand_fifo_start[p] <= load_start;
+        cand_fifo_beats[p] <= load_beats;
+      end
     end
   end
 
@@ -171,20 +190,16 @@ module second_merge
     end
   end
 
-  // No winner while a run head is missing, the oldest head is in transit or has no room,
-  // the winner register is full, or the streamer is not yet near the end of its packet.
-  // A run whose only descriptor is being inserted is not missing its head, because that
-  // packet still stands among the FIFO heads, marked as taken.
+  // No winner while a run head is missing, the oldest head is in transit or its engine
+  // has no order room, the winner register is full, or the streamer is not yet near the
+  // end of its packet. A run whose only descriptor is being inserted is not missing its
+  // head, because that packet still stands among the FIFO heads, marked as taken.
   logic                 run_missing;
   logic [NUM_PORTS-1:0] fifo_blocked;
   logic                 decide;
 
-  assign run_missing = |(run_open & ~cand_run_valid & ~insert_head);
-
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_room
-    assign fifo_blocked[p] = fifo_taken[p] | cand_fifo_stale[p] | ~first_page_valid[p] | ~order_room[p]
-                           | (free_pages < 7'(cand_fifo_pages[p]));
-  end
+  assign run_missing  = |(run_open & ~cand_run_valid & ~insert_head);
+  assign fifo_blocked = fifo_taken | cand_fifo_stale | ~order_room;
 
   assign decide = (|win) & ~run_missing & ~winner_valid & winner_wanted
                 & ~(|(win[NUM_CANDS-1:NUM_RUNS] & fifo_blocked));
@@ -218,8 +233,10 @@ module second_merge
     if (rst) begin
       winner_valid <= 1'b0;
       winner_fresh <= 1'b0;
+      fifo_win_pop <= '0;
     end else begin
       winner_fresh <= decide;
+      fifo_win_pop <= {NUM_PORTS{decide}} & win[NUM_CANDS-1:NUM_RUNS];
       if (decide) begin
         winner_valid <= 1'b1;
       end else if (winner_take) begin
@@ -240,15 +257,15 @@ module second_merge
     end
   end
 
-  // Descriptor of a fresh winner; a FIFO winner's first page is the port's spare
-  logic [DESC_BITS-1:0] select_desc;
-  logic [6:0]           select_fifo_beats;
-  logic [2:0]           select_fifo_pages;
+  // Descriptor of a fresh winner. A FIFO winner has no first page.
+  logic [DESC_BITS-1:0]      select_desc;
+  logic [6:0]                select_fifo_beats;
+  logic [FIFO_ADDR_BITS-1:0] select_fifo_start;
 
   always_comb begin
     select_desc       = '0;
     select_fifo_beats = '0;
-    select_fifo_pages = '0;
+    select_fifo_start = '0;
     for (int i = 0; i < NUM_RUNS; i++) begin
       if (win_q[i]) begin
         select_desc = select_desc | cand_run_desc[i];
@@ -256,10 +273,12 @@ module second_merge
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (win_q[NUM_RUNS+p]) begin
-        select_desc       = select_desc
-                          | {first_page[p], PORT_BITS'(p), cand_fifo_bytes[p], cand_fifo_ts[p]};
+        select_desc[TS_BITS-1:0]                   = select_desc[TS_BITS-1:0] | cand_fifo_ts[p];
+        select_desc[DESC_BYTES +: BYTES_BITS]      = select_desc[DESC_BYTES +: BYTES_BITS] | cand_fifo_bytes[p];
+        select_desc[DESC_PORT +: PORT_BITS]        = select_desc[DESC_PORT +: PORT_BITS] | PORT_BITS'(p);
+        select_desc[DESC_START +: FIFO_ADDR_BITS]  = select_desc[DESC_START +: FIFO_ADDR_BITS] | cand_fifo_start[p];
         select_fifo_beats = select_fifo_beats | cand_fifo_beats[p];
-        select_fifo_pages = select_fifo_pages | cand_fifo_pages[p];
+        select_fifo_start = select_fifo_start | cand_fifo_start[p];
       end
     end
   end
@@ -272,11 +291,35 @@ module second_merge
 
   assign winner_desc = winner_fresh ? select_desc : winner_held;
 
-  assign pop_valid    = winner_fresh & ~winner_fifo;
-  assign pop_run      = winner_index;
-  assign direct_valid = winner_fresh & winner_fifo;
-  assign direct_port  = winner_index[PORT_BITS-1:0];
-  assign direct_beats = select_fifo_beats;
-  assign direct_pages = select_fifo_pages;
+  assign pop_valid  = winner_fresh & ~winner_fifo;
+  assign pop_run    = winner_index;
+  assign live_valid = winner_fresh & winner_fifo;
+  assign live_port  = winner_index[PORT_BITS-1:0];
+  assign live_beats = select_fifo_beats;
+  assign live_start = select_fifo_start;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  win_pop_one_port : assert property (@(posedge clk) disable iff (rst) $onehot0(fifo_win_pop));
+
+  win_pop_is_live : assert property (@(posedge clk) disable iff (rst)
+    (|fifo_win_pop) == live_valid);
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
+    // The popped head is the winner, and its engine still has room for the order
+    win_pop_head : assert property (@(posedge clk) disable iff (rst)
+      fifo_win_pop[p] |-> fifo_valid[p] && fifo_pop[p] && live_port == PORT_BITS'(p) && order_room[p]
+                          && fifo_ts[p] == cand_fifo_ts[p] && fifo_start[p] == cand_fifo_start[p]);
+
+    // After a pop with a next descriptor, the FIFO head shows what the candidate took
+    next_shown : assert property (@(posedge clk) disable iff (rst)
+      (fifo_win_pop[p] && fifo_next_valid[p]) |=> fifo_valid[p] && fifo_ts[p] == cand_fifo_ts[p]
+                                                  && fifo_start[p] == cand_fifo_start[p]);
+
+    stale_never_wins : assert property (@(posedge clk) disable iff (rst)
+      cand_fifo_stale[p] |-> !(decide && win[NUM_RUNS+p]));
+  end
 
 endmodule

@@ -9,11 +9,14 @@ module spill_buffer
   input  logic                                   rst,
   input  logic                                   test_mode,
 
-  // Streamer reads, one bank pair
+  // Streamer reads, one bank pair of a run page or one half-copy beat
   input  logic                                   stream_req,
   input  logic                                   stream_pair,
   input  logic                                   stream_single,
   input  logic [7:0]                             stream_row,
+  input  logic                                   store_req,
+  input  logic [1:0]                             store_bank,
+  input  logic [7:0]                             store_row,
 
   // Prefetcher reads
   input  logic                                   fetch_req,
@@ -47,6 +50,10 @@ module spill_buffer
   logic [SPILL_BANKS-1:0]                  fetch_sel;
   logic [SPILL_BANKS-1:0]                  desc_sel;
   logic [SPILL_BANKS-1:0][NUM_PORTS-1:0]   copy_sel;
+  logic [7:0]                              top_row;
+
+  // The streamer never asks for a pair and a store beat in one cycle
+  assign top_row = store_req ? store_row : stream_row;
 
   // ---------------------------------------------------------------------------
   // Per-bank arbiter: streamer, prefetcher, descriptor writes, copy engines
@@ -69,7 +76,8 @@ module spill_buffer
     logic                 rdata_clk;
     logic [BEAT_BITS-1:0] rdata;
 
-    assign stream_hit = stream_req & (stream_pair == b[1]) & ((b[0] == 1'b0) | ~stream_single);
+    assign stream_hit = (stream_req & (stream_pair == b[1]) & ((b[0] == 1'b0) | ~stream_single))
+                      | (store_req & (store_bank == 2'(b)));
     assign fetch_hit  = fetch_req & (fetch_bank == 2'(b));
     assign desc_hit   = desc_req & (desc_bank == 2'(b));
 
@@ -105,7 +113,7 @@ module spill_buffer
 
     always_comb begin
       if (stream_hit) begin
-        next_addr = stream_row;
+        next_addr = top_row;
       end else if (fetch_hit) begin
         next_addr = fetch_row;
       end else if (desc_hit) begin
@@ -185,5 +193,7 @@ module spill_buffer
     .wdata (bank_wdata),
     .rdata (ram_rdata)
   );
+
+  stream_or_store : assert property (@(posedge clk) disable iff (rst) !(stream_req && store_req));
 
 endmodule

@@ -71,8 +71,10 @@ reason = "the core reset seen in the rx domain and the FIFO flush acknowledge se
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_port_fifo[*].g_entry[*].ts", "u_port_fifo[*].g_entry[*].bytes"]
-to     = ["u_port_fifo[*].head_ts", "u_port_fifo[*].head_bytes"]
+from   = ["u_port_fifo[*].g_entry[*].ts", "u_port_fifo[*].g_entry[*].bytes", "u_port_fifo[*].g_entry[*].start"]
+to     = ["u_port_fifo[*].head_ts", "u_port_fifo[*].head_bytes", "u_port_fifo[*].head_start",
+          "u_port_fifo[*].next_ts", "u_port_fifo[*].next_bytes", "u_port_fifo[*].next_start",
+          "u_port_fifo[*].walk_bytes_here", "u_port_fifo[*].walk_bytes_after"]
 reason = "descriptor words, read only behind the synchronized committed pointer"
 
 [[crossing]]

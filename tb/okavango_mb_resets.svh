@@ -9,11 +9,20 @@
   // tx_tvalid is low from the fourth core_clk edge after core_rst_n falls
   localparam int TX_STOP_EDGES = 4;
 
+  // and the other outputs read 0 until the first beat after the release
   bit tx_quiet_check;
+  bit tx_zero_check;
 
   always @(core_sample) begin
     if (tx_quiet_check && tx_tvalid)
       fail("tx_tvalid high from the fourth core_clk edge after core_rst_n fell");
+    if (tx_tvalid === 1'b1)
+      tx_zero_check = 1'b0;
+    if (tx_zero_check && (tx_tdata !== '0 || tx_tkeep !== '0 || tx_tlast !== 1'b0 || tx_tuser !== '0)) begin
+      fail($sformatf("tx_tdata, tx_tkeep, tx_tlast or tx_tuser not 0 between a core reset and the first beat (tkeep %h, tlast %b, tuser %h)",
+                     tx_tkeep, tx_tlast, tx_tuser));
+      tx_zero_check = 1'b0;
+    end
   end
 
   // Random delay within `span`, so that asynchronous resets meet every phase
@@ -61,6 +70,7 @@
         #(DRIVE_DELAY);
         cut_egress();
         tx_quiet_check = !core_rst_n ? 1'b1 : 1'b0;
+        tx_zero_check  = tx_quiet_check;
       end
     join_none
   endtask
@@ -193,6 +203,58 @@
     wait_ports_idle(3, 20000);
     drain(20000);
     check_counters("after the second rx reset");
+
+    reset_rx_live_phase(4);
+    check_counters("after the rx reset during a live stream");
+  endtask
+
+  // An rx reset while the 1,518 B packet W of port 0 leaves live. W and the
+  // packet committed behind it must leave, W's beats go on during the reset,
+  // and port 0 sends its first packet right after its discard beat.
+  task automatic reset_rx_live_phase(input int phase);
+    int live;
+    int first;
+    int beats;
+    int at_fall;
+    int at_rise;
+    live  = first_record(0, phase);
+    first = port_records[0][port_record_count[0] - 1];
+    for (int i = 0; i < port_record_count[0] - 1; i++)
+      if (pk_phase[port_records[0][i]] == phase + 1) begin
+        first = port_records[0][i + 1];
+        break;
+      end
+    beats = (pk_length[live] + 31) / 32;
+    set_ready(1);
+    set_phase(phase);
+    wait_beats(live, 16, 5000);
+    random_delay(RX_PERIOD);
+    at_fall = beats_taken(live);
+    assert_rx_reset();
+    #(RESET_MIN_NS + $urandom_range(999) / 100.0);
+    at_rise = beats_taken(live);
+    release_rx_reset();
+    $display("rx reset during a live stream: %s had sent %0d of %0d beats when rx_rst_n fell and %0d when it rose",
+             describe(live), at_fall, beats, at_rise);
+    if (at_fall >= beats)
+      fail("rx reset during a live stream: the packet had left before the reset");
+    else if (at_rise == at_fall)
+      fail($sformatf("rx reset during a live stream: %s sent no beat while rx_rst_n was low", describe(live)));
+    phase_at_edge(phase + 1, rx_rise_edge[rx_reset_count - 1], 4);
+    wait_ports_idle(phase + 1, 20000);
+    set_phase(phase + 2);
+    wait_ports_idle(phase + 2, 20000);
+    drain(20000);
+    busy_bound = 1'b1;
+    if (pk_expect[first] != EXPECT_MUST || pk_first_edge[first] != rx_rise_edge[rx_reset_count - 1] + 5)
+      fail($sformatf("%s was not sent from the fifth edge after the release as planned", describe(first)));
+  endtask
+
+  task automatic test_reset_rx_live();
+    load_case("reset_rx");
+    start_at_phase(4);
+    reset_rx_live_phase(4);
+    check_counters("after the rx reset during a live stream");
   endtask
 
   // ===========================================================================
@@ -277,6 +339,49 @@
     wait_ports_idle(3, 20000);
     drain(20000);
     check_counters("after the second core reset");
+
+    reset_core_live_phase(4);
+    check_counters("after the core reset during a live stream");
+  endtask
+
+  // A core reset while the 1,518 B packet W of port 0 leaves live. W is cut,
+  // the committed packets behind it are lost, and the packet that port 0
+  // starts 10 ns after the release is the first to leave.
+  task automatic reset_core_live_phase(input int phase);
+    int live;
+    int first;
+    int at_fall;
+    int departures;
+    live  = first_record(0, phase);
+    first = first_record(0, phase + 1);
+    set_ready(1);
+    set_phase(phase);
+    wait_beats(live, 16, 5000);
+    random_delay(core_period);
+    at_fall = beats_taken(live);
+    assert_core_reset();
+    #(RESET_MIN_NS + $urandom_range(999) / 100.0);
+    release_core_reset();
+    departures = departure_count;
+    $display("core reset during a live stream: %s had sent %0d of %0d beats when core_rst_n fell", describe(live),
+             at_fall, (pk_length[live] + 31) / 32);
+    if (at_fall >= (pk_length[live] + 31) / 32)
+      fail("core reset during a live stream: the packet had left before the reset");
+    phase_at_time(phase + 1, core_rise_time[core_reset_count - 1] + CORE_RESET_WINDOW);
+    wait_ports_idle(phase + 1, 20000);
+    drain(20000);
+    busy_bound = 1'b1;
+    if (pk_expect[first] != EXPECT_MUST || pk_start_time[first] >= core_rise_time[core_reset_count - 1] + CORE_RESET_WINDOW + RX_PERIOD)
+      fail($sformatf("%s was not sent from the first edge 10 ns after the release as planned", describe(first)));
+    if (departures >= departure_count || departure_id[departures] != first)
+      fail($sformatf("%s was not the first packet to leave after the core reset", describe(first)));
+  endtask
+
+  task automatic test_reset_core_live();
+    load_case("reset_core");
+    start_at_phase(4);
+    reset_core_live_phase(4);
+    check_counters("after the core reset during a live stream");
   endtask
 
   // ===========================================================================
@@ -315,6 +420,48 @@
 
     // Counters went on through every AHB reset
     check_counters("after the AHB resets");
+
+    reset_ahb_live_phases(7);
+    check_counters("after the AHB resets during live streams");
+  endtask
+
+  // hresetn twice while a 1,518 B packet of port 0 leaves live: the egress
+  // goes on, a write in the first cycle after the first release applies in
+  // the core, and a read in the first cycle after the second returns the
+  // default, which the core applies too
+  task automatic reset_ahb_live_phases(input int first_phase);
+    for (int k = 0; k < 2; k++) begin
+      int live;
+      int beats_before;
+      int beats_during;
+      live = first_record(0, first_phase + 2 * k);
+      set_ready(1);
+      set_phase(first_phase + 2 * k);
+      wait_beats(live, 8, 5000);
+      beats_before = egress_beats;
+      if (k == 0)
+        pulse_ahb_reset(16, 1'b1, CONFIG_NEVER, 32'h0);
+      else
+        pulse_ahb_reset(16, 1'b0, 32'h0, CONFIG_DEFAULT);
+      beats_during = egress_beats - beats_before;
+      $display("hresetn during a live stream: %0d egress beats during the pulse and the first transfers, %0d of %0d beats of %s sent",
+               beats_during, beats_taken(live), (pk_length[live] + 31) / 32, describe(live));
+      if (beats_during == 0)
+        fail("hresetn during a live stream: no egress beat while hresetn was low");
+      wait_ports_idle(first_phase + 2 * k, 20000);
+      drain(20000);
+      if (k == 0)
+        stall_probe(1'b0, "CONFIG written in the first cycle after hresetn during a live stream");
+      else
+        stall_probe(1'b1, "defaults after hresetn during a live stream");
+    end
+  endtask
+
+  task automatic test_reset_ahb_live();
+    load_case("reset_ahb");
+    start_at_phase(7);
+    reset_ahb_live_phases(7);
+    check_counters("after the AHB resets during live streams");
   endtask
 
   // ===========================================================================

@@ -9,8 +9,8 @@ module okavango_mb_tb;
   // ===========================================================================
 
   localparam int  ORDER_DISTANCE  = 24;
-  localparam int  MAX_RECORDS     = 2048;
-  localparam int  MAX_DEPARTURES  = 4096;
+  localparam int  MAX_RECORDS     = 8192;
+  localparam int  MAX_DEPARTURES  = 16384;
   localparam int  MAX_CYCLES      = 65536;
   localparam int  MAX_WINDOWS     = 64;
   localparam int  MAX_ERRORS      = 20;
@@ -36,8 +36,12 @@ module okavango_mb_tb;
   localparam logic [31:0] CONFIG_NEVER   = 32'h00FF_FFFF;
   localparam logic [31:0] CONFIG_FAST    = 32'h0000_0860;
 
-  // Nine pages stay set aside, so an empty spill reads 55
-  localparam int          FREE_PAGES_EMPTY = 55;
+  // Nine of the 48 run pages stay set aside, so an empty spill reads 39. A
+  // placement leaves RESERVE_PAGES unreserved, and a packet takes at most
+  // LARGEST_PAGES.
+  localparam int          FREE_PAGES_EMPTY = 39;
+  localparam int          RESERVE_PAGES    = 8;
+  localparam int          LARGEST_PAGES    = 6;
   localparam logic [31:0] STATUS_IDLE      = 32'(FREE_PAGES_EMPTY) << 8;
 
   localparam int EXPECT_NONE  = 0;
@@ -296,6 +300,7 @@ module okavango_mb_tb;
   realtime      pk_start_time [MAX_RECORDS];
   realtime      pk_commit_time[MAX_RECORDS];
   realtime      pk_depart_time[MAX_RECORDS];
+  int           pk_first_cycle[MAX_RECORDS];
   int           pk_last_cycle [MAX_RECORDS];
 
   // Records of each port in sending order
@@ -597,6 +602,14 @@ module okavango_mb_tb;
     bench_phase = phase;
   endtask
 
+  // Skips the records of earlier phases, so that one part of a case can run
+  // on its own
+  task automatic start_at_phase(input int phase);
+    for (int p = 0; p < 4; p++)
+      while (driver_position[p] < port_record_count[p] && pk_phase[port_records[p][driver_position[p]]] < phase)
+        driver_position[p]++;
+  endtask
+
   task automatic wait_ports_idle(input int phase, input int limit_cycles);
     int waited;
     waited = 0;
@@ -759,6 +772,7 @@ module okavango_mb_tb;
         departure_count++;
       end
       pk_depart_time[id] = $realtime;
+      pk_first_cycle[id] = core_cycle;
       if (trace)
         $display("%0.3f leaves %s", $realtime, describe(id));
       in_packet = 1'b1;
@@ -904,7 +918,7 @@ module okavango_mb_tb;
 
   // Nothing more can leave: ports idle, every packet that must leave has
   // left, and tx_tvalid has stayed low for a while with tx_tready high.
-  task automatic drain(input int limit_cycles);
+  task automatic drain_now(input int limit_cycles);
     int quiet;
     int waited;
     set_ready(1);
@@ -1030,7 +1044,7 @@ module okavango_mb_tb;
 
   bit busy_bound = 1'b1;
 
-  task automatic snapshot(input bit counters = 1'b1);
+  task automatic snapshot_now(input bit counters);
     logic [31:0] data;
     int polls;
     int request_cycle;
@@ -1074,7 +1088,7 @@ module okavango_mb_tb;
   // since the rx domain left reset counts at most once. Where the interface
   // leaves the counter open, each counter is held between bounds and so is
   // their sum.
-  task automatic check_counters(input string what);
+  task automatic check_counters_now(input string what);
     int packets;
     int drops;
     int runts;
@@ -1085,7 +1099,7 @@ module okavango_mb_tb;
     int unknown;
     int total;
     int counted;
-    snapshot();
+    snapshot_now(1'b1);
     if (snap_egress !== 32'(egress_left))
       fail($sformatf("%s: EGRESS_PACKETS %0d, expected %0d", what, snap_egress, egress_left));
     for (int p = 0; p < 4; p++) begin
@@ -1145,6 +1159,58 @@ module okavango_mb_tb;
              snap_egress, snap_packets[0], snap_packets[1], snap_packets[2], snap_packets[3],
              snap_drops[0], snap_drops[1], snap_drops[2], snap_drops[3],
              snap_runts[0], snap_runts[1], snap_runts[2], snap_runts[3], snap_status);
+  endtask
+
+  // ===========================================================================
+  // Shared steps
+  // ===========================================================================
+
+  // The simulator builds a task's code again at every call, so the long
+  // steps run in one process of their own and the tests only ask for them
+  localparam int STEP_SNAPSHOT = 0;
+  localparam int STEP_COUNTERS = 1;
+  localparam int STEP_DRAIN    = 2;
+
+  bit    step_pending;
+  int    step_kind;
+  bit    step_counters;
+  string step_what;
+  int    step_limit;
+
+  task automatic run_step(input int kind, input bit counters, input string what, input int limit);
+    if (step_pending)
+      fail("a step was asked for while another was running");
+    step_kind     = kind;
+    step_counters = counters;
+    step_what     = what;
+    step_limit    = limit;
+    step_pending  = 1'b1;
+    wait (!step_pending);
+  endtask
+
+  initial begin
+    step_pending = 1'b0;
+    forever begin
+      wait (step_pending);
+      case (step_kind)
+        STEP_SNAPSHOT: snapshot_now(step_counters);
+        STEP_COUNTERS: check_counters_now(step_what);
+        default:       drain_now(step_limit);
+      endcase
+      step_pending = 1'b0;
+    end
+  end
+
+  task automatic snapshot(input bit counters = 1'b1);
+    run_step(STEP_SNAPSHOT, counters, "", 0);
+  endtask
+
+  task automatic check_counters(input string what);
+    run_step(STEP_COUNTERS, 1'b0, what, 0);
+  endtask
+
+  task automatic drain(input int limit_cycles);
+    run_step(STEP_DRAIN, 1'b0, "", limit_cycles);
   endtask
 
   // ===========================================================================
@@ -1241,6 +1307,7 @@ module okavango_mb_tb;
       core_rst_n = 1'b1;
     end
     $asserton;
+    tx_zero_check = 1'b1;
     bus_checks_on = 1'b1;
     core_cycles(60);
     checks_on = 1'b1;
@@ -1265,20 +1332,29 @@ module okavango_mb_tb;
     order_distance_ns = ORDER_DISTANCE * core_period;
     start_up();
 
+    // The last eight run one part of a run above alone
     case (test_name)
-      "workload":     test_workload();
-      "order":        test_order();
-      "drops":        test_drops();
-      "back_to_back": test_back_to_back();
-      "bursts":       test_bursts();
-      "reset_rx":     test_reset_rx();
-      "reset_core":   test_reset_core();
-      "reset_ahb":    test_reset_ahb();
-      "reset_min":    test_reset_min();
-      "long_stall":   test_long_stall();
-      "late_commit":  test_late_commit();
-      "registers":    test_registers();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":        test_workload();
+      "order":           test_order();
+      "drops":           test_drops();
+      "back_to_back":    test_back_to_back();
+      "bursts":          test_bursts();
+      "reset_rx":        test_reset_rx();
+      "reset_core":      test_reset_core();
+      "reset_ahb":       test_reset_ahb();
+      "reset_min":       test_reset_min();
+      "long_stall":      test_long_stall();
+      "late_commit":     test_late_commit();
+      "registers":       test_registers();
+      "steady_64b":      test_steady_64b();
+      "steady_one_port": test_steady_one_port();
+      "long_burst":      test_long_burst();
+      "live_stall":      test_live_stall();
+      "oldest_long":     test_oldest_long();
+      "reset_rx_live":   test_reset_rx_live();
+      "reset_core_live": test_reset_core_live();
+      "reset_ahb_live":  test_reset_ahb_live();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);
     finish_run();

@@ -45,6 +45,70 @@
       @(posedge core_clk);
   endtask
 
+  function automatic int first_beat_cycle(input int from_cycle, input int to_cycle);
+    for (int c = from_cycle; c <= to_cycle && c < MAX_CYCLES; c++)
+      if (beat_at_cycle[c])
+        return c;
+    return to_cycle;
+  endfunction
+
+  function automatic int first_record(input int port, input int phase);
+    for (int i = 0; i < port_record_count[port]; i++)
+      if (pk_phase[port_records[port][i]] == phase)
+        return port_records[port][i];
+    return -1;
+  endfunction
+
+  // Egress beats of a packet accepted so far
+  function automatic int beats_taken(input int id);
+    if (pk_fate[id] == FATE_LEFT)
+      return (pk_length[id] + 31) / 32;
+    if (in_packet && out_id == id)
+      return out_beat;
+    return 0;
+  endfunction
+
+  task automatic wait_beats(input int id, input int count, input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (beats_taken(id) < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("%s had not sent %0d egress beats after %0d core cycles", describe(id), count, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // Continuing overload: one egress beat in every cycle with tx_tready high,
+  // over at least OVERLOAD_WINDOW such cycles
+  localparam int OVERLOAD_WINDOW = 4000;
+
+  task automatic overload_window(input int from_cycle, input int to_cycle, input string figure, input string what);
+    int beats;
+    int cycles;
+    int first_gap;
+    beats     = 0;
+    cycles    = 0;
+    first_gap = -1;
+    for (int c = from_cycle; c <= to_cycle && c < MAX_CYCLES; c++) begin
+      if (ready_at_cycle[c]) begin
+        cycles++;
+        beats += beat_at_cycle[c];
+        if (!beat_at_cycle[c] && first_gap < 0)
+          first_gap = c;
+      end
+    end
+    $display("%s: %0d beats in %0d cycles with tx_tready high, cycles %0d to %0d", what, beats, cycles, from_cycle, to_cycle);
+    $display("FIGURE %s %0.4f", figure, cycles > 0 ? real'(beats) / real'(cycles) : 0.0);
+    if (cycles < OVERLOAD_WINDOW)
+      fail($sformatf("%s: the window has %0d cycles with tx_tready high, fewer than %0d", what, cycles, OVERLOAD_WINDOW));
+    // The rate is judged against its goal by sign-off, from the FIGURE line
+    if (beats != cycles)
+      $display("%s: %0d cycles with tx_tready high and no egress beat, the first at core cycle %0d", what, cycles - beats, first_gap);
+  endtask
+
   // ===========================================================================
   // workload: sustained load, stall until the spill is nearly full, drain
   // ===========================================================================
@@ -58,26 +122,24 @@
     int      drain_end;
     int      traffic_end;
     int      window_beats;
-    int      steady_beats;
-    int      steady_cycles;
     int      backlog;
 
     load_case("workload");
     set_ready(0);
     set_phase(0);
 
-    // Stall until a snapshot shows the spill nearly full (36 pages taken).
-    // Pages only fill while tx_tready is low, so while a snapshot still shows
-    // room for the largest packet and the reserve (12 pages), every packet
-    // committed a little before that request had been given its pages.
+    // Stall until a snapshot shows no room for the largest packet and the
+    // reserve. Pages only fill while tx_tready is low, so while a snapshot
+    // still shows that room, every packet committed a little before that
+    // request had been given its pages.
     complete_before = 0;
     polls = 0;
     free  = FREE_PAGES_EMPTY;
-    while (free > FREE_PAGES_EMPTY - 36) begin
+    while (free >= LARGEST_PAGES + RESERVE_PAGES) begin
       core_cycles(16);
       snapshot(1'b0);
       free = free_pages();
-      if (free >= 12)
+      if (free >= LARGEST_PAGES + RESERVE_PAGES)
         complete_before = snap_request_time - 20 * core_period;
       polls++;
       if (polls > 200) begin
@@ -117,22 +179,15 @@
     window_beats = 0;
     for (int c = drain_start; c <= drain_end; c++)
       window_beats += beat_at_cycle[c];
-    steady_beats  = 0;
-    steady_cycles = 0;
-    for (int c = drain_end + 1; c <= traffic_end && c < MAX_CYCLES; c++) begin
-      if (ready_at_cycle[c]) begin
-        steady_cycles++;
-        steady_beats += beat_at_cycle[c];
-      end
-    end
-    $display("workload: drain of %0d packets from cycle %0d to %0d, %0d beats; steady %0d beats in %0d cycles",
-             backlog, drain_start, drain_end, window_beats, steady_beats, steady_cycles);
+    $display("workload: drain of %0d packets from cycle %0d to %0d, %0d beats", backlog, drain_start, drain_end, window_beats);
     $display("FIGURE egress_beats_per_cycle %0.4f", real'(window_beats) / real'(drain_end - drain_start + 1));
     if (window_beats != drain_end - drain_start + 1)
       fail($sformatf("workload: %0d beats in the %0d cycles of the drain of complete packets, not one a cycle",
                      window_beats, drain_end - drain_start + 1));
-    $display("FIGURE steady_egress_beats_per_cycle %0.4f", steady_cycles > 0 ? real'(steady_beats) / real'(steady_cycles) : 0.0);
     $display("FIGURE drain_cycles %0d", drain_end - drain_start + 1);
+
+    // The ports go on at line rate after the drain
+    overload_window(drain_end + 1, traffic_end, "steady_egress_beats_per_cycle", "workload, overload after the drain");
   endtask
 
   // ===========================================================================
@@ -221,36 +276,53 @@
   endtask
 
   // Four ports at line rate with tx_tready high throughout, started once the
-  // spill has drained so that no stall backlog is left. The rate is printed
-  // for information.
+  // spill has drained so that no stall backlog is left
   task automatic steady_overload_phase(input int phase);
     int start;
-    int first;
     int traffic_end;
-    int beats;
-    int cycles;
     set_ready(1);
     start = core_cycle;
     set_phase(phase);
     wait_ports_idle(phase, 20000);
     traffic_end = core_cycle;
     drain(20000);
-    first = start;
-    while (first < traffic_end && first < MAX_CYCLES && !beat_at_cycle[first])
-      first++;
-    beats  = 0;
-    cycles = 0;
-    for (int c = first; c <= traffic_end && c < MAX_CYCLES; c++) begin
-      if (ready_at_cycle[c]) begin
-        cycles++;
-        beats += beat_at_cycle[c];
-      end
+    overload_window(first_beat_cycle(start, traffic_end), traffic_end, "steady_64b_egress_beats_per_cycle",
+                    "overload of 64 B packets on four ports");
+  endtask
+
+  // Port 0 sends 64 B packets against three ports of 1,518 B packets, so
+  // its FIFO heads win many times in a row
+  localparam int ONE_PORT_MIN_RUN = 16;
+
+  task automatic steady_one_port_phase(input int phase);
+    int      start;
+    int      traffic_end;
+    realtime traffic_end_time;
+    int      first_departure;
+    int      streak;
+    int      longest;
+    set_ready(1);
+    start = core_cycle;
+    first_departure = departure_count;
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    traffic_end = core_cycle;
+    traffic_end_time = $realtime;
+    drain(20000);
+    overload_window(first_beat_cycle(start, traffic_end), traffic_end, "steady_one_port_egress_beats_per_cycle",
+                    "overload of one port of 64 B packets against three of 1,518 B");
+
+    streak  = 0;
+    longest = 0;
+    for (int j = first_departure; j < departure_count && departure_time[j] <= traffic_end_time; j++) begin
+      streak = (departure_port[j] == 0) ? streak + 1 : 0;
+      if (streak > longest)
+        longest = streak;
     end
-    $display("steady overload of 64 B packets: %0d beats in %0d cycles with tx_tready high, cycles %0d to %0d",
-             beats, cycles, first, traffic_end);
-    if (cycles == 0)
-      fail("steady overload: no egress beat while the ports were sending");
-    $display("FIGURE steady_64b_egress_beats_per_cycle %0.4f", cycles > 0 ? real'(beats) / real'(cycles) : 0.0);
+    $display("FIGURE steady_one_port_longest_win_run %0d", longest);
+    if (longest < ONE_PORT_MIN_RUN)
+      fail($sformatf("one fast port: port 0 won at most %0d times in a row, fewer than %0d, so the run no longer tests a port that wins many times in a row",
+                     longest, ONE_PORT_MIN_RUN));
   endtask
 
   task automatic test_back_to_back();
@@ -259,7 +331,22 @@
     back_to_back_phase(1, 4'b1111, "four ports of 64 B packets");
     steady_overload_phase(2);
     back_to_back_phase(3, 4'b1111, "packets ending one beat into a page");
+    steady_one_port_phase(4);
     check_counters("back to back");
+  endtask
+
+  task automatic test_steady_64b();
+    load_case("back_to_back");
+    start_at_phase(2);
+    steady_overload_phase(2);
+    check_counters("overload of 64 B packets");
+  endtask
+
+  task automatic test_steady_one_port();
+    load_case("back_to_back");
+    start_at_phase(4);
+    steady_one_port_phase(4);
+    check_counters("one fast port");
   endtask
 
   // ===========================================================================
@@ -354,7 +441,47 @@
     drain(20000);
 
     step_back_phase(7);
+    long_burst_phase(8);
     check_counters("bursts");
+  endtask
+
+  // Every port starts a 1,518 B packet together, followed by 64 B packets,
+  // with tx_tready high. The spill has room for the burst, so no port may
+  // drop, and the egress rate over the burst is printed for information.
+  task automatic long_burst_phase(input int phase);
+    int          start;
+    int          first;
+    int          last;
+    int          beats;
+    logic [31:0] drops_before [4];
+    snapshot();
+    for (int p = 0; p < 4; p++)
+      drops_before[p] = snap_drops[p];
+    set_ready(1);
+    start = core_cycle;
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    snapshot();
+    $display("long burst: FREE_PAGES %0d, MAX_OPEN_RUNS %0d at the end of the traffic", free_pages(), snap_status[19:16]);
+    for (int p = 0; p < 4; p++)
+      if (snap_drops[p] != drops_before[p])
+        fail($sformatf("long burst: port %0d dropped %0d packets with tx_tready high, although the spill had room for the burst",
+                       p, snap_drops[p] - drops_before[p]));
+    drain(20000);
+    first = first_beat_cycle(start, core_cycle);
+    last  = last_departure_cycle(phase);
+    beats = 0;
+    for (int c = first; c <= last; c++)
+      beats += beat_at_cycle[c];
+    $display("long burst: %0d beats in %0d cycles, cycles %0d to %0d", beats, last - first + 1, first, last);
+    $display("FIGURE burst_egress_beats_per_cycle %0.4f", last > first ? real'(beats) / real'(last - first + 1) : 0.0);
+  endtask
+
+  task automatic test_long_burst();
+    load_case("bursts");
+    start_at_phase(8);
+    long_burst_phase(8);
+    check_counters("long burst");
   endtask
 
   // ===========================================================================
@@ -381,10 +508,114 @@
     core_cycles(1100);
     snapshot(1'b0);
     $display("long_stall: FREE_PAGES %0d at the end of the stall", free_pages());
-    if (free_pages() < 6)
+    if (free_pages() < RESERVE_PAGES)
       fail("long_stall: the spill filled during the stall, so the run no longer tests draining behind a stall");
     drain(20000);
     check_counters("long stall");
+    live_stall_phases(1);
+    check_counters("live stalls");
+  endtask
+
+  // ===========================================================================
+  // live_stall: stalls at the first read of a live winner, and while one
+  // waits in the winner register
+  // ===========================================================================
+
+  // Packet P of port 1 leaves at one beat a cycle ahead of the live winner W
+  // of port 0, and tx_tready falls with `left` beats of P still to be
+  // accepted (-1: after W's first beat). With five credits and a decision at
+  // two reads left, 7 and 6 stop the egress while W waits in the winner
+  // register and 5 at W's first read. The next packets of port 0 start about
+  // LIVE_STALL_LEAD cycles before the stall, judged from P's last eight
+  // beats, so that its FIFO holds W and about 19 beats of the next packet
+  // when the egress stops, and the stall lasts until three have arrived.
+  localparam int LIVE_STALL_COUNT = 6;
+  localparam int LIVE_STALL_POINTS [LIVE_STALL_COUNT] = '{7, 6, 5, 4, 0, -1};
+  localparam int LIVE_STALL_LEAD   = 26;
+  localparam int LIVE_STALL_CYCLES = 450;
+
+  task automatic live_stall_phase(input int phase, input int left);
+    int          ahead;
+    int          winner;
+    int          next;
+    int          ahead_beats;
+    int          next_beats;
+    int          waited;
+    int          taken;
+    int          target;
+    int          taken_at [64];
+    bit          next_started;
+    logic [31:0] drops_before [4];
+    ahead  = first_record(1, phase);
+    winner = first_record(0, phase);
+    next   = first_record(0, phase + 1);
+    ahead_beats = (pk_length[ahead] + 31) / 32;
+
+    // An empty spill out of spill mode, so W can only leave from its FIFO
+    set_ready(1);
+    core_cycles(10);
+    snapshot();
+    if (snap_status[0] !== 1'b0 || free_pages() != FREE_PAGES_EMPTY)
+      fail($sformatf("live stall %0d: STATUS %h before the traffic, expected an empty spill out of spill mode", phase, snap_status));
+    for (int p = 0; p < 4; p++)
+      drops_before[p] = snap_drops[p];
+
+    set_phase(phase);
+    waited = 0;
+    next_started = 1'b0;
+    target = ahead_beats - (left < 0 ? 0 : left);
+    for (int b = 0; b < 64; b++)
+      taken_at[b] = 0;
+    forever begin
+      @(posedge core_clk);
+      taken = beats_taken(ahead);
+      if (taken > 0 && taken_at[taken - 1] == 0)
+        taken_at[taken - 1] = core_cycle;
+      if (!next_started && (taken >= target
+                            || taken > 8 && (target - taken) * (taken_at[taken - 1] - taken_at[taken - 9]) <= 8 * LIVE_STALL_LEAD)) begin
+        bench_phase  = phase + 1;
+        next_started = 1'b1;
+      end
+      if (left < 0 ? beats_taken(winner) >= 1 : taken >= target) begin
+        ready_mode = 0;
+        break;
+      end
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("live stall %0d: the stall point was never reached", phase));
+        break;
+      end
+    end
+    next_beats = (driver_busy[0] && driver_id[0] == next) ? driver_beat[0] : 0;
+    $display("live stall %0d: tx_tready falls with %0d beats of P to take and %0d of W taken, %0.1f cycles after W's last ingress beat, with %0d beats of the next packet of port 0 in",
+             phase, ahead_beats - beats_taken(ahead), beats_taken(winner), ($realtime - pk_commit_time[winner]) / core_period, next_beats);
+
+    // No drop while the spill has room. Pages are only taken during a stall,
+    // so the count at its end is the lowest.
+    core_cycles(LIVE_STALL_CYCLES);
+    snapshot();
+    $display("live stall %0d: FREE_PAGES %0d, SPILL_MODE %0d at the end of the stall", phase, free_pages(), snap_status[0]);
+    if (snap_status[0] !== 1'b1)
+      fail($sformatf("live stall %0d: SPILL_MODE 0 after %0d cycles of tx_tready low", phase, LIVE_STALL_CYCLES));
+    if (free_pages() < RESERVE_PAGES)
+      fail($sformatf("live stall %0d: the spill filled during the stall, so the run no longer tests a stall with room", phase));
+    for (int p = 0; p < 4; p++)
+      if (snap_drops[p] != drops_before[p])
+        fail($sformatf("live stall %0d: port %0d dropped %0d packets during the stall, with %0d spill pages free at its end",
+                       phase, p, snap_drops[p] - drops_before[p], free_pages()));
+    drain(20000);
+  endtask
+
+  task automatic live_stall_phases(input int first_phase);
+    for (int i = 0; i < LIVE_STALL_COUNT; i++)
+      live_stall_phase(first_phase + 2 * i, LIVE_STALL_POINTS[i]);
+  endtask
+
+  task automatic test_live_stall();
+    load_case("long_stall");
+    start_at_phase(1);
+    live_stall_phases(1);
+    check_counters("live stalls");
   endtask
 
   // ===========================================================================
@@ -417,6 +648,40 @@
     end
     $display("late_commit: %0d newer short packets left ahead of an older long one", early);
     check_counters("late commit");
+    oldest_long_phase(2);
+    check_counters("oldest long packet");
+  endtask
+
+  // A 1,518 B packet that is the oldest in an empty block when it commits
+  // wins before its half copy exists, and its rate is printed for information
+  task automatic oldest_long_phase(input int phase);
+    int id;
+    int span;
+    id = first_record(0, phase);
+    set_ready(1);
+    core_cycles(10);
+    snapshot(1'b0);
+    if (snap_status[0] !== 1'b0 || free_pages() != FREE_PAGES_EMPTY)
+      fail($sformatf("oldest long packet: STATUS %h before it, expected an empty spill out of spill mode", snap_status));
+    set_ready(1);
+    set_phase(phase);
+    wait_ports_idle(phase, 5000);
+    drain(5000);
+    if (pk_fate[id] != FATE_LEFT) begin
+      fail($sformatf("oldest long packet: %s did not leave", describe(id)));
+      return;
+    end
+    span = pk_last_cycle[id] - pk_first_cycle[id] + 1;
+    $display("oldest long packet: %0d beats in %0d cycles, the first %0.1f cycles after its last ingress beat",
+             (pk_length[id] + 31) / 32, span, (pk_depart_time[id] - pk_commit_time[id]) / core_period);
+    $display("FIGURE oldest_long_egress_beats_per_cycle %0.4f", real'((pk_length[id] + 31) / 32) / real'(span));
+  endtask
+
+  task automatic test_oldest_long();
+    load_case("late_commit");
+    start_at_phase(2);
+    oldest_long_phase(2);
+    check_counters("oldest long packet");
   endtask
 
   // ===========================================================================

@@ -170,8 +170,8 @@ module reset_x_tb;
   string   out_name    [OUTPUTS] = '{"tx_tvalid", "ahb_hreadyout", "ahb_hresp", "tx_tlast", "tx_tkeep", "tx_tuser",
                                      "tx_tdata", "ahb_hrdata"};
   string   out_rule    [OUTPUTS] = '{"every core_clk cycle", "every hclk cycle", "every hclk cycle",
-                                     "every beat (tx_tvalid high)", "every beat (tx_tvalid high)",
-                                     "every beat (tx_tvalid high)", "bytes with tx_tkeep set, every beat",
+                                     "every beat, and before the first", "every beat, and before the first",
+                                     "every beat, and before the first", "kept bytes, all before the first beat",
                                      "end of every read data phase"};
   int      out_samples [OUTPUTS];
   int      out_unknown [OUTPUTS];
@@ -267,6 +267,9 @@ module reset_x_tb;
   // Output checks
   // ===========================================================================
 
+  // Set by the first beat after a core reset
+  bit beat_seen;
+
   // Known-ness of the bytes that tx_tkeep marks
   function automatic bit kept_unknown(input logic [255:0] data, input logic [31:0] keep);
     for (int b = 0; b < 32; b++)
@@ -289,12 +292,22 @@ module reset_x_tb;
       sample(OUT_TUSER, $isunknown(tx_tuser), $sformatf("%h", tx_tuser));
       if (!$isunknown(tx_tkeep))
         sample(OUT_TDATA, kept_unknown(tx_tdata, tx_tkeep), $sformatf("%h under tkeep %h", tx_tdata, tx_tkeep));
+    end else if (core_cycle >= KNOWN_FROM_EDGE && !beat_seen) begin
+      // From the core reset to the first beat every field reads 0
+      sample(OUT_TLAST, $isunknown(tx_tlast), $sformatf("%b", tx_tlast));
+      sample(OUT_TKEEP, $isunknown(tx_tkeep), $sformatf("%h", tx_tkeep));
+      sample(OUT_TUSER, $isunknown(tx_tuser), $sformatf("%h", tx_tuser));
+      sample(OUT_TDATA, $isunknown(tx_tdata), $sformatf("%h before the first beat", tx_tdata));
     end else if (release_cycle >= 0) begin
       idle_unknown[OUT_TLAST] += $isunknown(tx_tlast);
       idle_unknown[OUT_TKEEP] += $isunknown(tx_tkeep);
       idle_unknown[OUT_TUSER] += $isunknown(tx_tuser);
       idle_unknown[OUT_TDATA] += $isunknown(tx_tdata);
     end
+    if (core_rst_n === 1'b0)
+      beat_seen = 1'b0;
+    else if (tx_tvalid === 1'b1)
+      beat_seen = 1'b1;
   end
 
   // The slave takes hresetn directly, so its outputs are checked from the
