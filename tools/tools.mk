@@ -159,3 +159,14 @@ define run-scan-sim
 	grep -E '^chain ' $(3)/sim.log
 	tail -1 $(3)/sim.log | grep -qx 'SCAN SHIFT PASS' || { echo "scan-sim: no pass line in $(3)/sim.log"; exit 1; }
 endef
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# A layout script in the router, after the settings of handoff.tcl. The script
+# reads its inputs from the environment given ahead of the call.
+# $(1) script, $(2) log, $(3) threads
+define run-layout-script
+	LAYOUT_SCRIPT=$(abspath $(1)) $(LAYPNR) -no_init -threads $(3) -exit $(abspath tools/handoff.tcl) > $(2) 2>&1 || { tail -30 $(2); echo "$(1) failed, see $(2)"; exit 1; }
+endef
