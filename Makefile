@@ -17,7 +17,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks checks picture bench test signoff ci FORCE
+.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks checks picture picture-wires bench test signoff ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -92,11 +92,15 @@ check-clocks: $(FINAL_DEF)
 	python3 scripts/clock_schedule.py --def $(FINAL_DEF) --out $(BUILD)/clock_schedule --threads $(THREADS) \
 	  $(if $(SIGNOFF_SPEF),--spef $(foreach spef,$(SIGNOFF_SPEF),$(basename $(notdir $(spef)))=$(spef)))
 
-# Picture of the final layout, as the README shows it
+# Picture of the final layout as the README shows it, with the units, macros
+# and pin sides, and a second one of the routed wires
 picture: $(FINAL_DEF)
-	mkdir -p $(BUILD)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(FINAL_DEF)) PICTURE=$(abspath doc/layout.png) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	python3 scripts/unit_picture.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) --out doc/layout.png
+
+picture-wires: $(FINAL_DEF)
+	mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(FINAL_DEF)) PICTURE=$(abspath $(BUILD)/picture/wires.png) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/picture/wires.log 2>&1
 
 # Lock, design, testbench and mutants, with coverage since the RTL freeze
 bench:
@@ -231,3 +235,79 @@ $(FLOW_BUILD)/final/okavango_mb.def: $(FLOW_BUILD)/route.done
 
 gds: $(FLOW_BUILD)/final/okavango_mb.gds
 $(FLOW_BUILD)/final/okavango_mb.gds: $(FLOW_BUILD)/final/okavango_mb.def
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The views come from the final layout in BUILD and the parasitics of the
+# sign-off run in BUILD, once the layout and constraints are found to be the
+# files that the run read. Nothing is rebuilt: make signoff comes first. The
+# views go to HANDOFF, never into another build folder that BUILD names.
+HANDOFF         ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_DB       = $(ORFS_RESULTS)/6_final.odb
+HANDOFF_CORNERS  = SS FF
+HANDOFF_MODES    = func shift
+PARASITICS       = $(SIGNOFF_OUT)/parasitics
+
+.PHONY: handoff check-handoff
+handoff:
+	python3 scripts/signed_off_inputs.py --report $(SIGNOFF_OUT)/report.json --build $(BUILD) \
+	  $(foreach mode,$(HANDOFF_MODES),flow/constraints/$(mode).sdc)
+	cmp -s $(ORFS_RESULTS)/6_final.def $(FINAL_DEF) \
+	  || { echo "handoff: $(HANDOFF_DB) is not of the run that wrote $(FINAL_DEF)"; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	  test -s $(PARASITICS)/$$corner.spef || { echo "handoff: no $$corner parasitics in $(PARASITICS)"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
+	python3 scripts/signed_off_inputs.py --report $(SIGNOFF_OUT)/report.json --build $(BUILD) \
+	  $(foreach mode,$(HANDOFF_MODES),flow/constraints/$(mode).sdc) > $(HANDOFF)/logs/signed_off.txt
+
+# Layout, abstract and netlists
+	cp $(FLOW_BUILD)/final/okavango_mb.gds $(HANDOFF)/okavango_mb.gds
+	HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_OUT=$(abspath $(HANDOFF)) \
+	  $(call run-layout-script,scripts/handoff_abstract.tcl,$(HANDOFF)/logs/abstract.log,$(HANDOFF_THREADS))
+
+# Parasitics of every sign-off corner
+	for spef in $(PARASITICS)/*.spef; do cp $$spef $(HANDOFF)/okavango_mb_$$(basename $$spef); done
+
+# Timing models, one corner a session
+	for corner in $(HANDOFF_CORNERS); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_CORNER=$$corner HANDOFF_DB=$(abspath $(HANDOFF_DB)) \
+	    HANDOFF_SPEF=$(abspath $(PARASITICS))/$$corner.spef HANDOFF_SDC=$(abspath flow/constraints/func.sdc) \
+	    HANDOFF_LIB=$(abspath $(HANDOFF))/okavango_mb_$$corner.lib \
+	    $(call run-layout-script,scripts/timing_model.tcl,$(HANDOFF)/logs/model_$$corner.log,$(HANDOFF_THREADS)); \
+	done
+
+# Constraints of every mode at every corner
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_CORNER=$$corner HANDOFF_DB=$(abspath $(HANDOFF_DB)) \
+	    HANDOFF_SPEF=$(abspath $(PARASITICS))/$$corner.spef HANDOFF_SDC=$(abspath flow/constraints)/$$mode.sdc \
+	    HANDOFF_SDC_OUT=$(abspath $(HANDOFF))/okavango_mb_$${mode}_$$corner.sdc \
+	    $(call run-layout-script,scripts/handoff_sdc.tcl,$(HANDOFF)/logs/sdc_$${mode}_$$corner.log,$(HANDOFF_THREADS)); \
+	done; done
+
+	cd $(HANDOFF) && sha256sum okavango_mb* > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
+
+# Each timing model against the flat timing of the routed netlist at its ports,
+# with the same corner's parasitics and the same constraints
+check-handoff:
+	mkdir -p $(HANDOFF)/check
+	failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for view in okavango_mb.v okavango_mb_$$corner.lib okavango_mb_$$corner.spef; do \
+	    test -s $(HANDOFF)/$$view || { echo "check-handoff: no $$view in $(HANDOFF), run make handoff"; exit 1; }; \
+	  done; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PORT_CORNER=$$corner PORT_NETLIST=$(HANDOFF)/okavango_mb.v \
+	    PORT_SPEF=$(HANDOFF)/okavango_mb_$$corner.spef PORT_SDC=flow/constraints/func.sdc \
+	    PORT_OUT=$(HANDOFF)/check/ports_$$corner.tsv \
+	    timeout 3600 sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/port_timing.tcl \
+	    > $(HANDOFF)/check/ports_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/check/ports_$$corner.log; echo "check-handoff: flat timing failed at $$corner"; exit 1; }; \
+	  echo "== $$corner"; \
+	  python3 scripts/check_timing_model.py --lib $(HANDOFF)/okavango_mb_$$corner.lib \
+	    --flat $(HANDOFF)/check/ports_$$corner.tsv --report $(HANDOFF)/check/model_$$corner.rpt || failed=1; \
+	done; \
+	test $$failed -eq 0 || { echo "check-handoff: misses listed in $(HANDOFF)/check/model_*.rpt"; exit 1; }
