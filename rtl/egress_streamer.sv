@@ -70,6 +70,7 @@ module egress_streamer
   localparam int MAX_ALIVE  = SKID_BEATS + 1;
   localparam int RETRY      = 8;
   localparam int HELD_CYCLES = 8;
+  localparam int WINNER_HELD_CYCLES = 2;
 
   // Second beat of pair b of a packet at start, and its store slot
   function automatic logic [FIFO_ADDR_BITS-1:0] second_beat(input logic [FIFO_ADDR_BITS-1:0] start,
@@ -219,9 +220,12 @@ module egress_streamer
 
   // A conversion is asked for when the egress is stalled, or when credit has been out
   // for HELD_CYCLES cycles or while the port is short of room. A single refused beat
-  // does not count, since the rest of a converted packet leaves at the copy rate.
+  // does not count, since the rest of a converted packet leaves at the copy rate. A
+  // winner that has not started is asked for after two cycles: its FIFO holds the whole
+  // packet, and the level counts no beat of the packet arriving behind it.
   logic [3:0] held_cycles;
   logic       held_long;
+  logic       held_short;
 
   always_ff @(posedge clk) begin
     if (rst || credit) begin
@@ -232,10 +236,11 @@ module egress_streamer
   end
 
   assign held_long      = held_cycles == 4'(HELD_CYCLES);
+  assign held_short     = held_cycles >= 4'(WINNER_HELD_CYCLES);
   assign want_cur       = cur_valid & cur_live
                         & (stalled | (~credit & (held_long | urgent[cur_port])));
   assign want_winner    = winner_valid & winner_fifo & ~winner_converted
-                        & (stalled | (~credit & (held_long | urgent[winner_port])));
+                        & (stalled | (~credit & (held_short | urgent[winner_port])));
   assign convert_answer = convert_pending & ans_valid[convert_port]
                         & (ans_kind[convert_port] != ANSWER_TAKEOVER);
 
