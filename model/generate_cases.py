@@ -241,18 +241,17 @@ def refill_probe(traffic, phase, plug_port, long_port, count):
 
 # Placements of the step-back phase as (port, timestamp offset), one every
 # STEP_BACK_SPACING rx_clk cycles behind a long packet of port 1. Port 2 steps
-# back five times and opens runs 0 to 5. Port 3 then fills run 5 past half a
-# descriptor page, port 1 joins run 4, and the heads of ports 0 and 3 come
-# last, older than every tail with all runs open, so they wait in their FIFOs
-# and meet heads of runs 4 and 5 in the second merge that are newer by less
-# than 256 ticks.
+# back five times and opens runs 0 to 5. Port 1 then adds one packet to run 5
+# and nine to run 4. The heads of ports 0 and 3 come last, older than every
+# tail with all runs open, so they wait in their FIFOs and leave first when
+# the stall ends. Port 0's head differs from run 4's heads and tail only in
+# the low 16 bits, and port 3's head from run 5's heads only in the low 8.
 STEP_BACK_PLUG = (1, 0x100)
 STEP_BACK_PLACEMENTS = (
-    [(2, 0x5000), (2, 0x4000), (2, 0x3000), (2, 0x2000), (2, 0x1000), (2, 0x0800)]
-    + [(3, 0x0810 + 0x10 * index) for index in range(16)]
-    + [(1, 0x1010), (1, 0x1020), (1, 0x1030), (1, 0x1040)]
-    + [(0, 0x1038), (3, 0x103A), (2, 0x10F0), (1, 0x1050)]
-    + [(0, 0x1039), (3, 0x103C)]
+    [(2, 0x5000), (2, 0x4000), (2, 0x3000), (2, 0x2000), (2, 0x1000), (2, 0x0880)]
+    + [(1, 0x08C0)]
+    + [(1, 0x1010 + 0x10 * index) for index in range(9)]
+    + [(0, 0x0700), (3, 0x0870)]
 )
 STEP_BACK_PORT = 2
 STEP_BACK_START = 150
@@ -329,6 +328,18 @@ def live_stall(traffic, phase):
         traffic.add(0, 1518, phase=phase + 1 if index == 0 else None)
 
 
+# One phase for each short refusal of the bench's long stall run, after the
+# live stalls
+SHORT_REFUSAL_COUNT = 2
+
+
+def short_refusal(traffic, phase):
+    """Packet P of port 1, 1,518 B, leaves live behind an older packet of
+    port 2, so that its half copies are made when it wins."""
+    traffic.add(2, 1518, phase=phase)
+    traffic.add(1, 1518, gap=20, phase=phase)
+
+
 def case_long_stall():
     traffic = Traffic("long_stall", 707)
     # Six packets fit one stall: the rest of the first, converted, four placed
@@ -337,6 +348,8 @@ def case_long_stall():
         traffic.add(0, 1536, phase=0 if index == 0 else None)
     for index in range(LIVE_STALL_COUNT):
         live_stall(traffic, 1 + 2 * index)
+    for index in range(SHORT_REFUSAL_COUNT):
+        short_refusal(traffic, 1 + 2 * LIVE_STALL_COUNT + index)
     return traffic
 
 
@@ -408,7 +421,23 @@ def case_reset_core():
     for port in range(4):
         for index in range(3):
             traffic.add(port, 64 + 64 * index, gap=40 if index == 0 and port > 0 else 0, phase=5)
+    refill_after_reset(traffic, 6)
     return traffic
+
+
+# Packets of the stall after the core reset, for each port as (idle rx_clk
+# cycles before the first, idle cycles between two, count, length)
+REFILL_TRAFFIC = ((9, 21, 9, 64), (22, 15, 9, 300), (30, 0, 2, 1518), (29, 2, 8, 64))
+
+
+def refill_after_reset(traffic, phase):
+    """The first stall after a core reset. Ports 0, 1 and 3 send short
+    packets over the time in which port 2 sends two 1,518 B packets, so that
+    port 2 crosses pages while the other ports take pages too, and the
+    spare pages come from both ends of the free pages."""
+    for port, (first, gap, count, length) in enumerate(REFILL_TRAFFIC):
+        for index in range(count):
+            traffic.add(port, length, gap=first if index == 0 else gap, phase=phase if index == 0 else None)
 
 
 def case_reset_ahb():

@@ -342,6 +342,26 @@
 
     reset_core_live_phase(4);
     check_counters("after the core reset during a live stream");
+    refill_after_reset_phase(6);
+    check_counters("after the stall that follows the core reset");
+  endtask
+
+  // The first stall after a core reset takes its pages from the free pages
+  // that the reset rebuilt, and the drain gives every one back
+  task automatic refill_after_reset_phase(input int phase);
+    set_ready(0);
+    core_cycles(50);
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    core_cycles(200);
+    snapshot(1'b0);
+    $display("stall after the core reset: STATUS %h", snap_status);
+    if (snap_status[0] !== 1'b1 || free_pages() >= FREE_PAGES_EMPTY)
+      fail($sformatf("stall after the core reset: STATUS %h, expected spill mode and pages taken", snap_status));
+    drain(20000);
+    snapshot(1'b0);
+    if (free_pages() != FREE_PAGES_EMPTY)
+      fail($sformatf("stall after the core reset: FREE_PAGES %0d after the drain, expected %0d", free_pages(), FREE_PAGES_EMPTY));
   endtask
 
   // A core reset while the 1,518 B packet W of port 0 leaves live. W is cut,
@@ -382,6 +402,8 @@
     start_at_phase(4);
     reset_core_live_phase(4);
     check_counters("after the core reset during a live stream");
+    refill_after_reset_phase(6);
+    check_counters("after the stall that follows the core reset");
   endtask
 
   // ===========================================================================

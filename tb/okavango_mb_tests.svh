@@ -59,6 +59,33 @@
     return -1;
   endfunction
 
+  // Packet n (from 0) of a port in a phase
+  function automatic int nth_record(input int port, input int phase, input int n);
+    int seen;
+    seen = 0;
+    for (int i = 0; i < port_record_count[port]; i++) begin
+      if (pk_phase[port_records[port][i]] == phase) begin
+        if (seen == n)
+          return port_records[port][i];
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_left(input int id, input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (pk_fate[id] != FATE_LEFT) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("%s had not left after %0d core cycles", describe(id), limit_cycles));
+        return;
+      end
+    end
+  endtask
+
   // Egress beats of a packet accepted so far
   function automatic int beats_taken(input int id);
     if (pk_fate[id] == FATE_LEFT)
@@ -386,10 +413,11 @@
 
   // Port 2 steps back five times during a stall and opens all six runs
   // (NUM_RUNS is 6 in the specification). The last heads of ports 0 and 3
-  // are older than every tail then, so they wait in their FIFOs and meet runs
-  // 4 and 5 in the second merge when the stall ends. Port 2 loses its
-  // ordering guarantee, and the other ports keep theirs.
+  // are older than every tail then, so they wait in their FIFOs and leave
+  // first when the stall ends, ahead of the heads of runs 4 and 5. Port 2
+  // loses its ordering guarantee, and the other ports keep theirs.
   task automatic step_back_phase(input int phase);
+    int refilled;
     set_ready(0);
     core_cycles(100);
     snapshot(1'b0);
@@ -401,6 +429,23 @@
     if (snap_status[7:4] !== 4'd6 || snap_status[19:16] !== 4'd6)
       fail($sformatf("step back %0d: OPEN_RUNS %0d and MAX_OPEN_RUNS %0d, expected all six runs open", phase,
                      snap_status[7:4], snap_status[19:16]));
+
+    // Run 4 holds a packet of port 2 and nine of port 1 behind it. The egress
+    // stops again once the first of port 1 has left, so run 4 has refilled
+    // and still holds packets, and a second snapshot with no win since the
+    // first reads no refill.
+    refilled = nth_record(1, phase, 2);
+    set_ready(1);
+    wait_left(refilled, 5000);
+    set_ready(0);
+    core_cycles(150);
+    snapshot(1'b0);
+    if (snap_status[7:4] !== 4'd5)
+      fail($sformatf("step back %0d: OPEN_RUNS %0d after a short drain, expected runs 0 to 4 open", phase, snap_status[7:4]));
+    snapshot(1'b0);
+    if (snap_status[27:24] !== 4'd0)
+      fail($sformatf("step back %0d: MAX_REFILL_CYCLES %0d at a snapshot after a stall with no win since the previous one",
+                     phase, snap_status[27:24]));
     drain(20000);
   endtask
 
@@ -514,6 +559,8 @@
     check_counters("long stall");
     live_stall_phases(1);
     check_counters("live stalls");
+    short_refusal_phases(1 + 2 * LIVE_STALL_COUNT);
+    check_counters("short refusals");
   endtask
 
   // ===========================================================================
@@ -609,6 +656,62 @@
   task automatic live_stall_phases(input int first_phase);
     for (int i = 0; i < LIVE_STALL_COUNT; i++)
       live_stall_phase(first_phase + 2 * i, LIVE_STALL_POINTS[i]);
+  endtask
+
+  // ===========================================================================
+  // Short refusals of a live packet
+  // ===========================================================================
+
+  // Packet P of port 1 leaves live at one beat a cycle, and tx_tready falls
+  // for REFUSAL_CYCLES cycles, fewer than STALL_CYCLES and than the 8 cycles
+  // without credit. The rest of P is then copied whole only if its port holds
+  // more than WATERMARK beats, and that copy reserves spill pages until the
+  // streamer has read them. WATERMARK is lowered only once P has won, so that
+  // no packet of the phase is placed into a run.
+  localparam int          REFUSAL_CYCLES  = 4;
+  localparam int          REFUSAL_LATEST  = 30;
+  localparam logic [31:0] CONFIG_LOW_MARK = 32'h0000_2010;
+
+  task automatic short_refusal_phase(input int phase, input logic [31:0] config_value, input bit converted);
+    int packet;
+    int taken;
+    packet = first_record(1, phase);
+
+    set_ready(1);
+    core_cycles(10);
+    snapshot(1'b0);
+    if (snap_status[0] !== 1'b0 || free_pages() != FREE_PAGES_EMPTY)
+      fail($sformatf("short refusal %0d: STATUS %h before the traffic, expected an empty spill out of spill mode", phase, snap_status));
+
+    // The configuration applies within 6.2 ns of the write's data phase
+    set_phase(phase);
+    wait_beats(packet, 1, 5000);
+    ahb_write(REG_CONFIG, config_value);
+    core_cycles(8);
+
+    // With at most 30 of P's 48 egress beats taken and five more read, more
+    // than 16 of its 95 ingress beats are still in the FIFO
+    taken = beats_taken(packet);
+    if (taken > REFUSAL_LATEST)
+      fail($sformatf("short refusal %0d: %0d beats of %s taken before tx_tready fell, more than %0d", phase, taken,
+                     describe(packet), REFUSAL_LATEST));
+    set_ready(0);
+    core_cycles(REFUSAL_CYCLES - 1);
+    set_ready(1);
+    snapshot(1'b0);
+    $display("short refusal %0d: WATERMARK %0d, tx_tready low for %0d cycles after %0d beats of P, FREE_PAGES %0d", phase,
+             config_value[7:0], REFUSAL_CYCLES, taken, free_pages());
+    if (converted && free_pages() >= FREE_PAGES_EMPTY)
+      fail($sformatf("short refusal %0d: FREE_PAGES %0d, although the rest of P was to be copied whole", phase, free_pages()));
+    if (!converted && free_pages() != FREE_PAGES_EMPTY)
+      fail($sformatf("short refusal %0d: FREE_PAGES %0d, although P was to stay live", phase, free_pages()));
+    ahb_write(REG_CONFIG, CONFIG_DEFAULT);
+    drain(20000);
+  endtask
+
+  task automatic short_refusal_phases(input int first_phase);
+    short_refusal_phase(first_phase, CONFIG_DEFAULT, 1'b0);
+    short_refusal_phase(first_phase + 1, CONFIG_LOW_MARK, 1'b1);
   endtask
 
   task automatic test_live_stall();

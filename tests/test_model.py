@@ -366,26 +366,32 @@ def test_step_back_phase_opens_every_run():
     assert runs[-2:] == [None, None] and None not in runs[:-2]
     members = {index: [item for item, run in zip(placed, runs) if run == index] for index in range(6)}
     assert {item.port for item in members[4] if item.ordered} == {1}
-    assert {item.port for item in members[5] if item.ordered} == {0, 1, 3}
+    assert {item.port for item in members[5] if item.ordered} == {1}
 
-    # Run 5 holds four slots and more than half a descriptor page behind them
-    assert len(members[5]) - 4 > 8
+    # Run 4 holds more packets than its four slots, so it refills after a win
+    assert len(members[4]) > 4
 
-    # Drain: each waiting head is the oldest when it wins, and the next head
-    # of run 4 or 5 beside it is newer and agrees with it above the lowest byte
+    # Port 0's waiting head is older than run 4's tail and agrees with it
+    # above the low 16 bits
     waiting = [item for item, run in zip(placed, runs) if run is None]
     assert [item.port for item in waiting] == [0, 3]
+    tail = table.runs[4][-1]
+    assert 0 < tail - waiting[0].timestamp and tail >> 16 == waiting[0].timestamp >> 16
+
+    # Drain: each waiting head is the oldest when it wins, and the head of run
+    # 4 or 5 beside it is newer and agrees with it above the low 16 or 8 bits
     by_stamp = {item.timestamp: item for item in items}
     order = [plug]
-    beside = {0: 4, 3: 5}
+    beside = {0: (4, 16), 3: (5, 8)}
     left = [item.timestamp for item in waiting]
     while table.open_count() or left:
         heads = [run[0] if run else None for run in table.runs]
         index = table.win(left)
         if index is None:
             head = min(left)
-            newer = table.runs[beside[by_stamp[head].port]][0]
-            assert 0 < newer - head < 256 and newer >> 8 == head >> 8
+            run, bits = beside[by_stamp[head].port]
+            newer = table.runs[run][0]
+            assert 0 < newer - head and newer >> bits == head >> bits
             left.remove(head)
             order.append(by_stamp[head])
         else:
