@@ -346,6 +346,22 @@ below are rated serious unless marked minor.
      - A popped head blocks only while a further visible descriptor is on its way to the head.
      - the merge unit testbench, test=order
      - fixed
+   * - M3
+     - test=order with seed 4: port 1 holds 40 to 96 committed beats while ``tx_tready`` toggles,
+       so its level stays at or under ``WATERMARK`` and no head is placed, and a 1,424 B packet
+       finds no room for its 89 beats and is dropped while the spill has room.
+     - None yet. The urgent level would have to count the room a packet of the longest length
+       needs, which places more heads and was not tried.
+     - test=order, seed 4 (seed 1, which sign-off uses, passes)
+     - open, listed
+   * - G1
+     - Sign-off's gate-level runs with seed 2 dropped a packet in live stall 1 of test=long_stall:
+       the winner waiting in the winner register held 95 beats of a 128-beat FIFO, the port was
+       not urgent because the level counts committed beats only, and its conversion came after 8
+       cycles without credit, too late for 14 beats of room.
+     - A winner that has not started is converted after two cycles without credit.
+     - test=long_stall, seeds 1 to 8, and sign-off's gate-level runs
+     - fixed
    * - U1
      - The 7-bit FIFO start address repeats every 128 beats, so a takeover tag matched an older,
        finished packet and the streamer got the wrong beats.
@@ -385,3 +401,5 @@ sign-off's list of open items with their figures.
      - Case M1. The testbench measures 0.730 beats a cycle with 64 B packets, 0.908 with the mix
        after the drain and 0.855 with one fast port, against one beat a cycle. The drain of a
        stall backlog holds 1.000.
+   * - drop while the spill has room
+     - Case M3, and the cycle model's overload windows (M1).

@@ -7,7 +7,7 @@ Okavango-MB integration
 
 Okavango-MB is the timestamp merge buffer for one group of four 100G ports. It is delivered as one
 flat hard block, ``okavango_mb``, in ASAP7, with 12 SRAM macros inside. The die is sized from the
-synthesized netlist and measures 249.696 x 166.32 um. The recorder uses four of
+synthesized netlist and measures 265.68 x 177.12 um. The recorder uses four of
 them. Ports, registers and the ordering rule are given in the Okavango-MB interface specification,
 and the design in the Okavango-MB specification.
 
@@ -60,9 +60,10 @@ dropped, and the block runs on the default configuration for about 15 ns until t
 held in its registers has been sent again.
 
 From the fourth core_clk edge of a core reset, ``tx_tvalid``, ``ahb_hreadyout`` and ``ahb_hresp``
-are known even where every register started unknown. ``tx_tkeep`` and ``tx_tdata`` can stay
-unknown while ``tx_tvalid`` is low until the first packet leaves, as the interface allows, so a
-capture writer must not sample them without ``tx_tvalid``.
+are known even where every register started unknown, and ``tx_tdata``, ``tx_tkeep``, ``tx_tlast``
+and ``tx_tuser`` read 0 until the first beat. A core reset stops a packet on its way out at once,
+whether it is read from the spill or live from its FIFO. An rx reset alone lets a packet being sent
+from its FIFO finish, since its committed beats and half copies survive.
 
 4 Port budgets
 ==============
@@ -122,7 +123,9 @@ functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 ==========
 
 The views listed below are built from the repository by its Makefile. The status names the whole
-sign-off run signoff_3 (commit c81b510).
+sign-off run signoff_5 (commit 26e9faa). The timing models were checked against flat timing on the
+layout of signoff_3; ``make handoff`` and ``make check-handoff`` have not yet been run on
+signoff_5.
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +138,12 @@ sign-off run signoff_3 (commit c81b510).
      - final layout, with the macros as their abstracts (``make gds``)
      - built, drc and lvs pass
    * - LEF
-     - abstract with pins and obstructions
-     - not built
+     - abstract with pins and obstructions (``make handoff``)
+     - built
    * - Liberty, SS and FF
-     - timing models at both sign-off corners, one written per corner
-     - not built
+     - timing models at both sign-off corners, one written per corner (``make handoff``), checked
+       against flat timing at the ports (``make check-handoff``)
+     - built
    * - netlist
      - routed Verilog netlist with scan, from the flow's final stage
      - built
@@ -154,6 +158,6 @@ sign-off run signoff_3 (commit c81b510).
      - built, 0 misses
 
 The clock schedule gives, for each group of the Okavango-MB specification, section 7.2, its SS and
-FF targets with the latencies measured on the routed block. On signoff_3 the core_clk port
-registers arrive at 300.9 ps at SS and 200.7 ps at FF (means). The port budgets of section 4
+FF targets with the latencies measured on the routed block. On signoff_5 the core_clk port
+registers arrive at 306.7 ps at SS and 206.8 ps at FF (means). The port budgets of section 4
 count from these arrivals.

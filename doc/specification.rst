@@ -526,38 +526,60 @@ register, against (882 - 240)/1.05 = 611 ps without the offset.
 
 The egress must carry one beat in every cycle in which ``tx_tready`` is high while the ports
 overload it. The testbench measures it in three windows of at least 4,000 such cycles, and in the
-drain of a stall backlog. The reference model's cycle model of the core (``model/egress_rate.py``)
-gives the same figures before the RTL. The windows are given in the following table.
+drain of a stall backlog. The cycle model of the core (``model/egress_rate.py``) measured the same
+cases before the RTL, with its own traffic. The figures are given in the following table, from the
+testbench on commit 26e9faa (seed 1) and from the model with the policies that were built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 24 36 16 12 12
 
    * - Window
      - Traffic
      - Figure
+     - Testbench
+     - Model
    * - 64-byte overload
      - four ports of back-to-back 64 B packets, from the first egress beat to the end of traffic
      - ``steady_64b_egress_beats_per_cycle``
+     - 0.730
+     - 0.771
    * - mixed overload
      - 64 to 1,518 byte packets on four ports, from the end of the drain of a stall backlog to the
        end of traffic
      - ``steady_egress_beats_per_cycle``
+     - 0.908
+     - 0.900
    * - one fast port
      - one port of back-to-back 64 B packets against three ports of 1,518 B packets
      - ``steady_one_port_egress_beats_per_cycle``
+     - 0.855
+     - 0.890
    * - drain of a stall backlog
      - 64 to 1,518 byte packets, ``tx_tready`` high after a stall, while the spill holds a
        complete packet
      - ``egress_beats_per_cycle``
+     - 1.000
+     - 1.000
+
+The target of each window is one beat a cycle. The drain meets it, and the three overload windows
+do not. In continuing overload every FIFO stays above ``WATERMARK``, an urgent head is placed
+whenever a run packet leaves and frees its pages, and a placed packet, older than every FIFO head,
+leaves next. Most departures therefore pass through the runs at 5 to 6 bank slots per egress beat
+(section 4.2), the whole copies fall behind, and run heads win with their copies unfinished. Three
+policies were tried in the model, and the last of them in the RTL: the plan's rules (64-byte window
+0.61), a set that releases a pair only once its whole copy is written and answers a takeover at the
+first pair not written (0.84), and placement of urgent or stalled heads only (0.77 in the model,
+0.73 in the RTL). Placing no head while ``tx_tready`` is high reaches 0.9998 in the model, but
+drops packets while the spill has room, which the plan ranks above the live rate. The miss stands
+in the sign-off's list of open items. The model also counts drops while 13 or more pages are free
+in all three overload windows, which the testbench does not measure.
 
 A long packet that is the oldest packet in the block when it commits wins about six cycles later,
 before its half copy exists. Its pairs then wait for their half copies, which the walker makes while
-the streamer waits, and it leaves at about half rate, 48 egress beats in about 96 cycles for 1,518
-bytes. This happens only when the block holds no older packet, that is below overload, where the
-egress is not the bottleneck. Under continuing overload every FIFO holds a backlog, a long packet
-waits behind older packets after its commit, and its half copy is complete when it wins. The case
-is measured by a directed test of the testbench, which prints its rate.
+the streamer waits, and it leaves at about half rate (0.52 egress beats a cycle in test=late_commit).
+The same happens under overload when a long packet's backlog is shorter than its half copy, which
+the model found in the mixed and one-port windows.
 
 5 Clocks, modes and resets
 ==========================
@@ -794,8 +816,8 @@ about two thirds of its SS value, so every target is written for both corners fr
 The FF offsets are the SS offsets scaled by k, the measured ratio of L0 at FF to L0 at SS. Each
 group must measure within 15 ps of its target at both corners.
 
-The targets are given in the following table with the group means measured on run route_13, whose
-layout is that of the whole sign-off run signoff_3 (ps, k = 0.645).
+The targets are given in the following table with the group means measured by ``check-clocks`` on
+the layout and parasitics of the whole sign-off run signoff_5 (ps, k = 0.664).
 
 .. list-table::
    :header-rows: 1
@@ -811,32 +833,38 @@ layout is that of the whole sign-off run signoff_3 (ps, k = 0.645).
      - ``u_spill/u_bank*`` clock pins
      - L0 - 80 ps
      - L0(FF) - 80k ps
-     - 213.2 (target 214.0)
-     - 139.1 (target 138.1)
+     - 216.1 (target 225.7)
+     - 142.8 (target 149.9)
    * - prefetch registers
      - ``u_prefetch`` flops
      - L0 - 40 ps
      - L0(FF) - 40k ps
-     - 265.7 (target 254.0)
-     - 171.6 (target 163.9)
+     - 254.9 (target 265.7)
+     - 166.4 (target 176.4)
    * - merge registers
      - ``u_merge2`` flops
      - L0
      - L0(FF)
-     - 300.0 (target 294.0)
-     - 195.6 (target 189.7)
+     - 302.9 (target 305.7)
+     - 203.9 (target 203.0)
    * - port registers
      - flops on core_clk port paths
      - L0, within 30 ps of their mean
      - L0(FF), within 30 ps of their mean
-     - 300.9, within 12.6 of their mean
-     - 200.7, within 13.8 of their mean
+     - 306.7, within 11.0 of their mean
+     - 206.8, within 11.9 of their mean
    * - unscheduled
      - all other core_clk sinks
      - L0, within 80 ps
      - L0(FF), within 80 ps
-     - 294.0 (L0), spread 31.9
-     - 189.7 (L0(FF)), spread 30.2
+     - 305.7 (L0), spread 58.1
+     - 203.0 (L0(FF)), spread 42.4
+
+The registers of the live beat's path, the copy engines' live read and the streamer's
+``live_beat`` register, stay with the unscheduled sinks at L0. The path starts at the FIFO macros'
+read clocks, which are at L0 too, and ends at the egress output register, a port register at L0,
+so an offset would lend time to one half of the path only by taking it from the other; at placement
+the half into ``live_beat`` had 152.5 ps of slack and the half out of it 229.4 ps.
 
 The rx_clk and hclk port registers are also held within 30 ps of their mean, with insertion delay
 at most 300 ps.
@@ -880,8 +908,8 @@ each figure is scaled by k.
      - No change.
 
 The FIFO macros' read clocks stay with the unscheduled sinks at L0, so their output paths do not
-become hold work at FF. With L0 at 294 ps the latest core_clk sink arrives at 309.7 ps at SS, inside
-the 350 ps insertion limit.
+become hold work at FF. With L0 at 305.7 ps the latest core_clk sink arrives at 339.1 ps at SS,
+inside the 350 ps insertion limit by 10.9 ps.
 
 8 Floorplan
 ===========
@@ -896,7 +924,8 @@ a margin of 2.16 um on every side, so the die height h solves (1.5 h - 4.32)(h -
 height is rounded up to a multiple of 2.16 um and the width to the 0.432 um placement grid. The
 macros take 4 x 1,404.5 + 8 x 280.9 = 7,865 um2.
 
-The floorplan of the synthesized netlist (65,449 cells) gives the figures in the following table.
+The floorplan of the synthesized netlist of commit 26e9faa (79,737 cells) gives the figures in the
+following table. This outline is kept from the RTL freeze on.
 
 .. list-table::
    :header-rows: 1
@@ -905,17 +934,17 @@ The floorplan of the synthesized netlist (65,449 cells) gives the figures in the
    * - Quantity
      - Value
    * - standard cells, as synthesized
-     - 11,291 um2
+     - 13,751 um2
    * - added by scan flops
-     - 1,729 um2
+     - 1,910 um2
    * - macros
      - 7,865 um2
    * - die
-     - 249.696 x 166.32 um
+     - 265.68 x 177.12 um
    * - core
-     - 245.376 x 162.00 um
+     - 261.36 x 172.80 um
    * - starting utilization
-     - 52.5% (53.1% with the tap cells)
+     - 52.1%
 
 Data flows west to east.
 
@@ -1188,7 +1217,8 @@ listed below. Each miss stands in ``signoff/pending`` with its figure.
        reset, on the RTL or a netlist
 
 The targets and their measured values are given in the following table. Timing and drop come from
-the whole sign-off run signoff_3, the clock figures from ``check-clocks`` on its layout.
+the whole sign-off run signoff_5 (commit 26e9faa), the clock figures from ``check-clocks`` on its
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -1199,40 +1229,43 @@ the whole sign-off run signoff_3, the clock figures from ``check-clocks`` on its
      - Measured
    * - setup, both modes, SS with 5% OCV
      - slack of 0 or more
-     - +34.8 ps (func), +335.5 ps (shift)
+     - +41.2 ps (func), +280.9 ps (shift)
    * - hold, both modes, SS and FF
      - slack of 0 or more
-     - +7.3 ps (FF), +28.6 ps (SS)
+     - +7.3 ps (FF), +27.1 ps (SS)
    * - core_clk insertion delay
      - 350 ps at most
-     - 309.7 ps (SS)
+     - 339.1 ps (SS)
    * - rx_clk and hclk insertion delay
      - 300 ps at most
-     - 230.7 and 135.3 ps (SS)
+     - 258.4 and 123.9 ps (SS)
    * - skew among unscheduled core_clk sinks
      - 80 ps at most
-     - 31.9 ps (SS), 30.2 ps (FF)
+     - 58.1 ps (SS), 42.4 ps (FF)
    * - each scheduled group against its target, SS and FF
      - within 15 ps
-     - 11.7 ps at most (prefetch, SS)
+     - 10.8 ps at most (prefetch, SS)
    * - port registers of each clock against their mean
      - within 30 ps
-     - 13.8 ps at most (core_clk, FF)
+     - 15.0 ps at most (hclk, SS)
    * - hold-buffer area
      - under 8% of cell area
-     - 5.03%
+     - 5.85%
    * - SLVT cells
      - 25% at most
-     - 4.54%
+     - 5.12%
    * - starting utilization and outline
      - 53%, 3:2, long side east-west
-     - 52.5%, die 249.696 x 166.32 um
+     - 52.1%, die 265.68 x 177.12 um
    * - signal routing layers
      - M1 to M7
      - M2 to M7 used, 0 router violations
    * - static IR drop per rail
      - 3% at most
-     - 1.90% (VDD), 2.03% (VSS)
+     - 2.15% (VDD), 2.48% (VSS)
    * - ``egress_beats_per_cycle`` in the sustained workload
      - 1
      - 1.000
+   * - the three overload windows of section 4.5
+     - 1 each
+     - 0.730, 0.908, 0.855 (open)

@@ -19,3 +19,7 @@ route_12,c81b510 with L0 = 352 (four threads),sign-off slack only,+25.2 (sign-of
 route_13,c81b510,sign-off slack only,+34.8 (sign-off SS),0,+7.3 (sign-off FF),0,0,14696,83224,whole_signoff.rst
 signoff_2,e723296,sign-off,+33.5 (sign-off SS),0,+7.7 (sign-off FF),0,0,15035,86889,whole_signoff.rst
 signoff_3,c81b510,sign-off,+34.8 (sign-off SS),0,+7.3 (sign-off FF),0,0,14696,83224,whole_signoff.rst
+place_14,3e76dbf,detailed placement,-197.2,-2516,not run,not run,not run,16189,89808,two_source_signoff.rst
+place_15,3e76dbf with the walker length looked up a cycle ahead,detailed placement,-29.2,-103,not run,not run,not run,16310,91218,two_source_signoff.rst
+signoff_4,d063476,sign-off,+28.1 (sign-off SS),0,+7.8 (sign-off FF),0,0,17758,104516,two_source_signoff.rst
+signoff_5,26e9faa,sign-off,+41.2 (sign-off SS),0,+7.3 (sign-off FF),0,0,17832,105084,two_source_signoff.rst
