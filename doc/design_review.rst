@@ -337,7 +337,10 @@ below are rated serious unless marked minor.
        releases a pair only when its whole copy is written and answers a takeover at the first
        pair not written, and placement of urgent or stalled heads only. Placing nothing while
        ``tx_tready`` is high comes near one beat a cycle, but drops while the spill has room, which
-       the plan ranks higher.
+       the plan ranks higher. A fourth set, in the model only, sheds after 256 cycles of continuing
+       overload and makes half copies of arriving packets. It holds one beat a cycle in the 64 B
+       and mixed windows, reads 0.9959 with one fast port, and drops while the spill has room in
+       the E2 burst and in case M3 (specification, section 4.5).
      - test=back_to_back, test=workload (three overload windows)
      - open, listed with its figures
    * - M2
@@ -350,8 +353,10 @@ below are rated serious unless marked minor.
      - test=order with seed 4: port 1 holds 40 to 96 committed beats while ``tx_tready`` toggles,
        so its level stays at or under ``WATERMARK`` and no head is placed, and a 1,424 B packet
        finds no room for its 89 beats and is dropped while the spill has room.
-     - None yet. The urgent level would have to count the room a packet of the longest length
-       needs, which places more heads and was not tried.
+     - None built. In the cycle model (case ``long_waits``) urgency that counts the beats of the
+       arriving packet drops nothing, but it lowers the built set's mixed window from 0.8999 to
+       0.8787 and the one-port window from 0.8900 to 0.8287, and it needs the rx written pointer
+       of each port in the core.
      - test=order, seed 4 (seed 1, which sign-off uses, passes)
      - open, listed
    * - G1

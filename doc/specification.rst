@@ -575,6 +575,66 @@ drops packets while the spill has room, which the plan ranks above the live rate
 in the sign-off's list of open items. The model also counts drops while 13 or more pages are free
 in all three overload windows, which the testbench does not measure.
 
+A fourth set was tried in the model only (``--policy-set shed``). It adds four changes to the built
+policies:
+
+1. The overload counts as continuing after 256 consecutive cycles in which ``tx_tready`` is low, an
+   egress beat is accepted or a port is over ``WATERMARK``. The spill then sheds: no head is placed
+   while ``tx_tready`` is high, and a full port drops as it would without a spill. It absorbs again
+   after 8 cycles with none of the three.
+2. The walker makes half copies of the packet that is still arriving, below the rx side's written
+   pointer.
+3. Urgency counts the beats of the arriving packet.
+4. A head popped by a win does not block the compare while its next descriptor is on its way.
+
+Its figures are given in the following table, with the built set and with the same set without the
+half copies of arriving packets (``--policy early_half=False``). The case ``long_waits`` is case M3
+of the design review: a port at ``WATERMARK`` holds a long packet that waits behind older ones while
+the next long packet arrives into too little room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Model case
+     - Built
+     - Fourth set
+     - Fourth set, no early half copies
+   * - 64-byte overload
+     - 0.7705
+     - 1.0000
+     - 0.9998
+   * - mixed overload
+     - 0.8999
+     - 1.0000
+     - 0.9483
+   * - one fast port
+     - 0.8900
+     - 0.9959
+     - 0.8714
+   * - drain, seeds 1 to 6
+     - misses on seeds 3 and 4
+     - exact
+     - exact
+   * - E2 burst, drops while the spill has room
+     - 0 of 41
+     - 5 of 25
+     - 0 of 43
+   * - ``long_waits``, drops while the spill has room
+     - 2 of 2
+     - 1 of 1
+     - 0 of 0
+
+The fourth set holds one beat a cycle in the 64-byte and mixed windows of the model, misses the
+one-port window, and drops while the spill has room in two cases. The one-port window loses cycles
+where a long run of one port's wins leaves its walker no read slots, and to placements made before
+shedding starts. The drops come from the early half copies, which take the bank slots of the whole
+copies, since a whole copy writes through one request at the lowest bank priority. The set was not
+built. It needs the rx written pointer of each port in the core, and a drop moves that pointer back
+by up to 96 beats, so the crossing needs a handshake for the drop in addition to a Gray pointer. A
+core that has been busy for 256 cycles without overload also sheds, so a burst arriving then is not
+moved into the spill.
+
 A long packet that is the oldest packet in the block when it commits wins about six cycles later,
 before its half copy exists. Its pairs then wait for their half copies, which the walker makes while
 the streamer waits, and it leaves at about half rate (0.52 egress beats a cycle in test=late_commit).

@@ -82,6 +82,12 @@ class Policy:
     takeover_k: str = "read"           # takeover from the next pair "read", or the first not "written"
     pick_yields: bool = False          # first merge skips the head the second merge is about to take
     early_half: bool = False           # half copies below the rx write pointer
+    win_pop_blocks: bool = True        # a head popped by a win blocks while its next is on its way
+    level_from: str = "committed"      # urgency from the "committed" level, or the "written" one (arriving packet)
+    shed: str = "never"                # "never", "drop" (a drop with spill room), "saturated" (egress busy)
+                                       # or "pressure" (stalled, sending or a port over the watermark)
+    shed_cycles: int = 256             # consecutive egress beats that show a continuing overload
+    shed_quiet: int = 64               # cycles without pressure (or with no port over the watermark) that end it
 
 
 # Policy sets
@@ -92,7 +98,8 @@ BUILT_POLICY = replace(PLAN_POLICY, place_when="urgent", page_reserve=8, pick_bl
                        whole_over_half="pressed", finish_pair=False, stall_half="full",
                        convert_when="held", placed_pop_blocks=True, copy_pop="read", write_delay=2,
                        answer_wait=2, engine_turn="bank", take_back=False, walker_skip="jump")
-POLICY_SETS = {"plan": PLAN_POLICY, "revised": REVISED_POLICY, "built": BUILT_POLICY}
+SHED_POLICY = replace(BUILT_POLICY, early_half=True, win_pop_blocks=False, level_from="written", shed="pressure", shed_quiet=8)
+POLICY_SETS = {"plan": PLAN_POLICY, "revised": REVISED_POLICY, "built": BUILT_POLICY, "shed": SHED_POLICY}
 DEFAULT_POLICY = BUILT_POLICY
 
 
@@ -321,6 +328,14 @@ class CopyEngine:
     def level(self):
         return self.fifo.data_visible - self.pos
 
+    def fill_level(self, cycle):
+        """Level for urgency, with the packet being written when the policy says so."""
+        level = self.level()
+        if self.core.policy.level_from == "written":
+            _, written = self.core.written_seen(self.port, cycle)
+            level = max(level, written - self.pos)
+        return level
+
     def order_room(self):
         return len(self.queue) + len(self.pushes) < QUEUE_ENTRIES
 
@@ -521,7 +536,7 @@ class CopyEngine:
         copy_ok = room and head is not None and head.kind == "copy" and head.beat < head.packet.beats
         half_address = self.walker_step(cycle, no_half)
         half_ok = room and half_address is not None
-        urgent = self.level() > policy.urgent_level
+        urgent = self.fill_level(cycle) > policy.urgent_level
         if copy_ok and policy.finish_pair and (head.stop or head.beat % 2 == 1):
             whole_first = True
         elif policy.whole_over_half == "always":
@@ -721,6 +736,11 @@ class Core:
         self.pop_place_next = [False] * NUM_PORTS
         self.desc_queue = deque()
         self.absorbing = True
+        self.shedding = False
+        self.saturated = 0
+        self.quiet = 0
+        self.shed_from = []
+        self.drop_seen = 0
 
         # Prefetcher
         self.request = None
@@ -836,7 +856,7 @@ class Core:
 
         self.arbitrate(c, bank_taken)
         self.prefetch(c)
-        self.clock(c, ready)
+        self.clock(c, ready, accepted)
 
         self.accepted += accepted
         self.record.append((ready, accepted, self.free_pages, tuple(bank_taken),
@@ -939,6 +959,8 @@ class Core:
                 return
         if not self.spill_mode:
             return
+        if self.shedding and not stalled:
+            return
         pick = None
         for p in range(NUM_PORTS):
             fifo = self.fifos[p]
@@ -954,7 +976,7 @@ class Core:
                 usable = True
             elif policy.place_when == "stalled":
                 usable = False
-            elif engine.level() > policy.urgent_level:
+            elif engine.fill_level(c) > policy.urgent_level:
                 usable = True
             elif policy.place_when == "half":
                 usable = engine.half_seen(c, HALF_SEEN_MERGE) >= packet.half_end
@@ -1256,7 +1278,43 @@ class Core:
     # Registers at the clock edge
     # -------------------------------------------------------------------------
 
-    def clock(self, c, ready):
+    def shed_state(self, c, ready, accepted):
+        """Continuing overload: no placement while tx_tready is high."""
+        policy = self.policy
+        if policy.shed == "never":
+            return
+        over = any(e.fill_level(c) > WATERMARK for e in self.engines)
+        if policy.shed == "pressure":
+            pressed = not ready or accepted or over
+
+        else:
+            pressed = accepted
+        self.saturated = self.saturated + 1 if pressed else 0
+        if policy.shed == "pressure":
+            self.quiet = 0 if pressed else self.quiet + 1
+        else:
+            self.quiet = 0 if over else self.quiet + 1
+        if self.shedding:
+            if self.quiet >= policy.shed_quiet or (policy.shed != "pressure" and self.low_count > STALL_CYCLES):
+                self.shedding = False
+                self.saturated = 0
+                self.shed_from.append(("end", c))
+            return
+        enter = False
+        if policy.shed in ("saturated", "pressure"):
+            enter = self.saturated >= policy.shed_cycles
+        elif not ready:
+            return
+        elif policy.shed == "drop":
+            # Drop seen through the counter crossing
+            seen = [packet for ingress in self.ingress for packet in ingress.drops
+                    if packet.drop_cycle == c - ROOM_DELAY]
+            enter = bool(seen) and all(r[2] >= self.room_pages for r in self.record[-16:])
+        if enter:
+            self.shedding = True
+            self.shed_from.append(("start", c))
+
+    def clock(self, c, ready, accepted=False):
         # Winner register
         if self.winner_next is not None:
             self.winner = self.winner_next
@@ -1278,6 +1336,7 @@ class Core:
                 # head register. A packet not yet visible is covered by the ordering distance.
                 loading = fifo.head_index < len(fifo.visible)
                 blocking = fifo.head is None and (loading or self.policy.stale_until_head)
+                blocking = blocking and (self.policy.win_pop_blocks or self.policy.stale_until_head)
                 self.cand_fifo[p] = fifo.head
                 self.cand_stale[p] = before if blocking else None
             elif self.stale_more[p]:
@@ -1302,8 +1361,10 @@ class Core:
                     self.counts["refills_over_6"] += 1
                 run.refill_from = None
 
+        self.shed_state(c, ready, accepted)
+
         # Spill mode
-        over = any(e.level() > WATERMARK for e in self.engines)
+        over = any(e.fill_level(c) > WATERMARK for e in self.engines)
         enter = over or self.low_count > STALL_CYCLES
         placed = any(self.pop_place)
         self.spill_mode = enter or (self.spill_mode and (any(r.open for r in self.runs) or placed))
@@ -1563,12 +1624,31 @@ def case_long_burst(policy, length=None, seed=1, bursts=3):
     return core, windows, {}
 
 
+def case_long_waits(policy, length=None, seed=1):
+    # Port 0 sends three 1,518 B packets at once behind the other ports' long packets,
+    # so its first one waits while the second arrives into too little room.
+    traffic = [port_schedule([1518] * 3, [10, 0, 0])]
+    for port in range(1, NUM_PORTS):
+        count = 60
+        traffic.append(port_schedule([1518] + [64] * count, [0] + [8] * count))
+    core = Core(traffic, always_ready, policy).run()
+    first = core.departures[0].first_accept
+    waiting = core.ingress[0].packets[0]
+    extra = {
+        "port 0 first packet": f"commit {waiting.commit_cycle}, placed {waiting.placed}, decided {waiting.decided}",
+        "port 0 drops": len(core.ingress[0].drops),
+    }
+    windows = [("long_waits_egress_beats_per_cycle", first, core.traffic_end(), False)]
+    return core, windows, extra
+
+
 CASES = {
     "steady_64b": case_steady_64b,
     "imix": case_imix,
     "mixed": case_mixed,
     "long_oldest": case_long_oldest,
     "long_burst": case_long_burst,
+    "long_waits": case_long_waits,
 }
 
 

@@ -147,3 +147,72 @@ def test_head_blocking_until_it_shows_stops_the_merge():
     policy = rate.replace(rate.BUILT_POLICY, stale_until_head=True)
     core = rate.Core(idle_port_traffic(), rate.always_ready, policy).run(tail=2000)
     assert len(core.departures) < 121
+
+
+# -----------------------------------------------------------------------------
+# Long packet waiting below the watermark
+# -----------------------------------------------------------------------------
+
+@pytest.mark.xfail(strict=True, reason=(
+    "a port at the watermark is not urgent, so its waiting long packet is not placed and the next "
+    "long packet is dropped while the spill has room"))
+def test_long_packet_below_the_watermark_is_not_dropped():
+    result = run("long_waits")
+    assert result["drops_with_room"] == 0
+
+
+def test_long_packet_below_the_watermark_drops_with_room():
+    result = run("long_waits")
+    assert result["core"].ingress[0].packets[0].placed is None
+    assert result["drops_with_room"] > 0
+
+
+def test_level_with_the_arriving_packet_places_the_waiting_packet():
+    policy = rate.replace(rate.BUILT_POLICY, level_from="written")
+    result = run("long_waits", policy=policy)
+    assert result["core"].ingress[0].packets[0].placed is not None
+    assert result["drops_with_room"] == 0
+
+
+# -----------------------------------------------------------------------------
+# Shedding in continuing overload
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("case, label", OVERLOAD_WINDOWS[:2])
+def test_shed_set_holds_one_beat_a_cycle(case, label):
+    figure = window(run(case, policy=rate.SHED_POLICY), label)
+    assert figure["beats"] == figure["ready"] >= WINDOW_CYCLES
+
+
+@pytest.mark.parametrize("seed", range(1, 7))
+def test_shed_set_drain_is_exact(seed):
+    figure = window(run("imix", seed, policy=rate.SHED_POLICY), "egress_beats_per_cycle")
+    assert figure["beats"] == figure["ready"]
+
+
+@pytest.mark.parametrize("case", sorted(rate.CASES))
+def test_shed_set_order_and_store(case):
+    result = run(case, policy=rate.SHED_POLICY)
+    assert result["violations"] == 0
+    assert result["over_distance"] == 0
+    assert result["core"].counts["refills_over_6"] == 0
+    findings = result["core"].findings
+    assert findings["store_mismatch"] == 0
+    assert findings["store_overwrite"] == 0
+    assert findings["half_done_wrap"] == 0
+
+
+@pytest.mark.xfail(strict=True, reason=(
+    "one fast port: a long run of wins starves the port's walker, and placements made before the "
+    "overload shows as continuing are taken over"))
+def test_shed_set_holds_one_beat_a_cycle_with_one_fast_port():
+    figure = window(run("mixed", policy=rate.SHED_POLICY), "steady_one_port_egress_beats_per_cycle")
+    assert figure["beats"] == figure["ready"]
+
+
+@pytest.mark.xfail(strict=True, reason=(
+    "whole copies write at the lowest bank priority and fall behind the arrival while early half "
+    "copies and page streams take the banks"))
+@pytest.mark.parametrize("case", ["long_burst", "long_waits"])
+def test_shed_set_no_drop_while_the_spill_has_room(case):
+    assert run(case, policy=rate.SHED_POLICY)["drops_with_room"] == 0
