@@ -340,7 +340,9 @@ below are rated serious unless marked minor.
        the plan ranks higher. A fourth set, in the model only, sheds after 256 cycles of continuing
        overload and makes half copies of arriving packets. It holds one beat a cycle in the 64 B
        and mixed windows, reads 0.9959 with one fast port, and drops while the spill has room in
-       the E2 burst and in case M3 (specification, section 4.5).
+       the E2 burst and in case M3. A fifth set with a later takeover and out-of-order copy writes
+       passes E2 and M3 but misses the one-port window, and its shedding drops while the spill has
+       room when a long burst follows a busy egress (specification, section 4.5).
      - test=back_to_back, test=workload (three overload windows)
      - open, listed with its figures
    * - M2

@@ -635,6 +635,23 @@ by up to 96 beats, so the crossing needs a handshake for the drop in addition to
 core that has been busy for 256 cycles without overload also sheds, so a burst arriving then is not
 moved into the spill.
 
+A fifth set (``--policy-set reach``) adds three changes to the fourth. A run winner asks for its
+takeover only when the stream comes within 8 beats of its copy's first unwritten beat, so the whole
+copy goes on and keeps releasing the FIFO. The copy buffer holds 4 beats and writes its oldest
+whole-copy beat whose bank is free. The engine that holds a beat of the packet being sent writes
+first. The set holds one beat a cycle in the 64-byte and mixed windows, keeps the drains exact,
+and drops nothing while the spill has room in the E2 burst or in ``long_waits``. It misses the
+one-port window (5,832 of 5,858 cycles), where 18 cycles go to placements made before shedding
+starts, which the E2 burst needs up to that point, and 6 to the walker during a run of 34 wins of
+one port. A new case, ``busy_burst``, shows the limit of shedding: four ports offer 0.9 of the egress
+rate for 1,000 cycles and then send the E2 burst, and the spill sheds 230 to 400 cycles into the
+burst, so 16 of 20 drops come while the spill has room. Without shedding the same set drops none
+with room at loads of 0.8 to 1.0. Shedding decides from history, so a burst that starts while the
+egress is busy and lasts longer than about 256 cycles is always shed, and no condition on the FIFO
+levels was found that passes this case and keeps the overload windows. Since the banks cannot carry
+continuing overload through the runs at one beat a cycle, one beat a cycle in continuing overload
+and no drop while the spill has room conflict, and the design keeps the second.
+
 A long packet that is the oldest packet in the block when it commits wins about six cycles later,
 before its half copy exists. Its pairs then wait for their half copies, which the walker makes while
 the streamer waits, and it leaves at about half rate (0.52 egress beats a cycle in test=late_commit).

@@ -72,7 +72,7 @@ class Policy:
     write_delay: int = 1               # FIFO read to spill write request
     answer_wait: int = 0               # cycles an answer that moves a stretch boundary stops the streamer
     engine_turn: str = "cycle"         # engine write order rotates every "cycle", or per "bank" after a grant
-    takeover_at: str = "take"          # "take" or "decide"
+    takeover_at: str = "take"          # "take", "decide", or "reach" (the stream comes near the copy front)
     take_back: bool = True             # a converted packet goes live again after a stall
     walker_skip: str = "pair"          # "pair", "packet" or "jump" (to it) a cycle behind the release pointer
     stale_until_head: bool = False     # a popped head blocks until the next one shows
@@ -88,6 +88,15 @@ class Policy:
                                        # or "pressure" (stalled, sending or a port over the watermark)
     shed_cycles: int = 256             # consecutive egress beats that show a continuing overload
     shed_quiet: int = 64               # cycles without pressure (or with no port over the watermark) that end it
+    shed_mark: int = 0                 # "pressure": an egress beat counts only while some port's level is above this
+    takeover_margin: int = 4           # takeover_at "reach": beats ahead of the first unwritten one
+    reach_from: int = 0                # takeover_at "reach": written beats at the take below which it is asked at once
+    write_order: str = "oldest"        # "oldest" buffered beat only, or any whole-copy beat whose bank is "free"
+    buffer_beats: int = BUFFER_BEATS   # copy buffer depth, beats in flight included
+    urgent_writes: str = "turn"        # "turn" (engines in turn), or "first" (urgent whole copies before other engines)
+    early_half_when: str = "always"    # half copies of the arriving packet "always", or only while the port is "calm"
+    read_urgency: str = "fill"         # whole copy first at the read port from the "fill" level or the "committed" one
+    walker_share: int = 0              # with whole copies first, the walker still reads one cycle in this many (0 never)
 
 
 # Policy sets
@@ -99,7 +108,10 @@ BUILT_POLICY = replace(PLAN_POLICY, place_when="urgent", page_reserve=8, pick_bl
                        convert_when="held", placed_pop_blocks=True, copy_pop="read", write_delay=2,
                        answer_wait=2, engine_turn="bank", take_back=False, walker_skip="jump")
 SHED_POLICY = replace(BUILT_POLICY, early_half=True, win_pop_blocks=False, level_from="written", shed="pressure", shed_quiet=8)
-POLICY_SETS = {"plan": PLAN_POLICY, "revised": REVISED_POLICY, "built": BUILT_POLICY, "shed": SHED_POLICY}
+REACH_POLICY = replace(SHED_POLICY, takeover_at="reach", takeover_margin=8, write_order="free", buffer_beats=4,
+                       sending_writes_first=True)
+POLICY_SETS = {"plan": PLAN_POLICY, "revised": REVISED_POLICY, "built": BUILT_POLICY, "shed": SHED_POLICY,
+               "reach": REACH_POLICY}
 DEFAULT_POLICY = BUILT_POLICY
 
 
@@ -324,6 +336,7 @@ class CopyEngine:
         self.answers = deque()
         self.released_descs = 0
         self.use = None
+        self.share_count = 0
 
     def level(self):
         return self.fifo.data_visible - self.pos
@@ -495,6 +508,8 @@ class CopyEngine:
             _, written = core.written_seen(self.port, cycle)
             if first + 1 >= written:
                 return None
+            if core.policy.early_half_when == "calm" and self.fill_level(cycle) > core.policy.urgent_level:
+                return None
         return first + 1
 
     def walk_done(self, packet):
@@ -531,12 +546,15 @@ class CopyEngine:
             self.walker_step(cycle, True)
             return
 
-        room = len(self.buffer) + len(self.inflight) < BUFFER_BEATS
+        room = len(self.buffer) + len(self.inflight) < policy.buffer_beats
         head = self.queue[0] if self.queue else None
         copy_ok = room and head is not None and head.kind == "copy" and head.beat < head.packet.beats
         half_address = self.walker_step(cycle, no_half)
         half_ok = room and half_address is not None
-        urgent = self.fill_level(cycle) > policy.urgent_level
+        if policy.read_urgency == "committed":
+            urgent = self.level() > policy.urgent_level
+        else:
+            urgent = self.fill_level(cycle) > policy.urgent_level
         if copy_ok and policy.finish_pair and (head.stop or head.beat % 2 == 1):
             whole_first = True
         elif policy.whole_over_half == "always":
@@ -547,6 +565,11 @@ class CopyEngine:
             whole_first = urgent or stalled
         else:
             whole_first = False
+        if whole_first and half_ok and policy.walker_share:
+            self.share_count += 1
+            if self.share_count >= policy.walker_share:
+                self.share_count = 0
+                whole_first = False
         if copy_ok and (whole_first or not half_ok):
             self.copy_read(head, cycle)
             self.use = "whole"
@@ -591,13 +614,39 @@ class CopyEngine:
             self.buffer.append(self.inflight.popleft())
         if not self.buffer:
             return None
-        _, kind, address, _, beat = self.buffer[0]
+        return self.write_bank(self.buffer[0])
+
+    @staticmethod
+    def write_bank(item):
+        _, kind, address, _, beat = item
         if kind == "half":
             return (address >> 1) % STORE_SLOTS % NUM_BANKS
         return beat % NUM_BANKS
 
-    def write_granted(self, cycle):
-        _, kind, address, entry, beat = self.buffer.popleft()
+    def write_choices(self):
+        """Buffered beats that may be written next, oldest first, with their banks."""
+        choices = []
+        half_seen = False
+        for index, item in enumerate(self.buffer):
+            if item[1] == "half":
+                # Half copies stay in order, because half_done is a single pointer.
+                if not half_seen:
+                    choices.append((self.write_bank(item), index))
+                half_seen = True
+            else:
+                choices.append((self.write_bank(item), index))
+            if self.core.policy.write_order == "oldest":
+                break
+        return choices
+
+    def urgent_whole(self, cycle):
+        return (self.buffer and any(item[1] == "whole" for item in self.buffer)
+                and self.fill_level(cycle) > self.core.policy.urgent_level)
+
+    def write_granted(self, cycle, index=0):
+        item = self.buffer[index]
+        del self.buffer[index]
+        _, kind, address, entry, beat = item
         if kind == "half":
             slot = (address >> 1) % STORE_SLOTS
             old = self.store[slot]
@@ -611,11 +660,16 @@ class CopyEngine:
         packet = entry.packet
         packet.written[beat] = cycle
         entry.outstanding -= 1
-        if (beat + 1) % 2 == 0 or beat + 1 == packet.beats:
-            entry.written_to = beat + 1
+        done = entry.written_to
+        while done < packet.beats and packet.written[done] is not None:
+            done += 1
+        if done < packet.beats:
+            done -= done % 2
+        if done > entry.written_to:
+            entry.written_to = done
             if self.core.policy.takeover_k == "written" and entry.kind == "copy" and self.queue \
                     and self.queue[0] is entry:
-                self.set_pos(packet.start + beat + 1)
+                self.set_pos(packet.start + entry.written_to)
         if packet.copy_done is None and all(w is not None for w in packet.written[packet.page_from:]):
             packet.copy_done = cycle
         if entry.kind == "copy" and entry.beat >= packet.beats and entry.outstanding == 0:
@@ -1104,6 +1158,8 @@ class Core:
         kind = sending.source(beat)
         if kind == "page":
             written = packet.written
+            if self.policy.takeover_at == "reach" and not packet.takeover_sent:
+                self.request_at_copy_front(c, sending)
             for b in (beat,) if single else (beat, beat + 1):
                 if written is None or written[b] is None or written[b] > c - FILL_SEEN:
                     return "takeover answer" if sending.waiting else "page fill"
@@ -1144,6 +1200,26 @@ class Core:
                 self.take_winner(c)
         return None
 
+    @staticmethod
+    def written_prefix(packet):
+        written = packet.written or []
+        count = 0
+        while count < len(written) and written[count] is not None:
+            count += 1
+        return count
+
+    def request_at_copy_front(self, c, sending):
+        # The copy goes on while the stream reads pages ahead of it, and the takeover is
+        # asked for only once the stream comes within the margin of the first unwritten beat.
+        packet = sending.packet
+        written = packet.written
+        reach = min(sending.beat + self.policy.takeover_margin, packet.beats)
+        if written is not None and all(written[b] is not None for b in range(sending.beat, reach)):
+            return
+        self.engines[packet.port].takeovers.append((c + REQUEST_DELAY, packet))
+        packet.takeover_sent = True
+        sending.waiting = True
+
     def wants_conversion(self, port, alive):
         if self.policy.convert_when == "credit" or self.stalled():
             return True
@@ -1157,7 +1233,10 @@ class Core:
         self.winner = None
         from_pages = run is not None or packet.converted
         self.sending = Sending(packet, from_pages)
-        if from_pages and not packet.takeover_sent:
+        if self.policy.takeover_at == "reach" and not packet.takeover_sent and \
+                self.written_prefix(packet) >= self.policy.reach_from:
+            self.sending.waiting = False
+        elif from_pages and not packet.takeover_sent:
             self.engines[packet.port].takeovers.append((c + REQUEST_DELAY, packet))
             packet.takeover_sent = True
         if packet.early_answer is not None:
@@ -1227,6 +1306,9 @@ class Core:
                 run.chain.append(packet)
 
         wants = [engine.write_request(c) for engine in self.engines]
+        if self.policy.write_order == "free" or self.policy.urgent_writes == "first":
+            self.arbitrate_engines(c, bank_taken)
+            return
         if self.policy.engine_turn == "bank":
             for bank in range(NUM_BANKS):
                 if bank_taken[bank] is not None:
@@ -1248,6 +1330,24 @@ class Core:
             if bank is not None and bank_taken[bank] is None:
                 bank_taken[bank] = self.engines[p].write_granted(c)
         self.rotate = (self.rotate + 1) % NUM_PORTS
+
+    def arbitrate_engines(self, c, bank_taken):
+        # Each engine writes at most one beat a cycle. Urgent whole copies go first
+        # when the policy says so, then the engines in turn.
+        order = [(self.rotate + k) % NUM_PORTS for k in range(NUM_PORTS)]
+        self.rotate = (self.rotate + 1) % NUM_PORTS
+        if self.policy.urgent_writes == "first":
+            order.sort(key=lambda p: not self.engines[p].urgent_whole(c))
+        if self.policy.sending_writes_first and self.sending is not None:
+            sent = self.sending.packet
+            order.sort(key=lambda p: not any(item[3] is not None and item[3].packet is sent
+                                             for item in self.engines[p].buffer))
+        for p in order:
+            engine = self.engines[p]
+            for bank, index in engine.write_choices():
+                if bank_taken[bank] is None:
+                    bank_taken[bank] = engine.write_granted(c, index)
+                    break
 
     # -------------------------------------------------------------------------
     # Prefetcher
@@ -1285,7 +1385,8 @@ class Core:
             return
         over = any(e.fill_level(c) > WATERMARK for e in self.engines)
         if policy.shed == "pressure":
-            pressed = not ready or accepted or over
+            filling = any(e.fill_level(c) > policy.shed_mark for e in self.engines)
+            pressed = not ready or (accepted and filling) or over
 
         else:
             pressed = accepted
@@ -1642,6 +1743,42 @@ def case_long_waits(policy, length=None, seed=1):
     return core, windows, extra
 
 
+def busy_schedule(lengths, load, rx_cycles):
+    """Packets of the given lengths in turn, spaced so that four ports fill the egress to load."""
+    duty = load * 2 * RX_UNITS / CORE_UNITS / NUM_PORTS
+    schedule = []
+    rx = 0.0
+    sent = 0
+    while rx < rx_cycles:
+        beats = beats_of(lengths[len(schedule) % len(lengths)])
+        rx += beats / duty
+        gap = round(rx) - sent - beats
+        schedule.append((beats, max(gap, 0)))
+        sent += beats + max(gap, 0)
+    return schedule
+
+
+def case_busy_burst(policy, length=1000, seed=1, load=0.9, lengths=(64, 594, 64, 1518, 64, 594)):
+    # The egress is kept busy below its rate for longer than shed_cycles, and the
+    # ports then burst as in long_burst.
+    rx = rx_cycles_for(length)
+    traffic = []
+    for port in range(NUM_PORTS):
+        turn = lengths[port:] + lengths[:port]
+        schedule = busy_schedule(turn, load, rx)
+        schedule += port_schedule([1518] + [64] * 40)
+        traffic.append(schedule)
+    core = Core(traffic, always_ready, policy, phases=[0, 1, 2, 3]).run()
+    first = core.departures[0].first_accept
+    burst = min(ingress.packets[-41].timestamp // CORE_UNITS for ingress in core.ingress)
+    extra = {
+        "burst from": burst,
+        "shed state": core.shed_from[:6],
+    }
+    windows = [("busy_egress_beats_per_cycle", first, burst, False)]
+    return core, windows, extra
+
+
 CASES = {
     "steady_64b": case_steady_64b,
     "imix": case_imix,
@@ -1649,6 +1786,7 @@ CASES = {
     "long_oldest": case_long_oldest,
     "long_burst": case_long_burst,
     "long_waits": case_long_waits,
+    "busy_burst": case_busy_burst,
 }
 
 

@@ -216,3 +216,76 @@ def test_shed_set_holds_one_beat_a_cycle_with_one_fast_port():
 @pytest.mark.parametrize("case", ["long_burst", "long_waits"])
 def test_shed_set_no_drop_while_the_spill_has_room(case):
     assert run(case, policy=rate.SHED_POLICY)["drops_with_room"] == 0
+
+
+# -----------------------------------------------------------------------------
+# Takeover at the copy front
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("case, label", OVERLOAD_WINDOWS[:2])
+def test_reach_set_holds_one_beat_a_cycle(case, label):
+    figure = window(run(case, policy=rate.REACH_POLICY), label)
+    assert figure["beats"] == figure["ready"] >= WINDOW_CYCLES
+
+
+@pytest.mark.parametrize("seed", range(1, 7))
+def test_reach_set_drain_is_exact(seed):
+    figure = window(run("imix", seed, policy=rate.REACH_POLICY), "egress_beats_per_cycle")
+    assert figure["beats"] == figure["ready"]
+
+
+@pytest.mark.parametrize("case", ["long_burst", "long_waits"])
+def test_reach_set_no_drop_while_the_spill_has_room(case):
+    assert run(case, policy=rate.REACH_POLICY)["drops_with_room"] == 0
+
+
+@pytest.mark.parametrize("case", sorted(rate.CASES))
+def test_reach_set_order_and_store(case):
+    result = run(case, policy=rate.REACH_POLICY)
+    assert result["violations"] == 0
+    assert result["over_distance"] == 0
+    assert result["core"].counts["refills_over_6"] == 0
+    findings = result["core"].findings
+    assert findings["store_mismatch"] == 0
+    assert findings["store_overwrite"] == 0
+    assert findings["half_done_wrap"] == 0
+
+
+@pytest.mark.xfail(strict=True, reason=(
+    "one fast port: packets placed before the shed state starts win with their copy running, and "
+    "a long run of port 0 wins starves its walker"))
+def test_reach_set_holds_one_beat_a_cycle_with_one_fast_port():
+    figure = window(run("mixed", policy=rate.REACH_POLICY), "steady_one_port_egress_beats_per_cycle")
+    assert figure["beats"] == figure["ready"]
+
+
+# -----------------------------------------------------------------------------
+# Burst after a busy egress
+# -----------------------------------------------------------------------------
+
+def busy_run(policy, load=0.9):
+    key = ("busy_burst", load, policy)
+    if key not in _runs:
+        _runs[key] = rate.run_case("busy_burst", policy, load=load)
+    return _runs[key]
+
+
+SHED_IN_BURST = ("the pressure count of the busy egress carries into the burst, so the spill sheds "
+                 "inside it and ports drop while the spill has room")
+
+
+@pytest.mark.xfail(strict=True, reason=SHED_IN_BURST)
+@pytest.mark.parametrize("policy", [rate.SHED_POLICY, rate.REACH_POLICY], ids=["shed", "reach"])
+def test_burst_after_a_busy_egress_is_not_dropped(policy):
+    assert busy_run(policy)["drops_with_room"] == 0
+
+
+def test_burst_after_a_busy_egress_is_kept_without_shedding():
+    result = busy_run(rate.replace(rate.REACH_POLICY, shed="never"))
+    assert result["drops"] > 0
+    assert result["drops_with_room"] == 0
+
+
+def test_busy_egress_is_below_its_rate():
+    figure = window(busy_run(rate.REACH_POLICY), "busy_egress_beats_per_cycle")
+    assert figure["beats"] < 0.9 * figure["ready"]
