@@ -119,45 +119,70 @@ levels share the chip's drop limit.
 Scan has 16 chains, each in one clock domain, between ``scan_in[i]`` and ``scan_out[i]``. In
 functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
-6 Hand-off
+6 Egress behaviour
+==================
+
+Packets leave in timestamp order within the ordering rule of the Okavango-MB interface
+specification, section 5. A packet may leave from a run in the spill or live from its port FIFO,
+where one beat of each pair comes from a half copy in the spill and the other from the FIFO. The
+capture writer sees no difference between the two, but ``tx_tvalid`` can be low between beats of a
+live packet while its half copy is made, as the interface allows. A long packet that is the oldest
+in the block when it commits leaves at about half rate for that reason.
+
+The block is not signed off. The egress carries one beat a cycle while a stall backlog drains, but
+under continuing overload with ``tx_tready`` high it carries 0.730 beats a cycle with 64 B packets,
+0.908 with the mixed lengths and 0.855 with one fast port (testbench, seed 1). A port at or under
+``WATERMARK`` can also drop a long packet while the spill has room. The Okavango-MB specification,
+section 4.5, and the design review give the causes and the policies that were tried.
+
+7 Hand-off
 ==========
 
-The views listed below are built from the repository by its Makefile. The status names the whole
-sign-off run signoff_5 (commit 26e9faa). The timing models were checked against flat timing on the
-layout of signoff_3; ``make handoff`` and ``make check-handoff`` have not yet been run on
-signoff_5.
+The views listed below are built by ``make handoff`` into ``build/handoff`` from the final layout
+and the parasitics of the whole sign-off run signoff_6 (commit c8f39b8), which ended in SIGNOFF OPEN
+with only the overload goals open. ``make handoff`` first checks that the layout, netlist and
+constraints are the files that the sign-off report lists as read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 50 22
+   :widths: 20 30 50
 
    * - View
+     - Files
      - Content
-     - Status
    * - GDS
-     - final layout, with the macros as their abstracts (``make gds``)
-     - built, drc and lvs pass
+     - ``okavango_mb.gds``
+     - merged final layout as sign-off reads it, with the macros as their abstracts
    * - LEF
-     - abstract with pins and obstructions (``make handoff``)
-     - built
-   * - Liberty, SS and FF
-     - timing models at both sign-off corners, one written per corner (``make handoff``), checked
-       against flat timing at the ports (``make check-handoff``)
-     - built
+     - ``okavango_mb.lef``
+     - abstract with the outline, the pins with their layers and positions, and obstructions by
+       layer
+   * - Liberty
+     - ``okavango_mb_SS.lib``, ``okavango_mb_FF.lib``
+     - functional-mode timing models, each written in a session with only its own corner loaded:
+       setup and hold of every input, clock to output of every output with the port registers'
+       measured clock latency inside, and pin capacitances. The clock ports carry no driving cell,
+       so the top times its own drivers.
    * - netlist
-     - routed Verilog netlist with scan, from the flow's final stage
-     - built
+     - ``okavango_mb.v``, ``okavango_mb.physical.v``
+     - final Verilog netlist with scan, without and with physical-only cells
    * - SPEF
-     - extracted parasitics, from the sign-off run
-     - built
+     - ``okavango_mb_SS.spef``, ``okavango_mb_TT.spef``, ``okavango_mb_FF.spef``
+     - the parasitics that sign-off extracted, one extraction written for each corner, so the
+       three files are the same
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes (``flow/constraints``)
-     - in the repository
+     - ``okavango_mb_func_SS.sdc`` and the same for ``shift`` and ``FF``
+     - constraints of each mode as the timer holds them at each corner, written from
+       ``flow/constraints``
    * - clock schedule
-     - core_clk group targets with measured latencies at SS and FF (``make check-clocks``)
-     - built, 0 misses
+     - Okavango-MB specification, section 7.2
+     - every core_clk group and L0 with its sinks, target, measured mean and spread at SS and FF
 
-The clock schedule gives, for each group of the Okavango-MB specification, section 7.2, its SS and
-FF targets with the latencies measured on the routed block. On signoff_5 the core_clk port
-registers arrive at 306.7 ps at SS and 206.8 ps at FF (means). The port budgets of section 4
-count from these arrivals.
+``make check-handoff`` times the hand-off netlist flat at SS and FF with the same corner's
+parasitics and constraints, and compares every arc of the timing model within 2 ps and every pin
+capacitance within 1%. On signoff_6 it found 0 misses at both corners, the largest difference being
+0.71 ps. The macros have typical-only views, so every path through a macro, the block's power and
+its static drop are estimates, and the timing models inherit that for the arcs that reach a macro.
+
+On signoff_6 the core_clk port registers arrive at 306.7 ps at SS and 206.8 ps at FF (means). The
+port budgets of section 4 count from these arrivals.

@@ -891,51 +891,101 @@ same tree about a third faster, and an LVT tree exceeded the insertion limit by 
 scheduled groups are found by instance name. Offsets are built from buffer delay, which at FF is
 about two thirds of its SS value, so every target is written for both corners from the same tree.
 The FF offsets are the SS offsets scaled by k, the measured ratio of L0 at FF to L0 at SS. Each
-group must measure within 15 ps of its target at both corners.
+group must measure within 15 ps of its target at both corners. The spill macros are scheduled
+80 ps before L0, the prefetch registers 40 ps before it, and the merge and port registers at L0.
 
-The targets are given in the following table with the group means measured by ``check-clocks`` on
-the layout and parasitics of the whole sign-off run signoff_5 (ps, k = 0.664).
+The targets and the latencies measured by ``check-clocks`` on the layout and parasitics of the
+whole sign-off run signoff_6 are given in the following tables, one for each corner. The spread is
+the latest sink's arrival less the earliest one's within the group. The SS table gives L0 = 305.7 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 16 16 14 14
+   :widths: 16 20 12 11 11 30
 
-   * - Group
+   * - Group (SS)
      - Sinks
-     - SS target
-     - FF target
-     - SS measured
-     - FF measured
+     - Target
+     - Mean
+     - Spread
+     - Path served
    * - spill macros
-     - ``u_spill/u_bank*`` clock pins
-     - L0 - 80 ps
-     - L0(FF) - 80k ps
-     - 216.1 (target 225.7)
-     - 142.8 (target 149.9)
+     - 4 clock pins of ``u_spill/u_bank*``
+     - 225.7
+     - 216.1
+     - 6.5
+     - bank reads into the read data and prefetch registers
    * - prefetch registers
-     - ``u_prefetch`` flops
-     - L0 - 40 ps
-     - L0(FF) - 40k ps
-     - 254.9 (target 265.7)
-     - 166.4 (target 176.4)
+     - 2,313 flops of ``u_prefetch``
+     - 265.7
+     - 254.9
+     - 59.4
+     - descriptor capture from the banks, and the slots into the merge compare
    * - merge registers
-     - ``u_merge2`` flops
-     - L0
-     - L0(FF)
-     - 302.9 (target 305.7)
-     - 203.9 (target 203.0)
+     - 1,025 flops of ``u_merge2``
+     - 305.7
+     - 302.9
+     - 25.5
+     - the final compare and winner register, a one-cycle loop with no offset
    * - port registers
-     - flops on core_clk port paths
-     - L0, within 30 ps of their mean
-     - L0(FF), within 30 ps of their mean
-     - 306.7, within 11.0 of their mean
-     - 206.8, within 11.9 of their mean
-   * - unscheduled
-     - all other core_clk sinks
-     - L0, within 80 ps
-     - L0(FF), within 80 ps
-     - 305.7 (L0), spread 58.1
-     - 203.0 (L0(FF)), spread 42.4
+     - 368 flops on core_clk port paths
+     - 305.7
+     - 306.7
+     - 20.8
+     - the egress output and ``tx_tready`` input budgets
+   * - L0, unscheduled
+     - 9,236 other core_clk sinks, the FIFO macros' read clocks among them
+     - 305.7
+     - 305.7
+     - 58.1
+     - every other path, the live beat's path included
+
+The FF table is given below, with L0(FF) = 203.0 ps and k = 0.664.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 11 11 30
+
+   * - Group (FF)
+     - Sinks
+     - Target
+     - Mean
+     - Spread
+     - Path served
+   * - spill macros
+     - as at SS
+     - 149.9
+     - 142.8
+     - 5.7
+     - as at SS
+   * - prefetch registers
+     - as at SS
+     - 176.4
+     - 166.4
+     - 53.7
+     - as at SS
+   * - merge registers
+     - as at SS
+     - 203.0
+     - 203.9
+     - 26.2
+     - as at SS
+   * - port registers
+     - as at SS
+     - 203.0
+     - 206.8
+     - 23.0
+     - as at SS
+   * - L0, unscheduled
+     - as at SS
+     - 203.0
+     - 203.0
+     - 42.4
+     - as at SS
+
+Every group mean lies within 15 ps of its target at both corners (10.8 ps at most), and the
+unscheduled sinks spread by at most 80 ps. The core_clk port registers lie within 11.0 ps of their
+mean at SS and 11.9 ps at FF. The rx_clk port registers (840 flops) lie within 3.6 ps at SS and 4.9
+ps at FF, and the hclk port registers (517 flops) within 15.0 ps and 5.7 ps.
 
 The registers of the live beat's path, the copy engines' live read and the streamer's
 ``live_beat`` register, stay with the unscheduled sinks at L0. The path starts at the FIFO macros'
@@ -1230,12 +1280,13 @@ over 281 um2 is 2.5 times the bank density and is fed through their own M5 grids
 are estimates. They rest on estimated power, the requirements' figures for the macros and an
 assumed cell power until the sustained workload gives the activity, and on abstract macro views.
 
-Sign-off measures the drop at its own workload (103.7 mW at TT, 0.7 V, on signoff_3), with the
+Sign-off measures the drop at its own workload (105.8 mW at TT, 0.7 V, on signoff_6), with the
 chip grid's feed points given as 15 points on the M9 straps of each rail at the bumps' places. The
 macros' views give each register file 5.3 mW and each spill bank 3.2 mW, where the requirements
 estimate 1.5 and 3.0 mW. A first grid of 1.6 um straps every 8 um on M8 and M9 and M7 every
 10.8 um measured 3.30% on VDD and 3.46% on VSS, peaking at the west FIFO columns, above the limit.
-The grid above measured 1.90% and 2.03% on signoff_3. In a chip hierarchy the 3% is this level's share, and the drop of the chip
+The grid above measured 1.90% and 2.03% on signoff_3, and 2.15% and 2.48% on signoff_6 with the
+two-source egress path. In a chip hierarchy the 3% is this level's share, and the drop of the chip
 grid adds to it.
 
 10 Scan and clock gating
@@ -1294,8 +1345,8 @@ listed below. Each miss stands in ``signoff/pending`` with its figure.
        reset, on the RTL or a netlist
 
 The targets and their measured values are given in the following table. Timing and drop come from
-the whole sign-off run signoff_5 (commit 26e9faa), the clock figures from ``check-clocks`` on its
-layout.
+the whole sign-off run signoff_6 (commit c8f39b8, whose RTL is that of 26e9faa), the clock figures
+from ``check-clocks`` on its layout.
 
 .. list-table::
    :header-rows: 1
