@@ -358,7 +358,9 @@ below are rated serious unless marked minor.
      - None built. In the cycle model (case ``long_waits``) urgency that counts the beats of the
        arriving packet drops nothing, but it lowers the built set's mixed window from 0.8999 to
        0.8787 and the one-port window from 0.8900 to 0.8287, and it needs the rx written pointer
-       of each port in the core.
+       of each port in the core. The built set also drops 6 packets while the spill has room in
+       the model's ``busy_burst`` case (0.9 of the egress rate for 1,000 cycles, then the E2
+       burst), which the testbench does not run.
      - test=order, seed 4 (seed 1, which sign-off uses, passes)
      - open, listed
    * - G1
