@@ -12,7 +12,7 @@ Okavango-MB release notes
 Release 1.0 is tagged ``v1.0``. Its views are built from the whole sign-off
 run signoff_6, a ``make signoff`` from a clean checkout of commit c8f39b8. The
 tagged commit differs from c8f39b8 only in documents, run records and the
-cycle model, none of which the build or the sign-off reads.
+cycle model with its tests, none of which the build or the sign-off reads.
 
 The release is not signed off. signoff_6 ended in SIGNOFF OPEN, with 27
 checks passed and the overload goals open. The egress carries one beat a
