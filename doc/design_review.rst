@@ -342,7 +342,9 @@ below are rated serious unless marked minor.
        and mixed windows, reads 0.9959 with one fast port, and drops while the spill has room in
        the E2 burst and in case M3. A fifth set with a later takeover and out-of-order copy writes
        passes E2 and M3 but misses the one-port window, and its shedding drops while the spill has
-       room when a long burst follows a busy egress (specification, section 4.5).
+       room when a long burst follows a busy egress. Once the spill is full, each 64 B egress beat
+       through a run costs 4 data slots and a descriptor slot, so the banks carry at most 0.8 beats
+       a cycle without shedding (specification, section 4.5).
      - test=back_to_back, test=workload (three overload windows)
      - open, listed with its figures
    * - M2
@@ -360,7 +362,11 @@ below are rated serious unless marked minor.
        0.8787 and the one-port window from 0.8900 to 0.8287, and it needs the rx written pointer
        of each port in the core. The built set also drops 6 packets while the spill has room in
        the model's ``busy_burst`` case (0.9 of the egress rate for 1,000 cycles, then the E2
-       burst), which the testbench does not run.
+       burst), which the testbench does not run. A sixth set in the model adds whole-copy writes
+       in any order from a 4-beat buffer and the fifth set's later takeover. It drops nothing
+       while the spill has room in ``long_waits``, ``busy_burst`` or the mixed window and raises
+       every overload window a little. It needs a fill state for each beat of a page and the rx
+       written pointer in the core, and was not built (specification, section 4.5).
      - test=order, seed 4 (seed 1, which sign-off uses, passes)
      - open, listed
    * - G1

@@ -648,9 +648,68 @@ rate for 1,000 cycles and then send the E2 burst, and the spill sheds 230 to 400
 burst, so 16 of 20 drops come while the spill has room. Without shedding the same set drops none
 with room at loads of 0.8 to 1.0. Shedding decides from history, so a burst that starts while the
 egress is busy and lasts longer than about 256 cycles is always shed, and no condition on the FIFO
-levels was found that passes this case and keeps the overload windows. Since the banks cannot carry
-continuing overload through the runs at one beat a cycle, one beat a cycle in continuing overload
-and no drop while the spill has room conflict, and the design keeps the second.
+levels was found that passes this case and keeps the overload windows.
+
+The conflict follows from the bank slots. While every port is over ``WATERMARK``, the first merge
+places the oldest FIFO head. Packets of 64 bytes commit in the order of their timestamps, so every
+placed packet is older than every packet left in a FIFO, and every departure comes from a run while
+a run holds a packet. With no drop while the spill has room, the pages that a departure frees go to
+the next placement, so once the spill is full the runs never empty. Each egress beat of 64-byte
+packets then costs two data writes and two data reads, the 4 slots of a cycle, before any
+descriptor, half copy or bank conflict. A run that holds more than four packets keeps its
+descriptors in its chain, which adds a write and a read for each packet, one slot for each egress
+beat, so the banks carry at most 4/5 = 0.8 egress beats a cycle. While the spill fills, the rate is
+lower still, because every arriving beat is then written. The sixth set below measures 0.8110 in the
+64-byte window with the banks busy in 96% of their slots. It exceeds 0.8 because about one packet in
+six has its descriptor written straight into the prefetch slots. One beat a cycle in that window
+therefore needs the runs to stay nearly empty while the ports drop, which is a drop while the spill
+has room. One beat a cycle in continuing overload and no drop while the spill has room conflict, and
+the design keeps the second.
+
+A sixth set (``--policy-set room``) keeps the built policies without shedding and adds three
+changes aimed at case M3 of the design review:
+
+1. Urgency counts the beats of the arriving packet.
+2. A run winner asks for its takeover only when the stream comes within 8 beats of its copy's first
+   unwritten beat, as in the fifth set.
+3. The copy buffer holds 4 beats and writes any whole-copy beat whose bank is free.
+
+It drops nothing while the spill has room in ``long_waits``, the E2 burst, ``busy_burst`` and the
+mixed window, and every overload window reads above the built set's, as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Model case
+     - Built
+     - Sixth set
+     - Drops with room, sixth set
+   * - 64-byte overload
+     - 0.7705
+     - 0.8110
+     - 1 of 1,795
+   * - mixed overload
+     - 0.8999
+     - 0.9081
+     - 0 of 213
+   * - one fast port
+     - 0.8900
+     - 0.9197
+     - 13 of 277
+   * - ``busy_burst``
+     - 0.7393
+     - 0.7174
+     - 0 of 29
+   * - ``long_waits``
+     - 0.5567
+     - 0.6537
+     - 0 of 0
+
+Its drains miss on seeds 3 and 4, as the built set's do. The set was not built. Whole-copy writes
+out of order need a fill state for each beat of a page, where the run manager's fill count assumes
+that the beats of a page are written in order, and the arriving packet's level needs the rx written
+pointer of each port in the core, with a handshake for the drop that moves it back.
 
 A long packet that is the oldest packet in the block when it commits wins about six cycles later,
 before its half copy exists. Its pairs then wait for their half copies, which the walker makes while

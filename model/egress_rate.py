@@ -110,8 +110,10 @@ BUILT_POLICY = replace(PLAN_POLICY, place_when="urgent", page_reserve=8, pick_bl
 SHED_POLICY = replace(BUILT_POLICY, early_half=True, win_pop_blocks=False, level_from="written", shed="pressure", shed_quiet=8)
 REACH_POLICY = replace(SHED_POLICY, takeover_at="reach", takeover_margin=8, write_order="free", buffer_beats=4,
                        sending_writes_first=True)
+ROOM_POLICY = replace(BUILT_POLICY, level_from="written", takeover_at="reach", takeover_margin=8,
+                      write_order="free", buffer_beats=4)
 POLICY_SETS = {"plan": PLAN_POLICY, "revised": REVISED_POLICY, "built": BUILT_POLICY, "shed": SHED_POLICY,
-               "reach": REACH_POLICY}
+               "reach": REACH_POLICY, "room": ROOM_POLICY}
 DEFAULT_POLICY = BUILT_POLICY
 
 

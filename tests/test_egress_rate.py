@@ -289,3 +289,45 @@ def test_burst_after_a_busy_egress_is_kept_without_shedding():
 def test_busy_egress_is_below_its_rate():
     figure = window(busy_run(rate.REACH_POLICY), "busy_egress_beats_per_cycle")
     assert figure["beats"] < 0.9 * figure["ready"]
+
+
+# -----------------------------------------------------------------------------
+# Level with the arriving packet and free copy writes, no shedding
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("case", ["long_burst", "long_waits", "imix"])
+def test_room_set_no_drop_while_the_spill_has_room(case):
+    assert run(case, policy=rate.ROOM_POLICY)["drops_with_room"] == 0
+
+
+def test_room_set_keeps_a_burst_after_a_busy_egress():
+    result = busy_run(rate.ROOM_POLICY)
+    assert result["drops"] > 0
+    assert result["drops_with_room"] == 0
+
+
+@pytest.mark.parametrize("case, label", OVERLOAD_WINDOWS)
+def test_room_set_windows_above_the_built_set(case, label):
+    room = window(run(case, policy=rate.ROOM_POLICY), label)
+    built = window(run(case), label)
+    assert room["beats"] * built["ready"] > built["beats"] * room["ready"]
+
+
+@pytest.mark.xfail(strict=True, reason=(
+    "every port is urgent, so each departure comes from a run, and the banks carry about 0.8 "
+    "egress beats a cycle of 64 B packets through the runs"))
+def test_room_set_holds_one_beat_a_cycle():
+    figure = window(run("steady_64b", policy=rate.ROOM_POLICY), "steady_64b_egress_beats_per_cycle")
+    assert figure["beats"] == figure["ready"]
+
+
+@pytest.mark.parametrize("case", sorted(rate.CASES))
+def test_room_set_order_and_store(case):
+    result = run(case, policy=rate.ROOM_POLICY)
+    assert result["violations"] == 0
+    assert result["over_distance"] == 0
+    assert result["core"].counts["refills_over_6"] == 0
+    findings = result["core"].findings
+    assert findings["store_mismatch"] == 0
+    assert findings["store_overwrite"] == 0
+    assert findings["half_done_wrap"] == 0
