@@ -24,3 +24,4 @@ place_15,3e76dbf with the walker length looked up a cycle ahead,detailed placeme
 signoff_4,d063476,sign-off,+28.1 (sign-off SS),0,+7.8 (sign-off FF),0,0,17758,104516,two_source_signoff.rst
 signoff_5,26e9faa,sign-off,+41.2 (sign-off SS),0,+7.3 (sign-off FF),0,0,17832,105084,two_source_signoff.rst
 signoff_6,c8f39b8,sign-off,+41.2 (sign-off SS),0,+7.3 (sign-off FF),0,0,17832,105084,release_1_0.rst
+signoff_7,2987743,sign-off,+41.2 (sign-off SS),0,+7.3 (sign-off FF),0,0,17832,105084,repeat_run.rst
