@@ -116,3 +116,13 @@ min    = 1.0
 [[goal]]
 figure = "bench_steady_64b_egress_beats_per_cycle"
 min    = 1.0
+
+# continuing overload, one port of back-to-back 64 B packets against three of 1,518 B
+[[goal]]
+figure = "bench_steady_one_port_egress_beats_per_cycle"
+min    = 1.0
+
+# outline at RTL freeze: 265.68 x 177.12 um, 3:2, for 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 47060
