@@ -31,6 +31,7 @@ WATERMARK       = 96
 STALL_CYCLES    = 32
 ORDER_DISTANCE  = 24
 HELD_CYCLES     = 8
+ROOM_COVER      = 16    # beats that arrive in HELD_CYCLES and a conversion's latency, rounded up
 
 # A core_clk period (909 ps) is 8 time units and an rx_clk period (1,250 ps)
 # is 11, so every beat arrives on its exact edge.
@@ -67,7 +68,8 @@ class Policy:
     page_reserve: int = PAGE_RESERVE   # pages a placement leaves free
     pick_blocks: bool = True           # a pick blocks its head's win even when it cannot be placed
     placed_pop_blocks: bool = False    # a head popped by a placement blocks for a cycle, two without a next
-    convert_when: str = "credit"       # "credit" (credit out), or "held" (stalled, out for long, or urgent)
+    convert_when: str = "credit"       # "credit" (credit out), "held" (stalled, out for long, or urgent),
+                                       # or "room" (stalled, out for long, or room below ROOM_COVER)
     copy_pop: str = "written"          # a copy entry leaves the queue at its last beat "written" or "read"
     write_delay: int = 1               # FIFO read to spill write request
     answer_wait: int = 0               # cycles an answer that moves a stretch boundary stops the streamer
@@ -97,6 +99,7 @@ class Policy:
     early_half_when: str = "always"    # half copies of the arriving packet "always", or only while the port is "calm"
     read_urgency: str = "fill"         # whole copy first at the read port from the "fill" level or the "committed" one
     walker_share: int = 0              # with whole copies first, the walker still reads one cycle in this many (0 never)
+    place_ahead: int = 0               # with tx_tready high, older candidates a head needs before it is placed (0 any)
 
 
 # Policy sets
@@ -112,8 +115,9 @@ REACH_POLICY = replace(SHED_POLICY, takeover_at="reach", takeover_margin=8, writ
                        sending_writes_first=True)
 ROOM_POLICY = replace(BUILT_POLICY, level_from="written", takeover_at="reach", takeover_margin=8,
                       write_order="free", buffer_beats=4)
+LIVE_POLICY = replace(SHED_POLICY, shed_mark=64, shed_cycles=128, convert_when="room", whole_over_half="always")
 POLICY_SETS = {"plan": PLAN_POLICY, "revised": REVISED_POLICY, "built": BUILT_POLICY, "shed": SHED_POLICY,
-               "reach": REACH_POLICY, "room": ROOM_POLICY}
+               "reach": REACH_POLICY, "room": ROOM_POLICY, "live": LIVE_POLICY}
 DEFAULT_POLICY = BUILT_POLICY
 
 
@@ -1038,9 +1042,19 @@ class Core:
                 usable = engine.half_seen(c, HALF_SEEN_MERGE) >= packet.half_end
             else:
                 usable = False
+            if usable and policy.place_ahead and not stalled:
+                usable = self.older_candidates(packet) >= policy.place_ahead
             if usable and (pick is None or packet.timestamp < pick.timestamp):
                 pick = packet
         self.hold = pick
+
+    def older_candidates(self, packet):
+        """Candidates of the second merge older than a head, which win before it."""
+        older = [q for q in self.cand_run if q is not None and q.timestamp < packet.timestamp]
+        for p, fifo in enumerate(self.fifos):
+            if p != packet.port:
+                older += [q for q in (self.cand_fifo[p], fifo.next) if q is not None and q.timestamp < packet.timestamp]
+        return len(older)
 
     def about_to_win(self, c):
         """Port whose head is the oldest candidate while a decision is due next cycle."""
@@ -1225,6 +1239,11 @@ class Core:
     def wants_conversion(self, port, alive):
         if self.policy.convert_when == "credit" or self.stalled():
             return True
+        if self.policy.convert_when == "room":
+            # At once only when the room, arriving packet counted, cannot cover the wait. A
+            # shedding port drops instead, so only a long wait converts.
+            short = FIFO_BEATS - self.engines[port].fill_level(self.cycle) < ROOM_COVER and not self.shedding
+            return alive >= CREDITS and (self.credit_out >= HELD_CYCLES or short)
 
         # A single refused beat does not count, because a converted packet leaves at the copy rate.
         urgent = self.engines[port].level() > WATERMARK
@@ -1663,6 +1682,20 @@ def case_steady_64b(policy, length=6000, seed=1):
     return core, windows, {}
 
 
+def refusing_ready(cycle, core):
+    return cycle % 20 != 19
+
+
+def case_refusals(policy, length=6000, seed=1):
+    # Continuing overload with the writer refusing one beat in twenty
+    count = rx_cycles_for(length) // 4
+    traffic = [port_schedule([64] * count) for _ in range(NUM_PORTS)]
+    core = Core(traffic, refusing_ready, policy).run()
+    first = core.departures[0].first_accept
+    windows = [("overload_refusals_egress_beats_per_cycle", first, core.traffic_end(), True)]
+    return core, windows, {}
+
+
 def case_imix(policy, length=9000, seed=1):
     rng = random.Random(seed)
     traffic = [port_schedule(imix_lengths(rng, rx_cycles_for(length))) for _ in range(NUM_PORTS)]
@@ -1781,6 +1814,30 @@ def case_busy_burst(policy, length=1000, seed=1, load=0.9, lengths=(64, 594, 64,
     return core, windows, extra
 
 
+E2_BURST_PACKETS = 24        # 64 B packets behind the 1,518 B one that the spill takes without a drop
+BUSY_BURST_PACKETS = 8       # the same after 1,000 cycles of a busy egress
+
+
+def case_e2_burst(policy, length=None, seed=1, count=E2_BURST_PACKETS, busy=False):
+    # Four ports start a 1,518 B packet together, then back-to-back 64 B packets
+    traffic = []
+    for port in range(NUM_PORTS):
+        schedule = []
+        if busy:
+            lengths = (64, 594, 64, 1518, 64, 594)
+            schedule = busy_schedule(lengths[port:] + lengths[:port], 0.9, rx_cycles_for(1000))
+        schedule += port_schedule([1518] + [64] * count)
+        traffic.append(schedule)
+    core = Core(traffic, always_ready, policy, phases=[0, 1, 2, 3]).run()
+    first = core.departures[0].first_accept
+    windows = [("e2_burst_egress_beats_per_cycle", first, core.traffic_end(), False)]
+    return core, windows, {"64 B packets behind the long one": count}
+
+
+def case_busy_e2_burst(policy, length=None, seed=1):
+    return case_e2_burst(policy, count=BUSY_BURST_PACKETS, busy=True)
+
+
 CASES = {
     "steady_64b": case_steady_64b,
     "imix": case_imix,
@@ -1789,6 +1846,9 @@ CASES = {
     "long_burst": case_long_burst,
     "long_waits": case_long_waits,
     "busy_burst": case_busy_burst,
+    "refusals": case_refusals,
+    "e2_burst": case_e2_burst,
+    "busy_e2_burst": case_busy_e2_burst,
 }
 
 

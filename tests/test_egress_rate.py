@@ -331,3 +331,61 @@ def test_room_set_order_and_store(case):
     assert findings["store_mismatch"] == 0
     assert findings["store_overwrite"] == 0
     assert findings["half_done_wrap"] == 0
+
+
+# -----------------------------------------------------------------------------
+# Live-rate set: shedding in continuing overload, built in the RTL
+# -----------------------------------------------------------------------------
+
+LIVE_WINDOWS = OVERLOAD_WINDOWS[:2] + [("refusals", "overload_refusals_egress_beats_per_cycle")]
+
+
+@pytest.mark.parametrize("case, label", LIVE_WINDOWS)
+def test_live_set_holds_one_beat_a_cycle(case, label):
+    figure = window(run(case, policy=rate.LIVE_POLICY), label)
+    assert figure["beats"] == figure["ready"]
+
+
+@missed("one port's run of 64 B wins outlasts its half copies, and packets placed before shedding "
+        "starts win before their whole copy ends")
+def test_live_set_holds_one_beat_a_cycle_with_one_fast_port():
+    figure = window(run("mixed", policy=rate.LIVE_POLICY), "steady_one_port_egress_beats_per_cycle")
+    assert figure["beats"] == figure["ready"]
+
+
+@pytest.mark.parametrize("seed", range(1, 7))
+def test_live_set_drain_is_exact(seed):
+    figure = window(run("imix", seed, policy=rate.LIVE_POLICY), "egress_beats_per_cycle")
+    assert figure["beats"] == figure["ready"]
+
+
+@pytest.mark.parametrize("case", ["e2_burst", "busy_e2_burst", "long_waits"])
+def test_live_set_takes_the_burst_without_a_drop(case):
+    assert run(case, policy=rate.LIVE_POLICY)["drops"] == 0
+
+
+def test_live_set_longer_burst_drops():
+    result = rate.run_case("e2_burst", rate.LIVE_POLICY, count=rate.E2_BURST_PACKETS + 8)
+    assert result["drops"] > 0
+
+
+@missed("the spill's placements and run departures share the banks with the live stream, so the burst "
+        "leaves at 0.97 beats a cycle")
+def test_live_set_burst_leaves_at_one_beat_a_cycle():
+    figure = window(run("e2_burst", policy=rate.LIVE_POLICY), "e2_burst_egress_beats_per_cycle")
+    assert figure["beats"] == figure["ready"]
+
+
+def test_live_set_refusals_convert_nothing():
+    assert run("refusals", policy=rate.LIVE_POLICY)["core"].counts["conversions"] == 0
+
+
+@pytest.mark.parametrize("case", sorted(rate.CASES))
+def test_live_set_order_and_store(case):
+    result = run(case, policy=rate.LIVE_POLICY)
+    assert result["violations"] == 0
+    assert result["over_distance"] == 0
+    findings = result["core"].findings
+    assert findings["store_mismatch"] == 0
+    assert findings["store_overwrite"] == 0
+    assert findings["half_done_wrap"] == 0
