@@ -9,10 +9,11 @@ Okavango-MB release notes
 1 Release 1.0
 =============
 
-Release 1.0 is tagged ``v1.0``. Its views are built from the whole sign-off
-run signoff_6, a ``make signoff`` from a clean checkout of commit c8f39b8. The
-tagged commit differs from c8f39b8 only in documents, run records and the
-cycle model with its tests, none of which the build or the sign-off reads.
+Release 1.0 is commit 394b39e, also tagged ``v1.0`` where the repository
+carries its tags. Its views are built from the whole sign-off run signoff_6, a
+``make signoff`` from a clean checkout of commit c8f39b8. Commit 394b39e
+differs from c8f39b8 only in documents, run records and the cycle model with
+its tests, none of which the build or the sign-off reads.
 
 The release is not signed off. signoff_6 ended in SIGNOFF OPEN, with 27
 checks passed and the overload goals open. The egress carries one beat a
