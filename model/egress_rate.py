@@ -100,6 +100,11 @@ class Policy:
     read_urgency: str = "fill"         # whole copy first at the read port from the "fill" level or the "committed" one
     walker_share: int = 0              # with whole copies first, the walker still reads one cycle in this many (0 never)
     place_ahead: int = 0               # with tx_tready high, older candidates a head needs before it is placed (0 any)
+    shed_low: str = "pressed"          # a tx_tready-low cycle is "pressed"; "place": pressed, and a head may be
+                                       # placed while shedding once tx_tready has been low for shed_hold cycles;
+                                       # or "neutral": not pressed, and shedding ends after shed_hold low cycles
+    shed_hold: int = 2                 # shed_low "place" or "neutral": low cycles in a row
+    shed_level: str = "fill"           # level that shed_mark is compared with: "fill" or "committed"
 
 
 # Policy sets
@@ -115,7 +120,8 @@ REACH_POLICY = replace(SHED_POLICY, takeover_at="reach", takeover_margin=8, writ
                        sending_writes_first=True)
 ROOM_POLICY = replace(BUILT_POLICY, level_from="written", takeover_at="reach", takeover_margin=8,
                       write_order="free", buffer_beats=4)
-LIVE_POLICY = replace(SHED_POLICY, shed_mark=64, shed_cycles=128, convert_when="room", whole_over_half="always")
+LIVE_POLICY = replace(SHED_POLICY, shed_mark=64, shed_cycles=128, convert_when="room", whole_over_half="always",
+                      shed_low="place", shed_hold=2)
 POLICY_SETS = {"plan": PLAN_POLICY, "revised": REVISED_POLICY, "built": BUILT_POLICY, "shed": SHED_POLICY,
                "reach": REACH_POLICY, "room": ROOM_POLICY, "live": LIVE_POLICY}
 DEFAULT_POLICY = BUILT_POLICY
@@ -1019,7 +1025,7 @@ class Core:
                 return
         if not self.spill_mode:
             return
-        if self.shedding and not stalled:
+        if self.shedding and not stalled and not (policy.shed_low == "place" and self.low_count >= policy.shed_hold):
             return
         pick = None
         for p in range(NUM_PORTS):
@@ -1406,8 +1412,21 @@ class Core:
             return
         over = any(e.fill_level(c) > WATERMARK for e in self.engines)
         if policy.shed == "pressure":
-            filling = any(e.fill_level(c) > policy.shed_mark for e in self.engines)
-            pressed = not ready or (accepted and filling) or over
+            levels = [e.fill_level(c) if policy.shed_level == "fill" else e.level() for e in self.engines]
+            filling = any(level > policy.shed_mark for level in levels)
+            if policy.shed_low == "neutral" and not ready:
+                if self.low_count + 1 >= policy.shed_hold:
+                    # A held refusal starts a stall: the spill takes packets again, and the count restarts
+                    self.saturated = 0
+                    self.quiet = 0
+                    if self.shedding:
+                        self.shedding = False
+                        self.shed_from.append(("end", c))
+                return
+            if policy.shed_low == "neutral":
+                pressed = (accepted and filling) or over
+            else:
+                pressed = not ready or (accepted and filling) or over
 
         else:
             pressed = accepted
@@ -1834,6 +1853,37 @@ def case_e2_burst(policy, length=None, seed=1, count=E2_BURST_PACKETS, busy=Fals
     return core, windows, {"64 B packets behind the long one": count}
 
 
+class StallBetween:
+    """tx_tready low from one cycle to another."""
+
+    def __init__(self, start, end):
+        self.start = start
+        self.end = end
+
+    def __call__(self, cycle, core):
+        return not self.start <= cycle < self.end
+
+
+def case_stall_in_overload(policy, length=3000, seed=1, start=1000, cycles=300):
+    # Continuing 64 B overload, then a stall: the spill must take packets at once
+    count = rx_cycles_for(length) // 4
+    traffic = [port_schedule([64] * count) for _ in range(NUM_PORTS)]
+    core = Core(traffic, StallBetween(start, start + cycles), policy).run()
+    stall_drops = [packet for ingress in core.ingress for packet in ingress.drops
+                   if start <= packet.drop_cycle < start + cycles]
+    windows = [("stall_in_overload_egress_beats_per_cycle", start + cycles, core.traffic_end(), False)]
+    return core, windows, {"drops in the stall": len(stall_drops)}
+
+
+def case_stall_at_load(policy, length=2000, seed=1, start=200, cycles=200):
+    # Two ports of 1,518 B packets half a packet apart, 73% of the egress, and one stall
+    traffic = [port_schedule([1518] * (length // 130 + 1), [48] + [0] * (length // 130)),
+               port_schedule([1518] * (length // 130 + 1)), [], []]
+    core = Core(traffic, StallBetween(start, start + cycles), policy).run()
+    windows = [("stall_at_load_egress_beats_per_cycle", start + cycles, core.traffic_end(), False)]
+    return core, windows, {}
+
+
 def case_busy_e2_burst(policy, length=None, seed=1):
     return case_e2_burst(policy, count=BUSY_BURST_PACKETS, busy=True)
 
@@ -1849,6 +1899,8 @@ CASES = {
     "refusals": case_refusals,
     "e2_burst": case_e2_burst,
     "busy_e2_burst": case_busy_e2_burst,
+    "stall_in_overload": case_stall_in_overload,
+    "stall_at_load": case_stall_at_load,
 }
 
 

@@ -389,3 +389,27 @@ def test_live_set_order_and_store(case):
     assert findings["store_mismatch"] == 0
     assert findings["store_overwrite"] == 0
     assert findings["half_done_wrap"] == 0
+
+
+def stall_drops_with_room(policy):
+    result = rate.run_case("stall_in_overload", policy)
+    _, with_room = rate.drop_figures(result["core"])
+    return [packet for packet in with_room if 1000 <= packet.drop_cycle < 1300]
+
+
+def test_live_set_places_soon_after_a_stall_starts():
+    # Drops with room in a stall that starts while the spill sheds, against the placement latency
+    held = stall_drops_with_room(rate.replace(rate.LIVE_POLICY, shed_low="pressed"))
+    assert len(stall_drops_with_room(rate.LIVE_POLICY)) < len(held)
+
+
+@missed("a stall that starts while the spill sheds finds every FIFO full, so packets that start before "
+        "the first placements free room are dropped while the spill has pages")
+def test_live_set_no_drop_with_room_in_a_stall_after_overload():
+    assert not stall_drops_with_room(rate.LIVE_POLICY)
+
+
+@missed("two ports of 1,518 B packets at 73% of the egress drop after a stall of 200 cycles while the "
+        "spill has room, with or without shedding")
+def test_live_set_no_drop_with_room_after_a_stall_at_load():
+    assert run("stall_at_load", policy=rate.LIVE_POLICY)["drops_with_room"] == 0
