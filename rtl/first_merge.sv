@@ -26,6 +26,7 @@ module first_merge
   input  logic [7:0]                               cfg_watermark,
   input  logic [15:0]                              cfg_stall_cycles,
   input  logic                                     tx_tready,
+  input  logic                                     tx_tvalid,
   output logic                                     spill_mode,
   output logic                                     stalled,
 
@@ -124,6 +125,61 @@ module first_merge
     end else begin
       spill_mode <= enter_spill | (spill_mode & ((|run_open) | place_valid));
       stalled    <= stall_now;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Shedding in continuing overload
+  // ---------------------------------------------------------------------------
+
+  // A cycle is pressed when the egress refuses, or accepts a beat while some port
+  // holds beats, or some port is urgent. The terms are taken from registers, so the
+  // state follows the egress one cycle late.
+  logic       tvalid_q;
+  logic       filling_q;
+  logic       over_q;
+  logic       pressed;
+  logic [8:0] pressed_cycles;
+  logic [3:0] quiet_cycles;
+  logic       shedding;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tvalid_q  <= 1'b0;
+      filling_q <= 1'b0;
+      over_q    <= 1'b0;
+    end else begin
+      tvalid_q  <= tx_tvalid;
+      filling_q <= |fifo_level;
+      over_q    <= |urgent;
+    end
+  end
+
+  assign pressed = ~tready_q | (tvalid_q & filling_q) | over_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pressed_cycles <= '0;
+      quiet_cycles   <= '0;
+      shedding       <= 1'b0;
+    end else begin
+      if (!pressed) begin
+        pressed_cycles <= '0;
+      end else if (pressed_cycles != 9'(SHED_CYCLES)) begin
+        pressed_cycles <= pressed_cycles + 9'd1;
+      end
+
+      if (pressed) begin
+        quiet_cycles <= '0;
+      end else if (quiet_cycles != 4'(SHED_QUIET)) begin
+        quiet_cycles <= quiet_cycles + 4'd1;
+      end
+
+      if (shedding) begin
+        shedding <= pressed | (quiet_cycles < 4'(SHED_QUIET - 1));
+      end else begin
+        shedding <= pressed & (pressed_cycles >= 9'(SHED_CYCLES - 1));
+      end
     end
   end
 
@@ -239,9 +295,10 @@ module first_merge
   logic [NUM_PORTS-1:0]     oldest;
 
   // A head waits for its half copy, so that it can still leave live if it wins before
-  // its whole copy ends, unless its port is urgent or the egress is stalled
+  // its whole copy ends, unless its port is urgent or the egress is stalled. While
+  // shedding, only a stall places heads.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_usable
-    assign usable[p]     = spill_mode & seen_valid[p] & (seen_urgent[p] | stalled)
+    assign usable[p]     = spill_mode & seen_valid[p] & (seen_urgent[p] | stalled) & (~shedding | stalled)
                          & ~head_pop[p] & ~pop_last[p] & ~(hold_valid & hold_select[p]);
     // A held pick blocks the second merge only in the cycle in which it is placed. A pick
     // that cannot be placed (no run, no pages) leaves the head free to win directly, since

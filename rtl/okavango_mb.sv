@@ -433,6 +433,7 @@ module okavango_mb
     .cfg_watermark    (core_cfg[7:0]),
     .cfg_stall_cycles (core_cfg[23:8]),
     .tx_tready        (tx_tready),
+    .tx_tvalid        (tx_tvalid),
     .spill_mode       (spill_mode),
     .stalled          (stalled),
     .fifo_win_pop     (fifo_win_pop),

@@ -37,6 +37,12 @@ package okavango_pkg;
   // Prefetch
   localparam int PREFETCH_DEPTH = 4;
 
+  // Shedding in continuing overload
+  // 256 pressed cycles in a row mark the overload as continuing rather than a burst
+  localparam int SHED_CYCLES    = 256;
+  // 8 cycles in a row without pressure show that the egress has caught up
+  localparam int SHED_QUIET     = 8;
+
   // Core descriptor {fifo_start, first_page, port, bytes, ts} and run index
   localparam int DESC_BYTES     = TS_BITS;
   localparam int DESC_PORT      = DESC_BYTES + BYTES_BITS;
