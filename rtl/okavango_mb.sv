@@ -679,7 +679,6 @@ module okavango_mb
     .fifo_next_start  (next_start),
     .fifo_pop         (head_pop),
     .fifo_taken       (head_taken),
-    .fifo_more        (more_visible),
     .order_room       (order_room),
     .winner_wanted    (winner_wanted),
     .winner_take      (winner_take),

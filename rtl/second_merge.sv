@@ -28,7 +28,6 @@ module second_merge
   input  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS-1:0] fifo_next_start,
   input  logic [NUM_PORTS-1:0]                     fifo_pop,
   input  logic [NUM_PORTS-1:0]                     fifo_taken,
-  input  logic [NUM_PORTS-1:0]                     fifo_more,
 
   // Room in the copy engines' order queues
   input  logic [NUM_PORTS-1:0]                     order_room,
@@ -98,10 +97,12 @@ module second_merge
   end
 
   // At the edge that pops a won head, the candidate loads the port's next descriptor,
-  // which the FIFO head shows only from the next cycle on. Any other popped head stays
-  // in the compare as stale, because its timestamp bounds that of the next packet on
-  // the port. A pop that leaves the FIFO without a next descriptor keeps it stale for
-  // one more cycle with the old timestamp, since the head register is empty then.
+  // which the FIFO head shows only from the next cycle on. A head popped by a placement
+  // stays in the compare as stale, because its timestamp bounds that of the next packet
+  // on the port, and without a next descriptor it stays for one more cycle with the old
+  // timestamp, since the head register is empty then. A head popped by a win without a
+  // next descriptor leaves the compare at once: a packet of that port still on its way
+  // to the head register may be overtaken, which the ordering distance allows.
   logic [NUM_PORTS-1:0] cand_fifo_stale;
   logic [NUM_PORTS-1:0] pop_before;
 
@@ -114,9 +115,7 @@ module second_merge
     logic [6:0]                load_beats;
 
     assign take_next = fifo_win_pop[p] & fifo_next_valid[p];
-    // A win that empties the port of visible descriptors leaves nothing to bound,
-    // since a packet committed later is covered by the ordering distance
-    assign pop_kept  = ((fifo_pop[p] & ~fifo_win_pop[p]) | (fifo_win_pop[p] & fifo_more[p])) & ~take_next;
+    assign pop_kept  = fifo_pop[p] & ~fifo_win_pop[p];
 
     assign load_ts    = take_next ? fifo_next_ts[p] : fifo_ts[p];
     assign load_bytes = take_next ? fifo_next_bytes[p] : fifo_bytes[p];
