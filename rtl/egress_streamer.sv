@@ -22,7 +22,7 @@ module egress_streamer
   output logic [FIFO_ADDR_BITS-1:0]                  takeover_tag,
   output logic [NUM_PORTS-1:0]                       convert_req,
   input  logic                                       stalled,
-  input  logic [NUM_PORTS-1:0]                       urgent,
+  input  logic [NUM_PORTS-1:0][7:0]                  fifo_level,
   input  logic [NUM_PORTS-1:0]                       ans_valid,
   input  logic [NUM_PORTS-1:0][1:0]                  ans_kind,
   input  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS-1:0]   ans_tag,
@@ -71,6 +71,22 @@ module egress_streamer
   localparam int RETRY      = 8;
   localparam int HELD_CYCLES = 8;
   localparam int WINNER_HELD_CYCLES = 2;
+
+  // Room that lets a port wait for credit before its live packet is converted. From the
+  // refused beat to the rx side seeing the first pair of the whole copy released, in
+  // core cycles:
+  //   credit seen out                  1
+  //   wait for credit                  HELD_CYCLES
+  //   conversion request register      1
+  //   engine turn, at most             3   (engines convert one port a cycle, in turn)
+  //   answer and entry turned to copy  1
+  //   both beats of the first pair     2   (the pair is released at its second read)
+  //   release pointer to the rx side   4
+  //   rx writes to the level           5
+  // Beats arrive at 8 in 11 core cycles (800 MHz against 1.1 GHz), so 25 cycles bring
+  // 18.2 beats.
+  localparam int CONVERT_CYCLES = 1 + HELD_CYCLES + 1 + 3 + 1 + 2 + 4 + 5;
+  localparam int ROOM_BEATS     = (CONVERT_CYCLES * 8 + 10) / 11;
 
   // Second beat of pair b of a packet at start, and its store slot
   function automatic logic [FIFO_ADDR_BITS-1:0] second_beat(input logic [FIFO_ADDR_BITS-1:0] start,
@@ -219,13 +235,19 @@ module egress_streamer
   logic                  want_winner;
 
   // A conversion is asked for when the egress is stalled, or when credit has been out
-  // for HELD_CYCLES cycles or while the port is short of room. A single refused beat
-  // does not count, since the rest of a converted packet leaves at the copy rate. A
-  // winner that has not started is asked for after two cycles: its FIFO holds the whole
-  // packet, and the level counts no beat of the packet arriving behind it.
-  logic [3:0] held_cycles;
-  logic       held_long;
-  logic       held_short;
+  // for HELD_CYCLES cycles, or at once while the port has less than ROOM_BEATS of room.
+  // A single refused beat does not count, since the rest of a converted packet leaves
+  // at the copy rate. A winner that has not started is asked for after two cycles: its
+  // FIFO holds the whole packet, and the level may not count the packet arriving
+  // behind it.
+  logic [3:0]           held_cycles;
+  logic                 held_long;
+  logic                 held_short;
+  logic [NUM_PORTS-1:0] short_room;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_short_room
+    assign short_room[p] = fifo_level[p] > 8'(FIFO_BEATS - ROOM_BEATS);
+  end
 
   always_ff @(posedge clk) begin
     if (rst || credit) begin
@@ -238,9 +260,9 @@ module egress_streamer
   assign held_long      = held_cycles == 4'(HELD_CYCLES);
   assign held_short     = held_cycles >= 4'(WINNER_HELD_CYCLES);
   assign want_cur       = cur_valid & cur_live
-                        & (stalled | (~credit & (held_long | urgent[cur_port])));
+                        & (stalled | (~credit & (held_long | short_room[cur_port])));
   assign want_winner    = winner_valid & winner_fifo & ~winner_converted
-                        & (stalled | (~credit & (held_short | urgent[winner_port])));
+                        & (stalled | (~credit & (held_short | short_room[winner_port])));
   assign convert_answer = convert_pending & ans_valid[convert_port]
                         & (ans_kind[convert_port] != ANSWER_TAKEOVER);
 

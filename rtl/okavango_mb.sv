@@ -415,7 +415,6 @@ module okavango_mb
   logic [NUM_PORTS-1:0]                  takeover_req;
   logic [FIFO_ADDR_BITS-1:0]             takeover_tag;
   logic [NUM_PORTS-1:0]                  convert_req;
-  logic [NUM_PORTS-1:0]                  urgent;
 
   first_merge #(
     .NUM_RUNS (NUM_RUNS)
@@ -469,11 +468,6 @@ module okavango_mb
   );
 
   assign live_order = live_valid ? NUM_PORTS'(1) << live_port : '0;
-
-  // Ports short of room
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_urgent
-    assign urgent[p] = fifo_level[p*8 +: 8] > core_cfg[7:0];
-  end
 
   // Port numbers of the engine array
   logic [NUM_PORTS*PORT_BITS-1:0] port_ids;
@@ -710,7 +704,7 @@ module okavango_mb
     .takeover_tag    (takeover_tag),
     .convert_req     (convert_req),
     .stalled         (stalled),
-    .urgent          (urgent),
+    .fifo_level      (fifo_level),
     .ans_valid       (ans_valid),
     .ans_kind        (ans_kind),
     .ans_tag         (ans_tag),
