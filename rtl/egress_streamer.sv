@@ -22,6 +22,7 @@ module egress_streamer
   output logic [FIFO_ADDR_BITS-1:0]                  takeover_tag,
   output logic [NUM_PORTS-1:0]                       convert_req,
   input  logic                                       stalled,
+  input  logic                                       shedding,
   input  logic [NUM_PORTS-1:0][7:0]                  fifo_level,
   input  logic [NUM_PORTS-1:0]                       ans_valid,
   input  logic [NUM_PORTS-1:0][1:0]                  ans_kind,
@@ -239,14 +240,16 @@ module egress_streamer
   // A single refused beat does not count, since the rest of a converted packet leaves
   // at the copy rate. A winner that has not started is asked for after two cycles: its
   // FIFO holds the whole packet, and the level may not count the packet arriving
-  // behind it.
+  // behind it. While the first merge sheds, the room test is off, because the ports
+  // then sit near full and drop whole packets by design, and a conversion at every
+  // refused beat would cost the egress its rate.
   logic [3:0]           held_cycles;
   logic                 held_long;
   logic                 held_short;
   logic [NUM_PORTS-1:0] short_room;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_short_room
-    assign short_room[p] = fifo_level[p] > 8'(FIFO_BEATS - ROOM_BEATS);
+    assign short_room[p] = ~shedding & (fifo_level[p] > 8'(FIFO_BEATS - ROOM_BEATS));
   end
 
   always_ff @(posedge clk) begin

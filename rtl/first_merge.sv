@@ -29,6 +29,7 @@ module first_merge
   input  logic                                     tx_tvalid,
   output logic                                     spill_mode,
   output logic                                     stalled,
+  output logic                                     shedding,
 
   // FIFO heads won by the second merge, popped in this cycle
   input  logic [NUM_PORTS-1:0]                     fifo_win_pop,
@@ -141,7 +142,6 @@ module first_merge
   logic       pressed;
   logic [8:0] pressed_cycles;
   logic [3:0] quiet_cycles;
-  logic       shedding;
 
   always_ff @(posedge clk) begin
     if (rst) begin

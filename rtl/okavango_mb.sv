@@ -309,6 +309,7 @@ module okavango_mb
   logic [6:0]                            order_beats;
   logic [FIFO_ADDR_BITS-1:0]             order_start;
   logic                                  stalled;
+  logic                                  shedding;
 
   // Run manager
   logic [NUM_RUNS-1:0]                   run_open;
@@ -435,6 +436,7 @@ module okavango_mb
     .tx_tvalid        (tx_tvalid),
     .spill_mode       (spill_mode),
     .stalled          (stalled),
+    .shedding         (shedding),
     .fifo_win_pop     (fifo_win_pop),
     .run_open         (run_open),
     .run_tail         (run_tail),
@@ -704,6 +706,7 @@ module okavango_mb
     .takeover_tag    (takeover_tag),
     .convert_req     (convert_req),
     .stalled         (stalled),
+    .shedding        (shedding),
     .fifo_level      (fifo_level),
     .ans_valid       (ans_valid),
     .ans_kind        (ans_kind),
