@@ -676,6 +676,8 @@ module okavango_mb
     .fifo_pop         (head_pop),
     .fifo_taken       (head_taken),
     .order_room       (order_room),
+    .tx_tready        (tx_tready),
+    .stalled          (stalled),
     .winner_wanted    (winner_wanted),
     .winner_take      (winner_take),
     .winner_valid     (winner_valid),

@@ -32,6 +32,10 @@ module second_merge
   // Room in the copy engines' order queues
   input  logic [NUM_PORTS-1:0]                     order_room,
 
+  // Egress state, for checks only
+  input  logic                                     tx_tready,
+  input  logic                                     stalled,
+
   // Winner register
   input  logic                                     winner_wanted,
   input  logic                                     winner_take,
@@ -195,13 +199,14 @@ module second_merge
   // head, because that packet still stands among the FIFO heads, marked as taken.
   logic                 run_missing;
   logic [NUM_PORTS-1:0] fifo_blocked;
+  logic                 due;
   logic                 decide;
 
   assign run_missing  = |(run_open & ~cand_run_valid & ~insert_head);
   assign fifo_blocked = fifo_taken | cand_fifo_stale | ~order_room;
 
-  assign decide = (|win) & ~run_missing & ~winner_valid & winner_wanted
-                & ~(|(win[NUM_CANDS-1:NUM_RUNS] & fifo_blocked));
+  assign due    = (|win) & ~run_missing & ~winner_valid & winner_wanted;
+  assign decide = due & ~(|(win[NUM_CANDS-1:NUM_RUNS] & fifo_blocked));
 
   // ---------------------------------------------------------------------------
   // Winner register
@@ -305,6 +310,12 @@ module second_merge
 
   win_pop_is_live : assert property (@(posedge clk) disable iff (rst)
     (|fifo_win_pop) == live_valid);
+
+  // While the egress runs, a decision is never held back only because the oldest head
+  // is being placed
+  placement_never_delays : assert property (@(posedge clk) disable iff (rst)
+    (tx_tready && !stalled && due)
+    |-> !(|(win[NUM_CANDS-1:NUM_RUNS] & fifo_taken & ~cand_fifo_stale & order_room)));
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
     // The popped head is the winner, and its engine still has room for the order
