@@ -309,6 +309,7 @@ module okavango_mb
   logic [6:0]                            order_beats;
   logic [FIFO_ADDR_BITS-1:0]             order_start;
   logic                                  stalled;
+  logic                                  shedding;
 
   // Run manager
   logic [NUM_RUNS-1:0]                   run_open;
@@ -415,7 +416,6 @@ module okavango_mb
   logic [NUM_PORTS-1:0]                  takeover_req;
   logic [FIFO_ADDR_BITS-1:0]             takeover_tag;
   logic [NUM_PORTS-1:0]                  convert_req;
-  logic [NUM_PORTS-1:0]                  urgent;
 
   first_merge #(
     .NUM_RUNS (NUM_RUNS)
@@ -433,8 +433,10 @@ module okavango_mb
     .cfg_watermark    (core_cfg[7:0]),
     .cfg_stall_cycles (core_cfg[23:8]),
     .tx_tready        (tx_tready),
+    .tx_tvalid        (tx_tvalid),
     .spill_mode       (spill_mode),
     .stalled          (stalled),
+    .shedding         (shedding),
     .fifo_win_pop     (fifo_win_pop),
     .run_open         (run_open),
     .run_tail         (run_tail),
@@ -468,11 +470,6 @@ module okavango_mb
   );
 
   assign live_order = live_valid ? NUM_PORTS'(1) << live_port : '0;
-
-  // Ports short of room
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_urgent
-    assign urgent[p] = fifo_level[p*8 +: 8] > core_cfg[7:0];
-  end
 
   // Port numbers of the engine array
   logic [NUM_PORTS*PORT_BITS-1:0] port_ids;
@@ -678,8 +675,9 @@ module okavango_mb
     .fifo_next_start  (next_start),
     .fifo_pop         (head_pop),
     .fifo_taken       (head_taken),
-    .fifo_more        (more_visible),
     .order_room       (order_room),
+    .tx_tready        (tx_tready),
+    .stalled          (stalled),
     .winner_wanted    (winner_wanted),
     .winner_take      (winner_take),
     .winner_valid     (winner_valid),
@@ -710,7 +708,8 @@ module okavango_mb
     .takeover_tag    (takeover_tag),
     .convert_req     (convert_req),
     .stalled         (stalled),
-    .urgent          (urgent),
+    .shedding        (shedding),
+    .fifo_level      (fifo_level),
     .ans_valid       (ans_valid),
     .ans_kind        (ans_kind),
     .ans_tag         (ans_tag),
