@@ -142,8 +142,11 @@ def case_workload():
 
 
 def case_order():
+    """Phase 0 runs under the tx_tready of order_seed4.hex, phase 1 under
+    the run's own random tx_tready."""
     traffic = Traffic("order", 202)
     light_random(traffic, range(4), 3000, phase=0, load=0.2)
+    light_random(traffic, range(4), 3000, phase=1, load=0.2)
     return traffic
 
 
@@ -169,6 +172,10 @@ PAGE_END_LENGTHS = [272, 528, 257, 1040, 264]
 # The overload windows need 4,000 core_clk cycles with tx_tready high, which
 # is 2,910 rx_clk cycles; the traffic runs longer to cover the first commits.
 OVERLOAD_CYCLES = 3100
+
+# With tx_tready low one cycle in twenty, 4,000 cycles with it high need
+# 4,211 core_clk cycles, which is 3,063 rx_clk cycles
+REFUSAL_OVERLOAD_CYCLES = 3300
 
 
 def back_to_back(traffic, port, length, cycles, phase, flags=0):
@@ -196,6 +203,10 @@ def case_back_to_back():
     back_to_back(traffic, 0, 64, OVERLOAD_CYCLES, phase=4, flags=MAY_DROP)
     for port in (1, 2, 3):
         back_to_back(traffic, port, 1518, OVERLOAD_CYCLES, phase=4, flags=MAY_DROP)
+
+    # 64 B overload again, for the window with one refused cycle in twenty
+    for port in range(4):
+        back_to_back(traffic, port, 64, REFUSAL_OVERLOAD_CYCLES, phase=5, flags=MAY_DROP)
     return traffic
 
 
@@ -271,15 +282,51 @@ def step_back(traffic, phase):
                     timestamp=phase_timestamp(phase, offset, 0))
 
 
-def long_burst(traffic, phase, short_count=16):
+def long_burst(traffic, phase, short_count=16, flags=0, start=0):
     """Every port starts a 1,518 B packet at the same edge and follows it
     with 64 B packets back to back. A FIFO cannot hold a port's share, and
     the spill can: 3 long packets take 18 pages and the short ones wait in
     their FIFOs once the reserve is reached, so no packet may be dropped."""
     for port in range(4):
-        traffic.add(port, 1518, phase=phase)
+        gap = start - traffic.clock[port] if traffic.phase[port] == phase else start
+        traffic.add(port, 1518, gap=gap, phase=phase, flags=flags)
         for _ in range(short_count):
-            traffic.add(port, 64)
+            traffic.add(port, 64, flags=flags)
+
+
+# Bursts of the E2 kind: 64 B packets after the long one on each port, one
+# burst that the spill takes whole and one that goes on past it
+E2_SHORT_COUNT = 24
+E2_LONG_SHORT_COUNT = 80
+
+# Four ports at 0.9 of the egress rate for 1,000 core_clk cycles (727 rx_clk
+# cycles), 0.62 of line rate each, then a burst of the E2 kind
+BUSY_CYCLES = 727
+BUSY_LOAD = 0.9 * 2 / (4 * 0.727)
+BUSY_SHORT_COUNT = 16
+
+
+def busy_burst(traffic, phase):
+    """Mixed packets paced so that each port's offered beats stay near
+    BUSY_LOAD of line rate, then the burst on every port at one edge."""
+    for port in range(4):
+        offered = 0
+        start = traffic.random.randrange(16)
+        first = True
+        while True:
+            length = mix_length(traffic.random)
+            if start + model.ingress_beat_count(length) > BUSY_CYCLES:
+                length = 16 * (BUSY_CYCLES - start)
+                if length < 64:
+                    break
+            beats = model.ingress_beat_count(length)
+            gap = start - traffic.clock[port] if not first else start
+            traffic.add(port, length, gap=gap, phase=phase if first else None, flags=MAY_DROP,
+                        jitter=traffic.random.randrange(4))
+            offered += beats
+            start = max(traffic.clock[port], round(offered / BUSY_LOAD))
+            first = False
+    long_burst(traffic, phase, BUSY_SHORT_COUNT, flags=MAY_DROP, start=BUSY_CYCLES)
 
 
 def case_bursts():
@@ -292,6 +339,9 @@ def case_bursts():
     refill_probe(traffic, 6, plug_port=2, long_port=3, count=16)
     step_back(traffic, 7)
     long_burst(traffic, 8)
+    long_burst(traffic, 9, E2_SHORT_COUNT, flags=MAY_DROP)
+    long_burst(traffic, 10, E2_LONG_SHORT_COUNT, flags=MAY_DROP)
+    busy_burst(traffic, 11)
     return traffic
 
 
@@ -340,6 +390,31 @@ def short_refusal(traffic, phase):
     traffic.add(1, 1518, gap=20, phase=phase)
 
 
+# Mixed packets of ports 0 and 3 that fill the spill in a stall, stamped
+# this far ahead so that the two long winners that follow are older
+RESERVE_FILL_CYCLES = 500
+RESERVE_FILL_OFFSET = 1 << 24
+RESERVE_FOLLOW_GAP = 60
+
+
+def reserve_winners(traffic, phase):
+    """Ports 0 and 3 fill the spill to its reserve in phase `phase`. In the
+    next phase X (port 1) and Y (port 2), both 1,518 B and older than every
+    packet in the spill, arrive and win in a row, and a further 1,518 B
+    packet of port 2 arrives while Y is stalled, so that port 2 overflows
+    unless the rest of Y goes into the spill."""
+    for port in (0, 3):
+        first = True
+        while traffic.clock[port] < RESERVE_FILL_CYCLES or first:
+            start = 0 if first else traffic.clock[port]
+            traffic.add(port, mix_length(traffic.random, 0.3), phase=phase if first else None, flags=MAY_DROP,
+                        timestamp=phase_timestamp(phase, RESERVE_FILL_OFFSET, start))
+            first = False
+    traffic.add(1, 1518, phase=phase + 1, timestamp=phase_timestamp(phase, 0, 0))
+    traffic.add(2, 1518, gap=4, phase=phase + 1, timestamp=phase_timestamp(phase, 0, 1))
+    traffic.add(2, 1518, gap=RESERVE_FOLLOW_GAP)
+
+
 def case_long_stall():
     traffic = Traffic("long_stall", 707)
     # Six packets fit one stall: the rest of the first, converted, four placed
@@ -350,6 +425,7 @@ def case_long_stall():
         live_stall(traffic, 1 + 2 * index)
     for index in range(SHORT_REFUSAL_COUNT):
         short_refusal(traffic, 1 + 2 * LIVE_STALL_COUNT + index)
+    reserve_winners(traffic, 1 + 2 * LIVE_STALL_COUNT + SHORT_REFUSAL_COUNT)
     return traffic
 
 
@@ -383,6 +459,38 @@ def live_reset(traffic, phase):
         traffic.add(3, 64, gap=25)
 
 
+# 64 B packets on four ports at line rate, through a reset of one domain
+RESET_OVERLOAD_CYCLES = 700
+RESET_OVERLOAD_SPLIT = 300
+
+
+def overload_64b(traffic, phase, ports, cycles):
+    for port in ports:
+        back_to_back(traffic, port, 64, cycles, phase=phase, flags=MAY_DROP)
+
+
+def rx_overload_reset(traffic, phase):
+    """Ports 0 to 2 run on through the rx reset. Port 3 stops before it, ends
+    its discard with one beat in the next phase and goes on at line rate."""
+    overload_64b(traffic, phase, range(3), RESET_OVERLOAD_CYCLES)
+    overload_64b(traffic, phase, [3], RESET_OVERLOAD_SPLIT)
+    traffic.add(3, 16, phase=phase + 1)
+    back_to_back(traffic, 3, 64, RESET_OVERLOAD_CYCLES - RESET_OVERLOAD_SPLIT, phase=phase + 1, flags=MAY_DROP)
+    tail_traffic(traffic, phase + 2, 3)
+
+
+def cancelled_half_copies(traffic, phase):
+    """A long packet P of port 1 is cut by an rx reset, and then by its 97th
+    beat, and each time a 64 B packet follows at P's FIFO addresses. The
+    other ports end their discard with one beat after the rx reset."""
+    traffic.add(1, 1518, phase=phase)
+    for port in (0, 2, 3):
+        traffic.add(port, 16, phase=phase + 1)
+    traffic.add(1, 64, gap=2, phase=phase + 1)
+    traffic.add(1, 97 * 16, phase=phase + 2)
+    traffic.add(1, 64)
+
+
 def case_reset_rx():
     """Port 3 ends its discard with one beat and then sends its first
     accepted packet back to back, and port 0 does the same after the reset
@@ -401,6 +509,8 @@ def case_reset_rx():
     traffic.add(0, 16, phase=5)
     traffic.add(0, 64)
     tail_traffic(traffic, 6, 3)
+    cancelled_half_copies(traffic, 7)
+    rx_overload_reset(traffic, 10)
     return traffic
 
 
@@ -422,6 +532,8 @@ def case_reset_core():
         for index in range(3):
             traffic.add(port, 64 + 64 * index, gap=40 if index == 0 and port > 0 else 0, phase=5)
     refill_after_reset(traffic, 6)
+    overload_64b(traffic, 7, range(4), RESET_OVERLOAD_CYCLES)
+    tail_traffic(traffic, 8, 3)
     return traffic
 
 
@@ -452,6 +564,9 @@ def case_reset_ahb():
             traffic.add(port, 64, gap=30 + 10 * port, phase=phase)
             traffic.add(port, 64, gap=20)
         traffic.add(0, 256, phase=phase + 1)
+    overload_64b(traffic, 11, range(4), RESET_OVERLOAD_CYCLES)
+    probe_packets(traffic, 12, 2)
+    tail_traffic(traffic, 14, 3)
     return traffic
 
 
