@@ -351,6 +351,44 @@ module okavango_mb_tb;
   endtask
 
   // ===========================================================================
+  // Replayed stimulus
+  // ===========================================================================
+
+  // Clock offsets, start-up reset delays and tx_tready of a recorded run, so
+  // that its traffic meets the block exactly as it did then
+  localparam int MAX_REPLAY_WORDS = 512;
+  localparam int REPLAY_READY_WORD = 6;
+
+  logic [31:0] replay_words [MAX_REPLAY_WORDS];
+  bit          replay_on;
+  int          replay_cycles;
+
+  task automatic load_replay(input string name);
+    string path;
+    path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < MAX_REPLAY_WORDS; i++)
+      replay_words[i] = '0;
+    $readmemh(path, replay_words);
+    replay_cycles = replay_words[0];
+    if (replay_cycles <= 0 || replay_cycles > 32 * (MAX_REPLAY_WORDS - REPLAY_READY_WORD))
+      fail($sformatf("no replay read from %s", path));
+    replay_on = 1'b1;
+  endtask
+
+  // tx_tready stays high after the recording ends
+  function automatic bit replay_ready(input int cycle);
+    if (cycle >= replay_cycles)
+      return 1'b1;
+    return replay_words[REPLAY_READY_WORD + cycle / 32][cycle % 32];
+  endfunction
+
+  // Start-up delay number `index` (0 to 4), in thousandths of a period or
+  // units of 10 ps as the caller scales it
+  function automatic int start_draw(input int index);
+    return replay_on ? int'(replay_words[1 + index]) : int'($urandom_range(999));
+  endfunction
+
+  // ===========================================================================
   // Reset events
   // ===========================================================================
 
@@ -629,14 +667,34 @@ module okavango_mb_tb;
   // Egress sink
   // ===========================================================================
 
-  int  ready_mode;      // 0 low, 1 high, 2 random
-  int  ready_percent;
+  localparam int READY_LOW      = 0;
+  localparam int READY_HIGH     = 1;
+  localparam int READY_RANDOM   = 2;
+  localparam int READY_REPLAY   = 3;
+  localparam int READY_UNTIL    = 4;    // high until ready_stop_id offers its first beat
+  localparam int READY_PERIODIC = 5;    // low in the last cycle of every ready_period
 
+  int  ready_mode;
+  int  ready_percent;
+  int  ready_period;
+  int  ready_stop_id;
+
+  // tx_tready set here is sampled at the next edge, cycle core_cycle + 1
   always @(posedge core_clk) begin
     #(DRIVE_DELAY);
     case (ready_mode)
-      0: tx_tready = 1'b0;
-      1: tx_tready = 1'b1;
+      READY_LOW:      tx_tready = 1'b0;
+      READY_HIGH:     tx_tready = 1'b1;
+      READY_REPLAY:   tx_tready = replay_ready(core_cycle + 1);
+      READY_PERIODIC: tx_tready = ((core_cycle + 1) % ready_period) != 0;
+      READY_UNTIL: begin
+        if (tx_tvalid === 1'b1 && tx_tuser === {2'(pk_port[ready_stop_id]), pk_timestamp[ready_stop_id]}) begin
+          tx_tready  = 1'b0;
+          ready_mode = READY_LOW;
+        end else begin
+          tx_tready = 1'b1;
+        end
+      end
       default: tx_tready = ($urandom_range(99) < ready_percent);
     endcase
   end
@@ -1281,8 +1339,8 @@ module okavango_mb_tb;
 
     fork
       run_core_clock();
-      run_rx_clock($urandom_range(999) * RX_PERIOD / 1000.0);
-      run_hclk($urandom_range(999) * HCLK_PERIOD / 1000.0);
+      run_rx_clock(start_draw(0) * RX_PERIOD / 1000.0);
+      run_hclk(start_draw(1) * HCLK_PERIOD / 1000.0);
     join_none
 
     // Every reset at least its minimum length with all clocks running (the
@@ -1296,14 +1354,14 @@ module okavango_mb_tb;
       bus_edge();
       hresetn = 1'b1;
     end else begin
-      #(HCLK_PERIOD + RESET_MIN_NS + $urandom_range(999) / 100.0);
+      #(HCLK_PERIOD + RESET_MIN_NS + start_draw(2) / 100.0);
       bus_edge();
       hresetn = 1'b1;
-      #($urandom_range(999) / 100.0);
+      #(start_draw(3) / 100.0);
       rx_fall_edge[0] = 0;
       rx_reset_count  = 1;
       release_rx_reset();
-      #($urandom_range(999) / 100.0);
+      #(start_draw(4) / 100.0);
       core_rst_n = 1'b1;
     end
     $asserton;
@@ -1330,6 +1388,8 @@ module okavango_mb_tb;
     core_high = $rtoi(core_period * 500.0) / 1000.0;
     core_low  = core_period - core_high;
     order_distance_ns = ORDER_DISTANCE * core_period;
+    if (test_name == "order")
+      load_replay("order_seed4");
     start_up();
 
     // The last eight run one part of a run above alone
