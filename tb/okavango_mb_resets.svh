@@ -206,6 +206,124 @@
 
     reset_rx_live_phase(4);
     check_counters("after the rx reset during a live stream");
+    cut_packet_phases(7);
+    check_counters("after the packets cut in the middle");
+    rx_overload_reset_phase(10);
+    check_counters("after the rx reset in overload");
+  endtask
+
+  // A long packet P of port 1 arrives into an empty FIFO, so that its half
+  // copy may be made while it arrives. It is cut by an rx reset at beat
+  // CUT_RESET_BEAT, and then, in the next phase but one, by its 97th beat.
+  // Each time a 64 B packet Q follows at P's FIFO addresses, and the
+  // scoreboard checks that Q leaves with exactly its own data.
+  localparam int CUT_RESET_BEAT = 40;
+
+  task automatic cut_packet_phases(input int phase);
+    int cut;
+    int after_reset;
+    int oversize;
+    int after_drop;
+    cut         = first_record(1, phase);
+    after_reset = first_record(1, phase + 1);
+    oversize    = first_record(1, phase + 2);
+    after_drop  = nth_record(1, phase + 2, 1);
+    set_ready(READY_HIGH);
+    core_cycles(10);
+
+    // rx reset in the middle of P
+    set_phase(phase);
+    while (!(driver_busy[1] && driver_id[1] == cut && driver_beat[1] >= CUT_RESET_BEAT))
+      @(posedge rx_clk);
+    assert_rx_reset();
+    #(RESET_MIN_NS);
+    release_rx_reset();
+    phase_at_edge(phase + 1, rx_rise_edge[rx_reset_count - 1], 4);
+    wait_ports_idle(phase + 1, 5000);
+    drain(5000);
+    busy_bound = 1'b1;
+    if (pk_fate[cut] == FATE_LEFT)
+      fail($sformatf("cut packets: %s left, although an rx reset came at its beat %0d", describe(cut), CUT_RESET_BEAT));
+    if (pk_fate[after_reset] != FATE_LEFT)
+      fail($sformatf("cut packets: %s, the first after the rx reset, did not leave", describe(after_reset)));
+    $display("cut packets: rx reset at beat %0d of %s, then %s %s", CUT_RESET_BEAT, describe(cut), describe(after_reset),
+             fate_name(after_reset));
+
+    // P dropped at its 97th beat
+    set_phase(phase + 2);
+    wait_ports_idle(phase + 2, 5000);
+    drain(5000);
+    if (pk_fate[oversize] == FATE_LEFT)
+      fail($sformatf("cut packets: %s left, although it has 97 beats", describe(oversize)));
+    if (pk_fate[after_drop] != FATE_LEFT)
+      fail($sformatf("cut packets: %s, the first after a 97-beat packet, did not leave", describe(after_drop)));
+    $display("cut packets: %s dropped, then %s %s", describe(oversize), describe(after_drop), fate_name(after_drop));
+  endtask
+
+  function automatic string fate_name(input int id);
+    string name;
+    name = (pk_fate[id] == FATE_LEFT) ? "left" : "did not leave";
+    return name;
+  endfunction
+
+  // Counters that a snapshot requested in the first hclk cycle after the
+  // rx reset is released may hold: each last beat sampled since then counts
+  // at most once
+  task automatic snapshot_after_rx_reset(input int release_edge);
+    logic [31:0] data;
+    logic [31:0] counted;
+    int          polls;
+    int          lasts;
+    ahb_write(REG_SNAPSHOT, 32'h1);
+    polls = 0;
+    do begin
+      ahb_read(REG_SNAPSHOT, data);
+      polls++;
+    end while (data[0] !== 1'b0 && polls < 100);
+    if (data[0] !== 1'b0)
+      fail("SNAPSHOT BUSY still set 100 reads after a request in the first cycle after an rx reset");
+    for (int p = 0; p < 4; p++) begin
+      counted = 0;
+      for (int which = 0; which < 3; which++) begin
+        ahb_read(port_register(p, which), data);
+        counted += data;
+      end
+      lasts = 0;
+      for (int i = 0; i < port_record_count[p]; i++)
+        if (pk_expect[port_records[p][i]] != EXPECT_NONE && pk_last_edge[port_records[p][i]] > release_edge)
+          lasts++;
+      if (counted > 32'(lasts))
+        fail($sformatf("port %0d counted %0d packets in a snapshot requested right after the rx reset, with %0d last beats since",
+                       p, counted, lasts));
+    end
+  endtask
+
+  // rx reset alone while four ports overload the egress with 64 B packets.
+  // Ports 0 to 2 run on through it, so a beat arrives in the first rx_clk
+  // cycle after the release, and a snapshot is requested in the first hclk
+  // cycle after it. Port 3 stops before the reset, ends its discard with one
+  // beat at the fourth edge after the release and goes on at line rate. The
+  // short packets of the phase after must all leave.
+  task automatic rx_overload_reset_phase(input int phase);
+    set_ready(READY_HIGH);
+    set_phase(phase);
+    while (port_pending(3, phase))
+      @(posedge rx_clk);
+    rx_cycles(2);
+    random_delay(RX_PERIOD);
+    assert_rx_reset();
+    #(RESET_MIN_NS);
+    release_rx_reset();
+    fork
+      phase_at_edge(phase + 1, rx_rise_edge[rx_reset_count - 1], 4);
+      snapshot_after_rx_reset(rx_rise_edge[rx_reset_count - 1]);
+    join
+    wait_ports_idle(phase + 1, 20000);
+    drain(20000);
+    set_phase(phase + 2);
+    wait_ports_idle(phase + 2, 20000);
+    drain(20000);
+    busy_bound = 1'b1;
   endtask
 
   // An rx reset while the 1,518 B packet W of port 0 leaves live. W and the
@@ -344,6 +462,47 @@
     check_counters("after the core reset during a live stream");
     refill_after_reset_phase(6);
     check_counters("after the stall that follows the core reset");
+    core_overload_reset_phase(7);
+    check_counters("after the core reset in overload");
+  endtask
+
+  // core reset alone while four ports overload the egress with 64 B packets,
+  // which run on through it, and a snapshot requested in the first hclk
+  // cycle after the release. The core captures only after the reset, so the
+  // egress count is one made since. The short packets of the next phase
+  // must all leave.
+  localparam int OVERLOAD_RESET_DELAY = 300;
+
+  task automatic core_overload_reset_phase(input int phase);
+    logic [31:0] data;
+    int          polls;
+    set_ready(READY_HIGH);
+    set_phase(phase);
+    rx_cycles(OVERLOAD_RESET_DELAY);
+    random_delay(core_period);
+    assert_core_reset();
+    #(RESET_MIN_NS);
+    release_core_reset();
+    ahb_write(REG_SNAPSHOT, 32'h1);
+    polls = 0;
+    do begin
+      ahb_read(REG_SNAPSHOT, data);
+      polls++;
+    end while (data[0] !== 1'b0 && polls < 100);
+    if (data[0] !== 1'b0)
+      fail("SNAPSHOT BUSY still set 100 reads after a request in the first cycle after a core reset");
+    ahb_read(REG_EGRESS, data);
+    $display("core reset in overload: EGRESS_PACKETS %0d in the first snapshot, %0d packets left since the release",
+             data, egress_left);
+    if (data > 32'(egress_left))
+      fail($sformatf("EGRESS_PACKETS %0d in a snapshot requested right after a core reset, but only %0d packets left since",
+                     data, egress_left));
+    wait_ports_idle(phase, 20000);
+    drain(20000);
+    set_phase(phase + 1);
+    wait_ports_idle(phase + 1, 20000);
+    drain(20000);
+    busy_bound = 1'b1;
   endtask
 
   // The first stall after a core reset takes its pages from the free pages
@@ -445,6 +604,35 @@
 
     reset_ahb_live_phases(7);
     check_counters("after the AHB resets during live streams");
+    ahb_overload_reset_phase(11);
+    check_counters("after the AHB reset in overload");
+  endtask
+
+  // hresetn alone while four ports overload the egress with 64 B packets:
+  // the egress goes on, a CONFIG write in the first cycle after the release
+  // reads back and applies in the core, and the snapshot copies read 0
+  task automatic ahb_overload_reset_phase(input int phase);
+    int beats_before;
+    int beats_during;
+    set_ready(READY_HIGH);
+    set_phase(phase);
+    rx_cycles(OVERLOAD_RESET_DELAY);
+    beats_before = egress_beats;
+    pulse_ahb_reset(16, 1'b1, CONFIG_NEVER, 32'h0);
+    beats_during = egress_beats - beats_before;
+    $display("hresetn in overload: %0d egress beats during the pulse and the first transfers", beats_during);
+    if (beats_during == 0)
+      fail("hresetn in overload: no egress beat while hresetn was low");
+    expect_read(REG_EGRESS, 32'h0, "EGRESS_PACKETS after hresetn in overload");
+    expect_read(port_register(2, 1), 32'h0, "PORT2_DROPS after hresetn in overload");
+    wait_ports_idle(phase, 20000);
+    drain(20000);
+    stall_probe(1'b0, "CONFIG written in the first cycle after hresetn in overload");
+    ahb_write(REG_CONFIG, CONFIG_DEFAULT);
+    stall_probe(1'b1, "defaults written again after hresetn in overload");
+    set_phase(phase + 3);
+    wait_ports_idle(phase + 3, 20000);
+    drain(20000);
   endtask
 
   // hresetn twice while a 1,518 B packet of port 0 leaves live: the egress

@@ -132,9 +132,41 @@
     if (cycles < OVERLOAD_WINDOW)
       fail($sformatf("%s: the window has %0d cycles with tx_tready high, fewer than %0d", what, cycles, OVERLOAD_WINDOW));
     // The rate is judged against its goal by sign-off, from the FIGURE line
-    if (beats != cycles)
+    if (beats != cycles) begin
       $display("%s: %0d cycles with tx_tready high and no egress beat, the first at core cycle %0d", what, cycles - beats, first_gap);
+      $display("MISS %s %0.4f, below 1.0000", figure, real'(beats) / real'(cycles));
+    end
   endtask
+
+  // Egress beats over the cycles with tx_tready high between two cycles,
+  // printed as a figure and reported as a miss below one beat a cycle
+  task automatic rate_figure(input int from_cycle, input int to_cycle, input string figure, input string what);
+    int beats;
+    int cycles;
+    beats  = 0;
+    cycles = 0;
+    for (int c = from_cycle; c <= to_cycle && c < MAX_CYCLES; c++) begin
+      if (ready_at_cycle[c]) begin
+        cycles++;
+        beats += beat_at_cycle[c];
+      end
+    end
+    $display("%s: %0d beats in %0d cycles with tx_tready high, cycles %0d to %0d", what, beats, cycles, from_cycle, to_cycle);
+    $display("FIGURE %s %0.4f", figure, cycles > 0 ? real'(beats) / real'(cycles) : 0.0);
+    if (cycles == 0)
+      fail($sformatf("%s: no cycle with tx_tready high in the window", what));
+    else if (beats != cycles)
+      $display("MISS %s %0.4f, below 1.0000", figure, real'(beats) / real'(cycles));
+  endtask
+
+  // Drops of all ports since `before`, from a snapshot taken now
+  function automatic int drops_since(input logic [31:0] earlier [4]);
+    int total;
+    total = 0;
+    for (int p = 0; p < 4; p++)
+      total += int'(snap_drops[p] - earlier[p]);
+    return total;
+  endfunction
 
   // ===========================================================================
   // workload: sustained load, stall until the spill is nearly full, drain
@@ -221,15 +253,26 @@
   // order: random traffic and random tx_tready
   // ===========================================================================
 
-  task automatic test_order();
+  // Phase 0 replays the clocks, resets and tx_tready of this run at
+  // simulator seed 4, in which a long packet of port 1 was dropped while
+  // the spill had room; phase 1 runs on the run's own random tx_tready.
+  // Traffic at this load must never drop.
+  task automatic order_pass(input int phase, input string what);
     int percents [6] = '{0, 30, 50, 70, 90, 100};
-    load_case("order");
-    set_ready(2, 50);
-    set_phase(0);
-    while (!ports_idle(0)) begin
+    logic [31:0] drops_before [4];
+    for (int p = 0; p < 4; p++)
+      drops_before[p] = (phase == 0) ? 32'(extra_drops[p]) : snap_drops[p];
+    if (phase == 0)
+      set_ready(READY_REPLAY);
+    else
+      set_ready(READY_RANDOM, 50);
+    set_phase(phase);
+    while (!ports_idle(phase) || phase == 0 && core_cycle < replay_cycles) begin
       int count_before;
-      ready_percent = percents[$urandom_range(5)];
-      ready_mode    = 2;
+      if (phase != 0) begin
+        ready_percent = percents[$urandom_range(5)];
+        ready_mode    = READY_RANDOM;
+      end
       core_cycles($urandom_range(300, 50));
 
       // A snapshot in traffic captures a count between those at the request
@@ -250,7 +293,18 @@
       end
     end
     drain(40000);
-    check_counters("order");
+    check_counters(what);
+    $display("%s: drops %0d %0d %0d %0d since the pass began", what, snap_drops[0] - drops_before[0],
+             snap_drops[1] - drops_before[1], snap_drops[2] - drops_before[2], snap_drops[3] - drops_before[3]);
+    for (int p = 0; p < 4; p++)
+      if (snap_drops[p] != drops_before[p])
+        fail($sformatf("%s: port %0d dropped %0d packets at 0.2 of line rate", what, p, snap_drops[p] - drops_before[p]));
+  endtask
+
+  task automatic test_order();
+    load_case("order");
+    order_pass(0, "order, seed 4 replayed");
+    order_pass(1, "order");
   endtask
 
   // ===========================================================================
@@ -352,6 +406,27 @@
                      longest, ONE_PORT_MIN_RUN));
   endtask
 
+  // The same overload with tx_tready low in one cycle of every
+  // REFUSAL_PERIOD. A single refused beat must not cost the live stream its
+  // rate, so the window counts the cycles with tx_tready high.
+  localparam int REFUSAL_PERIOD = 20;
+
+  task automatic refusal_overload_phase(input int phase);
+    int start;
+    int traffic_end;
+    set_ready(READY_HIGH);
+    core_cycles(10);
+    start = core_cycle;
+    ready_period = REFUSAL_PERIOD;
+    ready_mode   = READY_PERIODIC;
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    traffic_end = core_cycle;
+    drain(20000);
+    overload_window(first_beat_cycle(start, traffic_end), traffic_end, "overload_refusals_egress_beats_per_cycle",
+                    $sformatf("overload of 64 B packets on four ports, tx_tready low one cycle in %0d", REFUSAL_PERIOD));
+  endtask
+
   task automatic test_back_to_back();
     load_case("back_to_back");
     back_to_back_phase(0, 4'b0010, "one run of 64 B packets");
@@ -359,6 +434,7 @@
     steady_overload_phase(2);
     back_to_back_phase(3, 4'b1111, "packets ending one beat into a page");
     steady_one_port_phase(4);
+    refusal_overload_phase(5);
     check_counters("back to back");
   endtask
 
@@ -487,7 +563,92 @@
 
     step_back_phase(7);
     long_burst_phase(8);
+    e2_burst_phase(9, 1'b0);
+    e2_burst_phase(10, 1'b1);
+    busy_burst_phase(11);
     check_counters("bursts");
+  endtask
+
+  // Bursts of the E2 kind from an idle block with tx_tready high: 24 short
+  // packets after each long one fit the spill and none may drop, and 80
+  // go on past it, so that drops are allowed but must be whole and counted.
+  // The egress rate is a figure either way.
+  task automatic e2_burst_phase(input int phase, input bit continuing);
+    int          start;
+    int          traffic_end;
+    int          first;
+    int          last;
+    int          drops;
+    string       name;
+    string       what;
+    logic [31:0] drops_before [4];
+    name = continuing ? "e2_long_burst" : "e2_burst";
+    what = $sformatf("E2 burst of %0d packets of 64 B after each long one", count_in_phase(0, phase) - 1);
+    set_ready(READY_HIGH);
+    core_cycles(10);
+    snapshot();
+    if (snap_status[0] !== 1'b0 || free_pages() != FREE_PAGES_EMPTY)
+      fail($sformatf("%s: STATUS %h before the burst, expected an empty spill out of spill mode", what, snap_status));
+    for (int p = 0; p < 4; p++)
+      drops_before[p] = snap_drops[p];
+    start = core_cycle;
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    traffic_end = core_cycle;
+    drain(20000);
+    snapshot();
+    drops = drops_since(drops_before);
+    first = first_beat_cycle(start, traffic_end);
+    last  = continuing ? traffic_end : last_departure_cycle(phase);
+    rate_figure(first, last, {name, "_egress_beats_per_cycle"}, what);
+    $display("%s: drops %0d %0d %0d %0d, FREE_PAGES %0d after the drain", what, snap_drops[0] - drops_before[0],
+             snap_drops[1] - drops_before[1], snap_drops[2] - drops_before[2], snap_drops[3] - drops_before[3], free_pages());
+    $display("FIGURE %s_drops %0d", name, drops);
+    if (!continuing && drops > 0)
+      fail($sformatf("%s: %0d packets dropped with tx_tready high, although the spill has room for the burst", what, drops));
+  endtask
+
+  function automatic int count_in_phase(input int port, input int phase);
+    int count;
+    count = 0;
+    for (int i = 0; i < port_record_count[port]; i++)
+      if (pk_phase[port_records[port][i]] == phase)
+        count++;
+    return count;
+  endfunction
+
+  // Four ports keep the egress at about 0.9 of its rate for BUSY_CYCLES core
+  // cycles with mixed lengths, then start the E2 burst of 16 short packets
+  // together. The spill has room for the burst, so none may drop.
+  localparam int BUSY_CYCLES = 1000;
+
+  task automatic busy_burst_phase(input int phase);
+    int          start;
+    int          first;
+    int          busy_beats;
+    int          drops;
+    logic [31:0] drops_before [4];
+    set_ready(READY_HIGH);
+    core_cycles(10);
+    snapshot();
+    for (int p = 0; p < 4; p++)
+      drops_before[p] = snap_drops[p];
+    start = core_cycle;
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    drain(20000);
+    snapshot();
+    drops = drops_since(drops_before);
+    first = first_beat_cycle(start, core_cycle);
+    busy_beats = 0;
+    for (int c = first; c < first + BUSY_CYCLES && c < MAX_CYCLES; c++)
+      busy_beats += beat_at_cycle[c];
+    $display("busy burst: %0d egress beats in the first %0d cycles, drops %0d %0d %0d %0d", busy_beats, BUSY_CYCLES,
+             snap_drops[0] - drops_before[0], snap_drops[1] - drops_before[1], snap_drops[2] - drops_before[2],
+             snap_drops[3] - drops_before[3]);
+    $display("FIGURE busy_burst_drops %0d", drops);
+    if (drops > 0)
+      fail($sformatf("busy burst: %0d packets dropped, although the spill has room for the burst", drops));
   endtask
 
   // Every port starts a 1,518 B packet together, followed by 64 B packets,
@@ -561,6 +722,111 @@
     check_counters("live stalls");
     short_refusal_phases(1 + 2 * LIVE_STALL_COUNT);
     check_counters("short refusals");
+    reserve_winners_phase(3 + 2 * LIVE_STALL_COUNT);
+    check_counters("long winners at the reserve");
+  endtask
+
+  // ===========================================================================
+  // Two long live winners with the spill at its reserve
+  // ===========================================================================
+
+  // A drop is a drop with room when the snapshot after it still shows at
+  // least `room` free pages. Pages are only taken while tx_tready is low, so
+  // that snapshot shows the fewest free pages since the one before.
+  task automatic check_drops_with_room(inout logic [31:0] drops_before [4], input int room, input string what);
+    for (int p = 0; p < 4; p++) begin
+      if (snap_drops[p] != drops_before[p] && free_pages() >= room)
+        fail($sformatf("%s: port %0d dropped %0d packets while FREE_PAGES stayed at %0d or more", what, p,
+                       snap_drops[p] - drops_before[p], free_pages()));
+      drops_before[p] = snap_drops[p];
+    end
+  endtask
+
+  // Ports 0 and 3 fill the spill with mixed packets in a stall until a
+  // snapshot shows no room for a placement. X (port 1) and Y (port 2), both
+  // 1,518 B and older than every packet in the spill, then arrive and win
+  // in a row with tx_tready high, and tx_tready falls when Y offers its
+  // first beat and stays low for RESERVE_STALL_CYCLES. The next packet of
+  // port 2 arrives meanwhile and fits its FIFO only if the rest of Y goes
+  // into the spill, which the reserve must still allow.
+  localparam int RESERVE_STALL_CYCLES = 600;
+  localparam int RESERVE_POLL_CYCLES  = 100;
+
+  task automatic reserve_winners_phase(input int phase);
+    int          first_x;
+    int          first_y;
+    int          polls;
+    int          fewest;
+    int          at_refusal;
+    int          stall_start;
+    int          index_x;
+    logic [31:0] drops_before [4];
+    first_x = first_record(1, phase + 1);
+    first_y = first_record(2, phase + 1);
+
+    set_ready(READY_HIGH);
+    core_cycles(10);
+    snapshot();
+    if (snap_status[0] !== 1'b0 || free_pages() != FREE_PAGES_EMPTY)
+      fail($sformatf("reserve winners: STATUS %h before the traffic, expected an empty spill out of spill mode", snap_status));
+    for (int p = 0; p < 4; p++)
+      drops_before[p] = snap_drops[p];
+
+    // Fill in a stall
+    set_ready(READY_LOW);
+    set_phase(phase);
+    polls = 0;
+    do begin
+      core_cycles(RESERVE_POLL_CYCLES);
+      snapshot();
+      check_drops_with_room(drops_before, RESERVE_PAGES + LARGEST_PAGES, "reserve winners, fill");
+      polls++;
+    end while ((!ports_idle(phase) || free_pages() >= RESERVE_PAGES + LARGEST_PAGES) && polls < 40);
+    $display("reserve winners: FREE_PAGES %0d after the fill, drops %0d %0d %0d %0d", free_pages(),
+             snap_drops[0], snap_drops[1], snap_drops[2], snap_drops[3]);
+    if (free_pages() >= RESERVE_PAGES + LARGEST_PAGES)
+      fail($sformatf("reserve winners: FREE_PAGES %0d after the fill, so the spill never reached its reserve", free_pages()));
+
+    at_refusal = free_pages();
+    if (at_refusal < LARGEST_PAGES)
+      fail($sformatf("reserve winners: FREE_PAGES %0d after the fill, too few for the rest of Y", at_refusal));
+
+    // X and Y commit while the egress is still stalled, and tx_tready rises
+    // before the next packet of port 2 arrives
+    set_phase(phase + 1);
+    wait_sent(first_y, 2000);
+    ready_stop_id = first_y;
+    set_ready(READY_UNTIL);
+    wait (ready_mode == READY_LOW || pk_fate[first_y] == FATE_LEFT);
+    stall_start = core_cycle;
+    if (beats_taken(first_y) != 0)
+      fail($sformatf("reserve winners: %0d beats of %s taken before tx_tready fell", beats_taken(first_y), describe(first_y)));
+    if (pk_fate[first_x] != FATE_LEFT)
+      fail($sformatf("reserve winners: %s had not left when Y offered its first beat", describe(first_x)));
+
+    // No drop while the spill has room for the rest of Y
+    fewest = free_pages();
+    while (core_cycle < stall_start + RESERVE_STALL_CYCLES) begin
+      core_cycles(RESERVE_POLL_CYCLES);
+      snapshot();
+      check_drops_with_room(drops_before, LARGEST_PAGES, "reserve winners, stall at Y");
+      if (free_pages() < fewest)
+        fewest = free_pages();
+    end
+    $display("reserve winners: FREE_PAGES %0d before X and Y, %0d at the fewest during the %0d-cycle stall at Y's first beat",
+             at_refusal, fewest, RESERVE_STALL_CYCLES);
+    drain(20000);
+
+    // Data and order are checked by the scoreboard; X and Y must be the
+    // first two departures of the phase, one after the other
+    index_x = -1;
+    for (int j = 0; j < departure_count; j++)
+      if (departure_id[j] == first_x)
+        index_x = j;
+    if (index_x < 0 || index_x + 1 >= departure_count || departure_id[index_x + 1] != first_y)
+      fail("reserve winners: X and Y did not leave one right after the other");
+    $display("reserve winners: %s and %s left in a row, Y in %0d cycles from its first beat", describe(first_x),
+             describe(first_y), pk_last_cycle[first_y] - pk_first_cycle[first_y] + 1);
   endtask
 
   // ===========================================================================
