@@ -134,10 +134,12 @@ module first_merge
   // ---------------------------------------------------------------------------
 
   // A cycle is pressed when the egress refuses, or accepts a beat while some port
-  // holds beats, or some port is urgent. The terms are taken from registers, so the
+  // holds more than SHED_MARK beats, or some port is urgent. The terms are taken from registers, so the
   // state follows the egress one cycle late.
-  logic       tvalid_q;
-  logic       filling_q;
+  logic                 tvalid_q;
+  logic [NUM_PORTS-1:0] filling;
+  logic                 filling_q;
+  logic                 refusal_held;
   logic       over_q;
   logic       pressed;
   logic [8:0] pressed_cycles;
@@ -150,12 +152,26 @@ module first_merge
       over_q    <= 1'b0;
     end else begin
       tvalid_q  <= tx_tvalid;
-      filling_q <= |fifo_level;
+      filling_q <= |filling;
       over_q    <= |urgent;
     end
   end
 
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_filling
+    assign filling[p] = fifo_level[p] > 8'(SHED_MARK);
+  end
+
   assign pressed = ~tready_q | (tvalid_q & filling_q) | over_q;
+
+  // A refusal held for SHED_HOLD cycles starts a stall, and the spill takes
+  // heads again at once while the FIFOs are still full from the overload
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refusal_held <= 1'b0;
+    end else begin
+      refusal_held <= ~tready_q & (stall_low >= 16'(SHED_HOLD - 1));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -296,9 +312,9 @@ module first_merge
 
   // A head waits for its half copy, so that it can still leave live if it wins before
   // its whole copy ends, unless its port is urgent or the egress is stalled. While
-  // shedding, only a stall places heads.
+  // shedding, only a held refusal or a stall places heads.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_usable
-    assign usable[p]     = spill_mode & seen_valid[p] & (seen_urgent[p] | stalled) & (~shedding | stalled)
+    assign usable[p]     = spill_mode & seen_valid[p] & (seen_urgent[p] | stalled) & (~shedding | refusal_held | stalled)
                          & ~head_pop[p] & ~pop_last[p] & ~(hold_valid & hold_select[p]);
     // A held pick blocks the second merge only in the cycle in which it is placed. A pick
     // that cannot be placed (no run, no pages) leaves the head free to win directly, since

@@ -747,6 +747,6 @@ module okavango_mb
   );
 
   // Status word as the STATUS register lays it out
-  assign core_status = {max_refill, 4'b0, max_open_runs, 1'b0, free_pages, open_runs, 3'b0, spill_mode};
+  assign core_status = {max_refill, 4'b0, max_open_runs, 1'b0, free_pages, open_runs, 2'b0, shedding, spill_mode};
 
 endmodule

@@ -38,10 +38,14 @@ package okavango_pkg;
   localparam int PREFETCH_DEPTH = 4;
 
   // Shedding in continuing overload
-  // 256 pressed cycles in a row mark the overload as continuing rather than a burst
-  localparam int SHED_CYCLES    = 256;
+  // 128 pressed cycles in a row mark the overload as continuing rather than a burst
+  localparam int SHED_CYCLES    = 128;
   // 8 cycles in a row without pressure show that the egress has caught up
   localparam int SHED_QUIET     = 8;
+  // An accepted beat counts as pressure only while a port holds more than this
+  localparam int SHED_MARK      = 64;
+  // Refused cycles in a row that let a shedding first merge place heads again
+  localparam int SHED_HOLD      = 2;
 
   // Core descriptor {fifo_start, first_page, port, bytes, ts} and run index
   localparam int DESC_BYTES     = TS_BITS;

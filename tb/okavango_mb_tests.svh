@@ -930,10 +930,10 @@
 
   // Packet P of port 1 leaves live at one beat a cycle, and tx_tready falls
   // for REFUSAL_CYCLES cycles, fewer than STALL_CYCLES and than the 8 cycles
-  // without credit. The rest of P is then copied whole only if its port holds
-  // more than WATERMARK beats, and that copy reserves spill pages until the
-  // streamer has read them. WATERMARK is lowered only once P has won, so that
-  // no packet of the phase is placed into a run.
+  // without credit. The rest of P would be copied whole only if its port were
+  // short of room for the wait, and P stays live whether or not its port holds
+  // more than WATERMARK beats. WATERMARK is lowered only once P has won, so
+  // that no packet of the phase is placed into a run.
   localparam int          REFUSAL_CYCLES  = 4;
   localparam int          REFUSAL_LATEST  = 30;
   localparam logic [31:0] CONFIG_LOW_MARK = 32'h0000_2010;
@@ -977,7 +977,7 @@
 
   task automatic short_refusal_phases(input int first_phase);
     short_refusal_phase(first_phase, CONFIG_DEFAULT, 1'b0);
-    short_refusal_phase(first_phase + 1, CONFIG_LOW_MARK, 1'b1);
+    short_refusal_phase(first_phase + 1, CONFIG_LOW_MARK, 1'b0);
   endtask
 
   task automatic test_live_stall();
