@@ -133,11 +133,14 @@ module okavango_mb
   logic [NUM_PORTS-1:0]                  walk_valid;
   logic [NUM_PORTS*BYTES_BITS-1:0]       walk_bytes;
   logic [NUM_PORTS*FIFO_ADDR_BITS-1:0]   walk_start;
+  logic [NUM_PORTS*DROP_BITS-1:0]        walk_epoch;
   logic [NUM_PORTS-1:0]                  read_enable;
   logic [NUM_PORTS*FIFO_ADDR_BITS-1:0]   read_address;
   logic [NUM_PORTS*BEAT_BITS-1:0]        beat_data;
   logic [NUM_PORTS*(FIFO_ADDR_BITS+1)-1:0] release_pointer;
   logic [NUM_PORTS*8-1:0]                fifo_level;
+  logic [NUM_PORTS*(FIFO_ADDR_BITS+1)-1:0] written_pointer;
+  logic [NUM_PORTS*DROP_BITS-1:0]        written_drops;
 
   ingress_port u_ingress [NUM_PORTS-1:0] (
     .clk           (rx_clk),
@@ -190,11 +193,14 @@ module okavango_mb
     .walk_valid    (walk_valid),
     .walk_bytes    (walk_bytes),
     .walk_start    (walk_start),
+    .walk_epoch    (walk_epoch),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .beat_rdata    (beat_data),
     .release_pointer (release_pointer),
-    .level         (fifo_level)
+    .level         (fifo_level),
+    .written_pointer (written_pointer),
+    .written_drops (written_drops)
   );
 
   // ---------------------------------------------------------------------------

@@ -22,6 +22,7 @@ package okavango_pkg;
   localparam int FIFO_ADDR_BITS = 7;
   localparam int DESC_ENTRIES   = 32;
   localparam int DESC_ADDR_BITS = 5;
+  localparam int DROP_BITS      = 4;
 
   // Spill buffer
   localparam int SPILL_BANKS    = 4;

@@ -36,11 +36,14 @@ module port_fifo
   output logic                       walk_valid,
   output logic [BYTES_BITS-1:0]      walk_bytes,
   output logic [FIFO_ADDR_BITS-1:0]  walk_start,
+  output logic [DROP_BITS-1:0]       walk_epoch,
   input  logic                       read_enable,
   input  logic [FIFO_ADDR_BITS-1:0]  read_address,
   output logic [BEAT_BITS-1:0]       beat_rdata,
   input  logic [FIFO_ADDR_BITS:0]    release_pointer,
-  output logic [7:0]                 level
+  output logic [7:0]                 level,
+  output logic [FIFO_ADDR_BITS:0]    written_pointer,
+  output logic [DROP_BITS-1:0]       written_drops
 );
 
   localparam int DATA_PTR_BITS = FIFO_ADDR_BITS + 1;
@@ -120,6 +123,22 @@ module port_fifo
     end
   end
 
+  // Drop count
+  // Steps at every rollback that discards written beats. Only the flush
+  // clears it, so it runs on through an rx reset.
+  logic                 discard;
+  logic [DROP_BITS-1:0] drop_count;
+
+  assign discard = rollback & (write_pointer != commit_pointer);
+
+  always_ff @(posedge rx_clk) begin
+    if (flush) begin
+      drop_count <= '0;
+    end else if (discard) begin
+      drop_count <= drop_count + 1'b1;
+    end
+  end
+
   // Descriptor write pointer
   logic [DESC_PTR_BITS-1:0] desc_write;
   logic [DESC_PTR_BITS-1:0] desc_write_next;
@@ -146,6 +165,7 @@ module port_fifo
   logic [TS_BITS-1:0]        entry_ts    [DESC_ENTRIES];
   logic [BYTES_BITS-1:0]     entry_bytes [DESC_ENTRIES];
   logic [FIFO_ADDR_BITS-1:0] entry_start [DESC_ENTRIES];
+  logic [DROP_BITS-1:0]      entry_epoch [DESC_ENTRIES];
 
   for (genvar e = 0; e < DESC_ENTRIES; e++) begin : g_entry
     assign entry_write[e] = commit & (desc_write[DESC_ADDR_BITS-1:0] == DESC_ADDR_BITS'(e));
@@ -160,16 +180,19 @@ module port_fifo
     logic [TS_BITS-1:0]        ts;
     logic [BYTES_BITS-1:0]     bytes;
     logic [FIFO_ADDR_BITS-1:0] start;
+    logic [DROP_BITS-1:0]      epoch;
 
     always_ff @(posedge entry_clk[e]) begin
       ts    <= commit_ts;
       bytes <= commit_bytes;
       start <= commit_pointer[FIFO_ADDR_BITS-1:0];
+      epoch <= drop_count;
     end
 
     assign entry_ts[e]    = ts;
     assign entry_bytes[e] = bytes;
     assign entry_start[e] = start;
+    assign entry_epoch[e] = epoch;
   end
 
   // Read pointers from core_clk
@@ -214,6 +237,43 @@ module port_fifo
   assign used_beats = write_pointer - data_read_rx;
   assign free_beats = 8'(FIFO_BEATS) - 8'(used_beats);
   assign desc_full  = (desc_write ^ desc_read_rx) == {1'b1, {DESC_ADDR_BITS{1'b0}}};
+
+  // Written pointer and drop count to core_clk
+  // Both cross as one bundle, so the core never pairs a written pointer with
+  // another moment's drop count. A new bundle is launched when it differs from
+  // the last one and that one has been acknowledged, and it holds until the
+  // next launch. The acknowledge chain takes no reset: the core holds its
+  // acknowledge low from its reset until the flush is over.
+  logic                     written_request;
+  logic                     written_acknowledge;
+  logic                     written_acknowledge_rx;
+  logic [DATA_PTR_BITS-1:0] launch_written;
+  logic [DROP_BITS-1:0]     launch_drops;
+  logic                     launch;
+
+  sync_bits #(
+    .WIDTH (1)
+  ) u_written_acknowledge_sync (
+    .clk (rx_clk),
+    .rst (1'b0),
+    .d   (written_acknowledge),
+    .q   (written_acknowledge_rx)
+  );
+
+  assign launch = (written_request == written_acknowledge_rx)
+                & ((launch_written != write_pointer) | (launch_drops != drop_count));
+
+  always_ff @(posedge rx_clk) begin
+    if (flush) begin
+      written_request <= 1'b0;
+      launch_written  <= '0;
+      launch_drops    <= '0;
+    end else if (launch) begin
+      written_request <= ~written_request;
+      launch_written  <= write_pointer;
+      launch_drops    <= drop_count;
+    end
+  end
 
   // Data RAMs, low and high half of each beat
   fifo_ram u_ram_low (
@@ -380,6 +440,16 @@ module port_fifo
   assign walk_bytes = (walk_index == walk_index_q) ? walk_bytes_here : walk_bytes_after;
   assign walk_start = entry_start[walk_index[DESC_ADDR_BITS-1:0]];
 
+  logic [DROP_BITS-1:0] walk_epoch_here;
+  logic [DROP_BITS-1:0] walk_epoch_after;
+
+  always_ff @(posedge core_clk) begin
+    walk_epoch_here  <= entry_epoch[walk_index[DESC_ADDR_BITS-1:0]];
+    walk_epoch_after <= entry_epoch[walk_index_after[DESC_ADDR_BITS-1:0]];
+  end
+
+  assign walk_epoch = (walk_index == walk_index_q) ? walk_epoch_here : walk_epoch_after;
+
   // Descriptor entries are freed behind the older of the head and the walker.
   // The walker runs up to 32 entries ahead of the head, and falls behind it
   // only by the few packets popped but not yet consumed.
@@ -408,14 +478,57 @@ module port_fifo
     end
   end
 
-  // Level
-  logic [DATA_PTR_BITS-1:0] held_beats;
+  // Written pointer and drop count from rx_clk
+  // Taken only once the flush handshake is over, so that nothing launched
+  // before a core reset is used after it.
+  logic written_request_core;
+  logic written_load;
 
-  assign held_beats = data_visible - release_pointer;
+  sync_bits #(
+    .WIDTH (1)
+  ) u_written_request_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (written_request),
+    .q   (written_request_core)
+  );
+
+  assign written_load = ready & (written_request_core != written_acknowledge);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      written_acknowledge <= 1'b0;
+    end else if (written_load) begin
+      written_acknowledge <= ~written_acknowledge;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      written_pointer <= '0;
+      written_drops   <= '0;
+    end else if (written_load) begin
+      written_pointer <= launch_written;
+      written_drops   <= launch_drops;
+    end
+  end
+
+  // Level, with the packet being written
+  // The crossed written pointer can lag the committed one, or even the release
+  // pointer, so it counts only while it is ahead of both.
+  logic [DATA_PTR_BITS-1:0] held_beats;
+  logic [DATA_PTR_BITS-1:0] written_beats;
+  logic                     written_ahead;
+
+  assign held_beats    = data_visible - release_pointer;
+  assign written_beats = written_pointer - release_pointer;
+  assign written_ahead = (written_beats <= DATA_PTR_BITS'(FIFO_BEATS)) & (written_beats > held_beats);
 
   always_ff @(posedge core_clk) begin
     if (core_rst | ~ready) begin
       level <= '0;
+    end else if (written_ahead) begin
+      level <= 8'(written_beats);
     end else begin
       level <= 8'(held_beats);
     end
@@ -447,5 +560,18 @@ module port_fifo
     walk_ahead <= DESC_PTR_BITS'(DESC_ENTRIES) || walk_ahead >= DESC_PTR_BITS'(2 * DESC_ENTRIES - 16));
   level_in_range : assert property (@(posedge core_clk) disable iff (core_rst)
     level <= 8'(FIFO_BEATS));
+
+  logic [DROP_BITS-1:0] drop_previous;
+  logic                 discard_previous;
+  logic                 flush_previous;
+
+  always_ff @(posedge rx_clk) begin
+    drop_previous    <= drop_count;
+    discard_previous <= discard;
+    flush_previous   <= flush;
+  end
+
+  drops_only_on_discard : assert property (@(posedge rx_clk) disable iff (flush || flush_previous)
+    drop_count == drop_previous + DROP_BITS'(discard_previous));
 
 endmodule

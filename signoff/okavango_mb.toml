@@ -65,16 +65,23 @@ from   = ["u_config_core.request", "u_config_core.acknowledge", "u_snapshot_core
 reason = "toggle handshake levels of the configuration and snapshot crossings"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_port_fifo[*].written_request", "u_port_fifo[*].written_acknowledge"]
+reason = "toggle request and acknowledge of the written pointer and drop count of each port FIFO, each through its own two-flop synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from   = ["u_core_reset_sync.stage2", "u_port_fifo[*].flush_ack"]
 reason = "the core reset seen in the rx domain and the FIFO flush acknowledge seen in the core domain, each through a synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_port_fifo[*].g_entry[*].ts", "u_port_fifo[*].g_entry[*].bytes", "u_port_fifo[*].g_entry[*].start"]
+from   = ["u_port_fifo[*].g_entry[*].ts", "u_port_fifo[*].g_entry[*].bytes", "u_port_fifo[*].g_entry[*].start",
+          "u_port_fifo[*].g_entry[*].epoch"]
 to     = ["u_port_fifo[*].head_ts", "u_port_fifo[*].head_bytes", "u_port_fifo[*].head_start",
           "u_port_fifo[*].next_ts", "u_port_fifo[*].next_bytes", "u_port_fifo[*].next_start",
-          "u_port_fifo[*].walk_bytes_here", "u_port_fifo[*].walk_bytes_after"]
+          "u_port_fifo[*].walk_bytes_here", "u_port_fifo[*].walk_bytes_after",
+          "u_port_fifo[*].walk_epoch_here", "u_port_fifo[*].walk_epoch_after"]
 reason = "descriptor words, read only behind the synchronized committed pointer"
 
 [[crossing]]
@@ -82,6 +89,12 @@ scheme = "qualified"
 from   = ["u_config_core.launch_data"]
 to     = ["u_config_core.dst_data"]
 reason = "configuration word, held while its request level crosses and loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_port_fifo[*].launch_written", "u_port_fifo[*].launch_drops"]
+to     = ["u_port_fifo[*].written_pointer", "u_port_fifo[*].written_drops"]
+reason = "written pointer and drop count, held from launch until the acknowledge returns and loaded on the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
