@@ -41,6 +41,9 @@ module copy_engine
   input  logic                       walk_valid,
   input  logic [BYTES_BITS-1:0]      walk_bytes,
   input  logic [FIFO_ADDR_BITS-1:0]  walk_start,
+  input  logic [DROP_BITS-1:0]       walk_epoch,
+  input  logic [FIFO_ADDR_BITS:0]    written_pointer,
+  input  logic [DROP_BITS-1:0]       written_drops,
   input  logic [7:0]                 fifo_level,
   output logic                       read_enable,
   output logic [FIFO_ADDR_BITS-1:0]  read_address,
@@ -316,6 +319,8 @@ module copy_engine
 
   // The walker loads one committed descriptor at a time, and walk_index is
   // the next one to load. Pairs behind pos have been consumed and are skipped.
+  // With every visible descriptor walked, it goes on with the arriving packet
+  // from walk_end, below the crossed written pointer.
   logic                  walk_loaded;
   logic [PTR_BITS-1:0]   walk_address;
   logic [PTR_BITS-1:0]   walk_end;
@@ -333,12 +338,33 @@ module copy_engine
   logic [6:0]            walk_beats;
   logic                  walk_read;
 
+  // Early half copies
+  // Pairs are aligned to walk_end and made under the drop count that came with
+  // the written pointer. A new drop count takes the front back to walk_end. The
+  // front stays under 126 beats ahead of pos and of half_done, so that neither
+  // distance can read as a whole FIFO.
+  logic [DROP_BITS-1:0] early_epoch;
+  logic                 early_moved;
+  logic [PTR_BITS-1:0]  early_room;
+  logic [PTR_BITS-1:0]  early_span;
+  logic [PTR_BITS-1:0]  early_lead;
+  logic                 early_pair;
+
+  assign early_moved = written_drops != early_epoch;
+  assign early_room  = written_pointer - walk_address;
+  assign early_span  = walk_address - pos;
+  assign early_lead  = walk_address - half_done;
+  assign early_pair  = ~walk_loaded & ~walk_valid & ~early_moved
+                     & (early_room >= PTR_BITS'(2)) & (early_room <= PTR_BITS'(FIFO_BEATS))
+                     & (early_span < PTR_BITS'(FIFO_BEATS - 2)) & (early_lead < PTR_BITS'(FIFO_BEATS - 2));
+
   assign walk_lead   = pos - walk_address;
   assign walk_tail   = walk_end - pos;
   assign walk_behind = (walk_lead != '0) & (walk_lead <= PTR_BITS'(FIFO_BEATS));
   assign walk_inside = walk_tail <= PTR_BITS'(FIFO_BEATS);
   assign walk_point  = ~walk_behind ? walk_address : (walk_inside ? pos : walk_end);
-  assign walk_pair   = walk_loaded & ~walk_behind & (PTR_BITS'(walk_end - walk_address) >= PTR_BITS'(2));
+  assign walk_pair   = (walk_loaded & ~walk_behind & (PTR_BITS'(walk_end - walk_address) >= PTR_BITS'(2)))
+                     | early_pair;
   // In a stall the banks go to whole copies while the spill takes placements. Once
   // it can take no packet of the longest length, the banks are idle and the walker
   // goes on, so that the packets left in the FIFO can leave live afterwards.
@@ -353,8 +379,32 @@ module copy_engine
   assign walk_load      = walk_valid & (~walk_loaded | walk_done);
   assign walk_beats     = 7'(walk_bytes[BYTES_BITS-1:4]) + 7'(|walk_bytes[3:0]);
 
-  // An unloaded walker keeps walk_address equal to walk_end, the start of the
-  // next packet
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_epoch <= '0;
+    end else begin
+      early_epoch <= written_drops;
+    end
+  end
+
+  // Load of the next descriptor
+  // The rx side may have rewritten an address that an early copy read, after a
+  // drop whose count had not yet crossed. Such a copy is stale, and only the
+  // epoch compare keeps it out: the packet later written there commits under a
+  // newer drop count. Early progress is kept only up to the packet's end, since
+  // the next packet's pairs are aligned to its own start.
+  logic [PTR_BITS-1:0] load_end;
+  logic [PTR_BITS-1:0] early_progress;
+  logic                early_past_end;
+  logic                early_keep;
+  logic [PTR_BITS-1:0] load_address;
+
+  assign load_end       = walk_end + PTR_BITS'(walk_beats);
+  assign early_progress = walk_address - walk_end;
+  assign early_past_end = early_progress > PTR_BITS'(walk_beats);
+  assign early_keep     = ~walk_loaded & ~early_moved & (walk_epoch == early_epoch);
+  assign load_address   = ~early_keep ? walk_end : (early_past_end ? load_end : walk_address);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_loaded  <= 1'b0;
@@ -364,15 +414,35 @@ module copy_engine
     end else if (walk_load) begin
       walk_loaded  <= 1'b1;
       walk_index   <= walk_index + 1'b1;
-      walk_address <= walk_end;
-      walk_end     <= walk_end + PTR_BITS'(walk_beats);
+      walk_address <= load_address;
+      walk_end     <= load_end;
     end else if (walk_done) begin
       walk_loaded  <= 1'b0;
       walk_address <= walk_end;
     end else if (walk_loaded) begin
       walk_address <= walk_following;
+    end else if (early_moved) begin
+      walk_address <= walk_end;
+    end else if (walk_read) begin
+      walk_address <= walk_address + PTR_BITS'(2);
     end
   end
+
+  // Early copies given up
+  // Store writes still buffered beyond the kept progress, or all early ones
+  // when nothing is kept, lose their credit, so their grants never move
+  // half_done. Their slots are written again before half_done reaches them.
+  logic                void_early;
+  logic [PTR_BITS-1:0] void_from;
+
+  assign void_early = ~walk_loaded & (walk_load | early_moved);
+  assign void_from  = (walk_load & early_keep) ? PTR_BITS'(walk_beats) : '0;
+
+  function automatic logic voided(input logic [PTR_BITS-1:0] half);
+    logic [PTR_BITS-1:0] offset;
+    offset = half - walk_end;
+    return void_early & (offset > void_from) & (offset < PTR_BITS'(FIFO_BEATS));
+  endfunction
 
   // Store address of the second beat of the pair
   logic [FIFO_ADDR_BITS-1:0] walk_second;
@@ -655,6 +725,7 @@ module copy_engine
   logic [BUFFER_BEATS-1:0]                buffer_follow;
   logic [BUFFER_BEATS-1:0]                buffer_cross;
   logic [BUFFER_BEATS-1:0][PTR_BITS-1:0]  buffer_half;
+  logic [BUFFER_BEATS-1:0]                buffer_credit;
 
   for (genvar k = 0; k < BUFFER_BEATS; k++) begin : g_buffer
     logic                 entry_load;
@@ -684,6 +755,14 @@ module copy_engine
         buffer_follow[k] <= inflight_follow;
         buffer_cross[k]  <= inflight_cross;
         buffer_half[k]   <= inflight_half;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (entry_load) begin
+        buffer_credit[k] <= ~voided(inflight_half);
+      end else begin
+        buffer_credit[k] <= buffer_credit[k] & ~voided(buffer_half[k]);
       end
     end
   end
@@ -724,8 +803,15 @@ module copy_engine
   // Half copies are done up to each granted store write, and up to the
   // walker whenever no store write is on its way, which covers skipped pairs.
   // The walker keeps skipping while stalled, so that half_done never falls
-  // far enough behind to wrap.
-  logic [1:0] store_count;
+  // far enough behind to wrap. half_done stops at walk_end, since a packet
+  // whose descriptor is not loaded has no half copy yet. The grant of an
+  // early copy of such a packet still shows that every older write is done.
+  logic [1:0]          store_count;
+  logic [PTR_BITS-1:0] granted_half;
+  logic                granted_loaded;
+
+  assign granted_half   = buffer_half[buffer_head];
+  assign granted_loaded = PTR_BITS'(walk_end - granted_half) <= PTR_BITS'(FIFO_BEATS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -738,10 +824,14 @@ module copy_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       half_done <= '0;
-    end else if (write_grant && first_store) begin
-      half_done <= buffer_half[buffer_head];
+    end else if (write_grant && first_store && buffer_credit[buffer_head]) begin
+      if (granted_loaded) begin
+        half_done <= granted_half;
+      end else if (!walk_loaded) begin
+        half_done <= walk_end;
+      end
     end else if (store_count == '0) begin
-      half_done <= walk_address;
+      half_done <= walk_loaded ? walk_address : walk_end;
     end
   end
 
@@ -781,15 +871,22 @@ module copy_engine
     PTR_BITS'(walk_address - half_done) <= PTR_BITS'(FIFO_BEATS));
   half_done_near_pos : assert property (@(posedge clk) disable iff (rst)
     PTR_BITS'(pos - half_done) <= PTR_BITS'(32) || PTR_BITS'(half_done - pos) <= PTR_BITS'(FIFO_BEATS));
+  early_front_below_written : assert property (@(posedge clk) disable iff (rst)
+    (!walk_loaded && !early_moved && walk_address != walk_end)
+    |-> PTR_BITS'(written_pointer - walk_address) <= PTR_BITS'(FIFO_BEATS));
+  half_done_on_loaded : assert property (@(posedge clk) disable iff (rst)
+    PTR_BITS'(walk_end - half_done) <= PTR_BITS'(FIFO_BEATS));
   grant_when_asked : assert property (@(posedge clk) disable iff (rst)
     write_grant |-> write_req);
   crossing_with_page : assert property (@(posedge clk) disable iff (rst)
     page_cross |-> next_page_valid);
   conversion_with_page : assert property (@(posedge clk) disable iff (rst)
     conv_take |-> first_page_valid && any_live);
+  // A later waiting entry may carry the same start as the first, once the
+  // first has released beats and the FIFO has wrapped behind it
   takeover_in_order : assert property (@(posedge clk) disable iff (rst)
-    (takeover_req && done_count == '0 && !converted_head && !converted_gone)
-    |-> !(|(waiting & ~waiting_first & tag_match)));
+    (takeover_req && done_count == '0 && !converted_head && !converted_gone && |(waiting & tag_match))
+    |-> |(waiting_first & tag_match));
   done_count_bounded : assert property (@(posedge clk) disable iff (rst)
     !(done_add && done_count == '1) && !(take_done && done_count == '0));
 
