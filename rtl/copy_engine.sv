@@ -10,7 +10,6 @@ module copy_engine
   input  logic                       test_mode,
   input  logic [PORT_BITS-1:0]       port_id,
   input  logic                       stalled,
-  input  logic [7:0]                 cfg_watermark,
 
   // Orders, in FIFO pop order
   input  logic                       place_order,
@@ -44,7 +43,6 @@ module copy_engine
   input  logic [DROP_BITS-1:0]       walk_epoch,
   input  logic [FIFO_ADDR_BITS:0]    written_pointer,
   input  logic [DROP_BITS-1:0]       written_drops,
-  input  logic [7:0]                 fifo_level,
   output logic                       read_enable,
   output logic [FIFO_ADDR_BITS-1:0]  read_address,
   input  logic [BEAT_BITS-1:0]       beat_rdata,
@@ -130,17 +128,6 @@ module copy_engine
       live_pending <= 1'b0;
     end else begin
       live_pending <= live_read;
-    end
-  end
-
-  // Urgency, a cycle late
-  logic urgent;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      urgent <= 1'b0;
-    end else begin
-      urgent <= fifo_level > cfg_watermark;
     end
   end
 
@@ -459,9 +446,11 @@ module copy_engine
   // FIFO read port
   // ===========================================================================
 
-  // Read order is the live strobe, the whole copy if urgent, the half copy,
-  // then the whole copy. A takeover holds the whole copy for its cycle, so
-  // that its answer sees the head between reads.
+  // Read order is the live strobe, the whole copy, then the half copy. A
+  // whole copy goes first even for a calm port, because half copies of the
+  // arriving packet would otherwise hold back the release of a placed one.
+  // A takeover holds the whole copy for its cycle, so that its answer sees
+  // the head between reads.
   logic       inflight;
   logic [1:0] buffer_count;
   logic       buffer_room;
@@ -470,8 +459,8 @@ module copy_engine
 
   assign buffer_room = ({1'b0, buffer_count} + 3'(inflight)) < 3'(BUFFER_BEATS);
   assign copy_want   = head_copy & ~takeover_req & buffer_room;
-  assign copy_read   = ~live_pending & copy_want & (urgent | stalled | ~walk_want);
-  assign walk_read   = ~live_pending & walk_want & buffer_room & ~((urgent | stalled) & copy_want);
+  assign copy_read   = ~live_pending & copy_want;
+  assign walk_read   = ~live_pending & walk_want & buffer_room & ~copy_want;
 
   assign read_enable  = live_pending | copy_read | walk_read;
   assign read_address = (live_pending | copy_read) ? beat_address : walk_second;

@@ -136,6 +136,10 @@ module egress_streamer
   logic                       last_pair;
   logic                       page_end;
   logic                       cur_live;
+  logic                       live_ahead;
+  logic                       ahead_valid;
+  logic [PAGE_BITS-1:0]       ahead_page;
+  logic                       ahead_switch;
   logic                       issue;
   logic                       ready_q;
   logic                       credit;
@@ -145,6 +149,11 @@ module egress_streamer
   assign last_pair = remaining <= 7'd2;
   assign page_end  = cur_beat[3:0] == 4'd14;
   assign cur_live  = (cur_beat >= page_until) & (cur_beat < page_from);
+
+  // A run winner taken over streams its first pairs from pages and the rest live.
+  // A conversion made before the stream reaches the live stretch copies that stretch
+  // into new pages, which the stream takes up at the stretch's first pair.
+  assign live_ahead = (cur_beat < page_until) & (page_until < page_from);
   assign credit    = alive < 3'(MAX_ALIVE);
   assign issue     = cur_valid & ready_q & credit & ~(cur_live & convert_pending & (convert_port == cur_port));
 
@@ -262,7 +271,7 @@ module egress_streamer
 
   assign held_long      = held_cycles == 4'(HELD_CYCLES);
   assign held_short     = held_cycles >= 4'(WINNER_HELD_CYCLES);
-  assign want_cur       = cur_valid & cur_live
+  assign want_cur       = cur_valid & (cur_live | live_ahead)
                         & (stalled | (~credit & (held_long | short_room[cur_port])));
   assign want_winner    = winner_valid & winner_fifo & ~winner_converted
                         & (stalled | (~credit & (held_short | short_room[winner_port])));
@@ -353,7 +362,9 @@ module egress_streamer
     end else if (stretch_moved) begin
       ready_d = 1'b0;
     end else if (issue) begin
-      if (next_live) begin
+      if (ahead_switch) begin
+        ready_d = 1'b0;
+      end else if (next_live) begin
         ready_d = live_next_ok & ~port_blocked;
       end else if (page_end) begin
         ready_d = ready_link;
@@ -388,7 +399,8 @@ module egress_streamer
   assign issue_page   = issue & ~cur_live;
   assign issue_live   = issue & cur_live;
   assign leave_page   = issue_page & page_end & ~last_pair;
-  assign convert_free = cur_convert & cur_has_page;
+  assign convert_free = cur_convert & cur_has_page & ~live_ahead;
+  assign ahead_switch = issue_page & ahead_valid & (next_beat == page_until);
 
   // The link of the current page is registered. It is needed only at the page end,
   // which comes at least one cycle after the last beat of the page and its link were
@@ -452,7 +464,9 @@ module egress_streamer
         cur_first <= 1'b0;
         cur_beat  <= next_beat;
         remaining <= next_remaining;
-        if (leave_page) begin
+        if (ahead_switch) begin
+          cur_page <= ahead_page;
+        end else if (leave_page) begin
           cur_page <= link_q;
         end
       end
@@ -462,11 +476,29 @@ module egress_streamer
       end
       if (cur_convert) begin
         page_from    <= cur_answer_beat;
-        cur_page     <= cur_answer_page;
-        cur_has_page <= 1'b1;
         reserved     <= reserved + 4'(cur_answer_pages);
+        if (!live_ahead) begin
+          cur_page     <= cur_answer_page;
+          cur_has_page <= 1'b1;
+        end
       end
       freed <= freed + 4'(page_free);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead_valid <= 1'b0;
+    end else if (winner_take || ahead_switch) begin
+      ahead_valid <= 1'b0;
+    end else if (cur_convert && live_ahead) begin
+      ahead_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cur_convert && live_ahead) begin
+      ahead_page <= cur_answer_page;
     end
   end
 
@@ -534,7 +566,7 @@ module egress_streamer
 
   // A page is freed as the streamer leaves it in a page stretch, at the end of a packet
   // that has one, and when a conversion moves the packet to a new chain
-  assign page_free = (issue_page & (last_pair | page_end))
+  assign page_free = (issue_page & (last_pair | page_end | ahead_switch))
                    | (issue_live & last_pair & cur_has_page)
                    | convert_free;
   assign free_page = cur_page;
@@ -733,6 +765,9 @@ module egress_streamer
 
   live_not_during_convert : assert property (@(posedge clk) disable iff (rst)
     issue_live |-> !(convert_pending && convert_port == cur_port));
+
+  ahead_converted_whole : assert property (@(posedge clk) disable iff (rst)
+    (cur_convert && live_ahead) |-> cur_answer_beat == page_until);
 
   takeover_not_behind : assert property (@(posedge clk) disable iff (rst)
     cur_takeover |-> cur_answer_beat >= cur_beat);

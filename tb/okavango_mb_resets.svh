@@ -524,8 +524,9 @@
   endtask
 
   // A core reset while the 1,518 B packet W of port 0 leaves live. W is cut,
-  // the committed packets behind it are lost, and the packet that port 0
-  // starts 10 ns after the release is the first to leave.
+  // the committed packets behind it are lost, and the first packet to leave
+  // is one that started after the release, such as the one that port 0
+  // starts 10 ns after it. Another port's packet may start there too.
   task automatic reset_core_live_phase(input int phase);
     int live;
     int first;
@@ -552,8 +553,14 @@
     busy_bound = 1'b1;
     if (pk_expect[first] != EXPECT_MUST || pk_start_time[first] >= core_rise_time[core_reset_count - 1] + CORE_RESET_WINDOW + RX_PERIOD)
       fail($sformatf("%s was not sent from the first edge 10 ns after the release as planned", describe(first)));
-    if (departures >= departure_count || departure_id[departures] != first)
-      fail($sformatf("%s was not the first packet to leave after the core reset", describe(first)));
+    if (departures >= departure_count)
+      fail("no packet left after the core reset");
+    else if (pk_start_time[departure_id[departures]] < core_rise_time[core_reset_count - 1])
+      fail($sformatf("%s, which started before the release, was the first packet to leave after the core reset",
+                     describe(departure_id[departures])));
+    else
+      $display("core reset during a live stream: %s was the first packet to leave after the release",
+               describe(departure_id[departures]));
   endtask
 
   task automatic test_reset_core_live();
