@@ -317,7 +317,9 @@ module copy_engine
   logic                  walk_inside;
   logic [PTR_BITS-1:0]   walk_point;
   logic                  walk_pair;
+  logic                  loaded_pair;
   logic                  walk_want;
+  logic                  loaded_read;
   logic [PTR_BITS-1:0]   walk_following;
   logic [PTR_BITS-1:0]   walk_rest;
   logic                  walk_done;
@@ -350,8 +352,8 @@ module copy_engine
   assign walk_behind = (walk_lead != '0) & (walk_lead <= PTR_BITS'(FIFO_BEATS));
   assign walk_inside = walk_tail <= PTR_BITS'(FIFO_BEATS);
   assign walk_point  = ~walk_behind ? walk_address : (walk_inside ? pos : walk_end);
-  assign walk_pair   = (walk_loaded & ~walk_behind & (PTR_BITS'(walk_end - walk_address) >= PTR_BITS'(2)))
-                     | early_pair;
+  assign loaded_pair = walk_loaded & ~walk_behind & (PTR_BITS'(walk_end - walk_address) >= PTR_BITS'(2));
+  assign walk_pair   = loaded_pair | early_pair;
   // In a stall the banks go to whole copies while the spill takes placements. Once
   // it can take no packet of the longest length, the banks are idle and the walker
   // goes on, so that the packets left in the FIFO can leave live afterwards.
@@ -360,7 +362,9 @@ module copy_engine
   assign spill_full  = free_pages < 7'(PAGE_RESERVE + 7);
   assign walk_want   = walk_pair & (~stalled | spill_full);
 
-  assign walk_following = walk_read ? walk_address + PTR_BITS'(2) : walk_point;
+  // The end of a loaded packet counts only loaded reads. An early read needs
+  // an unloaded walker, so the visible-descriptor test stays off this path.
+  assign walk_following = loaded_read ? walk_address + PTR_BITS'(2) : walk_point;
   assign walk_rest      = walk_end - walk_following;
   assign walk_done      = walk_loaded & (walk_rest < PTR_BITS'(2));
   assign walk_load      = walk_valid & (~walk_loaded | walk_done);
@@ -461,6 +465,7 @@ module copy_engine
   assign copy_want   = head_copy & ~takeover_req & buffer_room;
   assign copy_read   = ~live_pending & copy_want;
   assign walk_read   = ~live_pending & walk_want & buffer_room & ~copy_want;
+  assign loaded_read = ~live_pending & loaded_pair & (~stalled | spill_full) & buffer_room & ~copy_want;
 
   assign read_enable  = live_pending | copy_read | walk_read;
   assign read_address = (live_pending | copy_read) ? beat_address : walk_second;
