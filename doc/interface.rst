@@ -292,6 +292,16 @@ It can check that every packet is counted once as section 3.3 states, that no co
 lost outside a core reset, and that during a stall of four ports of back-to-back 64-byte packets no
 port drops until the spill is full.
 
+A port can drop while the spill still has free pages only in continuing overload with ``tx_tready``
+high. The core counts a cycle as pressed when ``tx_tready`` is low, a port holds more than
+``WATERMARK`` beats, or an egress beat leaves while a port holds more than 64 beats. After 128
+pressed cycles in a row it stops moving packets into the spill while ``tx_tready`` is high, so that
+the egress keeps one beat a cycle, and a full FIFO then drops whole packets as it would without a
+spill. The core moves packets into the spill again after 8 cycles that are not pressed. A burst
+that is shorter than this is taken without a drop while the FIFOs and the spill have room. In a
+stall the spill takes every packet until it is full, and a port never drops while it has room. The
+Okavango-MB specification, section 4.5, derives the longest burst that is taken without a drop.
+
 3.3 Counting
 ------------
 

@@ -526,196 +526,143 @@ register, against (882 - 240)/1.05 = 611 ps without the offset.
 
 The egress must carry one beat in every cycle in which ``tx_tready`` is high while the ports
 overload it. The testbench measures it in three windows of at least 4,000 such cycles, and in the
-drain of a stall backlog. The cycle model of the core (``model/egress_rate.py``) measured the same
-cases before the RTL, with its own traffic. The figures are given in the following table, from the
-testbench on commit 26e9faa (seed 1) and from the model with the policies that were built.
+drain of a stall backlog. The cycle model of the core (``model/egress_rate.py``) measures the same
+cases with its own traffic, and each of its figures below is from seed 1 unless a seed is named.
+
+**Ranking.** The design ranks one egress beat a cycle first, then the absorption of bursts with the
+bank slots that the egress leaves, then no drop while the spill has room. The reason is the bank
+slots. While every port is over ``WATERMARK``, a placed packet is older than every FIFO head, so
+every departure comes from a run while a run holds a packet. If each page that a departure frees
+went to the next placement, every 64 B egress beat would cost two data writes, two data reads and,
+in a run longer than its prefetch slots, a descriptor write and read, which is 5 of the 4 bank
+slots a cycle. The banks would then carry at most 0.8 egress beats a cycle (0.8110 in the model,
+set ``room``, case ``steady_64b``). A live egress beat costs one half-copy write and one read, so
+live egress at one beat a cycle delivers 2.0 of the 2.91 ingress beats a cycle that four ports at
+line rate offer, against 1.6 through a full spill. More packets leave under overload when the ports
+drop than when the spill keeps every packet.
+
+**Policy.** The built policies are those of the model's set ``live``:
+
+1. Continuing overload is recognized from history. A cycle is pressed when ``tx_tready`` is low, a
+   port is over ``WATERMARK``, or an egress beat is accepted while a port holds more than 64 beats
+   (``SHED_MARK``). After 128 consecutive pressed cycles (``SHED_CYCLES``) the spill sheds: no head
+   is placed while ``tx_tready`` is high, and a port whose FIFO is full drops whole packets, counted,
+   while the spill may still have pages. Shedding ends after 8 cycles that are not pressed. In a
+   stall every head may be placed, as before, so a stall never drops while the spill has room.
+2. Urgency counts the packet that is still arriving. The rx side's written pointer and a drop count
+   cross to the core together in one handshake, and the level is the written pointer less the
+   release pointer, never below the committed level.
+3. The walker makes half copies of the arriving packet below the crossed written pointer. Each
+   descriptor carries the drop count at its commit, and the walker discards the early half copies
+   when it loads a descriptor with another count or sees a new count. A drop and an rx reset both
+   step the count, and the count lives beside the FIFO pointers, which only the core reset clears.
+4. A whole copy takes the FIFO read port ahead of every half copy.
+5. When the streamer runs out of credit, a live packet is converted at once only when its port's
+   room, arriving packet counted, is below ``ROOM_COVER`` and the spill is not shedding; otherwise
+   after 8 cycles without credit or in a stall. A single refused beat therefore costs no conversion.
+6. A head popped by a win does not block the compare while its next descriptor is on its way.
+
+The following table gives each window in the model for the built set of release 1.0 and for the
+policy sets tried since, and the testbench figure of the set that was built. The one-in-twenty case
+is continuing 64 B overload with ``tx_tready`` low in one cycle of every twenty, counted over the
+cycles in which it is high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 36 16 12 12
+   :widths: 28 12 12 12 12 12 12
 
-   * - Window
-     - Traffic
-     - Figure
+   * - Window or case
+     - ``built``
+     - ``room``
+     - ``shed``
+     - ``reach``
+     - ``live``
      - Testbench
-     - Model
-   * - 64-byte overload
-     - four ports of back-to-back 64 B packets, from the first egress beat to the end of traffic
-     - ``steady_64b_egress_beats_per_cycle``
-     - 0.730
-     - 0.771
-   * - mixed overload
-     - 64 to 1,518 byte packets on four ports, from the end of the drain of a stall backlog to the
-       end of traffic
-     - ``steady_egress_beats_per_cycle``
-     - 0.908
-     - 0.900
-   * - one fast port
-     - one port of back-to-back 64 B packets against three ports of 1,518 B packets
-     - ``steady_one_port_egress_beats_per_cycle``
-     - 0.855
-     - 0.890
-   * - drain of a stall backlog
-     - 64 to 1,518 byte packets, ``tx_tready`` high after a stall, while the spill holds a
-       complete packet
-     - ``egress_beats_per_cycle``
-     - 1.000
-     - 1.000
-
-The target of each window is one beat a cycle. The drain meets it, and the three overload windows
-do not. In continuing overload every FIFO stays above ``WATERMARK``, an urgent head is placed
-whenever a run packet leaves and frees its pages, and a placed packet, older than every FIFO head,
-leaves next. Most departures therefore pass through the runs at 5 to 6 bank slots per egress beat
-(section 4.2), the whole copies fall behind, and run heads win with their copies unfinished. Three
-policies were tried in the model, and the last of them in the RTL: the plan's rules (64-byte window
-0.61), a set that releases a pair only once its whole copy is written and answers a takeover at the
-first pair not written (0.84), and placement of urgent or stalled heads only (0.77 in the model,
-0.73 in the RTL). Placing no head while ``tx_tready`` is high reaches 0.9998 in the model, but
-drops packets while the spill has room, which the plan ranks above the live rate. The miss stands
-in the sign-off's list of open items. The model also counts drops while 13 or more pages are free
-in all three overload windows, which the testbench does not measure.
-
-A fourth set was tried in the model only (``--policy-set shed``). It adds four changes to the built
-policies:
-
-1. The overload counts as continuing after 256 consecutive cycles in which ``tx_tready`` is low, an
-   egress beat is accepted or a port is over ``WATERMARK``. The spill then sheds: no head is placed
-   while ``tx_tready`` is high, and a full port drops as it would without a spill. It absorbs again
-   after 8 cycles with none of the three.
-2. The walker makes half copies of the packet that is still arriving, below the rx side's written
-   pointer.
-3. Urgency counts the beats of the arriving packet.
-4. A head popped by a win does not block the compare while its next descriptor is on its way.
-
-Its figures are given in the following table, with the built set and with the same set without the
-half copies of arriving packets (``--policy early_half=False``). The case ``long_waits`` is case M3
-of the design review: a port at ``WATERMARK`` holds a long packet that waits behind older ones while
-the next long packet arrives into too little room.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Model case
-     - Built
-     - Fourth set
-     - Fourth set, no early half copies
-   * - 64-byte overload
-     - 0.7705
-     - 1.0000
-     - 0.9998
-   * - mixed overload
-     - 0.8999
-     - 1.0000
-     - 0.9483
-   * - one fast port
-     - 0.8900
-     - 0.9959
-     - 0.8714
-   * - drain, seeds 1 to 6
-     - misses on seeds 3 and 4
-     - exact
-     - exact
-   * - E2 burst, drops while the spill has room
-     - 0 of 41
-     - 5 of 25
-     - 0 of 43
-   * - ``long_waits``, drops while the spill has room
-     - 2 of 2
-     - 1 of 1
-     - 0 of 0
-
-The fourth set holds one beat a cycle in the 64-byte and mixed windows of the model, misses the
-one-port window, and drops while the spill has room in two cases. The one-port window loses cycles
-where a long run of one port's wins leaves its walker no read slots, and to placements made before
-shedding starts. The drops come from the early half copies, which take the bank slots of the whole
-copies, since a whole copy writes through one request at the lowest bank priority. The set was not
-built. It needs the rx written pointer of each port in the core, and a drop moves that pointer back
-by up to 96 beats, so the crossing needs a handshake for the drop in addition to a Gray pointer. A
-core that has been busy for 256 cycles without overload also sheds, so a burst arriving then is not
-moved into the spill.
-
-A fifth set (``--policy-set reach``) adds three changes to the fourth. A run winner asks for its
-takeover only when the stream comes within 8 beats of its copy's first unwritten beat, so the whole
-copy goes on and keeps releasing the FIFO. The copy buffer holds 4 beats and writes its oldest
-whole-copy beat whose bank is free. The engine that holds a beat of the packet being sent writes
-first. The set holds one beat a cycle in the 64-byte and mixed windows, keeps the drains exact,
-and drops nothing while the spill has room in the E2 burst or in ``long_waits``. It misses the
-one-port window (5,832 of 5,858 cycles), where 18 cycles go to placements made before shedding
-starts, which the E2 burst needs up to that point, and 6 to the walker during a run of 34 wins of
-one port. A new case, ``busy_burst``, shows the limit of shedding: four ports offer 0.9 of the egress
-rate for 1,000 cycles and then send the E2 burst, and the spill sheds 230 to 400 cycles into the
-burst, so 16 of 20 drops come while the spill has room. Without shedding the same set drops none
-with room at loads of 0.8 to 1.0. Shedding decides from history, so a burst that starts while the
-egress is busy and lasts longer than about 256 cycles is always shed, and no condition on the FIFO
-levels was found that passes this case and keeps the overload windows.
-
-The conflict follows from the bank slots. While every port is over ``WATERMARK``, the first merge
-places the oldest FIFO head. Packets of 64 bytes commit in the order of their timestamps, so every
-placed packet is older than every packet left in a FIFO, and every departure comes from a run while
-a run holds a packet. With no drop while the spill has room, the pages that a departure frees go to
-the next placement, so once the spill is full the runs never empty. Each egress beat of 64-byte
-packets then costs two data writes and two data reads, the 4 slots of a cycle, before any
-descriptor, half copy or bank conflict. A run that holds more than four packets keeps its
-descriptors in its chain, which adds a write and a read for each packet, one slot for each egress
-beat, so the banks carry at most 4/5 = 0.8 egress beats a cycle. While the spill fills, the rate is
-lower still, because every arriving beat is then written. The sixth set below measures 0.8110 in the
-64-byte window with the banks busy in 96% of their slots. It exceeds 0.8 because about one packet in
-six has its descriptor written straight into the prefetch slots. One beat a cycle in that window
-therefore needs the runs to stay nearly empty while the ports drop, which is a drop while the spill
-has room. One beat a cycle in continuing overload and no drop while the spill has room conflict, and
-the design keeps the second.
-
-A sixth set (``--policy-set room``) keeps the built policies without shedding and adds three
-changes aimed at case M3 of the design review:
-
-1. Urgency counts the beats of the arriving packet.
-2. A run winner asks for its takeover only when the stream comes within 8 beats of its copy's first
-   unwritten beat, as in the fifth set.
-3. The copy buffer holds 4 beats and writes any whole-copy beat whose bank is free.
-
-It drops nothing while the spill has room in ``long_waits``, the E2 burst, ``busy_burst`` and the
-mixed window, and every overload window reads above the built set's, as the following table gives.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Model case
-     - Built
-     - Sixth set
-     - Drops with room, sixth set
    * - 64-byte overload
      - 0.7705
      - 0.8110
-     - 1 of 1,795
+     - 1.0000
+     - 1.0000
+     - 1.0000
+     - TBD_64B
    * - mixed overload
      - 0.8999
      - 0.9081
-     - 0 of 213
+     - 1.0000
+     - 1.0000
+     - 1.0000
+     - TBD_MIX
    * - one fast port
      - 0.8900
      - 0.9197
-     - 13 of 277
-   * - ``busy_burst``
-     - 0.7393
-     - 0.7174
-     - 0 of 29
-   * - ``long_waits``
-     - 0.5567
-     - 0.6537
+     - 0.9959
+     - 0.9956
+     - 0.9952
+     - TBD_ONE
+   * - one refusal in twenty
+     - 0.8069
+     - 0.8509
+     - 0.7006
+     - 0.7023
+     - 1.0000
+     - TBD_REF
+   * - drain, exact on seeds 1 to 6
+     - 4 of 6
+     - 4 of 6
+     - 6 of 6
+     - 6 of 6
+     - 6 of 6
+     - TBD_DRAIN
+   * - drops with room, ``long_waits`` (case M3)
+     - 2 of 2
      - 0 of 0
+     - 1 of 1
+     - 0 of 0
+     - 0 of 0
+     - TBD_M3
 
-Its drains miss on seeds 3 and 4, as the built set's do. The set was not built. Whole-copy writes
-out of order need a fill state for each beat of a page, where the run manager's fill count assumes
-that the beats of a page are written in order, and the arriving packet's level needs the rx written
-pointer of each port in the core, with a handshake for the drop that moves it back.
+The sets ``shed`` and ``reach`` convert a live packet at once on credit loss whenever its port is
+urgent, which in continuing overload is always, so each refused beat costs about four cycles (design
+review, case L1). The set ``shed`` also lets early half copies take the read port from a placed
+packet's whole copy, which drops in ``long_waits``. The set ``live`` differs from ``shed`` in points
+1, 4 and 5 above.
 
-A long packet that is the oldest packet in the block when it commits wins about six cycles later,
-before its half copy exists. Its pairs then wait for their half copies, which the walker makes while
-the streamer waits, and it leaves at about half rate (0.52 egress beats a cycle in test=late_commit).
-The same happens under overload when a long packet's backlog is shorter than its half copy, which
-the model found in the mixed and one-port windows.
+**Bursts.** A burst past the egress rate goes into the spill until its pages run out, as long as the
+overload has not yet been shed. Four ports at line rate offer 2.91 ingress beats a cycle against the
+2 that the egress takes, so the FIFOs and the spill fill at 0.91 beats a cycle. The burst of the E2
+kind starts a 1,518 B packet on every port together, followed by back-to-back 64 B packets. Its
+first egress beat comes about 136 cycles after the start, once a long packet has committed, and by
+then the four FIFOs hold about 380 beats. With n packets of 64 B behind each long packet, the burst
+lasts (95 + 4n)/0.727 cycles and leaves (4 x (95 + 4n)) - 2 x ((95 + 4n)/0.727 - 136) beats to
+hold, which reaches the 512 beats of the four FIFOs at n = 24. Beyond that the spill must take the
+rest. The spill has 39 pages, of which a placement leaves 8 free, and a placed 64 B packet takes a
+page, so it adds about 31 packets in all. Shedding starts 128 pressed cycles after a port first holds
+more than 64 beats, which in this burst is about 370 cycles after its start (model, case
+``e2_burst``), and from then the spill takes nothing more while ``tx_tready`` is high. The longest
+burst of this kind that the model takes without a drop is therefore 24 packets of 64 B behind the
+long one (case ``e2_burst``, 11 pages free at the fullest), and a port drops from 32. After 1,000
+cycles of an egress kept busy at 0.9 of its rate, the FIFOs hold part of a packet each when the
+burst starts, and the longest burst without a drop is 8 packets of 64 B (case ``busy_e2_burst``).
+The testbench runs the burst of 24, with no drop allowed, and one of 80, in which every drop must be
+whole and counted.
+
+In the burst of 24 the egress carries 118 beats in 122 cycles (0.9672) in the model, because the
+placements and the run departures share the banks with the live stream. This is a known miss
+against the plan's statement that the burst leaves at one beat a cycle.
+
+**One fast port.** A port's FIFO read port serves its live stream, one ingress beat for each egress
+beat, so no half copy of that port is made while it streams. Its half-copy store holds 64 beats, the
+half copies of 32 packets of 64 B, and a run of wins of one port longer than 32 such packets makes
+the egress wait for half copies. In the one-port window the longest run is 32 wins in the model
+(24 in the testbench, ``steady_one_port_longest_win_run``). The model loses 28 cycles in this window:
+about 10 to takeover answers for packets placed before shedding starts, which then win with their
+whole copy unfinished, and the rest to pairs whose half copy was not yet written. The window
+therefore misses its target of one beat a cycle, and the miss stands in the sign-off's list of open
+items.
+
+**Long packets oldest at commit.** A long packet that is the oldest packet in the block when it
+commits wins about six cycles later. With half copies made while it arrives, its pairs are ready
+when it wins, and it leaves at full rate unless its half copy was discarded by a drop on its port.
 
 5 Clocks, modes and resets
 ==========================

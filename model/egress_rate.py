@@ -31,7 +31,7 @@ WATERMARK       = 96
 STALL_CYCLES    = 32
 ORDER_DISTANCE  = 24
 HELD_CYCLES     = 8
-ROOM_COVER      = 16    # beats that arrive in HELD_CYCLES and a conversion's latency, rounded up
+ROOM_COVER      = 19    # beats that arrive in 25 cycles: HELD_CYCLES and the conversion latency
 
 # A core_clk period (909 ps) is 8 time units and an rx_clk period (1,250 ps)
 # is 11, so every beat arrives on its exact edge.
@@ -908,6 +908,8 @@ class Core:
 
         self.place_held(c, direct_take)
         decided = self.decide(c)
+        if self.decision_reason == "head in placement" and ready and not stalled:
+            self.findings["placement_delays_decision"] += 1
         self.pick(c, direct_take)
         bank_taken = [None] * NUM_BANKS
         reason = self.stream(c, alive, bank_taken)
