@@ -294,13 +294,19 @@ port drops until the spill is full.
 
 A port can drop while the spill still has free pages only in continuing overload with ``tx_tready``
 high. The core counts a cycle as pressed when ``tx_tready`` is low, a port holds more than
-``WATERMARK`` beats, or an egress beat leaves while a port holds more than 64 beats. After 128
-pressed cycles in a row it stops moving packets into the spill while ``tx_tready`` is high, so that
-the egress keeps one beat a cycle, and a full FIFO then drops whole packets as it would without a
-spill. The core moves packets into the spill again after 8 cycles that are not pressed. A burst
-that is shorter than this is taken without a drop while the FIFOs and the spill have room. In a
-stall the spill takes every packet until it is full, and a port never drops while it has room. The
-Okavango-MB specification, section 4.5, derives the longest burst that is taken without a drop.
+``WATERMARK`` beats, or an egress beat leaves while a port holds more than 64 beats, where a port's
+beats include those of the packet still arriving. After 128 pressed cycles in a row it sheds: it
+moves no packet into the spill while ``tx_tready`` is high, so that the egress keeps one beat a
+cycle, and a full FIFO then drops whole packets as it would without a spill. ``STATUS`` bit 1
+(``SHEDDING``) shows this state. The core moves packets into the spill again after 8 cycles in a
+row that are not pressed, and while ``tx_tready`` has been low for two cycles or more. A burst that
+ends before shedding starts is taken without a drop while the FIFOs and the spill have room; the
+Okavango-MB specification, section 4.5, derives its length for a burst of four long packets
+followed by 64-byte packets. In a stall the spill takes every packet until it is full. When a stall
+starts while the core sheds, every FIFO may be full, and a port may still drop the packets that
+start before the first packets moved into the spill release room. By the latencies of the
+Okavango-MB specification, sections 2.3 and 6, that is about 20 core cycles after ``tx_tready``
+falls.
 
 3.3 Counting
 ------------
@@ -369,13 +375,20 @@ L >= 64.
 4.3 Rate
 --------
 
-The egress carries one beat in every cycle in which ``tx_tready`` is high while the block holds a
-packet that has been waiting, both while the spill drains a backlog and while the four ports
-overload the egress without end. A new packet can start every second cycle, so back-to-back
-64-byte packets leave without a gap. Two cases leave at about one beat every second cycle: a long
-packet that is the oldest in the block when it commits, below overload, and the rest of a packet
-whose transfer was held by ``tx_tready`` low for lack of credit and which was therefore copied into
-the spill (the Okavango-MB specification, sections 2.7 and 4.5).
+The egress is designed to carry one beat in every cycle in which ``tx_tready`` is high while the
+block holds a packet that has been waiting, both while the spill drains a backlog and while the
+four ports overload the egress without end. A new packet can start every second cycle, so
+back-to-back 64-byte packets leave without a gap. The following cases leave slower:
+
+- the rest of a packet whose transfer was held by ``tx_tready`` low for lack of credit and which
+  was therefore copied into the spill, at the copy rate;
+- the live part of a packet that was moved into the spill and won before its copy ended, at about
+  one beat every second cycle where its half copy is missing;
+- a packet whose half copy made while it arrived was discarded by a drop on its port.
+
+Under continuing overload the second case costs cycles at the start of the overload, before the
+core sheds, and the measured rate then stays just under one beat a cycle (the Okavango-MB
+specification, sections 2.7 and 4.5).
 
 5 Ordering
 ==========
@@ -551,6 +564,10 @@ the core's value at the capturing edge of the snapshot.
    * - 0
      - ``SPILL_MODE``
      - 1 while spill mode lasts, as stated below
+   * - 1
+     - ``SHEDDING``
+     - 1 while the core sheds continuing overload and moves no packet into the spill while
+       ``tx_tready`` is high (section 3.2)
    * - 7:4
      - ``OPEN_RUNS``
      - runs that hold a packet which the second merge has not yet won, one cycle late
@@ -566,7 +583,9 @@ the core's value at the capturing edge of the snapshot.
 
 Spill mode is set at the core_clk edge that follows ``STALL_CYCLES`` + 1 consecutive edges at which
 ``tx_tready`` was sampled low, or the edge after a cycle in which the level of a port FIFO
-(committed beats not yet read by the core) exceeds ``WATERMARK``. It is cleared at the first edge
+exceeds ``WATERMARK``. The level counts the beats written into the FIFO and not yet released by
+the core, those of the packet still arriving included, as the core sees them through the crossing
+of the written pointer. It is cleared at the first edge
 after a cycle in which neither condition holds, no run is open and no packet is placed into a run.
 It therefore reads 1 with an empty spill for as long as ``tx_tready`` stays low past
 ``STALL_CYCLES`` or a FIFO stays above ``WATERMARK``. With ``STALL_CYCLES`` at 0 a single cycle of

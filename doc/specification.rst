@@ -163,10 +163,11 @@ whole copy at its FIFO read port (section 2.5).
 In spill mode the first merge takes the oldest usable FIFO head and appends it to the open run
 whose tail timestamp is the newest one not newer than the packet's. A head is usable when its
 port's level exceeds ``WATERMARK`` (the port is urgent) or while the egress is stalled
-(``tx_tready`` low for ``STALL_CYCLES`` cycles), because no drop while the spill has room takes
-precedence over the live rate. Other heads stay in their FIFOs and leave live, since a packet
-placed without need would be older than every FIFO head and would draw the next departures
-through the runs. Equal tails go to the lower run. If no run
+(``tx_tready`` low for ``STALL_CYCLES`` cycles). The level counts the beats of the packet still
+arriving (section 2.5). Other heads stay in their FIFOs and leave live, since a packet placed
+without need would be older than every FIFO head and would draw the next departures through the
+runs. While the first merge sheds (section 4.5), no head is usable unless ``tx_tready`` has been
+low for at least two cycles in a row or the egress is stalled. Equal tails go to the lower run. If no run
 fits, it opens the lowest free run, and if no run is free it waits.
 
 A new run opens only for a packet older than every open tail. While the timestamps of every port
@@ -281,7 +282,15 @@ k, a few cycles later. The streamer reads the written pairs meanwhile, so a pack
 complete loses no cycle.
 
 The half copies are made by a walker that goes through the port's committed descriptors in order,
-pair by pair, reads the second beat of every full pair and writes it to the store. It skips the
+pair by pair, reads the second beat of every full pair and writes it to the store. Once it has
+walked every visible descriptor, it goes on with the packet that is still arriving, which starts
+where the last one ended, and makes its half copies below the written pointer that crosses from
+the rx side (section 6). A drop rolls the rx side back to the committed pointer and steps a 4-bit
+drop count beside the FIFO pointers, and every descriptor carries the count at its commit. The
+walker keeps the early half copies of a packet only when its descriptor carries the count under
+which they were made, and only up to the packet's end. It moves back to the committed pointer
+whenever a new count crosses. ``half_done`` never covers a packet whose descriptor the walker has
+not loaded. It skips the
 pairs that have been consumed and never runs behind the release pointer. The walker's descriptor
 pointer, when it is behind the head, is the one that frees descriptor entries on the rx side, so no
 entry is overwritten while the walker still needs it. The engine publishes ``half_done``, the FIFO
@@ -291,9 +300,9 @@ no half copy is started as long as the spill can still take a packet of the long
 that the stall budget of section 4.2 stands. Once it cannot, the banks are idle, and the walker
 goes on so that the packets left in the FIFOs can leave live when the stall ends.
 
-The FIFO read port serves, in each cycle, the streamer's live read first. Otherwise it serves the
-copy head entry when the port is urgent (its level exceeds ``WATERMARK``) or the egress is
-stalled, else the walker, else the copy head entry. Copy and walker reads pass a buffer of three beats to one spill write request of
+The FIFO read port serves, in each cycle, the streamer's live read first, then the copy head entry,
+then the walker. A whole copy goes ahead of half copies even for a calm port, because half copies
+of the arriving packet would otherwise hold back the release of a placed one. Copy and walker reads pass a buffer of three beats to one spill write request of
 the engine, which the banks grant at the lowest priority.
 
 The run manager keeps the run table (open, count, tail timestamp, descriptor chain pointers), the
@@ -350,18 +359,28 @@ The live beat reaches the streamer on one 128-bit path. The engine reads the FIF
 after the live read is issued, the four ports' read data are selected by the port of that read and
 registered, and the beat arrives with the store beat, whose bank read takes the same three cycles.
 A live winner streams at one egress beat a cycle while its half copies are ahead of it. A pair
-whose half copy is missing waits for it, and the walker, which then has the port's read port,
-makes it, so such a stretch leaves at about half rate (section 4.5).
+whose half copy is missing waits for it, and the walker, which then shares the port's read port
+with the live reads, makes it, so such a stretch leaves at about half rate (section 4.5). This
+happens to a placed packet that wins before its whole copy ends and was placed before its half
+copy was complete.
 
 When the egress is stalled (``tx_tready`` low for ``STALL_CYCLES`` cycles), or when the streamer
-has had no credit for 8 cycles, or has none while the port's level exceeds ``WATERMARK``, the rest
-of every packet that still reads from its FIFO is copied whole. A single refused beat does not
-count, because the rest of a converted packet leaves at the copy rate, and 8 cycles let a port take
-at most 6 beats. The streamer asks the engine of its
+has had no credit for 8 cycles, the rest of every packet that still reads from its FIFO is copied
+whole. It is copied at once when the streamer has no credit and the port has less than 19 beats of
+room (``ROOM_BEATS``), unless the first merge sheds. A single refused beat does not count, because
+the rest of a converted packet leaves at the copy rate. The 19 beats are those that arrive in the
+25 cycles from a refused beat to the conversion's first release seen on the rx side: 1 to see the
+credit out, 8 of waiting, 1 for the request, up to 3 for the engines' turn, 1 for the answer, 2 for
+the first pair and 9 for the release to reach the rx side and its writes to reach the level. While
+shedding, the ports drop by design, and a conversion at every refused beat would cost the egress
+its rate. The streamer asks the engine of its
 current live packet, and then of a FIFO-head winner that waits in the winner register, for a
 conversion, and issues no live read of that port until the answer. The engine turns its live head entry into a copy entry from its next
 pair c, into a new page chain that starts on the port's first page, when that page is set aside and
-the unreserved pages cover the rest of the packet. It reserves them and answers with c and the page.
+the unreserved pages cover the rest of the packet. It reserves them and answers with c and the page. A run winner that was taken over reads its
+first pairs from pages and the rest live. When it is converted before the stream reaches its live
+stretch, the stretch is copied into the new chain, and the stream takes the new chain up at the
+stretch's first pair.
 Otherwise it refuses, and the streamer asks again 8 cycles later while it still lacks credit. The
 banks are nearly idle in a stall, so a stall never holds a FIFO while the spill has room. The
 streamer reads a converted packet from its pages when ``tx_tready`` returns.
@@ -415,7 +434,8 @@ The macros are instantiated only through the wrappers ``fifo_ram`` and ``spill_r
 takes 218 ps from the clock at the typical corner. Because only a typical view exists, sign-off
 derates them by 10% instead of 5%, and the budgets use 240 ps.
 
-The larger arrays in flops are the descriptor FIFOs (4 x 32 entries of 82 bits), the prefetch
+The larger arrays in flops are the descriptor FIFOs (4 x 32 entries of 86 bits: timestamp 64,
+length 11, start address 7 and drop count 4), the prefetch
 slots (``NUM_RUNS`` x 4 descriptors of 90 bits), the link table (64 x 6 bits) and the run table.
 
 4 Bandwidth and latency budgets
@@ -477,18 +497,16 @@ The cases that size the spill are given in the following table.
      - streamer 2, prefetcher 2/n (0.5 at 64 B), half copies, copies and descriptor writes the rest
      - the streamer has the top priority and holds one egress beat a cycle
    * - continuing overload, ports at line rate, every FIFO above ``WATERMARK``
-     - streamer 1 to 2, prefetcher up to 0.5, half copies up to 1, whole copies and descriptors the
-       rest
-     - urgent ports place their heads whenever the spill has room, so most departures pass through
-       runs and the banks run short
+     - streamer 2 (1 half-copy read and 1 store write for each egress beat of live packets), half
+       copies of arriving packets, no placements once shedding
+     - the ports drop whole packets and the egress holds one beat a cycle (section 4.5)
 
 The streamer and the prefetcher come first at every bank, so the egress never waits for a slot of
-its own. The other paths do. In continuing overload every FIFO stays above ``WATERMARK``, and no
-drop while the spill has room means that an urgent head is placed whenever a run packet leaves and
-frees its pages. A placed packet is older than every FIFO head, so it leaves next, and nearly every
-departure passes through a run at 5 to 6 slots per egress beat for 64-byte packets. The whole
-copies then fall behind, run heads win with their copies unfinished and wait for them or leave
-without half copies, and the egress stays under one beat a cycle (section 4.5).
+its own. The other paths do. If an urgent head were placed whenever a run packet leaves and frees
+its pages, a placed packet, older than every FIFO head, would leave next, and nearly every
+departure would pass through a run at 5 to 6 slots per egress beat for 64-byte packets. The first
+merge therefore sheds in continuing overload and places no head while ``tx_tready`` is high
+(section 4.5).
 
 
 
@@ -527,45 +545,57 @@ register, against (882 - 240)/1.05 = 611 ps without the offset.
 The egress must carry one beat in every cycle in which ``tx_tready`` is high while the ports
 overload it. The testbench measures it in three windows of at least 4,000 such cycles, and in the
 drain of a stall backlog. The cycle model of the core (``model/egress_rate.py``) measures the same
-cases with its own traffic, and each of its figures below is from seed 1 unless a seed is named.
+cases with its own traffic. Every model figure below is from seed 1 unless a seed is named, and
+every testbench figure is from seed 1 on commit 8194026.
 
-**Ranking.** The design ranks one egress beat a cycle first, then the absorption of bursts with the
-bank slots that the egress leaves, then no drop while the spill has room. The reason is the bank
-slots. While every port is over ``WATERMARK``, a placed packet is older than every FIFO head, so
-every departure comes from a run while a run holds a packet. If each page that a departure frees
-went to the next placement, every 64 B egress beat would cost two data writes, two data reads and,
-in a run longer than its prefetch slots, a descriptor write and read, which is 5 of the 4 bank
-slots a cycle. The banks would then carry at most 0.8 egress beats a cycle (0.8110 in the model,
-set ``room``, case ``steady_64b``). A live egress beat costs one half-copy write and one read, so
-live egress at one beat a cycle delivers 2.0 of the 2.91 ingress beats a cycle that four ports at
-line rate offer, against 1.6 through a full spill. More packets leave under overload when the ports
-drop than when the spill keeps every packet.
+4.5.1 Ranking
+~~~~~~~~~~~~~
 
-**Policy.** The built policies are those of the model's set ``live``:
+The design ranks one egress beat a cycle first, then the absorption of bursts with the bank slots
+that the egress leaves, then no drop while the spill has room. The reason is the bank slots. While
+every port is over ``WATERMARK``, a placed packet is older than every FIFO head, so every departure
+comes from a run while a run holds a packet. If each page that a departure frees went to the next
+placement, every 64 B egress beat would cost two data writes, two data reads and, in a run longer
+than its prefetch slots, a descriptor write and read, which is 5 of the 4 bank slots a cycle. The
+banks would then carry about 0.8 egress beats a cycle. The model measures 0.8110 (set ``room``,
+case ``steady_64b``), a little more because some descriptors are written straight into the prefetch
+slots. A live egress beat costs one half-copy write and one read, so live egress at one beat a cycle
+delivers 2.0 of the 2.91 ingress beats a cycle that four ports at line rate offer, against about 1.6
+through a full spill. More packets leave under overload when the ports drop than when the spill
+keeps every packet.
+
+4.5.2 Policy
+~~~~~~~~~~~~
+
+The RTL builds the cycle model's set ``live``:
 
 1. Continuing overload is recognized from history. A cycle is pressed when ``tx_tready`` is low, a
    port is over ``WATERMARK``, or an egress beat is accepted while a port holds more than 64 beats
-   (``SHED_MARK``). After 128 consecutive pressed cycles (``SHED_CYCLES``) the spill sheds: no head
-   is placed while ``tx_tready`` is high, and a port whose FIFO is full drops whole packets, counted,
-   while the spill may still have pages. Shedding ends after 8 cycles that are not pressed. In a
-   stall every head may be placed, as before, so a stall never drops while the spill has room.
-2. Urgency counts the packet that is still arriving. The rx side's written pointer and a drop count
-   cross to the core together in one handshake, and the level is the written pointer less the
-   release pointer, never below the committed level.
-3. The walker makes half copies of the arriving packet below the crossed written pointer. Each
-   descriptor carries the drop count at its commit, and the walker discards the early half copies
-   when it loads a descriptor with another count or sees a new count. A drop and an rx reset both
-   step the count, and the count lives beside the FIFO pointers, which only the core reset clears.
-4. A whole copy takes the FIFO read port ahead of every half copy.
-5. When the streamer runs out of credit, a live packet is converted at once only when its port's
-   room, arriving packet counted, is below ``ROOM_COVER`` and the spill is not shedding; otherwise
-   after 8 cycles without credit or in a stall. A single refused beat therefore costs no conversion.
-6. A head popped by a win does not block the compare while its next descriptor is on its way.
+   (``SHED_MARK``). After 128 pressed cycles in a row (``SHED_CYCLES``) the first merge sheds: no
+   head is placed while ``tx_tready`` is high, and a port whose FIFO is full drops whole packets,
+   counted, although the spill may still have pages. Shedding ends after 8 cycles in a row that are
+   not pressed (``SHED_QUIET``). ``STATUS`` shows it.
+2. While shedding, heads are placed again once ``tx_tready`` has been low for two cycles in a row
+   (``SHED_HOLD``), so a stall that starts in continuing overload finds the spill taking packets
+   within a few cycles. A single refused cycle places nothing.
+3. Urgency counts the packet that is still arriving (section 2.5).
+4. The walker makes half copies of the arriving packet, and keeps them only under the drop count
+   that its descriptor carries (section 2.5).
+5. A whole copy takes the FIFO read port ahead of every half copy.
+6. When the streamer runs out of credit, a live packet is converted at once only when its port has
+   less than 19 beats of room and the first merge does not shed, and otherwise after 8 cycles
+   without credit or in a stall (section 2.7). A single refused beat costs no conversion.
+7. A head popped by a win does not block the compare while its next descriptor, committed but not
+   yet visible in the core, is on its way. The ordering rule of the interface specification
+   covers such a packet.
 
-The following table gives each window in the model for the built set of release 1.0 and for the
-policy sets tried since, and the testbench figure of the set that was built. The one-in-twenty case
-is continuing 64 B overload with ``tx_tready`` low in one cycle of every twenty, counted over the
-cycles in which it is high.
+The following table gives each window in the model for the built set of release 1.0 (``built``)
+and for the policy sets tried since, and the testbench figure of the set that was built. The sets
+``shed`` and ``reach`` differ from ``live`` in points 1, 2, 5 and 6: they count no
+``SHED_MARK``, shed after 256 cycles, convert at once for an urgent port and let half copies take
+the read port from an urgent port's whole copy only. The one-in-twenty case is continuing 64 B
+overload with ``tx_tready`` low in one cycle of every twenty, counted over the cycles in which it is
+high.
 
 .. list-table::
    :header-rows: 1
@@ -584,85 +614,101 @@ cycles in which it is high.
      - 1.0000
      - 1.0000
      - 1.0000
-     - TBD_64B
+     - 1.0000
    * - mixed overload
      - 0.8999
      - 0.9081
      - 1.0000
      - 1.0000
      - 1.0000
-     - TBD_MIX
+     - 0.9971
    * - one fast port
      - 0.8900
      - 0.9197
      - 0.9959
      - 0.9956
      - 0.9952
-     - TBD_ONE
+     - 0.9730
    * - one refusal in twenty
      - 0.8069
      - 0.8509
      - 0.7006
      - 0.7023
      - 1.0000
-     - TBD_REF
-   * - drain, exact on seeds 1 to 6
-     - 4 of 6
-     - 4 of 6
-     - 6 of 6
-     - 6 of 6
-     - 6 of 6
-     - TBD_DRAIN
-   * - drops with room, ``long_waits`` (case M3)
+     - 0.9988
+   * - drain, exact
+     - 4 of 6 seeds
+     - 4 of 6 seeds
+     - 6 of 6 seeds
+     - 6 of 6 seeds
+     - 6 of 6 seeds
+     - 1.0000
+   * - drops with room, case M3
      - 2 of 2
      - 0 of 0
      - 1 of 1
      - 0 of 0
      - 0 of 0
-     - TBD_M3
+     - 0 of 0
 
-The sets ``shed`` and ``reach`` convert a live packet at once on credit loss whenever its port is
-urgent, which in continuing overload is always, so each refused beat costs about four cycles (design
-review, case L1). The set ``shed`` also lets early half copies take the read port from a placed
-packet's whole copy, which drops in ``long_waits``. The set ``live`` differs from ``shed`` in points
-1, 4 and 5 above.
+In the testbench, case M3 is test=order with the tx_tready pattern and start of seed 4 replayed.
+Converting at once for an urgent port costs about five egress cycles for each refused beat in
+continuing overload, where every port is urgent (design review, case L1). Half copies that take
+the read port from a calm port's whole copy let a port drop in case M3. The testbench misses the
+mixed window by 15 of 5,177 cycles and the one-port window by 116 of 4,295 cycles. Section 4.5.4
+gives why.
 
-**Bursts.** A burst past the egress rate goes into the spill until its pages run out, as long as the
-overload has not yet been shed. Four ports at line rate offer 2.91 ingress beats a cycle against the
-2 that the egress takes, so the FIFOs and the spill fill at 0.91 beats a cycle. The burst of the E2
-kind starts a 1,518 B packet on every port together, followed by back-to-back 64 B packets. Its
-first egress beat comes about 136 cycles after the start, once a long packet has committed, and by
-then the four FIFOs hold about 380 beats. With n packets of 64 B behind each long packet, the burst
-lasts (95 + 4n)/0.727 cycles and leaves (4 x (95 + 4n)) - 2 x ((95 + 4n)/0.727 - 136) beats to
-hold, which reaches the 512 beats of the four FIFOs at n = 24. Beyond that the spill must take the
-rest. The spill has 39 pages, of which a placement leaves 8 free, and a placed 64 B packet takes a
-page, so it adds about 31 packets in all. Shedding starts 128 pressed cycles after a port first holds
-more than 64 beats, which in this burst is about 370 cycles after its start (model, case
-``e2_burst``), and from then the spill takes nothing more while ``tx_tready`` is high. The longest
-burst of this kind that the model takes without a drop is therefore 24 packets of 64 B behind the
-long one (case ``e2_burst``, 11 pages free at the fullest), and a port drops from 32. After 1,000
-cycles of an egress kept busy at 0.9 of its rate, the FIFOs hold part of a packet each when the
-burst starts, and the longest burst without a drop is 8 packets of 64 B (case ``busy_e2_burst``).
-The testbench runs the burst of 24, with no drop allowed, and one of 80, in which every drop must be
-whole and counted.
+4.5.3 Bursts
+~~~~~~~~~~~~
 
-In the burst of 24 the egress carries 118 beats in 122 cycles (0.9672) in the model, because the
-placements and the run departures share the banks with the live stream. This is a known miss
-against the plan's statement that the burst leaves at one beat a cycle.
+A burst past the egress rate goes into the FIFOs and the spill until they are full or the overload
+is shed. Four ports at line rate offer 2.91 ingress beats a cycle against the 2 that the egress
+takes, so the FIFOs and the spill fill at 0.91 beats a cycle. The burst of the E2 kind starts a
+1,518 B packet on every port together, followed by back-to-back 64 B packets. Its first egress beat
+comes about 136 cycles after the start, once a long packet has committed, and by then the four
+FIFOs hold about 380 beats. With n packets of 64 B behind each long packet, the burst lasts
+(95 + 4n)/0.727 cycles and leaves 4 x (95 + 4n) - 2 x ((95 + 4n)/0.727 - 136) beats to hold,
+which reaches the 512 beats of the four FIFOs at n = 24. Urgent long packets are placed (6 pages
+each), so the spill takes part of the rest, and 39 pages less a reserve of 8 leave room for about
+13 packets of 64 B besides three long ones. In the model the longest burst of this kind without a
+drop is 26 packets of 64 B behind the long one, and a port drops from 28 (case ``e2_burst``, 11
+pages free at the fullest). Shedding started 369 cycles after the burst's start in that case, because
+the count started again at two cycles without an accepted beat while no port was above
+``WATERMARK``. After 1,000 cycles of an egress kept busy
+at 0.9 of its rate, the longest burst without a drop in the model is 8 packets of 64 B (case
+``busy_e2_burst``), because the pressed count carries over from the busy period. A burst that
+starts while the egress is busy and lasts longer than about 128 cycles past the first port above 64
+beats is therefore shed, and the spill then takes part of it only.
 
-**One fast port.** A port's FIFO read port serves its live stream, one ingress beat for each egress
-beat, so no half copy of that port is made while it streams. Its half-copy store holds 64 beats, the
-half copies of 32 packets of 64 B, and a run of wins of one port longer than 32 such packets makes
-the egress wait for half copies. In the one-port window the longest run is 32 wins in the model
-(24 in the testbench, ``steady_one_port_longest_win_run``). The model loses 28 cycles in this window:
-about 10 to takeover answers for packets placed before shedding starts, which then win with their
-whole copy unfinished, and the rest to pairs whose half copy was not yet written. The window
-therefore misses its target of one beat a cycle, and the miss stands in the sign-off's list of open
-items.
+The testbench runs the burst with 24 packets of 64 B, with no drop allowed (none occur, 0.9948
+beats a cycle), one with 80 packets, in which every drop must be whole and counted (79 drops,
+0.9953), and a burst of 16 behind 1,000 cycles of a busy egress of its own traffic (no drop). The
+model carries 118 beats in 122 cycles (0.9672) in the burst of 24 from its first egress beat,
+because placements and run departures share the banks with the live stream.
 
-**Long packets oldest at commit.** A long packet that is the oldest packet in the block when it
-commits wins about six cycles later. With half copies made while it arrives, its pairs are ready
-when it wins, and it leaves at full rate unless its half copy was discarded by a drop on its port.
+4.5.4 One fast port and the start of overload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port's FIFO read port serves its live stream, one ingress beat for each egress beat, so no half
+copy of that port is made while it streams. Its half-copy store holds 64 beats, the half copies of
+32 packets of 64 B, and a run of wins of one port longer than 32 such packets makes the egress wait
+for half copies. The longest run of one port's wins is 32 in the model and 24 in the testbench
+(``steady_one_port_longest_win_run``).
+
+The testbench loses most of the 116 cycles of the one-port window in its first 400 cycles. Until
+the three long packets commit, the fast port alone offers 0.36 egress beats a cycle, so the first
+cycles of the window carry no overload. Then urgent long packets are placed before shedding starts,
+win while their whole copies run, and are taken over. A long packet that was placed while its half
+copy was being made streams its last pairs at about half rate, because the walker then shares the
+port's read port with the live reads. In the mixed window the 15 lost cycles come at the start of
+shedding, from run winners taken over with their whole copies unfinished (about 2 cycles each) and
+one pair that waits for its half copy. Both windows therefore miss one beat a cycle, and the misses
+stand in the sign-off's list of open items.
+
+A long packet that is the oldest packet in the block when it commits wins about six cycles later.
+With half copies made while it arrives, its pairs are ready when it wins, and it leaves at one beat
+a cycle (test=late_commit: 48 beats in 48 cycles, ``oldest_long_egress_beats_per_cycle`` 1.0000),
+unless its half copy was discarded by a drop on its port.
 
 5 Clocks, modes and resets
 ==========================
@@ -802,8 +848,14 @@ no meaning between asynchronous clocks, and the synchronizers deal with metastab
      - Method
    * - FIFO data beats
      - rx_clk to core_clk
-     - two-clock macros, read only below the synchronized committed pointer
-   * - descriptor words (timestamp, length, start address)
+     - two-clock macros, read below the synchronized committed pointer, and by the walker below
+       the crossed written pointer
+   * - written pointer and drop count (8 + 4 bits)
+     - rx_clk to core_clk
+     - two-phase handshake, request and acknowledge toggles through two-flop synchronizers, the
+       word held from its launch until the acknowledge returns; a word is launched only when it
+       differs from the last one
+   * - descriptor words (timestamp, length, start address, drop count)
      - rx_clk to core_clk
      - flop FIFO, read into the head, next and walker registers only when qualified by the
        synchronized descriptor write pointer
@@ -839,7 +891,9 @@ no meaning between asynchronous clocks, and the synchronizers deal with metastab
      - reset synchronizer, first stage only
 
 The synchronizers of the port FIFO have no reset. In particular an rx reset does not clear the
-chain that shows a core reset in rx_clk, so a flush is never missed. Descriptor entries, the head
+chain that shows a core reset in rx_clk, so a flush is never missed. The rx end of the written
+pointer handshake and the drop count are cleared by the flush only, so an rx reset steps the count
+like a drop, and the core takes no word until its FIFO is ready after a core reset. Descriptor entries, the head
 register's fields and the held words of the handshakes have no reset either, because a pointer or a
 request qualifies every use of them. The rx domain uses no configuration field (the watermark is
 compared with the core-side FIFO level), so the configuration crosses to core_clk only.
@@ -859,6 +913,11 @@ apply when a synchronizer resolves one edge late.
        same delay, and a pop lowers it one edge later.
    * - read to room
      - Space freed by a read is seen as room 1 core_clk edge and 3 (4) rx_clk edges later.
+   * - write to written level
+     - A word launched at an rx_clk edge is loaded 3 (4) core_clk edges later, and the next word
+       can launch 3 (4) rx_clk edges after the load, so the written pointer in the core trails the
+       rx side by at most about 10 ns. The walker does not depend on whether a word or a
+       descriptor arrives first, because each descriptor carries its own drop count.
    * - core reset, assertion
      - The core reset follows the pin by 2 core_clk edges and reaches the rx side as the flush
        2 (3) rx_clk edges later. The rx pointers are cleared at the next edge and the acknowledge
