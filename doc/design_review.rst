@@ -346,7 +346,7 @@ below are rated serious unless marked minor.
        through a run costs 4 data slots and a descriptor slot, so the banks carry at most 0.8 beats
        a cycle without shedding (specification, section 4.5).
      - test=back_to_back, test=workload (three overload windows)
-     - open, listed with its figures
+     - replaced by the ranking of section 5
    * - M2
      - Read literally, a popped head without a next descriptor blocks until its port's head shows.
        When the port goes quiet, every decision stops.
@@ -367,8 +367,8 @@ below are rated serious unless marked minor.
        while the spill has room in ``long_waits``, ``busy_burst`` or the mixed window and raises
        every overload window a little. It needs a fill state for each beat of a page and the rx
        written pointer in the core, and was not built (specification, section 4.5).
-     - test=order, seed 4 (seed 1, which sign-off uses, passes)
-     - open, listed
+     - test=order, with seed 4's start and ``tx_tready`` replayed
+     - fixed (section 5)
    * - G1
      - Sign-off's gate-level runs with seed 2 dropped a packet in live stall 1 of test=long_stall:
        the winner waiting in the winner register held 95 beats of a 128-beat FIFO, the port was
@@ -400,11 +400,176 @@ below are rated serious unless marked minor.
      - the copy engine unit testbench (assertion ``half_done_behind_walker``)
      - fixed
 
-5 Known misses
+5 Review of the live-rate ranking
+=================================
+
+The rate section of the specification showed that one egress beat a cycle in continuing overload
+and no drop while the spill has room cannot both hold, and the design now ranks the live rate
+first, then the absorption of bursts, then no drop while the spill has room. The plan's change was
+reviewed before its RTL (cases L1 to L5). The specification as changed was then reviewed by a
+reviewer who had no part in it and got only the requirements, the specification and the interface
+specification, and who worked concrete cases through them by hand (cases N1 to N14). Every
+testbench run named below is at seed 1 on commit 8194026, and every model case is the cycle model's
+set ``live``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 32 20 15
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - (serious) A live 1,518 B packet meets one refused beat. The streamer runs out of credit, the
+       port is urgent in overload, so the packet and the waiting winner are converted at once and
+       about four cycles are lost for every refused beat.
+     - A conversion is asked for at once only when the port has less than 19 beats of room and the
+       first merge does not shed, and otherwise after 8 cycles without credit or in a stall.
+     - test=back_to_back, phase 5 (0.9988 with one refusal in twenty); model case ``refusals``
+       (1.0000)
+     - fixed; 5 of 4,296 cycles are lost in the testbench
+   * - L2
+     - (serious) With four ports of 64 B packets, the first merge places the oldest usable head,
+       which is the next winner, and its pop moves the next decision back by two cycles.
+     - The first merge sheds in continuing overload and places nothing while ``tx_tready`` is
+       high. The plan's rule, placement only with enough older candidates ahead, was modelled
+       (``place_ahead``) and made the E2 burst drop while the spill had room (16 drops with two
+       older candidates required), so it was not built.
+     - assertion ``placement_never_delays`` in the second merge, in every run (never fired);
+       test=back_to_back (64 B window 1.0000)
+     - fixed in continuing overload; before shedding starts, placed heads can still win with
+       their copies unfinished (specification, section 4.5.4)
+   * - L3
+     - (serious) Four ports start a 1,518 B packet together, then 64 B packets. Placement waits for
+       the half copy, half copies rank above whole copies, and ports drop with 33 pages free.
+     - Urgency counts the arriving packet, an urgent head is placed without waiting for its half
+       copy, and a whole copy takes the read port ahead of every half copy. The longest burst
+       taken without a drop is derived in the specification, section 4.5.3.
+     - test=bursts, phase 9 (24 packets of 64 B behind each long one, no drop) and phase 10 (80,
+       every drop whole and counted); model case ``e2_burst``
+     - fixed
+   * - L4
+     - (serious) Port 1 half-copies an arriving packet P, an rx reset rolls the rx side back, and
+       a 64 B packet Q at the same addresses reads P's half copies.
+     - A 4-bit drop count beside the FIFO pointers, cleared only by the flush, steps at every
+       rollback that discards written beats, an rx reset included. Each descriptor carries it, and
+       the walker keeps early half copies only under the same count. The written pointer and the
+       count cross together in one handshake.
+     - test=reset_rx, phases 7 to 9 (rx reset in a 1,518 B packet, a 97-beat drop, each followed
+       by a 64 B packet, data checked); assertions in the port FIFO and the copy engine
+     - fixed
+   * - L5
+     - (serious) Pages reserved at a win take the placement reserve, so a stall at the first beat
+       of a second long winner finds no pages.
+     - This RTL reserves no pages at a win. Pages are reserved only by a conversion, which the copy
+       engine refuses when the unreserved pages cannot cover it, and a placement always leaves the
+       reserve of 8 pages.
+     - test=long_stall, phases 15 and 16 (spill at its reserve, two 1,518 B winners in a row,
+       stall at the second one's first beat, no drop with room)
+     - does not arise in this form
+   * - N1
+     - (serious) Two ports of 1,518 B packets at 73% of the egress and a stall of 100 to 200 cycles.
+       A port drops after the stall while the spill has room.
+     - None. The model drops 2 packets with room in case ``stall_at_load`` with and without
+       shedding, so shedding is not the only cause, and the cause was not found.
+     - model case ``stall_at_load`` (strict expected failure)
+     - open
+   * - N2
+     - (serious) An egress that is busy below its rate counts as pressed, so a burst that follows
+       it is shed and the spill takes little of it.
+     - An accepted beat counts as pressure only while a port holds more than 64 beats. The model
+       still sheds in such a burst, and the longest burst without a drop after a busy egress is
+       stated (8 packets of 64 B in the model).
+     - model case ``busy_e2_burst``; test=bursts, phase 11 (a burst of 16 after 1,000 busy
+       cycles, no drop)
+     - stated as a limit
+   * - N3
+     - (serious) A writer that refuses one cycle in eight keeps the core shedding, and a later burst
+       is taken by the FIFOs alone.
+     - None built. Refused cycles that count neither way were modelled (``shed_low=neutral``): the
+       drain then misses on 3 of 6 seeds and the mixed window falls to 0.9981.
+     - reasoning only
+     - open
+   * - N4
+     - (serious) A stall that starts while the core sheds finds every FIFO full and the spill
+       empty, and the ports drop until placements resume.
+     - Placement resumes once ``tx_tready`` has been low for two cycles. The drop window is stated
+       in the interface specification, section 3.2.
+     - model case ``stall_in_overload`` (9 drops with room in the stall, against 26 before and 4
+       without shedding)
+     - partly fixed, open
+   * - N5
+     - (minor) Whether a head may be placed in a single refused cycle while shedding.
+     - Stated: only after two refused cycles in a row, or in a stall.
+     - test=back_to_back, phase 5
+     - fixed
+   * - N6
+     - (serious) A runt with idle cycles inside it is half-copied early and does not step the drop
+       count, so the next packet carries its beats.
+     - The count steps at every rollback that discards written beats, runts included, and
+       ``half_done`` never covers a packet whose descriptor the walker has not loaded.
+     - assertions in every run; no run sends a runt with idle cycles inside it
+     - fixed, not run
+   * - N7
+     - (serious) The drop count has no stated width, and the descriptor sizes leave no room for it.
+     - 4 bits, and 86-bit descriptor entries. A word trails the rx side by about 10 ns, in which a
+       port can discard at most about 5 packets, so the count cannot wrap between two words.
+     - specification, sections 2.5, 3 and 6
+     - fixed
+   * - N8
+     - (serious) The new handshake is in no crossing, latency or reset table, and a core reset can
+       deliver a word from before the flush.
+     - Added to the tables. The flush clears the rx end and the count, and the core takes no word
+       until its FIFO is ready after the flush.
+     - test=reset_core, sign-off's crossings check
+     - fixed
+   * - N9
+     - (minor) The level has three definitions.
+     - One level, with the arriving packet counted, serves urgency, spill mode, pressure and the
+       room test, and the interface says so.
+     - documents
+     - fixed
+   * - N10
+     - (minor) ``ROOM_COVER`` has no value, and three sections still state the old policy.
+     - 19 beats, with its derivation; sections 2.3, 2.7 and 4.2 corrected.
+     - documents
+     - fixed
+   * - N11
+     - (serious) The burst of 24 and the one-port window stay under one beat a cycle.
+     - The misses stand in the sign-off's open items, and the interface's rate section names the
+       cases that leave slower.
+     - test=back_to_back, test=workload, test=bursts
+     - open, listed
+   * - N12
+     - (minor) Figures of the rate section that do not add up.
+     - Corrected from the model: shedding starts at cycle 369 of case ``e2_burst`` with its reason,
+       the longest burst is 26 packets in the model, about 0.8 beats a cycle through a full spill,
+       and about five cycles per refused beat.
+     - documents
+     - fixed
+   * - N13
+     - (minor) A popped head that does not block could be read as allowing a reorder.
+     - "On its way" means committed on the rx side and not yet visible in the core, which the
+       ordering rule covers.
+     - the ordering checks of every run
+     - fixed
+   * - N14
+     - (minor) Shedding cannot be seen, so a legal drop cannot be told from a fault.
+     - ``STATUS`` bit 1 (``SHEDDING``). A count of drops with room outside shedding was not built.
+     - documents
+     - fixed in the RTL, not read by the testbench
+
+Case M1 of section 4 is replaced by the ranking above, and case M3 is fixed by urgency that counts
+the arriving packet: test=order with the start and ``tx_tready`` pattern of seed 4 replayed drops
+nothing.
+
+6 Known misses
 ==============
 
-Every testbench run passes on the RTL of the two-source path. The misses below stand in the
-sign-off's list of open items with their figures.
+Every testbench run passes on the RTL of commit 8194026. The misses below stand in the sign-off's
+list of open items with their figures, or are open findings of section 5.
 
 .. list-table::
    :header-rows: 1
@@ -413,8 +578,8 @@ sign-off's list of open items with their figures.
    * - Item
      - Reason
    * - egress rate under continuing overload
-     - Case M1. The testbench measures 0.730 beats a cycle with 64 B packets, 0.908 with the mix
-       after the drain and 0.855 with one fast port, against one beat a cycle. The drain of a
-       stall backlog holds 1.000.
+     - The testbench measures 1.0000 with 64 B packets, 0.9971 with the mix after the drain and
+       0.9730 with one fast port, against one beat a cycle. The drain of a stall backlog holds
+       1.0000. The specification, section 4.5.4, gives the causes.
    * - drop while the spill has room
-     - Case M3, and the cycle model's overload windows (M1).
+     - Cases N1, N3 and N4 of section 5, in the cycle model.
