@@ -126,14 +126,20 @@ Packets leave in timestamp order within the ordering rule of the Okavango-MB int
 specification, section 5. A packet may leave from a run in the spill or live from its port FIFO,
 where one beat of each pair comes from a half copy in the spill and the other from the FIFO. The
 capture writer sees no difference between the two, but ``tx_tvalid`` can be low between beats of a
-live packet while its half copy is made, as the interface allows. A long packet that is the oldest
-in the block when it commits leaves at about half rate for that reason.
+live packet while its half copy is made, as the interface allows.
 
-The block is not signed off. The egress carries one beat a cycle while a stall backlog drains, but
-under continuing overload with ``tx_tready`` high it carries 0.730 beats a cycle with 64 B packets,
-0.908 with the mixed lengths and 0.855 with one fast port (testbench, seed 1). A port at or under
-``WATERMARK`` can also drop a long packet while the spill has room. The Okavango-MB specification,
-section 4.5, and the design review give the causes and the policies that were tried.
+In continuing overload the block keeps the egress at one beat a cycle and lets the ports drop whole
+packets, counted, although the spill may still have pages. It enters this state after 128 cycles of
+overload and shows it in ``STATUS`` bit ``SHEDDING``, and it leaves it when the overload ends or
+``tx_tready`` falls for two cycles or more. A drop with free pages is therefore expected while
+``SHEDDING`` is set, and in the first cycles of a stall that starts while it is set. Bursts shorter
+than that are moved into the spill. The Okavango-MB interface specification, section 3.2, gives the
+rules.
+
+The block is not signed off. With the RTL of commit 8194026 the egress carries one beat a cycle
+while a stall backlog drains and under continuing overload of 64 B packets, and 0.9971 beats a cycle
+with the mixed lengths and 0.9730 with one fast port (testbench, seed 1). The Okavango-MB
+specification, section 4.5, and the design review give the causes.
 
 7 Hand-off
 ==========
