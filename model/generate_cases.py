@@ -329,6 +329,57 @@ def busy_burst(traffic, phase):
     long_burst(traffic, phase, BUSY_SHORT_COUNT, flags=MAY_DROP, start=BUSY_CYCLES)
 
 
+# Placements of the run-choice phase, as in the step-back phase. Ports 0, 3
+# and 2 open runs 0, 1 and 2 with falling timestamps, and the head of port 1
+# lies between the tails of runs 2 and 1, so it joins run 2 and no run opens.
+RUN_CHOICE_PLUG = (0, 0x100)
+RUN_CHOICE_PLACEMENTS = [(0, 0x4000), (3, 0x3000), (2, 0x1000), (1, 0x2000)]
+
+
+def run_choice(traffic, phase):
+    """A stall in which one head fits only the run opened last."""
+    plug_port, plug_offset = RUN_CHOICE_PLUG
+    traffic.add(plug_port, 1536, phase=phase, timestamp=phase_timestamp(phase, plug_offset, 0))
+    for index, (port, offset) in enumerate(RUN_CHOICE_PLACEMENTS):
+        start = STEP_BACK_START + STEP_BACK_SPACING * index
+        gap = start - traffic.clock[port] if traffic.phase[port] == phase else start
+        traffic.add(port, 64, gap=gap, phase=phase, timestamp=phase_timestamp(phase, offset, 0))
+
+
+# Late commits of the crossing phase: port 1 sends 64 B packets back to back
+# during a stall, and each packet of port 3 starts long before the port 1
+# packets around it and ends one or two rx_clk cycles after one of them ends
+CROSSING_SHORT = 64
+CROSSING_ROUNDS = 8
+CROSSING_LENGTHS = (21, 22, 25, 26)
+
+
+def late_crossing(traffic, phase):
+    """Port 3 heads that become visible while a newer head of port 1 is
+    being placed. Each one is older than that head and must not join its
+    run."""
+    short_beats = model.ingress_beat_count(CROSSING_SHORT)
+    rounds_beats = 0
+    lengths = []
+    for index in range(CROSSING_ROUNDS):
+        beats = CROSSING_LENGTHS[index % len(CROSSING_LENGTHS)]
+        lengths.append(beats)
+        rounds_beats += beats + 3
+    traffic.add(1, CROSSING_SHORT, gap=4, phase=phase)
+    while traffic.clock[1] < rounds_beats + 8:
+        traffic.add(1, CROSSING_SHORT)
+    start = 4 + short_beats
+    for beats in lengths:
+        # last beat one or two cycles after a port 1 packet ends
+        end = start + beats - 1
+        while (end - 4) % short_beats not in (0, 1):
+            end += 1
+        first = end - beats + 1
+        gap = first - traffic.clock[3] if traffic.phase[3] == phase else first
+        traffic.add(3, 16 * beats, gap=gap, phase=phase)
+        start = traffic.clock[3] + 3
+
+
 def case_bursts():
     traffic = Traffic("bursts", 505)
     line_rate(traffic, range(4), 150, phase=0, flags=MAY_DROP)
@@ -342,6 +393,8 @@ def case_bursts():
     long_burst(traffic, 9, E2_SHORT_COUNT, flags=MAY_DROP)
     long_burst(traffic, 10, E2_LONG_SHORT_COUNT, flags=MAY_DROP)
     busy_burst(traffic, 11)
+    run_choice(traffic, 12)
+    late_crossing(traffic, 13)
     return traffic
 
 

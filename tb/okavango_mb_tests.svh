@@ -525,6 +525,34 @@
     drain(20000);
   endtask
 
+  // The head of port 1 fits only run 2, whose tail is the newest not newer
+  // than it, so the three runs opened before it stay the only open ones
+  task automatic run_choice_phase(input int phase);
+    set_ready(0);
+    core_cycles(100);
+    snapshot(1'b0);
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    core_cycles(100);
+    snapshot(1'b0);
+    $display("run choice %0d: OPEN_RUNS %0d, MAX_OPEN_RUNS %0d", phase, snap_status[7:4], snap_status[19:16]);
+    if (snap_status[7:4] !== 4'd3 || snap_status[19:16] !== 4'd3)
+      fail($sformatf("run choice %0d: OPEN_RUNS %0d and MAX_OPEN_RUNS %0d, expected runs 0 to 2 open", phase,
+                     snap_status[7:4], snap_status[19:16]));
+    drain(20000);
+  endtask
+
+  // Heads of port 3 that commit late, just after a newer head of port 1.
+  // Every packet must leave, each in timestamp order against the other port.
+  task automatic late_crossing_phase(input int phase);
+    set_ready(0);
+    core_cycles(100);
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    core_cycles(100);
+    drain(20000);
+  endtask
+
   task automatic test_bursts();
     int most;
     load_case("bursts");
@@ -566,6 +594,8 @@
     e2_burst_phase(9, 1'b0);
     e2_burst_phase(10, 1'b1);
     busy_burst_phase(11);
+    run_choice_phase(12);
+    late_crossing_phase(13);
     check_counters("bursts");
   endtask
 
