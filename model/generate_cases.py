@@ -11,7 +11,8 @@ Each file holds one packet a line as 32 hex digits, read by $readmemh:
     bits 103:92   length in bytes
     bits  79:72   phase: the port waits until the testbench reaches it
     bits  71:64   flags: bit 0 marks a packet that may find its FIFO full,
-                  bit 1 one from a port whose timestamps fall in its phase
+                  bit 1 one from a port whose timestamps fall in its phase,
+                  bit 2 one whose last beat comes after 24 idle rx_clk cycles
     bits  63:0    timestamp of the first beat
 
 The payload of the packet on line n (from 0) uses seed n + 1.
@@ -32,6 +33,8 @@ PHASE_STEP = 1 << 40
 END_RECORD = "ff" + "0" * 30
 MAY_DROP = 1
 UNORDERED = 2
+PAUSED = 4
+PAUSE_CYCLES = 24
 
 # Classic IMIX sizes and weights, with a share of uniform lengths
 IMIX = [(64, 7), (594, 4), (1518, 1)]
@@ -64,7 +67,7 @@ class Traffic:
         if timestamp is None:
             timestamp = TIMESTAMP_BASE + PHASE_STEP * (self.phase[port] + 1) + 4 * start + jitter
         self.records.append((port, gap, length, self.phase[port], flags, timestamp, start))
-        self.clock[port] = start + model.ingress_beat_count(length)
+        self.clock[port] = start + model.ingress_beat_count(length) + (PAUSE_CYCLES if flags & PAUSED else 0)
 
     def check(self):
         last = {}
@@ -163,6 +166,13 @@ def case_drops():
     for port in range(4):
         for length in (40, 1600, 63):
             traffic.add(port, length, flags=MAY_DROP)
+
+    # Runts that pause before their last beat, so that their first pair can be
+    # half-copied while they arrive, each followed at once by a 64 B packet at
+    # the same FIFO addresses
+    for index in range(4):
+        traffic.add(1, 40, gap=40, phase=2 if index == 0 else None, flags=PAUSED)
+        traffic.add(1, 64 + 16 * index)
     return traffic
 
 

@@ -24,6 +24,9 @@ module okavango_mb_tb;
   localparam real DRIVE_DELAY     = 0.05;
   localparam real SAMPLE_AHEAD    = 0.02;
 
+  // Idle rx_clk cycles before the last beat of a packet flagged as paused
+  localparam int  PAUSE_CYCLES    = 24;
+
   localparam logic [11:0] REG_ID       = 12'h000;
   localparam logic [11:0] REG_CONFIG   = 12'h004;
   localparam logic [11:0] REG_SNAPSHOT = 12'h008;
@@ -417,6 +420,7 @@ module okavango_mb_tb;
   int           driver_id      [4];
   int           driver_beat    [4];
   int           driver_gap     [4];
+  int           driver_pause   [4];
   bit           driver_busy    [4];
 
   logic [3:0]   drive_valid;
@@ -594,13 +598,22 @@ module okavango_mb_tb;
           driver_id[p]   = id;
           driver_beat[p] = 0;
           driver_gap[p]  = pk_gap[id];
+          driver_pause[p] = pk_flags[id][2] ? PAUSE_CYCLES : 0;
           driver_busy[p] = 1'b1;
           driver_position[p]++;
         end
       end
 
-      // Beat for the next edge
-      if (driver_busy[p] && driver_gap[p] == 0) begin
+      // A paused packet idles before its last beat
+      if (driver_busy[p] && driver_gap[p] == 0 && driver_pause[p] > 0
+          && driver_beat[p] == (pk_length[driver_id[p]] + 15) / 16 - 1) begin
+        driver_pause[p]--;
+        drive_valid[p] = 1'b0;
+        drive_data[p]  = {$urandom, $urandom, $urandom, $urandom};
+        drive_keep[p]  = 16'($urandom);
+        drive_last[p]  = 1'($urandom);
+        drive_user[p]  = {$urandom, $urandom};
+      end else if (driver_busy[p] && driver_gap[p] == 0) begin
         int          id;
         int          beats;
         int          beat;

@@ -328,6 +328,14 @@
       if (no_room_drops(p) == 0)
         fail($sformatf("port %0d lost no packet for want of room under a stalled overload", p));
     check_counters("overload");
+
+    // Runts whose first pair may be half-copied while they arrive, each
+    // followed by a packet at the same addresses whose data must be its own
+    set_ready(1);
+    set_phase(2);
+    wait_ports_idle(2, 20000);
+    drain(20000);
+    check_counters("paused runts");
   endtask
 
   // ===========================================================================
@@ -358,15 +366,27 @@
 
   // Four ports at line rate with tx_tready high throughout, started once the
   // spill has drained so that no stall backlog is left
+  // Continuing overload is shed well within SHED_AFTER cycles, and shedding
+  // ends once the ports are idle
+  localparam int SHED_AFTER = 1000;
+
   task automatic steady_overload_phase(input int phase);
     int start;
     int traffic_end;
     set_ready(1);
     start = core_cycle;
     set_phase(phase);
+    core_cycles(SHED_AFTER);
+    snapshot(1'b0);
+    $display("overload of 64 B packets on four ports: STATUS %h after %0d cycles", snap_status, SHED_AFTER);
+    if (snap_status[1] !== 1'b1)
+      fail($sformatf("overload of 64 B packets: SHEDDING 0 after %0d cycles of continuing overload", SHED_AFTER));
     wait_ports_idle(phase, 20000);
     traffic_end = core_cycle;
     drain(20000);
+    snapshot(1'b0);
+    if (snap_status[1] !== 1'b0)
+      fail($sformatf("overload of 64 B packets: STATUS %h, SHEDDING still 1 with the ports idle", snap_status));
     overload_window(first_beat_cycle(start, traffic_end), traffic_end, "steady_64b_egress_beats_per_cycle",
                     "overload of 64 B packets on four ports");
   endtask
