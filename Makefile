@@ -17,7 +17,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks checks picture picture-wires bench test signoff ci FORCE
+.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks checks unit-cells picture picture-wires bench test signoff ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -91,6 +91,11 @@ check-cells: $(FINAL_DEF)
 check-clocks: $(FINAL_DEF)
 	python3 scripts/clock_schedule.py --def $(FINAL_DEF) --out $(BUILD)/clock_schedule --threads $(THREADS) \
 	  $(if $(SIGNOFF_SPEF),--spef $(foreach spef,$(SIGNOFF_SPEF),$(basename $(notdir $(spef)))=$(spef)))
+
+# Cells, registers and area by unit of the synthesized netlist, as the
+# specification's table
+unit-cells: $(SYNTH_DIR)/okavango_mb.v
+	python3 scripts/unit_cells.py --netlist $(SYNTH_DIR)/okavango_mb.v --lef $(LAYOUT_LEFS)
 
 # Picture of the final layout as the README shows it, with the units, macros
 # and pin sides, and a second one of the routed wires
