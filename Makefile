@@ -17,7 +17,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks checks unit-cells picture picture-wires bench test signoff ci FORCE
+.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks checks unit-cells hold-classes picture picture-wires bench test signoff ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -87,6 +87,11 @@ SIGNOFF_SPEF = $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/paras
 
 check-cells: $(FINAL_DEF)
 	python3 scripts/cell_mix.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS)
+
+# Hold buffers of the final layout by what their chains join: scan hops,
+# macro outputs and functional paths
+hold-classes: $(FINAL_DEF)
+	python3 scripts/hold_classes.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS)
 
 check-clocks: $(FINAL_DEF)
 	python3 scripts/clock_schedule.py --def $(FINAL_DEF) --out $(BUILD)/clock_schedule --threads $(THREADS) \
