@@ -90,6 +90,9 @@ class Layout:
     def is_buffer(self, inst):
         return inst != "PIN" and bool(BUFFER_MASTER.match(self.components[inst]["master"]))
 
+    def is_register(self, inst):
+        return inst != "PIN" and bool(REGISTER_MASTER.match(self.components[inst]["master"]))
+
     def buffer_pins(self, inst):
         pins = self.master(inst)["pins"]
         inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
@@ -173,12 +176,11 @@ def chains(layout, holds):
 
 
 def classify(layout, chain):
-    start_inst, start_pin = chain["start"]
-    flop = lambda inst: inst != "PIN" and bool(REGISTER_MASTER.match(layout.components[inst]["master"]))
-    if start_inst != "PIN" and layout.master(start_inst)["class"] == "BLOCK":
+    start = chain["start"][0]
+    if start != "PIN" and layout.master(start)["class"] == "BLOCK":
         return "macro output"
-    if (flop(start_inst) and chain["ends"]
-            and all(pin == SCAN_IN and flop(inst) for inst, pin in chain["ends"])):
+    if (layout.is_register(start) and chain["ends"]
+            and all(pin == SCAN_IN and layout.is_register(inst) for inst, pin in chain["ends"])):
         return "scan hop"
     return "functional"
 
@@ -256,7 +258,7 @@ def main():
           f"{100.0 if holds else 0.0:>9.1f}%{100 * hold_area / total_area:>9.2f}%")
     print(f"standard-cell area {total_area:.2f} um2")
     if scan_mixed:
-        print(f"{scan_mixed} functional chains also end at a scan-in pin")
+        print(f"{scan_mixed} of the functional chains also end at a scan-in pin")
 
     print()
     print(f"scan hops by start and end unit, the {TOP_PAIRS} most frequent")

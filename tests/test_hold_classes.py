@@ -96,7 +96,7 @@ def test_classes_of_good_layout(tmp_path):
     assert lines[2].split() == ["macro", "output", "1", "1", "0.14", "16.7%", "5.71%"]
     assert lines[3].split() == ["functional", "2", "2", "0.27", "33.3%", "11.43%"]
     assert lines[4].split() == ["total", "5", "6", "0.81", "100.0%", "34.29%"]
-    assert "1 functional chains also end at a scan-in pin" in result.stdout
+    assert "1 of the functional chains also end at a scan-in pin" in result.stdout
     pairs = lines[lines.index("start             end                 chains   cells") + 1:]
     assert [line.split() for line in pairs] == [["copy", "engines", "run", "manager", "1", "2"],
                                                 ["prefetcher", "second", "merge", "1", "1"]]
