@@ -17,7 +17,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks checks picture picture-wires bench test signoff ci FORCE
+.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks checks unit-cells hold-classes picture picture-wires bench test signoff ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -88,9 +88,19 @@ SIGNOFF_SPEF = $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/paras
 check-cells: $(FINAL_DEF)
 	python3 scripts/cell_mix.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS)
 
+# Hold buffers of the final layout by what their chains join: scan hops,
+# macro outputs and functional paths
+hold-classes: $(FINAL_DEF)
+	python3 scripts/hold_classes.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS)
+
 check-clocks: $(FINAL_DEF)
 	python3 scripts/clock_schedule.py --def $(FINAL_DEF) --out $(BUILD)/clock_schedule --threads $(THREADS) \
 	  $(if $(SIGNOFF_SPEF),--spef $(foreach spef,$(SIGNOFF_SPEF),$(basename $(notdir $(spef)))=$(spef)))
+
+# Cells, registers and area by unit of the synthesized netlist, as the
+# specification's table
+unit-cells: $(SYNTH_DIR)/okavango_mb.v
+	python3 scripts/unit_cells.py --netlist $(SYNTH_DIR)/okavango_mb.v --lef $(LAYOUT_LEFS)
 
 # Picture of the final layout as the README shows it, with the units, macros
 # and pin sides, and a second one of the routed wires
