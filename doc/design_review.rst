@@ -409,8 +409,8 @@ first, then the absorption of bursts, then no drop while the spill has room. The
 reviewed before its RTL (cases L1 to L5). The specification as changed was then reviewed by a
 reviewer who had no part in it and got only the requirements, the specification and the interface
 specification, and who worked concrete cases through them by hand (cases N1 to N14). Every
-testbench run named below is at seed 1 on commit 8194026, and every model case is the cycle model's
-set ``live``.
+testbench run named below is at seed 1 on the RTL of commit 8194026, and every model case is the
+cycle model's set ``live``.
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +510,9 @@ set ``live``.
        count, so the next packet carries its beats.
      - The count steps at every rollback that discards written beats, runts included, and
        ``half_done`` never covers a packet whose descriptor the walker has not loaded.
-     - assertions in every run; no run sends a runt with idle cycles inside it
-     - fixed, not run
+     - test=drops, phase 2 (four 40 B runts that idle 24 cycles before their last beat, each
+       followed at once by a packet at the same addresses, data checked); assertions in every run
+     - fixed
    * - N7
      - (serious) The drop count has no stated width, and the descriptor sizes leave no room for it.
      - 4 bits, and 86-bit descriptor entries. A word trails the rx side by about 10 ns, in which a
@@ -558,8 +559,9 @@ set ``live``.
    * - N14
      - (minor) Shedding cannot be seen, so a legal drop cannot be told from a fault.
      - ``STATUS`` bit 1 (``SHEDDING``). A count of drops with room outside shedding was not built.
-     - documents
-     - fixed in the RTL, not read by the testbench
+     - test=back_to_back, phase 2 (``SHEDDING`` 1 after 1,000 cycles of 64 B overload, 0 once the
+       ports are idle)
+     - fixed
 
 Case M1 of section 4 is replaced by the ranking above, and case M3 is fixed by urgency that counts
 the arriving packet: test=order with the start and ``tx_tready`` pattern of seed 4 replayed drops
