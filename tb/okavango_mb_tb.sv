@@ -558,6 +558,17 @@ module okavango_mb_tb;
         count = COUNT_NONE;
     end
 
+    // A last beat sampled just before core_rst_n falls is recorded after the
+    // fall, when lose_committed has already run, so it is lost here instead
+    if (core_reset_count > 0 && last_time < core_fall_time[core_reset_count - 1]
+        && $realtime >= core_fall_time[core_reset_count - 1]) begin
+      if (count == COUNT_FATE && expectation != EXPECT_MUST)
+        count = COUNT_EITHER;
+      expectation = EXPECT_NEVER;
+      pk_lost[id] = 1'b1;
+      pk_fate[id] = FATE_LOST;
+    end
+
     pk_expect[id] = expectation;
     pk_count[id]  = count;
     if (trace)
