@@ -409,7 +409,7 @@ first, then the absorption of bursts, then no drop while the spill has room. The
 reviewed before its RTL (cases L1 to L5). The specification as changed was then reviewed by a
 reviewer who had no part in it and got only the requirements, the specification and the interface
 specification, and who worked concrete cases through them by hand (cases N1 to N14). Every
-testbench run named below is at seed 1 on the RTL of commit 8194026, and every model case is the
+testbench run named below is at seed 1 on commit 6b7d5a7, whose RTL is that of 464e840, and every model case is the
 cycle model's set ``live``.
 
 .. list-table::
@@ -429,7 +429,7 @@ cycle model's set ``live``.
        first merge does not shed, and otherwise after 8 cycles without credit or in a stall.
      - test=back_to_back, phase 5 (0.9988 with one refusal in twenty); model case ``refusals``
        (1.0000)
-     - fixed; 5 of 4,296 cycles are lost in the testbench
+     - fixed; 5 of 4,295 cycles are lost in the testbench
    * - L2
      - (serious) With four ports of 64 B packets, the first merge places the oldest usable head,
        which is the next winner, and its pop moves the next decision back by two cycles.
@@ -570,7 +570,7 @@ nothing.
 6 Known misses
 ==============
 
-Every testbench run passes on the RTL of commit 8194026. The misses below stand in the sign-off's
+Every testbench run passes on commit 6b7d5a7. The misses below stand in the sign-off's
 list of open items with their figures, or are open findings of section 5.
 
 .. list-table::
@@ -581,7 +581,7 @@ list of open items with their figures, or are open findings of section 5.
      - Reason
    * - egress rate under continuing overload
      - The testbench measures 1.0000 with 64 B packets, 0.9971 with the mix after the drain and
-       0.9730 with one fast port, against one beat a cycle. The drain of a stall backlog holds
+       0.9735 with one fast port, against one beat a cycle. The drain of a stall backlog holds
        1.0000. The specification, section 4.5.4, gives the causes.
    * - drop while the spill has room
      - Cases N1, N3 and N4 of section 5, in the cycle model.

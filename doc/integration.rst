@@ -136,9 +136,9 @@ overload and shows it in ``STATUS`` bit ``SHEDDING``, and it leaves it when the 
 than that are moved into the spill. The Okavango-MB interface specification, section 3.2, gives the
 rules.
 
-The block is not signed off. With the RTL of commit 8194026 the egress carries one beat a cycle
+The block is not signed off. With commit 6b7d5a7 the egress carries one beat a cycle
 while a stall backlog drains and under continuing overload of 64 B packets, and 0.9971 beats a cycle
-with the mixed lengths and 0.9730 with one fast port (testbench, seed 1). The Okavango-MB
+with the mixed lengths and 0.9735 with one fast port (testbench, seed 1). The Okavango-MB
 specification, section 4.5, and the design review give the causes.
 
 7 Hand-off
