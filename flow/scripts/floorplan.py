@@ -4,7 +4,6 @@
 # =============================================================================
 
 import argparse
-import math
 import re
 import sys
 from pathlib import Path
@@ -18,8 +17,12 @@ Y_GRID = 2160           # rows and M4 tracks
 
 # Targets
 UTILIZATION = 0.53
-ASPECT = 1.5            # width over height
+UTILIZATION_BAND = 0.03
 CORE_MARGIN = 2160
+
+# Outline frozen with the RTL: 3:2, sized at the first synthesis for 53%
+DIE_WIDTH = 265680
+DIE_HEIGHT = 177120
 
 # Tapcell drops rows shorter than this beside a macro
 MIN_ROW = 14000
@@ -115,16 +118,17 @@ def plan(args):
         if counts.get(macro, 0) != number:
             sys.exit(f"floorplan.py: expected {number} {macro}, found {counts.get(macro, 0)}")
 
-    # Die of 3:2 around a core at the target utilization
-    core_target = (cell_area + scan_increase + macro_area) / UTILIZATION
+    # The frozen outline stays, and the starting utilization follows the netlist
     margin = CORE_MARGIN
-    height = (5 * margin + math.sqrt(25 * margin**2 - 6 * (4 * margin**2 - core_target))) / 3
-    die_height = snap_up(round(height), Y_GRID)
-    die_width = snap(round(ASPECT * die_height), X_GRID)
+    die_width = DIE_WIDTH
+    die_height = DIE_HEIGHT
     core = (margin, margin, die_width - margin, die_height - margin)
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     utilization = (cell_area + scan_increase + macro_area) / (core_width * core_height)
+    if abs(utilization - UTILIZATION) > UTILIZATION_BAND:
+        sys.exit(f"floorplan.py: starting utilization {100 * utilization:.1f} % in the frozen outline, "
+                 f"outside {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_BAND:.0f} %")
 
     halo = round(args.halo * NM)
     channel = channel_width(halo)
