@@ -25,3 +25,8 @@ signoff_4,d063476,sign-off,+28.1 (sign-off SS),0,+7.8 (sign-off FF),0,0,17758,10
 signoff_5,26e9faa,sign-off,+41.2 (sign-off SS),0,+7.3 (sign-off FF),0,0,17832,105084,two_source_signoff.rst
 signoff_6,c8f39b8,sign-off,+41.2 (sign-off SS),0,+7.3 (sign-off FF),0,0,17832,105084,release_1_0.rst
 signoff_7,2987743,sign-off,+41.2 (sign-off SS),0,+7.3 (sign-off FF),0,0,17832,105084,repeat_run.rst
+place_live_1,c7bf367,global placement,-65.0,-1115,not run,not run,not run,16903,93597,live_rate_signoff.rst
+place_live_2,464e840,global placement,-13.1,-21,not run,not run,not run,16892,94215,live_rate_signoff.rst
+signoff_8,8194026,sign-off (stopped),not taken,not taken,not taken,0,0,not taken,not taken,live_rate_signoff.rst
+signoff_9,9c19c3d,sign-off,+39.9 (sign-off SS),0,+5.1 (sign-off FF),0,0,18072,105139,live_rate_signoff.rst
+place_live_3,bfd164a,global placement,-75.6,-1564,not run,not run,not run,16891,94351,live_rate_signoff.rst
