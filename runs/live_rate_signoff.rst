@@ -132,7 +132,16 @@ the streamer (767) and the prefetcher (435) first. About 2,265 of the
 functional cells are on paths from the rx ingress ports. No class was reduced
 in this run.
 
-4. Not run
+4. Layout in the frozen outline
+-------------------------------
+
+The flow was then run to the final layout in the frozen outline on the
+netlist of the same RTL (final_live_4). The flow's own timer reads +26.7 ps
+setup and 0 TNS at the end, against +25.1 ps for the layout of signoff_9 by
+the same timer, and the router left no violation. The die is 265.68 x 177.12
+um. This layout has had no sign-off run.
+
+5. Not run
 ----------
 
 The checks clocks, sdc, constrained and exceptions, and the gate-level runs

@@ -30,3 +30,4 @@ place_live_2,464e840,global placement,-13.1,-21,not run,not run,not run,16892,94
 signoff_8,8194026,sign-off (stopped),not taken,not taken,not taken,0,0,not taken,not taken,live_rate_signoff.rst
 signoff_9,9c19c3d,sign-off,+39.9 (sign-off SS),0,+5.1 (sign-off FF),0,0,18072,105139,live_rate_signoff.rst
 place_live_3,bfd164a,global placement,-75.6,-1564,not run,not run,not run,16891,94351,live_rate_signoff.rst
+final_live_4,337607c,final (flow),+26.7 (flow),0,not taken,0,0,not taken,not taken,live_rate_signoff.rst
