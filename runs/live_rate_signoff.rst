@@ -145,6 +145,7 @@ um. This layout has had no sign-off run.
 ----------
 
 The checks clocks, sdc, constrained and exceptions, and the gate-level runs
-with the fixed testbench, were started again on the layout of signoff_9 after
-the run; their result is given in the README when it is known. ``make
-checks`` and the hand-off views were not part of this run.
+with the fixed testbench, were started again on the layout of signoff_9 with
+their own output folder, and stopped unfinished to give the machine to
+continuous integration. They have no result. ``make checks`` passed 5 of 5 on
+the layout of signoff_9. The hand-off views were not rebuilt.
