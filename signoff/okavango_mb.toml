@@ -5,6 +5,10 @@
 include = "signoff/okavango_mb.limits.toml"
 design  = "design.json"
 
+# The timing audit traces each of the 1,300 ports twice, one thread at a time,
+# and ran past the default time-out at 85,000 cells.
+patience = 3
+
 [files]
 synth = "build/flow/synth/okavango_mb.v"
 def   = "build/flow/final/okavango_mb.def"
