@@ -1,5 +1,5 @@
 # =============================================================================
-# scan_stitch.tcl : sixteen scan chains by clock domain and location
+# scan_stitch.tcl : sixteen scan chains by clock domain and clock branch
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -9,6 +9,10 @@ set chain_count 16
 # The first stage of a synchronizer samples another clock's signal, so it must
 # not drive a scan output or take a scan input directly.
 set first_stage_pattern {\.stage1(\\?\[\d+\\?\])?(\$|$)}
+
+# The prefetch registers are clocked ahead of the rest of core_clk by the skew
+# schedule (post_cts.tcl).
+set early_pattern {^u_prefetch\.}
 
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_source {iterm} {
@@ -35,15 +39,32 @@ proc clock_source {iterm} {
   return ""
 }
 
-# Scan flops by domain
+proc driven_by_clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Scan flops by domain, and by clock branch within it
+# A branch is the net on the flops' clock pins: a clock-gate output, or the
+# root net for ungated flops. Flops of one branch share the subtree that the
+# tree builder grows below it, so a scan hop inside a branch sees almost no
+# skew. A hop between branches sees their difference, and the timing derate
+# on both of them, which reconvergence pessimism removal does not take back.
 set domains [dict create]
+set branches [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} { continue }
-  set clock [clock_source [$inst findITerm CLK]]
+  set clock_pin [$inst findITerm CLK]
+  set clock [clock_source $clock_pin]
   if {$clock eq ""} {
     error "scan_stitch.tcl: no clock port found for [$inst getName]"
   }
   dict lappend domains $clock $inst
+  set net [$clock_pin getNet]
+  set early [regexp $early_pattern [$inst getName]]
+  dict lappend branches [list $clock [$net getName] $early] $inst
 }
 
 # Chains shared out by flop count, at least one per domain
@@ -77,39 +98,84 @@ proc centre {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Order within a domain
-# The domain is cut into horizontal bands of equal flop count, one per chain.
-# Each band is walked in strips of 5 um, alternately west to east and back.
-proc location_order {flops bands} {
-  upvar 1 dbu dbu
-  set points {}
-  foreach inst $flops {
-    lassign [centre $inst] x y
-    lappend points [list $inst $x $y]
+# Serpentine order of points {object x y}: strips of the given height,
+# walked alternately west to east and back. Of the four ways through them,
+# the one that starts nearest to the point given is taken.
+proc strip_order {points strip from_x from_y} {
+  set rows [dict create]
+  foreach point $points {
+    dict lappend rows [expr {[lindex $point 2] / $strip}] $point
   }
-  set points [lsort -integer -index 2 $points]
-  set chains {}
-  set count [llength $points]
-  set strip [expr {5 * $dbu}]
-  for {set band 0} {$band < $bands} {incr band} {
-    set first [expr {$band * $count / $bands}]
-    set last [expr {($band + 1) * $count / $bands - 1}]
-    set rows [dict create]
-    foreach point [lrange $points $first $last] {
-      dict lappend rows [expr {[lindex $point 2] / $strip}] $point
-    }
-    set chain {}
-    set index 0
+  set ways {}
+  foreach first {-increasing -decreasing} {
+    set way {}
+    set order $first
     foreach row [lsort -integer [dict keys $rows]] {
-      set order [expr {$index % 2 ? "-decreasing" : "-increasing"}]
-      foreach point [lsort -integer $order -index 1 [dict get $rows $row]] {
-        lappend chain [lindex $point 0]
-      }
-      incr index
+      lappend way {*}[lsort -integer $order -index 1 [dict get $rows $row]]
+      set order [expr {$order eq "-increasing" ? "-decreasing" : "-increasing"}]
     }
-    lappend chains $chain
+    lappend ways $way [lreverse $way]
   }
-  return $chains
+  set best ""
+  set best_distance 0
+  foreach way $ways {
+    lassign [lindex $way 0] object x y
+    set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $way
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Order within a domain
+# Branches are taken in four classes, from the latest clock arrival to the
+# earliest, so that a hop between classes goes from a late launch to an early
+# capture, which costs setup time in shift and no hold buffer. Ungated flops
+# come last out of the tree and the prefetch registers first (at FF the
+# ungated flops were clocked 8 ps after the gated ones on average, and the
+# gated prefetch registers 21 ps before them). Within a class the branches
+# follow their centres in strips of 20 um, and the flops of a branch follow
+# their own strips of 5 um, starting at the end nearest to the flop before.
+proc branch_order {domain flops from} {
+  upvar 1 dbu dbu branches branches
+  set wanted [dict create]
+  foreach inst $flops { dict set wanted $inst 1 }
+  lassign [centre $from] at_x at_y
+
+  set classes [dict create]
+  dict for {key members} $branches {
+    lassign $key clock net early
+    if {$clock ne $domain} { continue }
+    set points {}
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      if {![dict exists $wanted $inst]} { continue }
+      lassign [centre $inst] x y
+      lappend points [list $inst $x $y]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {![llength $points]} { continue }
+    set gated [driven_by_clock_gate [[ord::get_db_block] findNet $net]]
+    set count [llength $points]
+    dict lappend classes [expr {2 * $early + $gated}] \
+      [list $points [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+
+  set order {}
+  foreach class [lsort -integer [dict keys $classes]] {
+    foreach group [strip_order [dict get $classes $class] [expr {20 * $dbu}] $at_x $at_y] {
+      set points [lindex $group 0]
+      foreach point [strip_order $points [expr {5 * $dbu}] $at_x $at_y] {
+        lappend order [lindex $point 0]
+      }
+      lassign [centre [lindex $order end]] at_x at_y
+    }
+  }
+  return $order
 }
 
 # Chain ends beside the scan pins
@@ -216,12 +282,26 @@ foreach clock [lsort [dict keys $domains]] {
     if {![dict exists $taken $inst]} { lappend rest $inst }
   }
 
-  foreach middle [location_order $rest $chain_total] {
+  # The domain's order is cut into pieces whose lengths differ by one flop
+  # at most.
+  set order [branch_order $clock $rest [dict get $ends $chain_index,in]]
+  set count [llength $order]
+  set pieces {}
+  for {set k 0} {$k < $chain_total} {incr k} {
+    lappend pieces [lrange $order [expr {$k * $count / $chain_total}] [expr {($k + 1) * $count / $chain_total - 1}]]
+  }
+
+  foreach middle $pieces {
     set chain [concat [list [dict get $ends $chain_index,in]] $middle [list [dict get $ends $chain_index,out]]]
     set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
     set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
     set previous [scan_in_net $scan_in]
+    set branch_changes 0
+    set previous_branch ""
     foreach inst $chain {
+      set branch [[[$inst findITerm CLK] getNet] getName]
+      if {$previous_branch ne "" && $branch ne $previous_branch} { incr branch_changes }
+      set previous_branch $branch
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
@@ -240,8 +320,9 @@ foreach clock [lsort [dict keys $domains]] {
     lassign [centre [lindex $chain end]] lx ly
     set in_distance [expr {(abs($fx - $ix) + abs($fy - $iy)) / double($dbu)}]
     set out_distance [expr {(abs($lx - $ox) + abs($ly - $oy)) / double($dbu)}]
-    lappend report [format "chain %2d  %-9s %5d flops  %s (%.1f um) .. %s (%.1f um)" $chain_index $clock \
-      [llength $chain] [[lindex $chain 0] getName] $in_distance [[lindex $chain end] getName] $out_distance]
+    lappend report [format "chain %2d  %-9s %5d flops %4d branch changes  %s (%.1f um) .. %s (%.1f um)" \
+      $chain_index $clock [llength $chain] $branch_changes [[lindex $chain 0] getName] $in_distance \
+      [[lindex $chain end] getName] $out_distance]
     incr chain_index
   }
 }
