@@ -408,6 +408,10 @@ def case_bursts():
     return traffic
 
 
+# Length of the traffic that the short stalls convert, in rx_clk cycles
+CONVERT_LOAD_CYCLES = 1500
+
+
 def case_late_commit():
     traffic = Traffic("late_commit", 606)
     for port in (1, 2, 3):
@@ -422,6 +426,12 @@ def case_late_commit():
 
     # A 1,518 B packet alone in the block, the oldest when it commits
     traffic.add(0, 1518, phase=2)
+
+    # Long packets on every port, for the short stalls that convert live
+    # packets while whole copies run on the other ports
+    for phase in (3, 4):
+        light_random(traffic, range(4), CONVERT_LOAD_CYCLES, phase=phase, load=0.45, flags=MAY_DROP,
+                     lengths=(512, 1536))
     return traffic
 
 

@@ -696,11 +696,12 @@ module okavango_mb_tb;
   localparam int READY_RANDOM   = 2;
   localparam int READY_REPLAY   = 3;
   localparam int READY_UNTIL    = 4;    // high until ready_stop_id offers its first beat
-  localparam int READY_PERIODIC = 5;    // low in the last cycle of every ready_period
+  localparam int READY_PERIODIC = 5;    // low in the last ready_low cycles of every ready_period
 
   int  ready_mode;
   int  ready_percent;
   int  ready_period;
+  int  ready_low = 1;
   int  ready_stop_id;
 
   // tx_tready set here is sampled at the next edge, cycle core_cycle + 1
@@ -710,7 +711,7 @@ module okavango_mb_tb;
       READY_LOW:      tx_tready = 1'b0;
       READY_HIGH:     tx_tready = 1'b1;
       READY_REPLAY:   tx_tready = replay_ready(core_cycle + 1);
-      READY_PERIODIC: tx_tready = ((core_cycle + 1) % ready_period) != 0;
+      READY_PERIODIC: tx_tready = ((core_cycle + ready_low) % ready_period) >= ready_low;
       READY_UNTIL: begin
         if (tx_tvalid === 1'b1 && tx_tuser === {2'(pk_port[ready_stop_id]), pk_timestamp[ready_stop_id]}) begin
           tx_tready  = 1'b0;

@@ -1069,6 +1069,25 @@
     check_counters("late commit");
     oldest_long_phase(2);
     check_counters("oldest long packet");
+    stall_train_phase(3, 40, 12);
+    stall_train_phase(4, 60, 20);
+    check_counters("stall trains");
+  endtask
+
+  // Long packets on four ports at 0.45 of line rate while tx_tready falls
+  // for `low` cycles in every `period`, longer than the 8 cycles without
+  // credit. Live packets are converted again and again, and the egress
+  // reads their pages right behind the copy, across page ends, while the
+  // other engines' copies compete for the same banks.
+  task automatic stall_train_phase(input int phase, input int period, input int low);
+    set_ready(READY_HIGH);
+    ready_period = period;
+    ready_low    = low;
+    ready_mode   = READY_PERIODIC;
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    drain(20000);
+    ready_low = 1;
   endtask
 
   // A 1,518 B packet that is the oldest in an empty block when it commits
