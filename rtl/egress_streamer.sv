@@ -139,6 +139,8 @@ module egress_streamer
   logic                       live_ahead;
   logic                       ahead_valid;
   logic [PAGE_BITS-1:0]       ahead_page;
+  logic                       ahead_answer;
+  logic [PAGE_BITS-1:0]       ahead_page_now;
   logic                       ahead_switch;
   logic                       issue;
   logic                       ready_q;
@@ -400,7 +402,12 @@ module egress_streamer
   assign issue_live   = issue & cur_live;
   assign leave_page   = issue_page & page_end & ~last_pair;
   assign convert_free = cur_convert & cur_has_page & ~live_ahead;
-  assign ahead_switch = issue_page & ahead_valid & (next_beat == page_until);
+
+  // An answer in the cycle of the issue that reaches the stretch switches at once.
+  // Waiting for ahead_valid would leave the stream on the old page past its fill.
+  assign ahead_answer   = cur_convert & live_ahead;
+  assign ahead_page_now = ahead_valid ? ahead_page : cur_answer_page;
+  assign ahead_switch   = issue_page & (ahead_valid | ahead_answer) & (next_beat == page_until);
 
   // The link of the current page is registered. It is needed only at the page end,
   // which comes at least one cycle after the last beat of the page and its link were
@@ -465,7 +472,7 @@ module egress_streamer
         cur_beat  <= next_beat;
         remaining <= next_remaining;
         if (ahead_switch) begin
-          cur_page <= ahead_page;
+          cur_page <= ahead_page_now;
         end else if (leave_page) begin
           cur_page <= link_q;
         end
@@ -491,13 +498,13 @@ module egress_streamer
       ahead_valid <= 1'b0;
     end else if (winner_take || ahead_switch) begin
       ahead_valid <= 1'b0;
-    end else if (cur_convert && live_ahead) begin
+    end else if (ahead_answer) begin
       ahead_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cur_convert && live_ahead) begin
+    if (ahead_answer) begin
       ahead_page <= cur_answer_page;
     end
   end
@@ -768,6 +775,9 @@ module egress_streamer
 
   ahead_converted_whole : assert property (@(posedge clk) disable iff (rst)
     (cur_convert && live_ahead) |-> cur_answer_beat == page_until);
+
+  ahead_before_stretch : assert property (@(posedge clk) disable iff (rst)
+    ahead_valid |-> (cur_valid && cur_beat < page_until));
 
   takeover_not_behind : assert property (@(posedge clk) disable iff (rst)
     cur_takeover |-> cur_answer_beat >= cur_beat);
