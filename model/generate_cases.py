@@ -408,6 +408,19 @@ def case_bursts():
     return traffic
 
 
+def repeat_phase(traffic, source, phase):
+    """Send the packets of phase `source` again in `phase`, with the same
+    lengths, gaps and timestamp offsets."""
+    started = set()
+    for port, gap, length, old_phase, flags, timestamp, start in list(traffic.records):
+        if old_phase != source:
+            continue
+        jitter = timestamp - phase_timestamp(source, 0, start)
+        traffic.add(port, length, gap=gap, phase=None if port in started else phase, flags=flags,
+                    jitter=jitter)
+        started.add(port)
+
+
 # Length of the traffic that the short stalls convert, in rx_clk cycles
 CONVERT_LOAD_CYCLES = 1500
 
@@ -432,6 +445,9 @@ def case_late_commit():
     for phase in (3, 4):
         light_random(traffic, range(4), CONVERT_LOAD_CYCLES, phase=phase, load=0.45, flags=MAY_DROP,
                      lengths=(512, 1536))
+
+    # Phase 3 again, for a stall train of 14 low cycles in every 48
+    repeat_phase(traffic, 3, 5)
     return traffic
 
 

@@ -1071,6 +1071,7 @@
     check_counters("oldest long packet");
     stall_train_phase(3, 40, 12);
     stall_train_phase(4, 60, 20);
+    stall_train_phase(5, 48, 14);
     check_counters("stall trains");
   endtask
 
