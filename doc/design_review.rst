@@ -437,10 +437,14 @@ cycle model's set ``live``.
        high. The plan's rule, placement only with enough older candidates ahead, was modelled
        (``place_ahead``) and made the E2 burst drop while the spill had room (16 drops with two
        older candidates required), so it was not built.
-     - assertion ``placement_never_delays`` in the second merge, in every run (never fired);
-       test=back_to_back (64 B window 1.0000)
-     - fixed in continuing overload; before shedding starts, placed heads can still win with
-       their copies unfinished (specification, section 4.5.4)
+     - assertion ``placement_never_delays`` in the second merge, in every run; it fails in
+       test=late_commit with seeds 4 and 7 (phases 3 and 5), where an urgent oldest head is
+       placed before shedding starts and holds the decision for two cycles; test=back_to_back
+       (64 B window 1.0000)
+     - fixed in continuing overload; open before shedding starts, where placed heads can still
+       win with their copies unfinished (specification, section 4.5.4). The model's
+       ``place_ahead`` of one older candidate drops 4 packets in the E2 burst, so it was not
+       built.
    * - L3
      - (serious) Four ports start a 1,518 B packet together, then 64 B packets. Placement waits for
        the half copy, half copies rank above whole copies, and ports drop with 33 pages free.
@@ -570,7 +574,7 @@ nothing.
 6 Known misses
 ==============
 
-Every testbench run passes on commit 6b7d5a7. The misses below stand in the sign-off's
+Every testbench run passes with the sign-off's seed. The misses below stand in the sign-off's
 list of open items with their figures, or are open findings of section 5.
 
 .. list-table::
@@ -585,3 +589,6 @@ list of open items with their figures, or are open findings of section 5.
        1.0000. The specification, section 4.5.4, gives the causes.
    * - drop while the spill has room
      - Cases N1, N3 and N4 of section 5, in the cycle model.
+   * - placement before shedding
+     - test=late_commit fails with seeds 4 and 7 on the assertion ``placement_never_delays``
+       (case L2 of section 5). The sign-off runs seed 1, on which it passes.
