@@ -66,27 +66,6 @@ proc arrival {iterm} {
   return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
 }
 
-# The net that feeds a leaf stage, or one further up the tree's buffers whose
-# arrival is nearest to the leaf's input arrival less the offset (estimated ps)
-proc feed_net {leaf offset} {
-  set term [input_term $leaf]
-  set start [arrival $term]
-  set best [$term getNet]
-  set best_error [expr {abs($offset)}]
-  set stage $leaf
-  while {1} {
-    set parent [driver_inst [[input_term $stage] getNet]]
-    if {$parent eq "NULL" || ![tree_stage $parent]} { break }
-    set cell [[sta::db_inst_to_sta $parent] liberty_cell]
-    if {[$cell is_inverter]} { break }
-    set term [input_term $parent]
-    set error [expr {abs($start - [arrival $term] - $offset)}]
-    if {$error < $best_error} { set best [$term getNet]; set best_error $error }
-    set stage $parent
-  }
-  return $best
-}
-
 # The net that feeds a leaf stage and those further up that a buffer of the
 # tree drives; the port's own net is left out.
 proc feed_nets {leaf} {
@@ -222,9 +201,72 @@ foreach clock [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 1}]]
 # Prefetch registers
 # -----------------------------------------------------------------------------
 
-# The sinks of u_prefetch on each leaf net, registers and clock gates, move to
-# a copy of that leaf fed from higher up, by the prefetch offset.
+# Register clock pins that a clock sink reaches, through clock gates and the
+# tree that the builder put below them
+foreach pin $core_pins { dict set ::register_pins [get_full_name $pin] 1 }
+
+proc clocked_registers {iterm} {
+  set pin [sta::db_to_sta_pin $iterm]
+  if {[dict exists $::register_pins [get_full_name $pin]]} { return [list $pin] }
+  if {![tree_stage [$iterm getInst]] && ![get_property $pin is_clock]} { return {} }
+  set pins {}
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+    foreach sink [[$output getNet] getITerms] {
+      if {[$sink isInputSignal]} { lappend pins {*}[clocked_registers $sink] }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc worst_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max_rise])}]
+  }
+  return $worst
+}
+
+# The u_prefetch sinks of each leaf, registers and clock gates, move to a copy
+# of that leaf. As for a spill bank, the copy is tried on the feed nets up the
+# tree and in each buffer size, but judged by the mean arrival at the registers
+# that it clocks. The arrival at the feed net alone misjudges a copy that
+# drives clock gates by about a tree level.
+#
+# The lowest feed net within 5 ps is taken, because a tap near the root loads
+# the whole tree below it, and the target is read again from the unscheduled
+# registers for each feed net. The strong sizes come in every threshold voltage
+# to give steps finer than a level without slowing the slew at the sinks
+# beyond the worst that the tree gives a register. The root buffer's net is
+# never tapped.
+set slew_limit 0.0
+foreach pin $core_pins { set slew_limit [expr {max($slew_limit, [get_property $pin slew_max_rise])}] }
+set prefetch_masters $stage_masters
+foreach name {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
+              BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master ne "NULL"} { lappend prefetch_masters $master }
+}
+
+set level_pins {}
+set prefetch_pins {}
+foreach pin $core_pins {
+  set name [get_full_name $pin]
+  if {[string match u_prefetch.* $name]} {
+    lappend prefetch_pins $pin
+  } elseif {![string match u_merge2.* $name]} {
+    lappend level_pins $pin
+  }
+}
+
 set moved 0
+set prefetch_stages {}
 foreach leaf [leaf_stages core_clk] {
   set sinks {}
   foreach iterm [[output_net $leaf] getITerms] {
@@ -233,12 +275,60 @@ foreach leaf [leaf_stages core_clk] {
     }
   }
   if {![llength $sinks]} { continue }
-  set feed [feed_net $leaf $prefetch_offset]
-  if {$feed eq [[input_term $leaf] getNet]} { continue }
-  hang_sinks $leaf $feed $sinks prefetch_clock_[incr count]
+  set registers {}
+  foreach sink $sinks { lappend registers {*}[clocked_registers $sink] }
+  if {![llength $registers]} { continue }
+  set sink_slew_limit [expr {max($slew_limit, [worst_slew $sinks])}]
+
+  set feeds {}
+  foreach feed [feed_nets $leaf] {
+    if {[driver_inst [[input_term [driver_inst $feed]] getNet]] ne "NULL"} { lappend feeds $feed }
+  }
+  set stage [hang_sinks $leaf [lindex $feeds 0] $sinks prefetch_clock_[incr count]]
+  set best [list [lindex $feeds 0] [$leaf getMaster]]
+  set best_error 1e30
+  foreach feed $feeds {
+    [input_term $stage] disconnect
+    [input_term $stage] connect $feed
+    estimate_parasitics -placement
+    set target [expr {[mean_arrival $level_pins] - $prefetch_offset}]
+    foreach master $prefetch_masters {
+      $stage swapMaster $master
+      if {[worst_slew $sinks] > $sink_slew_limit} { continue }
+      set error [expr {abs([mean_arrival $registers] - $target)}]
+      if {$error < $best_error} { set best_error $error; set best [list $feed $master] }
+    }
+    if {$best_error <= 5.0} { break }
+  }
+  lassign $best feed master
+  [input_term $stage] disconnect
+  [input_term $stage] connect $feed
+  $stage swapMaster $master
+  lappend prefetch_stages [list $stage $sinks $registers $sink_slew_limit]
   incr moved [llength $sinks]
+  puts [format "post_cts: %d prefetch clock sinks (%d registers) beside %s, fed from %s by %s, %.1f ps from their estimated target" \
+    [llength $sinks] [llength $registers] [$leaf getName] [$feed getName] [$master getName] $best_error]
 }
-puts "post_cts: $moved prefetch clock sinks moved up the tree"
+
+# Sizes again against the final L0, since the later taps load the stages
+# placed before them. The feed nets stay.
+estimate_parasitics -placement
+set target [expr {[mean_arrival $level_pins] - $prefetch_offset}]
+foreach entry $prefetch_stages {
+  lassign $entry stage sinks registers sink_slew_limit
+  set best [$stage getMaster]
+  set best_error [expr {abs([mean_arrival $registers] - $target)}]
+  foreach master $prefetch_masters {
+    $stage swapMaster $master
+    if {[worst_slew $sinks] > $sink_slew_limit} { continue }
+    set error [expr {abs([mean_arrival $registers] - $target)}]
+    if {$error < $best_error} { set best_error $error; set best $master }
+  }
+  $stage swapMaster $best
+}
+estimate_parasitics -placement
+puts [format "post_cts: %d prefetch clock sinks moved, %d registers at %.1f ps, L0 %.1f ps in the estimate" \
+  $moved [llength $prefetch_pins] [mean_arrival $prefetch_pins] [mean_arrival $level_pins]]
 global_connect
 
 # -----------------------------------------------------------------------------
