@@ -136,7 +136,7 @@ overload and shows it in ``STATUS`` bit ``SHEDDING``, and it leaves it when the 
 than that are moved into the spill. The Okavango-MB interface specification, section 3.2, gives the
 rules.
 
-The block is not signed off. With commit 6b7d5a7 the egress carries one beat a cycle
+The block is not signed off. In signoff_11 (commit cb6691c) the egress carries one beat a cycle
 while a stall backlog drains and under continuing overload of 64 B packets, and 0.9971 beats a cycle
 with the mixed lengths and 0.9735 with one fast port (testbench, seed 1). The Okavango-MB
 specification, section 4.5, and the design review give the causes.
@@ -145,8 +145,8 @@ specification, section 4.5, and the design review give the causes.
 ==========
 
 The views listed below are built by ``make handoff`` into ``build/handoff`` from the final layout
-and the parasitics of the whole sign-off run signoff_6 (commit c8f39b8), which ended in SIGNOFF OPEN
-with only the overload goals open. ``make handoff`` first checks that the layout, netlist and
+and the parasitics of the whole sign-off run signoff_11 (commit cb6691c), which ended in SIGNOFF OPEN
+with only two overload goals open. ``make handoff`` first checks that the layout, netlist and
 constraints are the files that the sign-off report lists as read.
 
 .. list-table::
@@ -187,8 +187,9 @@ constraints are the files that the sign-off report lists as read.
 ``make check-handoff`` times the hand-off netlist flat at SS and FF with the same corner's
 parasitics and constraints, and compares every arc of the timing model within 2 ps and every pin
 capacitance within 1%. On signoff_6 it found 0 misses at both corners, the largest difference being
-0.71 ps. The macros have typical-only views, so every path through a macro, the block's power and
+0.71 ps. The views of signoff_11 were built, but the build folder was lost before this check ended,
+so they have no result from it. The macros have typical-only views, so every path through a macro, the block's power and
 its static drop are estimates, and the timing models inherit that for the arcs that reach a macro.
 
-On signoff_6 the core_clk port registers arrive at 306.7 ps at SS and 206.8 ps at FF (means). The
+On signoff_11 the core_clk port registers arrive at 318.0 ps at SS and 215.5 ps at FF (means). The
 port budgets of section 4 count from these arrivals.

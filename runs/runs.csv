@@ -31,3 +31,9 @@ signoff_8,8194026,sign-off (stopped),not taken,not taken,not taken,0,0,not taken
 signoff_9,9c19c3d,sign-off,+39.9 (sign-off SS),0,+5.1 (sign-off FF),0,0,18072,105139,live_rate_signoff.rst
 place_live_3,bfd164a,global placement,-75.6,-1564,not run,not run,not run,16891,94351,live_rate_signoff.rst
 final_live_4,337607c,final (flow),+26.7 (flow),0,not taken,0,0,not taken,not taken,live_rate_signoff.rst
+signoff_10,c8ebd1e,sign-off (stopped),+26.7 (flow),0,not taken,0,0,18180,106901,release_1_1.rst
+hold_order_1,f28a223,final (flow),+23.1 (flow),0,not taken,0,0,17715,100692,release_1_1.rst
+place_fix_0,616ffb9,global placement,-68.1,-1243,not run,not run,not run,not taken,not taken,release_1_1.rst
+place_fix_1,38e2f98,global placement,-41.4,-798,not run,not run,not run,16837,93469,release_1_1.rst
+signoff_11,cb6691c,sign-off,+42.0 (sign-off SS),0,+8.1 (sign-off FF),0,0,17909,102270,release_1_1.rst
+sched_flow_1,ac82632,final (flow),+21.8 (flow),0,not taken,0,0,not taken,not taken,release_1_1.rst
