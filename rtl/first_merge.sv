@@ -161,7 +161,10 @@ module first_merge
     assign filling[p] = fifo_level[p] > 8'(SHED_MARK);
   end
 
-  assign pressed = ~tready_q | (tvalid_q & filling_q) | over_q;
+  // A stall is not overload, so the count starts again in every stall. Otherwise a
+  // long stall starts shedding, and the drain of its backlog, which fills the FIFOs
+  // behind older run packets, keeps it on while ports drop with the spill emptying.
+  assign pressed = ~stall_now & (~tready_q | (tvalid_q & filling_q) | over_q);
 
   // A refusal held for SHED_HOLD cycles starts a stall, and the spill takes
   // heads again at once while the FIFOs are still full from the overload
