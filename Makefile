@@ -17,7 +17,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks checks unit-cells hold-classes picture picture-wires bench test signoff ci FORCE
+.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks policy-paths checks unit-cells hold-classes picture picture-wires bench test signoff ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -92,6 +92,19 @@ check-cells: $(FINAL_DEF)
 # macro outputs and functional paths
 hold-classes: $(FINAL_DEF)
 	python3 scripts/hold_classes.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS)
+
+# Worst setup paths at SS of the live beat and of the live-rate ranking's
+# logic, on the final netlist with the sign-off parasitics
+policy-paths: $(FINAL_DEF)
+	test -s $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "policy-paths: no SS parasitics, run make signoff"; exit 1; }
+	mkdir -p $(BUILD)/policy_paths
+	PLATFORM_DIR=$(PLATFORM_DIR) PATHS_CORNER=SS PATHS_NETLIST=$(ORFS_RESULTS)/6_final.v \
+	  PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PATHS_SDC=flow/constraints/func.sdc \
+	  PATHS_OUT=$(BUILD)/policy_paths/SS.tsv \
+	  timeout 1800 sta -no_init -no_splash -threads $(THREADS) -exit scripts/policy_paths.tcl \
+	  > $(BUILD)/policy_paths/SS.log 2>&1 \
+	  || { tail -20 $(BUILD)/policy_paths/SS.log; echo "policy-paths: timing failed"; exit 1; }
+	cat $(BUILD)/policy_paths/SS.tsv
 
 check-clocks: $(FINAL_DEF)
 	python3 scripts/clock_schedule.py --def $(FINAL_DEF) --out $(BUILD)/clock_schedule --threads $(THREADS) \
