@@ -406,9 +406,9 @@ below are rated serious unless marked minor.
 The rate section of the specification showed that one egress beat a cycle in continuing overload
 and no drop while the spill has room cannot both hold, and the design now ranks the live rate
 first, then the absorption of bursts, then no drop while the spill has room. The plan's change was
-reviewed before its RTL (cases L1 to L5). The specification as changed was then reviewed by a
-reviewer who had no part in it and got only the requirements, the specification and the interface
-specification, and who worked concrete cases through them by hand (cases N1 to N14). Every
+reviewed before its RTL (cases L1 to L5). The specification as changed was then reviewed again
+from the requirements, the specification and the interface specification alone, by working
+concrete cases through them by hand (cases N1 to N14). Every
 testbench run named below is at seed 1 on commit 6b7d5a7, whose RTL is that of 464e840, and every model case is the
 cycle model's set ``live``.
 
@@ -437,10 +437,11 @@ cycle model's set ``live``.
        high. The plan's rule, placement only with enough older candidates ahead, was modelled
        (``place_ahead``) and made the E2 burst drop while the spill had room (16 drops with two
        older candidates required), so it was not built.
-     - assertion ``placement_never_delays`` in the second merge, in every run; it fails in
-       test=late_commit with seeds 4 and 7 (phases 3 and 5), where an urgent oldest head is
-       placed before shedding starts and holds the decision for two cycles; test=back_to_back
-       (64 B window 1.0000)
+     - assertion ``placement_never_delays`` in the second merge, in every run; in a sweep of
+       the twelve runs at seeds 1 to 12 it fails in test=late_commit with seeds 4, 7, 11 and 12,
+       test=back_to_back with seed 10, test=reset_ahb with seed 8 and test=workload with seeds
+       6 and 11, where an urgent oldest head is placed before shedding starts and holds the
+       decision for two cycles; test=back_to_back (64 B window 1.0000)
      - fixed in continuing overload; open before shedding starts, where placed heads can still
        win with their copies unfinished (specification, section 4.5.4). The model's
        ``place_ahead`` of one older candidate drops 4 packets in the E2 burst, so it was not
@@ -575,7 +576,8 @@ nothing.
 ==============
 
 Every testbench run passes with the sign-off's seed. The misses below stand in the sign-off's
-list of open items with their figures, or are open findings of section 5.
+list of open items with their figures, are open findings of section 5, or fail at other seeds in
+a sweep of the twelve runs at seeds 1 to 12.
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +590,11 @@ list of open items with their figures, or are open findings of section 5.
        0.9735 with one fast port, against one beat a cycle. The drain of a stall backlog holds
        1.0000. The specification, section 4.5.4, gives the causes.
    * - drop while the spill has room
-     - Cases N1, N3 and N4 of section 5, in the cycle model.
+     - Cases N1, N3 and N4 of section 5, in the cycle model. In the testbench, test=order fails
+       with seeds 5 and 9: a stall of about 500 cycles at 0.2 of line rate starts shedding, the
+       drain of its backlog keeps the core shedding, and port 2 drops while the spill has 19 to 33
+       free pages (seed 9 also drops two packets with the spill at its reserve).
    * - placement before shedding
-     - test=late_commit fails with seeds 4 and 7 on the assertion ``placement_never_delays``
-       (case L2 of section 5). The sign-off runs seed 1, on which it passes.
+     - The assertion ``placement_never_delays`` fails in test=late_commit with seeds 4, 7, 11 and
+       12, test=back_to_back with seed 10, test=reset_ahb with seed 8 and test=workload with
+       seeds 6 and 11 (case L2 of section 5).
