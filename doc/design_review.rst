@@ -182,6 +182,14 @@ The following changes to the plan were made during design, each for the case giv
        With two entries and a registered ``tx_tready``, reads already in flight when
        ``tx_tready`` falls have nowhere to go, and a beat is lost or the issue rate halves.
      - test=order (``tx_tready`` random every cycle), test=back_to_back
+   * - C7
+     - Cycles of a stall do not count toward shedding, so a stall ends shedding and the count
+       starts again at zero when it ends.
+     - test=order with seeds 5 and 9, at 0.2 of line rate: a stall of about 500 cycles started
+       shedding, the drain of its backlog kept the core shedding, and port 2 dropped while the
+       spill had 19 to 33 free pages.
+     - test=order (seed 5 no longer drops; seed 9 drops two packets with the spill at its
+       placement reserve, which the test still counts as a failure)
 
 3 Second reading of the plan
 ============================
@@ -439,8 +447,7 @@ cycle model's set ``live``.
        older candidates required), so it was not built.
      - assertion ``placement_never_delays`` in the second merge, in every run; in a sweep of
        the twelve runs at seeds 1 to 12 it fails in test=late_commit with seeds 4, 7, 11 and 12,
-       test=back_to_back with seed 10, test=reset_ahb with seed 8 and test=workload with seeds
-       6 and 11, where an urgent oldest head is placed before shedding starts and holds the
+       test=back_to_back with seed 10 and test=reset_ahb with seed 8, where an urgent oldest head is placed before shedding starts and holds the
        decision for two cycles; test=back_to_back (64 B window 1.0000)
      - fixed in continuing overload; open before shedding starts, where placed heads can still
        win with their copies unfinished (specification, section 4.5.4). The model's
@@ -591,10 +598,9 @@ a sweep of the twelve runs at seeds 1 to 12.
        1.0000. The specification, section 4.5.4, gives the causes.
    * - drop while the spill has room
      - Cases N1, N3 and N4 of section 5, in the cycle model. In the testbench, test=order fails
-       with seeds 5 and 9: a stall of about 500 cycles at 0.2 of line rate starts shedding, the
-       drain of its backlog keeps the core shedding, and port 2 drops while the spill has 19 to 33
-       free pages (seed 9 also drops two packets with the spill at its reserve).
+       with seed 9: a stall of about 740 cycles at 0.2 of line rate fills the spill to its
+       placement reserve, and two packets drop while it is there, which the specification allows
+       and the test does not. Change C7 fixed the drops with room of seeds 5 and 9.
    * - placement before shedding
      - The assertion ``placement_never_delays`` fails in test=late_commit with seeds 4, 7, 11 and
-       12, test=back_to_back with seed 10, test=reset_ahb with seed 8 and test=workload with
-       seeds 6 and 11 (case L2 of section 5).
+       12, test=back_to_back with seed 10 and test=reset_ahb with seed 8 (case L2 of section 5).

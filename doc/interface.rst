@@ -295,7 +295,8 @@ port drops until the spill is full.
 A port can drop while the spill still has free pages only in continuing overload with ``tx_tready``
 high. The core counts a cycle as pressed when ``tx_tready`` is low, a port holds more than
 ``WATERMARK`` beats, or an egress beat leaves while a port holds more than 64 beats, where a port's
-beats include those of the packet still arriving. After 128 pressed cycles in a row it sheds: it
+beats include those of the packet still arriving. A cycle of a stall, once ``tx_tready`` has been
+low for ``STALL_CYCLES`` cycles, is not pressed. After 128 pressed cycles in a row it sheds: it
 moves no packet into the spill while ``tx_tready`` is high, so that the egress keeps one beat a
 cycle, and a full FIFO then drops whole packets as it would without a spill. ``STATUS`` bit 1
 (``SHEDDING``) shows this state. The core moves packets into the spill again after 8 cycles in a
