@@ -136,7 +136,7 @@ overload and shows it in ``STATUS`` bit ``SHEDDING``, and it leaves it when the 
 than that are moved into the spill. The Okavango-MB interface specification, section 3.2, gives the
 rules.
 
-The block is not signed off. In signoff_11 (commit cb6691c) the egress carries one beat a cycle
+The block is not signed off. In signoff_12 (commit d6a4a96) the egress carries one beat a cycle
 while a stall backlog drains and under continuing overload of 64 B packets, and 0.9971 beats a cycle
 with the mixed lengths and 0.9735 with one fast port (testbench, seed 1). The Okavango-MB
 specification, section 4.5, and the design review give the causes.
@@ -145,7 +145,7 @@ specification, section 4.5, and the design review give the causes.
 ==========
 
 The views listed below are built by ``make handoff`` into ``build/handoff`` from the final layout
-and the parasitics of the whole sign-off run signoff_11 (commit cb6691c), which ended in SIGNOFF OPEN
+and the parasitics of the whole sign-off run signoff_12 (commit d6a4a96), which ended in SIGNOFF OPEN
 with only two overload goals open. ``make handoff`` first checks that the layout, netlist and
 constraints are the files that the sign-off report lists as read.
 
@@ -186,10 +186,13 @@ constraints are the files that the sign-off report lists as read.
 
 ``make check-handoff`` times the hand-off netlist flat at SS and FF with the same corner's
 parasitics and constraints, and compares every arc of the timing model within 2 ps and every pin
-capacitance within 1%. On signoff_6 it found 0 misses at both corners, the largest difference being
-0.71 ps. The views of signoff_11 were built, but the build folder was lost before this check ended,
-so they have no result from it. The macros have typical-only views, so every path through a macro, the block's power and
+capacitance within 1%. On signoff_12 it found 0 misses at SS, the largest difference being 0.80 ps,
+and one at FF. There the model's hold check for a falling ``tx_tready`` against ``core_clk`` is
+143.3 ps, where flat timing of the netlist needs 146.0 ps, so the model is 2.7 ps optimistic and
+0.7 ps outside the tolerance. A top level timed with the FF model should add 3 ps to the hold
+requirement of ``tx_tready``, or time the block flat from the netlist and parasitics. On signoff_6
+the check found 0 misses at both corners. The macros have typical-only views, so every path through a macro, the block's power and
 its static drop are estimates, and the timing models inherit that for the arcs that reach a macro.
 
-On signoff_11 the core_clk port registers arrive at 318.0 ps at SS and 215.5 ps at FF (means). The
+On signoff_12 the core_clk port registers arrive at 315.5 ps at SS and 213.3 ps at FF (means). The
 port budgets of section 4 count from these arrivals.

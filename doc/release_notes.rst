@@ -6,11 +6,72 @@
 Okavango-MB release notes
 ==========================
 
-1 Release 1.0
+1 Release 1.1
 =============
 
-Release 1.0 is commit 394b39e, also tagged ``v1.0`` where the repository
-carries its tags. Its views are built from the whole sign-off run signoff_6, a
+Release 1.1 is the commit named in the README's opening section, tagged ``v1.1``. Its views are
+built from the whole sign-off run signoff_12, a ``make signoff`` from a clean checkout of commit
+d6a4a96. The release commit differs from d6a4a96 in documents, run records, the project's own
+rows of the pending list and the new target ``make policy-paths`` with its script, none of which
+changes what the build makes or what the sign-off judges. Against
+release 1.0 it holds the live-rate ranking of the specification, section 4.5 (shedding, half copies
+of arriving packets, whole copies first, conversions by room), the fix of an egress hang that
+test=late_commit found at seed 3, the frozen outline of 265.68 x 177.12 um, scan chains ordered by
+clock branch, prefetch clock stages chosen by the arrival at their registers, and three times the
+sign-off tools' time-out.
+
+The release is not signed off. signoff_12 ended in SIGNOFF OPEN with 27 checks passed and only the
+mixed and one-port overload windows open (0.9971 and 0.9735 against one beat a cycle), and
+``make checks`` passed on its layout. ``signoff run --release`` was not run, because it bars any
+open item. Setup at SS reads +31.4 ps, against +41.2 ps in release 1.0, on ``tx_tready`` paths
+that carry more hold buffers than their hold needs. A sweep of the testbench at seeds 1 to 12
+fails test=order at seeds 5 and 9, where a port drops after a long stall while the spill has room,
+and the assertion ``placement_never_delays`` at eight seeds. The README lists these misses.
+
+The main figures of signoff_12 and of the project's checks on its layout are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - signoff_12
+   * - setup slack, functional, SS with 5% OCV
+     - +31.4 ps
+   * - hold slack, FF and SS
+     - +9.5 ps and +28.7 ps
+   * - setup slack, shift, SS
+     - +326.1 ps
+   * - clock schedule, every group at SS and FF
+     - within 12.6 ps of its target, 0 misses
+   * - core_clk insertion delay, SS and FF
+     - 318.6 ps and 217.2 ps
+   * - static IR drop, VDD and VSS
+     - 2.17% and 2.52%
+   * - hold buffers and SLVT cells
+     - 3.09% of cell area, 6.35% of cells
+   * - cells at synthesis and in the final layout
+     - 83,071 and 101,419
+   * - die
+     - 265.68 x 177.12 um
+   * - power, test=workload, TT
+     - 106.3 mW
+   * - egress: drain, 64 B, mixed, one fast port
+     - 1.0000, 1.0000, 0.9971, 0.9735
+   * - mutants, coverage of lines and branches
+     - 29 of 30 and 16 of 20, 98.9% and 97.5%
+   * - timing models against flat timing
+     - 0 misses at SS; one at FF (hold of a falling ``tx_tready``, 2.7 ps short)
+
+Paths through the macros, the power and the drop rest on typical-only macro views and are
+estimates. The run record is ``runs/release_1_1.rst``, and the hand-off views are described in the
+Okavango-MB integration notes, section 7.
+
+2 Release 1.0
+=============
+
+Release 1.0 is commit 394b39e, tagged ``v1.0``. Its views are built from the whole sign-off run signoff_6, a
 ``make signoff`` from a clean checkout of commit c8f39b8. Commit 394b39e
 differs from c8f39b8 only in documents, run records and the cycle model with
 its tests, none of which the build or the sign-off reads.

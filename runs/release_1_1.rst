@@ -240,7 +240,8 @@ A last pass sizes the stages again against the final L0.
 
 The flow's final layout of that commit, with sign-off parasitics at SS, read
 as follows against signoff_11. The FF parasitics of that layout were not
-extracted before the run was stopped, so it has no FF figure.
+extracted before the run was stopped, so it had no FF figure; signoff_12
+(section 9) gives both corners.
 
 ======================  ==================  ==================
 Group (SS)              signoff_11          ac82632, flow
@@ -262,3 +263,141 @@ The build folder of signoff_11 was lost at the same time. Its hand-off views
 had been built by ``make handoff`` (the layout, netlist and constraints were
 found to be the files that the run read), but ``make check-handoff`` had not
 ended, and the views have no check.
+
+9. signoff_12, the release run
+------------------------------
+
+``make signoff`` ran on a clean clone of commit d6a4a96, which adds the
+prefetch stages of section 8 to cb6691c, in an empty build folder, at 8
+threads for the flow and 4 sign-off jobs. It took 88 minutes, of which the
+flow to GDS took 5, and ended as follows.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2048 s
+   PASS  ir           2 of 2 items passed, 3569 s
+   PASS  clocks       22 of 22 items passed, 4330 s
+   PASS  gatesim      24 of 24 items passed, 4816 s
+   PASS  drc          3 of 3 items passed, 4959 s
+   PASS  mutants      2 of 2 items passed, 5295 s
+   OPEN  goals        3 of 5 items passed, 0 s
+         fail bench_steady_egress_beats_per_cycle: 0.9971 (at least 1)
+         fail bench_steady_one_port_egress_beats_per_cycle: 0.9735 (at least 1)
+   SIGNOFF OPEN okavango_mb (not signed off): 27 passed; open: goals; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The timing audit of the functional mode took 38 minutes. ``make checks`` on
+its layout passed all five checks, check-clocks with 0 misses at SS and FF.
+The main figures are given below against signoff_11.
+
+=================================  ============  ============
+Figure                             signoff_11    signoff_12
+=================================  ============  ============
+setup, func, SS                    +42.0 ps      +31.4 ps
+hold, func, FF                     +8.1 ps       +9.5 ps
+hold, func, SS                     +29.0 ps      +28.7 ps
+setup, shift, SS                   +331.5 ps     +326.1 ps
+prefetch registers, SS             241.1 ps      263.7 ps
+  (target)                         (265.5 ps)    (262.9 ps)
+prefetch registers, FF             159.2 ps      167.4 ps
+  (target)                         (176.6 ps)    (174.3 ps)
+core_clk insertion, SS             321.0 ps      318.6 ps
+static drop, VDD and VSS           2.17, 2.52%   2.17, 2.52%
+cells in the final layout          102,270       101,419
+hold buffers (check-cells)         3.38%         3.09%
+SLVT cells                         6.20%         6.35%
+power, test=workload, TT           106.4 mW      106.3 mW
+mutants                            29/30, 16/20  29/30, 16/20
+coverage, lines and branches       98.9, 97.5%   98.9, 97.5%
+=================================  ============  ============
+
+The clock schedule is met: every group lies within 12.6 ps of its target at
+both corners, and the prefetch row leaves ``signoff/pending``.
+
+The setup margin of release 1.0 (+41.2 ps) is not kept. The worst setup
+paths at SS all start at ``tx_tready``:
+
+========  ================================  =================================
+Slack     Start point                       End point
+========  ================================  =================================
++31.4 ps  ``tx_tready``                     ``u_streamer.tx_tdata[53]``
++33.7 ps  ``tx_tready``                     ``u_streamer.skid_tail[1]``
++39.1 ps  ``u_merge2.winner_index[2]``      ``u_merge2.cand_run_desc[525]``
++39.7 ps  ``tx_tready``                     ``u_streamer.skid_head[0]``
+========  ================================  =================================
+
+The path to ``tx_tdata[53]`` carries four hold buffers (131 ps at SS), two
+placed by the hold repair after the tree and two by the repair at global
+routing, and the path to ``skid_tail[1]`` carries five (148 ps). At FF the
+same two paths keep +54.0 and +53.6 ps of hold, so the buffers give them
+about 45 ps more hold than the limit and the flow's margin of 10 ps need.
+The egress registers are clocked up to 21.6 ps after the mean arrival that
+the input delay counts from (the port-skew limit is 45.5 ps), which is why
+these inputs need hold buffers at all. The layout of signoff_11 was lost, so the
+buffers on these paths there are not known. The cause of the surplus (the
+repairs' estimated parasitics, or the two rounds adding up) was not
+established. A scripted stage that takes the surplus hold buffers off these
+paths on the routed database was not written.
+
+The worst hold paths at FF are scan hops: ``u_merge2.cand_run_desc[13]``
+to ``cand_run_desc[461]`` and ``u_spill.g_bank[1].rdata[2]`` to
+``g_bank[0].rdata[100]`` (+9.5 ps each), then ``u_copy[3].walk_end[1]`` to
+``walk_end[6]`` and ``u_port_fifo[0].head_ts[28]`` to ``next_ts[28]``
+(+10.4 ps).
+
+``make hold-classes`` on the final layout sorts the 6,187 hold buffers by
+what their chains join.
+
+============  ======  =======  =========
+Class         Chains  Buffers  Of cells
+============  ======  =======  =========
+scan hop      206     245      0.11%
+macro output  0       0        0.00%
+functional    1,928   5,942    2.98%
+============  ======  =======  =========
+
+The paths of the live beat and of the live-rate ranking are given below
+from ``make policy-paths`` with the run's parasitics at SS. Their registers
+belong to the unscheduled group at L0, except the second merge's (merge
+registers, at L0 too).
+
+====================================  ========  ==============================================
+Path                                  Slack     Worst path
+====================================  ========  ==============================================
+into ``u_streamer.live_beat``         +166.3    ``stage_port[2]`` to ``live_beat[77]``
+shedding in the first merge           +108.5    ``u_merge1.shedding`` to ``hold_tail_le[2]``
+early half copies (walker)            +46.7     ``u_copy[1].walk_end[2]`` to ``walk_address[2]``
+written pointer and drop count        +68.5     ``written_pointer[0]`` to ``u_copy[0].inflight_row[3]``
+live stretch ahead (streamer)         +193.9    ``page_from[3]`` to ``ahead_valid``
+====================================  ========  ==============================================
+
+10. Hand-off from signoff_12
+----------------------------
+
+``make handoff`` on the layout and parasitics of signoff_12 found the final
+DEF, GDS, synthesized netlist and both mode constraints to be the files that
+the run read, and wrote the 13 views with their checksums in 5 minutes.
+``make check-handoff`` then timed the hand-off netlist flat at each corner
+and compared it with the timing models.
+
+.. code-block:: text
+
+   == SS
+   setup  1796 rows, largest difference +0.269 ps (ahb_haddr[11] setup rise against hclk)
+   hold   1792 rows, largest difference -0.065 ps (ahb_haddr[10] hold rise against hclk)
+   late    808 rows, largest difference +0.557 ps (tx_tdata[185] late fall against core_clk)
+   early   808 rows, largest difference -0.797 ps (scan_out[7] early rise against hclk)
+   0 misses
+   == FF
+   hold   1792 rows, largest difference -2.746 ps (tx_tready hold fall against core_clk:
+          model 143.260, flat 146.006)
+   MISS  tx_tready hold fall against core_clk: model 143.260, flat 146.006, off by -2.746
+   1 misses
+
+The FF model asks 2.7 ps less hold of a falling ``tx_tready`` than flat
+timing does, 0.7 ps outside the tolerance of 2 ps, so the model is
+optimistic on that one arc. ``tx_tready`` reaches 368 registers through a
+buffer tree with hold buffers, and the model keeps one hold value for each
+edge over a table of slews; which register and slew give the difference was
+not traced. The miss stands in ``signoff/pending``, and the integration
+notes, section 7, give the margin to add.
