@@ -9,7 +9,7 @@ Okavango-MB release notes
 1 Release 1.1
 =============
 
-Release 1.1 is the commit named in the README's opening section, tagged ``v1.1``. Its views are
+Release 1.1 is commit 5c62793, tagged ``v1.1``. Its views are
 built from the whole sign-off run signoff_12, a ``make signoff`` from a clean checkout of commit
 d6a4a96. The release commit differs from d6a4a96 in documents, run records, the project's own
 rows of the pending list and the new target ``make policy-paths`` with its script, none of which
