@@ -65,7 +65,7 @@ following table.
      - 0 misses at SS; one at FF (hold of a falling ``tx_tready``, 2.7 ps short)
 
 Paths through the macros, the power and the drop rest on typical-only macro views and are
-estimates. The run record is ``runs/release_1_1.rst``, and the hand-off views are described in the
+estimates. The run record is "Closure runs of release 1.1", and the hand-off views are described in the
 Okavango-MB integration notes, section 7.
 
 2 Release 1.0
@@ -120,5 +120,5 @@ given in the following table.
      - 0 misses, 0.71 ps at most
 
 Paths through the macros, the power and the drop rest on typical-only macro
-views and are estimates. The run record is ``runs/release_1_0.rst``, and the
+views and are estimates. The run record is "Release run signoff_6", and the
 hand-off views are described in the Okavango-MB integration notes, section 7.

@@ -334,10 +334,27 @@ about 45 ps more hold than the limit and the flow's margin of 10 ps need.
 The egress registers are clocked up to 21.6 ps after the mean arrival that
 the input delay counts from (the port-skew limit is 45.5 ps), which is why
 these inputs need hold buffers at all. The layout of signoff_11 was lost, so the
-buffers on these paths there are not known. The cause of the surplus (the
-repairs' estimated parasitics, or the two rounds adding up) was not
-established. A scripted stage that takes the surplus hold buffers off these
-paths on the routed database was not written.
+buffers on these paths there are not known. The two paths were timed again at FF on the
+flow's databases, with both corners loaded as in the flow and the flow's own
+constraints:
+
+=========================  ======================  ======================
+Database                   ``tx_tdata[53]``        ``skid_tail[1]``
+=========================  ======================  ======================
+after the tree, placement  +25.6 ps, 2 buffers     +17.1 ps, 2 buffers
+  parasitics
+after global routing and   +44.9 ps, 4 buffers     +45.4 ps, 5 buffers
+  its repair
+final, extracted           +53.6 ps, 4 buffers     +56.2 ps, 5 buffers
+=========================  ======================  ======================
+
+At global routing the clock reached both the reference register and the
+capture registers about 20 ps later than after the tree, and the two
+buffers that the repair there added were worth about 24 ps, so without them
+the paths would still have read about +21 ps, over the flow's hold margin of
+10 ps. Why that repair took them as hold misses was not traced. A scripted
+stage that takes the surplus hold buffers off such paths on the routed
+database was not written.
 
 The worst hold paths at FF are scan hops: ``u_merge2.cand_run_desc[13]``
 to ``cand_run_desc[461]`` and ``u_spill.g_bank[1].rdata[2]`` to

@@ -38,3 +38,4 @@ place_fix_1,38e2f98,global placement,-41.4,-798,not run,not run,not run,16837,93
 signoff_11,cb6691c,sign-off,+42.0 (sign-off SS),0,+8.1 (sign-off FF),0,0,17909,102270,release_1_1.rst
 sched_flow_1,ac82632,final (flow),+21.8 (flow),0,not taken,0,0,not taken,not taken,release_1_1.rst
 signoff_12,d6a4a96,sign-off,+31.4 (sign-off SS),0,+9.5 (sign-off FF),0,0,17854,101419,release_1_1.rst
+signoff_13,de04b4f,sign-off,+24.5 (sign-off SS),0,+9.6 (sign-off FF),0,0,17820,101016,stall_shedding.rst
