@@ -189,7 +189,9 @@ The following changes to the plan were made during design, each for the case giv
        shedding, the drain of its backlog kept the core shedding, and port 2 dropped while the
        spill had 19 to 33 free pages.
      - test=order (seed 5 no longer drops; seed 9 drops two packets with the spill at its
-       placement reserve, which the test still counts as a failure)
+       placement reserve, which the test still counts as a failure). In the cycle model the
+       window after a stall in continuing overload falls from 1.0000 to 0.9888 beats a cycle
+       (case ``stall_in_overload``, a strict expected failure).
 
 3 Second reading of the plan
 ============================

@@ -104,6 +104,7 @@ class Policy:
                                        # placed while shedding once tx_tready has been low for shed_hold cycles;
                                        # or "neutral": not pressed, and shedding ends after shed_hold low cycles
     shed_hold: int = 2                 # shed_low "place" or "neutral": low cycles in a row
+    stall_pressed: bool = True         # a cycle of a stall (tx_tready low past STALL_CYCLES) is pressed
     shed_level: str = "fill"           # level that shed_mark is compared with: "fill" or "committed"
 
 
@@ -1429,6 +1430,8 @@ class Core:
                 pressed = (accepted and filling) or over
             else:
                 pressed = not ready or (accepted and filling) or over
+            if not policy.stall_pressed and not ready and self.low_count >= STALL_CYCLES:
+                pressed = False
 
         else:
             pressed = accepted

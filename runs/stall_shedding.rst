@@ -83,6 +83,19 @@ shedding again 129 cycles later, so a longer backlog can still shed and drop
 with room. The goal figures of seed 1 are unchanged. Over the twelve seeds of
 test=workload the mixed window moved from a mean of 0.9969 to 0.9981.
 
+The rule costs rate in one case. The cycle model, with stall cycles left out
+of the count (``stall_pressed`` off), carries 0.9888 beats a cycle instead
+of 1.0000 in case ``stall_in_overload``, where a stall comes in continuing
+overload: after the stall the core places heads for 128 cycles before it
+sheds again. The testbench has no window of that kind. A strict expected
+failure of the model's tests holds the figure. A second rule was tried in
+the RTL, in which stall cycles leave the count, the quiet count and the
+shedding state as they were, so that shedding from before a stall goes on
+after it. It keeps the model's case at 1.0000, but in the sweep it still
+failed test=order at seeds 5 and 9, with the same drops, and failed the
+assertion ``placement_never_delays`` in test=workload at seeds 2 and 4, so it
+was not kept.
+
 4. signoff_13
 -------------
 

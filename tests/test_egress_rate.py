@@ -397,6 +397,14 @@ def stall_drops_with_room(policy):
     return [packet for packet in with_room if 1000 <= packet.drop_cycle < 1300]
 
 
+@missed("with stall cycles left out of the shedding count, as the RTL has them, the core places heads "
+        "for 128 cycles after a stall in continuing overload before it sheds again, and the egress "
+        "carries 0.9888 beats a cycle in that window")
+def test_live_set_without_stall_count_keeps_the_rate_after_a_stall_in_overload():
+    policy = rate.replace(rate.LIVE_POLICY, stall_pressed=False)
+    assert window(run("stall_in_overload", policy=policy), "stall_in_overload_egress_beats_per_cycle")["rate"] == 1.0
+
+
 def test_live_set_places_soon_after_a_stall_starts():
     # Drops with room in a stall that starts while the spill sheds, against the placement latency
     held = stall_drops_with_room(rate.replace(rate.LIVE_POLICY, shed_low="pressed"))
