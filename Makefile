@@ -126,8 +126,9 @@ picture-wires: $(FINAL_DEF)
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/picture/wires.log 2>&1
 
 # Lock, design, testbench and mutants, with coverage since the RTL freeze
+BENCH_OUT ?= $(BUILD)/bench
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(THREADS)
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BENCH_OUT) -j $(THREADS)
 
 # Model and check-script tests
 test:
@@ -211,14 +212,21 @@ check-flow: $(PLACED)/okavango_mb.def
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
-# Every step runs, also after a failed one, and the run ends on a count.
-CI_STEPS = test bench reset-sim reset-sim-synth check-flow equivalence early check-floorplan scan-sim-placed
+# Every step runs, also after a failed one, and the run ends on a count. The
+# bench, with its mutants, runs beside the flow steps in a folder of its own;
+# six jobs beside the flow's eight threads keep the machine's cores busy.
+CI_STEPS       = test reset-sim reset-sim-synth check-flow equivalence early check-floorplan scan-sim-placed
+CI_BENCH_JOBS ?= 6
 
 ci:
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory bench THREADS=$(CI_BENCH_JOBS) > $(BUILD)/bench.log 2>&1 & bench_pid=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
+	if wait $$bench_pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: bench failed"; fi; \
+	cat $(BUILD)/bench.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
