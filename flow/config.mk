@@ -99,3 +99,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 
 # Final report and GDS
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
+
+# ECO on the routed layout. Hold buffers on paths within 60 ps of setup slack
+# come out where their paths keep 12 ps of hold without them, and threshold
+# swaps bring setup to 45 ps as the flow extracts it. The edits are chosen
+# after the fill step and made before the final report. The hold buffers that
+# the tree stage adds on the tx_tready paths are not needed once the layout is
+# routed, and cost those paths 40 ps at SS.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/scripts/eco_select.tcl
+export ECO_APPLY_TCL         = $(FLOW_DIR)/scripts/eco_apply.tcl
+export ECO_SETUP_TARGET      = 60
+export ECO_HOLD_MARGIN       = 12
+export ECO_SETUP_MARGIN      = 45
+export ECO_FILL_CELLS        = $(FILL_CELLS)

@@ -1,6 +1,8 @@
 # =============================================================================
-# pre_final_report.tcl : M8 and M9 resistance for the drop analysis
+# pre_final_report.tcl : ECO edits, then M8 and M9 resistance
 # =============================================================================
+
+source $::env(ECO_APPLY_TCL)
 
 # The platform gives M8 and M9 no resistance, and the drop analysis stops on
 # a grid that reaches them. The resistances are the extraction rules'; no
