@@ -70,12 +70,13 @@ define run-route
 	touch $@
 endef
 
-# Final report, DEF and GDS. The final report writes the DEF before it
+# ECO edits, final report, DEF and GDS. The final report writes the DEF before it
 # extracts parasitics, and without the routing obstructions of the routing
 # stage. The stock flow merges the GDS from that DEF, with the macros left
 # empty, and its pin shapes already stand on the kit's pin datatype.
 define run-final
 	$(ORFS) do-finish do-gds
+	grep -h -E '^eco: [0-9]+ |^eco: worst' $(ORFS_LOGS)/6_1_fill.log $(ORFS_LOGS)/6_report.log
 	mkdir -p $(FLOW_BUILD)/final
 	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD)/final/okavango_mb.def
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final/okavango_mb.gds
