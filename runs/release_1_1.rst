@@ -415,6 +415,7 @@ The FF model asks 2.7 ps less hold of a falling ``tx_tready`` than flat
 timing does, 0.7 ps outside the tolerance of 2 ps, so the model is
 optimistic on that one arc. ``tx_tready`` reaches 368 registers through a
 buffer tree with hold buffers, and the model keeps one hold value for each
-edge over a table of slews; which register and slew give the difference was
-not traced. The miss stands in ``signoff/pending``, and the integration
+edge over a table of slews. The record "Hold of tx_tready in the FF timing
+model" traces the difference to an arc of a full adder that the model writer
+does not follow. The miss stands in ``signoff/pending``, and the integration
 notes, section 7, give the margin to add.
