@@ -189,8 +189,14 @@ parasitics and constraints, and compares every arc of the timing model within 2 
 capacitance within 1%. On signoff_12 it found 0 misses at SS, the largest difference being 0.80 ps,
 and one at FF. There the model's hold check for a falling ``tx_tready`` against ``core_clk`` is
 143.3 ps, where flat timing of the netlist needs 146.0 ps, so the model is 2.7 ps optimistic and
-0.7 ps outside the tolerance. A top level timed with the FF model should add 3 ps to the hold
-requirement of ``tx_tready``, or time the block flat from the netlist and parasitics. On signoff_6
+0.7 ps outside the tolerance. The shortest path of a falling ``tx_tready`` passes through a full
+adder from its carry input to its carry output and on to its sum output. The writer of the models
+does not follow a Liberty arc that starts at an output pin, such as the one from carry to sum, and
+so times the direct arc from the carry input, which brings the register a rising edge with less
+hold instead of a falling one. The model cannot be corrected where it is written. A top level timed
+with the FF model must therefore add 3 ps to the hold requirement of a falling ``tx_tready``
+against ``core_clk``, or time the block flat from the netlist and parasitics. No other arc needs a
+margin, since flat timing without these arcs agrees with both models within 0.8 ps. On signoff_6
 the check found 0 misses at both corners. The macros have typical-only views, so every path through a macro, the block's power and
 its static drop are estimates, and the timing models inherit that for the arcs that reach a macro.
 
