@@ -504,6 +504,23 @@ def reserve_winners(traffic, phase):
     traffic.add(2, 1518, gap=RESERVE_FOLLOW_GAP)
 
 
+# Takeovers after a conversion, at the last FIFO address and at the first
+TAKEOVER_COUNT = 2
+
+
+def takeover_after_conversion(traffic, phase):
+    """Port 3 sends two fillers in phase `phase`, whose lengths the bench
+    sets from the port's FIFO address, then X (1,536 B) in the next phase,
+    which the bench converts in a stall. In the last phase P (port 1) leaves
+    live ahead of Y (port 3), both 1,518 B, so that Y finds its half copy
+    made when a second stall places it."""
+    for index in range(2):
+        traffic.add(3, 1024, gap=4, phase=phase if index == 0 else None)
+    traffic.add(3, 1536, phase=phase + 1)
+    traffic.add(1, 1518, phase=phase + 2)
+    traffic.add(3, 1518, gap=20, phase=phase + 2)
+
+
 def case_long_stall():
     traffic = Traffic("long_stall", 707)
     # Six packets fit one stall: the rest of the first, converted, four placed
@@ -515,6 +532,8 @@ def case_long_stall():
     for index in range(SHORT_REFUSAL_COUNT):
         short_refusal(traffic, 1 + 2 * LIVE_STALL_COUNT + index)
     reserve_winners(traffic, 1 + 2 * LIVE_STALL_COUNT + SHORT_REFUSAL_COUNT)
+    for index in range(TAKEOVER_COUNT):
+        takeover_after_conversion(traffic, 3 + 2 * LIVE_STALL_COUNT + SHORT_REFUSAL_COUNT + 3 * index)
     return traffic
 
 

@@ -774,6 +774,9 @@
     check_counters("short refusals");
     reserve_winners_phase(3 + 2 * LIVE_STALL_COUNT);
     check_counters("long winners at the reserve");
+    takeover_after_conversion_phase(5 + 2 * LIVE_STALL_COUNT, PORT_FIFO_BEATS - 1);
+    takeover_after_conversion_phase(8 + 2 * LIVE_STALL_COUNT, 0);
+    check_counters("takeovers after a conversion");
   endtask
 
   // ===========================================================================
@@ -877,6 +880,98 @@
       fail("reserve winners: X and Y did not leave one right after the other");
     $display("reserve winners: %s and %s left in a row, Y in %0d cycles from its first beat", describe(first_x),
              describe(first_y), pk_last_cycle[first_y] - pk_first_cycle[first_y] + 1);
+  endtask
+
+  // ===========================================================================
+  // A run winner taken over after a converted packet of its port
+  // ===========================================================================
+
+  // Port FIFO address of a port's next packet. Committed packets lie back to
+  // back and a dropped one is rolled back. Valid only with no core reset.
+  localparam int PORT_FIFO_BEATS = 128;
+
+  function automatic int fifo_address(input int port);
+    int beats;
+    beats = 0;
+    for (int id = 0; id < record_count; id++)
+      if (pk_port[id] == port && pk_fate[id] == FATE_LEFT)
+        beats += (pk_length[id] + 15) / 16;
+    return beats % PORT_FIFO_BEATS;
+  endfunction
+
+  // X of port 3 leaves live and is converted in a stall that lasts until
+  // its copy has left the engine. P of port 1 then leaves live, and a second
+  // stall, with PLACE_STALL_LEFT beats of P still to take, places Y of port
+  // 3, whose half copy was made before it. Y wins with its whole copy
+  // unfinished and is taken over, so it leaves at one beat a cycle once the
+  // takeover is answered. The fillers put Y at `address`, so that its tag
+  // takes each end of the address range right after a conversion.
+  localparam int CONVERT_STALL_CYCLES  = 200;
+  localparam int PLACE_STALL_CYCLES    = 45;
+  localparam int PLACE_STALL_LEFT      = 15;
+  localparam int TAKEOVER_SLACK_CYCLES = 4;
+
+  task automatic takeover_after_conversion_phase(input int phase, input int address);
+    int first_filler;
+    int second_filler;
+    int packet_x;
+    int packet_p;
+    int packet_y;
+    int room;
+    int beats;
+    int span;
+    first_filler  = nth_record(3, phase, 0);
+    second_filler = nth_record(3, phase, 1);
+    packet_x      = first_record(3, phase + 1);
+    packet_p      = first_record(1, phase + 2);
+    packet_y      = first_record(3, phase + 2);
+
+    // Filler lengths, set before they are sent, each at least 64 B
+    room = address - (pk_length[packet_x] + 15) / 16 - fifo_address(3);
+    room = (room + 2 * PORT_FIFO_BEATS) % PORT_FIFO_BEATS;
+    if (room < 8)
+      room += PORT_FIFO_BEATS;
+    pk_length[first_filler]  = 16 * (room / 2);
+    pk_length[second_filler] = 16 * (room - room / 2);
+    set_ready(READY_HIGH);
+    set_phase(phase);
+    wait_ports_idle(phase, 5000);
+    drain(5000);
+
+    // Conversion of X
+    set_phase(phase + 1);
+    wait_beats(packet_x, 4, 5000);
+    set_ready(READY_LOW);
+    core_cycles(CONVERT_STALL_CYCLES);
+    snapshot(1'b0);
+    $display("takeover after a conversion: FREE_PAGES %0d after the stall at X", free_pages());
+    if (free_pages() >= FREE_PAGES_EMPTY)
+      fail($sformatf("takeover after a conversion: FREE_PAGES %0d, so the rest of %s was not converted", free_pages(),
+                     describe(packet_x)));
+    drain(5000);
+
+    // Placement and takeover of Y
+    snapshot(1'b0);
+    set_phase(phase + 2);
+    wait_beats(packet_p, (pk_length[packet_p] + 31) / 32 - PLACE_STALL_LEFT, 5000);
+    if (pk_expect[packet_y] == EXPECT_NONE)
+      fail($sformatf("takeover after a conversion: %s had not arrived when tx_tready fell", describe(packet_y)));
+    set_ready(READY_LOW);
+    core_cycles(PLACE_STALL_CYCLES);
+    set_ready(READY_HIGH);
+    drain(5000);
+    snapshot(1'b0);
+    if (snap_status[19:16] == 4'd0)
+      fail($sformatf("takeover after a conversion: MAX_OPEN_RUNS 0, so %s was not placed", describe(packet_y)));
+    if (pk_fate[packet_y] != FATE_LEFT)
+      return;
+    beats = (pk_length[packet_y] + 31) / 32;
+    span  = pk_last_cycle[packet_y] - pk_first_cycle[packet_y] + 1;
+    $display("takeover after a conversion: %s at FIFO address %0d left in %0d cycles for %0d beats", describe(packet_y),
+             address, span, beats);
+    if (span > beats + TAKEOVER_SLACK_CYCLES)
+      fail($sformatf("takeover after a conversion: %s took %0d cycles for %0d beats with tx_tready high, although its half copy was made",
+                     describe(packet_y), span, beats));
   endtask
 
   // ===========================================================================
