@@ -504,19 +504,24 @@ def reserve_winners(traffic, phase):
     traffic.add(2, 1518, gap=RESERVE_FOLLOW_GAP)
 
 
-# Takeovers after a conversion, at the last FIFO address and at the first
+# Takeovers after a conversion, at the last FIFO address and at the first,
+# then one set with a packet between X and Y, sent after the stall at X
 TAKEOVER_COUNT = 2
+TAKEOVER_BETWEEN_GAP = 300
 
 
-def takeover_after_conversion(traffic, phase):
+def takeover_after_conversion(traffic, phase, between=False):
     """Port 3 sends two fillers in phase `phase`, whose lengths the bench
     sets from the port's FIFO address, then X (1,536 B) in the next phase,
-    which the bench converts in a stall. In the last phase P (port 1) leaves
-    live ahead of Y (port 3), both 1,518 B, so that Y finds its half copy
-    made when a second stall places it."""
+    which the bench converts in a stall. With `between`, a 512 B packet of
+    port 3 follows X after the stall, so that Y starts where X started. In
+    the last phase P (port 1) leaves live ahead of Y (port 3), both 1,518 B,
+    so that Y finds its half copy made when a second stall places it."""
     for index in range(2):
         traffic.add(3, 1024, gap=4, phase=phase if index == 0 else None)
     traffic.add(3, 1536, phase=phase + 1)
+    if between:
+        traffic.add(3, 512, gap=TAKEOVER_BETWEEN_GAP)
     traffic.add(1, 1518, phase=phase + 2)
     traffic.add(3, 1518, gap=20, phase=phase + 2)
 
@@ -534,6 +539,8 @@ def case_long_stall():
     reserve_winners(traffic, 1 + 2 * LIVE_STALL_COUNT + SHORT_REFUSAL_COUNT)
     for index in range(TAKEOVER_COUNT):
         takeover_after_conversion(traffic, 3 + 2 * LIVE_STALL_COUNT + SHORT_REFUSAL_COUNT + 3 * index)
+    takeover_after_conversion(traffic, 3 + 2 * LIVE_STALL_COUNT + SHORT_REFUSAL_COUNT + 3 * TAKEOVER_COUNT,
+                              between=True)
     return traffic
 
 

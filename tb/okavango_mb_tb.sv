@@ -1417,7 +1417,8 @@ module okavango_mb_tb;
       load_replay("order_seed4");
     start_up();
 
-    // The last eight run one part of a run above alone
+    // The last nine run one part of a run above alone, or a case that this
+    // RTL fails
     case (test_name)
       "workload":        test_workload();
       "order":           test_order();
@@ -1439,6 +1440,7 @@ module okavango_mb_tb;
       "reset_rx_live":   test_reset_rx_live();
       "reset_core_live": test_reset_core_live();
       "reset_ahb_live":  test_reset_ahb_live();
+      "takeover_wrap":   test_takeover_wrap();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

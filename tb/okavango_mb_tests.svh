@@ -779,6 +779,18 @@
     check_counters("takeovers after a conversion");
   endtask
 
+  // A packet of port 3 between X and Y makes the port's traffic from X's
+  // start to Y's exactly one FIFO of 128 beats, so that Y's tag equals that
+  // of the converted copy of X, which has left. This RTL answers Y's
+  // takeover as that finished copy, so this run fails and is kept out of
+  // the sign-off runs.
+  task automatic test_takeover_wrap();
+    load_case("long_stall");
+    start_at_phase(11 + 2 * LIVE_STALL_COUNT);
+    takeover_after_conversion_phase(11 + 2 * LIVE_STALL_COUNT, PORT_FIFO_BEATS - 1);
+    check_counters("takeover at the converted packet's address");
+  endtask
+
   // ===========================================================================
   // Two long live winners with the spill at its reserve
   // ===========================================================================
@@ -899,6 +911,15 @@
     return beats % PORT_FIFO_BEATS;
   endfunction
 
+  function automatic int phase_beats(input int port, input int phase);
+    int beats;
+    beats = 0;
+    for (int id = 0; id < record_count; id++)
+      if (pk_port[id] == port && pk_phase[id] == phase)
+        beats += (pk_length[id] + 15) / 16;
+    return beats;
+  endfunction
+
   // X of port 3 leaves live and is converted in a stall that lasts until
   // its copy has left the engine. P of port 1 then leaves live, and a second
   // stall, with PLACE_STALL_LEFT beats of P still to take, places Y of port
@@ -927,7 +948,7 @@
     packet_y      = first_record(3, phase + 2);
 
     // Filler lengths, set before they are sent, each at least 64 B
-    room = address - (pk_length[packet_x] + 15) / 16 - fifo_address(3);
+    room = address - phase_beats(3, phase + 1) - fifo_address(3);
     room = (room + 2 * PORT_FIFO_BEATS) % PORT_FIFO_BEATS;
     if (room < 8)
       room += PORT_FIFO_BEATS;
