@@ -192,6 +192,19 @@ The following changes to the plan were made during design, each for the case giv
        placement reserve, which the test still counts as a failure). In the cycle model the
        window after a stall in continuing overload falls from 1.0000 to 0.9888 beats a cycle
        (case ``stall_in_overload``, a strict expected failure).
+   * - C8
+     - A copy engine answers a takeover from its placed entries and its count of finished copies
+       only, and keeps no record of a converted copy that has left. A converted packet has won
+       already, so no takeover asks for it.
+     - test=takeover_wrap: a 1,518 B run winner of port 3 starts at the FIFO address of a
+       converted packet of the port that has left, with 128 beats of the port's traffic between
+       their starts. The engine matched the start address alone and answered the takeover as
+       the finished converted copy, so the winner followed its whole copy at about half rate (85
+       cycles for 48 beats) and the count of finished copies stayed one too high until a core
+       reset.
+     - test=takeover_wrap (49 cycles for 48 beats), test=long_stall with the winner at FIFO
+       addresses 127 and 0, and the copy engine's assertion that no takeover matches a converted
+       head entry
 
 3 Second reading of the plan
 ============================

@@ -140,17 +140,14 @@ module copy_engine
   // are counted, and the tag is checked against the oldest one still queued.
   // The count keeps a queued packet whose start address equals that of an
   // older, finished packet from being taken in its place.
+  // A converted entry is never asked for, because only a won packet is
+  // converted and takeovers are sent for run winners as they are taken. Its
+  // start can still equal a later packet's once the FIFO has wrapped, so it
+  // takes no part in the answer.
   logic [ORDERS-1:0]          waiting;
   logic [ORDERS-1:0]          waiting_first;
   logic [ORDERS-1:0]          tag_match;
   logic [DONE_BITS-1:0]       done_count;
-  logic                       converted_valid;
-  logic [FIFO_ADDR_BITS-1:0]  converted_tag;
-  logic [PAGE_BITS-1:0]       converted_page;
-  logic                       converted_head;
-  logic                       converted_gone;
-  logic                       take_converted;
-  logic                       take_gone;
   logic                       take_done;
   logic                       take_entry;
   logic                       take_head;
@@ -179,15 +176,9 @@ module copy_engine
     end
   end
 
-  assign converted_head = head_copy & entry_converted[0] & tag_match[0];
-  assign converted_gone = converted_valid & (converted_tag == takeover_tag);
-
-  assign take_converted = takeover_req & converted_head;
-  assign take_gone      = takeover_req & ~converted_head & converted_gone;
-  assign take_done      = takeover_req & ~converted_head & ~converted_gone & (done_count != '0);
-  assign take_entry     = takeover_req & ~converted_head & ~converted_gone & (done_count == '0)
-                        & |(waiting_first & tag_match);
-  assign take_head      = take_converted | (take_entry & waiting_first[0]);
+  assign take_done  = takeover_req & (done_count != '0);
+  assign take_entry = takeover_req & (done_count == '0) & |(waiting_first & tag_match);
+  assign take_head  = take_entry & waiting_first[0];
 
   // The head stops at its next pair boundary
   assign stop_set = take_head & head_mid;
@@ -199,9 +190,6 @@ module copy_engine
     end else if (take_entry) begin
       take_beat = '0;
       take_page = waiting_page;
-    end else if (take_gone) begin
-      take_beat = WHOLE_PACKET;
-      take_page = converted_page;
     end else begin
       take_beat = WHOLE_PACKET;
       take_page = '0;
@@ -618,36 +606,16 @@ module copy_engine
     end
   end
 
-  // Finished copies that still wait for their win, and the last finished
-  // conversion, whose packet may still be taken back
+  // Finished copies that still wait for their win
   logic done_add;
-  logic converted_pop;
 
-  assign done_add      = head_pop & head_copy & ~entry_converted[0] & ~stop_pending;
-  assign converted_pop = head_pop & head_copy & entry_converted[0] & ~stop_pending;
+  assign done_add = head_pop & head_copy & ~entry_converted[0] & ~stop_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       done_count <= '0;
     end else begin
       done_count <= done_count + DONE_BITS'(done_add) - DONE_BITS'(take_done);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      converted_valid <= 1'b0;
-    end else if (converted_pop) begin
-      converted_valid <= 1'b1;
-    end else if (takeover_req) begin
-      converted_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (converted_pop) begin
-      converted_tag  <= entry_start[0];
-      converted_page <= entry_page[0];
     end
   end
 
@@ -879,8 +847,10 @@ module copy_engine
   // A later waiting entry may carry the same start as the first, once the
   // first has released beats and the FIFO has wrapped behind it
   takeover_in_order : assert property (@(posedge clk) disable iff (rst)
-    (takeover_req && done_count == '0 && !converted_head && !converted_gone && |(waiting & tag_match))
+    (takeover_req && done_count == '0 && |(waiting & tag_match))
     |-> |(waiting_first & tag_match));
+  takeover_not_converted : assert property (@(posedge clk) disable iff (rst)
+    takeover_req |-> !(head_copy && entry_converted[0] && tag_match[0]));
   done_count_bounded : assert property (@(posedge clk) disable iff (rst)
     !(done_add && done_count == '1) && !(take_done && done_count == '0));
 

@@ -781,9 +781,8 @@
 
   // A packet of port 3 between X and Y makes the port's traffic from X's
   // start to Y's exactly one FIFO of 128 beats, so that Y's tag equals that
-  // of the converted copy of X, which has left. This RTL answers Y's
-  // takeover as that finished copy, so this run fails and is kept out of
-  // the sign-off runs.
+  // of the converted copy of X, which has left. Y's takeover must not be
+  // answered as that finished copy. This run is not one of the sign-off runs.
   task automatic test_takeover_wrap();
     load_case("long_stall");
     start_at_phase(11 + 2 * LIVE_STALL_COUNT);
