@@ -17,6 +17,8 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
+# The larger of a cell's rise and fall delays, early or late. Hold is judged
+# with the larger early delay, since either edge may be the one that binds.
 proc cell_delay {cell side} {
   set input  [get_pins -of_objects $cell -filter "direction == input"]
   set output [get_pins -of_objects $cell -filter "direction == output"]
@@ -24,7 +26,6 @@ proc cell_delay {cell side} {
   foreach edge {rise fall} {
     lappend delays [expr {[get_property $output arrival_${side}_$edge] - [get_property $input arrival_${side}_$edge]}]
   }
-  if {$side eq "min"} { return [tcl::mathfunc::min {*}$delays] }
   return [tcl::mathfunc::max {*}$delays]
 }
 
