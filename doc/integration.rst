@@ -136,7 +136,7 @@ overload and shows it in ``STATUS`` bit ``SHEDDING``, and it leaves it when the 
 than that are moved into the spill. The Okavango-MB interface specification, section 3.2, gives the
 rules.
 
-The block is not signed off. In signoff_12 (commit d6a4a96) the egress carries one beat a cycle
+The block is not signed off. In signoff_16 (commit bf2ef76) the egress carries one beat a cycle
 while a stall backlog drains and under continuing overload of 64 B packets, and 0.9971 beats a cycle
 with the mixed lengths and 0.9735 with one fast port (testbench, seed 1). The Okavango-MB
 specification, section 4.5, and the design review give the causes.
@@ -145,7 +145,7 @@ specification, section 4.5, and the design review give the causes.
 ==========
 
 The views listed below are built by ``make handoff`` into ``build/handoff`` from the final layout
-and the parasitics of the whole sign-off run signoff_12 (commit d6a4a96), which ended in SIGNOFF OPEN
+and the parasitics of the whole sign-off run signoff_16 (commit bf2ef76), which ended in SIGNOFF OPEN
 with only two overload goals open. ``make handoff`` first checks that the layout, netlist and
 constraints are the files that the sign-off report lists as read.
 
@@ -186,19 +186,17 @@ constraints are the files that the sign-off report lists as read.
 
 ``make check-handoff`` times the hand-off netlist flat at SS and FF with the same corner's
 parasitics and constraints, and compares every arc of the timing model within 2 ps and every pin
-capacitance within 1%. On signoff_12 it found 0 misses at SS, the largest difference being 0.80 ps,
-and one at FF. There the model's hold check for a falling ``tx_tready`` against ``core_clk`` is
-143.3 ps, where flat timing of the netlist needs 146.0 ps, so the model is 2.7 ps optimistic and
-0.7 ps outside the tolerance. The shortest path of a falling ``tx_tready`` passes through a full
-adder from its carry input to its carry output and on to its sum output. The writer of the models
-does not follow a Liberty arc that starts at an output pin, such as the one from carry to sum, and
-so times the direct arc from the carry input, which brings the register a rising edge with less
-hold instead of a falling one. The model cannot be corrected where it is written. A top level timed
-with the FF model must therefore add 3 ps to the hold requirement of a falling ``tx_tready``
-against ``core_clk``, or time the block flat from the netlist and parasitics. No other arc needs a
-margin, since flat timing without these arcs agrees with both models within 0.8 ps. On signoff_6
+capacitance within 1%. On signoff_16 it found 0 misses at both corners, the largest difference
+being 0.54 ps at SS and 0.39 ps at FF. On signoff_12 it had found one miss at FF, where the model's
+hold check for a falling ``tx_tready`` against ``core_clk`` was 2.7 ps optimistic. The shortest
+path of that port then passed through a full adder from its carry input to its carry output and on
+to its sum output. The writer of the models does not follow a Liberty arc that starts at an output
+pin, such as the one from carry to sum, and so timed the direct arc from the carry input, which
+brings the register a rising edge with less hold instead of a falling one. A later layout can meet
+the same limit, which ``make check-handoff`` shows as a miss; a top level should then add the
+difference to that port's hold requirement or time the block flat. On signoff_6
 the check found 0 misses at both corners. The macros have typical-only views, so every path through a macro, the block's power and
 its static drop are estimates, and the timing models inherit that for the arcs that reach a macro.
 
-On signoff_12 the core_clk port registers arrive at 315.5 ps at SS and 213.3 ps at FF (means). The
+On signoff_16 the core_clk port registers arrive at 303.5 ps at SS and 203.9 ps at FF (means). The
 port budgets of section 4 count from these arrivals.

@@ -6,7 +6,72 @@
 Okavango-MB release notes
 ==========================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 is tagged ``v1.2``. Its views are built from the whole sign-off run
+signoff_16, a ``make signoff`` from a clean checkout of commit bf2ef76. The release commit differs
+from bf2ef76 only in documents, run records and the figures that the run wrote, none of which
+changes what the build makes or what the sign-off judges. Against release 1.1 it holds three
+changes:
+
+- The first merge leaves the cycles of a stall out of its shedding count (design review, change
+  C7). This ends the drops with spill room after a long stall that test=order found at seeds 5
+  and 9 of release 1.1.
+- The copy engine matches a takeover against its placed entries only (design review, change C8).
+  In release 1.1 a run winner that started at the FIFO address of the port's last converted copy
+  was answered as that finished copy, followed it at about half rate, and left the engine's count
+  of finished copies one too high until a core reset (test=takeover_wrap).
+- An ECO stage on the routed layout takes out hold buffers that the routed paths do not need and
+  swaps the threshold voltage of cells on the slowest paths (run record "ECO stage on the routed
+  layout"). Setup at SS is +50.6 ps, against +31.4 ps in release 1.1 and +41.2 ps in release 1.0.
+
+The release is not signed off. signoff_16 ended in SIGNOFF OPEN with 27 checks passed and only the
+mixed and one-port overload windows open (0.9971 and 0.9735 against one beat a cycle), and
+``make checks`` passed on its layout. ``signoff run --release`` was not run, because it bars any
+open item. The README lists the open items and the known misses of the testbench.
+
+The main figures of signoff_16 and of the project's checks on its layout are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - signoff_16
+   * - setup slack, functional, SS with 5% OCV
+     - +50.6 ps
+   * - hold slack, FF and SS
+     - +10.5 ps and +28.8 ps
+   * - setup slack, shift, SS
+     - +308.5 ps
+   * - clock schedule, every group at SS and FF
+     - within 7.8 ps of its target, 0 misses
+   * - core_clk insertion delay, SS and FF
+     - 325.6 ps and 212.8 ps
+   * - static IR drop, VDD and VSS
+     - 2.17% and 2.50%
+   * - hold buffers and SLVT cells
+     - 2.84% of cell area, 5.74% of cells
+   * - cells at synthesis and in the final layout
+     - 84,964 and 101,180
+   * - die
+     - 265.68 x 177.12 um
+   * - power, test=workload, TT
+     - 106.3 mW
+   * - egress: drain, 64 B, mixed, one fast port
+     - 1.0000, 1.0000, 0.9971, 0.9735
+   * - mutants, coverage of lines and branches
+     - 29 of 30 and 18 of 20, 99.0% and 97.7%
+   * - timing models against flat timing
+     - 0 misses, 0.54 ps at most (SS) and 0.39 ps (FF)
+
+Paths through the macros, the power and the drop rest on typical-only macro views and are
+estimates. The run record is "ECO stage on the routed layout", and the hand-off views are
+described in the Okavango-MB integration notes, section 7.
+
+2 Release 1.1
 =============
 
 Release 1.1 is commit 5c62793, tagged ``v1.1``. Its views are
@@ -68,7 +133,7 @@ Paths through the macros, the power and the drop rest on typical-only macro view
 estimates. The run record is "Closure runs of release 1.1", and the hand-off views are described in the
 Okavango-MB integration notes, section 7.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is commit 394b39e, tagged ``v1.0``. Its views are built from the whole sign-off run signoff_6, a

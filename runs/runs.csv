@@ -39,3 +39,8 @@ signoff_11,cb6691c,sign-off,+42.0 (sign-off SS),0,+8.1 (sign-off FF),0,0,17909,1
 sched_flow_1,ac82632,final (flow),+21.8 (flow),0,not taken,0,0,not taken,not taken,release_1_1.rst
 signoff_12,d6a4a96,sign-off,+31.4 (sign-off SS),0,+9.5 (sign-off FF),0,0,17854,101419,release_1_1.rst
 signoff_13,de04b4f,sign-off,+24.5 (sign-off SS),0,+9.6 (sign-off FF),0,0,17820,101016,stall_shedding.rst
+eco_trial_1,de04b4f,ECO on signoff_13's layout (slack and electrical),+31.0 (sign-off SS),0,+9.6 (sign-off FF),0,0,not taken,not taken,eco_stage.rst
+eco_trial_2,de04b4f,ECO on signoff_13's layout (slack and electrical),+53.3 (sign-off SS),0,+9.6 (sign-off FF),0,0,not taken,not taken,eco_stage.rst
+signoff_14,0c90df5,sign-off,+53.3 (sign-off SS),0,+9.6 (sign-off FF),0,0,17815,100963,eco_stage.rst
+signoff_15,695250c,ECO (stopped by its hold guard),not run,not run,not run,0,0,not run,not run,eco_stage.rst
+signoff_16,bf2ef76,sign-off,+50.6 (sign-off SS),0,+10.5 (sign-off FF),0,0,17743,101180,eco_stage.rst

@@ -1,7 +1,7 @@
 name,figure,value
 okavango_mb,bench_burst_egress_beats_per_cycle,0.9938
 okavango_mb,bench_busy_burst_drops,0
-okavango_mb,bench_cycles,6236
+okavango_mb,bench_cycles,6271
 okavango_mb,bench_drain_cycles,88
 okavango_mb,bench_e2_burst_drops,0
 okavango_mb,bench_e2_burst_egress_beats_per_cycle,0.9948
@@ -16,16 +16,16 @@ okavango_mb,bench_steady_64b_egress_beats_per_cycle,1
 okavango_mb,bench_steady_egress_beats_per_cycle,0.9971
 okavango_mb,bench_steady_one_port_egress_beats_per_cycle,0.9735
 okavango_mb,bench_steady_one_port_longest_win_run,30
-okavango_mb,cell_area_um2,17854.4
+okavango_mb,cell_area_um2,17743.4
 okavango_mb,core_area_um2,45163
 okavango_mb,die_area_um2,47057.2
 okavango_mb,excepted_endpoints,6406
 okavango_mb,exceptions,9
-okavango_mb,hold_slack_ns,0.009524
+okavango_mb,hold_slack_ns,0.010505
 okavango_mb,max_delays_ns,0.9
 okavango_mb,period_ns,0.909
-okavango_mb,power_mw,106.322
-okavango_mb,setup_slack_ns,0.031395
-okavango_mb,synth_cells,83071
-okavango_mb,timed_endpoints,111491
-okavango_mb,wire_length_um,1.08948e+06
+okavango_mb,power_mw,106.329
+okavango_mb,setup_slack_ns,0.05063
+okavango_mb,synth_cells,84964
+okavango_mb,timed_endpoints,111267
+okavango_mb,wire_length_um,1.07962e+06
