@@ -9,7 +9,7 @@ Okavango-MB release notes
 1 Release 1.2
 =============
 
-Release 1.2 is tagged ``v1.2``. Its views are built from the whole sign-off run
+Release 1.2 is commit 80094ce, tagged ``v1.2``. Its views are built from the whole sign-off run
 signoff_16, a ``make signoff`` from a clean checkout of commit bf2ef76. The release commit differs
 from bf2ef76 only in documents, run records and the figures that the run wrote, none of which
 changes what the build makes or what the sign-off judges. Against release 1.1 it holds three
