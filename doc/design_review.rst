@@ -619,3 +619,137 @@ a sweep of the twelve runs at seeds 1 to 12.
    * - placement before shedding
      - The assertion ``placement_never_delays`` fails in test=late_commit with seeds 4, 7, 11 and
        12, test=back_to_back with seed 10 and test=reset_ahb with seed 8 (case L2 of section 5).
+
+7 Review of the takeover pause
+==============================
+
+Until now a takeover answer that moved a stretch boundary cleared ``ready_q`` for the cycle after
+it (``stretch_moved`` in the egress streamer). Two changes were weighed: keeping that pause only
+when the pair read in the next cycle lies at or past the answer's beat (``cur_answer_beat <=
+pair_after``, with ``pair_after`` the next pair if a read issues and the current pair otherwise),
+and removing it for takeovers altogether, so that only a conversion answer costs a cycle. The RTL
+of the egress streamer, the copy engine, the run manager, the spill buffer and the top level at
+commit 32d8bd8 was read against the specification, sections 2.5 and 2.7, and the interface
+specification's egress section, together with the history of these files. No simulation was run
+for this review.
+
+In the cases below a run winner is taken in cycle t. The takeover request is registered in t+1,
+where the engine reads no beat of the packet, and the answer k arrives in t+2. The streamer writes
+the new ``page_until`` at the end of t+2, so only ``ready_d`` in t+2, which sets ``ready_q`` in
+t+3, is worked out against the old stretch registers. Every other decision in t+3 and after uses
+the new values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 20 33
+
+   * - ID
+     - Case
+     - Severity
+     - Changes
+     - Fix and test
+   * - T1
+     - The stretch registers read in t+2 still hold ``page_until = page_from = cur_beats`` and
+       ``ahead_valid`` 0, so ``ready_d`` is a fill-count test (``ready_stay``, ``ready_next``, or
+       ``ready_link`` at a page end), never a live test or an ahead switch. The engine answers
+       ``k = head_beat + head_mid`` and reads nothing more of the packet except the stop beat
+       k-1, so no fill count ever covers a beat at or past k. A pair at or past k therefore fails
+       the test, as a needed count is at least its offset plus one, and ``ready_q`` is 0 in t+3
+       as with the pause. A pair below k is a page pair under the old and the new boundaries
+       alike.
+     - none
+     - Proposed change safe by construction. Removal safe, but it relies on the engine stopping
+       at k and on the run manager clearing fill counts at each free. Both give the same
+       ``ready_q`` in every cycle, so the same figures.
+     - No fix. Add the assertion ``takeover_pair_unwritten``: a takeover answer with
+       ``cur_answer_beat < cur_beats`` and ``cur_answer_beat <= pair_after`` implies that the
+       fill-count test of ``ready_d`` is false. By reading it holds on this RTL and fires when a
+       fill count is left uncleared at a free and a takeover lands at k = 16 (neither was
+       simulated). Test: a placed 1,518 B head wins with
+       its copy 8 beats or more ahead of the stream (pair 4 issues in t+3), and one whose copy
+       has just started (t+3 idle).
+   * - T2
+     - A page switch: k = 16m and pair 16m-2, a page end, issues in t+2. That pair needed offset
+       15 written, which the engine writes with its crossing, and the streamer sees fill and link
+       in the same cycle, so ``link_q`` is the crossing page. That page comes from a spare slot,
+       is never written because the copy stopped at k, and reads fill 0, so ``ready_link`` is 0.
+       Links are not cleared at a free, but a stale link is read at a page end only after an
+       offset 15 written without a crossing, which happens only at a packet's last beat, where
+       ``leave_page`` is off.
+     - none
+     - Both safe.
+     - No fix. Test: takeovers at k = 16 and k = 32 with the stream issuing pair 14 or 30 in
+       t+2, with ``takeover_pair_unwritten`` of T1.
+   * - T3
+     - The crossing page of T2 is lost when a conversion meets the live stretch ahead at a page
+       boundary. With k = 16m, the stream still before pair 16m-2 and the stretch converted
+       ahead, the issue of pair 16m-2 takes ``ahead_switch``, which frees the current page and
+       moves to the new chain instead of to ``link_q``. The crossing page is never stood on, so
+       no read frees it and it stays out of the free map, while ``page_return`` gives its count
+       back to ``FREE_PAGES``. The map then holds one page fewer than the count after each such
+       case until a core reset, and a copy whose crossing waits for a spare page can stop.
+     - real hazard (lost pages), found by reading only
+     - Not caused by the pause. Neither change alters it. Removal lets the conversion answer
+       of T5 meet this switch in t+3.
+     - Fix: after an ``ahead_switch`` at a page end that is not the last pair, free ``link_q``
+       in the next cycle, which has no read and so no other free, and count it in ``freed``.
+       Test: a ``long_stall`` phase with a takeover at k = 16 and a stall while the stream reads
+       pair 10, and a check once the spill is empty that every run page is in the free map or a
+       spare slot.
+   * - T4
+     - The last pair and a single last beat. A last pair or single beat at or past k is not
+       written, so the old test is false (``needed_next`` and ``needed_stay`` count one beat for
+       a single). A single last beat at k leaves live in t+4, where ``live_ok`` needs no half
+       copy.
+     - none
+     - Both safe.
+     - No fix. Test: run winners of 65 B and 97 B (odd beat counts) taken over at their last
+       pair.
+   * - T5
+     - A conversion racing the answer. None comes in t+2 for the same port, since the engine
+       takes no conversion while ``takeover_req`` is high and has one answer register. One in
+       t+3 needs a request pending before t+2, and ``want_cur`` is 0 before the answer, so it
+       comes only for a FIFO-head winner of the same port in the winner register. The engine
+       converts its first live entry, the taken-over packet, from k. Conversion answers keep
+       their pause in both changes. If a page pair issues in t+3 and is the last before k,
+       ``ahead_answer`` switches chains in that cycle, as in any later cycle. A live read in t+3
+       is blocked in ``issue`` by ``convert_pending``, not only by ``port_blocked``.
+     - none
+     - Both safe.
+     - No fix. Test: a 64 to 96 B run winner of port 0 with a FIFO-head winner of port 0
+       waiting behind it and ``tx_tready`` low from the take, with the assertions
+       ``ahead_converted_whole`` and ``ahead_before_stretch`` and the scoreboard.
+   * - T6
+     - A core reset around the answer. The streamer, the engines, the run manager and the spill
+       buffer share the synchronous core reset, which clears ``takeover_req``, ``ans_valid``,
+       ``ready_q``, ``cur_valid``, ``convert_pending``, the order queues, fill counts, links and
+       the free map, so no answer outlives it. The pause plays no part.
+     - none
+     - Both safe.
+     - No fix. Test: test=reset_core with the core reset in t+2 and in t+3.
+   * - T7
+     - ``winner_take`` in t+2, or k equal to ``cur_beat``. A pair issued in t+2 passed a fill
+       test in t+1 and lies below k. A last pair issued in t+2 therefore means a finished copy,
+       answered as the whole packet with no stretch, so the answer that the take discards
+       carries nothing. With k equal to ``cur_beat`` no pair can issue in t+2, and ``pair_after``
+       equals k.
+     - none
+     - Both safe.
+     - No fix. Covered by the assertion ``takeover_not_behind`` and T1's test.
+   * - T8
+     - A takeover that lands at or before the next pair still costs t+3 in every variant,
+       because the first live pair's readiness (``live_next_ok`` or ``live_ok``, with
+       ``port_blocked``) is first worked out in t+3.
+     - lost cycle only
+     - Unchanged by both.
+     - Optional: use ``cur_answer_beat`` for ``page_until`` in ``ready_d`` when ``cur_takeover``.
+       This puts the answer's beat on the readiness path, whose timing was not examined. Test:
+       the cycle count of T1's second case.
+   * - T9
+     - The proposed change behaves as the removal in every cycle, since the pause it keeps falls
+       where the fill test is false anyway, but it adds a compare of the answer's beat with
+       ``next_beat`` or ``cur_beat`` to the ``ready_d`` path. Synthesis was not run for either.
+     - minor
+     - Either change can be taken.
+     - Removal is preferred with ``takeover_pair_unwritten`` in place. The bench figures of the
+       two changes should then match exactly, which is a check still to be run.
