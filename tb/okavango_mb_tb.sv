@@ -302,6 +302,7 @@ module okavango_mb_tb;
   int           pk_last_edge  [MAX_RECORDS];
   realtime      pk_start_time [MAX_RECORDS];
   realtime      pk_commit_time[MAX_RECORDS];
+  int           pk_commit_cycle[MAX_RECORDS];
   realtime      pk_depart_time[MAX_RECORDS];
   int           pk_first_cycle[MAX_RECORDS];
   int           pk_last_cycle [MAX_RECORDS];
@@ -583,7 +584,9 @@ module okavango_mb_tb;
   for (genvar p = 0; p < 4; p++) begin : g_driver
     always @(posedge rx_clk) begin
       realtime edge_time;
-      edge_time = $realtime;
+      int      edge_cycle;
+      edge_time  = $realtime;
+      edge_cycle = core_cycle;
       #(DRIVE_DELAY / 2.0);
 
       // Beat sampled at this edge
@@ -593,8 +596,9 @@ module okavango_mb_tb;
           pk_first_edge[drive_id[p]] = rx_cycle;
         end
         if (drive_last[p]) begin
-          pk_commit_time[drive_id[p]] = edge_time;
-          pk_last_edge[drive_id[p]]   = rx_cycle;
+          pk_commit_time[drive_id[p]]  = edge_time;
+          pk_commit_cycle[drive_id[p]] = edge_cycle;
+          pk_last_edge[drive_id[p]]    = rx_cycle;
           packet_sent(drive_id[p]);
         end
       end

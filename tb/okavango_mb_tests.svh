@@ -138,6 +138,53 @@
     end
   endtask
 
+  // Continuing overload starts once every port has committed a packet of the
+  // phase and that commit has reached the core, COMMIT_VISIBLE cycles after
+  // the core_clk cycle of its last ingress beat. The window starts at the first
+  // egress beat of the first packet to leave from then on.
+  localparam int COMMIT_VISIBLE = 5;
+
+  function automatic int overload_start_cycle(input int phase, input int to_cycle);
+    int loaded;
+    int first;
+    loaded = 0;
+    for (int p = 0; p < 4; p++) begin
+      int commit;
+      commit = -1;
+      for (int i = 0; i < port_record_count[p] && commit < 0; i++)
+        if (pk_phase[port_records[p][i]] == phase && pk_fate[port_records[p][i]] == FATE_LEFT)
+          commit = pk_commit_cycle[port_records[p][i]];
+      if (commit < 0)
+        return to_cycle;
+      if (commit + COMMIT_VISIBLE > loaded)
+        loaded = commit + COMMIT_VISIBLE;
+    end
+    $display("phase %0d: every port has committed a packet, seen in the core from cycle %0d", phase, loaded);
+    first = to_cycle;
+    for (int id = 0; id < record_count; id++)
+      if (pk_phase[id] == phase && pk_fate[id] == FATE_LEFT && pk_first_cycle[id] >= loaded && pk_first_cycle[id] < first)
+        first = pk_first_cycle[id];
+    return first;
+  endfunction
+
+  // The same rate from the first egress beat of the phase, printed for
+  // comparison with the window above
+  task automatic first_beat_figure(input int from_cycle, input int to_cycle, input string figure, input string what);
+    int beats;
+    int cycles;
+    beats  = 0;
+    cycles = 0;
+    for (int c = from_cycle; c <= to_cycle && c < MAX_CYCLES; c++) begin
+      if (ready_at_cycle[c]) begin
+        cycles++;
+        beats += beat_at_cycle[c];
+      end
+    end
+    $display("%s, from the first egress beat: %0d beats in %0d cycles with tx_tready high, cycles %0d to %0d", what, beats,
+             cycles, from_cycle, to_cycle);
+    $display("FIGURE %s %0.4f", figure, cycles > 0 ? real'(beats) / real'(cycles) : 0.0);
+  endtask
+
   // Egress beats over the cycles with tx_tready high between two cycles,
   // printed as a figure and reported as a miss below one beat a cycle
   task automatic rate_figure(input int from_cycle, input int to_cycle, input string figure, input string what);
@@ -387,8 +434,10 @@
     snapshot(1'b0);
     if (snap_status[1] !== 1'b0)
       fail($sformatf("overload of 64 B packets: STATUS %h, SHEDDING still 1 with the ports idle", snap_status));
-    overload_window(first_beat_cycle(start, traffic_end), traffic_end, "steady_64b_egress_beats_per_cycle",
+    overload_window(overload_start_cycle(phase, traffic_end), traffic_end, "steady_64b_egress_beats_per_cycle",
                     "overload of 64 B packets on four ports");
+    first_beat_figure(first_beat_cycle(start, traffic_end), traffic_end, "steady_64b_from_first_beat_egress_beats_per_cycle",
+                      "overload of 64 B packets on four ports");
   endtask
 
   // Port 0 sends 64 B packets against three ports of 1,518 B packets, so
@@ -410,8 +459,11 @@
     traffic_end = core_cycle;
     traffic_end_time = $realtime;
     drain(20000);
-    overload_window(first_beat_cycle(start, traffic_end), traffic_end, "steady_one_port_egress_beats_per_cycle",
+    overload_window(overload_start_cycle(phase, traffic_end), traffic_end, "steady_one_port_egress_beats_per_cycle",
                     "overload of one port of 64 B packets against three of 1,518 B");
+    first_beat_figure(first_beat_cycle(start, traffic_end), traffic_end,
+                      "steady_one_port_from_first_beat_egress_beats_per_cycle",
+                      "overload of one port of 64 B packets against three of 1,518 B");
 
     streak  = 0;
     longest = 0;
@@ -443,8 +495,11 @@
     wait_ports_idle(phase, 20000);
     traffic_end = core_cycle;
     drain(20000);
-    overload_window(first_beat_cycle(start, traffic_end), traffic_end, "overload_refusals_egress_beats_per_cycle",
+    overload_window(overload_start_cycle(phase, traffic_end), traffic_end, "overload_refusals_egress_beats_per_cycle",
                     $sformatf("overload of 64 B packets on four ports, tx_tready low one cycle in %0d", REFUSAL_PERIOD));
+    first_beat_figure(first_beat_cycle(start, traffic_end), traffic_end,
+                      "overload_refusals_from_first_beat_egress_beats_per_cycle",
+                      $sformatf("overload of 64 B packets on four ports, tx_tready low one cycle in %0d", REFUSAL_PERIOD));
   endtask
 
   task automatic test_back_to_back();
