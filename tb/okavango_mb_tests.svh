@@ -832,12 +832,15 @@
     takeover_after_conversion_phase(5 + 2 * LIVE_STALL_COUNT, PORT_FIFO_BEATS - 1);
     takeover_after_conversion_phase(8 + 2 * LIVE_STALL_COUNT, 0);
     check_counters("takeovers after a conversion");
+    takeover_after_conversion_phase(11 + 2 * LIVE_STALL_COUNT, PORT_FIFO_BEATS - 1);
+    check_counters("takeover at the converted packet's address");
   endtask
 
   // A packet of port 3 between X and Y makes the port's traffic from X's
   // start to Y's exactly one FIFO of 128 beats, so that Y's tag equals that
   // of the converted copy of X, which has left. Y's takeover must not be
-  // answered as that finished copy. This run is not one of the sign-off runs.
+  // answered as that finished copy. test=long_stall ends with the same phase,
+  // so that the sign-off runs it, and this run repeats it alone.
   task automatic test_takeover_wrap();
     load_case("long_stall");
     start_at_phase(11 + 2 * LIVE_STALL_COUNT);
