@@ -785,4 +785,12 @@ module egress_streamer
   pages_given_back : assert property (@(posedge clk) disable iff (rst)
     (issue && last_pair) |-> reserved >= freed + 4'(page_free));
 
+  // Readiness is registered a cycle ahead, so a stretch boundary that moves after
+  // it was worked out could issue a pair whose beats are not there yet
+  live_pair_half_copied : assert property (@(posedge clk) disable iff (rst)
+    (issue_live && !single) |-> half_ready(store_beat, cur_half, cur_released));
+
+  page_pair_written : assert property (@(posedge clk) disable iff (rst)
+    issue_page |-> stream_fill >= needed_stay);
+
 endmodule
