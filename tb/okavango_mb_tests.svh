@@ -841,8 +841,22 @@
   // of the converted copy of X, which has left. Y's takeover must not be
   // answered as that finished copy. test=long_stall ends with the same phase,
   // so that the sign-off runs it, and this run repeats it alone.
+  //
+  // The live stalls run first with a stall of STALL_CYCLES only, so the two
+  // packets behind W are placed but not yet copied whole when tx_tready
+  // returns. The first is taken over near its end and leaves live, which keeps
+  // the port's read port busy, so the second wins before its copy has read a
+  // beat and its takeover is answered at beat 0, the pair that the stream
+  // reads next. A takeover is answered two cycles after the take, with the
+  // stream at beat 2 at most, so no takeover can meet the stream at a page
+  // end.
+  localparam int SHORT_LIVE_STALL_CYCLES = 32;
+
   task automatic test_takeover_wrap();
     load_case("long_stall");
+    start_at_phase(1);
+    live_stall_phases(1, SHORT_LIVE_STALL_CYCLES);
+    check_counters("short live stalls");
     start_at_phase(11 + 2 * LIVE_STALL_COUNT);
     takeover_after_conversion_phase(11 + 2 * LIVE_STALL_COUNT, PORT_FIFO_BEATS - 1);
     check_counters("takeover at the converted packet's address");
@@ -1070,7 +1084,7 @@
   localparam int LIVE_STALL_LEAD   = 26;
   localparam int LIVE_STALL_CYCLES = 450;
 
-  task automatic live_stall_phase(input int phase, input int left);
+  task automatic live_stall_phase(input int phase, input int left, input int stall_cycles = LIVE_STALL_CYCLES);
     int          ahead;
     int          winner;
     int          next;
@@ -1128,11 +1142,11 @@
 
     // No drop while the spill has room. Pages are only taken during a stall,
     // so the count at its end is the lowest.
-    core_cycles(LIVE_STALL_CYCLES);
+    core_cycles(stall_cycles);
     snapshot();
     $display("live stall %0d: FREE_PAGES %0d, SPILL_MODE %0d at the end of the stall", phase, free_pages(), snap_status[0]);
     if (snap_status[0] !== 1'b1)
-      fail($sformatf("live stall %0d: SPILL_MODE 0 after %0d cycles of tx_tready low", phase, LIVE_STALL_CYCLES));
+      fail($sformatf("live stall %0d: SPILL_MODE 0 after %0d cycles of tx_tready low", phase, stall_cycles));
     if (free_pages() < RESERVE_PAGES)
       fail($sformatf("live stall %0d: the spill filled during the stall, so the run no longer tests a stall with room", phase));
     for (int p = 0; p < 4; p++)
@@ -1142,9 +1156,9 @@
     drain(20000);
   endtask
 
-  task automatic live_stall_phases(input int first_phase);
+  task automatic live_stall_phases(input int first_phase, input int stall_cycles = LIVE_STALL_CYCLES);
     for (int i = 0; i < LIVE_STALL_COUNT; i++)
-      live_stall_phase(first_phase + 2 * i, LIVE_STALL_POINTS[i]);
+      live_stall_phase(first_phase + 2 * i, LIVE_STALL_POINTS[i], stall_cycles);
   endtask
 
   // ===========================================================================
