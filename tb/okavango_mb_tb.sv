@@ -1421,7 +1421,7 @@ module okavango_mb_tb;
       load_replay("order_seed4");
     start_up();
 
-    // The last nine run one part of a run above alone, or a case that this
+    // The last ten run one part of a run above alone, or a case that this
     // RTL fails
     case (test_name)
       "workload":        test_workload();
@@ -1445,6 +1445,7 @@ module okavango_mb_tb;
       "reset_core_live": test_reset_core_live();
       "reset_ahb_live":  test_reset_ahb_live();
       "takeover_wrap":   test_takeover_wrap();
+      "live_stall_mid":  test_live_stall_mid();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

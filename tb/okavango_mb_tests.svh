@@ -1224,6 +1224,19 @@
     check_counters("live stalls");
   endtask
 
+  // The same live stalls, each MID_LIVE_STALL_CYCLES long. This RTL fails it:
+  // after the first stall port 0 drops the third packet behind W, counted,
+  // although the spill had 32 free pages at the end of the stall. Stalls of
+  // 72 to 100 cycles fail the same way, and 64 or 120 cycles pass.
+  localparam int MID_LIVE_STALL_CYCLES = 80;
+
+  task automatic test_live_stall_mid();
+    load_case("long_stall");
+    start_at_phase(1);
+    live_stall_phases(1, MID_LIVE_STALL_CYCLES);
+    check_counters("live stalls of medium length");
+  endtask
+
   // ===========================================================================
   // late_commit: long packets stamped older commit during a drain
   // ===========================================================================
