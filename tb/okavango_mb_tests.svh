@@ -138,6 +138,53 @@
     end
   endtask
 
+  // Continuing overload starts once every port has committed a packet of the
+  // phase and that commit has reached the core, COMMIT_VISIBLE cycles after
+  // the core_clk cycle of its last ingress beat. The window starts at the first
+  // egress beat of the first packet to leave from then on.
+  localparam int COMMIT_VISIBLE = 5;
+
+  function automatic int overload_start_cycle(input int phase, input int to_cycle);
+    int loaded;
+    int first;
+    loaded = 0;
+    for (int p = 0; p < 4; p++) begin
+      int commit;
+      commit = -1;
+      for (int i = 0; i < port_record_count[p] && commit < 0; i++)
+        if (pk_phase[port_records[p][i]] == phase && pk_fate[port_records[p][i]] == FATE_LEFT)
+          commit = pk_commit_cycle[port_records[p][i]];
+      if (commit < 0)
+        return to_cycle;
+      if (commit + COMMIT_VISIBLE > loaded)
+        loaded = commit + COMMIT_VISIBLE;
+    end
+    $display("phase %0d: every port has committed a packet, seen in the core from cycle %0d", phase, loaded);
+    first = to_cycle;
+    for (int id = 0; id < record_count; id++)
+      if (pk_phase[id] == phase && pk_fate[id] == FATE_LEFT && pk_first_cycle[id] >= loaded && pk_first_cycle[id] < first)
+        first = pk_first_cycle[id];
+    return first;
+  endfunction
+
+  // The same rate from the first egress beat of the phase, printed for
+  // comparison with the window above
+  task automatic first_beat_figure(input int from_cycle, input int to_cycle, input string figure, input string what);
+    int beats;
+    int cycles;
+    beats  = 0;
+    cycles = 0;
+    for (int c = from_cycle; c <= to_cycle && c < MAX_CYCLES; c++) begin
+      if (ready_at_cycle[c]) begin
+        cycles++;
+        beats += beat_at_cycle[c];
+      end
+    end
+    $display("%s, from the first egress beat: %0d beats in %0d cycles with tx_tready high, cycles %0d to %0d", what, beats,
+             cycles, from_cycle, to_cycle);
+    $display("FIGURE %s %0.4f", figure, cycles > 0 ? real'(beats) / real'(cycles) : 0.0);
+  endtask
+
   // Egress beats over the cycles with tx_tready high between two cycles,
   // printed as a figure and reported as a miss below one beat a cycle
   task automatic rate_figure(input int from_cycle, input int to_cycle, input string figure, input string what);
@@ -387,8 +434,10 @@
     snapshot(1'b0);
     if (snap_status[1] !== 1'b0)
       fail($sformatf("overload of 64 B packets: STATUS %h, SHEDDING still 1 with the ports idle", snap_status));
-    overload_window(first_beat_cycle(start, traffic_end), traffic_end, "steady_64b_egress_beats_per_cycle",
+    overload_window(overload_start_cycle(phase, traffic_end), traffic_end, "steady_64b_egress_beats_per_cycle",
                     "overload of 64 B packets on four ports");
+    first_beat_figure(first_beat_cycle(start, traffic_end), traffic_end, "steady_64b_from_first_beat_egress_beats_per_cycle",
+                      "overload of 64 B packets on four ports");
   endtask
 
   // Port 0 sends 64 B packets against three ports of 1,518 B packets, so
@@ -410,8 +459,11 @@
     traffic_end = core_cycle;
     traffic_end_time = $realtime;
     drain(20000);
-    overload_window(first_beat_cycle(start, traffic_end), traffic_end, "steady_one_port_egress_beats_per_cycle",
+    overload_window(overload_start_cycle(phase, traffic_end), traffic_end, "steady_one_port_egress_beats_per_cycle",
                     "overload of one port of 64 B packets against three of 1,518 B");
+    first_beat_figure(first_beat_cycle(start, traffic_end), traffic_end,
+                      "steady_one_port_from_first_beat_egress_beats_per_cycle",
+                      "overload of one port of 64 B packets against three of 1,518 B");
 
     streak  = 0;
     longest = 0;
@@ -443,8 +495,11 @@
     wait_ports_idle(phase, 20000);
     traffic_end = core_cycle;
     drain(20000);
-    overload_window(first_beat_cycle(start, traffic_end), traffic_end, "overload_refusals_egress_beats_per_cycle",
+    overload_window(overload_start_cycle(phase, traffic_end), traffic_end, "overload_refusals_egress_beats_per_cycle",
                     $sformatf("overload of 64 B packets on four ports, tx_tready low one cycle in %0d", REFUSAL_PERIOD));
+    first_beat_figure(first_beat_cycle(start, traffic_end), traffic_end,
+                      "overload_refusals_from_first_beat_egress_beats_per_cycle",
+                      $sformatf("overload of 64 B packets on four ports, tx_tready low one cycle in %0d", REFUSAL_PERIOD));
   endtask
 
   task automatic test_back_to_back();
@@ -777,14 +832,31 @@
     takeover_after_conversion_phase(5 + 2 * LIVE_STALL_COUNT, PORT_FIFO_BEATS - 1);
     takeover_after_conversion_phase(8 + 2 * LIVE_STALL_COUNT, 0);
     check_counters("takeovers after a conversion");
+    takeover_after_conversion_phase(11 + 2 * LIVE_STALL_COUNT, PORT_FIFO_BEATS - 1);
+    check_counters("takeover at the converted packet's address");
   endtask
 
   // A packet of port 3 between X and Y makes the port's traffic from X's
   // start to Y's exactly one FIFO of 128 beats, so that Y's tag equals that
   // of the converted copy of X, which has left. Y's takeover must not be
-  // answered as that finished copy. This run is not one of the sign-off runs.
+  // answered as that finished copy. test=long_stall ends with the same phase,
+  // so that the sign-off runs it, and this run repeats it alone.
+  //
+  // The live stalls run first with a stall of STALL_CYCLES only, so the two
+  // packets behind W are placed but not yet copied whole when tx_tready
+  // returns. The first is taken over near its end and leaves live, which keeps
+  // the port's read port busy, so the second wins before its copy has read a
+  // beat and its takeover is answered at beat 0, the pair that the stream
+  // reads next. A takeover is answered two cycles after the take, with the
+  // stream at beat 2 at most, so no takeover can meet the stream at a page
+  // end.
+  localparam int SHORT_LIVE_STALL_CYCLES = 32;
+
   task automatic test_takeover_wrap();
     load_case("long_stall");
+    start_at_phase(1);
+    live_stall_phases(1, SHORT_LIVE_STALL_CYCLES);
+    check_counters("short live stalls");
     start_at_phase(11 + 2 * LIVE_STALL_COUNT);
     takeover_after_conversion_phase(11 + 2 * LIVE_STALL_COUNT, PORT_FIFO_BEATS - 1);
     check_counters("takeover at the converted packet's address");
@@ -1012,7 +1084,7 @@
   localparam int LIVE_STALL_LEAD   = 26;
   localparam int LIVE_STALL_CYCLES = 450;
 
-  task automatic live_stall_phase(input int phase, input int left);
+  task automatic live_stall_phase(input int phase, input int left, input int stall_cycles = LIVE_STALL_CYCLES);
     int          ahead;
     int          winner;
     int          next;
@@ -1070,11 +1142,11 @@
 
     // No drop while the spill has room. Pages are only taken during a stall,
     // so the count at its end is the lowest.
-    core_cycles(LIVE_STALL_CYCLES);
+    core_cycles(stall_cycles);
     snapshot();
     $display("live stall %0d: FREE_PAGES %0d, SPILL_MODE %0d at the end of the stall", phase, free_pages(), snap_status[0]);
     if (snap_status[0] !== 1'b1)
-      fail($sformatf("live stall %0d: SPILL_MODE 0 after %0d cycles of tx_tready low", phase, LIVE_STALL_CYCLES));
+      fail($sformatf("live stall %0d: SPILL_MODE 0 after %0d cycles of tx_tready low", phase, stall_cycles));
     if (free_pages() < RESERVE_PAGES)
       fail($sformatf("live stall %0d: the spill filled during the stall, so the run no longer tests a stall with room", phase));
     for (int p = 0; p < 4; p++)
@@ -1084,9 +1156,9 @@
     drain(20000);
   endtask
 
-  task automatic live_stall_phases(input int first_phase);
+  task automatic live_stall_phases(input int first_phase, input int stall_cycles = LIVE_STALL_CYCLES);
     for (int i = 0; i < LIVE_STALL_COUNT; i++)
-      live_stall_phase(first_phase + 2 * i, LIVE_STALL_POINTS[i]);
+      live_stall_phase(first_phase + 2 * i, LIVE_STALL_POINTS[i], stall_cycles);
   endtask
 
   // ===========================================================================
@@ -1150,6 +1222,19 @@
     start_at_phase(1);
     live_stall_phases(1);
     check_counters("live stalls");
+  endtask
+
+  // The same live stalls, each MID_LIVE_STALL_CYCLES long. This RTL fails it:
+  // after the first stall port 0 drops the third packet behind W, counted,
+  // although the spill had 32 free pages at the end of the stall. Stalls of
+  // 72 to 100 cycles fail the same way, and 64 or 120 cycles pass.
+  localparam int MID_LIVE_STALL_CYCLES = 80;
+
+  task automatic test_live_stall_mid();
+    load_case("long_stall");
+    start_at_phase(1);
+    live_stall_phases(1, MID_LIVE_STALL_CYCLES);
+    check_counters("live stalls of medium length");
   endtask
 
   // ===========================================================================
