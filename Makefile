@@ -17,7 +17,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks policy-paths checks unit-cells hold-classes picture picture-wires bench test signoff ci FORCE
+.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks policy-paths checks unit-cells hold-classes picture picture-wires bench test signoff signoff-record ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -246,10 +246,16 @@ final: $(FLOW_BUILD)/final/okavango_mb.def
 $(FLOW_BUILD)/final/okavango_mb.def: $(PLACED)/okavango_mb.def
 	$(run-final)
 
-# Every check in both modes; the figures go to runs/signoff.csv. Four cores
-# keep the run within the machine's memory.
+# Every check in both modes, with the main figures compared against
+# runs/signoff.csv. After a change that is meant to move those figures, run
+# signoff-record instead: it rewrites runs/signoff.csv from the run, and the
+# file is committed with the change. Four cores keep the run within the
+# machine's memory.
 SIGNOFF_JOBS ?= 4
 signoff: final
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
+
+signoff-record: final
 	signoff run $(SIGNOFF) --record -j $(SIGNOFF_JOBS)
 
 # -----------------------------------------------------------------------------
