@@ -82,6 +82,21 @@ define run-final
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final/okavango_mb.gds
 endef
 
+# ECO stage alone, in the work folder $(1) from copies of the build's results,
+# which stay as they are. Given an edit list $(2), only the apply step and the
+# final report run, on the fill stage's database and that list.
+ECO_STAGE_RESULTS = results/asap7/okavango_mb/base
+define run-eco-stage
+	rm -rf $(1) && mkdir -p $(1)/$(ECO_STAGE_RESULTS) $(1)/objects/asap7/okavango_mb
+	cp -r $(FLOW_BUILD)/orfs/objects/asap7/okavango_mb/base $(1)/objects/asap7/okavango_mb/
+	$(if $(2),cp $(ORFS_RESULTS)/6_1_fill.odb $(ORFS_RESULTS)/6_1_fill.sdc $(1)/$(ECO_STAGE_RESULTS)/,cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(1)/$(ECO_STAGE_RESULTS)/)
+	$(if $(2),cp $(2) $(1)/$(ECO_STAGE_RESULTS)/6_1_eco.txt)
+	$(ORFS) WORK_HOME=$(abspath $(1)) NUM_CORES=$(THREADS) \
+	  $(if $(2),do-6_report,do-6_1_fill do-6_1_fill.sdc do-6_report) > $(1)/eco.log 2>&1 \
+	  || { grep -E 'eco: |Error' $(1)/eco.log | grep -v -E 'eco: (take|keep) ' | tail -20; echo "eco stage failed, see $(1)/eco.log"; exit 1; }
+	grep -E '^eco: [0-9]+ |^eco: worst' $(1)/eco.log
+endef
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
@@ -141,7 +156,7 @@ define run-reset-sim
 	printf -- '-v %s\n' $(2) >> $(3)/sources.f
 	timeout 600 $(SIMULATE) -f $(3)/sources.f --top reset_x_tb --timescale 1ns/1ps -nospecify \
 	  --threads 4 --build-threads 4 --seed $(RESET_SIM_SEED) > $(3)/sim.log 2>&1 \
-	  || { tail -40 $(3)/sim.log; echo "reset-sim: failed, see $(3)/sim.log"; exit 1; }
+	  || { grep -m 10 '^ERROR at' $(3)/sim.log; tail -40 $(3)/sim.log; echo "reset-sim: failed, see $(3)/sim.log"; exit 1; }
 	sed -n '/^output /,$$p' $(3)/sim.log
 	tail -1 $(3)/sim.log | grep -qx 'RESET SIM PASS' || { echo "reset-sim: no pass line in $(3)/sim.log"; exit 1; }
 endef
