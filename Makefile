@@ -17,7 +17,7 @@ RTL_PARAMETERS ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks policy-paths checks unit-cells hold-classes picture picture-wires bench test signoff signoff-record ci FORCE
+.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks check-eco policy-paths checks unit-cells hold-classes picture picture-wires bench test signoff signoff-record ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -81,12 +81,17 @@ check-floorplan: $(PLACED)/okavango_mb.def
 
 # Hold-buffer area, SLVT share and the clock schedule of the final layout. The
 # schedule reads the parasitics of the last sign-off run where they exist.
+# Given DEF, both read that layout as it stands, and nothing is built
+# (make check-cells DEF=build/flow/final/okavango_mb.def).
 FINAL_DEF    = $(FLOW_BUILD)/final/okavango_mb.def
 SIGNOFF_OUT  = $(BUILD)/signoff/okavango_mb
 SIGNOFF_SPEF = $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef)
+DEF         ?=
+CHECKED_DEF  = $(or $(DEF),$(FINAL_DEF))
 
-check-cells: $(FINAL_DEF)
-	python3 scripts/cell_mix.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS)
+check-cells: $(if $(DEF),,$(FINAL_DEF))
+	test -s $(CHECKED_DEF) || { echo "check-cells: $(CHECKED_DEF) is missing"; exit 1; }
+	python3 scripts/cell_mix.py --def $(CHECKED_DEF) --lef $(LAYOUT_LEFS)
 
 # Hold buffers of the final layout by what their chains join: scan hops,
 # macro outputs and functional paths
@@ -106,9 +111,24 @@ policy-paths: $(FINAL_DEF)
 	  || { tail -20 $(BUILD)/policy_paths/SS.log; echo "policy-paths: timing failed"; exit 1; }
 	cat $(BUILD)/policy_paths/SS.tsv
 
-check-clocks: $(FINAL_DEF)
-	python3 scripts/clock_schedule.py --def $(FINAL_DEF) --out $(BUILD)/clock_schedule --threads $(THREADS) \
+check-clocks: $(if $(DEF),,$(FINAL_DEF))
+	test -s $(CHECKED_DEF) || { echo "check-clocks: $(CHECKED_DEF) is missing"; exit 1; }
+	python3 scripts/clock_schedule.py --def $(CHECKED_DEF) --out $(BUILD)/clock_schedule --threads $(THREADS) \
 	  $(if $(SIGNOFF_SPEF),--spef $(foreach spef,$(SIGNOFF_SPEF),$(basename $(notdir $(spef)))=$(spef)))
+
+# The ECO stage again on the routed database, in a folder of its own, so that
+# its guards are seen to act: it fails on router violations, an unread list
+# line, a cell that repair adds or removes, or hold below its worst before the
+# edits. Given ECO_LIST, only the apply step runs, on that list (make check-eco
+# ECO_LIST=build/flow/orfs/results/asap7/okavango_mb/base/6_1_eco.txt).
+ECO_CHECK ?= $(BUILD)/eco_check
+ECO_LIST  ?=
+ECO_START  = $(ORFS_RESULTS)/$(if $(ECO_LIST),6_1_fill.odb,5_route.odb)
+
+check-eco:
+	test -s $(ECO_START) || { echo "check-eco: $(ECO_START) is missing, run make final"; exit 1; }
+	$(if $(ECO_LIST),test -s $(ECO_LIST) || { echo "check-eco: $(ECO_LIST) is missing"; exit 1; })
+	$(call run-eco-stage,$(ECO_CHECK),$(ECO_LIST))
 
 # Cells, registers and area by unit of the synthesized netlist, as the
 # specification's table
