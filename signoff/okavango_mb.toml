@@ -136,3 +136,102 @@ sources.VDD = [["M9",  12.56,  33.2], ["M9",  62.96,  33.2], ["M9", 113.36,  33.
 sources.VSS = [["M9",  37.76,  33.2], ["M9",  88.16,  33.2], ["M9", 138.56,  33.2], ["M9", 188.96,  33.2], ["M9", 239.36,  33.2],
                ["M9",  37.76,  83.2], ["M9",  88.16,  83.2], ["M9", 138.56,  83.2], ["M9", 188.96,  83.2], ["M9", 239.36,  83.2],
                ["M9",  37.76, 133.2], ["M9",  88.16, 133.2], ["M9", 138.56, 133.2], ["M9", 188.96, 133.2], ["M9", 239.36, 133.2]]
+
+# -----------------------------------------------------------------------------
+# Faults of the project's own checks
+# -----------------------------------------------------------------------------
+
+# Every command reads the copied build as it stands, and none goes through the
+# flow's make prerequisites, whose dates the copy may change: the layout checks
+# take DEF, the simulations have no prerequisites, and check-eco runs the ECO
+# stage in a folder of its own. check-handoff has no entry, because its views
+# are written by make handoff only after a sign-off run; its failing cases are
+# in tests/test_check_timing_model.py.
+
+# Hold-buffer area and SLVT share
+[[fault]]
+name    = "hold_buffers_upsized"
+build   = "python3 tests/faults/plant.py hold-upsize build/flow/final/okavango_mb.def"
+command = "make check-cells DEF=build/flow/final/okavango_mb.def"
+says    = "MISS  hold buffers"
+needs   = ["build/flow/final/okavango_mb.def"]
+
+[[fault]]
+name    = "rvt_cells_to_slvt"
+build   = "python3 tests/faults/plant.py slvt-swap build/flow/final/okavango_mb.def"
+command = "make check-cells DEF=build/flow/final/okavango_mb.def"
+says    = "MISS  SLVT"
+needs   = ["build/flow/final/okavango_mb.def"]
+
+# Clock schedule. The check times the whole layout at two corners, about five
+# minutes a run, so it is planted only for a release. It needs the parasitics
+# of a sign-off run: the clean layout misses the spill and prefetch groups at
+# SS on the timer's own extraction.
+[[fault]]
+name    = "prefetch_group_moved"
+patch   = "tests/faults/prefetch_schedule.patch"
+command = "make check-clocks DEF=build/flow/final/okavango_mb.def THREADS=4"
+says    = "MISS  prefetch registers"
+needs   = ["build/flow/final/okavango_mb.def",
+           "build/signoff/okavango_mb/parasitics/SS.spef",
+           "build/signoff/okavango_mb/parasitics/FF.spef"]
+release = true
+
+# Scan chains of the final netlist
+[[fault]]
+name    = "scan_hop_unjoined"
+build   = "python3 tests/faults/plant.py unjoin-scan-hop build/flow/orfs/results/asap7/okavango_mb/base/6_final.v"
+command = "make scan-sim"
+says    = "has no driver"
+needs   = ["build/flow/orfs/results/asap7/okavango_mb/base/6_final.v"]
+
+[[fault]]
+name    = "scan_enable_tied_low"
+build   = "python3 tests/faults/plant.py scan-enable-low build/flow/orfs/results/asap7/okavango_mb/base/6_final.v"
+command = "make scan-sim"
+says    = "SCAN SHIFT FAIL"
+needs   = ["build/flow/orfs/results/asap7/okavango_mb/base/6_final.v"]
+
+# Reset simulation of the RTL and of the synthesized netlist
+[[fault]]
+name    = "skid_count_without_reset"
+patch   = "tests/faults/skid_count_reset.patch"
+command = "make reset-sim"
+says    = "tx_tvalid unknown"
+
+[[fault]]
+name    = "egress_valid_without_reset"
+build   = "python3 tests/faults/plant.py lost-reset build/flow/synth/okavango_mb.v u_streamer.tx_tvalid"
+command = "make reset-sim NETLIST=build/flow/synth/okavango_mb.v"
+says    = "tx_tvalid x while core_rst_n is low"
+needs   = ["build/flow/synth/okavango_mb.v"]
+
+# ECO guards on the routed layout. The damaged list needs only the apply step
+# (seconds); the selection faults run the whole stage, about a minute and a half.
+# Neither a router violation after the ECO route nor a cell that repair adds
+# or removes could be planted: repair with buffering, cloning and splitting
+# allowed changed no cell count on this layout.
+[[fault]]
+name    = "eco_list_unread_line"
+build   = "python3 tests/faults/plant.py eco-line build/flow/orfs/results/asap7/okavango_mb/base/6_1_eco.txt"
+command = "make check-eco THREADS=4 ECO_LIST=build/flow/orfs/results/asap7/okavango_mb/base/6_1_eco.txt"
+says    = "eco: unread line"
+needs   = ["build/flow/orfs/results/asap7/okavango_mb/base/6_1_fill.odb",
+           "build/flow/orfs/results/asap7/okavango_mb/base/6_1_fill.sdc",
+           "build/flow/orfs/results/asap7/okavango_mb/base/6_1_eco.txt"]
+
+[[fault]]
+name    = "eco_hold_without_own_delay"
+patch   = "tests/faults/eco_own_delay.patch"
+command = "make check-eco THREADS=4"
+says    = "eco: the edits take hold to"
+needs   = ["build/flow/orfs/results/asap7/okavango_mb/base/5_route.odb",
+           "build/flow/orfs/results/asap7/okavango_mb/base/5_route.sdc"]
+
+[[fault]]
+name    = "eco_repair_resizes"
+patch   = "tests/faults/eco_repair_moves.patch"
+command = "make check-eco THREADS=4"
+says    = "has another width"
+needs   = ["build/flow/orfs/results/asap7/okavango_mb/base/5_route.odb",
+           "build/flow/orfs/results/asap7/okavango_mb/base/5_route.sdc"]
