@@ -52,6 +52,25 @@ def test_missing_hold_arc_fails(tmp_path):
     assert "MISS  din: no hold arc for a rise edge against clk" in result.stdout
 
 
+def test_removed_output_arc_fails(tmp_path):
+    arc = """        timing() {
+          related_pin : "clk";
+          timing_type : rising_edge;
+          cell_rise(scalar) {
+            values("300");
+          }
+          cell_fall(scalar) {
+            values("310");
+          }
+        }
+"""
+    model = planted(tmp_path, "no_arc.lib", arc, "")
+    result = run_check(model=model)
+    assert result.returncode == 1
+    assert "MISS  q[0]: no late arc for a rise edge against clk in the model" in result.stdout
+    assert "MISS  q[0]: no early arc for a fall edge against clk in the model" in result.stdout
+
+
 def test_arc_without_flat_path_fails(tmp_path):
     ports = tmp_path / "ports.tsv"
     ports.write_text("".join(line for line in PORTS.read_text().splitlines(keepends=True)
