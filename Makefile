@@ -81,6 +81,8 @@ check-floorplan: $(PLACED)/okavango_mb.def
 
 # Hold-buffer area, SLVT share and the clock schedule of the final layout. The
 # schedule reads the parasitics of the last sign-off run where they exist.
+# Without them it extracts its own, on which the release 1.2 layout missed the
+# spill and prefetch groups at SS, so check-clocks is judged after make signoff.
 # Given DEF, both read that layout as it stands, and nothing is built
 # (make check-cells DEF=build/flow/final/okavango_mb.def).
 FINAL_DEF    = $(FLOW_BUILD)/final/okavango_mb.def

@@ -144,9 +144,13 @@ sources.VSS = [["M9",  37.76,  33.2], ["M9",  88.16,  33.2], ["M9", 138.56,  33.
 # Every command reads the copied build as it stands, and none goes through the
 # flow's make prerequisites, whose dates the copy may change: the layout checks
 # take DEF, the simulations have no prerequisites, and check-eco runs the ECO
-# stage in a folder of its own. check-handoff has no entry, because its views
-# are written by make handoff only after a sign-off run; its failing cases are
-# in tests/test_check_timing_model.py.
+# stage in a folder of its own. Two checks have no entry, and their failing
+# cases are in the Python tests instead. check-handoff reads views that make
+# handoff writes only after a sign-off run (tests/test_check_timing_model.py).
+# check-clocks needs the parasitics of a sign-off run, which a fault's copy
+# of the build never holds, and on the timer's own extraction the clean
+# layout misses the spill and prefetch groups at SS
+# (tests/test_clock_schedule.py).
 
 # Hold-buffer area and SLVT share
 [[fault]]
@@ -162,20 +166,6 @@ build   = "python3 tests/faults/plant.py slvt-swap build/flow/final/okavango_mb.
 command = "make check-cells DEF=build/flow/final/okavango_mb.def"
 says    = "MISS  SLVT"
 needs   = ["build/flow/final/okavango_mb.def"]
-
-# Clock schedule. The check times the whole layout at two corners, about five
-# minutes a run, so it is planted only for a release. It needs the parasitics
-# of a sign-off run: the clean layout misses the spill and prefetch groups at
-# SS on the timer's own extraction.
-[[fault]]
-name    = "prefetch_group_moved"
-patch   = "tests/faults/prefetch_schedule.patch"
-command = "make check-clocks DEF=build/flow/final/okavango_mb.def THREADS=4"
-says    = "MISS  prefetch registers"
-needs   = ["build/flow/final/okavango_mb.def",
-           "build/signoff/okavango_mb/parasitics/SS.spef",
-           "build/signoff/okavango_mb/parasitics/FF.spef"]
-release = true
 
 # Scan chains of the final netlist
 [[fault]]

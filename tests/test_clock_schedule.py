@@ -47,6 +47,12 @@ def test_late_spill_bank_fails():
     assert any(line.startswith("MISS  spill macros") for line in report.lines)
 
 
+def test_prefetch_group_moved_fails():
+    report = judge(tree(prefetch=230.0))
+    assert report.misses == 1, "\n".join(report.lines)
+    assert any(line.startswith("MISS  prefetch registers 230.0 ps against 190.0") for line in report.lines)
+
+
 def test_port_register_spread_fails():
     report = judge(tree(spread=45.0))
     assert any(line.startswith("MISS  core_clk port registers") for line in report.lines), "\n".join(report.lines)
