@@ -386,9 +386,22 @@ module okavango_mb_tb;
   endfunction
 
   // Start-up delay number `index` (0 to 4), in thousandths of a period or
-  // units of 10 ps as the caller scales it
+  // units of 10 ps as the caller scales it. +start_draws=HEX gives all five,
+  // ten bits each from draw 0 up, as printed by an earlier run.
+  logic [49:0] start_given;
+  logic [49:0] start_taken;
+  bit          start_fixed;
+
   function automatic int start_draw(input int index);
-    return replay_on ? int'(replay_words[1 + index]) : int'($urandom_range(999));
+    int value;
+    if (replay_on)
+      value = int'(replay_words[1 + index]);
+    else if (start_fixed)
+      value = int'(start_given[10 * index +: 10]);
+    else
+      value = int'($urandom_range(999));
+    start_taken[10 * index +: 10] = 10'(value);
+    return value;
   endfunction
 
   // ===========================================================================
@@ -1389,6 +1402,7 @@ module okavango_mb_tb;
       #(start_draw(4) / 100.0);
       core_rst_n = 1'b1;
     end
+    $display("start draws %h", start_taken);
     $asserton;
     tx_zero_check = 1'b1;
     bus_checks_on = 1'b1;
@@ -1413,6 +1427,8 @@ module okavango_mb_tb;
     core_high = $rtoi(core_period * 500.0) / 1000.0;
     core_low  = core_period - core_high;
     order_distance_ns = ORDER_DISTANCE * core_period;
+    start_taken = '0;
+    start_fixed = $value$plusargs("start_draws=%h", start_given);
     if (test_name == "order")
       load_replay("order_seed4");
     start_up();
