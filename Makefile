@@ -161,6 +161,30 @@ else
 endif
 
 # -----------------------------------------------------------------------------
+# Egress trace
+# -----------------------------------------------------------------------------
+
+# Lost egress cycles of one window of a bench run, each with its cause and the
+# streamer's state before it. TRACE_DRAWS takes the start draws that a run
+# printed ("start draws ..."), so that this run meets the same clock phases
+# (make egress-trace TRACE_DRAWS=3d82c828bde11 for sign-off's seed 1).
+TRACE_TEST   ?= workload
+TRACE_WINDOW ?= workload, overload after the drain
+TRACE_CASE   ?= tests/cases/workload.hex
+TRACE_DRAWS  ?=
+TRACE_OUT    ?= $(BUILD)/egress_trace
+TRACE_BENCH   = tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv tb/trace/egress_trace.sv tb/okavango_mb_tb.sv
+
+.PHONY: egress-trace
+egress-trace:
+	$(call run-egress-trace,$(RTL_FILES) $(TRACE_BENCH),$(CELL_MODELS),$(TRACE_OUT),\
+	  +test=$(TRACE_TEST) +period_ns=0.909 +egress_trace $(if $(TRACE_DRAWS),+start_draws=$(TRACE_DRAWS)))
+	python3 scripts/lost_cycles.py $(TRACE_OUT)/sim.log --window "$(TRACE_WINDOW)" --case $(TRACE_CASE) \
+	  > $(TRACE_OUT)/lost_cycles.txt
+	grep -E '^(window|lost) ' $(TRACE_OUT)/lost_cycles.txt
+	sed -n '/^causes/,$$p' $(TRACE_OUT)/lost_cycles.txt
+
+# -----------------------------------------------------------------------------
 # Scan shift simulation
 # -----------------------------------------------------------------------------
 
