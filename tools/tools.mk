@@ -147,18 +147,22 @@ define run-reset-sim
 endef
 
 # Testbench run with the egress trace bound in. $(1) design and bench files,
-# $(2) cell models, read as libraries, $(3) output folder, $(4) plusargs. It
-# fails without the bench's pass line, or with its fail line.
+# $(2) cell models, read as libraries, $(3) output folder, $(4) plusargs. The
+# run's verdict goes to $(3)/verdict, PASS only on exit 0 with the bench's
+# pass line and no fail line, so that a failed run can still be traced.
 define run-egress-trace
 	test -n "$(strip $(2))" || { echo "egress-trace: no cell models found"; exit 1; }
 	mkdir -p $(3)
+	rm -f $(3)/verdict
 	printf '%s\n' $(1) > $(3)/sources.f
 	printf -- '-v %s\n' $(2) >> $(3)/sources.f
-	timeout 600 $(SIMULATE) -f $(3)/sources.f +incdir+tb --top okavango_mb_tb --timescale 1ns/1ps -nospecify \
-	  --threads 1 --build-threads 4 $(4) > $(3)/sim.log 2>&1 \
-	  || { grep -v '^EGRESS' $(3)/sim.log | tail -20; echo "egress-trace: failed, see $(3)/sim.log"; exit 1; }
-	grep -qx 'BENCH PASS' $(3)/sim.log && ! grep -q 'BENCH FAIL' $(3)/sim.log \
-	  || { echo "egress-trace: the bench did not pass, see $(3)/sim.log"; exit 1; }
+	if timeout 600 $(SIMULATE) -f $(3)/sources.f +incdir+tb --top okavango_mb_tb --timescale 1ns/1ps -nospecify \
+	     --threads 1 --build-threads 4 $(4) > $(3)/sim.log 2>&1 \
+	   && grep -qx 'BENCH PASS' $(3)/sim.log && ! grep -q 'BENCH FAIL' $(3)/sim.log; then \
+	  echo PASS > $(3)/verdict; \
+	else \
+	  grep -v '^EGRESS' $(3)/sim.log | grep -iE 'error|fail' | head -10; echo FAIL > $(3)/verdict; \
+	fi
 endef
 
 # Scan shift through every chain. $(1) netlist and bench files, $(2) cell
