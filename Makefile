@@ -183,6 +183,7 @@ egress-trace:
 	  > $(TRACE_OUT)/lost_cycles.txt
 	grep -E '^(window|lost) ' $(TRACE_OUT)/lost_cycles.txt
 	sed -n '/^causes/,$$p' $(TRACE_OUT)/lost_cycles.txt
+	grep -qx PASS $(TRACE_OUT)/verdict || { echo "egress-trace: the run failed, see $(TRACE_OUT)/sim.log"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Scan shift simulation
