@@ -217,9 +217,6 @@ module egress_streamer
   assign winner_page_now  = winner_answer ? ans_page[winner_port] : winner_conv_page;
   assign winner_pages_now = winner_answer ? ans_pages[winner_port] : winner_conv_pages;
 
-  // Only an answer that moves a stretch boundary costs a cycle
-  assign stretch_moved = (cur_takeover & (cur_answer_beat < cur_beats)) | cur_convert;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       winner_conv <= 1'b0;
@@ -313,6 +310,7 @@ module egress_streamer
   // on the linked page after a page end, or on the first page of the next packet. Live
   // pairs count on the half copy of their second beat.
   logic [6:0]                 next_beat;
+  logic [6:0]                 pair_after;
   logic [6:0]                 next_remaining;
   logic                       next_live;
   logic [4:0]                 needed_stay;
@@ -333,6 +331,13 @@ module egress_streamer
   assign next_remaining = remaining - 7'd2;
   assign next_live      = (next_beat >= page_until) & (next_beat < page_from);
 
+  // Readiness is worked out against the stretch boundaries before an answer. A
+  // takeover answer costs a cycle only when the pair read next falls at or past its
+  // beat, where that pair turns live. A conversion always costs one.
+  assign pair_after    = issue ? next_beat : cur_beat;
+  assign stretch_moved = (cur_takeover & (cur_answer_beat < cur_beats) & (cur_answer_beat <= pair_after))
+                       | cur_convert;
+
   assign needed_stay = {1'b0, cur_beat[3:0]} + (single ? 5'd1 : 5'd2);
   assign needed_next = {1'b0, next_beat[3:0]} + ((remaining == 7'd3) ? 5'd1 : 5'd2);
   assign needed_link = (remaining == 7'd3) ? 5'd1 : 5'd2;
@@ -351,7 +356,7 @@ module egress_streamer
                                      release_pointer[winner_port])
                         & ~(convert_pending & (convert_port == winner_port));
 
-  // An answer that moves a stretch boundary costs the cycle after it
+  // An answer that moves a stretch boundary across the next pair costs the cycle after it
   always_comb begin
     if (winner_take) begin
       if (winner_answer) begin
