@@ -88,7 +88,12 @@ puts "synth.tcl: [llength $gates] clock gates kept"
 # Build and write
 # -----------------------------------------------------------------------------
 
-synthesize -effort [setting SYNTH_EFFORT high] -stages $out/stages
+# A small change is built like the run whose choices are given, so that its
+# netlist differs from that run's only where the text does.
+set like {}
+if {[setting SYNTH_LIKE {}] ne ""} { set like [list -like [setting SYNTH_LIKE]] }
+synthesize -effort [setting SYNTH_EFFORT high] -stages $out/stages {*}$like
+report_choices > $out/choices.txt
 
 report_results
 report_cell_usage > $out/reports/cell_usage.txt

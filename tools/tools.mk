@@ -15,11 +15,13 @@ POPPY      ?= poppy
 # Synthesis
 # -----------------------------------------------------------------------------
 
-# $(1) source list, $(2) output folder
+# $(1) source list, $(2) output folder, $(3) choices of an earlier run to
+# build like, if any
 define run-synthesis
 	mkdir -p $(2)
 	SYNTH_SOURCES=$(abspath $(1)) SYNTH_OUT=$(abspath $(2)) SYNTH_SDC=$(abspath flow/constraints/flow.sdc) \
 	  SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS="$(RTL_PARAMETERS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SYNTH_LIKE=$(if $(3),$(abspath $(3))) \
 	  $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 	grep -E "FLOW-040|^cells|^worst slack" $(2)/synth.log
 	printf 'source %s\n' $(abspath flow/constraints/flow.sdc) > $(2)/okavango_mb.sdc
@@ -37,6 +39,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/okavango_mb/base
 ORFS_LOGS    = $(FLOW_BUILD)/orfs/logs/asap7/okavango_mb/base
 ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/okavango_mb/base
+
+# The functional patch is a flow variant of its own.
+ECO_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/okavango_mb/eco
+ECO_LOGS    = $(FLOW_BUILD)/orfs/logs/asap7/okavango_mb/eco
 
 define run-floorplan
 	mkdir -p $(ORFS_RESULTS)
@@ -77,9 +83,24 @@ endef
 define run-final
 	$(ORFS) do-finish do-gds
 	grep -h -E '^eco: [0-9]+ |^eco: worst' $(ORFS_LOGS)/6_1_fill.log $(ORFS_LOGS)/6_report.log
+	mkdir -p $(FLOW_BUILD)/base
+	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD)/base/okavango_mb.def
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/base/okavango_mb.gds
+endef
+
+# Functional patch on the final layout of the base: the patch list is placed
+# and routed in the variant eco, whose final report and GDS follow. $(1) patch list
+define run-function-eco
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco ECO_BASE_DB=$(abspath $(ORFS_RESULTS))/6_final.odb ECO_PATCH=$(abspath $(1)) \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco_function.tcl) RUN_LOG_NAME_STEM=6_0_function run > /dev/null \
+	  || { tail -30 $(ECO_LOGS)/6_0_function.log; exit 1; }
+	grep -h '^eco: ' $(ECO_LOGS)/6_0_function.log
+	$(ORFS) FLOW_VARIANT=eco ECO_APPLY_TCL= do-6_report do-gds
 	mkdir -p $(FLOW_BUILD)/final
-	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD)/final/okavango_mb.def
-	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final/okavango_mb.gds
+	cp $(ECO_RESULTS)/6_final.def $(FLOW_BUILD)/final/okavango_mb.def
+	cp $(ECO_RESULTS)/6_final.gds $(FLOW_BUILD)/final/okavango_mb.gds
 endef
 
 # ECO stage alone, in the work folder $(1) from copies of the build's results,
@@ -105,18 +126,18 @@ endef
 # so it runs in the real folder with its inputs one level below. The reference
 # is read from the same source list as synthesis, and an x that the RTL leaves
 # (an unread default, a don't-care index) may take any value in the netlist.
-EQ_DIR = $(FLOW_BUILD)/eqcheck
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 EQ_LIBS = $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 
-# $(1) netlist
+# $(1) netlist, $(2) source list of the reference, $(3) synthesis folder
+# whose stages give hints, $(4) working folder
 define run-equivalence
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	rm -rf $(4) && mkdir -p $(4)/in
 	$(GATESYN) ref --top okavango_mb $(foreach lib,$(EQ_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
-	  $(foreach p,$(RTL_PARAMETERS),-G $(p)) -o $(EQ_DIR)/in/ref.v -f $(FLOW_BUILD)/sources.f > $(EQ_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	python3 tools/drop_port.py scan_out $(1) $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	  $(foreach p,$(RTL_PARAMETERS),-G $(p)) -o $(4)/in/ref.v -f $(2) > $(4)/ref.log 2>&1 \
+	  || { tail -20 $(4)/ref.log; exit 1; }
+	python3 tools/drop_port.py scan_out $(1) $(4)/in/net.v
+	cp -r $(3)/stages $(4)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -133,8 +154,8 @@ define run-equivalence
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 2400"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+	  echo "log_file: 'eqcheck.log'"; } > $(4)/job.yaml
+	cd $$(realpath $(4)) && $(EQCHECK) --config job.yaml
 endef
 comma := ,
 
