@@ -15,9 +15,17 @@ SIGNOFF    := signoff/okavango_mb.toml
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_PARAMETERS ?=
 
+# The layout is that of release 1.2, built from its RTL: a file in rtl/base
+# stands in for the RTL file of its name. The RTL's changes since then reach
+# the layout as a gate-level patch of the changed registers' next state.
+BASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
+ECO_REGISTERS  = u_streamer.ready_q$$_DFF_P_
+SYNTH_ECO_DIR := $(FLOW_BUILD)/synth_eco
+ECO_DIR       := $(FLOW_BUILD)/eco
+
 include tools/tools.mk
 
-.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks check-eco policy-paths checks unit-cells hold-classes picture picture-wires bench test signoff signoff-record ci FORCE
+.PHONY: all synth synth-eco base floorplan place final equivalence equivalence-final early check-floorplan check-flow check-cells check-clocks check-eco eco-paths policy-paths checks unit-cells hold-classes picture picture-wires bench test signoff signoff-record ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -36,7 +44,13 @@ endef
 FLOW_SCRIPTS = flow/config.mk $(wildcard flow/constraints/*.sdc flow/scripts/*.tcl flow/scripts/*.py)
 
 $(FLOW_BUILD)/synth.inputs: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard flow/constraints/*.sdc) tools/synth.tcl tools/tools.mk)
+	$(call stamp,$(BASE_RTL_FILES) $(wildcard flow/constraints/*.sdc) tools/synth.tcl tools/tools.mk)
+
+$(FLOW_BUILD)/synth_eco.inputs: $(SYNTH_DIR)/okavango_mb.v FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_DIR)/choices.txt $(wildcard flow/constraints/*.sdc) tools/synth.tcl tools/tools.mk)
+
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/base.done $(SYNTH_ECO_DIR)/okavango_mb.v FORCE
+	$(call stamp,$(SYNTH_ECO_DIR)/okavango_mb.v $(FLOW_BUILD)/base/okavango_mb.def scripts/eco_patch.py $(FLOW_SCRIPTS))
 
 $(FLOW_BUILD)/floorplan.inputs: $(SYNTH_DIR)/okavango_mb.v FORCE
 	$(call stamp,$(SYNTH_DIR)/okavango_mb.v $(FLOW_SCRIPTS))
@@ -51,8 +65,14 @@ $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/floorplan.done FORCE
 synth: $(SYNTH_DIR)/okavango_mb.v
 $(SYNTH_DIR)/okavango_mb.v: $(FLOW_BUILD)/synth.inputs
 	@test -n "$(strip $(RTL_FILES))" || { echo "design.json lists no RTL files"; exit 1; }
-	printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/sources.f
+	printf '%s\n' $(abspath $(BASE_RTL_FILES)) > $(FLOW_BUILD)/sources.f
 	$(call run-synthesis,$(FLOW_BUILD)/sources.f,$(SYNTH_DIR))
+
+# The RTL itself, built like the base where the text is the same
+synth-eco: $(SYNTH_ECO_DIR)/okavango_mb.v
+$(SYNTH_ECO_DIR)/okavango_mb.v: $(FLOW_BUILD)/synth_eco.inputs
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/sources_eco.f
+	$(call run-synthesis,$(FLOW_BUILD)/sources_eco.f,$(SYNTH_ECO_DIR),$(SYNTH_DIR)/choices.txt)
 
 floorplan: $(FLOW_BUILD)/floorplan.done
 $(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.inputs
@@ -65,7 +85,11 @@ $(PLACED)/okavango_mb.def: $(FLOW_BUILD)/place.inputs
 	$(run-place)
 
 equivalence: $(PLACED)/okavango_mb.def
-	$(call run-equivalence,$(PLACED)/okavango_mb.v)
+	$(call run-equivalence,$(PLACED)/okavango_mb.v,$(FLOW_BUILD)/sources.f,$(SYNTH_DIR),$(FLOW_BUILD)/eqcheck)
+
+# The patched layout against the RTL
+equivalence-final: $(FLOW_BUILD)/final/okavango_mb.def
+	$(call run-equivalence,$(ECO_RESULTS)/6_final.v,$(FLOW_BUILD)/sources_eco.f,$(SYNTH_ECO_DIR),$(FLOW_BUILD)/eqcheck_final)
 
 early: $(PLACED)/okavango_mb.def
 	signoff run $(SIGNOFF) --early $(PLACED)/okavango_mb.def
@@ -105,13 +129,28 @@ hold-classes: $(FINAL_DEF)
 policy-paths: $(FINAL_DEF)
 	test -s $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "policy-paths: no SS parasitics, run make signoff"; exit 1; }
 	mkdir -p $(BUILD)/policy_paths
-	PLATFORM_DIR=$(PLATFORM_DIR) PATHS_CORNER=SS PATHS_NETLIST=$(ORFS_RESULTS)/6_final.v \
+	PLATFORM_DIR=$(PLATFORM_DIR) PATHS_CORNER=SS PATHS_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PATHS_SDC=flow/constraints/func.sdc \
 	  PATHS_OUT=$(BUILD)/policy_paths/SS.tsv \
 	  timeout 1800 sta -no_init -no_splash -threads $(THREADS) -exit scripts/policy_paths.tcl \
 	  > $(BUILD)/policy_paths/SS.log 2>&1 \
 	  || { tail -20 $(BUILD)/policy_paths/SS.log; echo "policy-paths: timing failed"; exit 1; }
 	cat $(BUILD)/policy_paths/SS.tsv
+
+# Worst setup and hold paths into the patched registers and through the
+# patch, at both corners, on the sign-off parasitics
+eco-paths: $(FINAL_DEF)
+	mkdir -p $(BUILD)/eco_paths
+	for corner in SS FF; do \
+	  test -s $(SIGNOFF_OUT)/parasitics/$$corner.spef || { echo "eco-paths: no $$corner parasitics, run make signoff"; exit 1; }; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PATHS_CORNER=$$corner PATHS_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef PATHS_SDC=flow/constraints/func.sdc \
+	    PATHS_REGISTERS='$(ECO_REGISTERS)' PATHS_OUT=$(BUILD)/eco_paths/$$corner.tsv \
+	    timeout 1800 sta -no_init -no_splash -threads $(THREADS) -exit scripts/eco_paths.tcl \
+	    > $(BUILD)/eco_paths/$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco_paths/$$corner.log; echo "eco-paths: timing failed at $$corner"; exit 1; }; \
+	  cat $(BUILD)/eco_paths/$$corner.tsv; \
+	done
 
 check-clocks: $(if $(DEF),,$(FINAL_DEF))
 	test -s $(CHECKED_DEF) || { echo "check-clocks: $(CHECKED_DEF) is missing"; exit 1; }
@@ -216,7 +255,7 @@ egress-trace:
 # netlist, or on NETLIST when that is given
 # (make scan-sim NETLIST=build/flow/placed/okavango_mb.v).
 SCAN_SIM         = $(BUILD)/scan_sim
-SCAN_NETLIST     = $(or $(NETLIST),$(ORFS_RESULTS)/6_final.v)
+SCAN_NETLIST     = $(or $(NETLIST),$(ECO_RESULTS)/6_final.v)
 SCAN_SIM_BENCH   = tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv tb/scan/scan_shift_tb.sv
 
 .PHONY: scan-sim
@@ -288,10 +327,26 @@ checks: final
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full layout to GDS, then every sign-off check
-final: $(FLOW_BUILD)/final/okavango_mb.def
-$(FLOW_BUILD)/final/okavango_mb.def: $(PLACED)/okavango_mb.def
+# Layout of the base to GDS, then the functional patch
+base: $(FLOW_BUILD)/base.done
+$(FLOW_BUILD)/base.done: $(PLACED)/okavango_mb.def $(FLOW_BUILD)/route.done
 	$(run-final)
+	touch $@
+
+# Cells of the changed cones that the routed netlist lacks, as a patch list
+ECO_LIBS = $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) $(MACRO_LIBS)
+
+$(ECO_DIR)/patch.txt: $(FLOW_BUILD)/eco.inputs
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_patch.py --changed $(SYNTH_ECO_DIR)/okavango_mb.v --routed $(ORFS_RESULTS)/6_final.v \
+	  $(foreach register,$(ECO_REGISTERS),--register '$(register)') --lib $(ECO_LIBS) --out $@.new \
+	  > $(ECO_DIR)/patch.log 2>&1 || { tail -5 $(ECO_DIR)/patch.log; exit 1; }
+	head -1 $(ECO_DIR)/patch.log
+	mv $@.new $@
+
+final: $(FLOW_BUILD)/final/okavango_mb.def
+$(FLOW_BUILD)/final/okavango_mb.def: $(ECO_DIR)/patch.txt
+	$(call run-function-eco,$(ECO_DIR)/patch.txt)
 
 # Every check in both modes, with the main figures compared against
 # runs/signoff.csv. After a change that is meant to move those figures, run
@@ -314,9 +369,6 @@ route: $(FLOW_BUILD)/route.done
 $(FLOW_BUILD)/route.done: $(PLACED)/okavango_mb.def
 	$(run-route)
 
-# The final views start from the routed layout.
-$(FLOW_BUILD)/final/okavango_mb.def: $(FLOW_BUILD)/route.done
-
 gds: $(FLOW_BUILD)/final/okavango_mb.gds
 $(FLOW_BUILD)/final/okavango_mb.gds: $(FLOW_BUILD)/final/okavango_mb.def
 
@@ -330,7 +382,7 @@ $(FLOW_BUILD)/final/okavango_mb.gds: $(FLOW_BUILD)/final/okavango_mb.def
 # views go to HANDOFF, never into another build folder that BUILD names.
 HANDOFF         ?= build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_DB       = $(ORFS_RESULTS)/6_final.odb
+HANDOFF_DB       = $(ECO_RESULTS)/6_final.odb
 HANDOFF_CORNERS  = SS FF
 HANDOFF_MODES    = func shift
 PARASITICS       = $(SIGNOFF_OUT)/parasitics
@@ -339,7 +391,7 @@ PARASITICS       = $(SIGNOFF_OUT)/parasitics
 handoff:
 	python3 scripts/signed_off_inputs.py --report $(SIGNOFF_OUT)/report.json --build $(BUILD) \
 	  $(foreach mode,$(HANDOFF_MODES),flow/constraints/$(mode).sdc)
-	cmp -s $(ORFS_RESULTS)/6_final.def $(FINAL_DEF) \
+	cmp -s $(ECO_RESULTS)/6_final.def $(FINAL_DEF) \
 	  || { echo "handoff: $(HANDOFF_DB) is not of the run that wrote $(FINAL_DEF)"; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
 	  test -s $(PARASITICS)/$$corner.spef || { echo "handoff: no $$corner parasitics in $(PARASITICS)"; exit 1; }; \

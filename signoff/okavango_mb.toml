@@ -10,9 +10,19 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth/okavango_mb.v"
+synth = "build/flow/synth_eco/okavango_mb.v"
 def   = "build/flow/final/okavango_mb.def"
 gds   = "build/flow/final/okavango_mb.gds"
+
+# -----------------------------------------------------------------------------
+# Functional ECO
+# -----------------------------------------------------------------------------
+
+# The layout of release 1.2, rebuilt from its RTL, is the start of the patch.
+[frozen]
+start  = "build/flow/base/okavango_mb.def"
+keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the takeover pause of the egress streamer is changed by a gate-level patch of the routed layout of release 1.2"
 
 # -----------------------------------------------------------------------------
 # Modes

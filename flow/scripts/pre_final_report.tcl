@@ -2,7 +2,9 @@
 # pre_final_report.tcl : ECO edits, then M8 and M9 resistance
 # =============================================================================
 
-source $::env(ECO_APPLY_TCL)
+# The functional patch runs after the ECO stage, and its final report makes no
+# edits of its own.
+if {$::env(ECO_APPLY_TCL) ne ""} { source $::env(ECO_APPLY_TCL) }
 
 # The platform gives M8 and M9 no resistance, and the drop analysis stops on
 # a grid that reaches them. The resistances are the extraction rules'; no
