@@ -17,15 +17,20 @@ RTL_PARAMETERS ?=
 
 # The layout is that of release 1.2, built from its RTL: a file in rtl/base
 # stands in for the RTL file of its name. The RTL's changes since then reach
-# the layout as a gate-level patch of the changed registers' next state.
+# the layout as a gate-level patch of the changed registers' next state. Here
+# the readiness register of the streamer reads the answered flag of its packet
+# through patch logic, which shows a takeover answered past the next pair as
+# answered already.
 BASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
 ECO_REGISTERS  = u_streamer.ready_q$$_DFF_P_
+ECO_SUBSTITUTE = u_streamer.cur_answered$$_DFFE_PP_
+ECO_LOGIC      = flow/eco/takeover_answered
 SYNTH_ECO_DIR := $(FLOW_BUILD)/synth_eco
 ECO_DIR       := $(FLOW_BUILD)/eco
 
 include tools/tools.mk
 
-.PHONY: all synth synth-eco base floorplan place final equivalence equivalence-final early check-floorplan check-flow check-cells check-clocks check-eco eco-paths policy-paths checks unit-cells hold-classes picture picture-wires bench test signoff signoff-record ci FORCE
+.PHONY: all synth synth-eco base floorplan place final equivalence equivalence-final check-function-eco early check-floorplan check-flow check-cells check-clocks check-eco eco-paths policy-paths checks unit-cells hold-classes picture picture-wires bench test signoff signoff-record ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -50,7 +55,7 @@ $(FLOW_BUILD)/synth_eco.inputs: $(SYNTH_DIR)/okavango_mb.v FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_DIR)/choices.txt $(wildcard flow/constraints/*.sdc) tools/synth.tcl tools/tools.mk)
 
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/base.done $(SYNTH_ECO_DIR)/okavango_mb.v FORCE
-	$(call stamp,$(SYNTH_ECO_DIR)/okavango_mb.v $(FLOW_BUILD)/base/okavango_mb.def scripts/eco_patch.py $(FLOW_SCRIPTS))
+	$(call stamp,$(SYNTH_ECO_DIR)/okavango_mb.v $(FLOW_BUILD)/base/okavango_mb.def scripts/eco_patch.py $(wildcard flow/eco/*) $(FLOW_SCRIPTS))
 
 $(FLOW_BUILD)/floorplan.inputs: $(SYNTH_DIR)/okavango_mb.v FORCE
 	$(call stamp,$(SYNTH_DIR)/okavango_mb.v $(FLOW_SCRIPTS))
@@ -87,9 +92,12 @@ $(PLACED)/okavango_mb.def: $(FLOW_BUILD)/place.inputs
 equivalence: $(PLACED)/okavango_mb.def
 	$(call run-equivalence,$(PLACED)/okavango_mb.v,$(FLOW_BUILD)/sources.f,$(SYNTH_DIR),$(FLOW_BUILD)/eqcheck)
 
-# The patched layout against the RTL
-equivalence-final: $(FLOW_BUILD)/final/okavango_mb.def
-	$(call run-equivalence,$(ECO_RESULTS)/6_final.v,$(FLOW_BUILD)/sources_eco.f,$(SYNTH_ECO_DIR),$(FLOW_BUILD)/eqcheck_final)
+# The patched layout against the RTL, or NETLIST when that is given, which
+# is then taken as it stands
+equivalence-final: $(if $(NETLIST),,$(FLOW_BUILD)/final/okavango_mb.def)
+	test -s $(or $(NETLIST),$(ECO_RESULTS)/6_final.v) || { echo "equivalence-final: no netlist, run make final"; exit 1; }
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/sources_eco.f
+	$(call run-equivalence,$(or $(NETLIST),$(ECO_RESULTS)/6_final.v),$(FLOW_BUILD)/sources_eco.f,$(SYNTH_ECO_DIR),$(FLOW_BUILD)/eqcheck_final)
 
 early: $(PLACED)/okavango_mb.def
 	signoff run $(SIGNOFF) --early $(PLACED)/okavango_mb.def
@@ -333,20 +341,40 @@ $(FLOW_BUILD)/base.done: $(PLACED)/okavango_mb.def $(FLOW_BUILD)/route.done
 	$(run-final)
 	touch $@
 
-# Cells of the changed cones that the routed netlist lacks, as a patch list
+# The patch list: the patch logic, and copies of the gates of the registers'
+# cones that read the substituted register. The bound stops a change that
+# would want a new placement instead.
+ECO_MAX_CELLS = 200
 ECO_LIBS = $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) $(MACRO_LIBS)
 
 $(ECO_DIR)/patch.txt: $(FLOW_BUILD)/eco.inputs
 	mkdir -p $(ECO_DIR)
+	$(call run-patch-synthesis,$(ECO_LOGIC).sv,$(ECO_LOGIC).sdc,$(notdir $(ECO_LOGIC)),$(ECO_DIR)/patch_logic.v)
 	python3 scripts/eco_patch.py --changed $(SYNTH_ECO_DIR)/okavango_mb.v --routed $(ORFS_RESULTS)/6_final.v \
-	  $(foreach register,$(ECO_REGISTERS),--register '$(register)') --lib $(ECO_LIBS) --out $@.new \
+	  $(foreach register,$(ECO_REGISTERS),--register '$(register)') --substitute '$(ECO_SUBSTITUTE)' \
+	  --patch-netlist $(ECO_DIR)/patch_logic.v --patch-ports $(ECO_LOGIC).ports \
+	  --lib $(ECO_LIBS) --max-cells $(ECO_MAX_CELLS) --out $@.new \
 	  > $(ECO_DIR)/patch.log 2>&1 || { tail -5 $(ECO_DIR)/patch.log; exit 1; }
-	head -1 $(ECO_DIR)/patch.log
+	grep -v -E '^eco_patch: (add|remove) ' $(ECO_DIR)/patch.log
 	mv $@.new $@
 
 final: $(FLOW_BUILD)/final/okavango_mb.def
 $(FLOW_BUILD)/final/okavango_mb.def: $(ECO_DIR)/patch.txt
-	$(call run-function-eco,$(ECO_DIR)/patch.txt)
+	$(call run-function-eco,$(ECO_DIR)/patch.txt,eco)
+	mkdir -p $(FLOW_BUILD)/final
+	cp $(ECO_RESULTS)/6_final.def $(FLOW_BUILD)/final/okavango_mb.def
+	cp $(ECO_RESULTS)/6_final.gds $(FLOW_BUILD)/final/okavango_mb.gds
+
+# The functional patch again on the base's final layout, in a variant of its
+# own, so that its guards are seen to act: it fails on an unread patch line, a
+# placed cell that moves, or router violations after the patch route.
+# ECO_PATCH_LIST names the list (default: the build's own).
+ECO_PATCH_LIST ?= $(ECO_DIR)/patch.txt
+
+check-function-eco:
+	test -s $(ORFS_RESULTS)/6_final.odb || { echo "check-function-eco: no base layout, run make final"; exit 1; }
+	test -s $(ECO_PATCH_LIST) || { echo "check-function-eco: $(ECO_PATCH_LIST) is missing"; exit 1; }
+	$(call run-function-eco,$(ECO_PATCH_LIST),eco_check)
 
 # Every check in both modes, with the main figures compared against
 # runs/signoff.csv. After a change that is meant to move those figures, run

@@ -753,3 +753,26 @@ the new values.
      - Either change can be taken.
      - Removal is preferred with ``takeover_pair_unwritten`` in place. The bench figures of the
        two changes should then match exactly, which is a check still to be run.
+
+The first change was taken: a takeover answer costs the cycle after it only when the pair read in
+that cycle lies at or past the answer's beat, and a conversion answer always costs it. Two
+assertions were added to the egress streamer before the change. ``live_pair_half_copied`` fails
+when a live pair issues without its half copy, and ``page_pair_written`` fails when a page pair
+issues before the fill count of its page covers it. Both hold in every testbench run of the RTL
+before the change at seeds 1 to 6, and at seeds 7 to 12 of the six runs that hold takeovers, and
+after the change in the 12 sign-off runs at seed 1 and in the six takeover runs at seeds 1 to 12.
+After the change test=workload fails at seed 10 on ``placement_never_delays`` (case L2), which the
+RTL before it passes at that seed. Each was seen to fail on a deliberately wrong streamer: ``page_pair_written`` in 11 of
+the 12 runs with ``ready_d`` forced to 1 after a moved boundary, and ``live_pair_half_copied`` in
+8 runs with the live readiness blind to the half copy. test=takeover_wrap now opens with live
+stalls of 32 cycles, which give takeovers answered at beat 0 while the stream stands at beat 0
+(T7), and its phase at a converted packet's address ends test=long_stall, one of the sign-off
+runs.
+
+T9's check was run. With the pause kept where the next pair turns live and with the pause removed
+for takeovers altogether, the testbench output is the same line for line in the 12 sign-off runs
+at seed 1 and in 72 runs of the six takeover runs at seeds 1 to 12, so neither the assertions nor
+any other check can tell the two apart, as T1 predicts. The page end of T2 cannot occur: the
+answer comes two cycles after the take, when the stream stands at beat 2 at most. T3 stays open,
+with neither its fix nor its test written. The directed tests proposed for T4, T5 and T6 and the
+assertion ``takeover_pair_unwritten`` of T1 were not written.

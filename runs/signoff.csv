@@ -1,21 +1,24 @@
 name,figure,value
-okavango_mb,bench_burst_egress_beats_per_cycle,0.9938
+okavango_mb,bench_burst_egress_beats_per_cycle,1
 okavango_mb,bench_busy_burst_drops,0
-okavango_mb,bench_cycles,6271
+okavango_mb,bench_cycles,6296
 okavango_mb,bench_drain_cycles,88
 okavango_mb,bench_e2_burst_drops,0
-okavango_mb,bench_e2_burst_egress_beats_per_cycle,0.9948
-okavango_mb,bench_e2_long_burst_drops,79
-okavango_mb,bench_e2_long_burst_egress_beats_per_cycle,0.9953
+okavango_mb,bench_e2_burst_egress_beats_per_cycle,1
+okavango_mb,bench_e2_long_burst_drops,78
+okavango_mb,bench_e2_long_burst_egress_beats_per_cycle,1
 okavango_mb,bench_egress_beats_per_cycle,1
 okavango_mb,bench_max_open_runs,4
 okavango_mb,bench_max_refill_cycles,2
 okavango_mb,bench_oldest_long_egress_beats_per_cycle,1
 okavango_mb,bench_overload_refusals_egress_beats_per_cycle,0.9988
+okavango_mb,bench_overload_refusals_from_first_beat_egress_beats_per_cycle,0.9988
 okavango_mb,bench_steady_64b_egress_beats_per_cycle,1
-okavango_mb,bench_steady_egress_beats_per_cycle,0.9971
-okavango_mb,bench_steady_one_port_egress_beats_per_cycle,0.9735
-okavango_mb,bench_steady_one_port_longest_win_run,30
+okavango_mb,bench_steady_64b_from_first_beat_egress_beats_per_cycle,1
+okavango_mb,bench_steady_egress_beats_per_cycle,0.9977
+okavango_mb,bench_steady_one_port_egress_beats_per_cycle,0.9928
+okavango_mb,bench_steady_one_port_from_first_beat_egress_beats_per_cycle,0.976
+okavango_mb,bench_steady_one_port_longest_win_run,29
 okavango_mb,cell_area_um2,17743.4
 okavango_mb,core_area_um2,45163
 okavango_mb,die_area_um2,47057.2

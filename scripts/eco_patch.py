@@ -2,15 +2,17 @@
 # =============================================================================
 # eco_patch.py : gate-level patch of changed registers' next-state logic
 # =============================================================================
-"""Work out a functional ECO from two netlists.
+"""Work out a functional ECO of a routed netlist as a patch list.
 
-The changed registers' next-state cones are taken from the netlist of the
-changed RTL and matched, gate by gate from the registers, ports and macro
-outputs up, against the routed netlist. A gate is matched where a gate of the
-routed netlist computes the same function of the same nets, seen through
-buffers. The gates left over are written as new cells, each register's D pin
-is moved to its new cone, and the gates of the old cone that then drive
-nothing are listed for removal.
+With --substitute, the changed registers' cones read one register anew: the
+gates of each cone that read it are copied, the copies read the output of a
+small patch netlist in its place, and each register's D pin moves to its
+copied cone. Without it, the changed registers' cones are taken whole from
+the netlist of the changed RTL and matched from the registers, ports and
+macro outputs up against the routed netlist, by structure and by function,
+and the gates left over are written as new cells. Either way the gates of the
+old cones that then drive nothing are listed for removal. The patched layout
+must be proved equal to the RTL afterwards.
 """
 
 import argparse
@@ -52,7 +54,11 @@ FUNCTION_RE = re.compile(r'\bfunction\s*:\s*"([^"]*)"\s*;')
 FF_RE = re.compile(r'\b(ff|latch|clock_gating_integrated_cell)\b')
 
 
-def read_liberty(paths, wanted):
+def fastest_name(cell):
+    return re.sub(r"_ASAP7_75t_(R|L)$", "_ASAP7_75t_SL", cell)
+
+
+def read_liberty(paths, wanted, missing_ok=False):
     """Pins of each wanted cell: direction and function, and whether it holds state."""
     cells = {}
     for path in paths:
@@ -74,7 +80,7 @@ def read_liberty(paths, wanted):
                              function.group(1) if function else None)
             cells[name] = {"pins": pins, "state": bool(FF_RE.search(body))}
     missing = sorted(wanted - set(cells))
-    if missing:
+    if missing and not missing_ok:
         raise SystemExit("eco_patch: no Liberty view of " + ", ".join(missing))
     return cells
 
@@ -468,6 +474,9 @@ def main():
     parser.add_argument("--out", required=True, help="patch list")
     parser.add_argument("--max-cells", type=int, default=400)
     parser.add_argument("--cut", type=int, default=32, help="largest cut of a gate matched near the layout's gates")
+    parser.add_argument("--substitute", help="register whose value the changed registers' cones read anew")
+    parser.add_argument("--patch-netlist", help="netlist of the logic that gives that register's value anew")
+    parser.add_argument("--patch-ports", help="table of the patch logic's inputs and the layout's nets")
     parser.add_argument("--support", type=int, default=16,
                         help="largest support of a net matched by its truth table")
     arguments = parser.parse_args()
@@ -475,7 +484,8 @@ def main():
     changed = Netlist(arguments.changed)
     routed = Netlist(arguments.routed)
     wanted = {cell for netlist in (changed, routed) for cell, _ in netlist.instances.values()}
-    library = read_liberty(arguments.lib, wanted)
+    wanted |= {fastest_name(cell) for cell in wanted} | {"INVx1_ASAP7_75t_SL"}
+    library = read_liberty(arguments.lib, wanted, missing_ok=True)
     cells = Cells(library)
     changed.index(library)
     routed.index(library)
@@ -827,7 +837,7 @@ def main():
     inverters = {}
 
     def net_for(value):
-        if value[0] == "new":
+        if value[0] in ("new", "exact"):
             return value[1]
         root, inverted = value[1], value[2]
         if (root, inverted) in carriers:
@@ -838,9 +848,12 @@ def main():
             new_cells.append((name, "INVx1_ASAP7_75t_R", root, {"A": ("net", root, False)}, {"Y": name + "_Y"}))
         return inverters[root]
 
-    # Each changed register's D pin and its new cone
+    # Either each changed register's D pin gets its new cone, or the registers'
+    # cones read a register anew through patch logic
     rewires = []
-    for register in arguments.register:
+    if arguments.substitute:
+        rewires = substitute(arguments, routed, library, cells, trace, starts, new_cells, serial)
+    for register in [] if arguments.substitute else arguments.register:
         if register not in changed.instances or register not in routed.instances:
             raise SystemExit("eco_patch: register %s is missing from a netlist" % register)
         changed_d = changed.instances[register][1]["D"][0]
@@ -889,10 +902,13 @@ def main():
                 loads[pins[p][0]] -= 1
                 queue.append(pins[p][0])
 
+    # New gates take the fastest threshold voltage of their footprint, since
+    # the patch lies on the changed registers' paths
     with open(arguments.out, "w") as out:
         out.write("# generated by scripts/eco_patch.py\n")
         for name, cell, _, _, _ in new_cells:
-            out.write("cell %s %s\n" % (name, cell))
+            fast = fastest_name(cell)
+            out.write("cell %s %s\n" % (name, fast if fast in library and not cell.startswith("TIE") else cell))
         for name, pin, net in connections:
             out.write("connect %s %s %s\n" % (name, pin, net))
         for register, _, net in rewired:
@@ -905,6 +921,151 @@ def main():
         print("eco_patch: add    %-10s %-24s for %s" % (name, cell, source))
     for instance in removed:
         print("eco_patch: remove %-10s %s" % (instance, routed.instances[instance][0]))
+
+
+def substitute(arguments, routed, library, cells, trace, starts, new_cells, serial):
+    """Copy the gates of each register's cone that read the substituted register,
+    and let the copies read the patch logic's output in its place."""
+    variable = arguments.substitute
+    if variable not in routed.instances:
+        raise SystemExit("eco_patch: no register %s in the routed netlist" % variable)
+
+    # Patch logic, its inputs taken from the table
+    patch = Netlist(arguments.patch_netlist)
+    missing = {cell for cell, _ in patch.instances.values()} - set(library)
+    if missing:
+        library.update(read_liberty(arguments.lib, missing))
+    patch.index(library)
+    inputs = {}
+    with open(arguments.patch_ports) as table:
+        for line in table:
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if len(fields) != 3:
+                raise SystemExit("eco_patch: unread port line '%s'" % line.strip())
+            port, instance, pin = fields
+            if instance not in routed.instances:
+                raise SystemExit("eco_patch: no cell %s in the routed netlist" % instance)
+            if pin == "Q":
+                value = None
+                for inverted in (False, True):
+                    key = ("register", instance, inverted)
+                    if key in starts:
+                        root, flip = trace(starts[key])
+                        value = ("net", root, flip ^ inverted)
+                if value is None:
+                    raise SystemExit("eco_patch: %s drives no net" % instance)
+            else:
+                value = ("exact", routed.instances[instance][1][pin][0])
+            inputs[port] = value
+    unread = sorted(set(patch.inputs) - set(inputs))
+    if unread:
+        raise SystemExit("eco_patch: no layout net for the patch inputs " + ", ".join(unread))
+
+    values = dict(inputs)
+    order = []
+    for name, (cell, pins) in sorted(patch.instances.items()):
+        copy = "eco_%d" % next(serial)
+        outputs = {p: "%s_%s" % (copy, p) for p, (direction, _) in library[cell]["pins"].items()
+                   if direction == "output" and p in pins}
+        for p, net in outputs.items():
+            values[pins[p][0]] = ("new", net)
+        order.append((copy, cell, name, pins, outputs))
+    for copy, cell, name, pins, outputs in order:
+        connected = {}
+        for p in cells.inputs(cell):
+            net = patch.aliases.get(pins[p][0], pins[p][0])
+            if net in ("1'b0", "1'b1"):
+                raise SystemExit("eco_patch: the patch logic has a constant input at %s/%s" % (name, p))
+            if net not in values:
+                raise SystemExit("eco_patch: patch net %s is driven by nothing" % net)
+            connected[p] = values[net]
+        new_cells.append((copy, cell, name, connected, outputs))
+    # The patch logic's one output is the net that no gate of it reads
+    driven = [net for net in patch.drivers if not patch.loads.get(net)]
+    if len(driven) != 1:
+        raise SystemExit("eco_patch: the patch logic must have one output")
+    output_net = driven[0]
+    after = values[output_net]
+
+    # The substituted register's outputs, by polarity
+    own = {}
+    for net, (instance, pin, _) in routed.drivers.items():
+        if instance == variable:
+            function = library[routed.instances[instance][0]]["pins"][pin][1] or ""
+            own[net] = function.replace(" ", "") in ("IQN", "!IQ", "!(IQ)")
+    inverted_after = []
+
+    def after_for(inverted):
+        if not inverted:
+            return after
+        if not inverted_after:
+            name = "eco_inv%d" % next(serial)
+            new_cells.append((name, "INVx1_ASAP7_75t_R", variable, {"A": after}, {"Y": name + "_Y"}))
+            inverted_after.append(("new", name + "_Y"))
+        return inverted_after[0]
+
+    # Gates of the cone that read the register, through any depth
+    reads = {}
+
+    def reads_variable(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in reads:
+                stack.pop()
+                continue
+            if current in own:
+                reads[current] = True
+                stack.pop()
+                continue
+            driver = routed.drivers.get(current)
+            view = library.get(routed.instances[driver[0]][0]) if driver else None
+            if driver is None or view is None or view["state"]:
+                reads[current] = False
+                stack.pop()
+                continue
+            pins = routed.instances[driver[0]][1]
+            sources = [routed.aliases.get(pins[p][0], pins[p][0]) for p in cells.inputs(routed.instances[driver[0]][0]) if p in pins]
+            pending = [source for source in sources if source not in reads]
+            if pending:
+                stack.extend(pending)
+                continue
+            reads[current] = any(reads[source] for source in sources)
+            stack.pop()
+        return reads[net]
+
+    copies = {}
+
+    def copy_of(net):
+        """The copy of a net that reads the register."""
+        if net in own:
+            return after_for(own[net])
+        instance, pin, _ = routed.drivers[net]
+        if instance not in copies:
+            cell, pins = routed.instances[instance]
+            name = "eco_%d" % next(serial)
+            outputs = {p: "%s_%s" % (name, p) for p, (direction, _) in library[cell]["pins"].items()
+                       if direction == "output" and p in pins}
+            copies[instance] = (name, outputs)
+            connected = {}
+            for p in cells.inputs(cell):
+                source = routed.aliases.get(pins[p][0], pins[p][0])
+                connected[p] = copy_of(source) if reads_variable(source) else ("exact", pins[p][0])
+            new_cells.append((name, cell, instance, connected, outputs))
+        return ("new", copies[instance][1][pin])
+
+    rewires = []
+    for register in arguments.register:
+        if register not in routed.instances:
+            raise SystemExit("eco_patch: register %s is missing from the routed netlist" % register)
+        routed_d = routed.instances[register][1]["D"][0]
+        if not reads_variable(routed.aliases.get(routed_d, routed_d)):
+            raise SystemExit("eco_patch: the next state of %s does not read %s" % (register, variable))
+        rewires.append((register, routed_d, copy_of(routed.aliases.get(routed_d, routed_d))))
+    print("eco_patch: %d gates of the cones read %s and are copied" % (len(copies), variable))
+    return rewires
 
 
 if __name__ == "__main__":

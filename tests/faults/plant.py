@@ -111,12 +111,29 @@ def eco_line(args):
     path.write_text(text)
 
 
+def patch_line(args):
+    # A patch list line of a kind that the functional ECO does not read
+    path = Path(args.file)
+    text = path.read_text()
+    text = replace_counted(text, r"^(cell )", r"resize ", "patch cell lines", flags=re.M | re.S)
+    path.write_text(text)
+
+
+def patch_gate(args):
+    # One gate of the functional patch computes OR where it should compute AND
+    path = Path(args.file)
+    text = path.read_text()
+    text = replace_counted(text, r"^(\s*)AND2x2(" + VT_SUFFIX + r"\s+eco_\d+\s)", r"\1OR2x2\2",
+                           "AND2 gates of the patch", flags=re.M)
+    path.write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Damages a built file for a fault of sign-off.")
     commands = parser.add_subparsers(dest="edit", required=True)
     for name, function in (("hold-upsize", hold_upsize), ("slvt-swap", slvt_swap),
                            ("unjoin-scan-hop", unjoin_scan_hop), ("scan-enable-low", scan_enable_low),
-                           ("eco-line", eco_line)):
+                           ("eco-line", eco_line), ("patch-line", patch_line), ("patch-gate", patch_gate)):
         command = commands.add_parser(name)
         command.add_argument("file")
         command.set_defaults(function=function)
