@@ -776,3 +776,14 @@ any other check can tell the two apart, as T1 predicts. The page end of T2 canno
 answer comes two cycles after the take, when the stream stands at beat 2 at most. T3 stays open,
 with neither its fix nor its test written. The directed tests proposed for T4, T5 and T6 and the
 assertion ``takeover_pair_unwritten`` of T1 were not written.
+
+Case T5 names too narrow a source of a conversion pending at a takeover. A FIFO-head winner of the
+same port reaches the winner register two cycles after the take at the earliest, so it cannot
+ask in t+1, and the only request that can be pending then is one left from the previous live
+packet of the port. That request meets a live entry only while that packet's last live read is
+pending, which blocks the conversion by itself. The term ``~takeover_req`` of ``convert_act`` is
+therefore redundant, which is why mutant 107 of signoff_17, which drops it in copy engine 2,
+survived. In the twelve runs at seeds 1 to 12, with the term removed in every engine, the takeover
+and conversion requests of an engine were never high together, and the output equalled the RTL's
+in every run.
+

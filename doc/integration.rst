@@ -136,17 +136,19 @@ overload and shows it in ``STATUS`` bit ``SHEDDING``, and it leaves it when the 
 than that are moved into the spill. The Okavango-MB interface specification, section 3.2, gives the
 rules.
 
-The block is not signed off. In signoff_16 (commit bf2ef76) the egress carries one beat a cycle
-while a stall backlog drains and under continuing overload of 64 B packets, and 0.9971 beats a cycle
-with the mixed lengths and 0.9735 with one fast port (testbench, seed 1). The Okavango-MB
+The block is not signed off. In signoff_17 (commit b86a991) the egress carries one beat a cycle
+while a stall backlog drains and under continuing overload of 64 B packets, and 0.9977 beats a cycle
+with the mixed lengths and 0.9928 with one fast port, or 0.9760 counted from the first egress beat
+(testbench, seed 1). The Okavango-MB
 specification, section 4.5, and the design review give the causes.
 
 7 Hand-off
 ==========
 
 The views listed below are built by ``make handoff`` into ``build/handoff`` from the final layout
-and the parasitics of the whole sign-off run signoff_16 (commit bf2ef76), which ended in SIGNOFF OPEN
-with only two overload goals open. ``make handoff`` first checks that the layout, netlist and
+and the parasitics of the whole sign-off run signoff_17 (commit b86a991), which ended in SIGNOFF OPEN
+with only two overload goals open. Its layout is that of release 1.2 with a functional ECO of 69
+cells in the egress streamer, and its ports, pins, outline and clock tree are those of release 1.2. ``make handoff`` first checks that the layout, netlist and
 constraints are the files that the sign-off report lists as read.
 
 .. list-table::
@@ -186,8 +188,9 @@ constraints are the files that the sign-off report lists as read.
 
 ``make check-handoff`` times the hand-off netlist flat at SS and FF with the same corner's
 parasitics and constraints, and compares every arc of the timing model within 2 ps and every pin
-capacitance within 1%. On signoff_16 it found 0 misses at both corners, the largest difference
-being 0.54 ps at SS and 0.39 ps at FF. On signoff_12 it had found one miss at FF, where the model's
+capacitance within 1%. On signoff_17 it found 0 misses at both corners, the largest difference
+being 0.54 ps at SS and 0.39 ps at FF. On signoff_16 it found 0 misses at both corners, the
+largest difference being 0.54 ps at SS and 0.39 ps at FF. On signoff_12 it had found one miss at FF, where the model's
 hold check for a falling ``tx_tready`` against ``core_clk`` was 2.7 ps optimistic. The shortest
 path of that port then passed through a full adder from its carry input to its carry output and on
 to its sum output. The writer of the models does not follow a Liberty arc that starts at an output
@@ -198,5 +201,6 @@ difference to that port's hold requirement or time the block flat. On signoff_6
 the check found 0 misses at both corners. The macros have typical-only views, so every path through a macro, the block's power and
 its static drop are estimates, and the timing models inherit that for the arcs that reach a macro.
 
-On signoff_16 the core_clk port registers arrive at 303.5 ps at SS and 203.9 ps at FF (means). The
+On signoff_17, as on signoff_16, the core_clk port registers arrive at 303.5 ps at SS and 203.9 ps
+at FF (means). The
 port budgets of section 4 count from these arrivals.

@@ -6,10 +6,80 @@
 Okavango-MB release notes
 ==========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
-Release 1.2 is commit 80094ce, tagged ``v1.2``. Its views are built from the whole sign-off run
+Release 1.3 is the commit named in the README. Its views are built from the whole sign-off run
+signoff_17, a ``make signoff`` from a clean checkout of commit b86a991. The release commit differs
+from b86a991 only in documents, run records and the layout picture. ``runs/signoff.csv`` holds the
+bench figures of the changed RTL and signoff_16's other figures, and signoff_17's record check found
+its figures within 2% of them. Against release 1.2 the release holds one RTL change and the way it
+reaches the layout:
+
+- The egress streamer keeps the cycle after a takeover answer idle only when the pair read in that
+  cycle lies at or past the answer's beat, where the pair turns live, and after every conversion
+  answer (design review, section 7; specification, section 2.7). Before, every takeover answer
+  that moved a stretch boundary cost that cycle.
+- The layout is release 1.2's, rebuilt from its RTL, and its DEF equals signoff_16's. The change is
+  a functional ECO on it: 61 gates of patch logic and copies of the seven gates of the readiness
+  cone that read the packet's answered flag, 69 cells added and 5 removed, with no placed cell
+  moved (run record "Functional ECO of the takeover pause").
+- The overload windows start once every port's first packet is committed, as the cycle model and
+  the specification, section 4.5, define them. The one-port window is also given from the first
+  egress beat.
+- ``make signoff`` compares the run's figures with ``runs/signoff.csv``, and the project's checks
+  have planted faults that sign-off shows failing.
+
+The release is not signed off. signoff_17 ended in SIGNOFF OPEN with 30 checks passed and only the
+mixed and one-port overload windows open (0.9977 and 0.9928 against one beat a cycle), and ``make
+checks`` passed on its layout. ``signoff run --release`` was not run, because it bars any open
+item. The README lists the open items and the known misses of the testbench.
+
+The main figures of signoff_17 and of the project's checks on its layout are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - signoff_17
+   * - setup slack, functional, SS with 5% OCV
+     - +45.0 ps
+   * - hold slack, FF and SS
+     - +10.5 ps and +28.7 ps
+   * - setup slack, shift, SS
+     - +308.5 ps
+   * - clock schedule, every group at SS and FF
+     - within 7.8 ps of its target, 0 misses
+   * - core_clk insertion delay, SS and FF
+     - 325.6 ps and 212.8 ps
+   * - static IR drop, VDD and VSS
+     - 2.17% and 2.51%
+   * - hold buffers and SLVT cells
+     - 2.84% of cell area, 5.81% of cells
+   * - cells at synthesis of the RTL and in the final layout
+     - 85,204 and 101,244
+   * - functional ECO (frozen check)
+     - 69 cells added, 5 removed, 0 resized, 0 moved, 137 nets routed again
+   * - die
+     - 265.68 x 177.12 um
+   * - power, test=workload, TT
+     - 106.3 mW
+   * - egress: drain, 64 B, mixed, one fast port
+     - 1.0000, 1.0000, 0.9977, 0.9928 (0.9760 from the first egress beat)
+   * - mutants, coverage of lines and branches
+     - 29 of 30 and 18 of 20, 99.0% and 97.7%
+   * - timing models against flat timing
+     - 0 misses, 0.54 ps at most (SS) and 0.39 ps (FF)
+
+Paths through the macros, the power and the drop rest on typical-only macro views and are
+estimates. The hand-off views are described in the Okavango-MB integration notes, section 7.
+
+2 Release 1.2
+=============
+
+Release 1.2 is commit 80094ce. Its views are built from the whole sign-off run
 signoff_16, a ``make signoff`` from a clean checkout of commit bf2ef76. The release commit differs
 from bf2ef76 only in documents, run records and the figures that the run wrote, none of which
 changes what the build makes or what the sign-off judges. Against release 1.1 it holds three
@@ -71,10 +141,10 @@ Paths through the macros, the power and the drop rest on typical-only macro view
 estimates. The run record is "ECO stage on the routed layout", and the hand-off views are
 described in the Okavango-MB integration notes, section 7.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-Release 1.1 is commit 5c62793, tagged ``v1.1``. Its views are
+Release 1.1 is commit 5c62793. Its views are
 built from the whole sign-off run signoff_12, a ``make signoff`` from a clean checkout of commit
 d6a4a96. The release commit differs from d6a4a96 in documents, run records, the project's own
 rows of the pending list and the new target ``make policy-paths`` with its script, none of which
@@ -133,10 +203,10 @@ Paths through the macros, the power and the drop rest on typical-only macro view
 estimates. The run record is "Closure runs of release 1.1", and the hand-off views are described in the
 Okavango-MB integration notes, section 7.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-Release 1.0 is commit 394b39e, tagged ``v1.0``. Its views are built from the whole sign-off run signoff_6, a
+Release 1.0 is commit 394b39e. Its views are built from the whole sign-off run signoff_6, a
 ``make signoff`` from a clean checkout of commit c8f39b8. Commit 394b39e
 differs from c8f39b8 only in documents, run records and the cycle model with
 its tests, none of which the build or the sign-off reads.

@@ -44,3 +44,6 @@ eco_trial_2,de04b4f,ECO on signoff_13's layout (slack and electrical),+53.3 (sig
 signoff_14,0c90df5,sign-off,+53.3 (sign-off SS),0,+9.6 (sign-off FF),0,0,17815,100963,eco_stage.rst
 signoff_15,695250c,ECO (stopped by its hold guard),not run,not run,not run,0,0,not run,not run,eco_stage.rst
 signoff_16,bf2ef76,sign-off,+50.6 (sign-off SS),0,+10.5 (sign-off FF),0,0,17743,101180,eco_stage.rst
+eco_whole_cone,36d9fb7,functional ECO with the whole cone (slack and electrical),-281.1 (sign-off SS),not taken,+10.5 (sign-off FF),not taken,not run,not taken,not taken,functional_eco.rst
+eco_substitution_1,uncommitted (before b86a991),functional ECO by substitution (slack),-81.2 (sign-off SS),not taken,+10.2 (sign-off FF),not taken,not run,not taken,not taken,functional_eco.rst
+signoff_17,b86a991,sign-off with the functional ECO,+45.0 (sign-off SS),0,+10.5 (sign-off FF),0,0,17750,101244,functional_eco.rst
