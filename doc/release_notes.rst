@@ -9,7 +9,7 @@ Okavango-MB release notes
 1 Release 1.3
 =============
 
-Release 1.3 is the commit named in the README. Its views are built from the whole sign-off run
+Release 1.3 is commit 6186c53. Its views are built from the whole sign-off run
 signoff_17, a ``make signoff`` from a clean checkout of commit b86a991. The release commit differs
 from b86a991 only in documents, run records and the layout picture. ``runs/signoff.csv`` holds the
 bench figures of the changed RTL and signoff_16's other figures, and signoff_17's record check found
