@@ -90,14 +90,14 @@ $(PLACED)/okavango_mb.def: $(FLOW_BUILD)/place.inputs
 	$(run-place)
 
 equivalence: $(PLACED)/okavango_mb.def
-	$(call run-equivalence,$(PLACED)/okavango_mb.v,$(FLOW_BUILD)/sources.f,$(SYNTH_DIR),$(FLOW_BUILD)/eqcheck)
+	$(call run-equivalence,$(PLACED)/okavango_mb.v,$(FLOW_BUILD)/sources.f,$(SYNTH_DIR),$(FLOW_BUILD)/equivalence)
 
 # The patched layout against the RTL, or NETLIST when that is given, which
 # is then taken as it stands
 equivalence-final: $(if $(NETLIST),,$(FLOW_BUILD)/final/okavango_mb.def)
 	test -s $(or $(NETLIST),$(ECO_RESULTS)/6_final.v) || { echo "equivalence-final: no netlist, run make final"; exit 1; }
 	printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/sources_eco.f
-	$(call run-equivalence,$(or $(NETLIST),$(ECO_RESULTS)/6_final.v),$(FLOW_BUILD)/sources_eco.f,$(SYNTH_ECO_DIR),$(FLOW_BUILD)/eqcheck_final)
+	$(call run-equivalence,$(or $(NETLIST),$(ECO_RESULTS)/6_final.v),$(FLOW_BUILD)/sources_eco.f,$(SYNTH_ECO_DIR),$(FLOW_BUILD)/equivalence_final)
 
 early: $(PLACED)/okavango_mb.def
 	signoff run $(SIGNOFF) --early $(PLACED)/okavango_mb.def
