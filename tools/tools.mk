@@ -27,16 +27,6 @@ define run-synthesis
 	printf 'source %s\n' $(abspath flow/constraints/flow.sdc) > $(2)/okavango_mb.sdc
 endef
 
-# Small patch logic for a functional ECO, built for speed against the virtual
-# clock of its own SDC. $(1) source, $(2) SDC, $(3) top, $(4) netlist
-define run-patch-synthesis
-	mkdir -p $(dir $(4))
-	$(GATESYN) --top $(3) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --sdc $(2) --threads 2 \
-	  --dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --dont-use 'SDF*' --dont-use 'DFFHQx4*' \
-	  -o $(4) $(1) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
-	grep -E 'FLOW-040' $(4).log
-endef
-
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
@@ -49,10 +39,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/okavango_mb/base
 ORFS_LOGS    = $(FLOW_BUILD)/orfs/logs/asap7/okavango_mb/base
 ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/okavango_mb/base
-
-# The functional patch is a flow variant of its own.
-ECO_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/okavango_mb/eco
-ECO_LOGS    = $(FLOW_BUILD)/orfs/logs/asap7/okavango_mb/eco
 
 define run-floorplan
 	mkdir -p $(ORFS_RESULTS)
@@ -93,23 +79,9 @@ endef
 define run-final
 	$(ORFS) do-finish do-gds
 	grep -h -E '^eco: [0-9]+ |^eco: worst' $(ORFS_LOGS)/6_1_fill.log $(ORFS_LOGS)/6_report.log
-	mkdir -p $(FLOW_BUILD)/base
-	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD)/base/okavango_mb.def
-	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/base/okavango_mb.gds
-endef
-
-# Functional patch on the final layout of the base: the patch list is placed
-# and routed in a flow variant of its own, whose final report and GDS follow.
-# $(1) patch list, $(2) variant
-define run-function-eco
-	rm -rf $(FLOW_BUILD)/orfs/results/asap7/okavango_mb/$(2) $(FLOW_BUILD)/orfs/logs/asap7/okavango_mb/$(2)
-	mkdir -p $(FLOW_BUILD)/orfs/results/asap7/okavango_mb/$(2) $(FLOW_BUILD)/orfs/logs/asap7/okavango_mb/$(2)
-	cp $(ORFS_RESULTS)/6_final.sdc $(FLOW_BUILD)/orfs/results/asap7/okavango_mb/$(2)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(2) ECO_BASE_DB=$(abspath $(ORFS_RESULTS))/6_final.odb ECO_PATCH=$(abspath $(1)) \
-	  RUN_SCRIPT=$(abspath flow/scripts/eco_function.tcl) RUN_LOG_NAME_STEM=6_0_function run > /dev/null \
-	  || { tail -30 $(FLOW_BUILD)/orfs/logs/asap7/okavango_mb/$(2)/6_0_function.log; exit 1; }
-	grep -h '^eco: ' $(FLOW_BUILD)/orfs/logs/asap7/okavango_mb/$(2)/6_0_function.log
-	$(ORFS) FLOW_VARIANT=$(2) ECO_APPLY_TCL= do-6_report do-gds
+	mkdir -p $(FLOW_BUILD)/final
+	cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD)/final/okavango_mb.def
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final/okavango_mb.gds
 endef
 
 # ECO stage alone, in the work folder $(1) from copies of the build's results,
