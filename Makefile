@@ -15,22 +15,9 @@ SIGNOFF    := signoff/okavango_mb.toml
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_PARAMETERS ?=
 
-# The layout is that of release 1.2, built from its RTL: a file in rtl/base
-# stands in for the RTL file of its name. The RTL's changes since then reach
-# the layout as a gate-level patch of the changed registers' next state. Here
-# the readiness register of the streamer reads the answered flag of its packet
-# through patch logic, which shows a takeover answered past the next pair as
-# answered already.
-BASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
-ECO_REGISTERS  = u_streamer.ready_q$$_DFF_P_
-ECO_SUBSTITUTE = u_streamer.cur_answered$$_DFFE_PP_
-ECO_LOGIC      = flow/eco/takeover_answered
-SYNTH_ECO_DIR := $(FLOW_BUILD)/synth_eco
-ECO_DIR       := $(FLOW_BUILD)/eco
-
 include tools/tools.mk
 
-.PHONY: all synth synth-eco base floorplan place final equivalence equivalence-final check-function-eco early check-floorplan check-flow check-cells check-clocks check-eco eco-paths policy-paths checks unit-cells hold-classes picture picture-wires bench test signoff signoff-record ci FORCE
+.PHONY: all synth floorplan place final equivalence early check-floorplan check-flow check-cells check-clocks check-eco policy-paths checks unit-cells hold-classes picture picture-wires bench test signoff signoff-record ci FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -46,16 +33,11 @@ define stamp
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_SCRIPTS = flow/config.mk $(wildcard flow/constraints/*.sdc flow/scripts/*.tcl flow/scripts/*.py)
+# The functional ECO script of release 1.3 is no longer part of the flow.
+FLOW_SCRIPTS = flow/config.mk $(filter-out flow/scripts/eco_function.tcl,$(wildcard flow/constraints/*.sdc flow/scripts/*.tcl flow/scripts/*.py))
 
 $(FLOW_BUILD)/synth.inputs: FORCE
-	$(call stamp,$(BASE_RTL_FILES) $(wildcard flow/constraints/*.sdc) tools/synth.tcl tools/tools.mk)
-
-$(FLOW_BUILD)/synth_eco.inputs: $(SYNTH_DIR)/okavango_mb.v FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_DIR)/choices.txt $(wildcard flow/constraints/*.sdc) tools/synth.tcl tools/tools.mk)
-
-$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/base.done $(SYNTH_ECO_DIR)/okavango_mb.v FORCE
-	$(call stamp,$(SYNTH_ECO_DIR)/okavango_mb.v $(FLOW_BUILD)/base/okavango_mb.def scripts/eco_patch.py $(wildcard flow/eco/*) $(FLOW_SCRIPTS))
+	$(call stamp,$(RTL_FILES) $(wildcard flow/constraints/*.sdc) tools/synth.tcl tools/tools.mk)
 
 $(FLOW_BUILD)/floorplan.inputs: $(SYNTH_DIR)/okavango_mb.v FORCE
 	$(call stamp,$(SYNTH_DIR)/okavango_mb.v $(FLOW_SCRIPTS))
@@ -70,14 +52,8 @@ $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/floorplan.done FORCE
 synth: $(SYNTH_DIR)/okavango_mb.v
 $(SYNTH_DIR)/okavango_mb.v: $(FLOW_BUILD)/synth.inputs
 	@test -n "$(strip $(RTL_FILES))" || { echo "design.json lists no RTL files"; exit 1; }
-	printf '%s\n' $(abspath $(BASE_RTL_FILES)) > $(FLOW_BUILD)/sources.f
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/sources.f
 	$(call run-synthesis,$(FLOW_BUILD)/sources.f,$(SYNTH_DIR))
-
-# The RTL itself, built like the base where the text is the same
-synth-eco: $(SYNTH_ECO_DIR)/okavango_mb.v
-$(SYNTH_ECO_DIR)/okavango_mb.v: $(FLOW_BUILD)/synth_eco.inputs
-	printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/sources_eco.f
-	$(call run-synthesis,$(FLOW_BUILD)/sources_eco.f,$(SYNTH_ECO_DIR),$(SYNTH_DIR)/choices.txt)
 
 floorplan: $(FLOW_BUILD)/floorplan.done
 $(FLOW_BUILD)/floorplan.done: $(FLOW_BUILD)/floorplan.inputs
@@ -91,13 +67,6 @@ $(PLACED)/okavango_mb.def: $(FLOW_BUILD)/place.inputs
 
 equivalence: $(PLACED)/okavango_mb.def
 	$(call run-equivalence,$(PLACED)/okavango_mb.v,$(FLOW_BUILD)/sources.f,$(SYNTH_DIR),$(FLOW_BUILD)/equivalence)
-
-# The patched layout against the RTL, or NETLIST when that is given, which
-# is then taken as it stands
-equivalence-final: $(if $(NETLIST),,$(FLOW_BUILD)/final/okavango_mb.def)
-	test -s $(or $(NETLIST),$(ECO_RESULTS)/6_final.v) || { echo "equivalence-final: no netlist, run make final"; exit 1; }
-	printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/sources_eco.f
-	$(call run-equivalence,$(or $(NETLIST),$(ECO_RESULTS)/6_final.v),$(FLOW_BUILD)/sources_eco.f,$(SYNTH_ECO_DIR),$(FLOW_BUILD)/equivalence_final)
 
 early: $(PLACED)/okavango_mb.def
 	signoff run $(SIGNOFF) --early $(PLACED)/okavango_mb.def
@@ -137,28 +106,13 @@ hold-classes: $(FINAL_DEF)
 policy-paths: $(FINAL_DEF)
 	test -s $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "policy-paths: no SS parasitics, run make signoff"; exit 1; }
 	mkdir -p $(BUILD)/policy_paths
-	PLATFORM_DIR=$(PLATFORM_DIR) PATHS_CORNER=SS PATHS_NETLIST=$(ECO_RESULTS)/6_final.v \
+	PLATFORM_DIR=$(PLATFORM_DIR) PATHS_CORNER=SS PATHS_NETLIST=$(ORFS_RESULTS)/6_final.v \
 	  PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PATHS_SDC=flow/constraints/func.sdc \
 	  PATHS_OUT=$(BUILD)/policy_paths/SS.tsv \
 	  timeout 1800 sta -no_init -no_splash -threads $(THREADS) -exit scripts/policy_paths.tcl \
 	  > $(BUILD)/policy_paths/SS.log 2>&1 \
 	  || { tail -20 $(BUILD)/policy_paths/SS.log; echo "policy-paths: timing failed"; exit 1; }
 	cat $(BUILD)/policy_paths/SS.tsv
-
-# Worst setup and hold paths into the patched registers and through the
-# patch, at both corners, on the sign-off parasitics
-eco-paths: $(FINAL_DEF)
-	mkdir -p $(BUILD)/eco_paths
-	for corner in SS FF; do \
-	  test -s $(SIGNOFF_OUT)/parasitics/$$corner.spef || { echo "eco-paths: no $$corner parasitics, run make signoff"; exit 1; }; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) PATHS_CORNER=$$corner PATHS_NETLIST=$(ECO_RESULTS)/6_final.v \
-	    PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef PATHS_SDC=flow/constraints/func.sdc \
-	    PATHS_REGISTERS='$(ECO_REGISTERS)' PATHS_OUT=$(BUILD)/eco_paths/$$corner.tsv \
-	    timeout 1800 sta -no_init -no_splash -threads $(THREADS) -exit scripts/eco_paths.tcl \
-	    > $(BUILD)/eco_paths/$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/eco_paths/$$corner.log; echo "eco-paths: timing failed at $$corner"; exit 1; }; \
-	  cat $(BUILD)/eco_paths/$$corner.tsv; \
-	done
 
 check-clocks: $(if $(DEF),,$(FINAL_DEF))
 	test -s $(CHECKED_DEF) || { echo "check-clocks: $(CHECKED_DEF) is missing"; exit 1; }
@@ -263,7 +217,7 @@ egress-trace:
 # netlist, or on NETLIST when that is given
 # (make scan-sim NETLIST=build/flow/placed/okavango_mb.v).
 SCAN_SIM         = $(BUILD)/scan_sim
-SCAN_NETLIST     = $(or $(NETLIST),$(ECO_RESULTS)/6_final.v)
+SCAN_NETLIST     = $(or $(NETLIST),$(ORFS_RESULTS)/6_final.v)
 SCAN_SIM_BENCH   = tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv tb/scan/scan_shift_tb.sv
 
 .PHONY: scan-sim
@@ -335,46 +289,10 @@ checks: final
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Layout of the base to GDS, then the functional patch
-base: $(FLOW_BUILD)/base.done
-$(FLOW_BUILD)/base.done: $(PLACED)/okavango_mb.def $(FLOW_BUILD)/route.done
-	$(run-final)
-	touch $@
-
-# The patch list: the patch logic, and copies of the gates of the registers'
-# cones that read the substituted register. The bound stops a change that
-# would want a new placement instead.
-ECO_MAX_CELLS = 200
-ECO_LIBS = $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) $(MACRO_LIBS)
-
-$(ECO_DIR)/patch.txt: $(FLOW_BUILD)/eco.inputs
-	mkdir -p $(ECO_DIR)
-	$(call run-patch-synthesis,$(ECO_LOGIC).sv,$(ECO_LOGIC).sdc,$(notdir $(ECO_LOGIC)),$(ECO_DIR)/patch_logic.v)
-	python3 scripts/eco_patch.py --changed $(SYNTH_ECO_DIR)/okavango_mb.v --routed $(ORFS_RESULTS)/6_final.v \
-	  $(foreach register,$(ECO_REGISTERS),--register '$(register)') --substitute '$(ECO_SUBSTITUTE)' \
-	  --patch-netlist $(ECO_DIR)/patch_logic.v --patch-ports $(ECO_LOGIC).ports \
-	  --lib $(ECO_LIBS) --max-cells $(ECO_MAX_CELLS) --out $@.new \
-	  > $(ECO_DIR)/patch.log 2>&1 || { tail -5 $(ECO_DIR)/patch.log; exit 1; }
-	grep -v -E '^eco_patch: (add|remove) ' $(ECO_DIR)/patch.log
-	mv $@.new $@
-
+# Clock tree, routing, the ECO stage, the final report and GDS
 final: $(FLOW_BUILD)/final/okavango_mb.def
-$(FLOW_BUILD)/final/okavango_mb.def: $(ECO_DIR)/patch.txt
-	$(call run-function-eco,$(ECO_DIR)/patch.txt,eco)
-	mkdir -p $(FLOW_BUILD)/final
-	cp $(ECO_RESULTS)/6_final.def $(FLOW_BUILD)/final/okavango_mb.def
-	cp $(ECO_RESULTS)/6_final.gds $(FLOW_BUILD)/final/okavango_mb.gds
-
-# The functional patch again on the base's final layout, in a variant of its
-# own, so that its guards are seen to act: it fails on an unread patch line, a
-# placed cell that moves, or router violations after the patch route.
-# ECO_PATCH_LIST names the list (default: the build's own).
-ECO_PATCH_LIST ?= $(ECO_DIR)/patch.txt
-
-check-function-eco:
-	test -s $(ORFS_RESULTS)/6_final.odb || { echo "check-function-eco: no base layout, run make final"; exit 1; }
-	test -s $(ECO_PATCH_LIST) || { echo "check-function-eco: $(ECO_PATCH_LIST) is missing"; exit 1; }
-	$(call run-function-eco,$(ECO_PATCH_LIST),eco_check)
+$(FLOW_BUILD)/final/okavango_mb.def: $(PLACED)/okavango_mb.def $(FLOW_BUILD)/route.done
+	$(run-final)
 
 # Every check in both modes, with the main figures compared against
 # runs/signoff.csv. After a change that is meant to move those figures, run
@@ -410,7 +328,7 @@ $(FLOW_BUILD)/final/okavango_mb.gds: $(FLOW_BUILD)/final/okavango_mb.def
 # views go to HANDOFF, never into another build folder that BUILD names.
 HANDOFF         ?= build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_DB       = $(ECO_RESULTS)/6_final.odb
+HANDOFF_DB       = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_CORNERS  = SS FF
 HANDOFF_MODES    = func shift
 PARASITICS       = $(SIGNOFF_OUT)/parasitics
@@ -419,7 +337,7 @@ PARASITICS       = $(SIGNOFF_OUT)/parasitics
 handoff:
 	python3 scripts/signed_off_inputs.py --report $(SIGNOFF_OUT)/report.json --build $(BUILD) \
 	  $(foreach mode,$(HANDOFF_MODES),flow/constraints/$(mode).sdc)
-	cmp -s $(ECO_RESULTS)/6_final.def $(FINAL_DEF) \
+	cmp -s $(ORFS_RESULTS)/6_final.def $(FINAL_DEF) \
 	  || { echo "handoff: $(HANDOFF_DB) is not of the run that wrote $(FINAL_DEF)"; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
 	  test -s $(PARASITICS)/$$corner.spef || { echo "handoff: no $$corner parasitics in $(PARASITICS)"; exit 1; }; \

@@ -10,23 +10,9 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth_eco/okavango_mb.v"
+synth = "build/flow/synth/okavango_mb.v"
 def   = "build/flow/final/okavango_mb.def"
 gds   = "build/flow/final/okavango_mb.gds"
-
-# -----------------------------------------------------------------------------
-# Functional ECO
-# -----------------------------------------------------------------------------
-
-# The layout of release 1.2, rebuilt from its RTL, is the start of the patch.
-# The five gates that fed only the streamer's readiness register through the
-# answered flag are copied into the patch and removed, and no other placed
-# cell moves or goes.
-[frozen]
-start  = "build/flow/base/okavango_mb.def"
-keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["_114829_", "_115646_", "_125082_", "_125083_", "_142156_"]
-reason = "the takeover pause of the egress streamer is changed by a gate-level patch of the routed layout of release 1.2; the excepted gates are those of the readiness cone that the patch replaces with copies"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -184,17 +170,17 @@ needs   = ["build/flow/final/okavango_mb.def"]
 # Scan chains of the final netlist
 [[fault]]
 name    = "scan_hop_unjoined"
-build   = "python3 tests/faults/plant.py unjoin-scan-hop build/flow/orfs/results/asap7/okavango_mb/eco/6_final.v"
+build   = "python3 tests/faults/plant.py unjoin-scan-hop build/flow/orfs/results/asap7/okavango_mb/base/6_final.v"
 command = "make scan-sim"
 says    = "has no driver"
-needs   = ["build/flow/orfs/results/asap7/okavango_mb/eco/6_final.v"]
+needs   = ["build/flow/orfs/results/asap7/okavango_mb/base/6_final.v"]
 
 [[fault]]
 name    = "scan_enable_tied_low"
-build   = "python3 tests/faults/plant.py scan-enable-low build/flow/orfs/results/asap7/okavango_mb/eco/6_final.v"
+build   = "python3 tests/faults/plant.py scan-enable-low build/flow/orfs/results/asap7/okavango_mb/base/6_final.v"
 command = "make scan-sim"
 says    = "SCAN SHIFT FAIL"
-needs   = ["build/flow/orfs/results/asap7/okavango_mb/eco/6_final.v"]
+needs   = ["build/flow/orfs/results/asap7/okavango_mb/base/6_final.v"]
 
 # Reset simulation of the RTL and of the synthesized netlist
 [[fault]]
@@ -239,16 +225,3 @@ command = "make check-eco THREADS=4"
 says    = "has another width"
 needs   = ["build/flow/orfs/results/asap7/okavango_mb/base/5_route.odb",
            "build/flow/orfs/results/asap7/okavango_mb/base/5_route.sdc"]
-
-# Functional patch: the patch route's guard on an unread list line. The proof
-# of the patched layout against the RTL (make equivalence-final) has no entry:
-# on a patch gate turned from AND to OR it searched for ten minutes and ended
-# undecided, which is a failure but not a clean catch.
-[[fault]]
-name    = "function_eco_unread_line"
-build   = "python3 tests/faults/plant.py patch-line build/flow/eco/patch.txt"
-command = "make check-function-eco THREADS=4"
-says    = "eco: unread patch line"
-needs   = ["build/flow/eco/patch.txt",
-           "build/flow/orfs/results/asap7/okavango_mb/base/6_final.odb",
-           "build/flow/orfs/results/asap7/okavango_mb/base/6_final.sdc"]
