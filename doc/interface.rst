@@ -475,7 +475,8 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 
 phase. There are no wait states and no error responses. Every access acts on the whole 32-bit word,
 so a narrow write writes all 32 bits of ``ahb_hwdata``. Unmapped addresses read 0 and ignore
 writes, and writes to read-only registers are ignored. A read in the transfer right after a write
-to the same register returns the written value.
+to ``CONFIG`` returns the written value, while read-only registers and unmapped addresses return
+their own value.
 
 6.2 Register map
 ----------------
@@ -505,7 +506,7 @@ The registers are listed below at their byte offsets, with p = 0 to 3.
      - ``SNAPSHOT``
      - RW
      - 0
-     - a write with any data requests a snapshot, bit 0 reads as BUSY
+     - a write with any data requests a snapshot, reads BUSY in bit 0 and 0 in bits 31:1
    * - 0x00C
      - ``STATUS``
      - RO
@@ -610,14 +611,15 @@ next snapshot.
 A write to ``SNAPSHOT`` sets BUSY and sends a request to the core and rx domains by four-phase
 handshakes. Each domain copies its counters (and the core its status) at one of its own edges, and
 the hclk copies of each domain are loaded when its answer arrives. BUSY reads 1 from the transfer
-after the write and clears when both domains have answered. With the handshakes idle this takes
-4 hclk cycles from the end of the write's data phase, or 5 when a synchronizer resolves late. A
-write that comes while the lines of the previous snapshot still return to idle waits for them, and
-BUSY then lasts up to about 8 cycles. While all clocks run and no domain is in reset, BUSY clears
-within 10 hclk cycles. A snapshot includes every event counted at or before the capturing edge of
-its domain. A testbench can rely on each captured counter lying between its value when the
-``SNAPSHOT`` write completed and its value when BUSY was first read as 0, when no reset falls in
-between. The copies of the two domains are not taken at the same instant.
+after the write and clears when both domains have answered. With the handshakes idle, BUSY clears at
+the 3rd or 4th hclk edge after the end of the write's data phase, or the 5th when a synchronizer
+resolves late, and the first read that returns 0 is the one whose address phase ends at the next
+edge. A write that comes while the lines of the previous snapshot still return to idle waits for
+them, and BUSY then clears by the 9th edge after the end of its data phase. While all clocks run and
+no domain is in reset, BUSY clears within 10 hclk cycles. A snapshot includes every event counted at
+or before the capturing edge of its domain. A testbench can rely on each captured counter lying
+between its value when the ``SNAPSHOT`` write completed and its value when BUSY was first read as 0,
+when no reset falls in between. The copies of the two domains are not taken at the same instant.
 
 A write to ``CONFIG`` takes effect in the hclk register at once and is sent to the core by a
 four-phase handshake. When no earlier write is in flight it applies in the core 1 hclk cycle and
@@ -696,8 +698,9 @@ table says the order is free, either outcome is correct.
    * - a ``CONFIG`` write and a snapshot in flight together
      - the two handshakes are independent, and ``STATUS`` may reflect the old or the new
        configuration (order free)
-   * - a ``SNAPSHOT`` write while BUSY reads 1, including the cycle in which BUSY clears
-     - ignored, and the snapshot in flight completes
+   * - a ``SNAPSHOT`` write while a snapshot is in flight, its data phase ending at or before the
+       edge at which BUSY clears
+     - ignored, BUSY reads 1 in the next transfer, and the snapshot in flight completes
    * - a ``CONFIG`` write while the previous one is in flight
      - sent when the previous handshake has returned to idle, with the value then held, so the
        values arrive in the order written, the last one always applies and an intermediate one may
@@ -707,7 +710,8 @@ table says the order is free, either outcome is correct.
    * - a read whose address phase ends at the edge at which the hclk copies are loaded
      - the previous values, with BUSY read as 1
    * - a read right after a write to the same register
-     - the written value, and BUSY reads 1 after a ``SNAPSHOT`` write
+     - the written value for ``CONFIG``, BUSY as 1 for ``SNAPSHOT``, and their own value for
+       read-only registers and unmapped addresses
    * - an AHB write while ``hresetn`` is low
      - lost
    * - ``hresetn`` while a snapshot is in flight
