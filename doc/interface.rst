@@ -546,7 +546,8 @@ The fields of ``CONFIG`` are given in the following table. Bits not listed read 
    * - 7:0
      - ``WATERMARK``
      - 96
-     - spill mode starts when a port FIFO holds more than this many committed beats
+     - spill mode starts when a port FIFO holds more than this many beats, those of the arriving
+       packet included
    * - 23:8
      - ``STALL_CYCLES``
      - 32
