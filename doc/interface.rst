@@ -292,7 +292,8 @@ It can check that every packet is counted once as section 3.3 states, that no co
 lost outside a core reset, and that during a stall of four ports of back-to-back 64-byte packets no
 port drops until the spill is full.
 
-A port can drop while the spill still has free pages only in continuing overload with ``tx_tready``
+With ``WATERMARK`` in the range of section 6.2, a port can drop while the spill still has free
+pages only in continuing overload with ``tx_tready``
 high. The core counts a cycle as pressed when ``tx_tready`` is low, a port holds more than
 ``WATERMARK`` beats, or an egress beat leaves while a port holds more than 64 beats, where a port's
 beats include those of the packet still arriving. A cycle of a stall, once ``tx_tready`` has been
@@ -533,26 +534,38 @@ The registers are listed below at their byte offsets, with p = 0 to 3.
      - 0
      - runts on port p, at the last snapshot
 
-The fields of ``CONFIG`` are given in the following table. Bits not listed read 0.
+The fields of ``CONFIG`` are given in the following table, with the values for which the
+admission promise of section 3.2 holds. Outside them a port may drop while ``tx_tready`` is low and
+the spill has free pages. Bits not listed read 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 12 54
+   :widths: 10 20 10 14 46
 
    * - Bits
      - Field
      - Reset
+     - No-drop range
      - Meaning
    * - 7:0
      - ``WATERMARK``
      - 96
+     - 0 to 96
      - spill mode starts when a port FIFO holds more than this many beats, those of the arriving
        packet included
    * - 23:8
      - ``STALL_CYCLES``
      - 32
+     - any
      - spill mode starts when ``tx_tready`` has been low for more than this many consecutive
        core_clk cycles, as stated below
+
+Outside shedding (section 3.2), the heads of a FIFO above ``WATERMARK`` are moved into the spill.
+Up to 96, the 32 beats left above it cover the beats that arrive from the beat that lifts the level
+past ``WATERMARK`` until the first head moved releases room on the rx side, about 25 ns or 20
+beats. ``STALL_CYCLES`` only sets when the heads of FIFOs at or below ``WATERMARK`` are moved too.
+A level never exceeds 128, so with ``WATERMARK`` at 128 or more no head is moved until
+``tx_tready`` has been low for ``STALL_CYCLES`` + 1 cycles.
 
 The fields of ``STATUS`` are given in the following table. Bits not listed read 0. Each field is
 the core's value at the capturing edge of the snapshot.
