@@ -708,9 +708,20 @@ def case_registers():
     return traffic
 
 
+def case_capture_runs():
+    """Four ports of 64 to 600 B at about half of line rate, for the
+    back-to-back captures of test=capture_runs."""
+    traffic = Traffic("capture_runs", 1111)
+    for port in range(4):
+        for index in range(220):
+            traffic.add(port, traffic.random.randint(64, 600), gap=traffic.random.randint(0, 40),
+                        phase=0 if index == 0 else None, flags=MAY_DROP)
+    return traffic
+
+
 CASES = [case_workload, case_order, case_drops, case_back_to_back, case_bursts,
          case_late_commit, case_long_stall, case_reset_rx, case_reset_core, case_reset_ahb,
-         case_reset_min, case_registers]
+         case_reset_min, case_registers, case_capture_runs]
 
 
 def main():

@@ -167,11 +167,19 @@ module run_manager
     end
   end
 
+  // The maximum takes the count a cycle ahead of open_runs, so that a capture
+  // never holds a smaller maximum than the open_runs captured with it
+  logic [3:0] max_start;
+
+  assign max_start = captured ? open_runs : max_open_runs;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       max_open_runs <= '0;
-    end else if (captured || open_runs > max_open_runs) begin
-      max_open_runs <= open_runs;
+    end else if (open_count > max_start) begin
+      max_open_runs <= open_count;
+    end else begin
+      max_open_runs <= max_start;
     end
   end
 

@@ -1170,6 +1170,9 @@ module okavango_mb_tb;
     ahb_read(REG_STATUS, snap_status);
     if (snap_status[14:8] > 7'(FREE_PAGES_EMPTY))
       fail($sformatf("STATUS %h: FREE_PAGES %0d, more than %0d", snap_status, snap_status[14:8], FREE_PAGES_EMPTY));
+    if (snap_status[19:16] < snap_status[7:4])
+      fail($sformatf("STATUS %h: MAX_OPEN_RUNS %0d, below the OPEN_RUNS %0d of the same capture", snap_status,
+                     snap_status[19:16], snap_status[7:4]));
     if (counters) begin
       ahb_read(REG_EGRESS, snap_egress);
       for (int p = 0; p < 4; p++) begin
@@ -1437,7 +1440,7 @@ module okavango_mb_tb;
       load_replay("order_seed4");
     start_up();
 
-    // The last ten run one part of a run above alone, or a case that this
+    // The last eleven run one part of a run above alone, or a case that this
     // RTL fails
     case (test_name)
       "workload":        test_workload();
@@ -1462,6 +1465,7 @@ module okavango_mb_tb;
       "reset_ahb_live":  test_reset_ahb_live();
       "takeover_wrap":   test_takeover_wrap();
       "live_stall_mid":  test_live_stall_mid();
+      "capture_runs":    test_capture_runs();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

@@ -1463,6 +1463,51 @@
   endtask
 
   // ===========================================================================
+  // capture_runs: open runs and their maximum in back-to-back captures
+  // ===========================================================================
+
+  // With WATERMARK 8 nearly every head is placed, and runs open and empty
+  // all the time. Each capture must hold a MAX_OPEN_RUNS no smaller than its
+  // OPEN_RUNS, which the snapshot checks; here the captures come back to back.
+  localparam logic [31:0] CONFIG_MARK_8    = 32'h0000_2008;
+  localparam int          CAPTURE_COUNT    = 400;
+  localparam int          CAPTURE_PERIOD   = 240;
+  localparam int          CAPTURE_LOW      = 40;
+
+  task automatic test_capture_runs();
+    int open_captures;
+    int above_captures;
+    load_case("capture_runs");
+    ahb_write(REG_CONFIG, CONFIG_MARK_8);
+    set_ready(READY_HIGH);
+    ready_period = CAPTURE_PERIOD;
+    ready_low    = CAPTURE_LOW;
+    ready_mode   = READY_PERIODIC;
+    set_phase(0);
+
+    open_captures  = 0;
+    above_captures = 0;
+    for (int i = 0; i < CAPTURE_COUNT; i++) begin
+      snapshot(1'b0);
+      if (snap_status[7:4] != 4'd0)
+        open_captures++;
+      if (snap_status[19:16] > snap_status[7:4])
+        above_captures++;
+    end
+    $display("capture_runs: %0d captures, %0d with a run open, %0d with MAX_OPEN_RUNS above OPEN_RUNS",
+             CAPTURE_COUNT, open_captures, above_captures);
+    if (open_captures == 0)
+      fail("capture_runs: no capture found a run open");
+
+    wait_ports_idle(0, 20000);
+    ready_low = 1;
+    set_ready(READY_HIGH);
+    drain(20000);
+    ahb_write(REG_CONFIG, CONFIG_DEFAULT);
+    check_counters("captures with runs open");
+  endtask
+
+  // ===========================================================================
   // Resets
   // ===========================================================================
 
