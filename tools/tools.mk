@@ -198,6 +198,24 @@ define run-bench-test
 	  || { grep -iE 'error|fail' $(3)/sim.log | head -10; echo "bench-extra: no pass line in $(3)/sim.log"; exit 1; }
 endef
 
+# Testbench run with the synchronizer skew and the crossing checks bound in.
+# $(1) design and bench files, $(2) cell models, read as libraries, $(3)
+# output folder, $(4) plusargs, $(5) seed. It passes only on exit 0 with the
+# bench's pass line and no fail line, and the checks' counts are printed.
+define run-crossing-skew
+	test -n "$(strip $(2))" || { echo "crossing-skew: no cell models found"; exit 1; }
+	mkdir -p $(3)
+	printf '%s\n' $(1) > $(3)/sources.f
+	printf -- '-v %s\n' $(2) >> $(3)/sources.f
+	timeout 900 $(SIMULATE) -f $(3)/sources.f +incdir+tb --top okavango_mb_tb --timescale 1ns/1ps -nospecify \
+	  --threads 1 --build-threads 2 --seed $(5) $(4) > $(3)/sim.log 2>&1 \
+	  || { grep -m 10 -E '^ERROR' $(3)/sim.log; grep -E '^crossing views ' $(3)/sim.log; tail -8 $(3)/sim.log; \
+	       echo "crossing-skew: failed, see $(3)/sim.log"; exit 1; }
+	grep -E '^crossing views ' $(3)/sim.log
+	grep -qx 'BENCH PASS' $(3)/sim.log && ! grep -q 'BENCH FAIL' $(3)/sim.log \
+	  || { echo "crossing-skew: no pass line in $(3)/sim.log"; exit 1; }
+endef
+
 # Scan shift through every chain. $(1) netlist and bench files, $(2) cell
 # models, read as libraries, $(3) output folder, which holds the chain table.
 # It passes only on exit 0 with the bench's pass line last.
