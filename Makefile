@@ -209,6 +209,25 @@ egress-trace:
 	grep -qx PASS $(TRACE_OUT)/verdict || { echo "egress-trace: the run failed, see $(TRACE_OUT)/sim.log"; exit 1; }
 
 # -----------------------------------------------------------------------------
+# Crossing skew
+# -----------------------------------------------------------------------------
+
+# A testbench run in which each bit of every synchronizer's input reaches its
+# first stage after a delay of its own, up to the crossing bound, while every
+# pointer view of the port FIFOs is held to values that its source had
+# (make crossing-skew SKEW_TEST=reset_rx SKEW_SEED=2).
+SKEW_TEST  ?= workload
+SKEW_SEED  ?= 1
+SKEW_OUT   ?= $(BUILD)/crossing_skew/$(SKEW_TEST)
+SKEW_BENCH  = tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv tb/crossing/sync_skew.sv \
+  tb/crossing/crossing_views.sv tb/okavango_mb_tb.sv
+
+.PHONY: crossing-skew
+crossing-skew:
+	$(call run-crossing-skew,$(RTL_FILES) $(SKEW_BENCH),$(CELL_MODELS),$(SKEW_OUT),\
+	  +test=$(SKEW_TEST) +period_ns=0.909 +crossing_skew,$(SKEW_SEED))
+
+# -----------------------------------------------------------------------------
 # Scan shift simulation
 # -----------------------------------------------------------------------------
 
