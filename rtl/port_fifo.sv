@@ -101,7 +101,6 @@ module port_fifo
   logic [DATA_PTR_BITS-1:0] write_pointer;
   logic [DATA_PTR_BITS-1:0] write_next;
   logic [DATA_PTR_BITS-1:0] commit_pointer;
-  logic [DATA_PTR_BITS-1:0] commit_gray;
 
   assign write_next = write_pointer + DATA_PTR_BITS'(beat_write);
 
@@ -109,7 +108,6 @@ module port_fifo
     if (flush) begin
       write_pointer  <= '0;
       commit_pointer <= '0;
-      commit_gray    <= '0;
     end else begin
       if (rollback) begin
         write_pointer <= commit_pointer;
@@ -118,7 +116,6 @@ module port_fifo
       end
       if (commit) begin
         commit_pointer <= write_next;
-        commit_gray    <= data_to_gray(write_next);
       end
     end
   end
@@ -275,6 +272,39 @@ module port_fifo
     end
   end
 
+  // Committed pointer to core_clk
+  // A commit moves the pointer by a whole packet at one edge, so it crosses as
+  // the held word of a handshake of its own. A commit that finds the handshake
+  // idle launches at once, and one that comes while a word is in flight goes
+  // with the next launch.
+  logic                     commit_request;
+  logic                     commit_acknowledge;
+  logic                     commit_acknowledge_rx;
+  logic [DATA_PTR_BITS-1:0] launch_committed;
+  logic                     commit_launch;
+
+  sync_bits #(
+    .WIDTH (1)
+  ) u_commit_acknowledge_sync (
+    .clk (rx_clk),
+    .rst (1'b0),
+    .d   (commit_acknowledge),
+    .q   (commit_acknowledge_rx)
+  );
+
+  assign commit_launch = (commit_request == commit_acknowledge_rx)
+                       & (commit | (launch_committed != commit_pointer));
+
+  always_ff @(posedge rx_clk) begin
+    if (flush) begin
+      commit_request   <= 1'b0;
+      launch_committed <= '0;
+    end else if (commit_launch) begin
+      commit_request   <= ~commit_request;
+      launch_committed <= commit ? write_next : commit_pointer;
+    end
+  end
+
   // Data RAMs, low and high half of each beat
   fifo_ram u_ram_low (
     .wclk  (rx_clk),
@@ -332,13 +362,11 @@ module port_fifo
     end
   end
 
-  // Committed pointers from rx_clk
+  // Committed descriptor pointer from rx_clk
   // Not used before the flush acknowledge has fallen, by which time the rx
-  // pointers have been zero for the whole flush.
+  // pointer has been zero for the whole flush.
   logic [DESC_PTR_BITS-1:0] desc_write_gray_core;
   logic [DESC_PTR_BITS-1:0] desc_visible;
-  logic [DATA_PTR_BITS-1:0] commit_gray_core;
-  logic [DATA_PTR_BITS-1:0] data_visible;
 
   sync_bits #(
     .WIDTH (DESC_PTR_BITS)
@@ -349,18 +377,8 @@ module port_fifo
     .q   (desc_write_gray_core)
   );
 
-  sync_bits #(
-    .WIDTH (DATA_PTR_BITS)
-  ) u_data_write_sync (
-    .clk (core_clk),
-    .rst (1'b0),
-    .d   (commit_gray),
-    .q   (commit_gray_core)
-  );
-
   always_ff @(posedge core_clk) begin
     desc_visible <= desc_from_gray(desc_write_gray_core);
-    data_visible <= data_from_gray(commit_gray_core);
   end
 
   // Head and next descriptors
@@ -513,24 +531,55 @@ module port_fifo
     end
   end
 
+  // Committed pointer from rx_clk
+  logic                     commit_request_core;
+  logic                     commit_load;
+  logic [DATA_PTR_BITS-1:0] committed_pointer;
+
+  sync_bits #(
+    .WIDTH (1)
+  ) u_commit_request_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (commit_request),
+    .q   (commit_request_core)
+  );
+
+  assign commit_load = ready & (commit_request_core != commit_acknowledge);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      commit_acknowledge <= 1'b0;
+      committed_pointer  <= '0;
+    end else if (commit_load) begin
+      commit_acknowledge <= ~commit_acknowledge;
+      committed_pointer  <= launch_committed;
+    end
+  end
+
   // Level, with the packet being written
-  // The crossed written pointer can lag the committed one, or even the release
-  // pointer, so it counts only while it is ahead of both.
+  // Either crossed pointer can trail the release pointer, which moves on
+  // through packets that the descriptor pointer shows first, and counts only
+  // while it is ahead of it. The level takes the higher of the two counts.
   logic [DATA_PTR_BITS-1:0] held_beats;
   logic [DATA_PTR_BITS-1:0] written_beats;
+  logic                     held_ahead;
   logic                     written_ahead;
 
-  assign held_beats    = data_visible - release_pointer;
+  assign held_beats    = committed_pointer - release_pointer;
   assign written_beats = written_pointer - release_pointer;
-  assign written_ahead = (written_beats <= DATA_PTR_BITS'(FIFO_BEATS)) & (written_beats > held_beats);
+  assign held_ahead    = held_beats <= DATA_PTR_BITS'(FIFO_BEATS);
+  assign written_ahead = (written_beats <= DATA_PTR_BITS'(FIFO_BEATS)) & (~held_ahead | (written_beats > held_beats));
 
   always_ff @(posedge core_clk) begin
     if (core_rst | ~ready) begin
       level <= '0;
     end else if (written_ahead) begin
       level <= 8'(written_beats);
-    end else begin
+    end else if (held_ahead) begin
       level <= 8'(held_beats);
+    end else begin
+      level <= '0;
     end
   end
 
@@ -550,8 +599,9 @@ module port_fifo
     next_valid |-> head_valid);
   read_when_ready : assert property (@(posedge core_clk) disable iff (core_rst)
     read_enable |-> ready);
+  // Reads the rx side's committed pointer directly, in simulation only
   release_within_committed : assert property (@(posedge core_clk) disable iff (core_rst || !ready)
-    held_beats <= DATA_PTR_BITS'(FIFO_BEATS));
+    DATA_PTR_BITS'(commit_pointer - release_pointer) <= DATA_PTR_BITS'(FIFO_BEATS));
   release_steps_by_pair : assert property (@(posedge core_clk) disable iff (core_rst)
     DATA_PTR_BITS'(release_pointer - release_previous) <= DATA_PTR_BITS'(2));
   walk_index_steps : assert property (@(posedge core_clk) disable iff (core_rst)

@@ -60,8 +60,8 @@ reason = "asynchronous reset pins, each sampled only by its own reset synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_port_fifo[*].commit_gray", "u_port_fifo[*].desc_write_gray", "u_port_fifo[*].data_read_gray", "u_port_fifo[*].desc_read_gray"]
-reason = "Gray pointers of the port FIFOs, each bit through its own two-flop synchronizer"
+from   = ["u_port_fifo[*].desc_write_gray", "u_port_fifo[*].data_read_gray", "u_port_fifo[*].desc_read_gray"]
+reason = "Gray pointers of the port FIFOs, each stepping by at most one count at an edge of its clock, each bit through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -70,8 +70,8 @@ reason = "toggle handshake levels of the configuration and snapshot crossings"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_port_fifo[*].written_request", "u_port_fifo[*].written_acknowledge"]
-reason = "toggle request and acknowledge of the written pointer and drop count of each port FIFO, each through its own two-flop synchronizer"
+from   = ["u_port_fifo[*].written_request", "u_port_fifo[*].written_acknowledge", "u_port_fifo[*].commit_request", "u_port_fifo[*].commit_acknowledge"]
+reason = "toggle request and acknowledge of each port FIFO's two handshakes, one for the written pointer and drop count and one for the committed pointer, each through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -86,7 +86,7 @@ to     = ["u_port_fifo[*].head_ts", "u_port_fifo[*].head_bytes", "u_port_fifo[*]
           "u_port_fifo[*].next_ts", "u_port_fifo[*].next_bytes", "u_port_fifo[*].next_start",
           "u_port_fifo[*].walk_bytes_here", "u_port_fifo[*].walk_bytes_after",
           "u_port_fifo[*].walk_epoch_here", "u_port_fifo[*].walk_epoch_after"]
-reason = "descriptor words, read only behind the synchronized committed pointer"
+reason = "descriptor words, read only behind the synchronized descriptor write pointer"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,9 +96,9 @@ reason = "configuration word, held while its request level crosses and loaded on
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_port_fifo[*].launch_written", "u_port_fifo[*].launch_drops"]
-to     = ["u_port_fifo[*].written_pointer", "u_port_fifo[*].written_drops"]
-reason = "written pointer and drop count, held from launch until the acknowledge returns and loaded on the synchronized request toggle"
+from   = ["u_port_fifo[*].launch_written", "u_port_fifo[*].launch_drops", "u_port_fifo[*].launch_committed"]
+to     = ["u_port_fifo[*].written_pointer", "u_port_fifo[*].written_drops", "u_port_fifo[*].committed_pointer"]
+reason = "written pointer and drop count, and the committed pointer, each held from its launch until its acknowledge returns and loaded on its synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
