@@ -619,6 +619,8 @@ a sweep of the twelve runs at seeds 1 to 12.
    * - placement before shedding
      - The assertion ``placement_never_delays`` fails in test=late_commit with seeds 4, 7, 11 and
        12, test=back_to_back with seed 10 and test=reset_ahb with seed 8 (case L2 of section 5).
+       It also fails in test=capture_runs with seed 1, and in the crossing-skew runs of
+       test=workload, back_to_back and long_stall with seed 2.
 
 7 Review of the takeover pause
 ==============================
@@ -787,3 +789,40 @@ survived. In the twelve runs at seeds 1 to 12, with the term removed in every en
 and conversion requests of an engine were never high together, and the output equalled the RTL's
 in every run.
 
+8 Faults of release 1.3
+=======================
+
+The cases below were found at the ports and in the crossings of the RTL of release 1.3. Each is
+fixed in the RTL, and its test fails on the RTL of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - With ``WATERMARK`` 8, four ports of 64 to 600 B and ``tx_tready`` low for 40 cycles in
+       every 240, a snapshot reads ``OPEN_RUNS`` 2 and ``MAX_OPEN_RUNS`` 1. The maximum was loaded
+       from the registered count, a cycle behind it, so a run that opened in the cycle before the
+       capture was missing from it.
+     - minor
+     - The maximum takes the run count of the current cycle, and at a capture restarts from the
+       ``OPEN_RUNS`` value captured.
+     - every snapshot of the testbench, and test=capture_runs: 400 snapshots back to back in
+       that traffic
+   * - X2
+     - The committed data pointer crossed to core_clk as a Gray code that moved by a whole packet
+       at a commit, one synchronizer per bit. A core_clk edge between two bits' arrivals takes a
+       mix of old and new bits: with the release pointer at 0 a commit from 0 to 64 can read 127,
+       and the level then exceeds ``WATERMARK`` and starts spill mode, a placement or a conversion
+       without cause.
+     - serious
+     - The committed pointer crosses as the held word of a two-phase handshake of its own. Every
+       Gray pointer that still crosses steps by at most one count at an edge.
+     - ``make crossing-skew``: each synchronizer input bit arrives after its own random delay
+       below 0.9 ns, and every pointer view of a port FIFO must be a value that its source held,
+       in the twelve sign-off tests
