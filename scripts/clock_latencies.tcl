@@ -74,8 +74,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Sinks
-set out [open $::env(SCHEDULE_OUT) w]
+# Sinks, renamed into place only once every clock is written, so that a run
+# that stops part way leaves no table behind
+set out [open $::env(SCHEDULE_OUT).part w]
 puts $out "clock\tpin\tkind\tport\tlatency_ps"
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -95,3 +96,4 @@ foreach clock [all_clocks] {
   }
 }
 close $out
+file rename -force $::env(SCHEDULE_OUT).part $::env(SCHEDULE_OUT)

@@ -4,7 +4,7 @@
 # =============================================================================
 
 import argparse
-import csv
+import math
 import os
 import statistics
 import subprocess
@@ -42,8 +42,36 @@ class Report:
             self.misses += 1
 
 
+COLUMNS = ["clock", "pin", "kind", "port", "latency_ps"]
+
+
+def read_latencies(table):
+    if not table.is_file():
+        sys.exit(f"clock_schedule.py: no latency table at {table}")
+    sinks = []
+    with open(table) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != COLUMNS:
+            sys.exit(f"clock_schedule.py: {table}: header {header} is not {COLUMNS}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                clock, pin, kind, port, latency = fields
+                latency = float(latency)
+            except ValueError:
+                sys.exit(f"clock_schedule.py: {table}:{number}: unparsed line {line.rstrip()!r}")
+
+            # A negative or infinite arrival is no clock edge, so it stops the check like any unparsed line.
+            if not clock or not pin or kind not in ("register", "macro") or port not in ("0", "1") \
+                    or not math.isfinite(latency) or latency < 0.0:
+                sys.exit(f"clock_schedule.py: {table}:{number}: unparsed line {line.rstrip()!r}")
+            sinks.append({"clock": clock, "pin": pin, "kind": kind, "port": port == "1", "latency": latency})
+    return sinks
+
+
 def measure(args, corner, out_dir):
     table = out_dir / f"clock_latencies_{corner}.tsv"
+    table.unlink(missing_ok=True)
     env = dict(os.environ,
                PLATFORM_DIR=str(PLATFORM_DIR),
                SCHEDULE_CORNER=corner,
@@ -58,12 +86,7 @@ def measure(args, corner, out_dir):
         result = subprocess.run(command, env=env, stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not table.exists():
         sys.exit(f"clock_schedule.py: openroad failed at {corner}, see {log}")
-    sinks = []
-    with open(table) as handle:
-        for row in csv.DictReader(handle, delimiter="\t"):
-            sinks.append({"clock": row["clock"], "pin": row["pin"], "kind": row["kind"],
-                          "port": row["port"] == "1", "latency": float(row["latency_ps"])})
-    return sinks
+    return read_latencies(table)
 
 
 def summary(values):
@@ -78,7 +101,7 @@ def classify(sinks):
             continue
         for name, test, _ in GROUPS:
             if test(sink):
-                members[name].append(sink["latency"])
+                members[name].append(sink)
                 break
         else:
             unscheduled.append(sink["latency"])
@@ -112,9 +135,13 @@ def judge(corner, sinks, scale, report):
             report.check(False, f"{name}: no sinks found")
             continue
         target = level + offset * scale
-        mean = statistics.fmean(values)
-        report.check(abs(mean - target) <= GROUP_WINDOW,
-                     f"{name} {mean:.1f} ps against {target:.1f} (within {GROUP_WINDOW:.0f}); {summary(values)}")
+        latencies = [sink["latency"] for sink in values]
+        worst = max(values, key=lambda sink: abs(sink["latency"] - target))
+        outside = sum(abs(latency - target) > GROUP_WINDOW for latency in latencies)
+        report.check(outside == 0,
+                     f"{name} worst sink {worst['pin']} {worst['latency']:.1f} ps against {target:.1f}, "
+                     f"offset {worst['latency'] - target:+.1f} (within {GROUP_WINDOW:.0f}), {outside} outside; "
+                     f"{summary(latencies)}  spread {max(latencies) - min(latencies):.1f}")
 
     for clock in clocks:
         values = [sink["latency"] for sink in sinks if sink["clock"] == clock and sink["port"]]
@@ -139,7 +166,13 @@ def main():
     args = parser.parse_args()
     if not Path(args.layout).is_file():
         sys.exit(f"clock_schedule.py: no layout at {args.layout}")
-    args.spef = dict(item.split("=", 1) for item in args.spef)
+    spef = {}
+    for item in args.spef:
+        corner, _, name = item.partition("=")
+        if corner not in ("SS", "FF") or corner in spef or not Path(name).is_file():
+            sys.exit(f"clock_schedule.py: --spef {item} is not SS or FF with an existing file")
+        spef[corner] = name
+    args.spef = spef
 
     out_dir = Path(args.out)
     out_dir.mkdir(parents=True, exist_ok=True)
