@@ -184,7 +184,8 @@ constraints are the files that the sign-off report lists as read.
        ``flow/constraints``
    * - clock schedule
      - Okavango-MB specification, section 7.2
-     - every core_clk group and L0 with its sinks, target, measured mean and spread at SS and FF
+     - every core_clk group and L0 with its sinks, target, measured mean, spread and worst sink
+       at SS and FF. Every sink of a group must lie within 15 ps of the group's target.
 
 ``make check-handoff`` times the hand-off netlist flat at SS and FF with the same corner's
 parasitics and constraints, and compares every arc of the timing model within 2 ps and every pin
