@@ -47,3 +47,4 @@ signoff_16,bf2ef76,sign-off,+50.6 (sign-off SS),0,+10.5 (sign-off FF),0,0,17743,
 eco_whole_cone,36d9fb7,functional ECO with the whole cone (slack and electrical),-281.1 (sign-off SS),not taken,+10.5 (sign-off FF),not taken,not run,not taken,not taken,functional_eco.rst
 eco_substitution_1,uncommitted (before b86a991),functional ECO by substitution (slack),-81.2 (sign-off SS),not taken,+10.2 (sign-off FF),not taken,not run,not taken,not taken,functional_eco.rst
 signoff_17,b86a991,sign-off with the functional ECO,+45.0 (sign-off SS),0,+10.5 (sign-off FF),0,0,17750,101244,functional_eco.rst
+rebuild_17,43deb46 (layout inputs of b86a991),functional ECO; sign-off parasitics only,not run,not run,not run,not taken,not taken,not taken,not taken,clock_schedule_by_sink.rst
