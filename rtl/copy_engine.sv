@@ -135,9 +135,11 @@ module copy_engine
   // Takeover
   // ===========================================================================
 
-  // Packets of one port win in FIFO order, so a run packet that is taken is the
-  // oldest placed packet not yet won. Those whose copies have left the queue
-  // are counted, and the tag is checked against the oldest one still queued.
+  // The second merge lets the packets of one port win only in FIFO order, also
+  // where the port's timestamps fall, so a run packet that is taken is the
+  // oldest placed packet not yet won, and every entry ahead of a live one has
+  // won. Placed packets whose copies have left the queue are counted, and the
+  // tag is checked against the oldest one still queued.
   // The count keeps a queued packet whose start address equals that of an
   // older, finished packet from being taken in its place.
   // A converted entry is never asked for, because only a won packet is
@@ -849,6 +851,9 @@ module copy_engine
   takeover_in_order : assert property (@(posedge clk) disable iff (rst)
     (takeover_req && done_count == '0 && |(waiting & tag_match))
     |-> |(waiting_first & tag_match));
+  // A FIFO head wins only after every placed packet of its port
+  live_after_placed : assert property (@(posedge clk) disable iff (rst)
+    live_order |-> !(|waiting) && done_count == '0);
   takeover_not_converted : assert property (@(posedge clk) disable iff (rst)
     takeover_req |-> !(head_copy && entry_converted[0] && tag_match[0]));
   done_count_bounded : assert property (@(posedge clk) disable iff (rst)

@@ -54,6 +54,7 @@ module first_merge
   output logic [DESC_BITS-1:0]                     place_desc,
   output logic [NUM_RUNS-1:0]                      place_tail_lt,
   output logic [NUM_RUNS-1:0]                      place_tail_le,
+  input  logic [NUM_PORTS-1:0][SEQ_BITS-1:0]       place_sequence,
 
   // Prefetcher
   input  logic [NUM_RUNS-1:0]                      slots_full,
@@ -532,6 +533,7 @@ module first_merge
     place_desc[DESC_PORT +: PORT_BITS]       = hold_port;
     place_desc[DESC_PAGE +: PAGE_BITS]       = first_page[hold_port];
     place_desc[DESC_START +: FIFO_ADDR_BITS] = hold_start;
+    place_desc[DESC_SEQ +: SEQ_BITS]         = place_sequence[hold_port];
   end
 
   // Copy order to the port's engine

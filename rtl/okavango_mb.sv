@@ -312,6 +312,7 @@ module okavango_mb
   logic [NUM_RUNS-1:0]                   insert_select;
   logic [DESC_BITS-1:0]                  insert_desc;
   logic [NUM_PORTS-1:0]                  order_valid;
+  logic [NUM_PORTS-1:0][SEQ_BITS-1:0]    place_sequence;
   logic [6:0]                            order_beats;
   logic [FIFO_ADDR_BITS-1:0]             order_start;
   logic                                  stalled;
@@ -463,6 +464,7 @@ module okavango_mb
     .place_desc       (place_desc),
     .place_tail_lt    (place_tail_lt),
     .place_tail_le    (place_tail_le),
+    .place_sequence   (place_sequence),
     .slots_full       (slots_full),
     .slots_three      (slots_three),
     .fetch_busy       (fetch_busy),
@@ -683,8 +685,10 @@ module okavango_mb
     .fifo_pop         (head_pop),
     .fifo_taken       (head_taken),
     .order_room       (order_room),
+    .place_sequence   (place_sequence),
     .tx_tready        (tx_tready),
     .stalled          (stalled),
+    .place_order      (order_valid),
     .winner_wanted    (winner_wanted),
     .winner_take      (winner_take),
     .winner_valid     (winner_valid),

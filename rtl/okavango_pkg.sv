@@ -48,12 +48,16 @@ package okavango_pkg;
   // Refused cycles in a row that let a shedding first merge place heads again
   localparam int SHED_HOLD      = 2;
 
-  // Core descriptor {fifo_start, first_page, port, bytes, ts} and run index
+  // Core descriptor {sequence, fifo_start, first_page, port, bytes, ts} and run index.
+  // The sequence numbers a port's placements. Each placed packet holds at least one
+  // of the 39 unreserved pages until it wins, so 6 bits never reach an unwon one.
+  localparam int SEQ_BITS       = 6;
   localparam int DESC_BYTES     = TS_BITS;
   localparam int DESC_PORT      = DESC_BYTES + BYTES_BITS;
   localparam int DESC_PAGE      = DESC_PORT + PORT_BITS;
   localparam int DESC_START     = DESC_PAGE + PAGE_BITS;
-  localparam int DESC_BITS      = DESC_START + FIFO_ADDR_BITS;
+  localparam int DESC_SEQ       = DESC_START + FIFO_ADDR_BITS;
+  localparam int DESC_BITS      = DESC_SEQ + SEQ_BITS;
   localparam int RUN_BITS       = 4;
 
   // Answers of a copy engine to the streamer

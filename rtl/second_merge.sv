@@ -32,9 +32,13 @@ module second_merge
   // Room in the copy engines' order queues
   input  logic [NUM_PORTS-1:0]                     order_room,
 
-  // Egress state, for checks only
+  // Placement sequence of each port's next placement
+  output logic [NUM_PORTS-1:0][SEQ_BITS-1:0]       place_sequence,
+
+  // Egress state and placements, for checks only
   input  logic                                     tx_tready,
   input  logic                                     stalled,
+  input  logic [NUM_PORTS-1:0]                     place_order,
 
   // Winner register
   input  logic                                     winner_wanted,
@@ -149,6 +153,58 @@ module second_merge
   end
 
   // ---------------------------------------------------------------------------
+  // Port order of placed packets
+  // ---------------------------------------------------------------------------
+
+  // The copy engines need each port's packets to win in FIFO order, and a port whose
+  // timestamps fall can have a FIFO head or a run head older than a packet placed before
+  // it. A run head therefore competes only as the earliest placed packet of its port not
+  // yet won, and a FIFO head only while its port has no such packet. With rising
+  // timestamps neither is ever the oldest candidate, so no decision changes. A stale
+  // head still competes, since it stands for its packet on the way into its run.
+  logic [NUM_PORTS-1:0][SEQ_BITS-1:0] placed_count;
+  logic [NUM_PORTS-1:0][SEQ_BITS-1:0] won_count;
+  logic [NUM_PORTS-1:0][SEQ_BITS-1:0] placed_next;
+  logic [NUM_PORTS-1:0][SEQ_BITS-1:0] won_next;
+  logic [NUM_PORTS-1:0]               placed_pop;
+  logic [NUM_PORTS-1:0]               none_waiting;
+  logic [PORT_BITS-1:0]               won_port;
+  logic [NUM_RUNS-1:0]                run_eligible;
+  logic [NUM_PORTS-1:0]               fifo_eligible;
+
+  assign won_port = winner_desc[DESC_PORT +: PORT_BITS];
+
+  // Placements are counted at their pop, which comes before the port's next placement
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_count
+    assign placed_pop[p]  = fifo_pop[p] & ~fifo_win_pop[p];
+    assign placed_next[p] = placed_count[p] + SEQ_BITS'(placed_pop[p]);
+    assign won_next[p]    = won_count[p] + SEQ_BITS'(pop_valid & (won_port == PORT_BITS'(p)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      placed_count <= '0;
+      won_count    <= '0;
+      none_waiting <= '1;
+    end else begin
+      placed_count <= placed_next;
+      won_count    <= won_next;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        none_waiting[p] <= placed_next[p] == won_next[p];
+      end
+    end
+  end
+
+  assign place_sequence = placed_count;
+
+  for (genvar r = 0; r < NUM_RUNS; r++) begin : g_run_eligible
+    assign run_eligible[r] = cand_run_desc[r][DESC_SEQ +: SEQ_BITS]
+                          == won_count[cand_run_desc[r][DESC_PORT +: PORT_BITS]];
+  end
+
+  assign fifo_eligible = none_waiting | cand_fifo_stale;
+
+  // ---------------------------------------------------------------------------
   // Final compare: oldest timestamp, ties to the lower index, runs first
   // ---------------------------------------------------------------------------
 
@@ -159,10 +215,10 @@ module second_merge
 
   for (genvar i = 0; i < NUM_CANDS; i++) begin : g_cand
     if (i < NUM_RUNS) begin : g_run
-      assign cand_valid[i] = cand_run_valid[i];
+      assign cand_valid[i] = cand_run_valid[i] & run_eligible[i];
       assign cand_ts[i]    = cand_run_desc[i][TS_BITS-1:0];
     end else begin : g_fifo
-      assign cand_valid[i] = cand_fifo_valid[i-NUM_RUNS];
+      assign cand_valid[i] = cand_fifo_valid[i-NUM_RUNS] & fifo_eligible[i-NUM_RUNS];
       assign cand_ts[i]    = cand_fifo_ts[i-NUM_RUNS];
     end
   end
@@ -317,7 +373,18 @@ module second_merge
     (tx_tready && !stalled && due)
     |-> !(|(win[NUM_CANDS-1:NUM_RUNS] & fifo_taken & ~cand_fifo_stale & order_room)));
 
+  // The earliest placed packet not yet won is its run's head and the earliest of its
+  // port, so while every open run shows its head, one of them can win
+  run_head_eligible : assert property (@(posedge clk) disable iff (rst)
+    (|cand_run_valid && !(|(run_open & ~cand_run_valid))) |-> |(cand_run_valid & run_eligible));
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_check
+    // A placement is numbered after the pop of the port's previous one
+    sequence_counted : assert property (@(posedge clk) disable iff (rst) place_order[p] |-> !placed_pop[p]);
+
+    sequence_bounded : assert property (@(posedge clk) disable iff (rst)
+      SEQ_BITS'(placed_count[p] - won_count[p]) != {SEQ_BITS{1'b1}});
+
     // The popped head is the winner, and its engine still has room for the order
     win_pop_head : assert property (@(posedge clk) disable iff (rst)
       fifo_win_pop[p] |-> fifo_valid[p] && fifo_pop[p] && live_port == PORT_BITS'(p) && order_room[p]
