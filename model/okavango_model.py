@@ -270,21 +270,21 @@ def order_violations(departures, distance_ps=ORDER_DISTANCE_CYCLES * CORE_PERIOD
     (its commit_time) came at least `distance_ps` before B's beat R. Equal
     timestamps may leave in either order, and one port's packets leave in
     arrival order. A packet whose `ordered` is false comes from a port whose
-    timestamps fell, which has no ordering guarantee: it is left out of both
-    rules, as the earlier and as the later packet, and only its delivery and
-    content remain to check. Returns (earlier, later, reason) for each
-    violation.
+    timestamps fell, which has no ordering guarantee against other ports: it
+    is left out of that rule, as the earlier and as the later packet, and
+    keeps only the arrival order of its port. Returns (earlier, later,
+    reason) for each violation.
     """
     violations = []
     marks = rule_marks(departures)
     last_of_port = {}
     for position, (packet, _) in enumerate(departures):
-        if not packet.ordered:
-            continue
         previous = last_of_port.get(packet.port)
         if previous is not None and previous.sequence > packet.sequence:
             violations.append((previous, packet, "port order"))
         last_of_port[packet.port] = packet
+        if not packet.ordered:
+            continue
         for (earlier, _), mark in zip(departures[:position], marks[:position]):
             if earlier.port == packet.port or not earlier.ordered or mark is None:
                 continue
@@ -327,45 +327,66 @@ class RunTable:
     its timestamp, equal tails going to the lower run, or opens the lowest
     free run. With every run open and none fitting, the packet waits at its
     FIFO head and takes part in the second merge from there. A win takes the
-    oldest run head, and a run closes when its last packet is won.
+    oldest run head that is the earliest placed packet of its port not yet
+    won, and a run closes when its last packet is won. Packets placed without
+    a port count as ports of their own.
     """
 
     def __init__(self, size):
         self.runs = [None] * size
+        self.ports = [None] * size
         self.most = 0
+        self.placed = {}
 
     def open_count(self):
         return sum(run is not None for run in self.runs)
 
-    def place(self, timestamp):
+    def place(self, timestamp, port=None):
         """Index of the run that takes `timestamp`, or None when it waits."""
         fitting = [index for index, run in enumerate(self.runs) if run is not None and run[-1] <= timestamp]
         if fitting:
             index = max(fitting, key=lambda i: (self.runs[i][-1], -i))
             self.runs[index].append(timestamp)
+            self.ports[index].append(port)
         elif None in self.runs:
             index = self.runs.index(None)
             self.runs[index] = [timestamp]
+            self.ports[index] = [port]
         else:
             return None
+        if port is not None:
+            self.placed.setdefault(port, []).append(timestamp)
         self.most = max(self.most, self.open_count())
         return index
 
-    def win(self, waiting=()):
-        """Takes the oldest of the run heads and of the `waiting` FIFO heads.
+    def earliest(self, index):
+        """Whether the head of run `index` may win: it is the earliest placed
+        packet not yet won of its port."""
+        port = self.ports[index][0]
+        return port is None or self.placed[port][0] == self.runs[index][0]
+
+    def win(self, waiting=(), waiting_ports=None):
+        """Takes the oldest of the run heads that may win and of the `waiting`
+        FIFO heads, a FIFO head only while its port (in `waiting_ports`, if
+        given) has no placed packet that has not won.
 
         Returns the index of the run won, or None when a waiting FIFO head is
         the oldest, which the caller then removes. Ties go to the lower run,
         and runs come before FIFO heads.
         """
-        heads = [(run[0], 0, index) for index, run in enumerate(self.runs) if run is not None]
-        heads += [(timestamp, 1, 0) for timestamp in waiting]
+        ports = waiting_ports if waiting_ports is not None else [None] * len(waiting)
+        heads = [(run[0], 0, index) for index, run in enumerate(self.runs) if run is not None and self.earliest(index)]
+        heads += [(timestamp, 1, 0) for timestamp, port in zip(waiting, ports) if not self.placed.get(port)]
         _, kind, index = min(heads)
         if kind == 1:
             return None
         self.runs[index].pop(0)
+        port = self.ports[index].pop(0)
+        if port is not None:
+            self.placed[port].pop(0)
         if not self.runs[index]:
             self.runs[index] = None
+            self.ports[index] = None
         return index
 
 

@@ -315,16 +315,18 @@ def test_a_falling_port_can_open_a_fifth_run():
 # Falling timestamps
 # -----------------------------------------------------------------------------
 
-def test_unordered_packets_are_left_out_of_the_rules():
+def test_unordered_packets_keep_only_their_port_order():
     rising = packet(0, 150, sequence=0, commit=-D_PS)
-    first = packet(2, 300, sequence=0, commit=-D_PS)
-    fallen = packet(2, 100, sequence=1, commit=-D_PS)
+    first = packet(2, 300, sequence=5, commit=-D_PS)
+    fallen = packet(2, 100, sequence=6, commit=-D_PS)
     departures = stream(FILLER + [first, rising, fallen])
     reasons = sorted(reason for _, _, reason in model.order_violations(departures))
-    assert reasons == ["older packet left later", "older packet left later", "port order"]
+    assert reasons == ["older packet left later", "older packet left later"]
     for item in (first, fallen):
         item.ordered = False
     assert model.order_violations(departures) == []
+    swapped = model.order_violations(stream(FILLER + [fallen, rising, first]))
+    assert [(earlier.sequence, later.sequence, reason) for earlier, later, reason in swapped] == [(6, 5, "port order")]
     late = packet(1, 120, sequence=0, commit=-D_PS)
     found = model.order_violations(stream(FILLER + [first, rising, fallen, late]))
     assert [(earlier.port, later.port) for earlier, later, _ in found] == [(0, 1)]
@@ -360,7 +362,7 @@ def test_step_back_phase_opens_every_run():
 
     # Six runs open and the last two heads wait, as NUM_RUNS is 6
     table = model.RunTable(6)
-    runs = [table.place(item.timestamp) for item in placed]
+    runs = [table.place(item.timestamp, item.port) for item in placed]
     assert table.most == 6 and table.open_count() == 6
     assert runs[:6] == [0, 1, 2, 3, 4, 5]
     assert runs[-2:] == [None, None] and None not in runs[:-2]
@@ -386,7 +388,7 @@ def test_step_back_phase_opens_every_run():
     left = [item.timestamp for item in waiting]
     while table.open_count() or left:
         heads = [run[0] if run else None for run in table.runs]
-        index = table.win(left)
+        index = table.win(left, [by_stamp[stamp].port for stamp in left])
         if index is None:
             head = min(left)
             run, bits = beside[by_stamp[head].port]
@@ -411,3 +413,7 @@ def test_step_back_phase_opens_every_run():
     for item in items:
         item.ordered = True
     assert model.order_violations(departures)
+
+    # Port 2 leaves in the order of arrival
+    falling = [item for item in items if item.port == generate_cases.STEP_BACK_PORT]
+    assert [item for item in order if item.port == generate_cases.STEP_BACK_PORT] == falling
