@@ -47,8 +47,9 @@ IMIX = [(64, 7), (594, 4), (1518, 1)]
 class Traffic:
     """Packets of one case, kept per port in sending order."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, falls=False):
         self.name = name
+        self.falls = falls
         self.random = random.Random(seed)
         self.records = []
         self.clock = [0] * model.NUM_PORTS
@@ -74,7 +75,7 @@ class Traffic:
         seen = set()
         for port, _, length, phase, flags, timestamp, _ in self.records:
             assert 1 <= length < 4096, length
-            assert flags & UNORDERED or last.get(port, -1) < timestamp, "timestamps must rise per port"
+            assert self.falls or flags & UNORDERED or last.get(port, -1) < timestamp, "timestamps must rise per port"
             assert (port, timestamp) not in seen, "the testbench matches packets by port and timestamp"
             seen.add((port, timestamp))
             last[port] = timestamp
@@ -719,9 +720,52 @@ def case_capture_runs():
     return traffic
 
 
+# Falling timestamps: rounds of 200 packets, 50 a port, with long or 64 B
+# packets in turn. Every port falls in the first two rounds of each four, and
+# only ports 0 and 1 in the other two, so that ports 2 and 3 keep their order
+# among themselves there. The testbench finds the falls itself, so no packet
+# is marked UNORDERED.
+FALL_ROUNDS = 8
+FALL_PACKETS = 50
+FALL_RISE = (90_000, 110_000)
+FALL_DROP = (1_000, 100_000)
+FALL_SHARE = 0.1
+FALL_GAP = 30
+FALL_LONGEST = 800
+
+
+def falling_round(traffic, phase, lengths, falling_ports):
+    for port in range(model.NUM_PORTS):
+        timestamp = TIMESTAMP_BASE + PHASE_STEP * (phase + 1) + traffic.random.randrange(FALL_RISE[1])
+        seen = set()
+        for index in range(FALL_PACKETS):
+            if index > 0:
+                while True:
+                    if port in falling_ports and traffic.random.random() < FALL_SHARE:
+                        step = -traffic.random.randint(*FALL_DROP)
+                    else:
+                        step = traffic.random.randint(*FALL_RISE)
+                    if timestamp + step not in seen:
+                        break
+                timestamp += step
+            seen.add(timestamp)
+            length = 64 if lengths == 64 else traffic.random.randint(64, FALL_LONGEST)
+            traffic.add(port, length, gap=traffic.random.randint(0, FALL_GAP), phase=phase if index == 0 else None,
+                        flags=MAY_DROP, timestamp=timestamp)
+
+
+def case_falling_timestamps():
+    traffic = Traffic("falling_timestamps", 1111, falls=True)
+    for phase in range(FALL_ROUNDS):
+        lengths = FALL_LONGEST if phase % 2 == 0 else 64
+        falling_ports = range(model.NUM_PORTS) if phase % 4 < 2 else (0, 1)
+        falling_round(traffic, phase, lengths, falling_ports)
+    return traffic
+
+
 CASES = [case_workload, case_order, case_drops, case_back_to_back, case_bursts,
          case_late_commit, case_long_stall, case_reset_rx, case_reset_core, case_reset_ahb,
-         case_reset_min, case_registers, case_capture_runs]
+         case_reset_min, case_registers, case_capture_runs, case_falling_timestamps]
 
 
 def main():

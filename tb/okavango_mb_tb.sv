@@ -590,6 +590,8 @@ module okavango_mb_tb;
                expectation, count);
     if (expectation == EXPECT_MUST)
       must_outstanding++;
+    if (falls_tracked)
+      note_commit(id);
     port_queue[port][queue_tail[port]] = id;
     queue_tail[port]++;
   endfunction
@@ -714,12 +716,15 @@ module okavango_mb_tb;
   localparam int READY_REPLAY   = 3;
   localparam int READY_UNTIL    = 4;    // high until ready_stop_id offers its first beat
   localparam int READY_PERIODIC = 5;    // low in the last ready_low cycles of every ready_period
+  localparam int READY_SPELLS   = 6;    // low for 20 to 420 cycles a third of the time, else high for 50 to 350
 
   int  ready_mode;
   int  ready_percent;
   int  ready_period;
   int  ready_low = 1;
   int  ready_stop_id;
+  int  spell_left;
+  bit  spell_high;
 
   // tx_tready set here is sampled at the next edge, cycle core_cycle + 1
   always @(posedge core_clk) begin
@@ -729,6 +734,14 @@ module okavango_mb_tb;
       READY_HIGH:     tx_tready = 1'b1;
       READY_REPLAY:   tx_tready = replay_ready(core_cycle + 1);
       READY_PERIODIC: tx_tready = ((core_cycle + ready_low) % ready_period) >= ready_low;
+      READY_SPELLS: begin
+        if (spell_left <= 0) begin
+          spell_high = $urandom_range(2) != 0;
+          spell_left = spell_high ? $urandom_range(350, 50) : $urandom_range(420, 20);
+        end
+        spell_left--;
+        tx_tready = spell_high;
+      end
       READY_UNTIL: begin
         if (tx_tvalid === 1'b1 && tx_tuser === {2'(pk_port[ready_stop_id]), pk_timestamp[ready_stop_id]}) begin
           tx_tready  = 1'b0;
@@ -783,14 +796,64 @@ module okavango_mb_tb;
     return $sformatf("packet %0d (port %0d, ts %h, %0d B)", id, pk_port[id], pk_timestamp[id], pk_length[id]);
   endfunction
 
-  // A packet from a port whose timestamps fall has no ordering guarantee
+  // A packet from a port whose timestamps fall in its phase has no ordering
+  // guarantee against other ports
   function automatic bit unordered(input int id);
     return pk_flags[id][1];
   endfunction
 
+  // Falls found by the bench itself. A port loses the ordering guarantee
+  // against other ports from the commit of a packet whose timestamp is lower
+  // than its port's previous one until every packet committed by then has
+  // left (interface specification, section Format). An order fault between
+  // ports is judged once the fates are known: it stands unless the newer
+  // packet left inside a window of the port of either packet.
+  localparam int MAX_FALLS    = 1024;
+  localparam int MAX_DEFERRED = 65536;
+
+  bit          falls_tracked;
+  bit          port_sent_any  [4];
+  logic [63:0] port_last_ts   [4];
+  int          commit_ids     [MAX_RECORDS];
+  int          commit_total;
+  int          fall_port      [MAX_FALLS];
+  realtime     fall_open      [MAX_FALLS];
+  int          fall_ordinal   [MAX_FALLS];
+  realtime     fall_close     [MAX_FALLS];
+  int          fall_count;
+  int          deferred_older [MAX_DEFERRED];
+  int          deferred_newer [MAX_DEFERRED];
+  int          deferred_count;
+
+  function automatic void note_commit(input int id);
+    int port;
+    port = pk_port[id];
+    commit_ids[commit_total] = id;
+    if (port_sent_any[port] && pk_timestamp[id] < port_last_ts[port]) begin
+      if (fall_count < MAX_FALLS) begin
+        fall_port[fall_count]    = port;
+        fall_open[fall_count]    = pk_commit_time[id];
+        fall_ordinal[fall_count] = commit_total;
+        fall_count++;
+      end else begin
+        fail($sformatf("more than %0d falls", MAX_FALLS));
+      end
+    end
+    port_sent_any[port] = 1'b1;
+    port_last_ts[port]  = pk_timestamp[id];
+    commit_total++;
+  endfunction
+
+  function automatic bit in_fall_window(input int port, input realtime at);
+    for (int w = 0; w < fall_count; w++)
+      if (fall_port[w] == port && fall_open[w] <= at && at <= fall_close[w])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Finds the sent packet of `port` with timestamp `ts`. Packets queued ahead
   // of it can no longer leave, because one port's packets keep their order,
-  // unless they or the packet found come from a port whose timestamps fell.
+  // also where its timestamps fall.
   function automatic int match_packet(input int port, input logic [63:0] ts);
     int found;
     int id;
@@ -804,18 +867,16 @@ module okavango_mb_tb;
     if (found < 0)
       return -1;
     id = port_queue[port][found];
-    if (!unordered(id)) begin
-      for (int i = queue_head[port]; i < found; i++) begin
-        int skipped;
-        skipped = port_queue[port][i];
-        if (pk_fate[skipped] != FATE_OPEN || pk_matched[skipped] || unordered(skipped))
-          continue;
-        if (pk_expect[skipped] == EXPECT_MUST) begin
-          fail($sformatf("%s never left, and a later packet of its port did", describe(skipped)));
-          must_outstanding--;
-        end
-        pk_fate[skipped] = FATE_DROPPED;
+    for (int i = queue_head[port]; i < found; i++) begin
+      int skipped;
+      skipped = port_queue[port][i];
+      if (pk_fate[skipped] != FATE_OPEN || pk_matched[skipped])
+        continue;
+      if (pk_expect[skipped] == EXPECT_MUST) begin
+        fail($sformatf("%s never left, and a later packet of its port did", describe(skipped)));
+        must_outstanding--;
       end
+      pk_fate[skipped] = FATE_DROPPED;
     end
     pk_matched[id] = 1'b1;
     while (queue_head[port] < queue_tail[port]
@@ -839,12 +900,64 @@ module okavango_mb_tb;
     for (int j = departure_count - 1; j >= 0 && departure_time[j] >= limit; j--) begin
       if (departure_port[j] != pk_port[id] && departure_ts[j] > pk_timestamp[id] && departure_mark[j] >= limit
           && !unordered(departure_id[j])) begin
+        if (falls_tracked) begin
+          if (deferred_count < MAX_DEFERRED) begin
+            deferred_older[deferred_count] = id;
+            deferred_newer[deferred_count] = j;
+            deferred_count++;
+          end else begin
+            fail($sformatf("more than %0d order faults to judge", MAX_DEFERRED));
+          end
+          continue;
+        end
         fail($sformatf("order: %s, last beat at %0.3f ns, left at %0.3f ns after %s, which is newer and whose beat R left at %0.3f ns, %0.1f core_clk periods after that last beat",
                        describe(id), pk_commit_time[id], $realtime, describe(departure_id[j]), departure_mark[j],
                        (departure_mark[j] - pk_commit_time[id]) / core_period));
         return;
       end
     end
+  endfunction
+
+  // Order faults held back since the last call, judged once every packet
+  // committed so far has left or been settled as dropped
+  function automatic void judge_falls(input string what);
+    realtime latest;
+    bit      open_seen;
+    int      k;
+    int      excused;
+    latest    = 0.0;
+    open_seen = 1'b0;
+    k         = 0;
+    for (int w = 0; w < fall_count; w++) begin
+      while (k <= fall_ordinal[w]) begin
+        int id;
+        id = commit_ids[k];
+        if (pk_fate[id] == FATE_OPEN)
+          open_seen = 1'b1;
+        else if (pk_fate[id] == FATE_LEFT && pk_depart_time[id] > latest)
+          latest = pk_depart_time[id];
+        k++;
+      end
+      fall_close[w] = open_seen ? 1.0e30 : latest;
+    end
+    excused = 0;
+    for (int i = 0; i < deferred_count; i++) begin
+      int      older;
+      int      newer;
+      realtime left_at;
+      older   = deferred_older[i];
+      newer   = departure_id[deferred_newer[i]];
+      left_at = departure_time[deferred_newer[i]];
+      if (in_fall_window(pk_port[older], left_at) || in_fall_window(pk_port[newer], left_at)) begin
+        excused++;
+      end else begin
+        fail($sformatf("order: %s, last beat at %0.3f ns, left at %0.3f ns after %s, which is newer and left at %0.3f ns outside every window of a falling port",
+                       describe(older), pk_commit_time[older], pk_depart_time[older], describe(newer), left_at));
+      end
+    end
+    $display("%s: %0d falls so far, %0d order faults inside a window of a falling port, %0d outside", what,
+             fall_count, excused, deferred_count - excused);
+    deferred_count = 0;
   endfunction
 
   task automatic egress_transfer();
@@ -928,6 +1041,33 @@ module okavango_mb_tb;
     end
   endtask
 
+  // The egress must not stand still with tx_tready high while a committed
+  // packet is inside. The search for one runs only after STOP_CYCLES such
+  // cycles in a row; a packet dropped at its port is still open until a later
+  // packet of the port leaves or the queues settle, so the limit lies well
+  // above the drain's 300 quiet cycles.
+  localparam int STOP_CYCLES = 1000;
+
+  bit stop_check_on;
+  int stop_run;
+
+  function automatic void check_stop();
+    if (!tx_tready || tx_tvalid) begin
+      stop_run = 0;
+      return;
+    end
+    stop_run++;
+    if (stop_run != STOP_CYCLES)
+      return;
+    for (int id = 0; id < record_count; id++) begin
+      if (pk_fate[id] == FATE_OPEN && pk_expect[id] != EXPECT_NONE && pk_expect[id] != EXPECT_NEVER) begin
+        fail($sformatf("egress stopped: %0d cycles without tx_tvalid, tx_tready high, while %s is inside",
+                       STOP_CYCLES, describe(id)));
+        return;
+      end
+    end
+  endfunction
+
   // The cycle count lives here so that beats and cycles agree
   always @(core_sample) begin
     core_cycle++;
@@ -942,6 +1082,8 @@ module okavango_mb_tb;
         else if (tx_tdata !== last_data || tx_tkeep !== last_keep || tx_tlast !== last_tlast || tx_tuser !== last_user)
           fail("tx_tdata, tx_tkeep, tx_tlast or tx_tuser changed while tx_tvalid was high and tx_tready low");
       end
+      if (stop_check_on)
+        check_stop();
       if (tx_tvalid && tx_tready) begin
         egress_beats++;
         if (core_cycle < MAX_CYCLES)
@@ -1440,8 +1582,8 @@ module okavango_mb_tb;
       load_replay("order_seed4");
     start_up();
 
-    // The last eleven run one part of a run above alone, or a case that this
-    // RTL fails
+    // The runs after registers are not sign-off runs: each runs one part of
+    // a run above alone, or a case of its own
     case (test_name)
       "workload":        test_workload();
       "order":           test_order();
@@ -1466,6 +1608,7 @@ module okavango_mb_tb;
       "takeover_wrap":   test_takeover_wrap();
       "live_stall_mid":  test_live_stall_mid();
       "capture_runs":    test_capture_runs();
+      "falling_timestamps": test_falling_timestamps();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

@@ -1509,6 +1509,38 @@
   endtask
 
   // ===========================================================================
+  // falling_timestamps: ports whose timestamps fall, under tx_tready spells
+  // ===========================================================================
+
+  // Each phase is a round of 200 packets under tx_tready spells, drained with
+  // tx_tready high. Every packet leaves once with its own bytes, one port's
+  // packets in the order of arrival, and the spill is whole again after each
+  // drain. Order faults between ports are judged against the falls.
+  task automatic test_falling_timestamps();
+    int rounds;
+    load_case("falling_timestamps");
+    rounds = 0;
+    for (int id = 0; id < record_count; id++)
+      if (pk_phase[id] + 1 > rounds)
+        rounds = pk_phase[id] + 1;
+    falls_tracked = 1'b1;
+    stop_check_on = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      string what;
+      what = $sformatf("falling timestamps, round %0d", round);
+      set_ready(READY_SPELLS);
+      set_phase(round);
+      wait_ports_idle(round, 40000);
+      drain(40000);
+      judge_falls(what);
+      check_counters(what);
+      if (free_pages() != FREE_PAGES_EMPTY || snap_status[7:4] != 4'd0)
+        fail($sformatf("%s: FREE_PAGES %0d and OPEN_RUNS %0d after the drain, expected %0d and 0", what,
+                       free_pages(), snap_status[7:4], FREE_PAGES_EMPTY));
+    end
+  endtask
+
+  // ===========================================================================
   // Resets
   // ===========================================================================
 
