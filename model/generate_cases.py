@@ -263,11 +263,12 @@ def refill_probe(traffic, phase, plug_port, long_port, count):
 
 # Placements of the step-back phase as (port, timestamp offset), one every
 # STEP_BACK_SPACING rx_clk cycles behind a long packet of port 1. Port 2 steps
-# back five times and opens runs 0 to 5. Port 1 then adds one packet to run 5
-# and nine to run 4. The heads of ports 0 and 3 come last, older than every
-# tail with all runs open, so they wait in their FIFOs and leave first when
-# the stall ends. Port 0's head differs from run 4's heads and tail only in
-# the low 16 bits, and port 3's head from run 5's heads only in the low 8.
+# back five times and opens runs 0 to 5, and each fall takes its run for
+# itself. Port 1's ten packets, older than run 0's tail, then wait in its FIFO.
+# The heads of ports 0 and 3 come last, older than every tail with all runs
+# open, so they wait in their FIFOs and leave first when the stall ends. Port
+# 0's head differs from run 4's head only in the low 16 bits, and port 3's head
+# from run 5's head only in the low 8.
 STEP_BACK_PLUG = (1, 0x100)
 STEP_BACK_PLACEMENTS = (
     [(2, 0x5000), (2, 0x4000), (2, 0x3000), (2, 0x2000), (2, 0x1000), (2, 0x0880)]

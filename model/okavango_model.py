@@ -328,22 +328,28 @@ class RunTable:
     free run. With every run open and none fitting, the packet waits at its
     FIFO head and takes part in the second merge from there. A win takes the
     oldest run head that is the earliest placed packet of its port not yet
-    won, and a run closes when its last packet is won. Packets placed without
-    a port count as ports of their own.
+    won, and a run closes when its last packet is won. A packet placed below
+    the newest timestamp that its port placed since it last had no placed
+    packet waiting is a fall, and its run takes no later packet. Packets
+    placed without a port count as ports of their own.
     """
 
     def __init__(self, size):
         self.runs = [None] * size
         self.ports = [None] * size
+        self.shut = [False] * size
         self.most = 0
         self.placed = {}
+        self.bound = {}
 
     def open_count(self):
         return sum(run is not None for run in self.runs)
 
     def place(self, timestamp, port=None):
         """Index of the run that takes `timestamp`, or None when it waits."""
-        fitting = [index for index, run in enumerate(self.runs) if run is not None and run[-1] <= timestamp]
+        fall = bool(self.placed.get(port)) and timestamp < self.bound[port]
+        fitting = [index for index, run in enumerate(self.runs)
+                   if run is not None and run[-1] <= timestamp and not self.shut[index]]
         if fitting:
             index = max(fitting, key=lambda i: (self.runs[i][-1], -i))
             self.runs[index].append(timestamp)
@@ -354,8 +360,11 @@ class RunTable:
             self.ports[index] = [port]
         else:
             return None
+        self.shut[index] = fall
         if port is not None:
             self.placed.setdefault(port, []).append(timestamp)
+            if not fall:
+                self.bound[port] = timestamp
         self.most = max(self.most, self.open_count())
         return index
 

@@ -55,6 +55,7 @@ module first_merge
   output logic [NUM_RUNS-1:0]                      place_tail_lt,
   output logic [NUM_RUNS-1:0]                      place_tail_le,
   input  logic [NUM_PORTS-1:0][SEQ_BITS-1:0]       place_sequence,
+  input  logic [NUM_PORTS-1:0]                     port_waiting,
 
   // Prefetcher
   input  logic [NUM_RUNS-1:0]                      slots_full,
@@ -218,6 +219,8 @@ module first_merge
   logic [NUM_PORTS-1:0][2:0]                 seen_pages;
   logic [NUM_PORTS-1:0]                      seen_half;
   logic [NUM_PORTS-1:0]                      seen_urgent;
+  logic [NUM_PORTS-1:0]                      seen_below;
+  logic [NUM_PORTS-1:0][TS_BITS-1:0]         fall_bound;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]       seen_lt;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]       seen_le;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]       seen_first;
@@ -237,6 +240,7 @@ module first_merge
     logic                      wrapped;
     logic [FIFO_ADDR_BITS:0]   start_pointer;
     logic [FIFO_ADDR_BITS:0]   half_gap;
+    logic [1:0]                bound_order;
 
     assign beats = 7'(head_bytes[p][BYTES_BITS-1:4]) + 7'(|head_bytes[p][3:0]);
 
@@ -269,6 +273,14 @@ module first_merge
       seen_pages[p]  <= 3'(beats[6:4]) + 3'(|beats[3:0]);
       seen_half[p]   <= ~half_gap[FIFO_ADDR_BITS];
       seen_urgent[p] <= urgent[p];
+    end
+
+    // Below the newest timestamp that the port has placed since it last had no
+    // placed packet waiting
+    assign bound_order = ts_order(head_ts[p], fall_bound[p]);
+
+    always_ff @(posedge clk) begin
+      seen_below[p] <= bound_order[1];
     end
 
     head_step : assert property (@(posedge clk) disable iff (rst)
@@ -372,6 +384,7 @@ module first_merge
   logic [NUM_RUNS-1:0]        pick_tail_le;
   logic                       pick_prior_lt;
   logic                       pick_prior_le;
+  logic                       pick_fall;
   logic [6:0]                 pick_beats;
   logic [2:0]                 pick_pages;
 
@@ -386,6 +399,7 @@ module first_merge
     pick_tail_le  = '0;
     pick_prior_lt = 1'b0;
     pick_prior_le = 1'b0;
+    pick_fall     = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (oldest[p]) begin
         pick_port     = pick_port | PORT_BITS'(p);
@@ -396,6 +410,7 @@ module first_merge
         pick_pages    = pick_pages | seen_pages[p];
         pick_prior_lt = pick_prior_lt | prior_lt[p];
         pick_prior_le = pick_prior_le | prior_le[p];
+        pick_fall     = pick_fall | (seen_below[p] & port_waiting[p]);
         for (int r = 0; r < NUM_RUNS; r++) begin
           pick_tail_lt[r] = pick_tail_lt[r] | head_tail_order[p][r][1];
           pick_tail_le[r] = pick_tail_le[r] | (|head_tail_order[p][r]);
@@ -412,6 +427,7 @@ module first_merge
   logic [NUM_RUNS-1:0]        hold_tail_le;
   logic                       hold_prior_lt;
   logic                       hold_prior_le;
+  logic                       hold_fall;
   logic                       placed_q;
   logic [NUM_RUNS-1:0]        placed_run_q;
   logic [NUM_RUNS-1:0]        chosen;
@@ -438,6 +454,7 @@ module first_merge
     hold_tail_le  <= pick_tail_le;
     hold_prior_lt <= pick_prior_lt;
     hold_prior_le <= pick_prior_le;
+    hold_fall     <= pick_fall;
     placed_run_q  <= chosen;
   end
 
@@ -447,6 +464,7 @@ module first_merge
 
   logic [NUM_RUNS-1:0] fit;
   logic [NUM_RUNS-1:0] best;
+  logic [NUM_RUNS-1:0] tail_fall;
   logic [NUM_RUNS-1:0] free_first;
   logic                any_fit;
   logic                any_free;
@@ -457,7 +475,7 @@ module first_merge
     assign forward          = placed_q & placed_run_q[s];
     assign place_tail_lt[s] = forward ? hold_prior_lt : hold_tail_lt[s];
     assign place_tail_le[s] = forward ? hold_prior_le : hold_tail_le[s];
-    assign fit[s]           = run_open[s] & place_tail_le[s];
+    assign fit[s]           = run_open[s] & place_tail_le[s] & ~tail_fall[s];
   end
 
   // Equal tails go to the lower run
@@ -522,6 +540,26 @@ module first_merge
   assign room_ok        = |(first_page_valid & order_room & hold_select)
                         & (place_direct | (desc_write_room & (~desc_page_need | desc_page_valid)));
   assign place_valid    = hold_valid & spill_mode & ~cancel & (any_fit | any_free) & pages_ok & room_ok;
+
+  // A packet placed below its port's bound can reach its run's head while an earlier
+  // packet of the port waits, and cannot win there until that one has won. Its run
+  // therefore takes no later packet, so that no packet of another port waits behind
+  // it, until the run has emptied.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_fall  <= '0;
+      fall_bound <= '0;
+    end else if (place_valid) begin
+      for (int r = 0; r < NUM_RUNS; r++) begin
+        if (chosen[r]) begin
+          tail_fall[r] <= hold_fall;
+        end
+      end
+      if (!hold_fall) begin
+        fall_bound[hold_port] <= hold_ts;
+      end
+    end
+  end
 
   assign place_port  = hold_port;
   assign place_pages = hold_pages;

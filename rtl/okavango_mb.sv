@@ -313,6 +313,7 @@ module okavango_mb
   logic [DESC_BITS-1:0]                  insert_desc;
   logic [NUM_PORTS-1:0]                  order_valid;
   logic [NUM_PORTS-1:0][SEQ_BITS-1:0]    place_sequence;
+  logic [NUM_PORTS-1:0]                  port_waiting;
   logic [6:0]                            order_beats;
   logic [FIFO_ADDR_BITS-1:0]             order_start;
   logic                                  stalled;
@@ -465,6 +466,7 @@ module okavango_mb
     .place_tail_lt    (place_tail_lt),
     .place_tail_le    (place_tail_le),
     .place_sequence   (place_sequence),
+    .port_waiting     (port_waiting),
     .slots_full       (slots_full),
     .slots_three      (slots_three),
     .fetch_busy       (fetch_busy),
@@ -686,6 +688,7 @@ module okavango_mb
     .fifo_taken       (head_taken),
     .order_room       (order_room),
     .place_sequence   (place_sequence),
+    .port_waiting     (port_waiting),
     .tx_tready        (tx_tready),
     .stalled          (stalled),
     .place_order      (order_valid),

@@ -32,8 +32,10 @@ module second_merge
   // Room in the copy engines' order queues
   input  logic [NUM_PORTS-1:0]                     order_room,
 
-  // Placement sequence of each port's next placement
+  // Placement sequence of each port's next placement, and ports with placed packets
+  // not yet won
   output logic [NUM_PORTS-1:0][SEQ_BITS-1:0]       place_sequence,
+  output logic [NUM_PORTS-1:0]                     port_waiting,
 
   // Egress state and placements, for checks only
   input  logic                                     tx_tready,
@@ -196,6 +198,7 @@ module second_merge
   end
 
   assign place_sequence = placed_count;
+  assign port_waiting   = ~none_waiting;
 
   for (genvar r = 0; r < NUM_RUNS; r++) begin : g_run_eligible
     assign run_eligible[r] = cand_run_desc[r][DESC_SEQ +: SEQ_BITS]

@@ -563,13 +563,14 @@
   endtask
 
   // Port 2 steps back five times during a stall and opens all six runs
-  // (NUM_RUNS is 6 in the specification). The last heads of ports 0 and 3
-  // are older than every tail then, so they wait in their FIFOs and leave
-  // first when the stall ends. Port 2's packets then leave in the order of
-  // their arrival, from run 0 to run 5, and port 1's follow in runs 5 and 4.
-  // Port 2 loses its ordering guarantee, and the other ports keep theirs.
+  // (NUM_RUNS is 6 in the specification), each fall taking its run for
+  // itself. Port 1's packets and the last heads of ports 0 and 3 fit no run
+  // then, so they wait in their FIFOs and leave first when the stall ends.
+  // Port 2's packets then leave in the order of their arrival, from run 0 to
+  // run 5. Port 2 loses its ordering guarantee, and the other ports keep
+  // theirs.
   task automatic step_back_phase(input int phase);
-    int refilled;
+    int third;
     set_ready(0);
     core_cycles(100);
     snapshot(1'b0);
@@ -582,18 +583,17 @@
       fail($sformatf("step back %0d: OPEN_RUNS %0d and MAX_OPEN_RUNS %0d, expected all six runs open", phase,
                      snap_status[7:4], snap_status[19:16]));
 
-    // Run 4 holds a packet of port 2 and nine of port 1 behind it. The egress
-    // stops again once the first of port 1 in run 4 has left, so run 4, the
-    // only one still open, has refilled and still holds packets, and a second
-    // snapshot with no win since the first reads no refill.
-    refilled = nth_record(1, phase, 2);
+    // The egress stops again once the third packet of port 1 has left, with
+    // every run still open, and a second snapshot with no win since the first
+    // reads no refill
+    third = nth_record(1, phase, 2);
     set_ready(1);
-    wait_left(refilled, 5000);
+    wait_left(third, 5000);
     set_ready(0);
     core_cycles(150);
     snapshot(1'b0);
-    if (snap_status[7:4] !== 4'd1)
-      fail($sformatf("step back %0d: OPEN_RUNS %0d after a short drain, expected run 4 alone open", phase, snap_status[7:4]));
+    if (snap_status[7:4] !== 4'd6)
+      fail($sformatf("step back %0d: OPEN_RUNS %0d after a short drain, expected all six runs open", phase, snap_status[7:4]));
     snapshot(1'b0);
     if (snap_status[27:24] !== 4'd0)
       fail($sformatf("step back %0d: MAX_REFILL_CYCLES %0d at a snapshot after a stall with no win since the previous one",

@@ -360,28 +360,25 @@ def test_step_back_phase_opens_every_run():
         assert (stamps == sorted(stamps)) == (port != generate_cases.STEP_BACK_PORT)
     assert {item.port for item in items if not item.ordered} == {generate_cases.STEP_BACK_PORT}
 
-    # Six runs open and the last two heads wait, as NUM_RUNS is 6
+    # Six runs open, one for each packet of port 2, and every later packet
+    # waits, as NUM_RUNS is 6 and each fall takes its run for itself
     table = model.RunTable(6)
     runs = [table.place(item.timestamp, item.port) for item in placed]
     assert table.most == 6 and table.open_count() == 6
     assert runs[:6] == [0, 1, 2, 3, 4, 5]
-    assert runs[-2:] == [None, None] and None not in runs[:-2]
-    members = {index: [item for item, run in zip(placed, runs) if run == index] for index in range(6)}
-    assert {item.port for item in members[4] if item.ordered} == {1}
-    assert {item.port for item in members[5] if item.ordered} == {1}
-
-    # Run 4 holds more packets than its four slots, so it refills after a win
-    assert len(members[4]) > 4
+    assert runs[6:] == [None] * (len(placed) - 6)
+    assert all(len(run) == 1 for run in table.runs)
 
     # Port 0's waiting head is older than run 4's tail and agrees with it
     # above the low 16 bits
     waiting = [item for item, run in zip(placed, runs) if run is None]
-    assert [item.port for item in waiting] == [0, 3]
+    assert [item.port for item in waiting if item.port != 1] == [0, 3]
     tail = table.runs[4][-1]
-    assert 0 < tail - waiting[0].timestamp and tail >> 16 == waiting[0].timestamp >> 16
+    assert 0 < tail - waiting[-2].timestamp and tail >> 16 == waiting[-2].timestamp >> 16
 
-    # Drain: each waiting head is the oldest when it wins, and the head of run
-    # 4 or 5 beside it is newer and agrees with it above the low 16 or 8 bits
+    # Drain: each waiting head is the oldest when it wins, and for ports 0 and
+    # 3 the head of run 4 or 5 beside it is newer and agrees with it above the
+    # low 16 or 8 bits
     by_stamp = {item.timestamp: item for item in items}
     order = [plug]
     beside = {0: (4, 16), 3: (5, 8)}
@@ -391,9 +388,10 @@ def test_step_back_phase_opens_every_run():
         index = table.win(left, [by_stamp[stamp].port for stamp in left])
         if index is None:
             head = min(left)
-            run, bits = beside[by_stamp[head].port]
-            newer = table.runs[run][0]
-            assert 0 < newer - head and newer >> bits == head >> bits
+            if by_stamp[head].port in beside:
+                run, bits = beside[by_stamp[head].port]
+                newer = table.runs[run][0]
+                assert 0 < newer - head and newer >> bits == head >> bits
             left.remove(head)
             order.append(by_stamp[head])
         else:
