@@ -619,8 +619,9 @@ a sweep of the twelve runs at seeds 1 to 12.
    * - placement before shedding
      - The assertion ``placement_never_delays`` fails in test=late_commit with seeds 4, 7, 11 and
        12, test=back_to_back with seed 10 and test=reset_ahb with seed 8 (case L2 of section 5).
-       It also fails in test=capture_runs with seed 1, and in the crossing-skew runs of
-       test=workload, back_to_back and long_stall with seed 2.
+       It also fails in test=capture_runs with seed 1, in the crossing-skew runs of
+       test=workload, back_to_back and long_stall with seed 2, and in test=falling_timestamps with
+       seeds 5, 8, 14, 15 and 26 of 1 to 30.
 
 7 Review of the takeover pause
 ==============================
@@ -826,3 +827,71 @@ fixed in the RTL, and its test fails on the RTL of the release.
      - ``make crossing-skew``: each synchronizer input bit arrives after its own random delay
        below 0.9 ns, and every pointer view of a port FIFO must be a value that its source held,
        in the twelve sign-off tests
+
+9 Review of falling timestamps
+==============================
+
+The interface specification, section 3.1, promises that a port whose timestamps fall still gets
+every packet delivered once and intact, and counted. The copy engines and the streamer assume that
+the packets of one port win in FIFO order, and the second merge broke that order for such a port.
+The RTL of the second merge, the first merge, the copy engine, the egress streamer, the run
+manager and the prefetcher was read for every use of that order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 45
+
+   * - ID
+     - Case
+     - Severity
+     - Fix and test
+   * - F1
+     - Port 0 commits packet A and then packet B with a lower timestamp. A is placed during a
+       stall and B stays at its FIFO head. B wins as a FIFO head, older than A's run head, and its
+       live entry queues behind A's copy entry. The streamer's live reads then read A's pairs at
+       the release pointer, A's takeover meets the wrong entry, and the egress carries words of
+       another packet, loses a page for good or stops with ``tx_tready`` high.
+     - serious
+     - Each placement carries a 6-bit placement number of its port. A run head competes only as
+       its port's earliest placed packet not yet won, and a FIFO head only while its port has no
+       such packet (specification, section 2.4), so a port's packets win in FIFO order. With
+       rising timestamps no decision changes. The copy engine's assertion ``live_after_placed``
+       checks that no placed packet of the port waits when a FIFO head wins. Test:
+       test=falling_timestamps, which fails on the RTL before the fix at every seed tried.
+   * - F2
+     - Under F1's rule alone, a packet placed below an earlier packet of its port can reach its
+       run's head while that packet waits in another run, and cannot win there. Packets of other
+       ports behind it wait with it while newer packets of ports whose timestamps rise leave
+       (test=falling_timestamps with seed 7: port 2 ahead of an older packet of port 3 in a round
+       in which neither falls).
+     - serious
+     - Such a placement is a fall, and its run takes no later packet until it empties
+       (specification, section 2.3), so a head that cannot win hides no packet of a rising
+       port. Test: test=falling_timestamps with seed 7.
+   * - F3
+     - A candidate left out of the compare could leave no candidate that can win.
+     - none
+     - The earliest placed packet not yet won is the head of its run, since its run's earlier
+       packets were placed before it, and the earliest of its port, so it always competes. The
+       assertion ``run_head_eligible`` checks that one run head competes whenever every open run
+       shows its head.
+   * - F4
+     - The placement numbers wrap, or a count misses a placement or a win at a reset or a drop.
+     - none
+     - A placed packet holds at least one of the 39 unreserved pages until it wins, so at most 39
+       of a port wait and 6 bits never wrap onto one of them (assertion ``sequence_bounded``).
+       Placements are counted at their pop, which comes before the port's next placement
+       (assertion ``sequence_counted``). A core reset clears the counts with the runs. An rx
+       reset or a drop only removes packets that never reached the descriptor heads, so no count
+       changes.
+
+The twelve sign-off runs give the same output line for line before and after the fixes at seeds 1 to
+3, with ``NUM_RUNS`` at 6 and at 12, except test=bursts, whose step-back phase now keeps port 2 in
+arrival order and gives each of its falls a run of its own. With ``NUM_RUNS`` at 12 that phase fails
+before and after, because it expects six runs. test=falling_timestamps fails on the RTL before the
+fixes at seeds 1 to 12 with both settings: a falling port's packets leave out of arrival order, or
+``live_read_on_live_head`` or ``placement_never_delays`` fails. With the one-port order left
+unchecked and the assertions off, the same RTL sends wrong data, reads ``FREE_PAGES`` 8 or 9 after a
+drain and stops the egress at seeds 2, 3 and 6 of 1 to 6. After the fixes the test passes at 25 of
+the seeds 1 to 30 with both settings. The other five fail ``placement_never_delays`` (case L2): the
+head placed had competed for five cycles or more, and its port had no placed packet waiting.

@@ -242,11 +242,13 @@ finer meets this, because a 64-byte packet takes 6.72 ns on a 100G line. Packets
 equal timestamps may leave in either order.
 
 A port whose timestamps fall (a MAC that steps its time counter back) loses the ordering guarantee
-of section 5 for its own packets, against every port, from the first packet whose timestamp is
-lower than the one before it until the block has sent every packet that it had received by then.
-Its packets are still delivered once and intact, and counted. The other ports keep the ordering
-rule among themselves. Each fall can open a run in the spill, and when ``NUM_RUNS`` (6) runs are
-open a packet older than every run's tail waits at its FIFO head until a run empties.
+of section 5 between its own packets and those of every other port, from the first packet whose
+timestamp is lower than the one before it until the block has sent every packet that it had
+received by then. Its packets are still delivered once and intact, in the order in which they
+arrived, and counted. The other ports keep the ordering rule among themselves. Each fall can open
+a run in the spill, and a run whose last packet is older than an earlier packet of its port still
+in the spill takes no later packet until it empties. When ``NUM_RUNS`` (6) runs are open and none
+can take a packet, the packet waits at its FIFO head until a run empties.
 
 3.2 Admission
 -------------
