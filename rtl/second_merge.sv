@@ -112,9 +112,11 @@ module second_merge
   // on the port, and without a next descriptor it stays for one more cycle with the old
   // timestamp, since the head register is empty then. A head popped by a win without a
   // next descriptor leaves the compare at once: a packet of that port still on its way
-  // to the head register may be overtaken, which the ordering distance allows.
+  // to the head register may be overtaken, which the ordering distance allows. A head
+  // whose port has a placed packet not yet won is not loaded (port order, below).
   logic [NUM_PORTS-1:0] cand_fifo_stale;
   logic [NUM_PORTS-1:0] pop_before;
+  logic [NUM_PORTS-1:0] none_waiting_next;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_fifo_cand
     logic                      take_next;
@@ -138,7 +140,8 @@ module second_merge
         cand_fifo_stale[p] <= 1'b0;
         pop_before[p]      <= 1'b0;
       end else begin
-        cand_fifo_valid[p] <= (fifo_valid[p] & ~fifo_pop[p]) | take_next | pop_kept | pop_before[p];
+        cand_fifo_valid[p] <= (((fifo_valid[p] & ~fifo_pop[p]) | take_next) & none_waiting_next[p])
+                            | pop_kept | pop_before[p];
         cand_fifo_stale[p] <= pop_kept | pop_before[p];
         pop_before[p]      <= pop_kept & ~fifo_next_valid[p];
       end
@@ -163,7 +166,9 @@ module second_merge
   // it. A run head therefore competes only as the earliest placed packet of its port not
   // yet won, and a FIFO head only while its port has no such packet. With rising
   // timestamps neither is ever the oldest candidate, so no decision changes. A stale
-  // head still competes, since it stands for its packet on the way into its run.
+  // head still competes, since it stands for its packet on the way into its run. The
+  // FIFO heads' test acts as their candidate registers load, so that only the run
+  // heads' test stands beside the compare.
   logic [NUM_PORTS-1:0][SEQ_BITS-1:0] placed_count;
   logic [NUM_PORTS-1:0][SEQ_BITS-1:0] won_count;
   logic [NUM_PORTS-1:0][SEQ_BITS-1:0] placed_next;
@@ -172,7 +177,6 @@ module second_merge
   logic [NUM_PORTS-1:0]               none_waiting;
   logic [PORT_BITS-1:0]               won_port;
   logic [NUM_RUNS-1:0]                run_eligible;
-  logic [NUM_PORTS-1:0]               fifo_eligible;
 
   assign won_port = winner_desc[DESC_PORT +: PORT_BITS];
 
@@ -181,6 +185,8 @@ module second_merge
     assign placed_pop[p]  = fifo_pop[p] & ~fifo_win_pop[p];
     assign placed_next[p] = placed_count[p] + SEQ_BITS'(placed_pop[p]);
     assign won_next[p]    = won_count[p] + SEQ_BITS'(pop_valid & (won_port == PORT_BITS'(p)));
+
+    assign none_waiting_next[p] = placed_next[p] == won_next[p];
   end
 
   always_ff @(posedge clk) begin
@@ -191,9 +197,7 @@ module second_merge
     end else begin
       placed_count <= placed_next;
       won_count    <= won_next;
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        none_waiting[p] <= placed_next[p] == won_next[p];
-      end
+      none_waiting <= none_waiting_next;
     end
   end
 
@@ -204,8 +208,6 @@ module second_merge
     assign run_eligible[r] = cand_run_desc[r][DESC_SEQ +: SEQ_BITS]
                           == won_count[cand_run_desc[r][DESC_PORT +: PORT_BITS]];
   end
-
-  assign fifo_eligible = none_waiting | cand_fifo_stale;
 
   // ---------------------------------------------------------------------------
   // Final compare: oldest timestamp, ties to the lower index, runs first
@@ -221,7 +223,7 @@ module second_merge
       assign cand_valid[i] = cand_run_valid[i] & run_eligible[i];
       assign cand_ts[i]    = cand_run_desc[i][TS_BITS-1:0];
     end else begin : g_fifo
-      assign cand_valid[i] = cand_fifo_valid[i-NUM_RUNS] & fifo_eligible[i-NUM_RUNS];
+      assign cand_valid[i] = cand_fifo_valid[i-NUM_RUNS];
       assign cand_ts[i]    = cand_fifo_ts[i-NUM_RUNS];
     end
   end
