@@ -322,6 +322,9 @@ module okavango_mb_tb;
   realtime      rx_epoch_start;
   int           extra_drops   [4];
 
+  // Set where the bench finds the falls of each port itself
+  bit           falls_tracked;
+
   task automatic load_case(input string name);
     string path;
     path = {"tests/cases/", name, ".hex"};
@@ -811,7 +814,6 @@ module okavango_mb_tb;
   localparam int MAX_FALLS    = 1024;
   localparam int MAX_DEFERRED = 65536;
 
-  bit          falls_tracked;
   bit          port_sent_any  [4];
   logic [63:0] port_last_ts   [4];
   int          commit_ids     [MAX_RECORDS];
