@@ -1,5 +1,5 @@
 # =============================================================================
-# pre_global_route.tcl : M5 kept clear along the register files' pins
+# pre_global_route.tcl : register file pin columns, clock layers
 # =============================================================================
 
 # The register file's pins stand 0.144 um apart on M4, three M4 tracks each.
@@ -54,3 +54,9 @@ foreach inst [$block getInsts] {
   incr strips
 }
 puts "pre_global_route: $strips M5 strips along register file pins"
+
+# Clock nets on the upper layers
+# The tree's buffers are sized for M5's resistance. Routed on M2 and M3, the
+# trunks took 60 to 70 ps a stage at SS and the latest sinks came within
+# 1 ps of the insertion-delay limit.
+set_routing_layers -clock M5-M7
