@@ -209,6 +209,26 @@ egress-trace:
 	grep -qx PASS $(TRACE_OUT)/verdict || { echo "egress-trace: the run failed, see $(TRACE_OUT)/sim.log"; exit 1; }
 
 # -----------------------------------------------------------------------------
+# Testbench runs outside the sign-off's twelve
+# -----------------------------------------------------------------------------
+
+# Each entry is a name, then the test, the seed and the bench parameters of
+# that run (make bench-extra, or make bench-extra-falling_timestamps_runs12).
+BENCH_EXTRA = falling_timestamps falling_timestamps_runs12
+falling_timestamps.run        = falling_timestamps 1
+falling_timestamps_runs12.run = falling_timestamps 2 NUM_RUNS=12
+BENCH_EXTRA_OUT  ?= $(BUILD)/bench_extra
+BENCH_EXTRA_TB    = tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv tb/okavango_mb_tb.sv
+
+.PHONY: bench-extra $(addprefix bench-extra-,$(BENCH_EXTRA))
+bench-extra: $(addprefix bench-extra-,$(BENCH_EXTRA))
+
+$(addprefix bench-extra-,$(BENCH_EXTRA)): bench-extra-%:
+	$(call run-bench-test,$(RTL_FILES) $(BENCH_EXTRA_TB),$(CELL_MODELS),$(BENCH_EXTRA_OUT)/$*,\
+	  $(word 2,$($*.run)),+test=$(word 1,$($*.run)) +period_ns=0.909,$(wordlist 3,9,$($*.run)))
+	echo "bench-extra: $* passed"
+
+# -----------------------------------------------------------------------------
 # Crossing skew
 # -----------------------------------------------------------------------------
 
@@ -282,7 +302,7 @@ check-flow: $(PLACED)/okavango_mb.def
 # Every step runs, also after a failed one, and the run ends on a count. The
 # bench, with its mutants, runs beside the flow steps in a folder of its own;
 # six jobs beside the flow's eight threads keep the machine's cores busy.
-CI_STEPS       = test reset-sim reset-sim-synth check-flow equivalence early check-floorplan scan-sim-placed
+CI_STEPS       = test reset-sim bench-extra crossing-skew reset-sim-synth check-flow equivalence early check-floorplan scan-sim-placed
 CI_BENCH_JOBS ?= 6
 
 ci:
