@@ -184,16 +184,15 @@ endef
 
 # One testbench run outside the sign-off's twelve. $(1) design and bench
 # files, $(2) cell models, read as libraries, $(3) output folder, $(4) seed,
-# $(5) plusargs, $(6) parameters of the bench as NAME=VALUE. It passes only
-# on exit 0 with the bench's pass line and no fail line, so an elaboration
-# error or a time-out fails.
+# $(5) plusargs. It passes only on exit 0 with the bench's pass line and no
+# fail line, so an elaboration error or a time-out fails.
 define run-bench-test
 	test -n "$(strip $(2))" || { echo "bench-extra: no cell models found"; exit 1; }
 	mkdir -p $(3)
 	printf '%s\n' $(1) > $(3)/sources.f
 	printf -- '-v %s\n' $(2) >> $(3)/sources.f
 	timeout 1200 $(SIMULATE) -f $(3)/sources.f +incdir+tb --top okavango_mb_tb --timescale 1ns/1ps -nospecify \
-	  --threads 1 --build-threads 2 --seed $(4) $(foreach parameter,$(6),-G $(parameter)) $(5) > $(3)/sim.log 2>&1 \
+	  --threads 1 --build-threads 2 --seed $(4) $(5) > $(3)/sim.log 2>&1 \
 	  || { grep -iE 'error|fail' $(3)/sim.log | head -10; echo "bench-extra: $(3) failed, see $(3)/sim.log"; exit 1; }
 	grep -qx 'BENCH PASS' $(3)/sim.log && ! grep -q 'BENCH FAIL' $(3)/sim.log \
 	  || { grep -iE 'error|fail' $(3)/sim.log | head -10; echo "bench-extra: no pass line in $(3)/sim.log"; exit 1; }
