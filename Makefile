@@ -212,11 +212,13 @@ egress-trace:
 # Testbench runs outside the sign-off's twelve
 # -----------------------------------------------------------------------------
 
-# Each entry is a name, then the test, the seed and the bench parameters of
-# that run (make bench-extra, or make bench-extra-falling_timestamps_runs12).
+# Each entry is a name, then the test, the seed and the number of runs. The
+# bench never overrides the design's parameters, so a run with another
+# NUM_RUNS reads a copy of the top with that default
+# (make bench-extra, or make bench-extra-falling_timestamps_runs12).
 BENCH_EXTRA = falling_timestamps falling_timestamps_runs12
-falling_timestamps.run        = falling_timestamps 1
-falling_timestamps_runs12.run = falling_timestamps 2 NUM_RUNS=12
+falling_timestamps.run        = falling_timestamps 1 6
+falling_timestamps_runs12.run = falling_timestamps 2 12
 BENCH_EXTRA_OUT  ?= $(BUILD)/bench_extra
 BENCH_EXTRA_TB    = tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv tb/okavango_mb_tb.sv
 
@@ -224,9 +226,13 @@ BENCH_EXTRA_TB    = tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv
 bench-extra: $(addprefix bench-extra-,$(BENCH_EXTRA))
 
 $(addprefix bench-extra-,$(BENCH_EXTRA)): bench-extra-%:
-	$(call run-bench-test,$(RTL_FILES) $(BENCH_EXTRA_TB),$(CELL_MODELS),$(BENCH_EXTRA_OUT)/$*,\
-	  $(word 2,$($*.run)),+test=$(word 1,$($*.run)) +period_ns=0.909,$(wordlist 3,9,$($*.run)))
-	echo "bench-extra: $* passed"
+	mkdir -p $(BENCH_EXTRA_OUT)/$*
+	sed -E 's/^(  parameter int NUM_RUNS = )[0-9]+$$/\1$(word 3,$($*.run))/' rtl/okavango_mb.sv > $(BENCH_EXTRA_OUT)/$*/okavango_mb.sv
+	grep -qx '  parameter int NUM_RUNS = $(word 3,$($*.run))' $(BENCH_EXTRA_OUT)/$*/okavango_mb.sv \
+	  || { echo "bench-extra: no NUM_RUNS default in rtl/okavango_mb.sv"; exit 1; }
+	$(call run-bench-test,$(filter-out rtl/okavango_mb.sv,$(RTL_FILES)) $(BENCH_EXTRA_OUT)/$*/okavango_mb.sv $(BENCH_EXTRA_TB),\
+	  $(CELL_MODELS),$(BENCH_EXTRA_OUT)/$*,$(word 2,$($*.run)),+test=$(word 1,$($*.run)) +period_ns=0.909)
+	echo "bench-extra: $* passed with NUM_RUNS $(word 3,$($*.run))"
 
 # -----------------------------------------------------------------------------
 # Crossing skew

@@ -2,9 +2,7 @@
 // okavango_mb_tb.sv : self-checking top-level testbench
 // =============================================================================
 
-module okavango_mb_tb #(
-  parameter int NUM_RUNS = 6
-);
+module okavango_mb_tb;
 
   // ===========================================================================
   // Settings
@@ -124,9 +122,7 @@ module okavango_mb_tb #(
   // fall, so assertions stay off until every domain has been through reset
   initial $assertoff;
 
-  okavango_mb #(
-    .NUM_RUNS (NUM_RUNS)
-  ) dut (
+  okavango_mb dut (
     .rx_clk        (rx_clk),
     .rx_rst_n      (rx_rst_n),
     .rx0_tvalid    (rx0_tvalid),
@@ -1579,7 +1575,6 @@ module okavango_mb_tb #(
     core_period = 0.909;
     if ($value$plusargs("period_ns=%f", core_period))
       $display("core_clk period %0.3f ns", core_period);
-    $display("NUM_RUNS %0d", NUM_RUNS);
     core_high = $rtoi(core_period * 500.0) / 1000.0;
     core_low  = core_period - core_high;
     order_distance_ns = ORDER_DISTANCE * core_period;
