@@ -15,6 +15,7 @@ module egress_streamer
   input  logic [DESC_BITS-1:0]                       winner_desc,
   output logic                                       winner_take,
   output logic                                       winner_wanted,
+  output logic                                       winner_soon,
 
   // Copy engines
   output logic [NUM_PORTS-1:0]                       live_read,
@@ -163,6 +164,7 @@ module egress_streamer
 
   // The next packet is chosen only for the last two pairs, so that it is chosen late
   assign winner_wanted = ~cur_valid | (remaining <= 7'd4);
+  assign winner_soon   = ~cur_valid | (remaining <= 7'd6);
 
   // Winner fields
   logic [BYTES_BITS-1:0]      winner_bytes;

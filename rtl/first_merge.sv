@@ -16,6 +16,8 @@ module first_merge
   input  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]     head_bytes,
   input  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS-1:0] head_start,
   input  logic [NUM_PORTS-1:0][7:0]                fifo_level,
+  input  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS:0]   written_pointer,
+  input  logic [NUM_PORTS-1:0][DROP_BITS-1:0]      written_drops,
   output logic [NUM_PORTS-1:0]                     head_pop,
   output logic [NUM_PORTS-1:0]                     head_taken,
 
@@ -31,8 +33,10 @@ module first_merge
   output logic                                     stalled,
   output logic                                     shedding,
 
-  // FIFO heads won by the second merge, popped in this cycle
+  // Second merge and streamer
   input  logic [NUM_PORTS-1:0]                     fifo_win_pop,
+  input  logic [NUM_PORTS-1:0]                     oldest_fifo,
+  input  logic                                     winner_soon,
 
   // Run manager
   input  logic [NUM_RUNS-1:0]                      run_open,
@@ -136,8 +140,9 @@ module first_merge
   // ---------------------------------------------------------------------------
 
   // A cycle is pressed when the egress refuses, or accepts a beat while some port
-  // holds more than SHED_MARK beats, or some port is urgent. The terms are taken from registers, so the
-  // state follows the egress one cycle late.
+  // holds more than SHED_MARK beats, or some port is urgent, and the ports offer more
+  // than the egress carries. The terms are taken from registers, so the state follows
+  // the egress one cycle late.
   logic                 tvalid_q;
   logic [NUM_PORTS-1:0] filling;
   logic                 filling_q;
@@ -163,10 +168,79 @@ module first_merge
     assign filling[p] = fifo_level[p] > 8'(SHED_MARK);
   end
 
+  // Offer against the egress
+  // A leaky bucket adds the ingress beats that the written pointers show and takes off
+  // the two ingress beats of every accepted egress beat, in the cycles with tx_tready
+  // high. A pointer that moves back is a drop, which counts as OFFER_DROP beats,
+  // because a port whose FIFO is full shows its offer only through its drops.
+  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS:0] written_q;
+  logic [NUM_PORTS-1:0][DROP_BITS-1:0]    drops_q;
+  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS:0] arrived;
+  logic [NUM_PORTS-1:0][DROP_BITS-1:0]    dropped;
+  logic [9:0]                             offered;
+  logic [9:0]                             offered_q;
+  logic [10:0]                            offer_sum;
+  logic [7:0]                             offer_count;
+  logic                                   carried_q;
+  logic                                   offer_over;
+
+  always_ff @(posedge clk) begin
+    written_q <= written_pointer;
+    drops_q   <= written_drops;
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_offer
+    logic [FIFO_ADDR_BITS:0] step;
+
+    assign step = written_pointer[p] - written_q[p];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        arrived[p] <= '0;
+        dropped[p] <= '0;
+      end else begin
+        arrived[p] <= step[FIFO_ADDR_BITS] ? '0 : step;
+        dropped[p] <= written_drops[p] - drops_q[p];
+      end
+    end
+  end
+
+  always_comb begin
+    offered = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      offered = offered + 10'(arrived[p]) + 10'(dropped[p]) * 10'(OFFER_DROP);
+    end
+  end
+
+  assign offer_sum = {3'b000, offer_count} + {1'b0, offered_q} - {8'd0, carried_q, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offered_q   <= '0;
+      carried_q   <= 1'b0;
+      offer_count <= '0;
+    end else begin
+      offered_q <= tready_q ? offered : '0;
+      carried_q <= tvalid_q & tready_q;
+      if (offer_sum[10]) begin
+        offer_count <= '0;
+      end else if (offer_sum[9:8] != 2'b00) begin
+        offer_count <= '1;
+      end else begin
+        offer_count <= offer_sum[7:0];
+      end
+    end
+  end
+
+  assign offer_over = offer_count > 8'(OFFER_MARK);
+
   // A stall is not overload, so the count starts again in every stall. Otherwise a
   // long stall starts shedding, and the drain of its backlog, which fills the FIFOs
   // behind older run packets, keeps it on while ports drop with the spill emptying.
-  assign pressed = ~stall_now & (~tready_q | (tvalid_q & filling_q) | over_q);
+  // Shedding goes on without the offer while a port is filling, since a full FIFO
+  // accepts only what the egress takes from it.
+  assign pressed = ~stall_now & (~tready_q | (tvalid_q & filling_q) | over_q)
+                 & (offer_over | (shedding & filling_q));
 
   // A refusal held for SHED_HOLD cycles starts a stall, and the spill takes
   // heads again at once while the FIFOs are still full from the overload
@@ -517,6 +591,13 @@ module first_merge
     end
   end
 
+  // With the egress running, the oldest candidate of the second merge is not placed
+  // while a decision can come within two cycles, because its placement and pop would
+  // hold that decision back. It leaves live instead.
+  logic yield;
+
+  assign yield = |(hold_select & oldest_fifo) & winner_soon & tready_q & ~stalled & ~refusal_held;
+
   // Straight into the prefetch slots while the run has no chain behind them
   logic [NUM_RUNS-1:0] slot_free;
   logic                desc_page_need;
@@ -539,7 +620,7 @@ module first_merge
   assign pages_ok       = desc_page_need ? pages_ok_page : pages_ok_plain;
   assign room_ok        = |(first_page_valid & order_room & hold_select)
                         & (place_direct | (desc_write_room & (~desc_page_need | desc_page_valid)));
-  assign place_valid    = hold_valid & spill_mode & ~cancel & (any_fit | any_free) & pages_ok & room_ok;
+  assign place_valid    = hold_valid & spill_mode & ~cancel & ~yield & (any_fit | any_free) & pages_ok & room_ok;
 
   // A packet placed below its port's bound can reach its run's head while an earlier
   // packet of the port waits, and cannot win there until that one has won. Its run

@@ -396,6 +396,8 @@ module okavango_mb
   logic [NUM_RUNS-1:0]                   cand_run_valid;
   logic                                  winner_take;
   logic                                  winner_wanted;
+  logic                                  winner_soon;
+  logic [NUM_PORTS-1:0]                  oldest_fifo;
   logic                                  winner_valid;
   logic                                  winner_fresh;
   logic                                  winner_fifo;
@@ -436,6 +438,8 @@ module okavango_mb
     .head_start       (head_start),
     .half_done        (half_done),
     .fifo_level       (fifo_level),
+    .written_pointer  (written_pointer),
+    .written_drops    (written_drops),
     .head_pop         (head_pop),
     .head_taken       (head_taken),
     .cfg_watermark    (core_cfg[7:0]),
@@ -446,6 +450,8 @@ module okavango_mb
     .stalled          (stalled),
     .shedding         (shedding),
     .fifo_win_pop     (fifo_win_pop),
+    .oldest_fifo      (oldest_fifo),
+    .winner_soon      (winner_soon),
     .run_open         (run_open),
     .run_tail         (run_tail),
     .run_newer        (run_newer),
@@ -705,7 +711,8 @@ module okavango_mb
     .live_port        (live_port),
     .live_beats       (live_beats),
     .live_start       (live_start),
-    .fifo_win_pop     (fifo_win_pop)
+    .fifo_win_pop     (fifo_win_pop),
+    .oldest_fifo      (oldest_fifo)
   );
 
   egress_streamer u_streamer (
@@ -717,6 +724,7 @@ module okavango_mb
     .winner_desc     (winner_desc),
     .winner_take     (winner_take),
     .winner_wanted   (winner_wanted),
+    .winner_soon     (winner_soon),
     .live_read       (live_read),
     .takeover_req    (takeover_req),
     .takeover_tag    (takeover_tag),

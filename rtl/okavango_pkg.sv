@@ -45,6 +45,10 @@ package okavango_pkg;
   localparam int SHED_QUIET     = 8;
   // An accepted beat counts as pressure only while a port holds more than this
   localparam int SHED_MARK      = 64;
+  // Ingress beats offered beyond the egress before a cycle can count as pressed
+  localparam int OFFER_MARK     = 64;
+  // Beats counted for a drop, the shortest packet's
+  localparam int OFFER_DROP     = 4;
   // Refused cycles in a row that let a shedding first merge place heads again
   localparam int SHED_HOLD      = 2;
 

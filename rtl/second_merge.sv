@@ -58,7 +58,10 @@ module second_merge
   output logic [PORT_BITS-1:0]                     live_port,
   output logic [6:0]                               live_beats,
   output logic [FIFO_ADDR_BITS-1:0]                live_start,
-  output logic [NUM_PORTS-1:0]                     fifo_win_pop
+  output logic [NUM_PORTS-1:0]                     fifo_win_pop,
+
+  // FIFO head that was the oldest candidate in the previous cycle
+  output logic [NUM_PORTS-1:0]                     oldest_fifo
 );
 
   // Timestamp compare as 4-bit slices joined in a tree, because a rippled 64-bit
@@ -345,6 +348,14 @@ module second_merge
         select_fifo_beats = select_fifo_beats | cand_fifo_beats[p];
         select_fifo_start = select_fifo_start | cand_fifo_start[p];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest_fifo <= '0;
+    end else begin
+      oldest_fifo <= win[NUM_CANDS-1:NUM_RUNS];
     end
   end
 
