@@ -764,9 +764,33 @@ def case_falling_timestamps():
     return traffic
 
 
+# Four ports below the egress rate, 64 to 256 B with 6 to 14 idle rx_clk
+# cycles before each packet (about 0.73 of the egress), for stalls of 400 and
+# 600 core cycles; then 36 back-to-back 64 B packets a port for a drain with
+# idle ports
+DRAIN_LOAD_CYCLES = 2600
+DRAIN_IDLE_COUNT = 36
+
+
+def case_stall_drain():
+    traffic = Traffic("stall_drain", 1111)
+    for phase in (0, 1):
+        for port in range(4):
+            first = True
+            while traffic.clock[port] < DRAIN_LOAD_CYCLES or first:
+                traffic.add(port, traffic.random.randint(64, 256), gap=traffic.random.randint(6, 14),
+                            phase=phase if first else None, flags=MAY_DROP, jitter=traffic.random.randrange(4))
+                first = False
+    for port in range(4):
+        for index in range(DRAIN_IDLE_COUNT):
+            traffic.add(port, 64, phase=2 if index == 0 else None)
+    return traffic
+
+
 CASES = [case_workload, case_order, case_drops, case_back_to_back, case_bursts,
          case_late_commit, case_long_stall, case_reset_rx, case_reset_core, case_reset_ahb,
-         case_reset_min, case_registers, case_capture_runs, case_falling_timestamps]
+         case_reset_min, case_registers, case_capture_runs, case_falling_timestamps,
+         case_stall_drain]
 
 
 def main():

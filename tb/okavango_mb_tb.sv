@@ -1611,6 +1611,7 @@ module okavango_mb_tb;
       "live_stall_mid":  test_live_stall_mid();
       "capture_runs":    test_capture_runs();
       "falling_timestamps": test_falling_timestamps();
+      "stall_drain":     test_stall_drain();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);
