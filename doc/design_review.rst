@@ -895,3 +895,59 @@ unchecked and the assertions off, the same RTL sends wrong data, reads ``FREE_PA
 drain and stops the egress at seeds 2, 3 and 6 of 1 to 6. After the fixes the test passes at 25 of
 the seeds 1 to 30 with both settings. The other five fail ``placement_never_delays`` (case L2): the
 head placed had competed for five cycles or more, and its port had no placed packet waiting.
+
+10 Review of the offer count
+============================
+
+Shedding started in the drain of any stall backlog, because the drain keeps a port above
+``SHED_MARK`` for more than ``SHED_CYCLES`` whatever the load. The first merge now counts a cycle
+as pressed only while the ports offer more than the egress carries (specification, section 4.5.2,
+point 1), and it no longer places the second merge's oldest candidate just before a decision
+(section 2.3). The cases below were worked through the changed RTL with the testbench at seeds 1 to
+12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 20 15
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - O1
+     - (serious) Four ports at 0.73 of the egress, stalls of 400 and 600 cycles: the core sheds in
+       the drain and every port drops while the spill has room.
+     - Pressure only while the offer count exceeds 64 beats. SHEDDING never reads 1 after the
+       stall, but ports still drop 1 to 5 packets with 12 to 20 pages free in the first 300 cycles
+       of the drain, with no shedding, which is case N1's unfound cause.
+     - test=stall_drain (fails at seeds 1 to 12)
+     - partly fixed, open
+   * - O2
+     - (serious) After a stall in continuing overload every FIFO is full, so the written pointers
+       show only what the egress takes, and the count cannot see the offer.
+     - Every drop seen in the crossed drop counts adds 4 beats. With 64 to 1,518 B packets the
+       core starts shedding about 390 cycles after tx_tready rises instead of about 130.
+     - test=workload, mixed window (0.9947 to 0.9998 at seeds 1 to 12, against 0.9973 to 1.0000
+       before)
+     - open, the window stays listed
+   * - O3
+     - (serious) Placements that continue through the drain of a stall in overload make urgent
+       heads win with unfinished copies, so the drain of the whole backlog loses cycles.
+     - None yet.
+     - test=workload, drain window over the whole backlog (0.9867 to 1.0000 at seeds 1 to 12,
+       against 1.0000 at every seed before)
+     - open
+   * - O4
+     - (serious) Case L2: the first merge places the next winner before shedding starts.
+     - The oldest candidate of the previous cycle is not placed while the streamer has at most
+       three reads left.
+     - assertion ``placement_never_delays``: fails at 2 of the 144 sweep runs (test=back_to_back
+       with seed 10, test=late_commit with seed 12), against 6 before
+     - partly fixed, open
+   * - O5
+     - (serious) Case N3: a writer that refuses one cycle in eight keeps the core shedding.
+     - While shedding, a refused cycle counts as pressed only while a port holds more than 64
+       beats or the offer count exceeds 64 beats.
+     - reasoning only
+     - fixed in the RTL, not simulated

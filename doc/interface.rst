@@ -295,10 +295,14 @@ lost outside a core reset, and that during a stall of four ports of back-to-back
 port drops until the spill is full.
 
 With ``WATERMARK`` in the range of section 6.2, a port can drop while the spill still has free
-pages only in continuing overload with ``tx_tready``
-high. The core counts a cycle as pressed when ``tx_tready`` is low, a port holds more than
-``WATERMARK`` beats, or an egress beat leaves while a port holds more than 64 beats, where a port's
-beats include those of the packet still arriving. A cycle of a stall, once ``tx_tready`` has been
+pages only in continuing overload with ``tx_tready`` high. The core measures the offer of the ports against the egress: over the cycles with
+``tx_tready`` high it adds the ingress beats written into the FIFOs, and 4 beats for every packet
+dropped after its first beat was written, and takes off two beats for every egress beat accepted.
+While that count exceeds 64 beats, a cycle is pressed when ``tx_tready`` is low, a port holds more
+than ``WATERMARK`` beats, or an egress beat leaves while a port holds more than 64 beats, where a
+port's beats include those of the packet still arriving. While the core sheds, the last two cases
+and a low ``tx_tready`` count as pressed whenever a port holds more than 64 beats, because a full
+FIFO accepts only what the egress takes from it. A cycle of a stall, once ``tx_tready`` has been
 low for ``STALL_CYCLES`` cycles, is not pressed. After 128 pressed cycles in a row it sheds: it
 moves no packet into the spill while ``tx_tready`` is high, so that the egress keeps one beat a
 cycle, and a full FIFO then drops whole packets as it would without a spill. ``STATUS`` bit 1
