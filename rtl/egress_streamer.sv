@@ -16,6 +16,7 @@ module egress_streamer
   output logic                                       winner_take,
   output logic                                       winner_wanted,
   output logic                                       winner_soon,
+  input  logic                                       copy_first,
 
   // Copy engines
   output logic [NUM_PORTS-1:0]                       live_read,
@@ -158,7 +159,7 @@ module egress_streamer
   // into new pages, which the stream takes up at the stretch's first pair.
   assign live_ahead = (cur_beat < page_until) & (page_until < page_from);
   assign credit    = alive < 3'(MAX_ALIVE);
-  assign issue     = cur_valid & ready_q & credit & ~(cur_live & convert_pending & (convert_port == cur_port));
+  assign issue     = cur_valid & ready_q & credit & ~copy_first & ~(cur_live & convert_pending & (convert_port == cur_port));
 
   assign winner_take = winner_valid & (~cur_valid | (issue & last_pair));
 

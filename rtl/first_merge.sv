@@ -16,8 +16,7 @@ module first_merge
   input  logic [NUM_PORTS-1:0][BYTES_BITS-1:0]     head_bytes,
   input  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS-1:0] head_start,
   input  logic [NUM_PORTS-1:0][7:0]                fifo_level,
-  input  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS:0]   written_pointer,
-  input  logic [NUM_PORTS-1:0][DROP_BITS-1:0]      written_drops,
+  input  logic [NUM_PORTS-1:0][7:0]                written_offered,
   output logic [NUM_PORTS-1:0]                     head_pop,
   output logic [NUM_PORTS-1:0]                     head_taken,
 
@@ -32,6 +31,7 @@ module first_merge
   output logic                                     spill_mode,
   output logic                                     stalled,
   output logic                                     shedding,
+  output logic                                     copy_first,
 
   // Second merge and streamer
   input  logic [NUM_PORTS-1:0]                     fifo_win_pop,
@@ -169,65 +169,71 @@ module first_merge
   end
 
   // Offer against the egress
-  // A leaky bucket adds the ingress beats that the written pointers show and takes off
-  // the two ingress beats of every accepted egress beat, in the cycles with tx_tready
-  // high. A pointer that moves back is a drop, which counts as OFFER_DROP beats,
-  // because a port whose FIFO is full shows its offer only through its drops.
-  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS:0] written_q;
-  logic [NUM_PORTS-1:0][DROP_BITS-1:0]    drops_q;
-  logic [NUM_PORTS-1:0][FIFO_ADDR_BITS:0] arrived;
-  logic [NUM_PORTS-1:0][DROP_BITS-1:0]    dropped;
-  logic [9:0]                             offered;
-  logic [9:0]                             offered_q;
-  logic [10:0]                            offer_sum;
-  logic [7:0]                             offer_count;
-  logic                                   carried_q;
-  logic                                   offer_over;
+  // A leaky bucket adds every beat that arrives at a port, dropped or not, and takes
+  // off the two ingress beats of one egress beat in every cycle, stalls included, so
+  // the offer is known when tx_tready rises. A step above OFFER_STEP follows a reset
+  // of either side and counts as none.
+  logic [NUM_PORTS-1:0][7:0] offered_q;
+  logic [NUM_PORTS-1:0][7:0] arrived;
+  logic [6:0]                offered;
+  logic [6:0]                offered_sum;
+  logic [8:0]                offer_sum;
+  logic [7:0]                offer_count;
+  logic                      offer_over;
 
   always_ff @(posedge clk) begin
-    written_q <= written_pointer;
-    drops_q   <= written_drops;
+    offered_q <= written_offered;
   end
 
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_offer
-    logic [FIFO_ADDR_BITS:0] step;
+  // A port counts as receiving for RECEIVE_CYCLES after a beat arrives. Only such a
+  // port can overflow, so an idle port neither places its urgent heads nor takes
+  // bank slots from the stream.
+  logic [NUM_PORTS-1:0] receiving;
 
-    assign step = written_pointer[p] - written_q[p];
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_offer
+    logic [7:0] step;
+    logic [4:0] receive_left;
+
+    assign step = written_offered[p] - offered_q[p];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        arrived[p] <= '0;
-        dropped[p] <= '0;
+        arrived[p]   <= '0;
+        receive_left <= '0;
       end else begin
-        arrived[p] <= step[FIFO_ADDR_BITS] ? '0 : step;
-        dropped[p] <= written_drops[p] - drops_q[p];
+        arrived[p] <= (step > 8'(OFFER_STEP)) ? '0 : step;
+        if (arrived[p] != '0) begin
+          receive_left <= 5'(RECEIVE_CYCLES);
+        end else if (receive_left != '0) begin
+          receive_left <= receive_left - 5'd1;
+        end
       end
     end
+
+    assign receiving[p] = receive_left != '0;
   end
 
   always_comb begin
     offered = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      offered = offered + 10'(arrived[p]) + 10'(dropped[p]) * 10'(OFFER_DROP);
+      offered = offered + 7'(arrived[p]);
     end
   end
 
-  assign offer_sum = {3'b000, offer_count} + {1'b0, offered_q} - {8'd0, carried_q, 1'b0};
+  assign offer_sum = 9'(offer_count) + 9'(offered_sum);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      offered_q   <= '0;
-      carried_q   <= 1'b0;
+      offered_sum <= '0;
       offer_count <= '0;
     end else begin
-      offered_q <= tready_q ? offered : '0;
-      carried_q <= tvalid_q & tready_q;
-      if (offer_sum[10]) begin
+      offered_sum <= offered;
+      if (offer_sum < 9'd2) begin
         offer_count <= '0;
-      end else if (offer_sum[9:8] != 2'b00) begin
+      end else if (offer_sum > 9'd257) begin
         offer_count <= '1;
       end else begin
-        offer_count <= offer_sum[7:0];
+        offer_count <= 8'(offer_sum - 9'd2);
       end
     end
   end
@@ -275,6 +281,27 @@ module first_merge
       end else begin
         shedding <= pressed & (pressed_cycles >= 9'(SHED_CYCLES - 1));
       end
+    end
+  end
+
+  // Copies ahead of the stream
+  // An urgent port that is receiving while the ports offer less than the egress
+  // carries is saved only by its whole copies, which lose their bank slots to the
+  // stream. The streamer then leaves one cycle in three to the copy engines.
+  logic [NUM_PORTS-1:0] filling_up;
+  logic [1:0]           copy_turn;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_filling_up
+    assign filling_up[p] = urgent[p] & receiving[p];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_turn  <= '0;
+      copy_first <= 1'b0;
+    end else begin
+      copy_turn  <= (copy_turn == 2'd2) ? 2'd0 : copy_turn + 2'd1;
+      copy_first <= tready_q & ~stall_now & ~offer_over & ~shedding & (|filling_up) & (copy_turn == 2'd0);
     end
   end
 
@@ -346,7 +373,7 @@ module first_merge
       seen_beats[p]  <= beats;
       seen_pages[p]  <= 3'(beats[6:4]) + 3'(|beats[3:0]);
       seen_half[p]   <= ~half_gap[FIFO_ADDR_BITS];
-      seen_urgent[p] <= urgent[p];
+      seen_urgent[p] <= urgent[p] & receiving[p];
     end
 
     // Below the newest timestamp that the port has placed since it last had no
@@ -400,9 +427,8 @@ module first_merge
   logic [NUM_PORTS-1:0]     usable;
   logic [NUM_PORTS-1:0]     oldest;
 
-  // A head waits for its half copy, so that it can still leave live if it wins before
-  // its whole copy ends, unless its port is urgent or the egress is stalled. While
-  // shedding, only a held refusal or a stall places heads.
+  // A head is placed only while its port is urgent and receiving, or the egress is
+  // stalled. While shedding, only a held refusal or a stall places heads.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_usable
     assign usable[p]     = spill_mode & seen_valid[p] & (seen_urgent[p] | stalled) & (~shedding | refusal_held | stalled)
                          & ~head_pop[p] & ~pop_last[p] & ~(hold_valid & hold_select[p]);

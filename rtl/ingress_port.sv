@@ -19,6 +19,7 @@ module ingress_port
   // Port FIFO, rx side
   input  logic                  flush,
   output logic                  beat_write,
+  output logic                  beat_offered,
   output logic [BEAT_BITS-1:0]  beat_data,
   output logic                  commit,
   output logic [TS_BITS-1:0]    commit_ts,
@@ -53,6 +54,9 @@ module ingress_port
     beat_last <= s_tlast;
     beat_user <= s_tuser;
   end
+
+  // Every arriving beat, dropped or not
+  assign beat_offered = beat_valid;
 
   // Packet length
   localparam int COUNT_BITS = 7;

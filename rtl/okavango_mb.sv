@@ -104,6 +104,7 @@ module okavango_mb
 
   // rx side of each FIFO
   logic [NUM_PORTS-1:0]              fifo_beat_write;
+  logic [NUM_PORTS-1:0]              fifo_beat_offered;
   logic [NUM_PORTS*BEAT_BITS-1:0]    fifo_beat_data;
   logic [NUM_PORTS-1:0]              fifo_commit;
   logic [NUM_PORTS*TS_BITS-1:0]      fifo_commit_ts;
@@ -141,6 +142,7 @@ module okavango_mb
   logic [NUM_PORTS*8-1:0]                fifo_level;
   logic [NUM_PORTS*(FIFO_ADDR_BITS+1)-1:0] written_pointer;
   logic [NUM_PORTS*DROP_BITS-1:0]        written_drops;
+  logic [NUM_PORTS*8-1:0]                written_offered;
 
   ingress_port u_ingress [NUM_PORTS-1:0] (
     .clk           (rx_clk),
@@ -153,6 +155,7 @@ module okavango_mb
     .s_tuser       (rx_tuser),
     .flush         (fifo_flush),
     .beat_write    (fifo_beat_write),
+    .beat_offered  (fifo_beat_offered),
     .beat_data     (fifo_beat_data),
     .commit        (fifo_commit),
     .commit_ts     (fifo_commit_ts),
@@ -171,6 +174,7 @@ module okavango_mb
     .core_rst      (core_rst),
     .test_mode     (test_mode),
     .beat_write    (fifo_beat_write),
+    .beat_offered  (fifo_beat_offered),
     .beat_wdata    (fifo_beat_data),
     .commit        (fifo_commit),
     .commit_ts     (fifo_commit_ts),
@@ -200,7 +204,8 @@ module okavango_mb
     .release_pointer (release_pointer),
     .level         (fifo_level),
     .written_pointer (written_pointer),
-    .written_drops (written_drops)
+    .written_drops (written_drops),
+    .written_offered (written_offered)
   );
 
   // ---------------------------------------------------------------------------
@@ -318,6 +323,7 @@ module okavango_mb
   logic [FIFO_ADDR_BITS-1:0]             order_start;
   logic                                  stalled;
   logic                                  shedding;
+  logic                                  copy_first;
 
   // Run manager
   logic [NUM_RUNS-1:0]                   run_open;
@@ -438,8 +444,7 @@ module okavango_mb
     .head_start       (head_start),
     .half_done        (half_done),
     .fifo_level       (fifo_level),
-    .written_pointer  (written_pointer),
-    .written_drops    (written_drops),
+    .written_offered  (written_offered),
     .head_pop         (head_pop),
     .head_taken       (head_taken),
     .cfg_watermark    (core_cfg[7:0]),
@@ -449,6 +454,7 @@ module okavango_mb
     .spill_mode       (spill_mode),
     .stalled          (stalled),
     .shedding         (shedding),
+    .copy_first       (copy_first),
     .fifo_win_pop     (fifo_win_pop),
     .oldest_fifo      (oldest_fifo),
     .winner_soon      (winner_soon),
@@ -725,6 +731,7 @@ module okavango_mb
     .winner_take     (winner_take),
     .winner_wanted   (winner_wanted),
     .winner_soon     (winner_soon),
+    .copy_first      (copy_first),
     .live_read       (live_read),
     .takeover_req    (takeover_req),
     .takeover_tag    (takeover_tag),

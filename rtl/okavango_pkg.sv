@@ -47,8 +47,10 @@ package okavango_pkg;
   localparam int SHED_MARK      = 64;
   // Ingress beats offered beyond the egress before a cycle can count as pressed
   localparam int OFFER_MARK     = 64;
-  // Beats counted for a drop, the shortest packet's
-  localparam int OFFER_DROP     = 4;
+  // Largest step of a port's crossed offer count that is taken as arrivals
+  localparam int OFFER_STEP     = 16;
+  // Cycles after its last arriving beat in which a port counts as receiving
+  localparam int RECEIVE_CYCLES = 31;
   // Refused cycles in a row that let a shedding first merge place heads again
   localparam int SHED_HOLD      = 2;
 

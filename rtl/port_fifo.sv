@@ -17,6 +17,7 @@ module port_fifo
   input  logic [TS_BITS-1:0]         commit_ts,
   input  logic [BYTES_BITS-1:0]      commit_bytes,
   input  logic                       rollback,
+  input  logic                       beat_offered,
   output logic [7:0]                 free_beats,
   output logic                       desc_full,
   output logic                       flush,
@@ -43,7 +44,8 @@ module port_fifo
   input  logic [FIFO_ADDR_BITS:0]    release_pointer,
   output logic [7:0]                 level,
   output logic [FIFO_ADDR_BITS:0]    written_pointer,
-  output logic [DROP_BITS-1:0]       written_drops
+  output logic [DROP_BITS-1:0]       written_drops,
+  output logic [7:0]                 written_offered
 );
 
   localparam int DATA_PTR_BITS = FIFO_ADDR_BITS + 1;
@@ -246,6 +248,8 @@ module port_fifo
   logic                     written_acknowledge_rx;
   logic [DATA_PTR_BITS-1:0] launch_written;
   logic [DROP_BITS-1:0]     launch_drops;
+  logic [7:0]               offered_count;
+  logic [7:0]               launch_offered;
   logic                     launch;
 
   sync_bits #(
@@ -257,18 +261,29 @@ module port_fifo
     .q   (written_acknowledge_rx)
   );
 
+  // Offered beats ride along, counted modulo 256
+  always_ff @(posedge rx_clk) begin
+    if (flush) begin
+      offered_count <= '0;
+    end else if (beat_offered) begin
+      offered_count <= offered_count + 8'd1;
+    end
+  end
+
   assign launch = (written_request == written_acknowledge_rx)
-                & ((launch_written != write_pointer) | (launch_drops != drop_count));
+                & ((launch_written != write_pointer) | (launch_drops != drop_count) | (launch_offered != offered_count));
 
   always_ff @(posedge rx_clk) begin
     if (flush) begin
       written_request <= 1'b0;
       launch_written  <= '0;
       launch_drops    <= '0;
+      launch_offered  <= '0;
     end else if (launch) begin
       written_request <= ~written_request;
       launch_written  <= write_pointer;
       launch_drops    <= drop_count;
+      launch_offered  <= offered_count;
     end
   end
 
@@ -525,9 +540,11 @@ module port_fifo
     if (core_rst) begin
       written_pointer <= '0;
       written_drops   <= '0;
+      written_offered <= '0;
     end else if (written_load) begin
       written_pointer <= launch_written;
       written_drops   <= launch_drops;
+      written_offered <= launch_offered;
     end
   end
 
