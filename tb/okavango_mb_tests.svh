@@ -185,6 +185,14 @@
     $display("FIGURE %s %0.4f", figure, cycles > 0 ? real'(beats) / real'(cycles) : 0.0);
   endtask
 
+  function automatic int egress_beats_between(input int from_cycle, input int to_cycle);
+    int beats;
+    beats = 0;
+    for (int c = from_cycle; c <= to_cycle && c < MAX_CYCLES; c++)
+      beats += beat_at_cycle[c];
+    return beats;
+  endfunction
+
   // Egress beats over the cycles with tx_tready high between two cycles,
   // printed as a figure and reported as a miss below one beat a cycle
   task automatic rate_figure(input int from_cycle, input int to_cycle, input string figure, input string what);
@@ -280,9 +288,9 @@
       window_beats += beat_at_cycle[c];
     $display("workload: drain of %0d packets from cycle %0d to %0d, %0d beats", backlog, drain_start, drain_end, window_beats);
     $display("FIGURE egress_beats_per_cycle %0.4f", real'(window_beats) / real'(drain_end - drain_start + 1));
-    // The rate is judged against its goal by sign-off, from the FIGURE line
     if (window_beats != drain_end - drain_start + 1)
-      $display("MISS egress_beats_per_cycle %0.4f, below 1.0000", real'(window_beats) / real'(drain_end - drain_start + 1));
+      fail($sformatf("workload: %0d beats in the %0d cycles of the drain of the backlog, not one a cycle",
+                     window_beats, drain_end - drain_start + 1));
     $display("FIGURE drain_cycles %0d", drain_end - drain_start + 1);
 
     // The ports go on at line rate after the drain, and the window starts in
@@ -928,8 +936,18 @@
     wait_sent(first_y, 2000);
     ready_stop_id = first_y;
     set_ready(READY_UNTIL);
-    wait (ready_mode == READY_LOW || pk_fate[first_y] == FATE_LEFT);
-    stall_start = core_cycle;
+
+    // Drops up to here fall in the fill's stall, and are judged by its rule
+    fork
+      begin
+        wait (ready_mode == READY_LOW || pk_fate[first_y] == FATE_LEFT);
+        stall_start = core_cycle;
+      end
+      begin
+        snapshot();
+        check_drops_with_room(drops_before, RESERVE_PAGES + LARGEST_PAGES, "reserve winners, end of the fill");
+      end
+    join
     if (beats_taken(first_y) != 0)
       fail($sformatf("reserve winners: %0d beats of %s taken before tx_tready fell", beats_taken(first_y), describe(first_y)));
     if (pk_fate[first_x] != FATE_LEFT)
@@ -1632,6 +1650,9 @@
     first = first_ready_cycle(stall_end + 1);
     last  = last_departure_cycle(phase);
     rate_figure(first, last, "idle_drain_egress_beats_per_cycle", "drain of the whole backlog with idle ports");
+    if (egress_beats_between(first, last) != last - first + 1)
+      fail($sformatf("idle drain: %0d beats in the %0d cycles of the drain, not one a cycle",
+                     egress_beats_between(first, last), last - first + 1));
   endtask
 
   task automatic test_stall_drain();
