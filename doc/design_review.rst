@@ -901,10 +901,12 @@ head placed had competed for five cycles or more, and its port had no placed pac
 
 Shedding started in the drain of any stall backlog, because the drain keeps a port above
 ``SHED_MARK`` for more than ``SHED_CYCLES`` whatever the load. The first merge now counts a cycle
-as pressed only while the ports offer more than the egress carries (specification, section 4.5.2,
-point 1), and it no longer places the second merge's oldest candidate just before a decision
-(section 2.3). The cases below were worked through the changed RTL with the testbench at seeds 1 to
-12.
+as pressed only while the ports offer more than the egress carries, by a count of every beat that
+arrives at a port (specification, section 4.5.2, point 1). It places an urgent head only while its
+port is receiving (section 2.3), gives the copies one cycle in three while an urgent port receives
+and the ports offer less than the egress carries (section 4.5.2, point 8), and does not place the
+second merge's oldest candidate just before a decision (section 2.3). The cases below were worked
+through the RTL with the testbench at seeds 1 to 12.
 
 .. list-table::
    :header-rows: 1
@@ -916,34 +918,35 @@ point 1), and it no longer places the second merge's oldest candidate just befor
      - Covered by
      - Status
    * - O1
-     - (serious) Four ports at 0.73 of the egress, stalls of 400 and 600 cycles: the core sheds in
-       the drain and every port drops while the spill has room.
-     - Pressure only while the offer count exceeds 64 beats. SHEDDING never reads 1 after the
-       stall, but ports still drop 1 to 5 packets with 12 to 20 pages free in the first 300 cycles
-       of the drain, with no shedding, which is case N1's unfound cause.
-     - test=stall_drain (fails at seeds 1 to 12)
-     - partly fixed, open
+     - (serious) Four ports at 0.73 of the egress, stalls of 400 and 600 cycles: after the stall
+       the spill is at its reserve and the FIFOs nearly full, every arriving beat must be copied
+       whole, and the copies lose their bank slots to the stream, so the copy queues stay full and
+       ports drop with 12 to 20 pages free.
+     - Pressure only while the count of arriving beats exceeds 64 beats, and the streamer leaves
+       one cycle in three to the copies while an urgent port receives below that count.
+     - test=stall_drain (passes at seeds 1 to 12, fails at every seed on the RTL of a5150c7)
+     - fixed
    * - O2
      - (serious) After a stall in continuing overload every FIFO is full, so the written pointers
-       show only what the egress takes, and the count cannot see the offer.
-     - Every drop seen in the crossed drop counts adds 4 beats. With 64 to 1,518 B packets the
-       core starts shedding about 390 cycles after tx_tready rises instead of about 130.
-     - test=workload, mixed window (0.9947 to 0.9998 at seeds 1 to 12, against 0.9973 to 1.0000
-       before)
+       show only what the egress takes.
+     - The count adds every beat that arrives, dropped or not, in every cycle, stalls included,
+       so it shows the overload when tx_tready rises.
+     - test=workload, mixed window (0.9959 at seeds 3, 6 and 11, against 0.9973 to 1.0000 at
+       a5150c7)
      - open, the window stays listed
    * - O3
-     - (serious) Placements that continue through the drain of a stall in overload make urgent
-       heads win with unfinished copies, so the drain of the whole backlog loses cycles.
-     - None yet.
-     - test=workload, drain window over the whole backlog (0.9867 to 1.0000 at seeds 1 to 12,
-       against 1.0000 at every seed before)
-     - open
+     - (serious) Urgent heads placed in the drain of a backlog win with unfinished copies, so the
+       drain loses cycles, also with idle ports.
+     - An urgent head is placed only while a beat has arrived at its port within 31 cycles.
+     - test=workload drain over the whole backlog and test=stall_drain idle drain (1.0000 at
+       seeds 1 to 12; the idle drain fails at every seed on the RTL of a5150c7)
+     - fixed
    * - O4
      - (serious) Case L2: the first merge places the next winner before shedding starts.
      - The oldest candidate of the previous cycle is not placed while the streamer has at most
        three reads left.
-     - assertion ``placement_never_delays``: fails at 2 of the 144 sweep runs (test=back_to_back
-       with seed 10, test=late_commit with seed 12), against 6 before
+     - assertion ``placement_never_delays`` (fails at test=back_to_back with seed 10); 64-byte
+       window 0.9998 at seeds 3, 4 and 12
      - partly fixed, open
    * - O5
      - (serious) Case N3: a writer that refuses one cycle in eight keeps the core shedding.
@@ -951,3 +954,11 @@ point 1), and it no longer places the second merge's oldest candidate just befor
        beats or the offer count exceeds 64 beats.
      - reasoning only
      - fixed in the RTL, not simulated
+   * - O6
+     - (minor) The cycles given to the copies slow the drain below the rate, to two beats in three
+       cycles, less than the ports offer, so the FIFOs stay urgent longer.
+     - None. Ports drop only with the spill at its reserve: 4 to 12 packets a port after the
+       400-cycle stall of test=stall_drain, against 2 to 5 at a5150c7, where they dropped with
+       room.
+     - test=stall_drain
+     - accepted

@@ -295,10 +295,11 @@ lost outside a core reset, and that during a stall of four ports of back-to-back
 port drops until the spill is full.
 
 With ``WATERMARK`` in the range of section 6.2, a port can drop while the spill still has free
-pages only in continuing overload with ``tx_tready`` high. The core measures the offer of the ports against the egress: over the cycles with
-``tx_tready`` high it adds the ingress beats written into the FIFOs, and 4 beats for every packet
-dropped after its first beat was written, and takes off two beats for every egress beat accepted.
-While that count exceeds 64 beats, a cycle is pressed when ``tx_tready`` is low, a port holds more
+pages only in continuing overload with ``tx_tready`` high. The core measures the offer of the ports against the egress: in every cycle, ``tx_tready``
+high or low, it adds every beat that arrived at a port, dropped or not, and takes off two, the
+ingress beats of one egress beat, with the count held between 0 and 255. The count therefore rises
+only while the ports offer more than the egress carries at one beat a cycle. While that count
+exceeds 64 beats, a cycle is pressed when ``tx_tready`` is low, a port holds more
 than ``WATERMARK`` beats, or an egress beat leaves while a port holds more than 64 beats, where a
 port's beats include those of the packet still arriving. While the core sheds, the last two cases
 and a low ``tx_tready`` count as pressed whenever a port holds more than 64 beats, because a full
@@ -315,6 +316,12 @@ starts while the core sheds, every FIFO may be full, and a port may still drop t
 start before the first packets moved into the spill release room. By the latencies of the
 Okavango-MB specification, sections 2.3 and 6, that is about 20 core cycles after ``tx_tready``
 falls.
+
+While ``tx_tready`` is high and the count is at most 64, the core moves a packet into the spill
+only for a port above ``WATERMARK`` at which a beat has arrived within the last 31 cycles, and while
+such a port exists the egress gives one cycle in three to the copies into the spill. In the drain
+of a stall backlog at a load below the egress rate the egress then carries at most two beats in
+three cycles, and a port drops only once the spill is at its placement reserve of 8 pages.
 
 3.3 Counting
 ------------
@@ -392,7 +399,9 @@ back-to-back 64-byte packets leave without a gap. The following cases leave slow
   was therefore copied into the spill, at the copy rate;
 - the live part of a packet that was moved into the spill and won before its copy ended, at about
   one beat every second cycle where its half copy is missing;
-- a packet whose half copy made while it arrived was discarded by a drop on its port.
+- a packet whose half copy made while it arrived was discarded by a drop on its port;
+- the drain of a backlog while a port above ``WATERMARK`` receives and the ports offer less than the
+  egress carries, at up to two beats in three cycles (section 3.2).
 
 Under continuing overload the second case costs cycles at the start of the overload, before the
 core sheds, and the measured rate then stays just under one beat a cycle (the Okavango-MB
