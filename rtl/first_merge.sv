@@ -243,10 +243,10 @@ module first_merge
   // A stall is not overload, so the count starts again in every stall. Otherwise a
   // long stall starts shedding, and the drain of its backlog, which fills the FIFOs
   // behind older run packets, keeps it on while ports drop with the spill emptying.
-  // Shedding goes on without the offer while a port is filling, since a full FIFO
-  // accepts only what the egress takes from it.
-  assign pressed = ~stall_now & (~tready_q | (tvalid_q & filling_q) | over_q)
-                 & (offer_over | (shedding & filling_q));
+  // An offer above the egress is pressure by itself, also while live departures keep
+  // every FIFO low. Shedding goes on without it while a port is filling, since a full
+  // FIFO accepts only what the egress takes from it.
+  assign pressed = ~stall_now & (offer_over | ((~tready_q | (tvalid_q & filling_q) | over_q) & shedding & filling_q));
 
   // A refusal held for SHED_HOLD cycles starts a stall, and the spill takes
   // heads again at once while the FIFOs are still full from the overload
