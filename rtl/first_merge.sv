@@ -284,27 +284,6 @@ module first_merge
     end
   end
 
-  // Copies ahead of the stream
-  // An urgent port that is receiving while the ports offer less than the egress
-  // carries is saved only by its whole copies, which lose their bank slots to the
-  // stream. The streamer then leaves one cycle in three to the copy engines.
-  logic [NUM_PORTS-1:0] filling_up;
-  logic [1:0]           copy_turn;
-
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_filling_up
-    assign filling_up[p] = urgent[p] & receiving[p];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      copy_turn  <= '0;
-      copy_first <= 1'b0;
-    end else begin
-      copy_turn  <= (copy_turn == 2'd2) ? 2'd0 : copy_turn + 2'd1;
-      copy_first <= tready_q & ~stall_now & ~offer_over & ~shedding & (|filling_up) & (copy_turn == 2'd0);
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Head copies, one cycle behind the port FIFOs
   // ---------------------------------------------------------------------------
@@ -665,6 +644,23 @@ module first_merge
       if (!hold_fall) begin
         fall_bound[hold_port] <= hold_ts;
       end
+    end
+  end
+
+  // Copies ahead of the stream
+  // A pick that has pages but waits for its engine's order queue, while the ports
+  // offer less than the egress carries, is held up by whole copies that lose their
+  // bank slots to the stream. The streamer then leaves every second cycle to the
+  // copy engines.
+  logic copies_behind;
+
+  assign copies_behind = hold_valid & spill_mode & pages_ok & ~|(order_room & hold_select);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_first <= 1'b0;
+    end else begin
+      copy_first <= tready_q & ~stall_now & ~offer_over & ~shedding & copies_behind & ~copy_first;
     end
   end
 
