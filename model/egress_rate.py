@@ -106,6 +106,8 @@ class Policy:
     shed_hold: int = 2                 # shed_low "place" or "neutral": low cycles in a row
     stall_pressed: bool = True         # a cycle of a stall (tx_tready low past STALL_CYCLES) is pressed
     shed_level: str = "fill"           # level that shed_mark is compared with: "fill" or "committed"
+    offer_mark: int = 0                # "pressure": a count of arriving beats, less two a cycle, above this presses
+                                       # by itself and is needed for any other pressure outside shedding (0 off)
 
 
 # Policy sets
@@ -122,7 +124,7 @@ REACH_POLICY = replace(SHED_POLICY, takeover_at="reach", takeover_margin=8, writ
 ROOM_POLICY = replace(BUILT_POLICY, level_from="written", takeover_at="reach", takeover_margin=8,
                       write_order="free", buffer_beats=4)
 LIVE_POLICY = replace(SHED_POLICY, shed_mark=64, shed_cycles=128, convert_when="room", whole_over_half="always",
-                      shed_low="place", shed_hold=2)
+                      shed_low="place", shed_hold=2, offer_mark=64)
 POLICY_SETS = {"plan": PLAN_POLICY, "revised": REVISED_POLICY, "built": BUILT_POLICY, "shed": SHED_POLICY,
                "reach": REACH_POLICY, "room": ROOM_POLICY, "live": LIVE_POLICY}
 DEFAULT_POLICY = BUILT_POLICY
@@ -217,6 +219,7 @@ class Ingress:
         self.commits = 0
         self.dropping = False
         self.drops = []
+        self.offered = 0
 
     def end_cycle(self):
         return (RX_UNITS * self.end_rx + self.phase) // CORE_UNITS
@@ -235,6 +238,7 @@ class Ingress:
         beat = edge - packet.rx_start
         if beat < 0:
             return None
+        self.offered += 1
 
         # Admission beat by beat
         if beat == 0:
@@ -808,6 +812,8 @@ class Core:
         self.quiet = 0
         self.shed_from = []
         self.drop_seen = 0
+        self.offer = 0
+        self.offer_history = deque([0] * COMMIT_VISIBLE)
 
         # Prefetcher
         self.request = None
@@ -1430,6 +1436,13 @@ class Core:
                 pressed = (accepted and filling) or over
             else:
                 pressed = not ready or (accepted and filling) or over
+            if policy.offer_mark:
+                # Arriving beats cross with the written pointer, COMMIT_VISIBLE cycles late
+                self.offer_history.append(sum(ingress.offered for ingress in self.ingress))
+                arrived = self.offer_history[-1] - self.offer_history[-2]
+                self.offer_history.popleft()
+                self.offer = min(255, max(0, self.offer + arrived - 2))
+                pressed = self.offer > policy.offer_mark or (pressed and self.shedding and filling)
             if not policy.stall_pressed and not ready and self.low_count >= STALL_CYCLES:
                 pressed = False
 
