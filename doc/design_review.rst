@@ -903,8 +903,9 @@ Shedding started in the drain of any stall backlog, because the drain keeps a po
 ``SHED_MARK`` for more than ``SHED_CYCLES`` whatever the load. The first merge now counts a cycle
 as pressed only while the ports offer more than the egress carries, by a count of every beat that
 arrives at a port (specification, section 4.5.2, point 1). It places an urgent head only while its
-port is receiving (section 2.3), gives the copies one cycle in three while an urgent port receives
-and the ports offer less than the egress carries (section 4.5.2, point 8), and does not place the
+port is receiving (section 2.3), gives the copies every second cycle while a placement with pages
+waits for them and the ports offer less than the egress carries (section 4.5.2, point 8), and
+counts every cycle with the count above 64 as pressed. It does not place the
 second merge's oldest candidate just before a decision (section 2.3). The cases below were worked
 through the RTL with the testbench at seeds 1 to 12.
 
@@ -923,7 +924,8 @@ through the RTL with the testbench at seeds 1 to 12.
        whole, and the copies lose their bank slots to the stream, so the copy queues stay full and
        ports drop with 12 to 20 pages free.
      - Pressure only while the count of arriving beats exceeds 64 beats, and the streamer leaves
-       one cycle in three to the copies while an urgent port receives below that count.
+       every second cycle to the copies while a placement with pages waits for them below that
+       count.
      - test=stall_drain (passes at seeds 1 to 12, fails at every seed on the RTL of a5150c7)
      - fixed
    * - O2
@@ -931,9 +933,9 @@ through the RTL with the testbench at seeds 1 to 12.
        show only what the egress takes.
      - The count adds every beat that arrives, dropped or not, in every cycle, stalls included,
        so it shows the overload when tx_tready rises.
-     - test=workload, mixed window (0.9959 at seeds 3, 6 and 11, against 0.9973 to 1.0000 at
-       a5150c7)
-     - open, the window stays listed
+     - test=workload, mixed window (0.9996 at seeds 10 and 12, where no packet is committed, and
+       1.0000 at the others, against 0.9973 at a5150c7)
+     - open, 1.0000 in the sign-off's own run
    * - O3
      - (serious) Urgent heads placed in the drain of a backlog win with unfinished copies, so the
        drain loses cycles, also with idle ports.
@@ -945,8 +947,8 @@ through the RTL with the testbench at seeds 1 to 12.
      - (serious) Case L2: the first merge places the next winner before shedding starts.
      - The oldest candidate of the previous cycle is not placed while the streamer has at most
        three reads left.
-     - assertion ``placement_never_delays`` (fails at test=back_to_back with seed 10); 64-byte
-       window 0.9998 at seeds 3, 4 and 12
+     - assertion ``placement_never_delays`` (fails at test=late_commit with seeds 4 and 11, where a
+       head becomes the oldest in the cycle after another decision)
      - partly fixed, open
    * - O5
      - (serious) Case N3: a writer that refuses one cycle in eight keeps the core shedding.
@@ -955,10 +957,10 @@ through the RTL with the testbench at seeds 1 to 12.
      - reasoning only
      - fixed in the RTL, not simulated
    * - O6
-     - (minor) The cycles given to the copies slow the drain below the rate, to two beats in three
-       cycles, less than the ports offer, so the FIFOs stay urgent longer.
-     - None. Ports drop only with the spill at its reserve: 4 to 12 packets a port after the
-       400-cycle stall of test=stall_drain, against 2 to 5 at a5150c7, where they dropped with
-       room.
+     - (minor) A stall that outlasts the spill at this load leaves it at its reserve (one page a
+       packet) and the FIFOs nearly full, so ports still drop in the drain.
+     - None. Ports drop only with the spill at its reserve: 0 to 4 packets a port after the
+       400-cycle stall of test=stall_drain and 7 to 10 after the 600-cycle one, against 2 to 5 and
+       8 to 10 at a5150c7, where some dropped with room.
      - test=stall_drain
      - accepted

@@ -298,11 +298,10 @@ With ``WATERMARK`` in the range of section 6.2, a port can drop while the spill 
 pages only in continuing overload with ``tx_tready`` high. The core measures the offer of the ports against the egress: in every cycle, ``tx_tready``
 high or low, it adds every beat that arrived at a port, dropped or not, and takes off two, the
 ingress beats of one egress beat, with the count held between 0 and 255. The count therefore rises
-only while the ports offer more than the egress carries at one beat a cycle. While that count
-exceeds 64 beats, a cycle is pressed when ``tx_tready`` is low, a port holds more
-than ``WATERMARK`` beats, or an egress beat leaves while a port holds more than 64 beats, where a
-port's beats include those of the packet still arriving. While the core sheds, the last two cases
-and a low ``tx_tready`` count as pressed whenever a port holds more than 64 beats, because a full
+only while the ports offer more than the egress carries at one beat a cycle. A cycle is pressed
+while that count exceeds 64 beats. While the core sheds, a cycle also counts as pressed when a port
+holds more than 64 beats and ``tx_tready`` is low, a port holds more than ``WATERMARK`` beats or an
+egress beat leaves, where a port's beats include those of the packet still arriving, because a full
 FIFO accepts only what the egress takes from it. A cycle of a stall, once ``tx_tready`` has been
 low for ``STALL_CYCLES`` cycles, is not pressed. After 128 pressed cycles in a row it sheds: it
 moves no packet into the spill while ``tx_tready`` is high, so that the egress keeps one beat a
@@ -317,11 +316,11 @@ start before the first packets moved into the spill release room. By the latenci
 Okavango-MB specification, sections 2.3 and 6, that is about 20 core cycles after ``tx_tready``
 falls.
 
-While ``tx_tready`` is high and the count is at most 64, the core moves a packet into the spill
-only for a port above ``WATERMARK`` at which a beat has arrived within the last 31 cycles, and while
-such a port exists the egress gives one cycle in three to the copies into the spill. In the drain
-of a stall backlog at a load below the egress rate the egress then carries at most two beats in
-three cycles, and a port drops only once the spill is at its placement reserve of 8 pages.
+While ``tx_tready`` is high, the core moves a packet into the spill only for a port above
+``WATERMARK`` at which a beat has arrived within the last 31 cycles. While the count is at most 64
+and such a packet has its pages but waits for the copies into the spill, the egress gives every
+second cycle to those copies. In the drain of a stall backlog at a load below the egress rate a
+port then drops only once the spill is at its placement reserve of 8 pages.
 
 3.3 Counting
 ------------
@@ -400,8 +399,8 @@ back-to-back 64-byte packets leave without a gap. The following cases leave slow
 - the live part of a packet that was moved into the spill and won before its copy ended, at about
   one beat every second cycle where its half copy is missing;
 - a packet whose half copy made while it arrived was discarded by a drop on its port;
-- the drain of a backlog while a port above ``WATERMARK`` receives and the ports offer less than the
-  egress carries, at up to two beats in three cycles (section 3.2).
+- the drain of a backlog while the ports offer less than the egress carries and a packet waits for
+  the copies into the spill, down to one beat in two cycles while it waits (section 3.2).
 
 Under continuing overload the second case costs cycles at the start of the overload, before the
 core sheds, and the measured rate then stays just under one beat a cycle (the Okavango-MB
