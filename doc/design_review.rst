@@ -903,8 +903,8 @@ Shedding started in the drain of any stall backlog, because the drain keeps a po
 ``SHED_MARK`` for more than ``SHED_CYCLES`` whatever the load. The first merge now counts a cycle
 as pressed only while the ports offer more than the egress carries, by a count of every beat that
 arrives at a port (specification, section 4.5.2, point 1). It places an urgent head only while its
-port is receiving (section 2.3), gives the copies every second cycle while a placement with pages
-waits for them and the ports offer less than the egress carries (section 4.5.2, point 8), and
+port is receiving (section 2.3), gives the copies every second cycle while a placement waits for
+them and the ports offer less than the egress carries (section 4.5.2, point 8), and
 counts every cycle with the count above 64 as pressed. It does not place the
 second merge's oldest candidate just before a decision (section 2.3). The cases below were worked
 through the RTL with the testbench at seeds 1 to 12.
@@ -924,8 +924,7 @@ through the RTL with the testbench at seeds 1 to 12.
        whole, and the copies lose their bank slots to the stream, so the copy queues stay full and
        ports drop with 12 to 20 pages free.
      - Pressure only while the count of arriving beats exceeds 64 beats, and the streamer leaves
-       every second cycle to the copies while a placement with pages waits for them below that
-       count.
+       every second cycle to the copies while a placement waits for them below that count.
      - test=stall_drain (passes at seeds 1 to 12, fails at every seed on the RTL of a5150c7)
      - fixed
    * - O2

@@ -318,8 +318,8 @@ falls.
 
 While ``tx_tready`` is high, the core moves a packet into the spill only for a port above
 ``WATERMARK`` at which a beat has arrived within the last 31 cycles. While the count is at most 64
-and such a packet has its pages but waits for the copies into the spill, the egress gives every
-second cycle to those copies. In the drain of a stall backlog at a load below the egress rate a
+and such a packet waits for the copies into the spill, the egress gives every second cycle to
+those copies. In the drain of a stall backlog at a load below the egress rate a
 port then drops only once the spill is at its placement reserve of 8 pages.
 
 3.3 Counting

@@ -648,13 +648,12 @@ module first_merge
   end
 
   // Copies ahead of the stream
-  // A pick that has pages but waits for its engine's order queue, while the ports
-  // offer less than the egress carries, is held up by whole copies that lose their
-  // bank slots to the stream. The streamer then leaves every second cycle to the
-  // copy engines.
+  // A pick that waits for its engine's order queue, while the ports offer less than
+  // the egress carries, is held up by whole copies that lose their bank slots to the
+  // stream. The streamer then leaves every second cycle to the copy engines.
   logic copies_behind;
 
-  assign copies_behind = hold_valid & spill_mode & pages_ok & ~|(order_room & hold_select);
+  assign copies_behind = hold_valid & spill_mode & ~|(order_room & hold_select);
 
   always_ff @(posedge clk) begin
     if (rst) begin
