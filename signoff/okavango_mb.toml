@@ -71,7 +71,7 @@ reason = "toggle handshake levels of the configuration and snapshot crossings"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_port_fifo[*].written_request", "u_port_fifo[*].written_acknowledge", "u_port_fifo[*].commit_request", "u_port_fifo[*].commit_acknowledge"]
-reason = "toggle request and acknowledge of each port FIFO's two handshakes, one for the written pointer and drop count and one for the committed pointer, each through its own two-flop synchronizer"
+reason = "toggle request and acknowledge of each port FIFO's two handshakes, one for the written pointer, drop count and arriving-beat count and one for the committed pointer, each through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -96,9 +96,9 @@ reason = "configuration word, held while its request level crosses and loaded on
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_port_fifo[*].launch_written", "u_port_fifo[*].launch_drops", "u_port_fifo[*].launch_committed"]
-to     = ["u_port_fifo[*].written_pointer", "u_port_fifo[*].written_drops", "u_port_fifo[*].committed_pointer"]
-reason = "written pointer and drop count, and the committed pointer, each held from its launch until its acknowledge returns and loaded on its synchronized request toggle"
+from   = ["u_port_fifo[*].launch_written", "u_port_fifo[*].launch_drops", "u_port_fifo[*].launch_offered", "u_port_fifo[*].launch_committed"]
+to     = ["u_port_fifo[*].written_pointer", "u_port_fifo[*].written_drops", "u_port_fifo[*].written_offered", "u_port_fifo[*].committed_pointer"]
+reason = "written pointer, drop count and arriving-beat count, and the committed pointer, each held from its launch until its acknowledge returns and loaded on its synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
