@@ -36,6 +36,7 @@ module first_merge
   // Second merge and streamer
   input  logic [NUM_PORTS-1:0]                     fifo_win_pop,
   input  logic [NUM_PORTS-1:0]                     oldest_fifo,
+  input  logic                                     winner_fresh,
   input  logic                                     winner_soon,
 
   // Run manager
@@ -598,10 +599,34 @@ module first_merge
 
   // With the egress running, the oldest candidate of the second merge is not placed
   // while a decision can come within two cycles, because its placement and pop would
-  // hold that decision back. It leaves live instead.
-  logic yield;
+  // hold that decision back. It leaves live instead. For two cycles after a decision
+  // the registered candidate can still be the packet just won, so the oldest FIFO head
+  // is not placed then either.
+  logic                 yield;
+  logic                 decided_q;
+  logic [NUM_PORTS-1:0] fifo_oldest;
 
-  assign yield = |(hold_select & oldest_fifo) & winner_soon & tready_q & ~stalled & ~refusal_held;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decided_q <= 1'b0;
+    end else begin
+      decided_q <= winner_fresh;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      fifo_oldest[i] = seen_valid[i];
+      for (int j = 0; j < NUM_PORTS; j++) begin
+        if (j != i && seen_valid[j] && !seen_first[i][j]) begin
+          fifo_oldest[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign yield = (|(hold_select & oldest_fifo) | ((winner_fresh | decided_q) & |(hold_select & fifo_oldest)))
+               & winner_soon & tready_q & ~stalled & ~refusal_held;
 
   // Straight into the prefetch slots while the run has no chain behind them
   logic [NUM_RUNS-1:0] slot_free;

@@ -457,6 +457,7 @@ module okavango_mb
     .copy_first       (copy_first),
     .fifo_win_pop     (fifo_win_pop),
     .oldest_fifo      (oldest_fifo),
+    .winner_fresh     (winner_fresh),
     .winner_soon      (winner_soon),
     .run_open         (run_open),
     .run_tail         (run_tail),
