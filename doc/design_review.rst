@@ -945,10 +945,10 @@ through the RTL with the testbench at seeds 1 to 12.
    * - O4
      - (serious) Case L2: the first merge places the next winner before shedding starts.
      - The oldest candidate of the previous cycle is not placed while the streamer has at most
-       three reads left.
-     - assertion ``placement_never_delays`` (fails at test=late_commit with seeds 4 and 11, where a
-       head becomes the oldest in the cycle after another decision)
-     - partly fixed, open
+       three reads left, nor the oldest FIFO head in the two cycles after a decision.
+     - assertion ``placement_never_delays`` (passes in the twelve runs and test=stall_drain at
+       seeds 1 to 12; failed at 6 of those runs at a5150c7)
+     - fixed
    * - O5
      - (serious) Case N3: a writer that refuses one cycle in eight keeps the core shedding.
      - While shedding, a refused cycle counts as pressed only while a port holds more than 64
