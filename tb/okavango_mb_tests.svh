@@ -418,6 +418,7 @@
   // Continuing overload is shed well within SHED_AFTER cycles, and shedding
   // ends once the ports are idle
   localparam int SHED_AFTER = 1000;
+  localparam int SHED_HELD_CYCLES = 150;
 
   task automatic steady_overload_phase(input int phase);
     int start;
@@ -432,6 +433,20 @@
       fail($sformatf("overload of 64 B packets: SHEDDING 0 after %0d cycles of continuing overload", SHED_AFTER));
     wait_ports_idle(phase, 20000);
     traffic_end = core_cycle;
+
+    // The ports stop with full FIFOs, and tx_tready is low in every second
+    // cycle. The offer count falls below OFFER_MARK within about 100 cycles,
+    // but every refused cycle is pressed while a port holds more than 64 beats,
+    // so the core still sheds
+    ready_period = 2;
+    ready_low    = 1;
+    ready_mode   = READY_PERIODIC;
+    core_cycles(SHED_HELD_CYCLES);
+    snapshot(1'b0);
+    if (snap_status[1] !== 1'b1)
+      fail($sformatf("overload of 64 B packets: STATUS %h, SHEDDING 0 %0d cycles after the ports stopped, with every second cycle refused",
+                     snap_status, SHED_HELD_CYCLES));
+    set_ready(1);
     drain(20000);
     snapshot(1'b0);
     if (snap_status[1] !== 1'b0)
