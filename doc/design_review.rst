@@ -959,7 +959,7 @@ through the RTL with the testbench at seeds 1 to 12.
      - (minor) A stall that outlasts the spill at this load leaves it at its reserve (one page a
        packet) and the FIFOs nearly full, so ports still drop in the drain.
      - None. Ports drop only with the spill at its reserve: 0 to 4 packets a port after the
-       400-cycle stall of test=stall_drain and 7 to 10 after the 600-cycle one, against 2 to 5 and
+       400-cycle stall of test=stall_drain and 6 to 11 after the 600-cycle one, against 2 to 5 and
        8 to 10 at a5150c7, where some dropped with room.
      - test=stall_drain
      - accepted
