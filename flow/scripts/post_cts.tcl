@@ -172,8 +172,8 @@ foreach clock [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 1}]]
     # A spill bank's stage is tried on the feed nets up the tree and in each
     # buffer size, since one tree level is as long as the 15 ps window. The
     # wires are estimated again for each feed net. The lowest net that comes
-    # within 10 ps is taken, because the estimate reads the long trunks near
-    # the root too fast (a bank fed from there measured 65 ps early).
+    # within 5 ps is taken, because the estimate misjudges the long trunks
+    # near the root (banks fed from there measured 20 and 65 ps early).
     set stage [hang_sinks $nearest [[input_term $nearest] getNet] [list $iterm] macro_clock_[incr count]]
     set target [expr {$estimated_level - $spill_offset}]
     set best_error 1e30
@@ -186,7 +186,7 @@ foreach clock [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 1}]]
         set error [expr {abs([arrival $iterm] - $target)}]
         if {$error < $best_error} { set best_error $error; set best [list $feed $master] }
       }
-      if {$best_error <= 10.0} { break }
+      if {$best_error <= 5.0} { break }
     }
     lassign $best feed master
     [input_term $stage] disconnect
@@ -329,6 +329,63 @@ foreach entry $prefetch_stages {
 estimate_parasitics -placement
 puts [format "post_cts: %d prefetch clock sinks moved, %d registers at %.1f ps, L0 %.1f ps in the estimate" \
   $moved [llength $prefetch_pins] [mean_arrival $prefetch_pins] [mean_arrival $level_pins]]
+
+# -----------------------------------------------------------------------------
+# Merge registers
+# -----------------------------------------------------------------------------
+
+# The merge registers are scheduled at L0 sink by sink. The builder's tree
+# spreads a group of a thousand registers over 35 ps, so the u_merge2 sinks of
+# a leaf whose mean lies more than 6 ps from L0 move to a copy of that leaf,
+# fed from the leaf's own net for a later arrival or from the nets above it,
+# and sized as the prefetch stages are.
+set merge_masters $prefetch_masters
+set merge_moved 0
+set target [mean_arrival $level_pins]
+foreach leaf [leaf_stages core_clk] {
+  set sinks {}
+  foreach iterm [[output_net $leaf] getITerms] {
+    if {[$iterm isInputSignal] && [string match u_merge2.* [[$iterm getInst] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} { continue }
+  set registers {}
+  foreach sink $sinks { lappend registers {*}[clocked_registers $sink] }
+  if {![llength $registers]} { continue }
+  set before [expr {[mean_arrival $registers] - $target}]
+  if {abs($before) <= 6.0} { continue }
+  set sink_slew_limit [expr {max($slew_limit, [worst_slew $sinks])}]
+
+  set feeds [list [output_net $leaf]]
+  foreach feed [feed_nets $leaf] {
+    if {[driver_inst [[input_term [driver_inst $feed]] getNet]] ne "NULL"} { lappend feeds $feed }
+  }
+  set stage [hang_sinks $leaf [lindex $feeds 0] $sinks merge_clock_[incr count]]
+  set best [list [lindex $feeds 0] [$leaf getMaster]]
+  set best_error 1e30
+  foreach feed $feeds {
+    [input_term $stage] disconnect
+    [input_term $stage] connect $feed
+    estimate_parasitics -placement
+    foreach master $merge_masters {
+      $stage swapMaster $master
+      if {[worst_slew $sinks] > $sink_slew_limit} { continue }
+      set error [expr {abs([mean_arrival $registers] - $target)}]
+      if {$error < $best_error} { set best_error $error; set best [list $feed $master] }
+    }
+    if {$best_error <= 3.0} { break }
+  }
+  lassign $best feed master
+  [input_term $stage] disconnect
+  [input_term $stage] connect $feed
+  $stage swapMaster $master
+  incr merge_moved [llength $sinks]
+  puts [format "post_cts: %d merge clock sinks beside %s, %.1f ps from L0, fed from %s by %s, %.1f ps from L0 in the estimate" \
+    [llength $sinks] [$leaf getName] $before [$feed getName] [$master getName] $best_error]
+}
+estimate_parasitics -placement
+puts [format "post_cts: %d merge clock sinks moved" $merge_moved]
 global_connect
 
 # -----------------------------------------------------------------------------
