@@ -963,3 +963,14 @@ through the RTL with the testbench at seeds 1 to 12.
        8 to 10 at a5150c7, where some dropped with room.
      - test=stall_drain
      - accepted
+   * - O7
+     - (serious) Port 0 at line rate with 1,518 B packets, after a live stall of 72 to 100 cycles:
+       the whole copy of its placed head gets two bank slots in three beside the drain stream,
+       about 0.65 beats a cycle against 0.73 arriving, and a takeover of the unfinished copy
+       leaves the rest unread for 22 cycles, so the FIFO fills and the next packet drops with 24
+       to 35 pages free.
+     - The streamer also leaves every second cycle to the copies while a port above
+       ``WATERMARK`` that is receiving has a whole copy at the head of its order queue and the
+       spill holds at least 16 unreserved pages.
+     - test=live_stall_mid (passes at seeds 1 to 12, fails at every seed on the RTL of 33bccd6)
+     - fixed

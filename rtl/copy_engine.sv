@@ -21,6 +21,7 @@ module copy_engine
   input  logic                       first_page_valid,
   input  logic [PAGE_BITS-1:0]       first_page,
   output logic                       order_room,
+  output logic                       copy_waiting,
 
   // Streamer
   input  logic                       live_read,
@@ -114,6 +115,7 @@ module copy_engine
 
   assign head_copy = entry_valid[0] & ~entry_live[0];
   assign head_live = entry_valid[0] & entry_live[0];
+  assign copy_waiting = head_copy;
   assign head_mid  = head_beat[0];
   assign copy_last = head_left == 7'd1;
   assign live_last = head_left <= 7'd2;

@@ -72,6 +72,7 @@ module first_merge
 
   // Copy engines
   input  logic [NUM_PORTS-1:0]                     order_room,
+  input  logic [NUM_PORTS-1:0]                     copy_waiting,
   output logic [NUM_PORTS-1:0]                     order_valid,
   output logic [6:0]                               order_beats,
   output logic [FIFO_ADDR_BITS-1:0]                order_start
@@ -673,12 +674,21 @@ module first_merge
   end
 
   // Copies ahead of the stream
-  // A pick that waits for its engine's order queue, while the ports offer less than
-  // the egress carries, is held up by whole copies that lose their bank slots to the
-  // stream. The streamer then leaves every second cycle to the copy engines.
+  // While the ports offer less than the egress carries, whole copies lose their bank
+  // slots to the stream and can fall below the line rate of their port. This holds up
+  // a pick that waits for its engine's order queue, and it fills the FIFO of a port
+  // above WATERMARK that is still receiving behind its placed head. The streamer then
+  // leaves every second cycle to the copy engines. The copies of a receiving port
+  // count only while the spill has room, because near the reserve the placements wait
+  // for pages, which only the stream frees.
   logic copies_behind;
+  logic spill_roomy;
 
-  assign copies_behind = hold_valid & spill_mode & ~|(order_room & hold_select);
+  always_ff @(posedge clk) begin
+    spill_roomy <= free_pages >= 7'(PAGE_RESERVE + 8);
+  end
+
+  assign copies_behind = spill_mode & ((hold_valid & ~|(order_room & hold_select)) | (spill_roomy & |(copy_waiting & seen_urgent)));
 
   always_ff @(posedge clk) begin
     if (rst) begin

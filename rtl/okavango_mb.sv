@@ -348,6 +348,7 @@ module okavango_mb
 
   // Copy engines
   logic [NUM_PORTS-1:0]                  order_room;
+  logic [NUM_PORTS-1:0]                  copy_waiting;
   logic [NUM_PORTS-1:0]                  live_order;
   logic [NUM_PORTS*(FIFO_ADDR_BITS+1)-1:0] half_done;
   logic [NUM_PORTS-1:0]                  ans_valid;
@@ -487,6 +488,7 @@ module okavango_mb
     .insert_select    (insert_select),
     .insert_desc      (insert_desc),
     .order_room       (order_room),
+    .copy_waiting     (copy_waiting),
     .order_valid      (order_valid),
     .order_beats      (order_beats),
     .order_start      (order_start)
@@ -516,6 +518,7 @@ module okavango_mb
     .first_page_valid (first_page_valid),
     .first_page       (first_page),
     .order_room       (order_room),
+    .copy_waiting     (copy_waiting),
     .live_read        (live_read),
     .takeover_req     (takeover_req),
     .takeover_tag     (takeover_tag),

@@ -1252,10 +1252,10 @@
     check_counters("live stalls");
   endtask
 
-  // The same live stalls, each MID_LIVE_STALL_CYCLES long. This RTL fails it:
-  // after the first stall port 0 drops the third packet behind W, counted,
-  // although the spill had 32 free pages at the end of the stall. Stalls of
-  // 72 to 100 cycles fail the same way, and 64 or 120 cycles pass.
+  // The same live stalls, each MID_LIVE_STALL_CYCLES long. After stalls of 72
+  // to 100 cycles the whole copy of the second packet behind W falls below
+  // the line rate of port 0, so the port drops the third one unless the
+  // streamer leaves cycles to the copy.
   localparam int MID_LIVE_STALL_CYCLES = 80;
 
   task automatic test_live_stall_mid();
