@@ -294,8 +294,9 @@ It can check that every packet is counted once as section 3.3 states, that no co
 lost outside a core reset, and that during a stall of four ports of back-to-back 64-byte packets no
 port drops until the spill is full.
 
-With ``WATERMARK`` in the range of section 6.2, a port can drop while the spill still has free
-pages only in continuing overload with ``tx_tready`` high. The core measures the offer of the ports against the egress: in every cycle, ``tx_tready``
+With ``WATERMARK`` in the range of section 6.2, a port can drop while the spill has free pages
+above its placement reserve of 8 pages only in continuing overload with ``tx_tready`` high. The
+core measures the offer of the ports against the egress: in every cycle, ``tx_tready``
 high or low, it adds every beat that arrived at a port, dropped or not, and takes off two, the
 ingress beats of one egress beat, with the count held between 0 and 255. The count therefore rises
 only while the ports offer more than the egress carries at one beat a cycle. A cycle is pressed
@@ -310,7 +311,7 @@ cycle, and a full FIFO then drops whole packets as it would without a spill. ``S
 row that are not pressed, and while ``tx_tready`` has been low for two cycles or more. A burst that
 ends before shedding starts is taken without a drop while the FIFOs and the spill have room; the
 Okavango-MB specification, section 4.5, derives its length for a burst of four long packets
-followed by 64-byte packets. In a stall the spill takes every packet until it is full. When a stall
+followed by 64-byte packets. In a stall the spill takes every packet until it reaches its placement reserve. When a stall
 starts while the core sheds, every FIFO may be full, and a port may still drop the packets that
 start before the first packets moved into the spill release room. By the latencies of the
 Okavango-MB specification, sections 2.3 and 6, that is about 20 core cycles after ``tx_tready``
@@ -318,8 +319,8 @@ falls.
 
 While ``tx_tready`` is high, the core moves a packet into the spill only for a port above
 ``WATERMARK`` at which a beat has arrived within the last 31 cycles. While the count is at most 64
-and such a packet waits for the copies into the spill, the egress gives every second cycle to
-those copies. In the drain of a stall backlog at a load below the egress rate a
+and such a packet waits for the copies into the spill, or the whole copy of such a port's placed
+packet waits while 16 or more pages are free, the egress gives every second cycle to the copies. In the drain of a stall backlog at a load below the egress rate a
 port then drops only once the spill is at its placement reserve of 8 pages.
 
 3.3 Counting
