@@ -598,8 +598,9 @@ nothing.
 ==============
 
 Every testbench run passes with the sign-off's seed. The misses below stand in the sign-off's
-list of open items with their figures, are open findings of section 5, or fail at other seeds in
-a sweep of the twelve runs at seeds 1 to 12.
+list of open items with their figures, or fail at other seeds in sweeps of the twelve sign-off
+runs and the four runs of ``make bench-extra`` at seeds 1 to 12 on commit 282dd84, in the
+sign-off's simulator (V) and in the four-state simulator (F).
 
 .. list-table::
    :header-rows: 1
@@ -608,20 +609,19 @@ a sweep of the twelve runs at seeds 1 to 12.
    * - Item
      - Reason
    * - egress rate under continuing overload
-     - The testbench measures 1.0000 with 64 B packets, 0.9971 with the mix after the drain and
-       0.9735 with one fast port, against one beat a cycle. The drain of a stall backlog holds
-       1.0000. The specification, section 4.5.4, gives the causes.
-   * - drop while the spill has room
-     - Cases N1, N3 and N4 of section 5, in the cycle model. In the testbench, test=order fails
-       with seed 9: a stall of about 740 cycles at 0.2 of line rate fills the spill to its
-       placement reserve, and two packets drop while it is there, which the specification allows
-       and the test does not. Change C7 fixed the drops with room of seeds 5 and 9.
+     - The worst figures are 0.9998 with 64 B packets, 0.9988 with the mix after the drain,
+       0.9988 with one fast port and 0.9995 with one refusal in twenty, against one beat a cycle.
+       Only the one-port window misses in the sign-off's own run. The drains hold 1.0000. The
+       specification, section 4.5.4, gives the causes.
+   * - drop at the placement reserve
+     - test=order fails at V 9 and F 11, where a stall of about 670 to 740 cycles at 0.2 of line
+       rate fills the spill to its placement reserve and a packet drops while it is there.
+       test=stall_drain fails at F 3, where the spill sits at its reserve and two snapshots of
+       ``FREE_PAGES`` land on one-cycle peaks of 11 and 10 pages. Both drops are allowed by the
+       reserve rule (specification, section 2.3); the tests are stricter than the specification.
    * - placement before shedding
-     - The assertion ``placement_never_delays`` fails in test=late_commit with seeds 4, 7, 11 and
-       12, test=back_to_back with seed 10 and test=reset_ahb with seed 8 (case L2 of section 5).
-       It also fails in test=capture_runs with seed 1, in the crossing-skew runs of
-       test=workload, back_to_back and long_stall with seed 2, and in test=falling_timestamps with
-       seeds 5, 8, 14, 15 and 26 of 1 to 30.
+     - The assertion ``placement_never_delays`` fails in test=falling_timestamps at V 2 (case L2
+       of section 5). The twelve sign-off runs and test=stall_drain pass it at every seed.
 
 7 Review of the takeover pause
 ==============================
