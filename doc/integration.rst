@@ -129,26 +129,29 @@ capture writer sees no difference between the two, but ``tx_tvalid`` can be low 
 live packet while its half copy is made, as the interface allows.
 
 In continuing overload the block keeps the egress at one beat a cycle and lets the ports drop whole
-packets, counted, although the spill may still have pages. It enters this state after 128 cycles of
-overload and shows it in ``STATUS`` bit ``SHEDDING``, and it leaves it when the overload ends or
-``tx_tready`` falls for two cycles or more. A drop with free pages is therefore expected while
-``SHEDDING`` is set, and in the first cycles of a stall that starts while it is set. Bursts shorter
-than that are moved into the spill. The Okavango-MB interface specification, section 3.2, gives the
-rules.
+packets, counted, although the spill may still have pages. It counts every beat that arrives at a
+port against the two that one egress beat carries, enters this state after 128 cycles in which the
+ports offer more than the egress carries, and shows it in ``STATUS`` bit ``SHEDDING``. It leaves it
+when the overload ends or ``tx_tready`` falls for two cycles or more. A drop with free pages above
+the placement reserve is therefore expected only while ``SHEDDING`` is set, and in the first cycles
+of a stall that starts while it is set. A stall longer than the spill can hold at the offered load
+leaves the spill at its reserve, and ports then drop in the drain until it has room again. The
+Okavango-MB interface specification, section 3.2, gives the rules.
 
-The block is not signed off. In signoff_17 (commit b86a991) the egress carries one beat a cycle
-while a stall backlog drains and under continuing overload of 64 B packets, and 0.9977 beats a cycle
-with the mixed lengths and 0.9928 with one fast port, or 0.9760 counted from the first egress beat
-(testbench, seed 1). The Okavango-MB
-specification, section 4.5, and the design review give the causes.
+The block is not signed off. In signoff_19 (commit 282dd84) the egress carries one beat a cycle
+while a stall backlog drains, under continuing overload of 64 B packets and with the mixed lengths,
+and 0.9988 beats a cycle with one fast port, or 0.9816 counted from the first egress beat
+(testbench, seed 1). At other seeds the 64 B and mixed windows lose up to six cycles (0.9998 and
+0.9988 at worst). The Okavango-MB specification, section 4.5, and the design review give the
+causes.
 
 7 Hand-off
 ==========
 
 The views listed below are built by ``make handoff`` into ``build/handoff`` from the final layout
-and the parasitics of the whole sign-off run signoff_17 (commit b86a991), which ended in SIGNOFF OPEN
-with only two overload goals open. Its layout is that of release 1.2 with a functional ECO of 69
-cells in the egress streamer, and its ports, pins, outline and clock tree are those of release 1.2. ``make handoff`` first checks that the layout, netlist and
+and the parasitics of the whole sign-off run signoff_19 (commit 282dd84), which ended in SIGNOFF OPEN
+with only the one-port overload goal open. Its layout is built from the RTL in one run, with the
+outline and pin sides of release 1.2. ``make handoff`` first checks that the layout, netlist and
 constraints are the files that the sign-off report lists as read.
 
 .. list-table::
@@ -189,8 +192,9 @@ constraints are the files that the sign-off report lists as read.
 
 ``make check-handoff`` times the hand-off netlist flat at SS and FF with the same corner's
 parasitics and constraints, and compares every arc of the timing model within 2 ps and every pin
-capacitance within 1%. On signoff_17 it found 0 misses at both corners, the largest difference
-being 0.54 ps at SS and 0.39 ps at FF. On signoff_16 it found 0 misses at both corners, the
+capacitance within 1%. On signoff_19 it found 0 misses at both corners, the largest
+difference being 0.68 ps at SS and 0.36 ps at FF. On signoff_17 it found 0 misses at both corners, the
+largest difference being 0.54 ps at SS and 0.39 ps at FF. On signoff_16 it found 0 misses at both corners, the
 largest difference being 0.54 ps at SS and 0.39 ps at FF. On signoff_12 it had found one miss at FF, where the model's
 hold check for a falling ``tx_tready`` against ``core_clk`` was 2.7 ps optimistic. The shortest
 path of that port then passed through a full adder from its carry input to its carry output and on
@@ -202,6 +206,5 @@ difference to that port's hold requirement or time the block flat. On signoff_6
 the check found 0 misses at both corners. The macros have typical-only views, so every path through a macro, the block's power and
 its static drop are estimates, and the timing models inherit that for the arcs that reach a macro.
 
-On signoff_17, as on signoff_16, the core_clk port registers arrive at 303.5 ps at SS and 203.9 ps
-at FF (means). The
+On signoff_19 the core_clk port registers arrive at 318.8 ps at SS and 211.4 ps at FF (means). The
 port budgets of section 4 count from these arrivals.

@@ -48,3 +48,10 @@ eco_whole_cone,36d9fb7,functional ECO with the whole cone (slack and electrical)
 eco_substitution_1,uncommitted (before b86a991),functional ECO by substitution (slack),-81.2 (sign-off SS),not taken,+10.2 (sign-off FF),not taken,not run,not taken,not taken,functional_eco.rst
 signoff_17,b86a991,sign-off with the functional ECO,+45.0 (sign-off SS),0,+10.5 (sign-off FF),0,0,17750,101244,functional_eco.rst
 rebuild_17,43deb46 (layout inputs of b86a991),functional ECO; sign-off parasitics only,not run,not run,not run,not taken,not taken,not taken,not taken,clock_schedule_by_sink.rst
+trial_rtl13,6e68591 (RTL of a5150c7),GDS; sign-off slack and electrical,+51.6 (sign-off SS),0,+5.2 (sign-off FF),not taken,not run,not taken,not taken,one_layout.rst
+clock_layers_1,uncommitted (before aa41223),GDS; sign-off slack and electrical,+52.5 (sign-off SS),0,+9.6 (sign-off FF),not taken,not run,not taken,not taken,one_layout.rst
+max_skew_1,uncommitted (aa41223 with a skew bound),GDS; sign-off slack and electrical,+51.5 (sign-off SS),0,+9.6 (sign-off FF),not taken,not run,not taken,not taken,one_layout.rst
+merge_schedule_1,uncommitted (before 33bccd6),GDS; sign-off slack and electrical,+50.0 (sign-off SS),0,+9.9 (sign-off FF),not taken,not run,not taken,not taken,one_layout.rst
+trial_integrated,5cfb546,GDS; sign-off slack and electrical,+53.7 (sign-off SS),0,+9.2 (sign-off FF),not taken,not run,not taken,not taken,one_layout.rst
+signoff_18,33bccd6,sign-off (stopped after nine checks),not run,not run,not run,not taken,not run,not taken,not taken,one_layout.rst
+signoff_19,282dd84,sign-off of the new layout,+50.6 (sign-off SS),0,+9.3 (sign-off FF),0,0,18196,104002,one_layout.rst

@@ -1,8 +1,8 @@
 name,figure,value
 okavango_mb,bench_burst_egress_beats_per_cycle,1
 okavango_mb,bench_busy_burst_drops,0
-okavango_mb,bench_cycles,6296
-okavango_mb,bench_drain_cycles,88
+okavango_mb,bench_cycles,6293
+okavango_mb,bench_drain_cycles,372
 okavango_mb,bench_e2_burst_drops,0
 okavango_mb,bench_e2_burst_egress_beats_per_cycle,1
 okavango_mb,bench_e2_long_burst_drops,78
@@ -11,24 +11,24 @@ okavango_mb,bench_egress_beats_per_cycle,1
 okavango_mb,bench_max_open_runs,4
 okavango_mb,bench_max_refill_cycles,2
 okavango_mb,bench_oldest_long_egress_beats_per_cycle,1
-okavango_mb,bench_overload_refusals_egress_beats_per_cycle,0.9988
-okavango_mb,bench_overload_refusals_from_first_beat_egress_beats_per_cycle,0.9988
+okavango_mb,bench_overload_refusals_egress_beats_per_cycle,1
+okavango_mb,bench_overload_refusals_from_first_beat_egress_beats_per_cycle,1
 okavango_mb,bench_steady_64b_egress_beats_per_cycle,1
 okavango_mb,bench_steady_64b_from_first_beat_egress_beats_per_cycle,1
-okavango_mb,bench_steady_egress_beats_per_cycle,0.9977
-okavango_mb,bench_steady_one_port_egress_beats_per_cycle,0.9928
-okavango_mb,bench_steady_one_port_from_first_beat_egress_beats_per_cycle,0.976
-okavango_mb,bench_steady_one_port_longest_win_run,29
-okavango_mb,cell_area_um2,17743.4
+okavango_mb,bench_steady_egress_beats_per_cycle,1
+okavango_mb,bench_steady_one_port_egress_beats_per_cycle,0.9988
+okavango_mb,bench_steady_one_port_from_first_beat_egress_beats_per_cycle,0.9816
+okavango_mb,bench_steady_one_port_longest_win_run,24
+okavango_mb,cell_area_um2,18196.1
 okavango_mb,core_area_um2,45163
 okavango_mb,die_area_um2,47057.2
-okavango_mb,excepted_endpoints,6406
+okavango_mb,excepted_endpoints,6566
 okavango_mb,exceptions,9
-okavango_mb,hold_slack_ns,0.010505
+okavango_mb,hold_slack_ns,0.00927
 okavango_mb,max_delays_ns,0.9
 okavango_mb,period_ns,0.909
-okavango_mb,power_mw,106.329
-okavango_mb,setup_slack_ns,0.05063
-okavango_mb,synth_cells,84964
-okavango_mb,timed_endpoints,111267
-okavango_mb,wire_length_um,1.07962e+06
+okavango_mb,power_mw,107.381
+okavango_mb,setup_slack_ns,0.050625
+okavango_mb,synth_cells,87906
+okavango_mb,timed_endpoints,113959
+okavango_mb,wire_length_um,1.11241e+06
