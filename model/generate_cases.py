@@ -772,25 +772,43 @@ DRAIN_LOAD_CYCLES = 2600
 DRAIN_IDLE_COUNT = 36
 
 
+def drain_load(traffic, phase, cycles=DRAIN_LOAD_CYCLES):
+    for port in range(4):
+        first = True
+        while traffic.clock[port] < cycles or first:
+            traffic.add(port, traffic.random.randint(64, 256), gap=traffic.random.randint(6, 14),
+                        phase=phase if first else None, flags=MAY_DROP, jitter=traffic.random.randrange(4))
+            first = False
+
+
 def case_stall_drain():
     traffic = Traffic("stall_drain", 1111)
     for phase in (0, 1):
-        for port in range(4):
-            first = True
-            while traffic.clock[port] < DRAIN_LOAD_CYCLES or first:
-                traffic.add(port, traffic.random.randint(64, 256), gap=traffic.random.randint(6, 14),
-                            phase=phase if first else None, flags=MAY_DROP, jitter=traffic.random.randrange(4))
-                first = False
+        drain_load(traffic, phase)
     for port in range(4):
         for index in range(DRAIN_IDLE_COUNT):
             traffic.add(port, 64, phase=2 if index == 0 else None)
     return traffic
 
 
+# The same load for the stalls of 250 to 400 core cycles of test=drain_rate,
+# one phase each, long enough that the ports still send when the backlog of
+# the longest stall has drained
+DRAIN_RATE_PHASES = 4
+DRAIN_RATE_LOAD_CYCLES = 3000
+
+
+def case_drain_rate():
+    traffic = Traffic("drain_rate", 1212)
+    for phase in range(DRAIN_RATE_PHASES):
+        drain_load(traffic, phase, DRAIN_RATE_LOAD_CYCLES)
+    return traffic
+
+
 CASES = [case_workload, case_order, case_drops, case_back_to_back, case_bursts,
          case_late_commit, case_long_stall, case_reset_rx, case_reset_core, case_reset_ahb,
          case_reset_min, case_registers, case_capture_runs, case_falling_timestamps,
-         case_stall_drain]
+         case_stall_drain, case_drain_rate]
 
 
 def main():

@@ -1612,6 +1612,7 @@ module okavango_mb_tb;
       "capture_runs":    test_capture_runs();
       "falling_timestamps": test_falling_timestamps();
       "stall_drain":     test_stall_drain();
+      "drain_rate":      test_drain_rate();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

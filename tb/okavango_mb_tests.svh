@@ -1677,3 +1677,153 @@
     idle_drain_phase(2);
     check_counters("stall drain");
   endtask
+
+  // ===========================================================================
+  // drain_rate: the egress rate and the spill while a stall backlog drains
+  // ===========================================================================
+
+  // Each phase carries the load of test=stall_drain, 0.73 of the egress rate,
+  // with tx_tready high for DRAIN_HIGH_CYCLES, then low for the stall, then
+  // high while the ports go on. From the first cycle after the stall until
+  // the last snapshot that finds spill pages taken, every cycle must carry an
+  // egress beat, and no port may drop in the phase.
+  //
+  // The spill must be empty again soon after an egress of one beat in every
+  // cycle would have brought the backlog down to DRAIN_LOW_BEATS egress
+  // beats. Below that no port holds more than WATERMARK (96) beats, even with
+  // a packet of the load (16 beats at most) still arriving, so nothing more is
+  // placed and the spill holds no more than that backlog. DRAIN_EMPTY_SLACK
+  // covers those beats, the latency of a win and the gap between snapshots.
+  localparam int DRAIN_RATE_STALLS [4] = '{250, 300, 350, 400};
+  localparam int DRAIN_LOW_BEATS       = 40;
+  localparam int DRAIN_EMPTY_SLACK     = 120;
+  localparam int DRAIN_EMPTY_LIMIT     = 4000;
+  localparam int MAX_POLLS             = 1024;
+
+  int commit_beats_at [MAX_CYCLES];
+
+  // Cycles from `first` until an egress of one beat in every cycle with
+  // tx_tready high has brought the backlog of the phase down to
+  // DRAIN_LOW_BEATS, commits included as they reach the core
+  function automatic int ideal_drain_cycles(input int phase, input int phase_start, input int first);
+    int backlog;
+    for (int c = 0; c < MAX_CYCLES; c++)
+      commit_beats_at[c] = 0;
+    backlog = 0;
+    for (int id = 0; id < record_count; id++) begin
+      if (pk_phase[id] != phase || pk_fate[id] != FATE_LEFT)
+        continue;
+      if (pk_commit_cycle[id] + COMMIT_VISIBLE < first)
+        backlog += (pk_length[id] + 31) / 32;
+      else if (pk_commit_cycle[id] + COMMIT_VISIBLE < MAX_CYCLES)
+        commit_beats_at[pk_commit_cycle[id] + COMMIT_VISIBLE] += (pk_length[id] + 31) / 32;
+    end
+    backlog -= egress_beats_between(phase_start, first - 1);
+    for (int c = first; c < MAX_CYCLES; c++) begin
+      backlog += commit_beats_at[c];
+      if (backlog > 0 && ready_at_cycle[c])
+        backlog--;
+      if (backlog <= DRAIN_LOW_BEATS)
+        return c - first + 1;
+    end
+    return MAX_CYCLES;
+  endfunction
+
+  task automatic drain_rate_phase(input int phase, input int stall_cycles);
+    logic [31:0] drops_start [4];
+    int          poll_cycle [MAX_POLLS];
+    int          poll_free [MAX_POLLS];
+    int          polls;
+    int          phase_start;
+    int          stall_start;
+    int          stall_end;
+    int          first;
+    int          last_taken;
+    int          empty_at;
+    int          least_free;
+    int          ideal;
+    int          bound;
+    int          beats;
+    int          cycles;
+    int          first_gap;
+    string       what;
+    what = $sformatf("drain after a stall of %0d cycles", stall_cycles);
+
+    set_ready(READY_HIGH);
+    core_cycles(10);
+    snapshot();
+    if (free_pages() != FREE_PAGES_EMPTY)
+      fail($sformatf("%s: FREE_PAGES %0d before the phase, expected an empty spill", what, free_pages()));
+    for (int p = 0; p < 4; p++)
+      drops_start[p] = snap_drops[p];
+    phase_start = core_cycle;
+    set_phase(phase);
+    core_cycles(DRAIN_HIGH_CYCLES);
+    set_ready(READY_LOW);
+    stall_start = core_cycle;
+    core_cycles(stall_cycles);
+    set_ready(READY_HIGH);
+    stall_end = core_cycle;
+
+    // Snapshots until the ports are idle and the spill is empty. Each is
+    // stamped with its request cycle, which comes before the capture.
+    polls      = 0;
+    empty_at   = -1;
+    least_free = FREE_PAGES_EMPTY;
+    while (polls < MAX_POLLS && core_cycle < stall_end + DRAIN_EMPTY_LIMIT) begin
+      poll_cycle[polls] = core_cycle;
+      snapshot(1'b0);
+      poll_free[polls] = free_pages();
+      if (free_pages() < least_free)
+        least_free = free_pages();
+      polls++;
+      if (free_pages() == FREE_PAGES_EMPTY) begin
+        empty_at = poll_cycle[polls - 1];
+        break;
+      end
+      core_cycles(DRAIN_POLL_CYCLES);
+    end
+    wait_ports_idle(phase, 20000);
+    drain(20000);
+    snapshot();
+    first      = first_ready_cycle(stall_end);
+    last_taken = polls >= 2 ? poll_cycle[polls - 2] : first;
+
+    // Beats from the first drain cycle to the last snapshot with pages taken
+    beats     = 0;
+    cycles    = 0;
+    first_gap = -1;
+    for (int c = first; c <= last_taken; c++) begin
+      if (ready_at_cycle[c]) begin
+        cycles++;
+        beats += beat_at_cycle[c];
+        if (!beat_at_cycle[c] && first_gap < 0)
+          first_gap = c;
+      end
+    end
+    ideal = ideal_drain_cycles(phase, phase_start, first);
+    bound = ideal + DRAIN_EMPTY_SLACK;
+    $display("%s: %0d beats in %0d cycles from cycle %0d, spill empty %0d cycles after tx_tready rose (bound %0d, %0d snapshots), drops %0d %0d %0d %0d, FREE_PAGES %0d at least",
+             what, beats, cycles, first, empty_at < 0 ? -1 : empty_at - first, bound, polls,
+             snap_drops[0] - drops_start[0], snap_drops[1] - drops_start[1], snap_drops[2] - drops_start[2],
+             snap_drops[3] - drops_start[3], least_free);
+    if (beats != cycles)
+      fail($sformatf("%s: %0d cycles with tx_tready high and no egress beat while the spill held pages, the first at core cycle %0d",
+                     what, cycles - beats, first_gap));
+    if (empty_at < 0)
+      fail($sformatf("%s: the spill was not empty %0d cycles after tx_tready rose", what, DRAIN_EMPTY_LIMIT));
+    else if (empty_at - first > bound)
+      fail($sformatf("%s: the spill was empty %0d cycles after tx_tready rose, later than the %0d that the backlog needs",
+                     what, empty_at - first, bound));
+    if (drops_since(drops_start) != 0)
+      fail($sformatf("%s: %0d drops at a load below the egress rate", what, drops_since(drops_start)));
+    if (free_pages() != FREE_PAGES_EMPTY)
+      fail($sformatf("%s: FREE_PAGES %0d after the drain, expected %0d", what, free_pages(), FREE_PAGES_EMPTY));
+  endtask
+
+  task automatic test_drain_rate();
+    load_case("drain_rate");
+    for (int phase = 0; phase < 4; phase++)
+      drain_rate_phase(phase, DRAIN_RATE_STALLS[phase]);
+    check_counters("drain rate");
+  endtask
