@@ -805,10 +805,33 @@ def case_drain_rate():
     return traffic
 
 
+# Ports 0 and 1 back to back, two packets in three of 64 to 300 B and the
+# rest of 700 to 1,536 B, together about 0.73 of the egress. Each of the 31
+# phases of test=live_stall_load holds one stall inside a live long packet.
+LIVE_LOAD_PHASES = 31
+LIVE_LOAD_CYCLES = 600
+
+
+def case_live_stall_load():
+    traffic = Traffic("live_stall_load", 1313)
+    for phase in range(LIVE_LOAD_PHASES):
+        for port in (0, 1):
+            first = True
+            while traffic.clock[port] < LIVE_LOAD_CYCLES or first:
+                if traffic.random.random() < 2 / 3:
+                    length = traffic.random.randint(64, 300)
+                else:
+                    length = traffic.random.randint(700, 1536)
+                traffic.add(port, length, gap=port if first else 0, phase=phase if first else None, flags=MAY_DROP,
+                            jitter=traffic.random.randrange(4))
+                first = False
+    return traffic
+
+
 CASES = [case_workload, case_order, case_drops, case_back_to_back, case_bursts,
          case_late_commit, case_long_stall, case_reset_rx, case_reset_core, case_reset_ahb,
          case_reset_min, case_registers, case_capture_runs, case_falling_timestamps,
-         case_stall_drain, case_drain_rate]
+         case_stall_drain, case_drain_rate, case_live_stall_load]
 
 
 def main():

@@ -1613,6 +1613,7 @@ module okavango_mb_tb;
       "falling_timestamps": test_falling_timestamps();
       "stall_drain":     test_stall_drain();
       "drain_rate":      test_drain_rate();
+      "live_stall_load": test_live_stall_load();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

@@ -1827,3 +1827,97 @@
       drain_rate_phase(phase, DRAIN_RATE_STALLS[phase]);
     check_counters("drain rate");
   endtask
+
+  // ===========================================================================
+  // live_stall_load: stalls inside live long packets at 0.73 load
+  // ===========================================================================
+
+  // Ports 0 and 1 send back to back at 0.73 of the egress, from an empty
+  // block in each phase. The first packet of port 0 of 700 B or more that
+  // starts to leave LIVE_LOAD_LEAD cycles or more into the phase is live, won
+  // from its FIFO, and tx_tready falls for 50 to 140 cycles after its first
+  // beats, then stays high. The ports offer less than the egress carries and
+  // the spill has room, so no port may drop.
+  localparam int LIVE_LOAD_PHASES = 31;
+  localparam int LIVE_LOAD_LONG   = 700;
+  localparam int LIVE_LOAD_LEAD   = 200;
+
+  task automatic test_live_stall_load();
+    logic [31:0] drops_start [4];
+    logic [31:0] drops_before [4];
+    int          episodes;
+    int          phase_start;
+    int          id;
+    int          taken;
+    int          stall_cycles;
+    int          free_before;
+    int          free_after;
+    int          dropped;
+    int          dropping;
+    load_case("live_stall_load");
+    set_ready(READY_HIGH);
+    core_cycles(10);
+    snapshot();
+    for (int p = 0; p < 4; p++)
+      drops_start[p] = snap_drops[p];
+
+    episodes = 0;
+    dropping = 0;
+    for (int phase = 0; phase < LIVE_LOAD_PHASES; phase++) begin
+      snapshot();
+      free_before = free_pages();
+      for (int p = 0; p < 4; p++)
+        drops_before[p] = snap_drops[p];
+      phase_start = core_cycle;
+      set_phase(phase);
+
+      // The first long packet of port 0 to start after the lead
+      id = -1;
+      while (!ports_idle(phase)) begin
+        @(posedge core_clk);
+        if (in_packet && pk_phase[out_id] == phase && pk_port[out_id] == 0 && pk_length[out_id] >= LIVE_LOAD_LONG
+            && pk_first_cycle[out_id] >= phase_start + LIVE_LOAD_LEAD && out_beat >= 2) begin
+          id = out_id;
+          break;
+        end
+      end
+      if (id < 0) begin
+        fail($sformatf("live stall under load %0d: no long packet of port 0 left during the phase", phase));
+        drain(20000);
+        continue;
+      end
+
+      // The stall, then the rest of the phase with tx_tready high
+      taken        = out_beat;
+      stall_cycles = $urandom_range(140, 50);
+      set_ready(READY_LOW);
+      core_cycles(stall_cycles);
+      snapshot(1'b0);
+      free_after = free_pages();
+      set_ready(READY_HIGH);
+      wait_ports_idle(phase, 20000);
+      drain(20000);
+      snapshot();
+      dropped = 0;
+      for (int p = 0; p < 4; p++)
+        dropped += int'(snap_drops[p] - drops_before[p]);
+      $display("live stall under load %0d: %s, tx_tready low for %0d cycles after %0d of %0d beats, FREE_PAGES %0d before the phase and %0d at the end of the stall, drops %0d %0d",
+               phase, describe(id), stall_cycles, taken, (pk_length[id] + 31) / 32, free_before, free_after,
+               snap_drops[0] - drops_before[0], snap_drops[1] - drops_before[1]);
+      if (free_before != FREE_PAGES_EMPTY)
+        fail($sformatf("live stall under load %0d: FREE_PAGES %0d before the phase, expected an empty spill", phase,
+                       free_before));
+      if (dropped != 0 && dropping == 0)
+        fail($sformatf("live stall under load %0d: %0d drops in the phase of the stall inside %s", phase, dropped,
+                       describe(id)));
+      if (dropped != 0)
+        dropping++;
+      episodes++;
+    end
+    $display("live stall under load: %0d stalls, %0d with drops, drops %0d %0d in all", episodes, dropping,
+             snap_drops[0] - drops_start[0], snap_drops[1] - drops_start[1]);
+    if (dropping > 0)
+      fail($sformatf("live stall under load: drops in %0d of %0d phases, %0d in all", dropping, episodes,
+                     drops_since(drops_start)));
+    check_counters("live stalls under load");
+  endtask
