@@ -828,10 +828,40 @@ def case_live_stall_load():
     return traffic
 
 
+# Rounds of 9 packets a port, two in three of 64 B and the rest of 65 to
+# 200 B, back to back in a stall. Each round ranks the ports from newest to
+# oldest at random and offsets their timestamps as in the wide bursts, so
+# that the stall builds four runs, one a port, each a chain of descriptors,
+# and starts each port 0 to 40 rx_clk cycles into the round.
+CHAIN_ROUNDS = 40
+CHAIN_PACKETS = 9
+CHAIN_START = 40
+
+
+def chain_round(traffic, phase):
+    order = list(range(model.NUM_PORTS))
+    traffic.random.shuffle(order)
+    for rank, port in enumerate(order):
+        start = traffic.random.randint(0, CHAIN_START)
+        for index in range(CHAIN_PACKETS):
+            length = 64 if traffic.random.random() < 2 / 3 else traffic.random.randint(65, 200)
+            traffic.add(port, length, gap=start if index == 0 else 0, phase=phase if index == 0 else None,
+                        timestamp=phase_timestamp(phase, WIDE_OFFSETS[rank], start))
+            start = traffic.clock[port]
+
+
+def case_chain_drain(seed=1416):
+    traffic = Traffic("chain_drain", seed)
+    for phase in range(CHAIN_ROUNDS):
+        chain_round(traffic, phase)
+    return traffic
+
+
 CASES = [case_workload, case_order, case_drops, case_back_to_back, case_bursts,
          case_late_commit, case_long_stall, case_reset_rx, case_reset_core, case_reset_ahb,
          case_reset_min, case_registers, case_capture_runs, case_falling_timestamps,
-         case_stall_drain, case_drain_rate, case_live_stall_load]
+         case_stall_drain, case_drain_rate, case_live_stall_load,
+         case_chain_drain]
 
 
 def main():

@@ -1614,6 +1614,7 @@ module okavango_mb_tb;
       "stall_drain":     test_stall_drain();
       "drain_rate":      test_drain_rate();
       "live_stall_load": test_live_stall_load();
+      "chain_drain":     test_chain_drain();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

@@ -1921,3 +1921,47 @@
                      drops_since(drops_start)));
     check_counters("live stalls under load");
   endtask
+
+  // ===========================================================================
+  // chain_drain: drains of four runs of descriptor chains at the reserve
+  // ===========================================================================
+
+  // Each round of 9 packets a port arrives in a stall and builds four runs,
+  // one a port, with the spill at its placement reserve, and tx_tready rises
+  // CHAIN_SETTLE cycles after the last ingress beat with the ports idle. The
+  // whole backlog must leave at one beat a cycle.
+  localparam int CHAIN_ROUNDS = 40;
+  localparam int CHAIN_SETTLE = 300;
+
+  task automatic chain_drain_phase(input int phase);
+    int stall_end;
+    int first;
+    int last;
+    int gap;
+    set_ready(READY_LOW);
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    core_cycles(CHAIN_SETTLE);
+    snapshot(1'b0);
+    stall_end = core_cycle;
+    set_ready(READY_HIGH);
+    drain(20000);
+    first = first_ready_cycle(stall_end + 1);
+    last  = last_departure_cycle(phase);
+    gap   = -1;
+    for (int c = last; c >= first; c--)
+      if (!beat_at_cycle[c])
+        gap = c;
+    $display("chain drain %0d: FREE_PAGES %0d and OPEN_RUNS %0d when tx_tready rises, %0d beats in %0d cycles from cycle %0d",
+             phase, free_pages(), snap_status[7:4], egress_beats_between(first, last), last - first + 1, first);
+    if (gap >= 0)
+      fail($sformatf("chain drain %0d: %0d beats in the %0d cycles from the first drain cycle to the last departure, the first lost at drain cycle %0d",
+                     phase, egress_beats_between(first, last), last - first + 1, gap - first));
+  endtask
+
+  task automatic test_chain_drain();
+    load_case("chain_drain");
+    for (int phase = 0; phase < CHAIN_ROUNDS; phase++)
+      chain_drain_phase(phase);
+    check_counters("chain drains");
+  endtask
