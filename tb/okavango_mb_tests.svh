@@ -1732,10 +1732,8 @@
   task automatic drain_rate_phase(input int phase, input int stall_cycles);
     logic [31:0] drops_start [4];
     int          poll_cycle [MAX_POLLS];
-    int          poll_free [MAX_POLLS];
     int          polls;
     int          phase_start;
-    int          stall_start;
     int          stall_end;
     int          first;
     int          last_taken;
@@ -1760,7 +1758,6 @@
     set_phase(phase);
     core_cycles(DRAIN_HIGH_CYCLES);
     set_ready(READY_LOW);
-    stall_start = core_cycle;
     core_cycles(stall_cycles);
     set_ready(READY_HIGH);
     stall_end = core_cycle;
@@ -1773,7 +1770,6 @@
     while (polls < MAX_POLLS && core_cycle < stall_end + DRAIN_EMPTY_LIMIT) begin
       poll_cycle[polls] = core_cycle;
       snapshot(1'b0);
-      poll_free[polls] = free_pages();
       if (free_pages() < least_free)
         least_free = free_pages();
       polls++;
