@@ -36,6 +36,9 @@ UNORDERED = 2
 PAUSED = 4
 PAUSE_CYCLES = 24
 
+# The testbench reads at most this many lines, the end record included
+MAX_RECORDS = 8192
+
 # Classic IMIX sizes and weights, with a share of uniform lengths
 IMIX = [(64, 7), (594, 4), (1518, 1)]
 
@@ -71,6 +74,7 @@ class Traffic:
         self.clock[port] = start + model.ingress_beat_count(length) + (PAUSE_CYCLES if flags & PAUSED else 0)
 
     def check(self):
+        assert len(self.records) < MAX_RECORDS, "the testbench would read only part of the case"
         last = {}
         seen = set()
         for port, _, length, phase, flags, timestamp, _ in self.records:

@@ -277,6 +277,14 @@ def test_case_records_decode():
         assert port < 4 and 1 <= length < 4096
 
 
+def test_case_longer_than_the_bench_reads_is_refused(tmp_path):
+    traffic = generate_cases.Traffic("long", 1)
+    for _ in range(generate_cases.MAX_RECORDS):
+        traffic.add(0, 64)
+    with pytest.raises(AssertionError):
+        traffic.write(tmp_path)
+
+
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
