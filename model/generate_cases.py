@@ -861,11 +861,36 @@ def case_chain_drain(seed=1416):
     return traffic
 
 
+# Placements beside decisions: short overloads of 64 B packets from idle,
+# then mixed lengths, each phase with its own start offset on every port
+YIELD_SHORT_PHASES = 4
+YIELD_SHORT_CYCLES = 700
+YIELD_MIXED_PHASES = 8
+YIELD_MIXED_CYCLES = 600
+YIELD_OFFSET = 9
+
+
+def case_placement_yield():
+    traffic = Traffic("placement_yield", 1313)
+    for phase in range(YIELD_SHORT_PHASES):
+        for port in range(model.NUM_PORTS):
+            traffic.add(port, 64, gap=traffic.random.randint(0, YIELD_OFFSET), phase=phase, flags=MAY_DROP)
+            while traffic.clock[port] < YIELD_SHORT_CYCLES:
+                traffic.add(port, 64, flags=MAY_DROP)
+    for phase in range(YIELD_SHORT_PHASES, YIELD_SHORT_PHASES + YIELD_MIXED_PHASES):
+        for port in range(model.NUM_PORTS):
+            traffic.add(port, mix_length(traffic.random), gap=traffic.random.randint(0, YIELD_OFFSET), phase=phase,
+                        flags=MAY_DROP)
+            while traffic.clock[port] < YIELD_MIXED_CYCLES:
+                traffic.add(port, mix_length(traffic.random), flags=MAY_DROP)
+    return traffic
+
+
 CASES = [case_workload, case_order, case_drops, case_back_to_back, case_bursts,
          case_late_commit, case_long_stall, case_reset_rx, case_reset_core, case_reset_ahb,
          case_reset_min, case_registers, case_capture_runs, case_falling_timestamps,
          case_stall_drain, case_drain_rate, case_live_stall_load,
-         case_chain_drain]
+         case_chain_drain, case_placement_yield]
 
 
 def main():

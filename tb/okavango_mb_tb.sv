@@ -1615,6 +1615,7 @@ module okavango_mb_tb;
       "drain_rate":      test_drain_rate();
       "live_stall_load": test_live_stall_load();
       "chain_drain":     test_chain_drain();
+      "placement_yield": test_placement_yield();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

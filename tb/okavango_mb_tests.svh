@@ -1961,3 +1961,58 @@
       chain_drain_phase(phase);
     check_counters("chain drains");
   endtask
+
+  // ===========================================================================
+  // placement_yield: placements beside decisions while the egress runs
+  // ===========================================================================
+
+  // The first YIELD_SHORT_PHASES phases are 64 B overloads from idle with one,
+  // two or three refused cycles in every REFUSAL_PERIOD, the rest mixed
+  // lengths. The check is the design's assertion placement_never_delays, so
+  // each phase starts its ports at their own offsets and its refusals at its
+  // own point of the period, to meet many alignments of a placement against
+  // the decisions after a win and after a held refusal.
+  localparam int YIELD_SHORT_PHASES = 4;
+  localparam int YIELD_MIXED_PHASES = 8;
+  localparam int YIELD_STALL_CYCLES = 300;
+
+  task automatic yield_short_phase(input int phase);
+    set_ready(READY_HIGH);
+    while (core_cycle % REFUSAL_PERIOD != (7 * phase) % REFUSAL_PERIOD)
+      @(posedge core_clk);
+    ready_period = REFUSAL_PERIOD;
+    ready_low    = 1 + phase % 3;
+    ready_mode   = READY_PERIODIC;
+    set_phase(phase);
+    $display("placement yield, phase %0d of 64 B packets from core cycle %0d, tx_tready low %0d cycles in %0d", phase,
+             core_cycle, ready_low, REFUSAL_PERIOD);
+    wait_ports_idle(phase, 20000);
+    drain(20000);
+  endtask
+
+  // Bursts of 2 to 8 refused cycles every 30 to 120 cycles, after a stall in
+  // every second phase, so that a drain of the spill meets them too
+  task automatic yield_mixed_phase(input int phase);
+    set_ready(phase % 2 ? READY_LOW : READY_HIGH);
+    set_phase(phase);
+    $display("placement yield, phase %0d of mixed lengths from core cycle %0d", phase, core_cycle);
+    if (phase % 2)
+      core_cycles(YIELD_STALL_CYCLES);
+    while (!ports_idle(phase)) begin
+      ready_mode = READY_HIGH;
+      core_cycles($urandom_range(120, 30));
+      ready_mode = READY_LOW;
+      core_cycles($urandom_range(8, 2));
+    end
+    drain(40000);
+  endtask
+
+  task automatic test_placement_yield();
+    load_case("placement_yield");
+    for (int phase = 0; phase < YIELD_SHORT_PHASES; phase++)
+      yield_short_phase(phase);
+    for (int phase = YIELD_SHORT_PHASES; phase < YIELD_SHORT_PHASES + YIELD_MIXED_PHASES; phase++)
+      yield_mixed_phase(phase);
+    check_counters("placement yield");
+  endtask
+
