@@ -217,7 +217,7 @@ egress-trace:
 # NUM_RUNS reads a copy of the top with that default
 # (make bench-extra, or make bench-extra-falling_timestamps_runs12).
 BENCH_EXTRA = falling_timestamps falling_timestamps_runs12 stall_drain capture_runs live_stall_mid drain_rate live_stall_load chain_drain \
-  placement_yield
+  placement_yield overload_64b
 falling_timestamps.run        = falling_timestamps 1 6
 falling_timestamps_runs12.run = falling_timestamps 2 12
 stall_drain.run               = stall_drain 1 6
@@ -227,6 +227,7 @@ drain_rate.run                = drain_rate 1 6
 live_stall_load.run           = live_stall_load 1 6
 chain_drain.run               = chain_drain 1 6
 placement_yield.run           = placement_yield 1 6
+overload_64b.run              = overload_64b 1 6
 BENCH_EXTRA_OUT  ?= $(BUILD)/bench_extra
 BENCH_EXTRA_TB    = tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv tb/okavango_mb_tb.sv
 

@@ -886,11 +886,26 @@ def case_placement_yield():
     return traffic
 
 
+# Overload windows of 64 B packets from idle, each with its own start offset
+# on every port
+OVERLOAD_WINDOWS = 2
+
+
+def case_overload_64b():
+    traffic = Traffic("overload_64b", 1414)
+    for phase in range(OVERLOAD_WINDOWS):
+        for port in range(model.NUM_PORTS):
+            traffic.add(port, 64, gap=traffic.random.randint(0, YIELD_OFFSET), phase=phase, flags=MAY_DROP)
+            while traffic.clock[port] < OVERLOAD_CYCLES:
+                traffic.add(port, 64, flags=MAY_DROP)
+    return traffic
+
+
 CASES = [case_workload, case_order, case_drops, case_back_to_back, case_bursts,
          case_late_commit, case_long_stall, case_reset_rx, case_reset_core, case_reset_ahb,
          case_reset_min, case_registers, case_capture_runs, case_falling_timestamps,
          case_stall_drain, case_drain_rate, case_live_stall_load,
-         case_chain_drain, case_placement_yield]
+         case_chain_drain, case_placement_yield, case_overload_64b]
 
 
 def main():

@@ -1616,6 +1616,7 @@ module okavango_mb_tb;
       "live_stall_load": test_live_stall_load();
       "chain_drain":     test_chain_drain();
       "placement_yield": test_placement_yield();
+      "overload_64b":    test_overload_64b();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

@@ -2016,3 +2016,44 @@
     check_counters("placement yield");
   endtask
 
+  // ===========================================================================
+  // overload_64b: windows of 64 B overload from idle, each held to one beat a cycle
+  // ===========================================================================
+
+  localparam int OVERLOAD_64B_WINDOWS = 2;
+
+  function automatic int cycles_without_beat(input int from_cycle, input int to_cycle);
+    int lost;
+    lost = 0;
+    for (int c = from_cycle; c <= to_cycle && c < MAX_CYCLES; c++)
+      if (ready_at_cycle[c] && !beat_at_cycle[c])
+        lost++;
+    return lost;
+  endfunction
+
+  // The window is that of the 64 B overload above, but every lost cycle fails
+  task automatic overload_64b_phase(input int phase);
+    int    traffic_end;
+    int    first;
+    int    lost;
+    string what;
+    what = $sformatf("overload of 64 B packets on four ports, window %0d", phase);
+    set_ready(READY_HIGH);
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    traffic_end = core_cycle;
+    drain(20000);
+    first = overload_start_cycle(phase, traffic_end);
+    overload_window(first, traffic_end, "overload_64b_egress_beats_per_cycle", what);
+    lost = cycles_without_beat(first, traffic_end);
+    if (lost > 0)
+      fail($sformatf("%s: %0d cycles with tx_tready high and no egress beat between cycles %0d and %0d", what, lost, first,
+                     traffic_end));
+  endtask
+
+  task automatic test_overload_64b();
+    load_case("overload_64b");
+    for (int phase = 0; phase < OVERLOAD_64B_WINDOWS; phase++)
+      overload_64b_phase(phase);
+    check_counters("overload of 64 B packets");
+  endtask
