@@ -10,6 +10,7 @@ module copy_engine
   input  logic                       test_mode,
   input  logic [PORT_BITS-1:0]       port_id,
   input  logic                       stalled,
+  input  logic                       placing,
 
   // Orders, in FIFO pop order
   input  logic                       place_order,
@@ -24,6 +25,8 @@ module copy_engine
   output logic                       copy_waiting,
 
   // Streamer
+  input  logic                       stream_busy,
+  input  logic                       stream_pair,
   input  logic                       live_read,
   input  logic                       takeover_req,
   input  logic [FIFO_ADDR_BITS-1:0]  takeover_tag,
@@ -69,7 +72,7 @@ module copy_engine
 );
 
   localparam int ORDERS       = 4;
-  localparam int BUFFER_BEATS = 3;
+  localparam int BUFFER_BEATS = 4;
   localparam int PTR_BITS     = FIFO_ADDR_BITS + 1;
   localparam int DONE_BITS    = PAGE_BITS + 1;
 
@@ -99,6 +102,7 @@ module copy_engine
   assign push_beats = live_order ? live_beats : place_beats;
   assign push_start = live_order ? live_start : place_start;
   assign order_room = ~entry_valid[ORDERS-1];
+
 
   // Head state
   logic [PTR_BITS-1:0]       pos;
@@ -351,8 +355,13 @@ module copy_engine
   // goes on, so that the packets left in the FIFO can leave live afterwards.
   logic spill_full;
 
+  // While the port's heads are being placed, its arriving packets are copied whole,
+  // and the banks go to those copies too. A live packet still gets its half copy.
+  logic walk_on;
+
   assign spill_full  = free_pages < 7'(PAGE_RESERVE + 7);
-  assign walk_want   = walk_pair & (~stalled | spill_full);
+  assign walk_on     = (~stalled | spill_full) & (~placing | any_live);
+  assign walk_want   = walk_pair & walk_on;
 
   // The end of a loaded packet counts only loaded reads. An early read needs
   // an unloaded walker, so the visible-descriptor test stays off this path.
@@ -448,16 +457,16 @@ module copy_engine
   // A takeover holds the whole copy for its cycle, so that its answer sees
   // the head between reads.
   logic       inflight;
-  logic [1:0] buffer_count;
+  logic [2:0] buffer_count;
   logic       buffer_room;
   logic       copy_want;
   logic       copy_read;
 
-  assign buffer_room = ({1'b0, buffer_count} + 3'(inflight)) < 3'(BUFFER_BEATS);
+  assign buffer_room = (buffer_count + 3'(inflight)) < 3'(BUFFER_BEATS);
   assign copy_want   = head_copy & ~takeover_req & buffer_room;
   assign copy_read   = ~live_pending & copy_want;
   assign walk_read   = ~live_pending & walk_want & buffer_room & ~copy_want;
-  assign loaded_read = ~live_pending & loaded_pair & (~stalled | spill_full) & buffer_room & ~copy_want;
+  assign loaded_read = ~live_pending & loaded_pair & walk_on & buffer_room & ~copy_want;
 
   assign read_enable  = live_pending | copy_read | walk_read;
   assign read_address = (live_pending | copy_read) ? beat_address : walk_second;
@@ -624,7 +633,7 @@ module copy_engine
   end
 
   // ===========================================================================
-  // Write buffer, three beats with the one in flight
+  // Write buffer, four beats with the one in flight
   // ===========================================================================
 
   // The read in flight and where its beat goes
@@ -666,22 +675,6 @@ module copy_engine
   // Buffer pointers
   logic [1:0] buffer_head;
   logic [1:0] buffer_tail;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      buffer_count <= '0;
-      buffer_head  <= '0;
-      buffer_tail  <= '0;
-    end else begin
-      buffer_count <= buffer_count + 2'(inflight) - 2'(write_grant);
-      if (inflight) begin
-        buffer_tail <= (buffer_tail == 2'(BUFFER_BEATS - 1)) ? 2'd0 : buffer_tail + 2'd1;
-      end
-      if (write_grant) begin
-        buffer_head <= (buffer_head == 2'(BUFFER_BEATS - 1)) ? 2'd0 : buffer_head + 2'd1;
-      end
-    end
-  end
 
   // Buffer entries
   logic [BUFFER_BEATS-1:0][BEAT_BITS-1:0] buffer_data;
@@ -737,32 +730,77 @@ module copy_engine
   // Spill write request
   // ===========================================================================
 
+  // The page beat behind the first may be written ahead of it when the first one's
+  // bank is in the pair that the stream reads, so that a whole copy keeps one write
+  // a cycle beside a full-rate stream. Both must follow on one page without a
+  // crossing, and the fill is reported only once the first beat is written too,
+  // because the run table counts the beats of a page in order.
   logic                 first_store;
   logic                 first_follow;
   logic                 first_cross;
-  logic [7:0]           first_row;
+  logic [1:0]           first_bank;
   logic [PAGE_BITS-1:0] current_page;
+  logic [1:0]           second_entry;
+  logic                 second_written;
+  logic                 write_second;
+  logic [1:0]           write_entry;
 
   assign first_store  = buffer_store[buffer_head];
   assign first_follow = buffer_follow[buffer_head];
   assign first_cross  = buffer_cross[buffer_head];
-  assign first_row    = buffer_row[buffer_head];
+  assign first_bank   = buffer_bank[buffer_head];
+  assign second_entry = (buffer_head == 2'(BUFFER_BEATS - 1)) ? 2'd0 : buffer_head + 2'd1;
 
-  assign write_req    = (buffer_count != '0) & (~first_cross | next_page_valid);
-  assign write_bank   = buffer_bank[buffer_head];
-  assign write_row    = first_follow ? {current_page, first_row[1:0]} : first_row;
-  assign write_data   = buffer_data[buffer_head];
+  assign write_second = (buffer_count >= 3'd2) & ~second_written & ~first_store & first_follow & ~first_cross
+                      & ~buffer_store[second_entry] & buffer_follow[second_entry] & ~buffer_cross[second_entry]
+                      & stream_busy & (first_bank[1] == stream_pair) & (buffer_bank[second_entry][1] != stream_pair);
+  assign write_entry  = write_second ? second_entry : buffer_head;
 
-  assign write_done   = write_grant & ~first_store;
-  assign write_page   = write_row[7:2];
-  assign write_offset = {write_row[1:0], write_bank};
-  assign page_cross   = write_grant & first_cross;
+  assign write_req    = (buffer_count != '0) & (write_second | ~first_cross | next_page_valid);
+  assign write_bank   = buffer_bank[write_entry];
+  assign write_row    = buffer_follow[write_entry] ? {current_page, buffer_row[write_entry][1:0]} : buffer_row[write_entry];
+  assign write_data   = buffer_data[write_entry];
+
+  // A first beat written after its second reports both
+  logic first_granted;
+
+  assign first_granted = write_grant & ~write_second;
+  assign write_done    = first_granted & ~first_store;
+  assign write_page    = write_row[7:2];
+  assign write_offset  = {write_row[1:0], write_bank} + 4'(second_written);
+  assign page_cross    = first_granted & first_cross;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_written <= 1'b0;
+    end else begin
+      second_written <= (second_written | (write_grant & write_second)) & ~first_granted;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       current_page <= '0;
-    end else if (write_grant && !first_store) begin
+    end else if (first_granted && !first_store) begin
       current_page <= first_cross ? next_page : write_row[7:2];
+    end
+  end
+
+  // Buffer pointers, two steps when a first beat is written after its second
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_count <= '0;
+      buffer_head  <= '0;
+      buffer_tail  <= '0;
+    end else begin
+      buffer_count <= buffer_count + 3'(inflight) - (first_granted ? 3'd1 + 3'(second_written) : 3'd0);
+      if (inflight) begin
+        buffer_tail <= (buffer_tail == 2'(BUFFER_BEATS - 1)) ? 2'd0 : buffer_tail + 2'd1;
+      end
+      if (first_granted) begin
+        buffer_head <= second_written ? ((second_entry == 2'(BUFFER_BEATS - 1)) ? 2'd0 : second_entry + 2'd1)
+                                      : second_entry;
+      end
     end
   end
 
@@ -772,7 +810,7 @@ module copy_engine
   // far enough behind to wrap. half_done stops at walk_end, since a packet
   // whose descriptor is not loaded has no half copy yet. The grant of an
   // early copy of such a packet still shows that every older write is done.
-  logic [1:0]          store_count;
+  logic [2:0]          store_count;
   logic [PTR_BITS-1:0] granted_half;
   logic                granted_loaded;
 
@@ -783,7 +821,7 @@ module copy_engine
     if (rst) begin
       store_count <= '0;
     end else begin
-      store_count <= store_count + 2'(walk_read) - 2'(write_grant & first_store);
+      store_count <= store_count + 3'(walk_read) - 3'(write_grant & first_store);
     end
   end
 

@@ -15,8 +15,6 @@ module egress_streamer
   input  logic [DESC_BITS-1:0]                       winner_desc,
   output logic                                       winner_take,
   output logic                                       winner_wanted,
-  output logic                                       winner_soon,
-  input  logic                                       copy_first,
 
   // Copy engines
   output logic [NUM_PORTS-1:0]                       live_read,
@@ -24,6 +22,7 @@ module egress_streamer
   output logic [FIFO_ADDR_BITS-1:0]                  takeover_tag,
   output logic [NUM_PORTS-1:0]                       convert_req,
   input  logic                                       stalled,
+  input  logic                                       copy_first,
   input  logic                                       shedding,
   input  logic [NUM_PORTS-1:0][7:0]                  fifo_level,
   input  logic [NUM_PORTS-1:0]                       ans_valid,
@@ -39,6 +38,9 @@ module egress_streamer
   // Spill reads: a page pair, or one store beat
   output logic                                       stream_req,
   output logic                                       stream_pair,
+  output logic                                       stream_busy,
+  output logic [6:0]                                 stream_left,
+  output logic [NUM_PORTS-1:0]                       stream_port,
   output logic                                       stream_single,
   output logic [7:0]                                 stream_row,
   output logic                                       store_req,
@@ -165,7 +167,6 @@ module egress_streamer
 
   // The next packet is chosen only for the last two pairs, so that it is chosen late
   assign winner_wanted = ~cur_valid | (remaining <= 7'd4);
-  assign winner_soon   = ~cur_valid | (remaining <= 7'd6);
 
   // Winner fields
   logic [BYTES_BITS-1:0]      winner_bytes;
@@ -319,6 +320,7 @@ module egress_streamer
   logic [4:0]                 needed_stay;
   logic [4:0]                 needed_next;
   logic [4:0]                 needed_link;
+  logic [4:0]                 needed_ahead;
   logic                       ready_stay;
   logic                       ready_next;
   logic                       ready_link;
@@ -344,6 +346,7 @@ module egress_streamer
   assign needed_stay = {1'b0, cur_beat[3:0]} + (single ? 5'd1 : 5'd2);
   assign needed_next = {1'b0, next_beat[3:0]} + ((remaining == 7'd3) ? 5'd1 : 5'd2);
   assign needed_link = (remaining == 7'd3) ? 5'd1 : 5'd2;
+  assign needed_ahead = {1'b0, page_until[3:0]} + needed_link;
   assign ready_stay  = stream_fill >= needed_stay;
   assign ready_next  = stream_fill >= needed_next;
   assign ready_link  = link_fill >= needed_link;
@@ -373,7 +376,7 @@ module egress_streamer
       ready_d = 1'b0;
     end else if (issue) begin
       if (ahead_switch) begin
-        ready_d = 1'b0;
+        ready_d = ahead_valid & (page_until[3:0] != 4'd14) & (link_fill >= needed_ahead);
       end else if (next_live) begin
         ready_d = live_next_ok & ~port_blocked;
       end else if (page_end) begin
@@ -424,7 +427,13 @@ module egress_streamer
     link_q <= stream_link;
   end
 
-  assign link_page = link_q;
+  // At the pair before a converted stretch, the stretch's page is looked up in its
+  // place, so that the switch to it costs no cycle. A stretch that starts at a page
+  // end still costs one, because the link register then holds the old page's link.
+  logic switch_next;
+
+  assign switch_next = ahead_valid & (next_beat == page_until);
+  assign link_page   = switch_next ? ahead_page : link_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -564,6 +573,13 @@ module egress_streamer
   assign stream_page   = cur_page;
   assign stream_req    = issue_page;
   assign stream_pair   = cur_beat[1];
+  assign stream_busy   = cur_valid & ~cur_live;
+  assign stream_left   = cur_valid ? remaining : 7'd0;
+
+  always_comb begin
+    stream_port = '0;
+    stream_port[cur_port] = cur_valid;
+  end
   assign stream_single = single;
   assign stream_row    = {cur_page, cur_beat[3:2]};
 

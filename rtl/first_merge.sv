@@ -31,13 +31,13 @@ module first_merge
   output logic                                     spill_mode,
   output logic                                     stalled,
   output logic                                     shedding,
+  output logic [NUM_PORTS-1:0]                     placing,
+  output logic [NUM_PORTS-1:0]                     copy_urgent,
   output logic                                     copy_first,
 
   // Second merge and streamer
   input  logic [NUM_PORTS-1:0]                     fifo_win_pop,
-  input  logic [NUM_PORTS-1:0]                     oldest_fifo,
-  input  logic                                     winner_fresh,
-  input  logic                                     winner_soon,
+  input  logic [NUM_PORTS-1:0][10:0]               fifo_lead,
 
   // Run manager
   input  logic [NUM_RUNS-1:0]                      run_open,
@@ -598,41 +598,52 @@ module first_merge
     end
   end
 
-  // With the egress running, the oldest candidate of the second merge is not placed
-  // while a decision can come within two cycles, because its placement and pop would
-  // hold that decision back. It leaves live instead. For two cycles after a decision
-  // the registered candidate can still be the packet just won, so the oldest FIFO head
-  // is not placed then either.
+  // With the egress running, a head above WATERMARK is placed only while its FIFO
+  // could fill before the head wins, taking every page of the spill and every beat
+  // ahead of it at two a cycle against the port's line rate. Otherwise it waits and
+  // leaves live, which costs the banks half as much as a copy and a page read. A head
+  // is not placed either while the beats ahead of it take less than twice its copy's
+  // length at one beat a cycle, since the stream would overtake the copy, unless its
+  // FIFO could fill by then. The lead is three cycles old here.
+  //
+  // A head within YIELD_NEXT beats of its win is not placed outside a stall, in short
+  // refusals too, because the placement's pop would hold the decision.
+  logic [NUM_PORTS-1:0] yield_next;
+  logic [NUM_PORTS-1:0] yield_room;
   logic                 yield;
-  logic                 decided_q;
-  logic [NUM_PORTS-1:0] fifo_oldest;
+  logic [5:0]           used_pages;
+  logic [9:0]           spill_fill;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      decided_q <= 1'b0;
-    end else begin
-      decided_q <= winner_fresh;
-    end
-  end
+  assign used_pages = 6'(7'(RUN_PAGES - 2 * NUM_PORTS - 1) - free_pages);
+  assign spill_fill = 10'({used_pages, 2'b00}) + 10'({used_pages, 1'b0});
 
-  always_comb begin
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      fifo_oldest[i] = seen_valid[i];
-      for (int j = 0; j < NUM_PORTS; j++) begin
-        if (j != i && seen_valid[j] && !seen_first[i][j]) begin
-          fifo_oldest[i] = 1'b0;
-        end
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_yield
+    logic        soon;
+    logic [11:0] filled;
+    logic [11:0] filled_all;
+
+    assign soon       = fifo_lead[p] < {2'b00, seen_beats[p], 2'b00};
+    assign filled     = 12'(fifo_level[p]) + 12'(fifo_lead[p][10:2]) + 12'(fifo_lead[p][10:3]);
+    assign filled_all = filled + 12'(spill_fill);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        yield_next[p] <= 1'b0;
+        yield_room[p] <= 1'b0;
+      end else begin
+        yield_next[p] <= fifo_lead[p] <= 11'(YIELD_NEXT);
+        yield_room[p] <= (soon & (filled < 12'(FIFO_BEATS - YIELD_ROOM))) | (filled_all < 12'(FIFO_BEATS - YIELD_ROOM));
       end
     end
   end
 
-  assign yield = (|(hold_select & oldest_fifo) | ((winner_fresh | decided_q) & |(hold_select & fifo_oldest)))
-               & winner_soon & tready_q & ~stalled & ~refusal_held;
+  assign yield = ~stall_now & (|(hold_select & yield_next) | (|(hold_select & yield_room) & tready_q & ~refusal_held));
 
   // Straight into the prefetch slots while the run has no chain behind them
   logic [NUM_RUNS-1:0] slot_free;
   logic                desc_page_need;
   logic                cancel;
+  logic                hold_usable;
   logic                pages_ok;
   logic                pages_ok_plain;
   logic                pages_ok_page;
@@ -646,12 +657,16 @@ module first_merge
   assign place_direct   = |(chosen & slot_free);
   assign desc_page_need = ~place_direct & |(chosen & chain_needs_page);
   assign cancel         = |(fifo_win_pop & hold_select);
+
+  // A pick waits for pages and room, and is placed only while its head is still
+  // usable, so that a pick of a stall is not placed once the egress runs again
+  assign hold_usable    = (|(hold_select & seen_urgent) | stall_now) & (~shedding | refusal_held | stall_now);
   assign pages_ok_plain = free_pages >= 7'(hold_pages) + 7'(PAGE_RESERVE);
   assign pages_ok_page  = free_pages >= 7'(hold_pages) + 7'(PAGE_RESERVE + 1);
   assign pages_ok       = desc_page_need ? pages_ok_page : pages_ok_plain;
   assign room_ok        = |(first_page_valid & order_room & hold_select)
                         & (place_direct | (desc_write_room & (~desc_page_need | desc_page_valid)));
-  assign place_valid    = hold_valid & spill_mode & ~cancel & ~yield & (any_fit | any_free) & pages_ok & room_ok;
+  assign place_valid    = hold_valid & spill_mode & ~cancel & ~yield & hold_usable & (any_fit | any_free) & pages_ok & room_ok;
 
   // A packet placed below its port's bound can reach its run's head while an earlier
   // packet of the port waits, and cannot win there until that one has won. Its run
@@ -673,30 +688,32 @@ module first_merge
     end
   end
 
-  // Copies ahead of the stream
-  // While the ports offer less than the egress carries, whole copies lose their bank
-  // slots to the stream and can fall below the line rate of their port. This holds up
-  // a pick that waits for its engine's order queue, and it fills the FIFO of a port
-  // above WATERMARK that is still receiving behind its placed head. The streamer then
-  // leaves every second cycle to the copy engines. The copies of a receiving port
-  // count only while the spill has room, because near the reserve the placements wait
-  // for pages, which only the stream frees.
-  logic copies_behind;
-  logic spill_roomy;
-
-  always_ff @(posedge clk) begin
-    spill_roomy <= free_pages >= 7'(PAGE_RESERVE + 8);
-  end
-
-  assign copies_behind = spill_mode & ((hold_valid & ~|(order_room & hold_select)) | (spill_roomy & |(copy_waiting & seen_urgent)));
-
+  // Ports whose heads are being placed, for the copy engines' half copies
   always_ff @(posedge clk) begin
     if (rst) begin
-      copy_first <= 1'b0;
+      placing <= '0;
     end else begin
-      copy_first <= tready_q & ~stall_now & ~offer_over & ~shedding & copies_behind & ~copy_first;
+      placing <= {NUM_PORTS{spill_mode & ~shedding}} & urgent & receiving;
     end
   end
+
+  // Copies ahead of the stream
+  // Whole copies share the banks with the stream, and after a long stall they can
+  // fall below the ports' arrivals. A receiving port whose FIFO is within COPY_ROOM
+  // beats of full while its copy waits would drop, so its engine goes first at the
+  // banks and the streamer issues nothing until the copy has made room. In overload
+  // the port may drop, and the egress keeps its rate.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_copy_urgent
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        copy_urgent[p] <= 1'b0;
+      end else begin
+        copy_urgent[p] <= copy_waiting[p] & receiving[p] & (fifo_level[p] >= 8'(FIFO_BEATS - COPY_ROOM)) & ~offer_over & ~shedding;
+      end
+    end
+  end
+
+  assign copy_first = |copy_urgent;
 
   assign place_port  = hold_port;
   assign place_pages = hold_pages;

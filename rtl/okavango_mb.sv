@@ -323,7 +323,6 @@ module okavango_mb
   logic [FIFO_ADDR_BITS-1:0]             order_start;
   logic                                  stalled;
   logic                                  shedding;
-  logic                                  copy_first;
 
   // Run manager
   logic [NUM_RUNS-1:0]                   run_open;
@@ -348,7 +347,10 @@ module okavango_mb
 
   // Copy engines
   logic [NUM_PORTS-1:0]                  order_room;
+  logic [NUM_PORTS-1:0]                  placing;
   logic [NUM_PORTS-1:0]                  copy_waiting;
+  logic [NUM_PORTS-1:0]                  copy_urgent;
+  logic                                  copy_first;
   logic [NUM_PORTS-1:0]                  live_order;
   logic [NUM_PORTS*(FIFO_ADDR_BITS+1)-1:0] half_done;
   logic [NUM_PORTS-1:0]                  ans_valid;
@@ -381,6 +383,7 @@ module okavango_mb
   logic                                  fetch_grant;
   logic                                  stream_req;
   logic                                  stream_pair;
+  logic                                  stream_busy;
   logic                                  stream_single;
   logic [7:0]                            stream_row;
   logic                                  store_req;
@@ -403,10 +406,10 @@ module okavango_mb
   logic [NUM_RUNS-1:0]                   cand_run_valid;
   logic                                  winner_take;
   logic                                  winner_wanted;
-  logic                                  winner_soon;
-  logic [NUM_PORTS-1:0]                  oldest_fifo;
+  logic [NUM_PORTS-1:0][10:0]            fifo_lead;
+  logic [6:0]                            stream_left;
+  logic [NUM_PORTS-1:0]                  stream_port;
   logic                                  winner_valid;
-  logic                                  winner_fresh;
   logic                                  winner_fifo;
   logic [RUN_BITS-1:0]                   winner_index;
   logic [DESC_BITS-1:0]                  winner_desc;
@@ -455,11 +458,11 @@ module okavango_mb
     .spill_mode       (spill_mode),
     .stalled          (stalled),
     .shedding         (shedding),
+    .placing          (placing),
+    .copy_urgent      (copy_urgent),
     .copy_first       (copy_first),
     .fifo_win_pop     (fifo_win_pop),
-    .oldest_fifo      (oldest_fifo),
-    .winner_fresh     (winner_fresh),
-    .winner_soon      (winner_soon),
+    .fifo_lead        (fifo_lead),
     .run_open         (run_open),
     .run_tail         (run_tail),
     .run_newer        (run_newer),
@@ -509,6 +512,7 @@ module okavango_mb
     .test_mode        (test_mode),
     .port_id          (port_ids),
     .stalled          (stalled),
+    .placing          (placing),
     .place_order      (order_valid),
     .place_beats      (order_beats),
     .place_start      (order_start),
@@ -519,6 +523,8 @@ module okavango_mb
     .first_page       (first_page),
     .order_room       (order_room),
     .copy_waiting     (copy_waiting),
+    .stream_busy      (stream_busy),
+    .stream_pair      (stream_pair),
     .live_read        (live_read),
     .takeover_req     (takeover_req),
     .takeover_tag     (takeover_tag),
@@ -640,6 +646,8 @@ module okavango_mb
     .desc_data     (desc_data),
     .desc_grant    (desc_grant),
     .copy_req      (copy_req),
+    .stream_port   (stream_port),
+    .copy_urgent   (copy_urgent),
     .copy_bank     (copy_bank),
     .copy_row      (copy_row),
     .copy_data     (copy_data),
@@ -711,7 +719,6 @@ module okavango_mb
     .winner_wanted    (winner_wanted),
     .winner_take      (winner_take),
     .winner_valid     (winner_valid),
-    .winner_fresh     (winner_fresh),
     .winner_fifo      (winner_fifo),
     .winner_index     (winner_index),
     .winner_desc      (winner_desc),
@@ -722,7 +729,8 @@ module okavango_mb
     .live_beats       (live_beats),
     .live_start       (live_start),
     .fifo_win_pop     (fifo_win_pop),
-    .oldest_fifo      (oldest_fifo)
+    .stream_left      (stream_left),
+    .fifo_lead        (fifo_lead)
   );
 
   egress_streamer u_streamer (
@@ -734,13 +742,12 @@ module okavango_mb
     .winner_desc     (winner_desc),
     .winner_take     (winner_take),
     .winner_wanted   (winner_wanted),
-    .winner_soon     (winner_soon),
-    .copy_first      (copy_first),
     .live_read       (live_read),
     .takeover_req    (takeover_req),
     .takeover_tag    (takeover_tag),
     .convert_req     (convert_req),
     .stalled         (stalled),
+    .copy_first      (copy_first),
     .shedding        (shedding),
     .fifo_level      (fifo_level),
     .ans_valid       (ans_valid),
@@ -754,6 +761,9 @@ module okavango_mb
     .fifo_rdata      (beat_data),
     .stream_req      (stream_req),
     .stream_pair     (stream_pair),
+    .stream_busy     (stream_busy),
+    .stream_left     (stream_left),
+    .stream_port     (stream_port),
     .stream_single   (stream_single),
     .stream_row      (stream_row),
     .store_req       (store_req),

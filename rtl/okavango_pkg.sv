@@ -54,6 +54,13 @@ package okavango_pkg;
   // Refused cycles in a row that let a shedding first merge place heads again
   localparam int SHED_HOLD      = 2;
 
+  // Placement yield: beats that leave ahead of a head within which it is never
+  // placed, and FIFO room that a yielded head must leave by its win
+  localparam int YIELD_NEXT     = 16;
+  localparam int YIELD_ROOM     = 8;
+  // FIFO room below which a receiving port's waiting copy holds the stream
+  localparam int COPY_ROOM      = 16;
+
   // Core descriptor {sequence, fifo_start, first_page, port, bytes, ts} and run index.
   // The sequence numbers a port's placements. Each placed packet holds at least one
   // of the 39 unreserved pages until it wins, so 6 bits never reach an unwon one.

@@ -46,7 +46,6 @@ module second_merge
   input  logic                                     winner_wanted,
   input  logic                                     winner_take,
   output logic                                     winner_valid,
-  output logic                                     winner_fresh,
   output logic                                     winner_fifo,
   output logic [RUN_BITS-1:0]                      winner_index,
   output logic [DESC_BITS-1:0]                     winner_desc,
@@ -60,8 +59,9 @@ module second_merge
   output logic [FIFO_ADDR_BITS-1:0]                live_start,
   output logic [NUM_PORTS-1:0]                     fifo_win_pop,
 
-  // FIFO head that was the oldest candidate in the previous cycle
-  output logic [NUM_PORTS-1:0]                     oldest_fifo
+  // Beats that leave ahead of each FIFO head, two cycles late
+  input  logic [6:0]                               stream_left,
+  output logic [NUM_PORTS-1:0][10:0]               fifo_lead
 );
 
   // Timestamp compare as 4-bit slices joined in a tree, because a rippled 64-bit
@@ -95,6 +95,7 @@ module second_merge
   logic [NUM_PORTS-1:0][FIFO_ADDR_BITS-1:0]  cand_fifo_start;
   logic [NUM_PORTS-1:0][6:0]                 cand_fifo_beats;
   logic [DESC_BITS-1:0]                      winner_held;
+  logic                                      winner_fresh;
 
   // The prefetcher shows each run's head for the next cycle
   always_ff @(posedge clk) begin
@@ -351,12 +352,48 @@ module second_merge
     end
   end
 
+  // Lead of each FIFO head
+  // The beats of the current packet and of every candidate older than the head leave
+  // before it, at two a cycle. The sum is a lower bound of its wait, taken over two
+  // registered steps, and the placement yields a head whose copy would not be done by
+  // then. A decided winner counts while its candidate is still shown, and is left out
+  // after that, since counting it twice would overstate the wait.
+  logic [NUM_PORTS-1:0][NUM_CANDS-1:0] older_q;
+  logic [NUM_CANDS-1:0][6:0]           cand_beats_q;
+  logic [6:0]                          ahead_beats_q;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      oldest_fifo <= '0;
-    end else begin
-      oldest_fifo <= win[NUM_CANDS-1:NUM_RUNS];
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int i = 0; i < NUM_CANDS; i++) begin
+        older_q[p][i] <= cand_valid[i] && i != NUM_RUNS + p && not_newer[i][NUM_RUNS+p];
+      end
     end
+    for (int i = 0; i < NUM_CANDS; i++) begin
+      if (i < NUM_RUNS) begin
+        cand_beats_q[i] <= 7'(cand_run_desc[i][DESC_BYTES+4 +: BYTES_BITS-4])
+                         + 7'(|cand_run_desc[i][DESC_BYTES +: 4]);
+      end else begin
+        cand_beats_q[i] <= cand_fifo_beats[i-NUM_RUNS];
+      end
+    end
+    ahead_beats_q <= stream_left;
+  end
+
+  logic [NUM_PORTS-1:0][10:0] lead;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      lead[p] = 11'(ahead_beats_q);
+      for (int i = 0; i < NUM_CANDS; i++) begin
+        if (older_q[p][i]) begin
+          lead[p] = lead[p] + 11'(cand_beats_q[i]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fifo_lead <= lead;
   end
 
   always_ff @(posedge clk) begin

@@ -33,6 +33,8 @@ module spill_buffer
 
   // Copy engine writes
   input  logic [NUM_PORTS-1:0]                   copy_req,
+  input  logic [NUM_PORTS-1:0]                   stream_port,
+  input  logic [NUM_PORTS-1:0]                   copy_urgent,
   input  logic [NUM_PORTS-1:0][1:0]              copy_bank,
   input  logic [NUM_PORTS-1:0][7:0]              copy_row,
   input  logic [NUM_PORTS-1:0][BEAT_BITS-1:0]    copy_data,
@@ -89,12 +91,24 @@ module spill_buffer
     assign desc_sel[b]  = desc_hit & ~stream_hit & ~fetch_hit;
     assign copy_turn    = ~stream_hit & ~fetch_hit & ~desc_hit & (|copy_hit);
 
-    // Copy engines in turn, starting after the last one served
+    // Copy engines in turn, starting after the last one served. The engine whose
+    // packet the stream reads goes first, because the stream waits for its writes,
+    // and an engine whose port is about to drop goes before that.
     always_comb begin
       copy_pick = copy_next;
       for (int k = NUM_PORTS - 1; k >= 0; k--) begin
         if (copy_hit[2'(copy_next + 2'(k))]) begin
           copy_pick = 2'(copy_next + 2'(k));
+        end
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (copy_hit[p] && stream_port[p]) begin
+          copy_pick = 2'(p);
+        end
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (copy_hit[p] && copy_urgent[p]) begin
+          copy_pick = 2'(p);
         end
       end
     end
