@@ -198,6 +198,29 @@ define run-bench-test
 	  || { grep -iE 'error|fail' $(3)/sim.log | head -10; echo "bench-extra: no pass line in $(3)/sim.log"; exit 1; }
 endef
 
+# One testbench run of a listed miss. $(1) design and bench files, $(2)
+# cell models, read as libraries, $(3) output folder, $(4) seed, $(5)
+# plusargs. The run must reach the bench's verdict: a pass line with exit 0,
+# or a fail line or a failed assertion, whose first error is printed as the
+# listed miss. A run that ends without either (elaboration error, crash,
+# time-out) fails.
+define run-bench-miss
+	test -n "$(strip $(2))" || { echo "bench-misses: no cell models found"; exit 1; }
+	mkdir -p $(3)
+	printf '%s\n' $(1) > $(3)/sources.f
+	printf -- '-v %s\n' $(2) >> $(3)/sources.f
+	if timeout 1200 $(SIMULATE) -f $(3)/sources.f +incdir+tb --top okavango_mb_tb --timescale 1ns/1ps -nospecify \
+	  --threads 1 --build-threads 2 --seed $(4) $(5) > $(3)/sim.log 2>&1; then echo "exit 0" > $(3)/exit; \
+	else echo "exit $$?" > $(3)/exit; fi
+	if grep -qx 'BENCH PASS' $(3)/sim.log && grep -qx 'exit 0' $(3)/exit; then \
+	  echo "bench-misses: $(notdir $(3)) passes now"; \
+	elif grep -q '^BENCH FAIL' $(3)/sim.log || { grep -qx 'BENCH PASS' $(3)/sim.log && grep -q 'ProcAssertFail' $(3)/sim.log; }; then \
+	  echo "bench-misses: $(notdir $(3)) fails as listed: $$(grep -m 1 -E '^ERROR' $(3)/sim.log | cut -c 1-220)"; \
+	else \
+	  tail -5 $(3)/sim.log; echo "bench-misses: $(notdir $(3)) reached no verdict, see $(3)/sim.log"; exit 1; \
+	fi
+endef
+
 # Testbench run with the synchronizer skew and the crossing checks bound in.
 # $(1) design and bench files, $(2) cell models, read as libraries, $(3)
 # output folder, $(4) plusargs, $(5) seed. It passes only on exit 0 with the
