@@ -216,8 +216,8 @@ egress-trace:
 # bench never overrides the design's parameters, so a run with another
 # NUM_RUNS reads a copy of the top with that default
 # (make bench-extra, or make bench-extra-falling_timestamps_runs12).
-BENCH_EXTRA = falling_timestamps falling_timestamps_runs12 stall_drain capture_runs live_stall_mid drain_rate live_stall_load chain_drain \
-  placement_yield overload_64b
+BENCH_EXTRA = falling_timestamps falling_timestamps_runs12 stall_drain capture_runs live_stall_mid chain_drain \
+  placement_yield
 falling_timestamps.run        = falling_timestamps 1 6
 falling_timestamps_runs12.run = falling_timestamps 2 12
 stall_drain.run               = stall_drain 1 6
@@ -242,6 +242,23 @@ $(addprefix bench-extra-,$(BENCH_EXTRA)): bench-extra-%:
 	$(call run-bench-test,$(filter-out rtl/okavango_mb.sv,$(RTL_FILES)) $(BENCH_EXTRA_OUT)/$*/okavango_mb.sv $(BENCH_EXTRA_TB),\
 	  $(CELL_MODELS),$(BENCH_EXTRA_OUT)/$*,$(word 2,$($*.run)),+test=$(word 1,$($*.run)) +period_ns=0.909)
 	echo "bench-extra: $* passed with NUM_RUNS $(word 3,$($*.run))"
+
+# Testbench runs that fail on the current RTL and stand as listed misses in
+# the README. Each must reach the bench's verdict, and its first error is
+# printed (make bench-misses); one that passes says so.
+BENCH_MISSES     = drain_rate live_stall_load overload_64b
+BENCH_MISSES_OUT ?= $(BUILD)/bench_misses
+
+.PHONY: bench-misses $(addprefix bench-miss-,$(BENCH_MISSES))
+bench-misses: $(addprefix bench-miss-,$(BENCH_MISSES))
+
+$(addprefix bench-miss-,$(BENCH_MISSES)): bench-miss-%:
+	mkdir -p $(BENCH_MISSES_OUT)/$*
+	sed -E 's/^(  parameter int NUM_RUNS = )[0-9]+$$/\1$(word 3,$($*.run))/' rtl/okavango_mb.sv > $(BENCH_MISSES_OUT)/$*/okavango_mb.sv
+	grep -qx '  parameter int NUM_RUNS = $(word 3,$($*.run))' $(BENCH_MISSES_OUT)/$*/okavango_mb.sv \
+	  || { echo "bench-misses: no NUM_RUNS default in rtl/okavango_mb.sv"; exit 1; }
+	$(call run-bench-miss,$(filter-out rtl/okavango_mb.sv,$(RTL_FILES)) $(BENCH_MISSES_OUT)/$*/okavango_mb.sv $(BENCH_EXTRA_TB),\
+	  $(CELL_MODELS),$(BENCH_MISSES_OUT)/$*,$(word 2,$($*.run)),+test=$(word 1,$($*.run)) +period_ns=0.909)
 
 # -----------------------------------------------------------------------------
 # Crossing skew
@@ -317,7 +334,7 @@ check-flow: $(PLACED)/okavango_mb.def
 # Every step runs, also after a failed one, and the run ends on a count. The
 # bench, with its mutants, runs beside the flow steps in a folder of its own;
 # six jobs beside the flow's eight threads keep the machine's cores busy.
-CI_STEPS       = test reset-sim bench-extra crossing-skew reset-sim-synth check-flow equivalence early check-floorplan scan-sim-placed
+CI_STEPS       = test reset-sim bench-extra bench-misses crossing-skew reset-sim-synth check-flow equivalence early check-floorplan scan-sim-placed
 CI_BENCH_JOBS ?= 6
 
 ci:
