@@ -701,19 +701,28 @@ module first_merge
   // Whole copies share the banks with the stream, and after a long stall they can
   // fall below the ports' arrivals. A receiving port whose FIFO is within COPY_ROOM
   // beats of full while its copy waits would drop, so its engine goes first at the
-  // banks and the streamer issues nothing until the copy has made room. In overload
-  // the port may drop, and the egress keeps its rate.
+  // banks and the streamer leaves every second cycle to the copies until the copy has
+  // made room. The stream keeps the other cycles, because near the placement reserve
+  // the placements wait for the pages that only it frees. In overload the port may
+  // drop, and the egress keeps its rate.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_copy_urgent
     always_ff @(posedge clk) begin
       if (rst) begin
         copy_urgent[p] <= 1'b0;
       end else begin
-        copy_urgent[p] <= copy_waiting[p] & receiving[p] & (fifo_level[p] >= 8'(FIFO_BEATS - COPY_ROOM)) & ~offer_over & ~shedding;
+        copy_urgent[p] <= copy_waiting[p] & receiving[p] & (fifo_level[p] >= 8'(FIFO_BEATS - COPY_ROOM))
+                        & ~offer_over & ~shedding;
       end
     end
   end
 
-  assign copy_first = |copy_urgent;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_first <= 1'b0;
+    end else begin
+      copy_first <= (|copy_urgent) & ~copy_first;
+    end
+  end
 
   assign place_port  = hold_port;
   assign place_pages = hold_pages;
