@@ -597,10 +597,11 @@ nothing.
 6 Known misses
 ==============
 
-Every testbench run passes with the sign-off's seed. The misses below stand in the sign-off's
-list of open items with their figures, or fail at other seeds in sweeps of the twelve sign-off
-runs and the four runs of ``make bench-extra`` at seeds 1 to 12 on commit 282dd84, in the
-sign-off's simulator (V) and in the four-state simulator (F).
+Every testbench run of the sign-off passes with the sign-off's seed. The misses below stand in the
+sign-off's list of open items with their figures, run as listed misses in ``make bench-misses``,
+or fail at other seeds in sweeps of the twelve sign-off runs and the runs of ``make bench-extra``
+and ``make bench-misses`` at seeds 1 to 12 on commit 69f8647, in the sign-off's simulator (V) and
+in the four-state simulator (F).
 
 .. list-table::
    :header-rows: 1
@@ -609,19 +610,20 @@ sign-off's simulator (V) and in the four-state simulator (F).
    * - Item
      - Reason
    * - egress rate under continuing overload
-     - The worst figures are 0.9998 with 64 B packets, 0.9988 with the mix after the drain,
-       0.9988 with one fast port and 0.9995 with one refusal in twenty, against one beat a cycle.
-       Only the one-port window misses in the sign-off's own run. The drains hold 1.0000. The
-       specification, section 4.5.4, gives the causes.
+     - The worst figures are 1.0000 with 64 B packets, 0.9980 with the mix after the drain, 0.9983
+       with one fast port and 0.9998 with one refusal in twenty, against one beat a cycle. Only the
+       one-port window misses in the sign-off's own run. test=overload_64b loses 1 to 4 cycles in
+       each of its 64 B windows (D7). The specification, section 4.5.4, gives the causes.
+   * - drain below the egress rate
+     - test=drain_rate loses 5 to 11 cycles after a stall of 300 cycles and carries 0.81 to 0.92
+       beats a cycle after 350 and 400 cycles (D2). test=live_stall_load drops in 10 to 19 of 31
+       stalls (D3).
    * - drop at the placement reserve
      - test=order fails at V 9 and F 11, where a stall of about 670 to 740 cycles at 0.2 of line
        rate fills the spill to its placement reserve and a packet drops while it is there.
-       test=stall_drain fails at F 3, where the spill sits at its reserve and two snapshots of
-       ``FREE_PAGES`` land on one-cycle peaks of 11 and 10 pages. Both drops are allowed by the
-       reserve rule (specification, section 2.3); the tests are stricter than the specification.
-   * - placement before shedding
-     - The assertion ``placement_never_delays`` fails in test=falling_timestamps at V 2 (case L2
-       of section 5). The twelve sign-off runs and test=stall_drain pass it at every seed.
+       test=stall_drain fails at V 7 and F 11, where a port drops after the 600-cycle stall while
+       two snapshots read 11 and 10 free pages, two and three above the reserve. The reserve rule
+       (specification, section 2.3) allows the first; the second lies within a few pages of it.
 
 7 Review of the takeover pause
 ==============================
@@ -907,7 +909,8 @@ port is receiving (section 2.3), gives the copies every second cycle while a pla
 them and the ports offer less than the egress carries (section 4.5.2, point 8), and
 counts every cycle with the count above 64 as pressed. It does not place the
 second merge's oldest candidate just before a decision (section 2.3). The cases below were worked
-through the RTL with the testbench at seeds 1 to 12.
+through the RTL with the testbench at seeds 1 to 12. Section 11 replaces the fixes of O1, O4 and
+O7.
 
 .. list-table::
    :header-rows: 1
@@ -926,7 +929,7 @@ through the RTL with the testbench at seeds 1 to 12.
      - Pressure only while the count of arriving beats exceeds 64 beats, and the streamer leaves
        every second cycle to the copies while a placement waits for them below that count.
      - test=stall_drain (passes at seeds 1 to 12, fails at every seed on the RTL of a5150c7)
-     - fixed
+     - replaced (D1)
    * - O2
      - (serious) After a stall in continuing overload every FIFO is full, so the written pointers
        show only what the egress takes.
@@ -948,7 +951,7 @@ through the RTL with the testbench at seeds 1 to 12.
        three reads left, nor the oldest FIFO head in the two cycles after a decision.
      - assertion ``placement_never_delays`` (passes in the twelve runs and test=stall_drain at
        seeds 1 to 12; failed at 6 of those runs at a5150c7)
-     - fixed
+     - replaced (D5)
    * - O5
      - (serious) Case N3: a writer that refuses one cycle in eight keeps the core shedding.
      - While shedding, a refused cycle counts as pressed only while a port holds more than 64
@@ -973,4 +976,85 @@ through the RTL with the testbench at seeds 1 to 12.
        ``WATERMARK`` that is receiving has a whole copy at the head of its order queue and the
        spill holds at least 16 unreserved pages.
      - test=live_stall_mid (passes at seeds 1 to 12, fails at every seed on the RTL of 33bccd6)
+     - replaced (D2)
+
+11 Review of the drain below the egress rate
+============================================
+
+The copy cycles of O1 and O7 gave every second cycle to the copies whenever a receiving port's
+placed head waited for its copy, and in the drain of a stall backlog at 0.73 of the egress that
+held most of the time, so the egress fell below the ports' offer and the spill stayed at its
+reserve. The change that replaced them was worked through the RTL of commit 69f8647 with
+test=drain_rate, test=live_stall_load, test=chain_drain, test=placement_yield and
+test=overload_64b, each of which fails on the RTL of 9fc7c7c, at seeds 1 to 12 in the four-state
+simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 20 15
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - (serious) Four ports at 0.73 of the egress, stalls of 250 to 400 cycles: the copy cycles
+       halve the drain, the spill sits at its reserve for the whole load and ports drop with
+       ``tx_tready`` high.
+     - The broad copy cycles are gone. A head is placed only where its FIFO could fill before it
+       wins (specification, section 2.3), so packets leave live once the spill's older packets
+       have gone.
+     - test=drain_rate: every drain empties the spill and no port drops at seeds 1 to 12;
+       the drain after 250 cycles carries one beat a cycle
+     - open: the drains after 300 to 400 cycles lose cycles (D2)
+   * - D2
+     - (serious) The same drain needs about 3.8 of the 4 bank slots a cycle while the spill still
+       holds older packets, and a whole copy beside a full-rate stream got two writes in three
+       cycles, below a port's line rate.
+     - The copy engine writes the beat behind the first when the first one's bank is in the
+       stream's pair, with a write buffer of four beats. The banks serve the stream's own engine
+       first, and a port within 16 beats of full with its copy waiting before it. Such a port
+       makes the streamer leave every second cycle to the copies, outside overload. The walker
+       makes no early half copies for a port whose heads are being placed.
+     - test=drain_rate: after 300 cycles 5 to 11 cycles are lost, after 350 and 400 cycles the
+       drain carries 0.81 to 0.89 beats a cycle and empties the spill 625 to 2,316 cycles after
+       ``tx_tready`` rises, past the test's bound at some seeds
+     - open
+   * - D3
+     - (serious) One or two ports back to back at line rate with long packets: a long head above
+       ``WATERMARK`` is copied at less than the port's line rate, wins before its copy ends, and
+       its live rest waits behind its page stretch while the next long packet arrives, so the
+       FIFO fills.
+     - D1 and D2 shorten it.
+     - test=live_stall_load: drops in 10 to 19 of 31 stalls (23 to 25 on 9fc7c7c)
+     - open
+   * - D4
+     - (serious) A pick held from a stall is placed a few cycles into a drain with idle ports and
+       wins before its copy is far enough.
+     - A held pick is placed only while its head is still usable.
+     - test=chain_drain (passes at seeds 1 to 12)
      - fixed
+   * - D5
+     - (serious) In the cycle after a FIFO head wins, the yield's inputs still name that head, and
+       at the end of a refusal of two cycles or more the registered ``tx_tready`` keeps the yield
+       off, so the next winner is placed and its pop holds the decision.
+     - The second merge works out each FIFO head's lead, and a head within 16 beats of its win is
+       not placed outside a stall, in short refusals too. The lead leaves out a decided winner
+       once its candidate is gone, because counting it twice let a head through.
+     - assertion ``placement_never_delays``, test=placement_yield (passes at seeds 1 to 12)
+     - fixed
+   * - D6
+     - (minor) The switch from a taken-over packet's pages to its converted stretch always cost
+       a cycle, also in a drain with idle ports.
+     - The streamer looks up the converted stretch's page one pair ahead. A stretch that starts
+       at a page end still costs the cycle, because the link register then holds the old page's
+       link.
+     - test=chain_drain
+     - fixed
+   * - D7
+     - (minor) Four ports of 64 B packets from idle: a winner or its last pair waits for its half
+       copy in the first cycles of the window.
+     - None.
+     - test=overload_64b: 1 to 4 cycles of about 4,250 lost in each window
+     - open

@@ -318,10 +318,11 @@ Okavango-MB specification, sections 2.3 and 6, that is about 20 core cycles afte
 falls.
 
 While ``tx_tready`` is high, the core moves a packet into the spill only for a port above
-``WATERMARK`` at which a beat has arrived within the last 31 cycles. While the count is at most 64
-and such a packet waits for the copies into the spill, or the whole copy of such a port's placed
-packet waits while 16 or more pages are free, the egress gives every second cycle to the copies. In the drain of a stall backlog at a load below the egress rate a
-port then drops only once the spill is at its placement reserve of 8 pages.
+``WATERMARK`` at which a beat has arrived within the last 31 cycles, and only while the port's FIFO
+could fill before the packet leaves live (the Okavango-MB specification, section 2.3). While the
+count is at most 64, a port whose FIFO comes within 16 beats of full while its copy into the spill
+waits is served first by the spill banks, and the egress gives every second cycle to the copies
+until that copy has made room.
 
 3.3 Counting
 ------------
@@ -400,8 +401,9 @@ back-to-back 64-byte packets leave without a gap. The following cases leave slow
 - the live part of a packet that was moved into the spill and won before its copy ended, at about
   one beat every second cycle where its half copy is missing;
 - a packet whose half copy made while it arrived was discarded by a drop on its port;
-- the drain of a backlog while the ports offer less than the egress carries and a packet waits for
-  the copies into the spill, down to one beat in two cycles while it waits (section 3.2).
+- while the ports offer less than the egress carries and a port's FIFO is within 16 beats of full
+  with its copy into the spill waiting, one beat in two cycles, since the port would otherwise drop
+  (section 3.2).
 
 Under continuing overload the second case costs cycles at the start of the overload, before the
 core sheds, and the measured rate then stays just under one beat a cycle (the Okavango-MB
