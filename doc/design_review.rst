@@ -615,7 +615,7 @@ in the four-state simulator (F).
        one-port window misses in the sign-off's own run. test=overload_64b loses 1 to 4 cycles in
        each of its 64 B windows (D7). The specification, section 4.5.4, gives the causes.
    * - drain below the egress rate
-     - test=drain_rate loses 5 to 11 cycles after a stall of 300 cycles and carries 0.81 to 0.92
+     - test=drain_rate loses 5 to 7 cycles after a stall of 300 cycles and carries 0.82 to 0.92
        beats a cycle after 350 and 400 cycles (D2). test=live_stall_load drops in 10 to 19 of 31
        stalls (D3).
    * - drop at the placement reserve
@@ -1017,8 +1017,8 @@ simulator.
        first, and a port within 16 beats of full with its copy waiting before it. Such a port
        makes the streamer leave every second cycle to the copies, outside overload. The walker
        makes no early half copies for a port whose heads are being placed.
-     - test=drain_rate: after 300 cycles 5 to 11 cycles are lost, after 350 and 400 cycles the
-       drain carries 0.81 to 0.89 beats a cycle and empties the spill 625 to 2,316 cycles after
+     - test=drain_rate: after 300 cycles 5 to 7 cycles are lost, after 350 and 400 cycles the
+       drain carries 0.82 to 0.92 beats a cycle and empties the spill 617 to 2,318 cycles after
        ``tx_tready`` rises, past the test's bound at some seeds
      - open
    * - D3

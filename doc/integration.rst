@@ -138,18 +138,20 @@ of a stall that starts while it is set. A stall longer than the spill can hold a
 leaves the spill at its reserve, and ports then drop in the drain until it has room again. The
 Okavango-MB interface specification, section 3.2, gives the rules.
 
-The block is not signed off. In signoff_19 (commit 282dd84) the egress carries one beat a cycle
+The block is not signed off. In signoff_21 (commit 69f8647) the egress carries one beat a cycle
 while a stall backlog drains, under continuing overload of 64 B packets and with the mixed lengths,
-and 0.9988 beats a cycle with one fast port, or 0.9816 counted from the first egress beat
-(testbench, seed 1). At other seeds the 64 B and mixed windows lose up to six cycles (0.9998 and
-0.9988 at worst). The Okavango-MB specification, section 4.5, and the design review give the
-causes.
+and 0.9990 beats a cycle with one fast port, or 0.9818 counted from the first egress beat
+(testbench, seed 1). At other seeds the mixed and one-port windows lose up to ten cycles (0.9980
+and 0.9983 at worst). While the ports keep offering about 0.73 of the egress after a stall of 300
+cycles or more, the drain carries 0.82 to 0.98 beats a cycle, and one or two ports at line rate
+with long packets can still drop after a stall inside a live packet. The Okavango-MB
+specification, section 4.5, and the design review give the causes.
 
 7 Hand-off
 ==========
 
 The views listed below are built by ``make handoff`` into ``build/handoff`` from the final layout
-and the parasitics of the whole sign-off run signoff_19 (commit 282dd84), which ended in SIGNOFF OPEN
+and the parasitics of the whole sign-off run signoff_21 (commit 69f8647), which ended in SIGNOFF OPEN
 with only the one-port overload goal open. Its layout is built from the RTL in one run, with the
 outline and pin sides of release 1.2. ``make handoff`` first checks that the layout, netlist and
 constraints are the files that the sign-off report lists as read.
@@ -192,8 +194,9 @@ constraints are the files that the sign-off report lists as read.
 
 ``make check-handoff`` times the hand-off netlist flat at SS and FF with the same corner's
 parasitics and constraints, and compares every arc of the timing model within 2 ps and every pin
-capacitance within 1%. On signoff_19 it found 0 misses at both corners, the largest
-difference being 0.68 ps at SS and 0.36 ps at FF. On signoff_17 it found 0 misses at both corners, the
+capacitance within 1%. On signoff_21 it found 0 misses at both corners, the largest
+difference being 0.82 ps at SS and 0.40 ps at FF. On signoff_19 it found 0 misses at both corners,
+the largest difference being 0.68 ps at SS and 0.36 ps at FF. On signoff_17 it found 0 misses at both corners, the
 largest difference being 0.54 ps at SS and 0.39 ps at FF. On signoff_16 it found 0 misses at both corners, the
 largest difference being 0.54 ps at SS and 0.39 ps at FF. On signoff_12 it had found one miss at FF, where the model's
 hold check for a falling ``tx_tready`` against ``core_clk`` was 2.7 ps optimistic. The shortest
@@ -206,5 +209,6 @@ difference to that port's hold requirement or time the block flat. On signoff_6
 the check found 0 misses at both corners. The macros have typical-only views, so every path through a macro, the block's power and
 its static drop are estimates, and the timing models inherit that for the arcs that reach a macro.
 
-On signoff_19 the core_clk port registers arrive at 318.8 ps at SS and 211.4 ps at FF (means). The
-port budgets of section 4 count from these arrivals.
+On signoff_21 the core_clk port registers arrive at 343.0 ps at SS and 237.6 ps at FF (means), about
+24 ps later than in signoff_19, and the latest core_clk sink at 369.6 ps at SS, over the 350 ps
+insertion limit. The port budgets of section 4 count from these arrivals.
