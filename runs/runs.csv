@@ -55,3 +55,6 @@ merge_schedule_1,uncommitted (before 33bccd6),GDS; sign-off slack and electrical
 trial_integrated,5cfb546,GDS; sign-off slack and electrical,+53.7 (sign-off SS),0,+9.2 (sign-off FF),not taken,not run,not taken,not taken,one_layout.rst
 signoff_18,33bccd6,sign-off (stopped after nine checks),not run,not run,not run,not taken,not run,not taken,not taken,one_layout.rst
 signoff_19,282dd84,sign-off of the new layout,+50.6 (sign-off SS),0,+9.3 (sign-off FF),0,0,18196,104002,one_layout.rst
+flow_lookahead,35a9599,GDS; flow final report,+45.3 (flow),0,not taken,not taken,0,not taken,not taken,drain_below_rate.rst
+signoff_20,a381efa,sign-off (stopped in the flow),not run,not run,not run,not taken,not run,not taken,not taken,drain_below_rate.rst
+signoff_21,69f8647,sign-off of the new layout,+50.8 (sign-off SS),0,+9.8 (sign-off FF),not taken,0,18825,107494,drain_below_rate.rst
