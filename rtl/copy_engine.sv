@@ -23,6 +23,7 @@ module copy_engine
   input  logic [PAGE_BITS-1:0]       first_page,
   output logic                       order_room,
   output logic                       copy_waiting,
+  output logic                       copy_blocked,
 
   // Streamer
   input  logic                       stream_busy,
@@ -58,6 +59,11 @@ module copy_engine
   output logic [7:0]                 write_row,
   output logic [BEAT_BITS-1:0]       write_data,
   input  logic                       write_grant,
+  output logic                       ahead_req,
+  output logic [1:0]                 ahead_bank,
+  output logic [7:0]                 ahead_row,
+  output logic [BEAT_BITS-1:0]       ahead_data,
+  input  logic                       ahead_grant,
 
   // Pages
   input  logic [6:0]                 free_pages,
@@ -730,51 +736,141 @@ module copy_engine
   // Spill write request
   // ===========================================================================
 
-  // The page beat behind the first may be written ahead of it when the first one's
-  // bank is in the pair that the stream reads, so that a whole copy keeps one write
-  // a cycle beside a full-rate stream. Both must follow on one page without a
-  // crossing, and the fill is reported only once the first beat is written too,
-  // because the run table counts the beats of a page in order.
-  logic                 first_store;
-  logic                 first_follow;
-  logic                 first_cross;
-  logic [1:0]           first_bank;
-  logic [PAGE_BITS-1:0] current_page;
-  logic [1:0]           second_entry;
-  logic                 second_written;
-  logic                 write_second;
-  logic [1:0]           write_entry;
+  // A page beat behind the first may be written ahead of it when the first one's bank
+  // is in the pair that the stream reads, so that a whole copy keeps one write a
+  // cycle beside a full-rate stream. The engine offers the first such beat whose bank
+  // the stream leaves free. Every beat from the first to it must follow on the first
+  // one's page without a crossing, and the fill is reported only once the first beat
+  // is written, with every written beat in order behind it, because the run table
+  // counts the beats of a page in order.
+  logic                   first_store;
+  logic                   first_follow;
+  logic                   first_cross;
+  logic [1:0]             first_bank;
+  logic [PAGE_BITS-1:0]   current_page;
+  logic [PAGE_BITS-1:0]   first_page_now;
+  logic [BUFFER_BEATS-1:0] ahead_written;
+  logic [3:1][1:0]        behind_entry;
+  logic [3:1]             behind_ok;
+  logic [3:1]             behind_free;
+  logic                   first_blocked;
+  logic                   write_ahead;
+  logic [1:0]             ahead_entry;
+  logic [1:0]             write_entry;
+  logic [1:0]             popped_behind;
 
   assign first_store  = buffer_store[buffer_head];
   assign first_follow = buffer_follow[buffer_head];
   assign first_cross  = buffer_cross[buffer_head];
   assign first_bank   = buffer_bank[buffer_head];
-  assign second_entry = (buffer_head == 2'(BUFFER_BEATS - 1)) ? 2'd0 : buffer_head + 2'd1;
+  assign first_page_now = first_follow ? current_page : buffer_row[buffer_head][7:2];
+  assign first_blocked  = stream_busy & (first_bank[1] == stream_pair);
 
-  assign write_second = (buffer_count >= 3'd2) & ~second_written & ~first_store & first_follow & ~first_cross
-                      & ~buffer_store[second_entry] & buffer_follow[second_entry] & ~buffer_cross[second_entry]
-                      & stream_busy & (first_bank[1] == stream_pair) & (buffer_bank[second_entry][1] != stream_pair);
-  assign write_entry  = write_second ? second_entry : buffer_head;
+  for (genvar i = 1; i < BUFFER_BEATS; i++) begin : g_behind
+    assign behind_entry[i] = buffer_head + 2'(i);
+    if (i == 1) begin : g_first
+      assign behind_ok[i] = (buffer_count > 3'(i)) & ~first_store & ~first_cross
+                          & ~buffer_store[behind_entry[i]] & buffer_follow[behind_entry[i]] & ~buffer_cross[behind_entry[i]];
+    end else begin : g_later
+      assign behind_ok[i] = behind_ok[i-1] & (buffer_count > 3'(i))
+                          & ~buffer_store[behind_entry[i]] & buffer_follow[behind_entry[i]] & ~buffer_cross[behind_entry[i]];
+    end
+    assign behind_free[i] = behind_ok[i] & ~ahead_written[behind_entry[i]] & ~(stream_busy & (buffer_bank[behind_entry[i]][1] == stream_pair));
+  end
 
-  assign write_req    = (buffer_count != '0) & (write_second | ~first_cross | next_page_valid);
+  always_comb begin
+    write_ahead = 1'b0;
+    ahead_entry = behind_entry[1];
+    for (int i = BUFFER_BEATS - 1; i >= 1; i--) begin
+      if (first_blocked && behind_free[i]) begin
+        write_ahead = 1'b1;
+        ahead_entry = behind_entry[i];
+      end
+    end
+  end
+
+  assign write_entry  = write_ahead ? ahead_entry : buffer_head;
+
+  // A second beat behind the first is offered beside it, on another bank that the
+  // stream leaves free, so that a copy that has fallen behind can write two beats in
+  // one cycle
+  logic [1:0] extra_entry;
+  logic       extra_valid;
+
+  always_comb begin
+    extra_valid = 1'b0;
+    extra_entry = behind_entry[1];
+    for (int i = BUFFER_BEATS - 1; i >= 1; i--) begin
+      if (behind_free[i] && (!write_ahead || (2'(behind_entry[i] - buffer_head) > 2'(ahead_entry - buffer_head)))) begin
+        extra_valid = 1'b1;
+        extra_entry = behind_entry[i];
+      end
+    end
+  end
+
+  // The first beat waits for the stream's pair and no beat behind it can go instead
+  assign copy_blocked = (buffer_count != '0) & ~first_store & first_blocked & ~write_ahead;
+
+  assign ahead_req  = extra_valid;
+  assign ahead_bank = buffer_bank[extra_entry];
+  assign ahead_row  = {first_page_now, buffer_row[extra_entry][1:0]};
+  assign ahead_data = buffer_data[extra_entry];
+
+  assign write_req    = (buffer_count != '0) & (write_ahead | ~first_cross | next_page_valid);
   assign write_bank   = buffer_bank[write_entry];
-  assign write_row    = buffer_follow[write_entry] ? {current_page, buffer_row[write_entry][1:0]} : buffer_row[write_entry];
+  assign write_row    = write_ahead ? {first_page_now, buffer_row[write_entry][1:0]}
+                      : buffer_follow[write_entry] ? {current_page, buffer_row[write_entry][1:0]} : buffer_row[write_entry];
   assign write_data   = buffer_data[write_entry];
 
-  // A first beat written after its second reports both
+  // The beats written ahead that follow the first without a gap leave with it
+  logic [BUFFER_BEATS-1:0] written_now;
+
+  always_comb begin
+    written_now = ahead_written;
+    if (ahead_grant) begin
+      written_now[extra_entry] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    popped_behind = 2'd0;
+    if (written_now[behind_entry[1]]) begin
+      popped_behind = 2'd1;
+      if (written_now[behind_entry[2]]) begin
+        popped_behind = 2'd2;
+        if (written_now[behind_entry[3]]) begin
+          popped_behind = 2'd3;
+        end
+      end
+    end
+  end
+
+  // A first beat written after the beats behind it reports them too
   logic first_granted;
 
-  assign first_granted = write_grant & ~write_second;
+  assign first_granted = write_grant & ~write_ahead;
   assign write_done    = first_granted & ~first_store;
   assign write_page    = write_row[7:2];
-  assign write_offset  = {write_row[1:0], write_bank} + 4'(second_written);
+  assign write_offset  = {write_row[1:0], write_bank} + 4'(popped_behind);
   assign page_cross    = first_granted & first_cross;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      second_written <= 1'b0;
+      ahead_written <= '0;
     end else begin
-      second_written <= (second_written | (write_grant & write_second)) & ~first_granted;
+      for (int k = 0; k < BUFFER_BEATS; k++) begin
+        if ((write_grant && write_ahead && ahead_entry == 2'(k)) || (ahead_grant && extra_entry == 2'(k))) begin
+          ahead_written[k] <= 1'b1;
+        end
+      end
+      if (first_granted) begin
+        ahead_written[buffer_head] <= 1'b0;
+        for (int i = 1; i < BUFFER_BEATS; i++) begin
+          if (popped_behind >= 2'(i)) begin
+            ahead_written[behind_entry[i]] <= 1'b0;
+          end
+        end
+      end
     end
   end
 
@@ -786,20 +882,19 @@ module copy_engine
     end
   end
 
-  // Buffer pointers, two steps when a first beat is written after its second
+  // Buffer pointers, several steps when beats behind the first were written ahead
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_count <= '0;
       buffer_head  <= '0;
       buffer_tail  <= '0;
     end else begin
-      buffer_count <= buffer_count + 3'(inflight) - (first_granted ? 3'd1 + 3'(second_written) : 3'd0);
+      buffer_count <= buffer_count + 3'(inflight) - (first_granted ? 3'd1 + 3'(popped_behind) : 3'd0);
       if (inflight) begin
         buffer_tail <= (buffer_tail == 2'(BUFFER_BEATS - 1)) ? 2'd0 : buffer_tail + 2'd1;
       end
       if (first_granted) begin
-        buffer_head <= second_written ? ((second_entry == 2'(BUFFER_BEATS - 1)) ? 2'd0 : second_entry + 2'd1)
-                                      : second_entry;
+        buffer_head <= buffer_head + 2'd1 + popped_behind;
       end
     end
   end
@@ -882,6 +977,8 @@ module copy_engine
     PTR_BITS'(walk_end - half_done) <= PTR_BITS'(FIFO_BEATS));
   grant_when_asked : assert property (@(posedge clk) disable iff (rst)
     write_grant |-> write_req);
+  ahead_grant_when_asked : assert property (@(posedge clk) disable iff (rst)
+    ahead_grant |-> ahead_req && ahead_bank != write_bank);
   crossing_with_page : assert property (@(posedge clk) disable iff (rst)
     page_cross |-> next_page_valid);
   conversion_with_page : assert property (@(posedge clk) disable iff (rst)

@@ -573,7 +573,7 @@ module egress_streamer
   assign stream_page   = cur_page;
   assign stream_req    = issue_page;
   assign stream_pair   = cur_beat[1];
-  assign stream_busy   = cur_valid & ~cur_live;
+  assign stream_busy   = issue_page;
   assign stream_left   = cur_valid ? remaining : 7'd0;
 
   always_comb begin

@@ -73,6 +73,7 @@ module first_merge
   // Copy engines
   input  logic [NUM_PORTS-1:0]                     order_room,
   input  logic [NUM_PORTS-1:0]                     copy_waiting,
+  input  logic [NUM_PORTS-1:0]                     copy_blocked,
   output logic [NUM_PORTS-1:0]                     order_valid,
   output logic [6:0]                               order_beats,
   output logic [FIFO_ADDR_BITS-1:0]                order_start
@@ -701,17 +702,26 @@ module first_merge
   // Whole copies share the banks with the stream, and after a long stall they can
   // fall below the ports' arrivals. A receiving port whose FIFO is within COPY_ROOM
   // beats of full while its copy waits would drop, so its engine goes first at the
-  // banks and the streamer leaves every second cycle to the copies until the copy has
-  // made room. The stream keeps the other cycles, because near the placement reserve
-  // the placements wait for the pages that only it frees. In overload the port may
-  // drop, and the egress keeps its rate.
+  // banks, and the streamer leaves a cycle to the copies when that engine's first
+  // beat waits for the stream's pair with no beat behind it to go instead. Within
+  // COPY_LATE beats of full the streamer leaves every second cycle until the copy
+  // has made room. The stream keeps the other cycles, because near the placement
+  // reserve the placements wait for the pages that only it frees. In overload the
+  // port may drop, and the egress keeps its rate.
+  logic [NUM_PORTS-1:0] copy_late;
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_copy_urgent
+    logic copy_held;
+
+    assign copy_held = copy_waiting[p] & receiving[p] & ~offer_over & ~shedding;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         copy_urgent[p] <= 1'b0;
+        copy_late[p]   <= 1'b0;
       end else begin
-        copy_urgent[p] <= copy_waiting[p] & receiving[p] & (fifo_level[p] >= 8'(FIFO_BEATS - COPY_ROOM))
-                        & ~offer_over & ~shedding;
+        copy_urgent[p] <= copy_held & (fifo_level[p] >= 8'(FIFO_BEATS - COPY_ROOM));
+        copy_late[p]   <= copy_held & (fifo_level[p] >= 8'(FIFO_BEATS - COPY_LATE));
       end
     end
   end
@@ -720,7 +730,7 @@ module first_merge
     if (rst) begin
       copy_first <= 1'b0;
     end else begin
-      copy_first <= (|copy_urgent) & ~copy_first;
+      copy_first <= (|((copy_urgent & copy_blocked) | copy_late)) & ~copy_first;
     end
   end
 

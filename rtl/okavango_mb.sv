@@ -367,6 +367,12 @@ module okavango_mb
   logic [NUM_PORTS*8-1:0]                copy_row;
   logic [NUM_PORTS*BEAT_BITS-1:0]        copy_data;
   logic [NUM_PORTS-1:0]                  copy_grant;
+  logic [NUM_PORTS-1:0]                  ahead_req;
+  logic [NUM_PORTS-1:0]                  copy_blocked;
+  logic [NUM_PORTS*2-1:0]                ahead_bank;
+  logic [NUM_PORTS*8-1:0]                ahead_row;
+  logic [NUM_PORTS*BEAT_BITS-1:0]        ahead_data;
+  logic [NUM_PORTS-1:0]                  ahead_grant;
   logic [NUM_PORTS-1:0]                  copy_write;
   logic [NUM_PORTS*PAGE_BITS-1:0]        copy_page;
   logic [NUM_PORTS-1:0]                  copy_cross;
@@ -492,6 +498,7 @@ module okavango_mb
     .insert_desc      (insert_desc),
     .order_room       (order_room),
     .copy_waiting     (copy_waiting),
+    .copy_blocked     (copy_blocked),
     .order_valid      (order_valid),
     .order_beats      (order_beats),
     .order_start      (order_start)
@@ -523,6 +530,7 @@ module okavango_mb
     .first_page       (first_page),
     .order_room       (order_room),
     .copy_waiting     (copy_waiting),
+    .copy_blocked     (copy_blocked),
     .stream_busy      (stream_busy),
     .stream_pair      (stream_pair),
     .live_read        (live_read),
@@ -552,6 +560,11 @@ module okavango_mb
     .write_row        (copy_row),
     .write_data       (copy_data),
     .write_grant      (copy_grant),
+    .ahead_req        (ahead_req),
+    .ahead_bank       (ahead_bank),
+    .ahead_row        (ahead_row),
+    .ahead_data       (ahead_data),
+    .ahead_grant      (ahead_grant),
     .free_pages       (free_pages),
     .next_page_valid  (next_page_valid),
     .next_page        (next_page),
@@ -652,6 +665,11 @@ module okavango_mb
     .copy_row      (copy_row),
     .copy_data     (copy_data),
     .copy_grant    (copy_grant),
+    .ahead_req     (ahead_req),
+    .ahead_bank    (ahead_bank),
+    .ahead_row     (ahead_row),
+    .ahead_data    (ahead_data),
+    .ahead_grant   (ahead_grant),
     .bank_rdata    (bank_rdata)
   );
 

@@ -58,8 +58,11 @@ package okavango_pkg;
   // placed, and FIFO room that a yielded head must leave by its win
   localparam int YIELD_NEXT     = 16;
   localparam int YIELD_ROOM     = 8;
-  // FIFO room below which a receiving port's waiting copy holds the stream
+  // FIFO room below which a receiving port's waiting copy goes first at the banks and
+  // holds the stream when the stream's pair stands in its way, and below which it
+  // holds the stream in every second cycle
   localparam int COPY_ROOM      = 16;
+  localparam int COPY_LATE      = 8;
 
   // Core descriptor {sequence, fifo_start, first_page, port, bytes, ts} and run index.
   // The sequence numbers a port's placements. Each placed packet holds at least one
