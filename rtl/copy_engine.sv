@@ -53,17 +53,11 @@ module copy_engine
   input  logic [BEAT_BITS-1:0]       beat_rdata,
   output logic [FIFO_ADDR_BITS:0]    release_pointer,
 
-  // Spill writes
-  output logic                       write_req,
-  output logic [1:0]                 write_bank,
-  output logic [7:0]                 write_row,
-  output logic [BEAT_BITS-1:0]       write_data,
-  input  logic                       write_grant,
-  output logic                       ahead_req,
-  output logic [1:0]                 ahead_bank,
-  output logic [7:0]                 ahead_row,
-  output logic [BEAT_BITS-1:0]       ahead_data,
-  input  logic                       ahead_grant,
+  // Spill writes, one request for each bank
+  output logic [SPILL_BANKS-1:0]                 write_req,
+  output logic [SPILL_BANKS-1:0][7:0]            write_row,
+  output logic [SPILL_BANKS-1:0][BEAT_BITS-1:0]  write_data,
+  input  logic [SPILL_BANKS-1:0]                 write_grant,
 
   // Pages
   input  logic [6:0]                 free_pages,
@@ -462,17 +456,32 @@ module copy_engine
   // arriving packet would otherwise hold back the release of a placed one.
   // A takeover holds the whole copy for its cycle, so that its answer sees
   // the head between reads.
-  logic       inflight;
-  logic [2:0] buffer_count;
-  logic       buffer_room;
-  logic       copy_want;
-  logic       copy_read;
+  // Each beat waits in the buffer slot of its bank, so a read is made only while
+  // that slot is free and no read in flight goes to it.
+  logic                    inflight;
+  logic [1:0]              inflight_bank;
+  logic [BUFFER_BEATS-1:0] slot_valid;
+  logic [BUFFER_BEATS-1:0] slot_taken;
+  logic                    copy_pending;
+  logic                    copy_room;
+  logic                    walk_room;
+  logic                    copy_want;
+  logic                    copy_read;
 
-  assign buffer_room = (buffer_count + 3'(inflight)) < 3'(BUFFER_BEATS);
-  assign copy_want   = head_copy & ~takeover_req & buffer_room;
-  assign copy_read   = ~live_pending & copy_want;
-  assign walk_read   = ~live_pending & walk_want & buffer_room & ~copy_want;
-  assign loaded_read = ~live_pending & loaded_pair & walk_on & buffer_room & ~copy_want;
+  always_comb begin
+    slot_taken = slot_valid;
+    if (inflight) begin
+      slot_taken[inflight_bank] = 1'b1;
+    end
+  end
+
+  assign copy_room    = ~slot_taken[head_beat[1:0]];
+  assign walk_room    = ~slot_taken[store_slot[1:0]];
+  assign copy_pending = head_copy & ~takeover_req;
+  assign copy_want    = copy_pending & copy_room;
+  assign copy_read    = ~live_pending & copy_want;
+  assign walk_read    = ~live_pending & walk_want & walk_room & ~copy_pending;
+  assign loaded_read  = ~live_pending & loaded_pair & walk_on & walk_room & ~copy_pending;
 
   assign read_enable  = live_pending | copy_read | walk_read;
   assign read_address = (live_pending | copy_read) ? beat_address : walk_second;
@@ -639,12 +648,17 @@ module copy_engine
   end
 
   // ===========================================================================
-  // Write buffer, four beats with the one in flight
+  // Write buffer, one slot for each bank
   // ===========================================================================
+
+  // A beat waits in the slot of the bank that it goes to, and an order queue keeps
+  // the slots in the order of their reads. The beats of a page stretch lie on four
+  // banks in turn and half copies rotate over the banks, so a beat seldom waits for
+  // its slot. Each slot asks its own bank for a write, so that an engine that has
+  // fallen behind writes several beats in one cycle.
 
   // The read in flight and where its beat goes
   logic                 inflight_store;
-  logic [1:0]           inflight_bank;
   logic [7:0]           inflight_row;
   logic                 inflight_follow;
   logic                 inflight_cross;
@@ -678,26 +692,22 @@ module copy_engine
     end
   end
 
-  // Buffer pointers
-  logic [1:0] buffer_head;
-  logic [1:0] buffer_tail;
-
-  // Buffer entries
-  logic [BUFFER_BEATS-1:0][BEAT_BITS-1:0] buffer_data;
-  logic [BUFFER_BEATS-1:0]                buffer_store;
-  logic [BUFFER_BEATS-1:0][1:0]           buffer_bank;
-  logic [BUFFER_BEATS-1:0][7:0]           buffer_row;
-  logic [BUFFER_BEATS-1:0]                buffer_follow;
-  logic [BUFFER_BEATS-1:0]                buffer_cross;
-  logic [BUFFER_BEATS-1:0][PTR_BITS-1:0]  buffer_half;
-  logic [BUFFER_BEATS-1:0]                buffer_credit;
+  // Slots, indexed by bank
+  logic [BUFFER_BEATS-1:0][BEAT_BITS-1:0] slot_data;
+  logic [BUFFER_BEATS-1:0]                slot_store;
+  logic [BUFFER_BEATS-1:0][7:0]           slot_row;
+  logic [BUFFER_BEATS-1:0]                slot_follow;
+  logic [BUFFER_BEATS-1:0]                slot_cross;
+  logic [BUFFER_BEATS-1:0][PTR_BITS-1:0]  slot_half;
+  logic [BUFFER_BEATS-1:0]                slot_credit;
+  logic [BUFFER_BEATS-1:0]                slot_written;
 
   for (genvar k = 0; k < BUFFER_BEATS; k++) begin : g_buffer
     logic                 entry_load;
     logic                 entry_clk;
     logic [BEAT_BITS-1:0] entry;
 
-    assign entry_load = inflight & (buffer_tail == 2'(k));
+    assign entry_load = inflight & (inflight_bank == 2'(k));
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -710,167 +720,154 @@ module copy_engine
       entry <= beat_rdata;
     end
 
-    assign buffer_data[k] = entry;
+    assign slot_data[k] = entry;
 
     always_ff @(posedge clk) begin
       if (entry_load) begin
-        buffer_store[k]  <= inflight_store;
-        buffer_bank[k]   <= inflight_bank;
-        buffer_row[k]    <= inflight_row;
-        buffer_follow[k] <= inflight_follow;
-        buffer_cross[k]  <= inflight_cross;
-        buffer_half[k]   <= inflight_half;
+        slot_store[k]  <= inflight_store;
+        slot_row[k]    <= inflight_row;
+        slot_follow[k] <= inflight_follow;
+        slot_cross[k]  <= inflight_cross;
+        slot_half[k]   <= inflight_half;
       end
     end
 
     always_ff @(posedge clk) begin
       if (entry_load) begin
-        buffer_credit[k] <= ~voided(inflight_half);
+        slot_credit[k] <= ~voided(inflight_half);
       end else begin
-        buffer_credit[k] <= buffer_credit[k] & ~voided(buffer_half[k]);
+        slot_credit[k] <= slot_credit[k] & ~voided(slot_half[k]);
       end
     end
   end
 
+  // Order queue: order[0] is the slot of the oldest beat
+  logic [BUFFER_BEATS-1:0][1:0] order;
+  logic [2:0]                   buffer_count;
+
   // ===========================================================================
-  // Spill write request
+  // Spill write requests
   // ===========================================================================
 
-  // A page beat behind the first may be written ahead of it when the first one's bank
-  // is in the pair that the stream reads, so that a whole copy keeps one write a
-  // cycle beside a full-rate stream. The engine offers the first such beat whose bank
-  // the stream leaves free. Every beat from the first to it must follow on the first
-  // one's page without a crossing, and the fill is reported only once the first beat
-  // is written, with every written beat in order behind it, because the run table
-  // counts the beats of a page in order.
+  // The first beat asks for its bank. A page beat behind it asks for its own bank
+  // as well when every beat from the first to it follows on the first one's page
+  // without a crossing, and it is then written ahead of the first. A page's fill is
+  // reported only once the first beat is written, with every beat written ahead
+  // behind it without a gap, because the run table counts the beats of a page in
+  // order. The stream comes first at every bank, so the engine asks for every bank
+  // that it can write and is granted those that the stream leaves free.
   logic                   first_store;
   logic                   first_follow;
   logic                   first_cross;
-  logic [1:0]             first_bank;
+  logic [1:0]             first_slot;
   logic [PAGE_BITS-1:0]   current_page;
   logic [PAGE_BITS-1:0]   first_page_now;
-  logic [BUFFER_BEATS-1:0] ahead_written;
-  logic [3:1][1:0]        behind_entry;
+  logic [7:0]             first_row;
+  logic                   first_req;
   logic [3:1]             behind_ok;
-  logic [3:1]             behind_free;
-  logic                   first_blocked;
-  logic                   write_ahead;
-  logic [1:0]             ahead_entry;
-  logic [1:0]             write_entry;
+  logic [3:1]             behind_req;
+  logic [BUFFER_BEATS-1:0] ahead_req;
+  logic [BUFFER_BEATS-1:0] first_onehot;
+  logic [BUFFER_BEATS-1:0] written_now;
+  logic                   first_granted;
   logic [1:0]             popped_behind;
 
-  assign first_store  = buffer_store[buffer_head];
-  assign first_follow = buffer_follow[buffer_head];
-  assign first_cross  = buffer_cross[buffer_head];
-  assign first_bank   = buffer_bank[buffer_head];
-  assign first_page_now = first_follow ? current_page : buffer_row[buffer_head][7:2];
-  assign first_blocked  = stream_busy & (first_bank[1] == stream_pair);
+  assign first_slot     = order[0];
+  assign first_store    = slot_store[first_slot];
+  assign first_follow   = slot_follow[first_slot];
+  assign first_cross    = slot_cross[first_slot];
+  assign first_page_now = first_follow ? current_page : slot_row[first_slot][7:2];
+  assign first_row      = first_follow ? {current_page, slot_row[first_slot][1:0]} : slot_row[first_slot];
+  assign first_req      = (buffer_count != '0) & (~first_cross | next_page_valid);
+  assign first_onehot   = (buffer_count != '0) ? (BUFFER_BEATS'(1) << first_slot) : '0;
 
   for (genvar i = 1; i < BUFFER_BEATS; i++) begin : g_behind
-    assign behind_entry[i] = buffer_head + 2'(i);
+    logic [1:0] s;
+
+    assign s = order[i];
     if (i == 1) begin : g_first
       assign behind_ok[i] = (buffer_count > 3'(i)) & ~first_store & ~first_cross
-                          & ~buffer_store[behind_entry[i]] & buffer_follow[behind_entry[i]] & ~buffer_cross[behind_entry[i]];
+                          & ~slot_store[s] & slot_follow[s] & ~slot_cross[s];
     end else begin : g_later
       assign behind_ok[i] = behind_ok[i-1] & (buffer_count > 3'(i))
-                          & ~buffer_store[behind_entry[i]] & buffer_follow[behind_entry[i]] & ~buffer_cross[behind_entry[i]];
+                          & ~slot_store[s] & slot_follow[s] & ~slot_cross[s];
     end
-    assign behind_free[i] = behind_ok[i] & ~ahead_written[behind_entry[i]] & ~(stream_busy & (buffer_bank[behind_entry[i]][1] == stream_pair));
+    assign behind_req[i] = behind_ok[i] & ~slot_written[s];
   end
 
   always_comb begin
-    write_ahead = 1'b0;
-    ahead_entry = behind_entry[1];
-    for (int i = BUFFER_BEATS - 1; i >= 1; i--) begin
-      if (first_blocked && behind_free[i]) begin
-        write_ahead = 1'b1;
-        ahead_entry = behind_entry[i];
+    ahead_req = '0;
+    for (int i = 1; i < BUFFER_BEATS; i++) begin
+      if (behind_req[i]) begin
+        ahead_req[order[i]] = 1'b1;
       end
     end
   end
 
-  assign write_entry  = write_ahead ? ahead_entry : buffer_head;
+  for (genvar b = 0; b < SPILL_BANKS; b++) begin : g_request
+    assign write_req[b]  = (first_onehot[b] & first_req) | ahead_req[b];
+    assign write_row[b]  = first_onehot[b] ? first_row : {first_page_now, slot_row[b][1:0]};
+    assign write_data[b] = slot_data[b];
+  end
 
-  // A second beat behind the first is offered beside it, on another bank that the
-  // stream leaves free, so that a copy that has fallen behind can write two beats in
-  // one cycle
-  logic [1:0] extra_entry;
-  logic       extra_valid;
+  // The first beat waits for the stream's pair, and no beat behind it can go instead
+  logic stream_clear;
 
   always_comb begin
-    extra_valid = 1'b0;
-    extra_entry = behind_entry[1];
-    for (int i = BUFFER_BEATS - 1; i >= 1; i--) begin
-      if (behind_free[i] && (!write_ahead || (2'(behind_entry[i] - buffer_head) > 2'(ahead_entry - buffer_head)))) begin
-        extra_valid = 1'b1;
-        extra_entry = behind_entry[i];
+    stream_clear = 1'b0;
+    for (int b = 0; b < SPILL_BANKS; b++) begin
+      if (ahead_req[b] && (b[1] != stream_pair)) begin
+        stream_clear = 1'b1;
       end
     end
   end
 
-  // The first beat waits for the stream's pair and no beat behind it can go instead
-  assign copy_blocked = (buffer_count != '0) & ~first_store & first_blocked & ~write_ahead;
-
-  assign ahead_req  = extra_valid;
-  assign ahead_bank = buffer_bank[extra_entry];
-  assign ahead_row  = {first_page_now, buffer_row[extra_entry][1:0]};
-  assign ahead_data = buffer_data[extra_entry];
-
-  assign write_req    = (buffer_count != '0) & (write_ahead | ~first_cross | next_page_valid);
-  assign write_bank   = buffer_bank[write_entry];
-  assign write_row    = write_ahead ? {first_page_now, buffer_row[write_entry][1:0]}
-                      : buffer_follow[write_entry] ? {current_page, buffer_row[write_entry][1:0]} : buffer_row[write_entry];
-  assign write_data   = buffer_data[write_entry];
+  assign copy_blocked = (buffer_count != '0) & ~first_store & stream_busy & (first_slot[1] == stream_pair) & ~stream_clear;
 
   // The beats written ahead that follow the first without a gap leave with it
-  logic [BUFFER_BEATS-1:0] written_now;
-
-  always_comb begin
-    written_now = ahead_written;
-    if (ahead_grant) begin
-      written_now[extra_entry] = 1'b1;
-    end
-  end
+  assign first_granted = |(write_grant & first_onehot);
+  assign written_now   = slot_written | (write_grant & ~first_onehot);
 
   always_comb begin
     popped_behind = 2'd0;
-    if (written_now[behind_entry[1]]) begin
+    if (buffer_count > 3'd1 && written_now[order[1]]) begin
       popped_behind = 2'd1;
-      if (written_now[behind_entry[2]]) begin
+      if (buffer_count > 3'd2 && written_now[order[2]]) begin
         popped_behind = 2'd2;
-        if (written_now[behind_entry[3]]) begin
+        if (buffer_count > 3'd3 && written_now[order[3]]) begin
           popped_behind = 2'd3;
         end
       end
     end
   end
 
-  // A first beat written after the beats behind it reports them too
-  logic first_granted;
-
-  assign first_granted = write_grant & ~write_ahead;
   assign write_done    = first_granted & ~first_store;
-  assign write_page    = write_row[7:2];
-  assign write_offset  = {write_row[1:0], write_bank} + 4'(popped_behind);
+  assign write_page    = first_row[7:2];
+  assign write_offset  = {first_row[1:0], first_slot} + 4'(popped_behind);
   assign page_cross    = first_granted & first_cross;
+
+  // Slots leave the buffer with the first beat
+  logic [BUFFER_BEATS-1:0] popped;
+
+  always_comb begin
+    popped = '0;
+    if (first_granted) begin
+      popped[first_slot] = 1'b1;
+      for (int i = 1; i < BUFFER_BEATS; i++) begin
+        if (popped_behind >= 2'(i)) begin
+          popped[order[i]] = 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ahead_written <= '0;
+      slot_written <= '0;
+      slot_valid   <= '0;
     end else begin
-      for (int k = 0; k < BUFFER_BEATS; k++) begin
-        if ((write_grant && write_ahead && ahead_entry == 2'(k)) || (ahead_grant && extra_entry == 2'(k))) begin
-          ahead_written[k] <= 1'b1;
-        end
-      end
-      if (first_granted) begin
-        ahead_written[buffer_head] <= 1'b0;
-        for (int i = 1; i < BUFFER_BEATS; i++) begin
-          if (popped_behind >= 2'(i)) begin
-            ahead_written[behind_entry[i]] <= 1'b0;
-          end
-        end
-      end
+      slot_written <= written_now & ~popped;
+      slot_valid   <= (slot_valid & ~popped) | (inflight ? (BUFFER_BEATS'(1) << inflight_bank) : '0);
     end
   end
 
@@ -878,23 +875,30 @@ module copy_engine
     if (rst) begin
       current_page <= '0;
     end else if (first_granted && !first_store) begin
-      current_page <= first_cross ? next_page : write_row[7:2];
+      current_page <= first_cross ? next_page : first_row[7:2];
     end
   end
 
-  // Buffer pointers, several steps when beats behind the first were written ahead
+  // The order queue moves down by the popped slots, and the beat in flight joins it
+  logic [2:0] pop_count;
+  logic [2:0] kept_count;
+
+  assign pop_count  = first_granted ? 3'd1 + 3'(popped_behind) : 3'd0;
+  assign kept_count = buffer_count - pop_count;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_count <= '0;
-      buffer_head  <= '0;
-      buffer_tail  <= '0;
+      order        <= '0;
     end else begin
-      buffer_count <= buffer_count + 3'(inflight) - (first_granted ? 3'd1 + 3'(popped_behind) : 3'd0);
-      if (inflight) begin
-        buffer_tail <= (buffer_tail == 2'(BUFFER_BEATS - 1)) ? 2'd0 : buffer_tail + 2'd1;
-      end
-      if (first_granted) begin
-        buffer_head <= buffer_head + 2'd1 + popped_behind;
+      buffer_count <= kept_count + 3'(inflight);
+      for (int i = 0; i < BUFFER_BEATS; i++) begin
+        if (3'(i) + pop_count < 3'(BUFFER_BEATS)) begin
+          order[i] <= order[2'(3'(i) + pop_count)];
+        end
+        if (inflight && 3'(i) == kept_count) begin
+          order[i] <= inflight_bank;
+        end
       end
     end
   end
@@ -909,21 +913,21 @@ module copy_engine
   logic [PTR_BITS-1:0] granted_half;
   logic                granted_loaded;
 
-  assign granted_half   = buffer_half[buffer_head];
+  assign granted_half   = slot_half[first_slot];
   assign granted_loaded = PTR_BITS'(walk_end - granted_half) <= PTR_BITS'(FIFO_BEATS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       store_count <= '0;
     end else begin
-      store_count <= store_count + 3'(walk_read) - 3'(write_grant & first_store);
+      store_count <= store_count + 3'(walk_read) - 3'(first_granted & first_store);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       half_done <= '0;
-    end else if (write_grant && first_store && buffer_credit[buffer_head]) begin
+    end else if (first_granted && first_store && slot_credit[first_slot]) begin
       if (granted_loaded) begin
         half_done <= granted_half;
       end else if (!walk_loaded) begin
@@ -976,9 +980,11 @@ module copy_engine
   half_done_on_loaded : assert property (@(posedge clk) disable iff (rst)
     PTR_BITS'(walk_end - half_done) <= PTR_BITS'(FIFO_BEATS));
   grant_when_asked : assert property (@(posedge clk) disable iff (rst)
-    write_grant |-> write_req);
-  ahead_grant_when_asked : assert property (@(posedge clk) disable iff (rst)
-    ahead_grant |-> ahead_req && ahead_bank != write_bank);
+    (write_grant & ~write_req) == '0);
+  order_distinct : assert property (@(posedge clk) disable iff (rst)
+    $countones(slot_valid) == buffer_count);
+  inflight_to_free_slot : assert property (@(posedge clk) disable iff (rst)
+    inflight |-> !slot_valid[inflight_bank]);
   crossing_with_page : assert property (@(posedge clk) disable iff (rst)
     page_cross |-> next_page_valid);
   conversion_with_page : assert property (@(posedge clk) disable iff (rst)

@@ -362,17 +362,11 @@ module okavango_mb
   logic [NUM_PORTS-1:0]                  conv_take;
   logic [NUM_PORTS*3-1:0]                conv_pages;
   logic [NUM_PORTS*4-1:0]                copy_offset;
-  logic [NUM_PORTS-1:0]                  copy_req;
-  logic [NUM_PORTS*2-1:0]                copy_bank;
-  logic [NUM_PORTS*8-1:0]                copy_row;
-  logic [NUM_PORTS*BEAT_BITS-1:0]        copy_data;
-  logic [NUM_PORTS-1:0]                  copy_grant;
-  logic [NUM_PORTS-1:0]                  ahead_req;
-  logic [NUM_PORTS-1:0]                  copy_blocked;
-  logic [NUM_PORTS*2-1:0]                ahead_bank;
-  logic [NUM_PORTS*8-1:0]                ahead_row;
-  logic [NUM_PORTS*BEAT_BITS-1:0]        ahead_data;
-  logic [NUM_PORTS-1:0]                  ahead_grant;
+  logic [NUM_PORTS*SPILL_BANKS-1:0]           copy_req;
+  logic [NUM_PORTS*SPILL_BANKS*8-1:0]         copy_row;
+  logic [NUM_PORTS*SPILL_BANKS*BEAT_BITS-1:0] copy_data;
+  logic [NUM_PORTS*SPILL_BANKS-1:0]           copy_grant;
+  logic [NUM_PORTS-1:0]                       copy_blocked;
   logic [NUM_PORTS-1:0]                  copy_write;
   logic [NUM_PORTS*PAGE_BITS-1:0]        copy_page;
   logic [NUM_PORTS-1:0]                  copy_cross;
@@ -556,15 +550,9 @@ module okavango_mb
     .beat_rdata       (beat_data),
     .release_pointer  (release_pointer),
     .write_req        (copy_req),
-    .write_bank       (copy_bank),
     .write_row        (copy_row),
     .write_data       (copy_data),
     .write_grant      (copy_grant),
-    .ahead_req        (ahead_req),
-    .ahead_bank       (ahead_bank),
-    .ahead_row        (ahead_row),
-    .ahead_data       (ahead_data),
-    .ahead_grant      (ahead_grant),
     .free_pages       (free_pages),
     .next_page_valid  (next_page_valid),
     .next_page        (next_page),
@@ -661,15 +649,9 @@ module okavango_mb
     .copy_req      (copy_req),
     .stream_port   (stream_port),
     .copy_urgent   (copy_urgent),
-    .copy_bank     (copy_bank),
     .copy_row      (copy_row),
     .copy_data     (copy_data),
     .copy_grant    (copy_grant),
-    .ahead_req     (ahead_req),
-    .ahead_bank    (ahead_bank),
-    .ahead_row     (ahead_row),
-    .ahead_data    (ahead_data),
-    .ahead_grant   (ahead_grant),
     .bank_rdata    (bank_rdata)
   );
 

@@ -31,19 +31,13 @@ module spill_buffer
   input  logic [BEAT_BITS-1:0]                   desc_data,
   output logic                                   desc_grant,
 
-  // Copy engine writes
-  input  logic [NUM_PORTS-1:0]                   copy_req,
-  input  logic [NUM_PORTS-1:0]                   stream_port,
-  input  logic [NUM_PORTS-1:0]                   copy_urgent,
-  input  logic [NUM_PORTS-1:0][1:0]              copy_bank,
-  input  logic [NUM_PORTS-1:0][7:0]              copy_row,
-  input  logic [NUM_PORTS-1:0][BEAT_BITS-1:0]    copy_data,
-  output logic [NUM_PORTS-1:0]                   copy_grant,
-  input  logic [NUM_PORTS-1:0]                   ahead_req,
-  input  logic [NUM_PORTS-1:0][1:0]              ahead_bank,
-  input  logic [NUM_PORTS-1:0][7:0]              ahead_row,
-  input  logic [NUM_PORTS-1:0][BEAT_BITS-1:0]    ahead_data,
-  output logic [NUM_PORTS-1:0]                   ahead_grant,
+  // Copy engine writes, one request of each engine for each bank
+  input  logic [NUM_PORTS-1:0][SPILL_BANKS-1:0]                 copy_req,
+  input  logic [NUM_PORTS-1:0]                                  stream_port,
+  input  logic [NUM_PORTS-1:0]                                  copy_urgent,
+  input  logic [NUM_PORTS-1:0][SPILL_BANKS-1:0][7:0]            copy_row,
+  input  logic [NUM_PORTS-1:0][SPILL_BANKS-1:0][BEAT_BITS-1:0]  copy_data,
+  output logic [NUM_PORTS-1:0][SPILL_BANKS-1:0]                 copy_grant,
 
   // Read data registers
   output logic [SPILL_BANKS-1:0][BEAT_BITS-1:0]  bank_rdata
@@ -57,7 +51,6 @@ module spill_buffer
   logic [SPILL_BANKS-1:0]                  fetch_sel;
   logic [SPILL_BANKS-1:0]                  desc_sel;
   logic [SPILL_BANKS-1:0][NUM_PORTS-1:0]   copy_sel;
-  logic [SPILL_BANKS-1:0][NUM_PORTS-1:0]   ahead_sel;
   logic [7:0]                              top_row;
 
   // The streamer never asks for a pair and a store beat in one cycle
@@ -72,9 +65,6 @@ module spill_buffer
     logic                 fetch_hit;
     logic                 desc_hit;
     logic [NUM_PORTS-1:0] copy_hit;
-    logic [NUM_PORTS-1:0] first_hit;
-    logic [NUM_PORTS-1:0][7:0]           hit_row;
-    logic [NUM_PORTS-1:0][BEAT_BITS-1:0] hit_data;
     logic                 copy_turn;
     logic [1:0]           copy_next;
     logic [1:0]           copy_pick;
@@ -93,10 +83,7 @@ module spill_buffer
     assign desc_hit   = desc_req & (desc_bank == 2'(b));
 
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_copy_hit
-      assign first_hit[p] = copy_req[p] & (copy_bank[p] == 2'(b));
-      assign copy_hit[p]  = first_hit[p] | (ahead_req[p] & (ahead_bank[p] == 2'(b)));
-      assign hit_row[p]   = first_hit[p] ? copy_row[p] : ahead_row[p];
-      assign hit_data[p]  = first_hit[p] ? copy_data[p] : ahead_data[p];
+      assign copy_hit[p] = copy_req[p][b];
     end
 
     assign fetch_sel[b] = fetch_hit & ~stream_hit;
@@ -126,8 +113,7 @@ module spill_buffer
     end
 
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_copy_sel
-      assign copy_sel[b][p]  = copy_turn & (copy_pick == 2'(p)) & first_hit[p];
-      assign ahead_sel[b][p] = copy_turn & (copy_pick == 2'(p)) & ~first_hit[p];
+      assign copy_sel[b][p] = copy_turn & (copy_pick == 2'(p));
     end
 
     always_ff @(posedge clk) begin
@@ -146,12 +132,12 @@ module spill_buffer
       end else if (desc_hit) begin
         next_addr = desc_row;
       end else begin
-        next_addr = hit_row[copy_pick];
+        next_addr = copy_row[copy_pick][b];
       end
     end
 
     assign any_write  = desc_sel[b] | copy_turn;
-    assign next_wdata = desc_sel[b] ? desc_data : hit_data[copy_pick];
+    assign next_wdata = desc_sel[b] ? desc_data : copy_data[copy_pick][b];
 
     // Bank inputs straight from these registers, because the banks are clocked early
     always_ff @(posedge clk) begin
@@ -202,11 +188,10 @@ module spill_buffer
   assign desc_grant  = |desc_sel;
 
   always_comb begin
-    copy_grant  = '0;
-    ahead_grant = '0;
-    for (int b = 0; b < SPILL_BANKS; b++) begin
-      copy_grant  = copy_grant | copy_sel[b];
-      ahead_grant = ahead_grant | ahead_sel[b];
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int b = 0; b < SPILL_BANKS; b++) begin
+        copy_grant[p][b] = copy_sel[b][p];
+      end
     end
   end
 
