@@ -148,8 +148,9 @@ module copy_engine
   // tag is checked against the oldest one still queued.
   // The count keeps a queued packet whose start address equals that of an
   // older, finished packet from being taken in its place.
-  // A converted entry is never asked for, because only a won packet is
-  // converted and takeovers are sent for run winners as they are taken. Its
+  // A converted entry, or a head that goes on being copied after its takeover,
+  // is never asked for, because only a won packet is converted and takeovers
+  // are sent for run winners as they are taken. Its
   // start can still equal a later packet's once the FIFO has wrapped, so it
   // takes no part in the answer.
   logic [ORDERS-1:0]          waiting;
@@ -188,14 +189,22 @@ module copy_engine
   assign take_entry = takeover_req & (done_count == '0) & |(waiting_first & tag_match);
   assign take_head  = take_entry & waiting_first[0];
 
-  // The head stops at its next pair boundary
-  assign stop_set = take_head & head_mid;
+  // A head whose copy is far enough ahead that the stream, at two beats a cycle,
+  // cannot overtake it goes on being copied whole, so that its FIFO keeps being
+  // released; it is answered as a whole copy and leaves the waiting entries.
+  // Otherwise the head stops at its next pair boundary.
+  logic take_keep;
+  logic take_cut;
+
+  assign take_keep = take_head & ({1'b0, head_beat} >= {head_left, 1'b0} + 8'(BUFFER_BEATS));
+  assign take_cut  = take_head & ~take_keep;
+  assign stop_set  = take_cut & head_mid;
 
   always_comb begin
-    if (take_head) begin
+    if (take_cut) begin
       take_beat = head_beat + 7'(head_mid);
       take_page = entry_page[0];
-    end else if (take_entry) begin
+    end else if (take_entry && !take_head) begin
       take_beat = '0;
       take_page = waiting_page;
     end else begin
@@ -522,13 +531,13 @@ module copy_engine
 
   for (genvar i = 0; i < ORDERS; i++) begin : g_update
     if (i == 0) begin : g_head
-      assign turn_live[i] = (take_head & ~head_mid) | stop_done;
+      assign turn_live[i] = (take_cut & ~head_mid) | stop_done;
     end else begin : g_behind
       assign turn_live[i] = take_entry & waiting_first[i];
     end
     assign turn_copy[i]         = conv_take & live_first[i];
     assign live_updated[i]      = (entry_live[i] | turn_live[i]) & ~turn_copy[i];
-    assign converted_updated[i] = (entry_converted[i] & ~turn_live[i]) | turn_copy[i];
+    assign converted_updated[i] = (entry_converted[i] & ~turn_live[i]) | turn_copy[i] | ((i == 0) & take_keep);
     assign page_updated[i]      = turn_copy[i] ? first_page : entry_page[i];
   end
 
