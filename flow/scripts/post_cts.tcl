@@ -114,6 +114,38 @@ proc hang_sinks {leaf feed sinks name} {
   return $stage
 }
 
+# A stage that taps a net higher in the tree stands beside the nearest cell
+# that the net already reaches, so that the stage's own wire, and not the
+# tapped net, spans the distance to its sinks. A stage placed beside its sinks
+# lengthened the tapped net instead, and taps on the nets near the root then
+# slowed the whole tree: the spill banks' stages alone raised the estimated
+# mean arrival of the core_clk registers from 310.7 to 372.4 ps.
+proc near_feed {feed stage} {
+  lassign [$stage getLocation] sx sy
+  set best ""
+  set best_distance 1e30
+  foreach iterm [$feed getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {$inst eq $stage} { continue }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $sx) + abs($iy - $sy)}]
+    if {$distance < $best_distance} { set best_distance $distance; set best [list $ix $iy] }
+  }
+  return $best
+}
+
+# The stage goes on a feed net, beside the net's cell nearest to the sinks'
+# centre, and the place is returned
+proc tap_feed {stage feed centre} {
+  [input_term $stage] disconnect
+  [input_term $stage] connect $feed
+  $stage setLocation {*}$centre
+  set spot [near_feed $feed $stage]
+  if {$spot ne ""} { $stage setLocation {*}$spot }
+  return [$stage getLocation]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -173,24 +205,29 @@ foreach clock [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 1}]]
     # buffer size, since one tree level is as long as the 15 ps window. The
     # wires are estimated again for each feed net. The lowest net that comes
     # within 5 ps is taken, because the estimate misjudges the long trunks
-    # near the root (banks fed from there measured 20 and 65 ps early).
+    # near the root (banks fed from there measured 20 to 77 ps early), and the
+    # root buffer's net is never tapped.
     set stage [hang_sinks $nearest [[input_term $nearest] getNet] [list $iterm] macro_clock_[incr count]]
+    set centre [$stage getLocation]
     set target [expr {$estimated_level - $spill_offset}]
     set best_error 1e30
+    set feeds {}
     foreach feed [feed_nets $nearest] {
-      [input_term $stage] disconnect
-      [input_term $stage] connect $feed
+      if {[driver_inst [[input_term [driver_inst $feed]] getNet]] ne "NULL"} { lappend feeds $feed }
+    }
+    foreach feed $feeds {
+      set location [tap_feed $stage $feed $centre]
       estimate_parasitics -placement
       foreach master $stage_masters {
         $stage swapMaster $master
         set error [expr {abs([arrival $iterm] - $target)}]
-        if {$error < $best_error} { set best_error $error; set best [list $feed $master] }
+        if {$error < $best_error} { set best_error $error; set best [list $feed $master $location] }
       }
       if {$best_error <= 5.0} { break }
     }
-    lassign $best feed master
-    [input_term $stage] disconnect
-    [input_term $stage] connect $feed
+    lassign $best feed master location
+    tap_feed $stage $feed $location
+    $stage setLocation {*}$location
     $stage swapMaster $master
     puts [format "post_cts: %s beside %s, fed from %s by %s, %.1f ps from its estimated target" \
       $pin_name [$nearest getName] [$feed getName] [$master getName] $best_error]
@@ -285,24 +322,24 @@ foreach leaf [leaf_stages core_clk] {
     if {[driver_inst [[input_term [driver_inst $feed]] getNet]] ne "NULL"} { lappend feeds $feed }
   }
   set stage [hang_sinks $leaf [lindex $feeds 0] $sinks prefetch_clock_[incr count]]
-  set best [list [lindex $feeds 0] [$leaf getMaster]]
+  set centre [$stage getLocation]
+  set best [list [lindex $feeds 0] [$leaf getMaster] $centre]
   set best_error 1e30
   foreach feed $feeds {
-    [input_term $stage] disconnect
-    [input_term $stage] connect $feed
+    set location [tap_feed $stage $feed $centre]
     estimate_parasitics -placement
     set target [expr {[mean_arrival $level_pins] - $prefetch_offset}]
     foreach master $prefetch_masters {
       $stage swapMaster $master
       if {[worst_slew $sinks] > $sink_slew_limit} { continue }
       set error [expr {abs([mean_arrival $registers] - $target)}]
-      if {$error < $best_error} { set best_error $error; set best [list $feed $master] }
+      if {$error < $best_error} { set best_error $error; set best [list $feed $master $location] }
     }
     if {$best_error <= 5.0} { break }
   }
-  lassign $best feed master
-  [input_term $stage] disconnect
-  [input_term $stage] connect $feed
+  lassign $best feed master location
+  tap_feed $stage $feed $location
+  $stage setLocation {*}$location
   $stage swapMaster $master
   lappend prefetch_stages [list $stage $sinks $registers $sink_slew_limit]
   incr moved [llength $sinks]
