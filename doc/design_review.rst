@@ -600,7 +600,7 @@ nothing.
 Every testbench run of the sign-off passes with the sign-off's seed. The misses below stand in the
 sign-off's list of open items with their figures, run as listed misses in ``make bench-misses``,
 or fail at other seeds in sweeps of the twelve sign-off runs and the runs of ``make bench-extra``
-and ``make bench-misses`` at seeds 1 to 12 on commit 69f8647, in the sign-off's simulator (V) and
+and ``make bench-misses`` at seeds 1 to 12 on commit 53900e0, in the sign-off's simulator (V) and
 in the four-state simulator (F).
 
 .. list-table::
@@ -610,20 +610,22 @@ in the four-state simulator (F).
    * - Item
      - Reason
    * - egress rate under continuing overload
-     - The worst figures are 1.0000 with 64 B packets, 0.9980 with the mix after the drain, 0.9983
-       with one fast port and 0.9998 with one refusal in twenty, against one beat a cycle. Only the
-       one-port window misses in the sign-off's own run. test=overload_64b loses 1 to 4 cycles in
-       each of its 64 B windows (D7). The specification, section 4.5.4, gives the causes.
+     - The worst figures are 1.0000 with 64 B packets, 0.9982 with the mix after the drain (F 2),
+       0.9978 with one fast port (V 9) and 0.9998 with one refusal in twenty, against one beat a
+       cycle. Only the one-port window misses in the sign-off's own run. test=overload_64b loses 1
+       to 4 cycles in each of its 64 B windows (D7). The specification, section 4.5.4, gives the
+       causes.
    * - drain below the egress rate
-     - test=drain_rate loses 5 to 7 cycles after a stall of 300 cycles and carries 0.82 to 0.92
-       beats a cycle after 350 and 400 cycles (D2). test=live_stall_load drops in 10 to 19 of 31
+     - test=drain_rate loses 1 or 2 cycles after a stall of 300 cycles and carries 0.870 to 0.934
+       beats a cycle after 350 and 400 cycles (D2). test=live_stall_load drops in 6 to 16 of 31
        stalls (D3).
    * - drop at the placement reserve
      - test=order fails at V 9 and F 11, where a stall of about 670 to 740 cycles at 0.2 of line
        rate fills the spill to its placement reserve and a packet drops while it is there.
-       test=stall_drain fails at V 7 and F 11, where a port drops after the 600-cycle stall while
-       two snapshots read 11 and 10 free pages, two and three above the reserve. The reserve rule
-       (specification, section 2.3) allows the first; the second lies within a few pages of it.
+       test=stall_drain fails at V 2 and F 2 and 6, where ports drop after the 400-cycle or
+       600-cycle stall while two snapshots read 10 or 11 free pages, two and three above the
+       reserve. The reserve rule (specification, section 2.3) allows the first; the second lies
+       within a few pages of it.
 
 7 Review of the takeover pause
 ==============================
@@ -1012,22 +1014,30 @@ simulator.
      - (serious) The same drain needs about 3.8 of the 4 bank slots a cycle while the spill still
        holds older packets, and a whole copy beside a full-rate stream got two writes in three
        cycles, below a port's line rate.
-     - The copy engine writes the beat behind the first when the first one's bank is in the
-       stream's pair, with a write buffer of four beats. The banks serve the stream's own engine
-       first, and a port within 16 beats of full with its copy waiting before it. Such a port
-       makes the streamer leave every second cycle to the copies, outside overload. The walker
-       makes no early half copies for a port whose heads are being placed.
-     - test=drain_rate: after 300 cycles 5 to 7 cycles are lost, after 350 and 400 cycles the
-       drain carries 0.82 to 0.92 beats a cycle and empties the spill 617 to 2,318 cycles after
-       ``tx_tready`` rises, past the test's bound at some seeds
+     - Each copy engine keeps the four beats of its write buffer in one slot for each bank and
+       asks every bank for which it holds a beat that can be written: the first beat, and page
+       beats behind it on the first one's page. It is granted the banks that the stream, the
+       prefetcher and the descriptor writes leave free, up to four beats a cycle. The banks serve
+       the stream's own engine first, and a port within 16 beats of full with its copy waiting
+       before it. Such a port makes the streamer leave it a cycle when the stream's pair holds
+       its first beat and no beat behind it can go instead, and every second cycle within 8
+       beats of full, outside overload. The walker makes no early half copies for a port whose
+       heads are being placed.
+     - test=drain_rate (F, seeds 1 to 12, 53900e0): after 300 cycles 1 or 2 cycles are lost,
+       after 350 and 400 cycles the drain carries 0.904 to 0.931 and 0.870 to 0.915 beats a
+       cycle and empties the spill 871 to 1,231 cycles after ``tx_tready`` rises, within the
+       test's bound at every seed (69f8647: 5 to 7 cycles, 0.82 to 0.92, 617 to 2,318 cycles)
      - open
    * - D3
      - (serious) One or two ports back to back at line rate with long packets: a long head above
        ``WATERMARK`` is copied at less than the port's line rate, wins before its copy ends, and
        its live rest waits behind its page stretch while the next long packet arrives, so the
        FIFO fills.
-     - D1 and D2 shorten it.
-     - test=live_stall_load: drops in 10 to 19 of 31 stalls (23 to 25 on 9fc7c7c)
+     - D1 and D2 shorten it. A placed packet that is taken over while its copy has read twice as
+       many beats as remain goes on being copied whole, so that its FIFO keeps being released
+       (53900e0).
+     - test=live_stall_load: drops in 6 to 16 of 31 stalls (F, 53900e0; 10 to 19 on 69f8647,
+       23 to 25 on 9fc7c7c)
      - open
    * - D4
      - (serious) A pick held from a stall is placed a few cycles into a drain with idle ports and
@@ -1058,3 +1068,37 @@ simulator.
      - None.
      - test=overload_64b: 1 to 4 cycles of about 4,250 lost in each window
      - open
+
+The copy engine's write buffer and the cycles left to the copies were changed at commits 4011c08
+and f5b4b1f (D2), with the RTL of f5b4b1f read against the specification, sections 2.2, 2.5 and
+4.2, and measured with test=drain_rate, test=stall_drain and test=live_stall_load at seeds 1 to 12
+in the four-state simulator. In the drain after a stall of 400 cycles at seed 1 the engines were
+granted 1.45 writes a cycle on 69f8647 and 1.43 on f5b4b1f, about the ports' arrivals of 1.46,
+with 0.71 and 0.68 banks a cycle free and asked for by no engine. The copies therefore keep up on
+average on both. What the change gains is the catch-up of a copy that has fallen behind, which now
+writes up to four beats a cycle where it wrote one, so that fewer cycles are left to it: 1,111
+cycles without a beat in the drains after 400-cycle stalls at seeds 1 to 12, against 2,945. The
+cycles that the drain still loses are the ones left to a copy that has fallen behind, the waits
+for the half copy of a placed packet that won before its copy ended, and the waits for a page pair
+not yet written (specification, section 4.5.2). A first version (4011c08) offered a second beat on a second write port; its entry
+selection lay on the path to the banks' write data and missed the clock by 169 ps in the
+synthesis estimate, and the slots by bank replaced it. Leaving no cycle to a copy whose first beat
+waits for the stream's pair was tried on a scratch copy: the drain then carries 0.926 beats a
+cycle after 400 cycles, but test=stall_drain drops with pages above the reserve at 9 of 12 seeds,
+so that rule stays. Leaving no cycle to the copies at all lets test=drain_rate drop.
+
+The drops of test=live_stall_load were traced at seed 1 on the same RTL. In one stall a placed
+packet of 74 beats was taken over after 54 beats had been copied; the copy stopped, and the FIFO
+released nothing for the 27 cycles in which the stream read the copied pairs, so the port dropped.
+Commit 53900e0 lets such a copy go on (D3). In the drops that remain, one port's long packets win
+one after another; once one of them streams before its half copies are ahead, the walker makes
+them in step with the live reads on the same FIFO read port, so that packet and the next ones leave
+at about half rate. The other port's head then stands within 16 beats of its win by the second
+merge's lead, which counts two beats a cycle, so it is neither placed nor leaving, and its FIFO
+fills. No change was made for this.
+
+The cycles that test=overload_64b loses were traced at seed 1: the written pointer crosses to
+core_clk as the held word of a handshake, every five to six core cycles, so the walker sees the
+beats of a 64 B packet only with its commit and cannot make early half copies of it. The first
+pair of a packet that wins about four cycles later then waits a cycle for its half copy when the
+bank of that write or the port's read port is taken. No change was made for this either.

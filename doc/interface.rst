@@ -321,8 +321,9 @@ While ``tx_tready`` is high, the core moves a packet into the spill only for a p
 ``WATERMARK`` at which a beat has arrived within the last 31 cycles, and only while the port's FIFO
 could fill before the packet leaves live (the Okavango-MB specification, section 2.3). While the
 count is at most 64, a port whose FIFO comes within 16 beats of full while its copy into the spill
-waits is served first by the spill banks, and the egress gives every second cycle to the copies
-until that copy has made room.
+waits is served first by the spill banks, the egress gives a cycle to the copies when its own read
+stands in that copy's way, and within 8 beats of full it gives every second cycle, until that copy
+has made room.
 
 3.3 Counting
 ------------
@@ -402,8 +403,9 @@ back-to-back 64-byte packets leave without a gap. The following cases leave slow
   one beat every second cycle where its half copy is missing;
 - a packet whose half copy made while it arrived was discarded by a drop on its port;
 - while the ports offer less than the egress carries and a port's FIFO is within 16 beats of full
-  with its copy into the spill waiting, one beat in two cycles, since the port would otherwise drop
-  (section 3.2).
+  with its copy into the spill waiting, a cycle without a beat wherever the egress read stands in
+  that copy's way, and one beat in two cycles within 8 beats of full, since the port would
+  otherwise drop (section 3.2).
 
 Under continuing overload the second case costs cycles at the start of the overload, before the
 core sheds, and the measured rate then stays just under one beat a cycle (the Okavango-MB
