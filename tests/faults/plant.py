@@ -39,7 +39,7 @@ def hold_upsize(args):
     path = Path(args.file)
     text = path.read_text()
     text = replace_counted(text, r"^(\s*- hold\d+ )BUFx\w+?(_ASAP7_75t_(?:R|L|SL)) ",
-                           r"\1BUFx16f\2 ", "hold buffers")
+                           r"\1BUFx24\2 ", "hold buffers")
     path.write_text(text)
 
 
