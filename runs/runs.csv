@@ -58,3 +58,8 @@ signoff_19,282dd84,sign-off of the new layout,+50.6 (sign-off SS),0,+9.3 (sign-o
 flow_lookahead,35a9599,GDS; flow final report,+45.3 (flow),0,not taken,not taken,0,not taken,not taken,drain_below_rate.rst
 signoff_20,a381efa,sign-off (stopped in the flow),not run,not run,not run,not taken,not run,not taken,not taken,drain_below_rate.rst
 signoff_21,69f8647,sign-off of the new layout,+50.8 (sign-off SS),0,+9.8 (sign-off FF),not taken,0,18825,107494,drain_below_rate.rst
+signoff_22,4011c08,sign-off (stopped at the floorplan check),not run,not run,not run,not run,not run,not run,not run,copy_slots.rst
+signoff_23,f5b4b1f,sign-off (stopped after nine checks),not taken,not taken,not taken,not taken,not run,not taken,not taken,copy_slots.rst
+signoff_24,53900e0,sign-off of the new layout,+47.6 (sign-off SS),0,+8.5 (sign-off FF),not taken,0,18713,106619,copy_slots.rst
+clock_taps,53900e0 and a scratch post_cts.tcl,GDS; sign-off timing and check-clocks,+51.1 (sign-off SS),0,+10.0 (sign-off FF),not taken,not run,not taken,not taken,copy_slots.rst
+signoff_25,5d7cf60,sign-off of the new layout (faults failed),+48.0 (sign-off SS),0,+10.7 (sign-off FF),not taken,0,18668,105341,copy_slots.rst
