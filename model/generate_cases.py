@@ -809,6 +809,19 @@ def case_drain_rate():
     return traffic
 
 
+# The same load without a pause between two stalls, of 300 and 400 core
+# cycles, in each phase of test=drain_stalls
+DRAIN_STALLS_PHASES = 8
+DRAIN_STALLS_LOAD_CYCLES = 3600
+
+
+def case_drain_stalls():
+    traffic = Traffic("drain_stalls", 1515)
+    for phase in range(DRAIN_STALLS_PHASES):
+        drain_load(traffic, phase, DRAIN_STALLS_LOAD_CYCLES)
+    return traffic
+
+
 # Ports 0 and 1 back to back, two packets in three of 64 to 300 B and the
 # rest of 700 to 1,536 B, together about 0.73 of the egress. Each of the 31
 # phases of test=live_stall_load holds one stall inside a live long packet.
@@ -904,7 +917,7 @@ def case_overload_64b():
 CASES = [case_workload, case_order, case_drops, case_back_to_back, case_bursts,
          case_late_commit, case_long_stall, case_reset_rx, case_reset_core, case_reset_ahb,
          case_reset_min, case_registers, case_capture_runs, case_falling_timestamps,
-         case_stall_drain, case_drain_rate, case_live_stall_load,
+         case_stall_drain, case_drain_rate, case_drain_stalls, case_live_stall_load,
          case_chain_drain, case_placement_yield, case_overload_64b]
 
 

@@ -1613,6 +1613,7 @@ module okavango_mb_tb;
       "falling_timestamps": test_falling_timestamps();
       "stall_drain":     test_stall_drain();
       "drain_rate":      test_drain_rate();
+      "drain_stalls":    test_drain_stalls();
       "live_stall_load": test_live_stall_load();
       "chain_drain":     test_chain_drain();
       "placement_yield": test_placement_yield();

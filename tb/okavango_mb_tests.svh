@@ -1825,6 +1825,75 @@
   endtask
 
   // ===========================================================================
+  // drain_stalls: two stalls in one load at 0.73 of the egress
+  // ===========================================================================
+
+  // The load of test=drain_rate goes on through both stalls of a phase, with
+  // DRAIN_STALLS_GAP cycles of tx_tready high between them, so that the second
+  // stall starts while the ports still fill their FIFOs. The ports offer less
+  // than the egress carries, so no port may drop. Each drain is printed
+  // from the rise of tx_tready to the end of the backlog that it held.
+  localparam int DRAIN_STALLS_PHASES   = 8;
+  localparam int DRAIN_STALLS_FIRST    = 300;
+  localparam int DRAIN_STALLS_GAP      = 1200;
+  localparam int DRAIN_STALLS_SECOND   = 400;
+
+  task automatic drain_stalls_window(input string what, input int phase_start, input int rise, input int phase);
+    int first;
+    int last;
+    int beats;
+    int cycles;
+    first = first_ready_cycle(rise);
+    last  = first + ideal_drain_cycles(phase, phase_start, first) - 1;
+    beats  = 0;
+    cycles = 0;
+    for (int c = first; c <= last && c < MAX_CYCLES; c++) begin
+      if (ready_at_cycle[c]) begin
+        cycles++;
+        beats += beat_at_cycle[c];
+      end
+    end
+    $display("%s: %0d beats in %0d cycles from cycle %0d", what, beats, cycles, first);
+  endtask
+
+  task automatic test_drain_stalls();
+    logic [31:0] drops_start [4];
+    int          phase_start;
+    int          first_rise;
+    int          second_rise;
+    load_case("drain_stalls");
+    for (int phase = 0; phase < DRAIN_STALLS_PHASES; phase++) begin
+      set_ready(READY_HIGH);
+      core_cycles(10);
+      snapshot();
+      for (int p = 0; p < 4; p++)
+        drops_start[p] = snap_drops[p];
+      phase_start = core_cycle;
+      set_phase(phase);
+      core_cycles(DRAIN_HIGH_CYCLES);
+      set_ready(READY_LOW);
+      core_cycles(DRAIN_STALLS_FIRST);
+      set_ready(READY_HIGH);
+      first_rise = core_cycle;
+      core_cycles(DRAIN_STALLS_GAP);
+      set_ready(READY_LOW);
+      core_cycles(DRAIN_STALLS_SECOND);
+      set_ready(READY_HIGH);
+      second_rise = core_cycle;
+      wait_ports_idle(phase, 20000);
+      drain(20000);
+      snapshot();
+      drain_stalls_window($sformatf("phase %0d, drain after %0d cycles", phase, DRAIN_STALLS_FIRST), phase_start, first_rise, phase);
+      drain_stalls_window($sformatf("phase %0d, drain after %0d cycles", phase, DRAIN_STALLS_SECOND), phase_start, second_rise, phase);
+      $display("phase %0d: drops %0d %0d %0d %0d", phase, snap_drops[0] - drops_start[0], snap_drops[1] - drops_start[1],
+               snap_drops[2] - drops_start[2], snap_drops[3] - drops_start[3]);
+      if (drops_since(drops_start) != 0)
+        fail($sformatf("phase %0d: %0d drops at a load below the egress rate", phase, drops_since(drops_start)));
+    end
+    check_counters("drain stalls");
+  endtask
+
+  // ===========================================================================
   // live_stall_load: stalls inside live long packets at 0.73 load
   // ===========================================================================
 
