@@ -192,11 +192,18 @@ module copy_engine
   // A head whose copy is far enough ahead that the stream, at two beats a cycle,
   // cannot overtake it goes on being copied whole, so that its FIFO keeps being
   // released; it is answered as a whole copy and leaves the waiting entries.
-  // Otherwise the head stops at its next pair boundary.
-  logic take_keep;
-  logic take_cut;
+  // So does a head whose FIFO, at line rate, would come within COPY_ROOM beats
+  // of full while the stream reads the copied beats. Otherwise the head stops at
+  // its next pair boundary.
+  logic                take_keep;
+  logic                take_cut;
+  logic [PTR_BITS-1:0] held_beats;
+  logic [8:0]          held_then;
 
-  assign take_keep = take_head & ({1'b0, head_beat} >= {head_left, 1'b0} + 8'(BUFFER_BEATS));
+  assign held_beats = written_pointer - pos;
+  assign held_then  = 9'(held_beats) + 9'(head_beat[6:2]) + 9'(head_beat[6:3]);
+  assign take_keep  = take_head & (({1'b0, head_beat} >= {head_left, 1'b0} + 8'(BUFFER_BEATS))
+                                   | (held_then >= 9'(FIFO_BEATS - COPY_ROOM)));
   assign take_cut  = take_head & ~take_keep;
   assign stop_set  = take_cut & head_mid;
 

@@ -600,12 +600,11 @@ module first_merge
   end
 
   // With the egress running, a head above WATERMARK is placed only while its FIFO
-  // could fill before the head wins, taking every page of the spill and every beat
-  // ahead of it at two a cycle against the port's line rate. Otherwise it waits and
-  // leaves live, which costs the banks half as much as a copy and a page read. A head
-  // is not placed either while the beats ahead of it take less than twice its copy's
-  // length at one beat a cycle, since the stream would overtake the copy, unless its
-  // FIFO could fill by then. The lead is three cycles old here.
+  // could come within YIELD_ROOM beats of full before the head wins, counting every
+  // page of the spill and every beat ahead of it at two a cycle against the port's
+  // line rate. Otherwise it waits and leaves live, which costs the banks half as much
+  // as a copy and a page read. YIELD_ROOM covers the crossing of the release pointer
+  // to rx_clk and the start of the copy. The lead is three cycles old here.
   //
   // A head within YIELD_NEXT beats of its win is not placed outside a stall, in short
   // refusals too, because the placement's pop would hold the decision.
@@ -619,13 +618,9 @@ module first_merge
   assign spill_fill = 10'({used_pages, 2'b00}) + 10'({used_pages, 1'b0});
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_yield
-    logic        soon;
     logic [11:0] filled;
-    logic [11:0] filled_all;
 
-    assign soon       = fifo_lead[p] < {2'b00, seen_beats[p], 2'b00};
-    assign filled     = 12'(fifo_level[p]) + 12'(fifo_lead[p][10:2]) + 12'(fifo_lead[p][10:3]);
-    assign filled_all = filled + 12'(spill_fill);
+    assign filled = 12'(fifo_level[p]) + 12'(fifo_lead[p][10:2]) + 12'(fifo_lead[p][10:3]) + 12'(spill_fill);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -633,7 +628,7 @@ module first_merge
         yield_room[p] <= 1'b0;
       end else begin
         yield_next[p] <= fifo_lead[p] <= 11'(YIELD_NEXT);
-        yield_room[p] <= (soon & (filled < 12'(FIFO_BEATS - YIELD_ROOM))) | (filled_all < 12'(FIFO_BEATS - YIELD_ROOM));
+        yield_room[p] <= filled < 12'(FIFO_BEATS - YIELD_ROOM);
       end
     end
   end

@@ -57,7 +57,7 @@ package okavango_pkg;
   // Placement yield: beats that leave ahead of a head within which it is never
   // placed, and FIFO room that a yielded head must leave by its win
   localparam int YIELD_NEXT     = 16;
-  localparam int YIELD_ROOM     = 8;
+  localparam int YIELD_ROOM     = 16;
   // FIFO room below which a receiving port's waiting copy goes first at the banks and
   // holds the stream when the stream's pair stands in its way, and below which it
   // holds the stream in every second cycle
