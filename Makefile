@@ -217,7 +217,7 @@ egress-trace:
 # NUM_RUNS reads a copy of the top with that default
 # (make bench-extra, or make bench-extra-falling_timestamps_runs12).
 BENCH_EXTRA = falling_timestamps falling_timestamps_runs12 stall_drain capture_runs live_stall_mid chain_drain \
-  placement_yield
+  placement_yield drain_stalls live_stall_load
 falling_timestamps.run        = falling_timestamps 1 6
 falling_timestamps_runs12.run = falling_timestamps 2 12
 stall_drain.run               = stall_drain 1 6
@@ -228,6 +228,8 @@ live_stall_load.run           = live_stall_load 1 6
 chain_drain.run               = chain_drain 1 6
 placement_yield.run           = placement_yield 1 6
 overload_64b.run              = overload_64b 1 6
+overload_windows.run          = overload_windows 1 6
+drain_stalls.run              = drain_stalls 1 6
 BENCH_EXTRA_OUT  ?= $(BUILD)/bench_extra
 BENCH_EXTRA_TB    = tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv tb/okavango_mb_tb.sv
 
@@ -246,7 +248,7 @@ $(addprefix bench-extra-,$(BENCH_EXTRA)): bench-extra-%:
 # Testbench runs that fail on the current RTL and stand as listed misses in
 # the README. Each must reach the bench's verdict, and its first error is
 # printed (make bench-misses); one that passes says so.
-BENCH_MISSES     = drain_rate live_stall_load overload_64b
+BENCH_MISSES     = drain_rate overload_64b overload_windows
 BENCH_MISSES_OUT ?= $(BUILD)/bench_misses
 
 .PHONY: bench-misses $(addprefix bench-miss-,$(BENCH_MISSES))
@@ -336,13 +338,16 @@ check-flow: $(PLACED)/okavango_mb.def
 # six jobs beside the flow's eight threads keep the machine's cores busy.
 CI_STEPS       = test reset-sim bench-extra bench-misses crossing-skew reset-sim-synth check-flow equivalence early check-floorplan scan-sim-placed
 CI_BENCH_JOBS ?= 6
+# The extra and missed bench runs are independent simulations
+CI_SIM_JOBS   ?= 4
 
 ci:
 	mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory bench THREADS=$(CI_BENCH_JOBS) > $(BUILD)/bench.log 2>&1 & bench_pid=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  jobs=1; case $$step in bench-extra|bench-misses) jobs=$(CI_SIM_JOBS);; esac; \
+	  if $(MAKE) --no-print-directory -j$$jobs $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	if wait $$bench_pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: bench failed"; fi; \
 	cat $(BUILD)/bench.log; \

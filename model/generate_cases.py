@@ -914,11 +914,45 @@ def case_overload_64b():
     return traffic
 
 
+# Overload windows of test=overload_windows: one port of 64 B packets
+# against three of 1,518 B, then four ports of mixed lengths behind a stall,
+# each phase with its own start offset on every port
+WINDOW_ONE_PORT_PHASES = 5
+WINDOW_MIXED_PHASES = 4
+WINDOW_MIXED_CYCLES = 5200
+
+
+def window_mixed_length(rng):
+    pick = rng.random()
+    if pick < 0.5:
+        return rng.randint(64, 127)
+    if pick < 0.8:
+        return rng.randint(128, 700)
+    return rng.randint(701, 1518)
+
+
+def case_overload_windows():
+    traffic = Traffic("overload_windows", 1616)
+    for phase in range(WINDOW_ONE_PORT_PHASES):
+        for port in range(model.NUM_PORTS):
+            length = 64 if port == 0 else 1518
+            traffic.add(port, length, gap=traffic.random.randint(0, YIELD_OFFSET), phase=phase, flags=MAY_DROP)
+            while traffic.clock[port] < OVERLOAD_CYCLES:
+                traffic.add(port, length, flags=MAY_DROP)
+    for phase in range(WINDOW_ONE_PORT_PHASES, WINDOW_ONE_PORT_PHASES + WINDOW_MIXED_PHASES):
+        for port in range(model.NUM_PORTS):
+            traffic.add(port, window_mixed_length(traffic.random), gap=traffic.random.randint(0, YIELD_OFFSET),
+                        phase=phase, flags=MAY_DROP)
+            while traffic.clock[port] < WINDOW_MIXED_CYCLES:
+                traffic.add(port, window_mixed_length(traffic.random), flags=MAY_DROP)
+    return traffic
+
+
 CASES = [case_workload, case_order, case_drops, case_back_to_back, case_bursts,
          case_late_commit, case_long_stall, case_reset_rx, case_reset_core, case_reset_ahb,
          case_reset_min, case_registers, case_capture_runs, case_falling_timestamps,
          case_stall_drain, case_drain_rate, case_drain_stalls, case_live_stall_load,
-         case_chain_drain, case_placement_yield, case_overload_64b]
+         case_chain_drain, case_placement_yield, case_overload_64b, case_overload_windows]
 
 
 def main():

@@ -1618,6 +1618,7 @@ module okavango_mb_tb;
       "chain_drain":     test_chain_drain();
       "placement_yield": test_placement_yield();
       "overload_64b":    test_overload_64b();
+      "overload_windows": test_overload_windows();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

@@ -1894,6 +1894,79 @@
   endtask
 
   // ===========================================================================
+  // overload_windows: one fast port and mixed lengths, each window held to
+  // one beat a cycle
+  // ===========================================================================
+
+  // Five windows of the one-port overload and four of mixed lengths, each
+  // with its own port offsets. A mixed phase stalls for WINDOW_MIXED_STALL
+  // cycles WINDOW_MIXED_LEAD cycles in, and its window starts in the cycle
+  // after the last packet held in the block when tx_tready rose has left.
+  localparam int WINDOW_ONE_PORT_PHASES = 5;
+  localparam int WINDOW_MIXED_PHASES    = 4;
+  localparam int WINDOW_MIXED_LEAD      = 400;
+  localparam int WINDOW_MIXED_STALL     = 700;
+
+  task automatic window_one_port_phase(input int phase);
+    int    traffic_end;
+    int    first;
+    int    lost;
+    string what;
+    what = $sformatf("one port of 64 B packets against three of 1,518 B, window %0d", phase);
+    set_ready(READY_HIGH);
+    set_phase(phase);
+    wait_ports_idle(phase, 20000);
+    traffic_end = core_cycle;
+    drain(20000);
+    first = overload_start_cycle(phase, traffic_end);
+    overload_window(first, traffic_end, "window_one_port_egress_beats_per_cycle", what);
+    lost = cycles_without_beat(first, traffic_end);
+    if (lost > 0)
+      fail($sformatf("%s: %0d cycles with tx_tready high and no egress beat between cycles %0d and %0d", what, lost, first,
+                     traffic_end));
+  endtask
+
+  task automatic window_mixed_phase(input int phase);
+    int    stall_end;
+    int    traffic_end;
+    int    drain_start;
+    int    drain_end;
+    int    lost;
+    string what;
+    what = $sformatf("mixed lengths after a stall of %0d cycles, window %0d", WINDOW_MIXED_STALL, phase);
+    set_ready(READY_HIGH);
+    set_phase(phase);
+    core_cycles(WINDOW_MIXED_LEAD);
+    set_ready(READY_LOW);
+    core_cycles(WINDOW_MIXED_STALL);
+    set_ready(READY_HIGH);
+    stall_end = core_cycle;
+    wait_ports_idle(phase, 20000);
+    traffic_end = core_cycle;
+    drain(20000);
+    drain_start = first_ready_cycle(stall_end);
+    drain_end   = drain_start;
+    for (int id = 0; id < record_count; id++)
+      if (pk_phase[id] == phase && pk_commit_cycle[id] < drain_start && pk_fate[id] == FATE_LEFT
+          && pk_last_cycle[id] > drain_end)
+        drain_end = pk_last_cycle[id];
+    overload_window(drain_end + 1, traffic_end, "window_mixed_egress_beats_per_cycle", what);
+    lost = cycles_without_beat(drain_end + 1, traffic_end);
+    if (lost > 0)
+      fail($sformatf("%s: %0d cycles with tx_tready high and no egress beat between cycles %0d and %0d", what, lost,
+                     drain_end + 1, traffic_end));
+  endtask
+
+  task automatic test_overload_windows();
+    load_case("overload_windows");
+    for (int phase = 0; phase < WINDOW_ONE_PORT_PHASES; phase++)
+      window_one_port_phase(phase);
+    for (int phase = WINDOW_ONE_PORT_PHASES; phase < WINDOW_ONE_PORT_PHASES + WINDOW_MIXED_PHASES; phase++)
+      window_mixed_phase(phase);
+    check_counters("overload windows");
+  endtask
+
+  // ===========================================================================
   // live_stall_load: stalls inside live long packets at 0.73 load
   // ===========================================================================
 
