@@ -90,7 +90,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 
 # Skew schedule: L0 as measured at SS on the sign-off parasitics, which give
 # the vias their resistance, and the early groups' offsets
-export CLOCK_SCHEDULE_L0       = 308
+export CLOCK_SCHEDULE_L0       = 296
 export CLOCK_SCHEDULE_SPILL    = 80
 export CLOCK_SCHEDULE_PREFETCH = 40
 

@@ -28,6 +28,13 @@ proc output_net {inst} {
   return NULL
 }
 
+proc output_term {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
 proc driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -84,10 +91,10 @@ proc feed_nets {leaf} {
 }
 
 # Buffer sizes that a spill bank's stage may take
-set stage_masters {}
+set ::stage_masters {}
 foreach size {2 3 4 5 6f 8 10 12} {
   set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
-  if {$master ne "NULL"} { lappend stage_masters $master }
+  if {$master ne "NULL"} { lappend ::stage_masters $master }
 }
 
 # A copy of a leaf stage, fed from a net of the tree, driving the given sinks
@@ -146,7 +153,128 @@ proc tap_feed {stage feed centre} {
   return [$stage getLocation]
 }
 
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc worst_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max_rise])}]
+  }
+  return $worst
+}
+
+# A stage is judged at one pin (a spill bank) or by the mean of the registers
+# that it clocks.
+proc stage_arrival {measure} {
+  lassign $measure kind items
+  if {$kind eq "pin"} { return [arrival $items] }
+  return [mean_arrival $items]
+}
+
+# A buffer between the feed net and a stage, where the stage stood. Its delay
+# falls between none and a whole tree level, which a stage alone cannot reach.
+proc insert_lead {stage feed name} {
+  set block [ord::get_db_block]
+  set lead [odb::dbInst_create $block [lindex $::stage_masters 0] ${name}_lead]
+  set net [odb::dbNet_create $block ${name}_lead_net]
+  $net setSigType CLOCK
+  [input_term $stage] disconnect
+  [input_term $lead] connect $feed
+  [output_term $lead] connect $net
+  [input_term $stage] connect $net
+  $lead setLocation {*}[$stage getLocation]
+  $lead setPlacementStatus PLACED
+  return $lead
+}
+
+proc remove_lead {stage lead feed} {
+  set net [output_net $lead]
+  [input_term $stage] disconnect
+  odb::dbInst_destroy $lead
+  odb::dbNet_destroy $net
+  [input_term $stage] connect $feed
+}
+
+# Every size of the stage, and of its lead buffer where it has one, against
+# the target. The best sizes are left in place and returned with their error.
+proc size_stage {stage lead masters measure sinks slew_limit target} {
+  set lead_masters [list ""]
+  if {$lead ne ""} { set lead_masters $::stage_masters }
+  set best [list 1e30 "" ""]
+  foreach lead_master $lead_masters {
+    if {$lead_master ne ""} { $lead swapMaster $lead_master }
+    foreach master $masters {
+      $stage swapMaster $master
+      if {[llength $sinks] && [worst_slew $sinks] > $slew_limit} { continue }
+      set error [expr {abs([stage_arrival $measure] - $target)}]
+      if {$error < [lindex $best 0]} { set best [list $error $master $lead_master] }
+    }
+  }
+  lassign $best error master lead_master
+  if {$master ne ""} { $stage swapMaster $master }
+  if {$lead_master ne ""} { $lead swapMaster $lead_master }
+  return $best
+}
+
+# The stage is tried on the feed nets up the tree, alone and then behind a
+# lead buffer, in each size. The lowest net within 3 ps of the target is taken,
+# because a tap near the root loads the whole tree below it; failing that, the
+# best. The target is read again from the unscheduled registers for each net.
+# A lead buffer stands beside the tapped net and its stage beside the sinks,
+# so that the long wire drives one buffer input and not the sinks.
+proc tune_stage {stage name feeds centre masters measure sinks slew_limit offset} {
+  set best [list 1e30 [lindex $feeds 0] $centre [$stage getMaster] ""]
+  foreach with_lead {0 1} {
+    foreach feed $feeds {
+      set location [tap_feed $stage $feed $centre]
+      set lead ""
+      if {$with_lead} {
+        set lead [insert_lead $stage $feed $name]
+        $stage setLocation {*}$centre
+      }
+      estimate_parasitics -placement
+      set target [expr {[mean_arrival $::level_pins] - $offset}]
+      lassign [size_stage $stage $lead $masters $measure $sinks $slew_limit $target] error master lead_master
+      if {$lead ne ""} { remove_lead $stage $lead $feed }
+      if {$error < [lindex $best 0]} { set best [list $error $feed $location $master $lead_master] }
+      if {[lindex $best 0] <= 3.0} { break }
+    }
+    if {[lindex $best 0] <= 3.0} { break }
+  }
+
+  lassign $best error feed location master lead_master
+  tap_feed $stage $feed $location
+  $stage setLocation {*}$location
+  $stage swapMaster $master
+  set lead ""
+  if {$lead_master ne ""} {
+    set lead [insert_lead $stage $feed $name]
+    $lead swapMaster $lead_master
+    $stage setLocation {*}$centre
+  }
+  estimate_parasitics -placement
+  return [list $error $feed $lead]
+}
+
+proc lead_text {lead} {
+  if {$lead eq ""} { return "" }
+  return " behind [[$lead getMaster] getName]"
+}
+
 set_propagated_clock [all_clocks]
+
+# Schedule wires
+# The estimate prices the clock nets below the trunks, the stages' own wires
+# among them, by the signal wire values, which the platform sets near M2. The
+# router takes a spill bank's 100 um stage wire to the upper layers, so the
+# schedule prices signal wires as M6. The banks of signoff_25 then read within
+# 5 ps of their sign-off offsets, against up to 17 ps with the platform's
+# values, which are put back before timing repair.
+set_wire_rc -signal -layer M6
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
@@ -157,16 +285,35 @@ estimate_parasitics -placement
 # stage reads the tree slower, so each offset is scaled by the ratio of the
 # estimated to the measured L0 before a feed net is chosen.
 set core_pins [all_registers -clock [get_clocks core_clk] -clock_pins -edge_triggered]
-set estimated_level 0.0
-foreach pin $core_pins {
-  set estimated_level [expr {$estimated_level + [get_property $pin arrival_max_rise]}]
-}
-set estimated_level [expr {$estimated_level / [llength $core_pins]}]
+set estimated_level [mean_arrival $core_pins]
 set scale [expr {$estimated_level / $::env(CLOCK_SCHEDULE_L0)}]
 set spill_offset    [expr {$::env(CLOCK_SCHEDULE_SPILL) * $scale}]
 set prefetch_offset [expr {$::env(CLOCK_SCHEDULE_PREFETCH) * $scale}]
 puts [format "post_cts: estimated L0 %.1f ps, offsets %.1f and %.1f ps in the estimate" \
   $estimated_level $spill_offset $prefetch_offset]
+
+set ::level_pins {}
+set prefetch_pins {}
+foreach pin $core_pins {
+  set name [get_full_name $pin]
+  if {[string match u_prefetch.* $name]} {
+    lappend prefetch_pins $pin
+  } elseif {![string match u_merge2.* $name]} {
+    lappend ::level_pins $pin
+  }
+}
+
+# Feed nets of a leaf stage that may be tapped, all but the root buffer's
+proc tap_nets {leaf} {
+  set feeds {}
+  foreach feed [feed_nets $leaf] {
+    if {[driver_inst [[input_term [driver_inst $feed]] getNet]] ne "NULL"} { lappend feeds $feed }
+  }
+  return $feeds
+}
+
+# Stages of the early groups, sized again once every tap is made
+set scheduled {}
 
 # -----------------------------------------------------------------------------
 # Macro clock pins
@@ -201,36 +348,17 @@ foreach clock [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 1}]]
       continue
     }
 
-    # A spill bank's stage is tried on the feed nets up the tree and in each
-    # buffer size, since one tree level is as long as the 15 ps window. The
-    # wires are estimated again for each feed net. The lowest net that comes
-    # within 5 ps is taken, because the estimate misjudges the long trunks
-    # near the root (banks fed from there measured 20 to 77 ps early), and the
-    # root buffer's net is never tapped.
-    set stage [hang_sinks $nearest [[input_term $nearest] getNet] [list $iterm] macro_clock_[incr count]]
-    set centre [$stage getLocation]
-    set target [expr {$estimated_level - $spill_offset}]
-    set best_error 1e30
-    set feeds {}
-    foreach feed [feed_nets $nearest] {
-      if {[driver_inst [[input_term [driver_inst $feed]] getNet]] ne "NULL"} { lappend feeds $feed }
-    }
-    foreach feed $feeds {
-      set location [tap_feed $stage $feed $centre]
-      estimate_parasitics -placement
-      foreach master $stage_masters {
-        $stage swapMaster $master
-        set error [expr {abs([arrival $iterm] - $target)}]
-        if {$error < $best_error} { set best_error $error; set best [list $feed $master $location] }
-      }
-      if {$best_error <= 5.0} { break }
-    }
-    lassign $best feed master location
-    tap_feed $stage $feed $location
-    $stage setLocation {*}$location
-    $stage swapMaster $master
-    puts [format "post_cts: %s beside %s, fed from %s by %s, %.1f ps from its estimated target" \
-      $pin_name [$nearest getName] [$feed getName] [$master getName] $best_error]
+    # A spill bank's stage is tuned as tune_stage describes, since one tree
+    # level is as long as the 15 ps window.
+    set name macro_clock_[incr count]
+    set stage [hang_sinks $nearest [[input_term $nearest] getNet] [list $iterm] $name]
+    set measure [list pin $iterm]
+    lassign [tune_stage $stage $name [tap_nets $nearest] [$stage getLocation] $::stage_masters \
+      $measure {} 0.0 $spill_offset] error feed lead
+    lappend scheduled [list $stage $lead $::stage_masters $measure {} 0.0 $spill_offset]
+    puts [format "post_cts: %s beside %s, fed from %s by %s%s, %.1f ps from its estimated target" \
+      $pin_name [$nearest getName] [$feed getName] [[$stage getMaster] getName] \
+      [lead_text $lead] $error]
   }
 }
 
@@ -256,54 +384,22 @@ proc clocked_registers {iterm} {
   return $pins
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-  return [expr {$total / [llength $pins]}]
-}
-
-proc worst_slew {iterms} {
-  set worst 0.0
-  foreach iterm $iterms {
-    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max_rise])}]
-  }
-  return $worst
-}
-
 # The u_prefetch sinks of each leaf, registers and clock gates, move to a copy
-# of that leaf. As for a spill bank, the copy is tried on the feed nets up the
-# tree and in each buffer size, but judged by the mean arrival at the registers
-# that it clocks. The arrival at the feed net alone misjudges a copy that
-# drives clock gates by about a tree level.
-#
-# The lowest feed net within 5 ps is taken, because a tap near the root loads
-# the whole tree below it, and the target is read again from the unscheduled
-# registers for each feed net. The strong sizes come in every threshold voltage
-# to give steps finer than a level without slowing the slew at the sinks
-# beyond the worst that the tree gives a register. The root buffer's net is
-# never tapped.
+# of that leaf, tuned as a spill bank's stage is but judged by the mean arrival
+# at the registers that it clocks. The arrival at the feed net alone misjudges
+# a copy that drives clock gates by about a tree level. The strong sizes come
+# in every threshold voltage to give finer steps without slowing the slew at
+# the sinks beyond the worst that the tree gives a register.
 set slew_limit 0.0
 foreach pin $core_pins { set slew_limit [expr {max($slew_limit, [get_property $pin slew_max_rise])}] }
-set prefetch_masters $stage_masters
+set prefetch_masters $::stage_masters
 foreach name {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
               BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} {
   set master [[ord::get_db] findMaster $name]
   if {$master ne "NULL"} { lappend prefetch_masters $master }
 }
 
-set level_pins {}
-set prefetch_pins {}
-foreach pin $core_pins {
-  set name [get_full_name $pin]
-  if {[string match u_prefetch.* $name]} {
-    lappend prefetch_pins $pin
-  } elseif {![string match u_merge2.* $name]} {
-    lappend level_pins $pin
-  }
-}
-
 set moved 0
-set prefetch_stages {}
 foreach leaf [leaf_stages core_clk] {
   set sinks {}
   foreach iterm [[output_net $leaf] getITerms] {
@@ -317,55 +413,39 @@ foreach leaf [leaf_stages core_clk] {
   if {![llength $registers]} { continue }
   set sink_slew_limit [expr {max($slew_limit, [worst_slew $sinks])}]
 
-  set feeds {}
-  foreach feed [feed_nets $leaf] {
-    if {[driver_inst [[input_term [driver_inst $feed]] getNet]] ne "NULL"} { lappend feeds $feed }
-  }
-  set stage [hang_sinks $leaf [lindex $feeds 0] $sinks prefetch_clock_[incr count]]
-  set centre [$stage getLocation]
-  set best [list [lindex $feeds 0] [$leaf getMaster] $centre]
-  set best_error 1e30
-  foreach feed $feeds {
-    set location [tap_feed $stage $feed $centre]
-    estimate_parasitics -placement
-    set target [expr {[mean_arrival $level_pins] - $prefetch_offset}]
-    foreach master $prefetch_masters {
-      $stage swapMaster $master
-      if {[worst_slew $sinks] > $sink_slew_limit} { continue }
-      set error [expr {abs([mean_arrival $registers] - $target)}]
-      if {$error < $best_error} { set best_error $error; set best [list $feed $master $location] }
-    }
-    if {$best_error <= 5.0} { break }
-  }
-  lassign $best feed master location
-  tap_feed $stage $feed $location
-  $stage setLocation {*}$location
-  $stage swapMaster $master
-  lappend prefetch_stages [list $stage $sinks $registers $sink_slew_limit]
+  set feeds [tap_nets $leaf]
+  set name prefetch_clock_[incr count]
+  set stage [hang_sinks $leaf [lindex $feeds 0] $sinks $name]
+  set measure [list registers $registers]
+  lassign [tune_stage $stage $name $feeds [$stage getLocation] $prefetch_masters \
+    $measure $sinks $sink_slew_limit $prefetch_offset] error feed lead
+  lappend scheduled [list $stage $lead $prefetch_masters $measure $sinks $sink_slew_limit $prefetch_offset]
   incr moved [llength $sinks]
-  puts [format "post_cts: %d prefetch clock sinks (%d registers) beside %s, fed from %s by %s, %.1f ps from their estimated target" \
-    [llength $sinks] [llength $registers] [$leaf getName] [$feed getName] [$master getName] $best_error]
+  puts [format "post_cts: %d prefetch clock sinks (%d registers) beside %s, fed from %s by %s%s, %.1f ps from their estimated target" \
+    [llength $sinks] [llength $registers] [$leaf getName] [$feed getName] [[$stage getMaster] getName] \
+    [lead_text $lead] $error]
 }
 
-# Sizes again against the final L0, since the later taps load the stages
-# placed before them. The feed nets stay.
-estimate_parasitics -placement
-set target [expr {[mean_arrival $level_pins] - $prefetch_offset}]
-foreach entry $prefetch_stages {
-  lassign $entry stage sinks registers sink_slew_limit
-  set best [$stage getMaster]
-  set best_error [expr {abs([mean_arrival $registers] - $target)}]
-  foreach master $prefetch_masters {
-    $stage swapMaster $master
-    if {[worst_slew $sinks] > $sink_slew_limit} { continue }
-    set error [expr {abs([mean_arrival $registers] - $target)}]
-    if {$error < $best_error} { set best_error $error; set best $master }
+# Sizes again, twice, against the final L0, since the later taps load the
+# stages placed before them. The feed nets and lead buffers stay.
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  set level [mean_arrival $::level_pins]
+  foreach entry $scheduled {
+    lassign $entry stage lead masters measure sinks sink_slew_limit offset
+    size_stage $stage $lead $masters $measure $sinks $sink_slew_limit [expr {$level - $offset}]
   }
-  $stage swapMaster $best
 }
 estimate_parasitics -placement
+set level [mean_arrival $::level_pins]
+foreach entry $scheduled {
+  lassign $entry stage lead masters measure sinks sink_slew_limit offset
+  puts [format "post_cts: %s %s%s at %+.1f ps from L0 in the estimate, target %+.1f" \
+    [$stage getName] [[$stage getMaster] getName] [lead_text $lead] \
+    [expr {[stage_arrival $measure] - $level}] [expr {-$offset}]]
+}
 puts [format "post_cts: %d prefetch clock sinks moved, %d registers at %.1f ps, L0 %.1f ps in the estimate" \
-  $moved [llength $prefetch_pins] [mean_arrival $prefetch_pins] [mean_arrival $level_pins]]
+  $moved [llength $prefetch_pins] [mean_arrival $prefetch_pins] $level]
 
 # -----------------------------------------------------------------------------
 # Merge registers
@@ -378,7 +458,7 @@ puts [format "post_cts: %d prefetch clock sinks moved, %d registers at %.1f ps, 
 # and sized as the prefetch stages are.
 set merge_masters $prefetch_masters
 set merge_moved 0
-set target [mean_arrival $level_pins]
+set target [mean_arrival $::level_pins]
 foreach leaf [leaf_stages core_clk] {
   set sinks {}
   foreach iterm [[output_net $leaf] getITerms] {
@@ -424,6 +504,10 @@ foreach leaf [leaf_stages core_clk] {
 estimate_parasitics -placement
 puts [format "post_cts: %d merge clock sinks moved" $merge_moved]
 global_connect
+
+# Platform wire values for timing repair
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 
 # -----------------------------------------------------------------------------
 # Timing repair
