@@ -600,7 +600,7 @@ nothing.
 Every testbench run of the sign-off passes with the sign-off's seed. The misses below stand in the
 sign-off's list of open items with their figures, run as listed misses in ``make bench-misses``,
 or fail at other seeds in sweeps of the twelve sign-off runs and the runs of ``make bench-extra``
-and ``make bench-misses`` at seeds 1 to 12 on commit 53900e0, in the sign-off's simulator (V) and
+and ``make bench-misses`` at seeds 1 to 12 on commit a8a711a, in the sign-off's simulator (V) and
 in the four-state simulator (F).
 
 .. list-table::
@@ -610,22 +610,20 @@ in the four-state simulator (F).
    * - Item
      - Reason
    * - egress rate under continuing overload
-     - The worst figures are 1.0000 with 64 B packets, 0.9982 with the mix after the drain (F 2),
+     - The worst figures are 1.0000 with 64 B packets, 0.9990 with the mix after the drain,
        0.9978 with one fast port (V 9) and 0.9998 with one refusal in twenty, against one beat a
        cycle. Only the one-port window misses in the sign-off's own run. test=overload_64b loses 1
-       to 4 cycles in each of its 64 B windows (D7). The specification, section 4.5.4, gives the
+       to 4 cycles in each of its 64 B windows (D7), and test=overload_windows up to 9 in a
+       one-port window and 5 in a mixed one (P3). The specification, section 4.5.4, gives the
        causes.
    * - drain below the egress rate
-     - test=drain_rate loses 1 or 2 cycles after a stall of 300 cycles and carries 0.870 to 0.934
-       beats a cycle after 350 and 400 cycles (D2). test=live_stall_load drops in 6 to 16 of 31
-       stalls (D3).
+     - test=drain_rate loses 1 to 4 cycles after a stall of 300 cycles and carries 0.891 to 0.971
+       beats a cycle after 350 and 400 cycles (D2). No port drops in it, in test=drain_stalls or
+       in test=live_stall_load.
    * - drop at the placement reserve
      - test=order fails at V 9 and F 11, where a stall of about 670 to 740 cycles at 0.2 of line
-       rate fills the spill to its placement reserve and a packet drops while it is there.
-       test=stall_drain fails at V 2 and F 2 and 6, where ports drop after the 400-cycle or
-       600-cycle stall while two snapshots read 10 or 11 free pages, two and three above the
-       reserve. The reserve rule (specification, section 2.3) allows the first; the second lies
-       within a few pages of it.
+       rate fills the spill to its placement reserve and a packet drops while it is there. The
+       reserve rule (specification, section 2.3) allows it.
 
 7 Review of the takeover pause
 ==============================
@@ -1038,7 +1036,7 @@ simulator.
        (53900e0).
      - test=live_stall_load: drops in 6 to 16 of 31 stalls (F, 53900e0; 10 to 19 on 69f8647,
        23 to 25 on 9fc7c7c)
-     - open
+     - replaced (P2)
    * - D4
      - (serious) A pick held from a stall is placed a few cycles into a drain with idle ports and
        wins before its copy is far enough.
@@ -1102,3 +1100,57 @@ core_clk as the held word of a handshake, every five to six core cycles, so the 
 beats of a 64 B packet only with its commit and cannot make early half copies of it. The first
 pair of a packet that wins about four cycles later then waits a cycle for its half copy when the
 bank of that write or the port's read port is taken. No change was made for this either.
+
+12 Review of the drops with pages free
+======================================
+
+Two loads below the egress rate still made ports drop with the spill far above its reserve on the
+RTL of commit 7baa9ec: the load of test=drain_rate going on through two stalls (test=drain_stalls,
+which fails there at seeds 1 to 12), and the live stalls of test=live_stall_load. Both were traced
+with monitors on the first merge, the copy engines and the ingress ports, and changed at commit
+a8a711a. The runs are given in the run record "The placement yield and the takeover near full".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 20 15
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - (serious) A head whose lead was under four times its length was yielded while the level and
+       3/8 of the lead stayed under 120 beats. The lead counts only the candidates, not the older
+       packets behind the run heads, so the head waited far longer and its FIFO filled, with 24
+       and more pages free. The rx side sees the release pointer about 7 beats behind the core's
+       level while the FIFO is read, so a port dropped at a core level of 121.
+     - The yield always counts the spill's used pages, and a yielded head must leave 16 beats of
+       room by its win (``YIELD_ROOM``, specification, section 2.3).
+     - test=drain_stalls (passes at seeds 1 to 12 in both simulators)
+     - fixed
+   * - P2
+     - (serious) A placed packet of 68 beats, taken over after 46 beats had been copied, stopped
+       its copy. Its FIFO, holding three more placed packets behind it, released nothing for 24
+       cycles while the stream read the copied pairs, and the port dropped at a level of 121.
+     - The copy also goes on whole when the FIFO, with the beats that arrive at line rate while
+       the stream reads the copied ones, would come within ``COPY_ROOM`` beats of full
+       (specification, section 2.5).
+     - test=live_stall_load (passes at seeds 1 to 12 in both simulators; drops in 6 to 16 of 31
+       stalls on 7baa9ec)
+     - fixed
+   * - P3
+     - (minor) A long live packet whose descriptor crossed a few cycles before the written pointer
+       of its last beats starts to stream before those beats are half-copied. The live reads then
+       take the read port in every cycle, and the stream stops for 5 cycles at the first pair
+       without a half copy.
+     - None.
+     - test=overload_windows: up to 5 cycles in a mixed window, 5 to 9 in a one-port window
+     - open
+   * - P4
+     - (minor) With placements made earlier, the drain after stalls of 350 and 400 cycles waits more
+       often for page pairs that a copy has read and not yet written, because the banks that the
+       stream's page reads leave are taken.
+     - None.
+     - test=drain_rate: 45% of the cycles without a beat after 400-cycle stalls (F)
+     - open

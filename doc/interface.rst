@@ -319,7 +319,8 @@ falls.
 
 While ``tx_tready`` is high, the core moves a packet into the spill only for a port above
 ``WATERMARK`` at which a beat has arrived within the last 31 cycles, and only while the port's FIFO
-could fill before the packet leaves live (the Okavango-MB specification, section 2.3). While the
+could come within 16 beats of full before the packet leaves live (the Okavango-MB specification,
+section 2.3). While the
 count is at most 64, a port whose FIFO comes within 16 beats of full while its copy into the spill
 waits is served first by the spill banks, the egress gives a cycle to the copies when its own read
 stands in that copy's way, and within 8 beats of full it gives every second cycle, until that copy
