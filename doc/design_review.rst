@@ -1145,7 +1145,8 @@ a8a711a. The runs are given in the run record "The placement yield and the takeo
        take the read port in every cycle, and the stream stops for 5 cycles at the first pair
        without a half copy.
      - None.
-     - test=overload_windows: up to 5 cycles in a mixed window, 5 to 9 in a one-port window
+     - test=overload_windows: 3 or 5 cycles in 33 of 96 mixed windows, 5 to 9 in 33 of 120
+       one-port windows
      - open
    * - P4
      - (minor) With placements made earlier, the drain after stalls of 350 and 400 cycles waits more
