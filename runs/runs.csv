@@ -63,3 +63,6 @@ signoff_23,f5b4b1f,sign-off (stopped after nine checks),not taken,not taken,not 
 signoff_24,53900e0,sign-off of the new layout,+47.6 (sign-off SS),0,+8.5 (sign-off FF),not taken,0,18713,106619,copy_slots.rst
 clock_taps,53900e0 and a scratch post_cts.tcl,GDS; sign-off timing and check-clocks,+51.1 (sign-off SS),0,+10.0 (sign-off FF),not taken,not run,not taken,not taken,copy_slots.rst
 signoff_25,5d7cf60,sign-off of the new layout (faults failed),+48.0 (sign-off SS),0,+10.7 (sign-off FF),not taken,0,18668,105341,copy_slots.rst
+signoff_26,250ae38,sign-off of the RTL change (clock schedule missed),+51.1 (sign-off SS),0,+8.8 (sign-off FF),not taken,0,18736,107930,yield_room.rst
+clock_lead,5d7cf60 and 250ae38 with the post_cts.tcl of ea1a886,GDS; sign-off parasitics and check-clocks,+54.5 (sign-off SS; 5d7cf60 placement),0,+9.5 (sign-off FF),not taken,not run,not taken,not taken,yield_room.rst
+signoff_27,ea1a886,sign-off of the new layout,+51.4 (sign-off SS),0,+10.3 (sign-off FF),not taken,0,18712,107235,yield_room.rst
