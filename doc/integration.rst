@@ -138,23 +138,22 @@ of a stall that starts while it is set. A stall longer than the spill can hold a
 leaves the spill at its reserve, and ports then drop in the drain until it has room again. The
 Okavango-MB interface specification, section 3.2, gives the rules.
 
-The block is not signed off. In signoff_25 (commit 5d7cf60) the egress carries one beat a cycle
+The block is not signed off. In signoff_27 (commit ea1a886) the egress carries one beat a cycle
 while a stall backlog drains, under continuing overload of 64 B packets and with the mixed lengths,
 and 0.9990 beats a cycle with one fast port, or 0.9818 counted from the first egress beat
-(testbench, seed 1). At other seeds the mixed and one-port windows lose up to nine cycles (0.9982
-and 0.9978 at worst). While the ports keep offering about 0.73 of the egress after a stall of 300
-cycles or more, the drain carries 0.870 to 0.996 beats a cycle, and one or two ports at line rate
-with long packets can still drop after a stall inside a live packet. The Okavango-MB
-specification, section 4.5, and the design review give the causes.
+(testbench, seed 1). At other seeds and port offsets the mixed and one-port windows lose up to 5
+and 9 cycles (0.9990 and 0.9978 at worst), and 64 B windows from idle 1 to 4 cycles. While the
+ports keep offering about 0.73 of the egress after a stall of 300 cycles or more, the drain
+carries 0.891 to 0.996 beats a cycle, and no port drops. The Okavango-MB specification, section
+4.5, and the design review give the causes.
 
 7 Hand-off
 ==========
 
 The views listed below are built by ``make handoff`` into ``build/handoff`` from the final layout
-and the parasitics of the whole sign-off run signoff_25 (commit 5d7cf60), which ended in SIGNOFF FAIL
-with the faults check failed on two planted faults that were no longer bad inputs, passed 9 of 9
-when that check was run again with their inputs mended, and with only the one-port overload goal
-open. Its layout is built from the RTL in one run, with the outline and pin sides of release 1.2. ``make handoff`` first checks that the layout, netlist and
+and the parasitics of the whole sign-off run signoff_27 (commit ea1a886), which ended in SIGNOFF OPEN
+with 28 checks passed and only the one-port overload goal open. Its layout is built from the RTL
+in one run, with the outline and pin sides of release 1.2. ``make handoff`` first checks that the layout, netlist and
 constraints are the files that the sign-off report lists as read.
 
 .. list-table::
@@ -195,8 +194,9 @@ constraints are the files that the sign-off report lists as read.
 
 ``make check-handoff`` times the hand-off netlist flat at SS and FF with the same corner's
 parasitics and constraints, and compares every arc of the timing model within 2 ps and every pin
-capacitance within 1%. On signoff_25 it found 0 misses at both corners, the largest
-difference being 0.64 ps at SS and 0.30 ps at FF. On signoff_21 it found 0 misses at both
+capacitance within 1%. On signoff_27 it found 0 misses at both corners, the largest
+difference being 0.65 ps at SS and 0.39 ps at FF. On signoff_25 it found 0 misses at both corners,
+the largest difference being 0.64 ps at SS and 0.30 ps at FF. On signoff_21 it found 0 misses at both
 corners, the largest difference being 0.82 ps at SS and 0.40 ps at FF. On signoff_19 it found 0 misses at both corners,
 the largest difference being 0.68 ps at SS and 0.36 ps at FF. On signoff_17 it found 0 misses at both corners, the
 largest difference being 0.54 ps at SS and 0.39 ps at FF. On signoff_16 it found 0 misses at both corners, the
@@ -211,6 +211,6 @@ difference to that port's hold requirement or time the block flat. On signoff_6
 the check found 0 misses at both corners. The macros have typical-only views, so every path through a macro, the block's power and
 its static drop are estimates, and the timing models inherit that for the arcs that reach a macro.
 
-On signoff_25 the core_clk port registers arrive at 288.9 ps at SS and 191.9 ps at FF (means), about
-54 ps earlier than in signoff_21, and the latest core_clk sink at 314.7 ps at SS, within the 350 ps
-insertion limit. The port budgets of section 4 count from these arrivals.
+On signoff_27 the core_clk port registers arrive at 303.3 ps at SS and 202.4 ps at FF (means), 14.4
+and 10.5 ps later than in signoff_25, and the latest core_clk sink at 313.1 ps at SS, within the
+350 ps insertion limit. The port budgets of section 4 count from these arrivals.
