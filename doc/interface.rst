@@ -400,13 +400,18 @@ back-to-back 64-byte packets leave without a gap. The following cases leave slow
 
 - the rest of a packet whose transfer was held by ``tx_tready`` low for lack of credit and which
   was therefore copied into the spill, at the copy rate;
-- the live part of a packet that was moved into the spill and won before its copy ended, at about
-  one beat every second cycle where its half copy is missing;
+- a packet that was moved into the spill and won before its copy ended, at the copy rate where
+  its copy goes on whole because its port's FIFO would otherwise fill, and at about one beat every
+  second cycle in its live part where its half copy is missing;
 - a packet whose half copy made while it arrived was discarded by a drop on its port;
-- while the ports offer less than the egress carries and a port's FIFO is within 16 beats of full
-  with its copy into the spill waiting, a cycle without a beat wherever the egress read stands in
-  that copy's way, and one beat in two cycles within 8 beats of full, since the port would
-  otherwise drop (section 3.2).
+- a packet that wins in the first cycles after its commit, or whose last beats reach the core after
+  its descriptor, a cycle or a few cycles where the half copy of a pair is not yet made;
+- while the ports offer less than the egress carries and the spill drains a backlog, a cycle
+  without a beat where the egress reaches a page pair whose beats a copy has read but not yet
+  written to the banks;
+- in the same drain, while a port's FIFO is within 16 beats of full with its copy into the spill
+  waiting, a cycle without a beat wherever the egress read stands in that copy's way, and one beat
+  in two cycles within 8 beats of full, since the port would otherwise drop (section 3.2).
 
 Under continuing overload the second case costs cycles at the start of the overload, before the
 core sheds, and the measured rate then stays just under one beat a cycle (the Okavango-MB
