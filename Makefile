@@ -230,6 +230,10 @@ placement_yield.run           = placement_yield 1 6
 overload_64b.run              = overload_64b 1 6
 overload_windows.run          = overload_windows 1 6
 drain_stalls.run              = drain_stalls 1 6
+drain_cycles.run              = drain_cycles 1 6
+start_64b.run                 = start_64b 1 6
+one_port_windows.run          = one_port_windows 1 6
+mixed_episodes.run            = mixed_episodes 1 6
 BENCH_EXTRA_OUT  ?= $(BUILD)/bench_extra
 BENCH_EXTRA_TB    = tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv tb/okavango_mb_tb.sv
 
@@ -248,7 +252,7 @@ $(addprefix bench-extra-,$(BENCH_EXTRA)): bench-extra-%:
 # Testbench runs that fail on the current RTL and stand as listed misses in
 # the README. Each must reach the bench's verdict, and its first error is
 # printed (make bench-misses); one that passes says so.
-BENCH_MISSES     = drain_rate overload_64b overload_windows
+BENCH_MISSES     = drain_rate overload_64b overload_windows drain_cycles start_64b one_port_windows mixed_episodes
 BENCH_MISSES_OUT ?= $(BUILD)/bench_misses
 
 .PHONY: bench-misses $(addprefix bench-miss-,$(BENCH_MISSES))

@@ -37,7 +37,7 @@ PAUSED = 4
 PAUSE_CYCLES = 24
 
 # The testbench reads at most this many lines, the end record included
-MAX_RECORDS = 8192
+MAX_RECORDS = 65536
 
 # Classic IMIX sizes and weights, with a share of uniform lengths
 IMIX = [(64, 7), (594, 4), (1518, 1)]
@@ -193,10 +193,10 @@ OVERLOAD_CYCLES = 3100
 REFUSAL_OVERLOAD_CYCLES = 3300
 
 
-def back_to_back(traffic, port, length, cycles, phase, flags=0):
-    traffic.add(port, length, phase=phase, flags=flags)
+def back_to_back(traffic, port, length, cycles, phase, flags=0, jitter=False):
+    traffic.add(port, length, phase=phase, flags=flags, jitter=traffic.random.randrange(4) if jitter else 0)
     while traffic.clock[port] < cycles:
-        traffic.add(port, length, flags=flags)
+        traffic.add(port, length, flags=flags, jitter=traffic.random.randrange(4) if jitter else 0)
 
 
 def case_back_to_back():
@@ -948,11 +948,72 @@ def case_overload_windows():
     return traffic
 
 
+# The load of test=drain_rate in one phase, long enough that it goes on
+# through the six stalls of test=drain_cycles and their drains
+DRAIN_CYCLES_LOAD_CYCLES = 14000
+
+
+def case_drain_cycles():
+    traffic = Traffic("drain_cycles", 1717)
+    drain_load(traffic, 0, DRAIN_CYCLES_LOAD_CYCLES)
+    return traffic
+
+
+# Fourteen windows of 64 B packets from idle, about 4,580 core_clk cycles
+# each. Every port starts at the same edge, and each timestamp carries 0 to 3
+# of jitter, so that the age order of the four ports changes from packet to
+# packet.
+START_64B_WINDOWS = 14
+START_64B_CYCLES = 3330
+
+
+def case_start_64b():
+    traffic = Traffic("start_64b", 1818)
+    for phase in range(START_64B_WINDOWS):
+        for port in range(model.NUM_PORTS):
+            back_to_back(traffic, port, 64, START_64B_CYCLES, phase=phase, flags=MAY_DROP, jitter=True)
+    return traffic
+
+
+# Three windows of one port of 64 B packets against three of 1,518 B, about
+# 4,400 core_clk cycles each, started and timestamped as the windows above
+ONE_PORT_WINDOWS = 3
+ONE_PORT_WINDOW_CYCLES = 3200
+
+
+def case_one_port_windows():
+    traffic = Traffic("one_port_windows", 1919)
+    for phase in range(ONE_PORT_WINDOWS):
+        back_to_back(traffic, 0, 64, ONE_PORT_WINDOW_CYCLES, phase=phase, flags=MAY_DROP, jitter=True)
+        for port in (1, 2, 3):
+            back_to_back(traffic, port, 1518, ONE_PORT_WINDOW_CYCLES, phase=phase, flags=MAY_DROP, jitter=True)
+    return traffic
+
+
+# Five episodes of mixed lengths from idle, started and timestamped as the
+# windows above, for 400 cycles before a stall of 700, the stall and about
+# 5,500 cycles after it (6,600 core_clk cycles)
+MIXED_EPISODES = 5
+MIXED_EPISODE_CYCLES = 4800
+
+
+def case_mixed_episodes():
+    traffic = Traffic("mixed_episodes", 2020)
+    for phase in range(MIXED_EPISODES):
+        for port in range(model.NUM_PORTS):
+            traffic.add(port, window_mixed_length(traffic.random), phase=phase, flags=MAY_DROP,
+                        jitter=traffic.random.randrange(4))
+            while traffic.clock[port] < MIXED_EPISODE_CYCLES:
+                traffic.add(port, window_mixed_length(traffic.random), flags=MAY_DROP, jitter=traffic.random.randrange(4))
+    return traffic
+
+
 CASES = [case_workload, case_order, case_drops, case_back_to_back, case_bursts,
          case_late_commit, case_long_stall, case_reset_rx, case_reset_core, case_reset_ahb,
          case_reset_min, case_registers, case_capture_runs, case_falling_timestamps,
          case_stall_drain, case_drain_rate, case_drain_stalls, case_live_stall_load,
-         case_chain_drain, case_placement_yield, case_overload_64b, case_overload_windows]
+         case_chain_drain, case_placement_yield, case_overload_64b, case_overload_windows,
+         case_drain_cycles, case_start_64b, case_one_port_windows, case_mixed_episodes]
 
 
 def main():

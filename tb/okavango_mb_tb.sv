@@ -9,15 +9,15 @@ module okavango_mb_tb;
   // ===========================================================================
 
   localparam int  ORDER_DISTANCE  = 24;
-  localparam int  MAX_RECORDS     = 8192;
-  localparam int  MAX_DEPARTURES  = 16384;
-  localparam int  MAX_CYCLES      = 65536;
+  localparam int  MAX_RECORDS     = 65536;
+  localparam int  MAX_DEPARTURES  = 65536;
+  localparam int  MAX_CYCLES      = 131072;
   localparam int  MAX_WINDOWS     = 64;
   localparam int  MAX_ERRORS      = 20;
   localparam real RX_PERIOD       = 1.25;
   localparam real HCLK_PERIOD     = 2.5;
   localparam real RESET_MIN_NS    = 40.0;
-  localparam real WATCHDOG_NS     = 60000.0;
+  localparam real WATCHDOG_NS     = 120000.0;
 
   // Inputs change this long after a rising edge, and outputs are sampled this
   // long before one, so that no simulator's ordering of one time step matters
@@ -1619,6 +1619,10 @@ module okavango_mb_tb;
       "placement_yield": test_placement_yield();
       "overload_64b":    test_overload_64b();
       "overload_windows": test_overload_windows();
+      "drain_cycles":    test_drain_cycles();
+      "start_64b":       test_start_64b();
+      "one_port_windows": test_one_port_windows();
+      "mixed_episodes":  test_mixed_episodes();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

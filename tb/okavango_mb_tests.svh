@@ -2199,3 +2199,142 @@
       overload_64b_phase(phase);
     check_counters("overload of 64 B packets");
   endtask
+
+  // ===========================================================================
+  // drain_cycles: drain windows of six stalls in one continuing load
+  // ===========================================================================
+
+  // The load of test=drain_rate goes on through every stall. After each stall
+  // tx_tready stays high until a snapshot finds FREE_PAGES at 39 and OPEN_RUNS
+  // at 0, and for DRAIN_HIGH_CYCLES more. Each drain window must carry one beat
+  // in every cycle with tx_tready high, and no port may drop.
+  localparam int DRAIN_CYCLES_STALLS [6] = '{250, 300, 350, 250, 300, 350};
+
+  // Every port starts with the phase and keeps the load's 6 to 14 idle cycles,
+  // and the spill is empty at the first snapshot, one every DRAIN_POLL_CYCLES, to show it
+  task automatic test_drain_cycles();
+    logic [31:0] drops_start [4];
+    logic [31:0] drops_before [4];
+    int          rise [6];
+    int          empty_after [6];
+    int          least_free [6];
+    int          drops [6];
+    int          request;
+    int          empty_cycle;
+    int          first;
+    int          last;
+    int          lost;
+    string       what;
+    load_case("drain_cycles");
+    set_ready(READY_HIGH);
+    core_cycles(10);
+    snapshot();
+    for (int p = 0; p < 4; p++) begin
+      drops_start[p]  = snap_drops[p];
+      drops_before[p] = snap_drops[p];
+    end
+    set_phase(0);
+    core_cycles(DRAIN_HIGH_CYCLES);
+
+    // Stalls, each drained until the spill is empty
+    for (int stall = 0; stall < 6; stall++) begin
+      set_ready(READY_LOW);
+      core_cycles(DRAIN_CYCLES_STALLS[stall]);
+      set_ready(READY_HIGH);
+      rise[stall]        = core_cycle;
+      empty_after[stall] = -1;
+      least_free[stall]  = FREE_PAGES_EMPTY;
+      while (core_cycle < rise[stall] + DRAIN_EMPTY_LIMIT) begin
+        request = core_cycle;
+        snapshot(1'b0);
+        if (free_pages() < least_free[stall])
+          least_free[stall] = free_pages();
+        if (free_pages() == FREE_PAGES_EMPTY && snap_status[7:4] == 0) begin
+          empty_after[stall] = request - rise[stall];
+          break;
+        end
+        core_cycles(DRAIN_POLL_CYCLES);
+      end
+      empty_cycle = core_cycle;
+      snapshot();
+      drops[stall] = drops_since(drops_before);
+      for (int p = 0; p < 4; p++)
+        drops_before[p] = snap_drops[p];
+      if (empty_after[stall] < 0)
+        fail($sformatf("drain after stall %0d of %0d cycles: the spill was not empty %0d cycles after tx_tready rose", stall,
+                       DRAIN_CYCLES_STALLS[stall], DRAIN_EMPTY_LIMIT));
+      wait_core_cycle(empty_cycle + DRAIN_HIGH_CYCLES);
+    end
+    if (ports_idle(0))
+      fail("drain cycles: the load ended before the last stall's cycles with tx_tready high");
+    wait_ports_idle(0, 20000);
+    drain(20000);
+    snapshot();
+
+    // Drain windows of section 4.5, from the first cycle with tx_tready high
+    // to the last beat of the last packet committed before it
+    for (int stall = 0; stall < 6; stall++) begin
+      what  = $sformatf("drain after stall %0d of %0d cycles", stall, DRAIN_CYCLES_STALLS[stall]);
+      first = first_ready_cycle(rise[stall]);
+      last  = first;
+      for (int id = 0; id < record_count; id++)
+        if (pk_phase[id] == 0 && pk_fate[id] == FATE_LEFT && pk_commit_cycle[id] < first && pk_last_cycle[id] > last)
+          last = pk_last_cycle[id];
+      rate_figure(first, last, "drain_cycles_egress_beats_per_cycle", what);
+      $display("%s: spill empty %0d cycles after tx_tready rose, FREE_PAGES %0d at least, %0d drops", what,
+               empty_after[stall], least_free[stall], drops[stall]);
+      lost = cycles_without_beat(first, last);
+      if (lost > 0)
+        fail($sformatf("%s: %0d cycles with tx_tready high and no egress beat between cycles %0d and %0d", what, lost, first,
+                       last));
+    end
+    $display("drain cycles: drops %0d %0d %0d %0d", snap_drops[0] - drops_start[0], snap_drops[1] - drops_start[1],
+             snap_drops[2] - drops_start[2], snap_drops[3] - drops_start[3]);
+    if (drops_since(drops_start) != 0)
+      fail($sformatf("drain cycles: %0d drops at a load below the egress rate", drops_since(drops_start)));
+    check_counters("drain cycles");
+  endtask
+
+  // ===========================================================================
+  // start_64b, one_port_windows, mixed_episodes: overload windows from idle
+  // ===========================================================================
+
+  // Every window starts from an empty block, with the four ports starting at
+  // the same rx_clk edge. A 64 B window follows START_64B_IDLE idle cycles
+  // after the block has emptied.
+  localparam int START_64B_WINDOWS = 14;
+  localparam int START_64B_IDLE    = 2150;
+
+  // No port offsets, and timestamps with 0 to 3 of jitter, so the heads' age
+  // order varies while the idle cycles move each start against rx_clk
+  task automatic test_start_64b();
+    load_case("start_64b");
+    for (int phase = 0; phase < START_64B_WINDOWS; phase++) begin
+      if (phase > 0)
+        core_cycles(START_64B_IDLE);
+      overload_64b_phase(phase);
+    end
+    check_counters("64 B windows from idle");
+  endtask
+
+  localparam int ONE_PORT_WINDOWS = 3;
+
+  // No port offsets, and timestamps with 0 to 3 of jitter as in test=start_64b,
+  // and each window starts as soon as the block has emptied after the one before
+  task automatic test_one_port_windows();
+    load_case("one_port_windows");
+    for (int phase = 0; phase < ONE_PORT_WINDOWS; phase++)
+      window_one_port_phase(phase);
+    check_counters("one port windows");
+  endtask
+
+  localparam int MIXED_EPISODES = 5;
+
+  // No port offsets, and timestamps with 0 to 3 of jitter as in test=start_64b,
+  // and each episode starts as soon as the block has emptied after the one before
+  task automatic test_mixed_episodes();
+    load_case("mixed_episodes");
+    for (int phase = 0; phase < MIXED_EPISODES; phase++)
+      window_mixed_phase(phase);
+    check_counters("mixed episodes");
+  endtask
