@@ -1146,7 +1146,8 @@ a8a711a. The runs are given in the run record "The placement yield and the takeo
        without a half copy.
      - None.
      - test=overload_windows: 3 or 5 cycles in 33 of 96 mixed windows, 5 to 9 in 33 of 120
-       one-port windows
+       one-port windows; test=mixed_episodes: 5 cycles in 13 (F) and 8 (V) of 60 windows (traced
+       at F 1, window 0: a 93-beat packet stops at beat 86)
      - open
    * - P4
      - (minor) With placements made earlier, the drain after stalls of 350 and 400 cycles waits more
@@ -1154,4 +1155,46 @@ a8a711a. The runs are given in the run record "The placement yield and the takeo
        stream's page reads leave are taken.
      - None.
      - test=drain_rate: 45% of the cycles without a beat after 400-cycle stalls (F)
+     - open
+
+13 Review of the windows from idle and the drain cycles
+=======================================================
+
+Four inputs were added to the testbench as listed misses at commit a2d7038 (test=drain_cycles,
+test=start_64b, test=one_port_windows, test=mixed_episodes) and swept at seeds 1 to 12 in both
+simulators on the RTL of commit a8a711a. Their lost cycles were traced with the egress trace. The
+runs and three RTL changes tried and not kept are given in the run record "The drain below the
+egress rate, the start of overload, and the read port".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 20 15
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - (serious) The drain of stalls of 250 to 350 cycles at 0.73 of the egress loses cycles at
+       every seed, for the causes of P4 and of point 8 of the specification, section 4.5.2. Every
+       run packet starts on the first bank pair, so its short last row always falls there.
+       Swapping the pairs of half the run packets takes 58 to 69% of these cycles away, but moves
+       the stops of W3 so that the worst one-port and mixed windows get worse.
+     - None.
+     - test=drain_cycles: 0.9435 at worst (V 8)
+     - open
+   * - W2
+     - (minor) With every port starting 64 B packets at the same edge from idle, the second
+       winner waits a cycle for the half copy of its first pair, the window's third cycle.
+     - None.
+     - test=start_64b: one cycle in 17 (F) and 19 (V) of 168 windows
+     - open
+   * - W3
+     - (minor) A long FIFO packet that wins right after a packet of its own port whose copy went
+       on whole after its takeover has half copies of only part of its beats, since the copy held
+       the port's read port; its live reads then hold the read port, and it streams the rest at
+       about half rate (traced at F 1, window 2: 42 of 95 beats half-copied, 30 cycles lost).
+     - None.
+     - test=one_port_windows: 0.9926 at worst (F 1)
      - open

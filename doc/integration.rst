@@ -142,9 +142,11 @@ The block is not signed off. In signoff_27 (commit ea1a886) the egress carries o
 while a stall backlog drains, under continuing overload of 64 B packets and with the mixed lengths,
 and 0.9990 beats a cycle with one fast port, or 0.9818 counted from the first egress beat
 (testbench, seed 1). At other seeds and port offsets the mixed and one-port windows lose up to 5
-and 9 cycles (0.9990 and 0.9978 at worst), and 64 B windows from idle 1 to 4 cycles. While the
-ports keep offering about 0.73 of the egress after a stall of 300 cycles or more, the drain
-carries 0.891 to 0.996 beats a cycle, and no port drops. The Okavango-MB specification, section
+and 9 cycles (0.9990 and 0.9978 at worst), and 64 B windows from idle 1 to 4 cycles. With every
+port starting together from idle, one-port windows lose up to 32 cycles (0.9926 at worst). While
+the ports keep offering about 0.73 of the egress after a stall of 250 cycles or more, the drain
+carries 0.891 to 1.000 beats a cycle (0.9435 at worst after stalls of up to 350 cycles), and no
+port drops. The Okavango-MB specification, section
 4.5, and the design review give the causes.
 
 7 Hand-off

@@ -403,6 +403,8 @@ back-to-back 64-byte packets leave without a gap. The following cases leave slow
 - a packet that was moved into the spill and won before its copy ended, at the copy rate where
   its copy goes on whole because its port's FIFO would otherwise fill, and at about one beat every
   second cycle in its live part where its half copy is missing;
+- a packet that wins from its FIFO right after a packet of its own port whose copy held the
+  port's read port, at about one beat every second cycle where its half copy is missing;
 - a packet whose half copy made while it arrived was discarded by a drop on its port;
 - a packet that wins in the first cycles after its commit, or whose last beats reach the core after
   its descriptor, a cycle or a few cycles where the half copy of a pair is not yet made;
