@@ -1194,7 +1194,9 @@ egress rate, the start of overload, and the read port".
      - (minor) A long FIFO packet that wins right after a packet of its own port whose copy went
        on whole after its takeover has half copies of only part of its beats, since the copy held
        the port's read port; its live reads then hold the read port, and it streams the rest at
-       about half rate (traced at F 1, window 2: 42 of 95 beats half-copied, 30 cycles lost).
+       about half rate (traced at F 1, window 2: 42 of 95 beats half-copied, 30 cycles lost). The
+       packet before had been half-copied as it arrived and was placed as its FIFO filled at the
+       window's start, so the read port read its beats twice.
      - None.
      - test=one_port_windows: 0.9926 at worst (F 1)
      - open

@@ -77,7 +77,15 @@ and trace files of ``make egress-trace``, seeds of F):
   the FIFO head with half copies made for its first 42 of 95 beats, since
   the port's read port had served the whole copy, and its live reads then
   took the read port in every cycle. From beat 42 it stopped 5 cycles in
-  every 10, while the walker made the next 4 or 5 pairs.
+  every 10, while the walker made the next 4 or 5 pairs. A monitor on port
+  3's copy engine, in a scratch copy, showed the rest: the packet before
+  had been half-copied whole as it arrived, and was placed when its
+  descriptor was loaded with the FIFO near full (the window's start, all
+  three long ports full together, no shedding yet), so the read port read
+  its 95 beats again. The walker waits while a whole copy is pending and is
+  off while the port's heads are placed, so the next packet's half copies
+  started only when that copy ended, 30 cycles before the packet won, and
+  the walker made 20 pairs in them, losing cycles to its buffer slots.
 
 3. RTL trials
 -------------
