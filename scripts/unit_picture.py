@@ -143,6 +143,22 @@ def rgb(color):
     return int(color[1:], 16)
 
 
+def pixel_array(pixels):
+    """Rows of R, G, B bytes of a KLayout pixel buffer.
+
+    KLayout 0.30.12 gives the buffer's bytes at once; 0.30.8, the module of
+    the system's Python, has no to_bytes and is read a pixel at a time.
+    """
+    if hasattr(pixels, "to_bytes"):
+        # The buffer holds its width and height, then B, G, R, A bytes a pixel.
+        data = numpy.frombuffer(pixels.to_bytes(), dtype=numpy.uint8, offset=8)
+        return data.reshape(pixels.height(), pixels.width(), 4)[:, :, 2::-1].copy()
+    values = numpy.array([[pixels.pixel(x, y) for x in range(pixels.width())]
+                          for y in range(pixels.height())], dtype=numpy.uint32)
+    return numpy.stack([(values >> shift) & 0xff for shift in (16, 8, 0)],
+                       axis=2).astype(numpy.uint8)
+
+
 class Picture:
     def __init__(self):
         self.layout = db.Layout()
@@ -188,9 +204,7 @@ class Picture:
             view.insert_layer(view.end_layers(), properties)
         view.max_hier()
         pixels = view.get_pixels_with_options(width, height, 1, 1, 1.0, box)
-        # The buffer holds its width and height, then B, G, R, A bytes a pixel.
-        data = numpy.frombuffer(pixels.to_bytes(), dtype=numpy.uint8, offset=8)
-        image = data.reshape(pixels.height(), pixels.width(), 4)[:, :, 2::-1].copy()
+        image = pixel_array(pixels)
 
         # The view draws every text in mid grey whatever text-color says, so
         # that grey is repainted, and no layer may use it.
