@@ -66,12 +66,6 @@ export MAX_ROUTING_LAYER = M7
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
-
-# Repair of slew and fanout keeps 20% of the slew limit in hand at placement
-# and at global route, whose wire estimates fall short of the routed wires. A
-# weak inverter left on a long net read 0.447 ns against 0.32 ns in sign-off
-# on a layout repaired without it.
-export SLEW_MARGIN           = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # -----------------------------------------------------------------------------

@@ -29,7 +29,6 @@ module copy_engine
   input  logic                       stream_busy,
   input  logic                       stream_pair,
   input  logic                       live_read,
-  input  logic                       live_half,
   input  logic                       takeover_req,
   input  logic [FIFO_ADDR_BITS-1:0]  takeover_tag,
   input  logic                       convert_req,
@@ -127,19 +126,14 @@ module copy_engine
 
   assign release_pointer = pos;
 
-  // Live strobe, registered because it arrives late from the east. A live read
-  // with live_half reads one beat: the stream reads a pair without a half copy
-  // whole from the FIFO, its first beat and then its second.
+  // Live strobe, registered because it arrives late from the east
   logic live_pending;
-  logic half_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       live_pending <= 1'b0;
-      half_pending <= 1'b0;
     end else begin
       live_pending <= live_read;
-      half_pending <= live_read & live_half;
     end
   end
 
@@ -518,15 +512,12 @@ module copy_engine
   logic [1:0] pos_step;
   logic       stop_done;
 
-  assign head_pop    = (copy_read & copy_last) | (live_pending & (half_pending ? copy_last : live_last));
+  assign head_pop    = (copy_read & copy_last) | (live_pending & live_last);
   assign live_single = head_left == 7'd1;
   assign stop_done   = copy_read & head_mid & stop_pending & ~copy_last;
 
   always_comb begin
-    if (live_pending && half_pending) begin
-      beat_step = 7'd1;
-      pos_step  = head_mid ? 2'd2 : 2'd0;
-    end else if (live_pending) begin
+    if (live_pending) begin
       beat_step = live_single ? 7'd1 : 7'd2;
       pos_step  = live_single ? 2'd1 : 2'd2;
     end else if (copy_read) begin
@@ -984,10 +975,7 @@ module copy_engine
   pos_on_pair : assert property (@(posedge clk) disable iff (rst)
     beat_address == pos[FIFO_ADDR_BITS-1:0] + FIFO_ADDR_BITS'(head_mid));
   live_read_on_live_head : assert property (@(posedge clk) disable iff (rst)
-    live_pending |-> head_live && (half_pending || !head_mid));
-  // The second beat of a pair read whole follows its first at once
-  half_pair_whole : assert property (@(posedge clk) disable iff (rst)
-    (half_pending && !head_mid) |=> (half_pending && head_mid));
+    live_pending |-> head_live && !head_mid);
   live_read_not_converting : assert property (@(posedge clk) disable iff (rst)
     live_read |-> !convert_req || convert_answered);
   stop_only_in_pair : assert property (@(posedge clk) disable iff (rst)

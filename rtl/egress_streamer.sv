@@ -18,7 +18,6 @@ module egress_streamer
 
   // Copy engines
   output logic [NUM_PORTS-1:0]                       live_read,
-  output logic [NUM_PORTS-1:0]                       live_half,
   output logic [NUM_PORTS-1:0]                       takeover_req,
   output logic [FIFO_ADDR_BITS-1:0]                  takeover_tag,
   output logic [NUM_PORTS-1:0]                       convert_req,
@@ -150,9 +149,6 @@ module egress_streamer
   logic                       issue;
   logic                       ready_q;
   logic                       credit;
-  logic                       split_q;
-  logic                       high_q;
-  logic                       issue_low;
 
   // A pair is read from pages before page_until and from page_from on, and live between
   assign single    = remaining == 7'd1;
@@ -165,14 +161,7 @@ module egress_streamer
   // into new pages, which the stream takes up at the stretch's first pair.
   assign live_ahead = (cur_beat < page_until) & (page_until < page_from);
   assign credit    = alive < 3'(MAX_ALIVE);
-  // A live pair without its half copy is read whole from the FIFO: its first beat
-  // in one cycle (issue_low, no egress beat) and its second in the next (high_q),
-  // which issues the pair. The high half reads no bank and always follows.
-  logic issue_ok;
-
-  assign issue_ok  = cur_valid & ready_q & credit & ~copy_first & ~(cur_live & convert_pending & (convert_port == cur_port));
-  assign issue_low = issue_ok & split_q & ~high_q;
-  assign issue     = high_q | (issue_ok & ~split_q);
+  assign issue     = cur_valid & ready_q & credit & ~copy_first & ~(cur_live & convert_pending & (convert_port == cur_port));
 
   assign winner_take = winner_valid & (~cur_valid | (issue & last_pair));
 
@@ -306,7 +295,7 @@ module egress_streamer
       end
     end else if (retry_wait != '0) begin
       retry_wait <= retry_wait - 4'd1;
-    end else if ((want_cur || want_winner) && !issue_low) begin
+    end else if (want_cur || want_winner) begin
       convert_pending <= 1'b1;
       convert_port    <= want_cur ? cur_port : winner_port;
     end
@@ -339,9 +328,6 @@ module egress_streamer
   logic                       live_next_ok;
   logic                       winner_live_ok;
   logic                       ready_d;
-  logic                       split_d;
-  logic                       split_next;
-  logic                       split_stay;
   logic [FIFO_ADDR_BITS:0]    cur_half;
   logic [FIFO_ADDR_BITS:0]    cur_released;
   logic                       port_blocked;
@@ -369,10 +355,6 @@ module egress_streamer
   assign cur_released = release_pointer[cur_port];
   assign port_blocked = convert_pending & (convert_port == cur_port);
 
-  // Only pairs after a packet's first two are read whole: the walker makes the first
-  // ones as it loads the packet's descriptor
-  assign split_next     = next_beat >= 7'd4;
-  assign split_stay     = cur_beat >= 7'd4;
   assign live_ok        = single | half_ready(second_beat(cur_start, cur_beat), cur_half, cur_released);
   assign live_next_ok   = (remaining == 7'd3)
                         | half_ready(second_beat(cur_start, next_beat), cur_half, cur_released);
@@ -380,12 +362,8 @@ module egress_streamer
                                      release_pointer[winner_port])
                         & ~(convert_pending & (convert_port == winner_port));
 
-  // An answer that moves a stretch boundary across the next pair costs the cycle after
-  // it. A live pair without its half copy is ready as well, to be read whole from the
-  // FIFO at one cycle's cost, rather than wait for the walker, which has no read while
-  // the stream reads the port.
+  // An answer that moves a stretch boundary across the next pair costs the cycle after it
   always_comb begin
-    split_d = 1'b0;
     if (winner_take) begin
       if (winner_answer) begin
         ready_d = 1'b0;
@@ -400,16 +378,14 @@ module egress_streamer
       if (ahead_switch) begin
         ready_d = ahead_valid & (page_until[3:0] != 4'd14) & (link_fill >= needed_ahead);
       end else if (next_live) begin
-        ready_d = (live_next_ok | split_next) & ~port_blocked;
-        split_d = ~live_next_ok & split_next;
+        ready_d = live_next_ok & ~port_blocked;
       end else if (page_end) begin
         ready_d = ready_link;
       end else begin
         ready_d = ready_next;
       end
     end else if (cur_live) begin
-      ready_d = (live_ok | split_stay) & ~port_blocked;
-      split_d = ~live_ok & split_stay;
+      ready_d = live_ok & ~port_blocked;
     end else begin
       ready_d = ready_stay;
     end
@@ -418,12 +394,8 @@ module egress_streamer
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
-      split_q <= 1'b0;
-      high_q  <= 1'b0;
     end else begin
       ready_q <= ready_d;
-      split_q <= split_d;
-      high_q  <= issue_low;
     end
   end
 
@@ -611,16 +583,14 @@ module egress_streamer
   assign stream_single = single;
   assign stream_row    = {cur_page, cur_beat[3:2]};
 
-  assign store_req  = issue_live & ~single & ~high_q;
+  assign store_req  = issue_live & ~single;
   assign store_bank = store_slot[1:0];
   assign store_row  = {PAGE_BITS'(STORE_PAGE) + {2'b00, cur_port, 2'b00} + PAGE_BITS'(store_slot[5:4]),
                        store_slot[3:2]};
 
   always_comb begin
     live_read = '0;
-    live_half = '0;
-    live_read[cur_port] = issue_live | issue_low;
-    live_half[cur_port] = issue_low | high_q;
+    live_read[cur_port] = issue_live;
   end
 
   assign start_page = (winner_fifo & winner_conv) ? winner_conv_page : winner_page;
@@ -644,7 +614,6 @@ module egress_streamer
   logic [2:0][PORT_BITS-1:0]  stage_port;
   logic [2:0][1:0]            stage_bank;
   logic [2:0]                 stage_pair;
-  logic [2:0]                 stage_split;
   logic [2:0]                 stage_single;
   logic [2:0]                 stage_last;
   logic [2:0][5:0]            stage_bytes;
@@ -663,7 +632,6 @@ module egress_streamer
     stage_port   <= {stage_port[1:0], cur_port};
     stage_bank   <= {stage_bank[1:0], store_bank};
     stage_pair   <= {stage_pair[1:0], cur_beat[1]};
-    stage_split  <= {stage_split[1:0], high_q};
     stage_single <= {stage_single[1:0], single};
     stage_last   <= {stage_last[1:0], last_pair};
     stage_bytes  <= {stage_bytes[1:0], last_pair ? cur_last_bytes : 6'd32};
@@ -672,13 +640,10 @@ module egress_streamer
 
   // Live beat: the FIFO is read in the cycle after the issue, and its data is selected by
   // port and registered here, level with the bank read data
-  // The first beat of a pair read whole stays a cycle longer, beside its second
   logic [BEAT_BITS-1:0] live_beat;
-  logic [BEAT_BITS-1:0] live_first;
 
   always_ff @(posedge clk) begin
-    live_beat  <= fifo_rdata[stage_port[1]];
-    live_first <= live_beat;
+    live_beat <= fifo_rdata[stage_port[1]];
   end
 
   logic [EGRESS_BITS-1:0]    in_data;
@@ -690,8 +655,8 @@ module egress_streamer
 
   assign page_low  = stage_pair[2] ? bank_rdata[2] : bank_rdata[0];
   assign page_high = stage_pair[2] ? bank_rdata[3] : bank_rdata[1];
-  assign low_beat  = stage_split[2] ? live_first : (stage_live[2] ? live_beat : page_low);
-  assign high_beat = stage_split[2] ? live_beat : (stage_live[2] ? bank_rdata[stage_bank[2]] : page_high);
+  assign low_beat  = stage_live[2] ? live_beat : page_low;
+  assign high_beat = stage_live[2] ? bank_rdata[stage_bank[2]] : page_high;
   assign in_data   = {stage_single[2] ? {BEAT_BITS{1'b0}} : high_beat, low_beat};
 
   always_comb begin
@@ -847,12 +812,7 @@ module egress_streamer
   // Readiness is registered a cycle ahead, so a stretch boundary that moves after
   // it was worked out could issue a pair whose beats are not there yet
   live_pair_half_copied : assert property (@(posedge clk) disable iff (rst)
-    (issue_live && !single && !high_q) |-> half_ready(store_beat, cur_half, cur_released));
-  // A pair read whole is live, and its low half is followed by its high half
-  split_live : assert property (@(posedge clk) disable iff (rst)
-    issue_low |-> cur_live && !single);
-  split_high_follows : assert property (@(posedge clk) disable iff (rst)
-    issue_low |=> issue && issue_live);
+    (issue_live && !single) |-> half_ready(store_beat, cur_half, cur_released));
 
   page_pair_written : assert property (@(posedge clk) disable iff (rst)
     issue_page |-> stream_fill >= needed_stay);

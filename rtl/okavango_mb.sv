@@ -433,7 +433,6 @@ module okavango_mb
   logic [PAGE_BITS-1:0]                  stream_free_page;
   logic [3:0]                            page_return;
   logic [NUM_PORTS-1:0]                  live_read;
-  logic [NUM_PORTS-1:0]                  live_half;
   logic [NUM_PORTS-1:0]                  takeover_req;
   logic [FIFO_ADDR_BITS-1:0]             takeover_tag;
   logic [NUM_PORTS-1:0]                  convert_req;
@@ -529,7 +528,6 @@ module okavango_mb
     .stream_busy      (stream_busy),
     .stream_pair      (stream_pair),
     .live_read        (live_read),
-    .live_half        (live_half),
     .takeover_req     (takeover_req),
     .takeover_tag     (takeover_tag),
     .convert_req      (convert_req),
@@ -745,7 +743,6 @@ module okavango_mb
     .winner_take     (winner_take),
     .winner_wanted   (winner_wanted),
     .live_read       (live_read),
-    .live_half       (live_half),
     .takeover_req    (takeover_req),
     .takeover_tag    (takeover_tag),
     .convert_req     (convert_req),

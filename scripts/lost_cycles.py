@@ -95,8 +95,6 @@ def cause_of(states, slot):
         return "no trace"
     if state["issue"]:
         return "issued, lost after the issue"
-    if state.get("issue_low"):
-        return "live pair without its half copy, first beat read from the FIFO"
     if not state["cur_valid"]:
         return "winner taken into an idle streamer" if state["winner_valid"] else "no winner"
     if not state["credit"]:

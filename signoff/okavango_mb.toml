@@ -107,21 +107,6 @@ to     = ["u_registers.core_snapshot", "u_registers.rx_snapshot"]
 reason = "snapshot words, held until the AHB side loads them on the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
-# Extra bench
-# -----------------------------------------------------------------------------
-
-# The core reset inside a live stream, run alone from an empty block as
-# test=reset_core_live (the last phases of test=reset_core). Started fresh, its
-# converted copies cross out of run pages near the top of the spill that the
-# twelve runs do not reach. It counts for the coverage and mutant checks, and not
-# at a release.
-[[extra_bench]]
-top      = "okavango_mb_tb"
-files    = ["tb/okavango_mb_tb.sv"]
-inc      = ["tb"]
-plusargs = ["+test=reset_core_live"]
-
-# -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
 

@@ -15,7 +15,7 @@ QUIET = {
     "tx_tready": 1, "tx_tvalid": 1, "shedding": 0, "fifo_level": "0,0,0,0",
     "cur_valid": 1, "cur_port": 2, "timestamp": "5a00010000000040", "cur_start": 0, "cur_beats": 40,
     "cur_beat": 0, "remaining": 40, "cur_run": 1, "page_until": 40, "page_from": 40, "cur_live": 0,
-    "next_live": 0, "page_end": 0, "ready_q": 1, "credit": 1, "alive": 4, "issue": 1, "issue_low": 0, "stream_fill": 16,
+    "next_live": 0, "page_end": 0, "ready_q": 1, "credit": 1, "alive": 4, "issue": 1, "stream_fill": 16,
     "link_fill": 0, "cur_half": 0, "cur_released": 0, "cur_answer": 0, "cur_answer_kind": 0,
     "cur_answer_beat": 96, "cur_takeover": 0, "stretch_moved": 0, "ahead_switch": 0, "convert_pending": 0,
     "convert_port": 0, "port_blocked": 0, "winner_valid": 0, "winner_fifo": 0, "winner_take": 0,
@@ -60,20 +60,6 @@ def test_causes_of_a_pause_and_a_page_wait(tmp_path, capsys):
     assert "21 cycles with tx_tready high, 2 without a beat" in output
     assert "lost 17: issue slot 13, takeover pause; port 2 packet 0 (640 B)" in output
     assert "lost 25: issue slot 21, page not filled" in output
-
-
-def test_pair_read_whole_from_the_fifo(tmp_path, capsys):
-    lines = [line(cycle, cur_run=0, page_until=0, cur_live=1, next_live=1) for cycle in range(5, 31)]
-
-    # A live pair without its half copy: first beat in 14, second in 15, so no beat in 18
-    lines[14 - 5] = line(14, cur_run=0, page_until=0, cur_live=1, next_live=1, issue=0, issue_low=1)
-    lines[18 - 5] = line(18, tx_tvalid=0)
-
-    trace = write_trace(tmp_path / "sim.log", lines)
-    case = write_case(tmp_path / "case.hex")
-    assert lost_cycles.main([str(trace), "--case", str(case)]) == 0
-    output = capsys.readouterr().out
-    assert "lost 18: issue slot 14, live pair without its half copy, first beat read from the FIFO" in output
 
 
 def test_trace_without_egress_lines_fails(tmp_path):

@@ -25,7 +25,6 @@ module egress_trace
   input logic                                     credit,
   input logic [2:0]                               alive,
   input logic                                     issue,
-  input logic                                     issue_low,
   input logic                                     next_live,
   input logic                                     page_end,
   input logic [4:0]                               stream_fill,
@@ -74,8 +73,8 @@ module egress_trace
              cur_run, page_until, page_from, cur_live, next_live, page_end);
 
       // Readiness and issue
-      $write(" ready_q=%0d credit=%0d alive=%0d issue=%0d issue_low=%0d stream_fill=%0d link_fill=%0d cur_half=%0d cur_released=%0d",
-             ready_q, credit, alive, issue, issue_low, stream_fill, link_fill, cur_half, cur_released);
+      $write(" ready_q=%0d credit=%0d alive=%0d issue=%0d stream_fill=%0d link_fill=%0d cur_half=%0d cur_released=%0d",
+             ready_q, credit, alive, issue, stream_fill, link_fill, cur_half, cur_released);
 
       // Answers and conversions
       $write(" cur_answer=%0d cur_answer_kind=%0d cur_answer_beat=%0d cur_takeover=%0d stretch_moved=%0d",
