@@ -322,9 +322,11 @@ one run, signoff_29:
   release, where the check would read 25 of 30.
 
 signoff_29 is a whole ``make signoff-record`` from a clean checkout of
-commit bda32ea. Its layout finished, and the sign-off passed electrical,
-slack, clocks, gatesim and every other check that had reported when the
-layout was judged. ``make checks`` on its layout then found 3 misses in
+commit bda32ea. It ended in SIGNOFF OPEN with 27 checks passed and only the
+one-port goal open (0.9990 in the sign-off's own run): electrical, slack
+(+51.6 ps at SS, hold +10.1 ps at FF), clocks, gatesim, faults (9 of 9) and
+mutants (26 of 30 and 16 of 20 with the extra bench) among them. ``make
+checks`` on its layout found 3 misses in
 ``check-clocks``: the merge register u_merge2.cand_run_desc[130] 18.5 ps
 late at SS (18.1 ps at FF), and 29 prefetch registers up to 17.0 ps early
 at FF, against the 15 ps that the requirements give each scheduled group.

@@ -67,4 +67,4 @@ signoff_26,250ae38,sign-off of the RTL change (clock schedule missed),+51.1 (sig
 clock_lead,5d7cf60 and 250ae38 with the post_cts.tcl of ea1a886,GDS; sign-off parasitics and check-clocks,+54.5 (sign-off SS; 5d7cf60 placement),0,+9.5 (sign-off FF),not taken,not run,not taken,not taken,yield_room.rst
 signoff_27,ea1a886,sign-off of the new layout,+51.4 (sign-off SS),0,+10.3 (sign-off FF),not taken,0,18712,107235,yield_room.rst
 signoff_28,e61e86c,sign-off stopped after electrical failed (slew on one net),+47.8 (sign-off SS),0,+9.1 (sign-off FF),not taken,not run,not taken,not taken,bank_pairs.rst
-signoff_29,bda32ea,sign-off; check-clocks 3 misses (not taken),+51.6 (sign-off SS),0,+10.1 (sign-off FF),not taken,0,not taken,not taken,bank_pairs.rst
+signoff_29,bda32ea,SIGNOFF OPEN; check-clocks 3 misses (not taken),+51.6 (sign-off SS),0,+10.1 (sign-off FF),not taken,0,not taken,not taken,bank_pairs.rst
