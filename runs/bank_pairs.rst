@@ -331,8 +331,8 @@ checks`` on its layout found 3 misses in
 late at SS (18.1 ps at FF), and 29 prefetch registers up to 17.0 ps early
 at FF, against the 15 ps that the requirements give each scheduled group.
 signoff_27 has 0 misses and 12.1 ps at most. A layout that misses the
-schedule is not taken, as signoff_26 was not, and a further layout did not
-fit before this work had to land. Commit 27c03cd takes back the change and
+schedule is not taken, as signoff_26 was not, and no further layout was
+run. Commit 27c03cd takes back the change and
 the two that answered signoff_28; a layout of the change needs a clock
 schedule that holds on its netlist, with the slew margin and the extra bench
 again.
